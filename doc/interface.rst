@@ -1,0 +1,327 @@
+RXU interface
+=============
+
+RXU receives packets from the four links of the tile's mesh router, writes each packet into a slot of a receive buffer in the scratchpad, and returns credits to the sender as credit messages. Software sets up the receive descriptors over the configuration ring. This document gives everything that is seen at the ports of ``rxu_top`` and of its partitions, and in the register map. Times are in cycles of ``clk`` (888.9 ps) unless stated otherwise.
+
+Top ports
+---------
+
+``<i>`` is the link (0 north, 1 east, 2 south, 3 west of the router) and ``<j>`` the scratchpad bank. Directions are seen from RXU.
+
+================================ ===== ======= ========== ==================================================
+Port                             Dir   Width   Clock      Use
+================================ ===== ======= ========== ==================================================
+``clk``                          in    1                  main clock, 1.125 GHz
+``rst_n``                        in    1       async      main reset, active low
+``clk_ring``                     in    1                  configuration ring clock, 250 MHz
+``rst_ring_n``                   in    1       async      ring reset, active low
+``rtr<i>_flit``                  in    256     ``clk``    link flit
+``rtr<i>_valid``                 in    1       ``clk``    flit valid
+``rtr<i>_credit``                out   1       ``clk``    one link credit returned to the router
+``rtr_cmsg_data``                out   64      ``clk``    credit message
+``rtr_cmsg_valid``               out   1       ``clk``    credit message valid
+``rtr_cmsg_ready``               in    1       ``clk``    router takes the credit message
+``spm<j>_addr``                  out   12      ``clk``    word address within bank ``j``
+``spm<j>_data``                  out   256     ``clk``    write data
+``spm<j>_valid``                 out   1       ``clk``    write request
+``spm<j>_ready``                 in    1       ``clk``    scratchpad takes the write
+``ring_in_valid``                in    1       ``clk_ring`` ring frame valid, from the previous node
+``ring_in_frame``                in    96      ``clk_ring`` ring frame
+``ring_out_valid``               out   1       ``clk_ring`` ring frame valid, to the next node
+``ring_out_frame``               out   96      ``clk_ring`` ring frame
+``scan_en``                      in    1                  scan shift enable, 0 in functional mode
+``test_mode``                    in    1                  test mode, 0 in functional mode
+``scan_in``                      in    96                 scan chain inputs
+``scan_out``                     out   96                 scan chain outputs
+================================ ===== ======= ========== ==================================================
+
+Every synchronous input is sampled and every output launched on the rising edge of its clock. The budgets in the table below are counted from the mean clock arrival at the registers that the ports meet, which is the reference edge for the router, the scratchpad and the ring. The router and the scratchpad are timed against that edge, so the latency of RXU's own clock tree is not part of their budgets.
+
+================== =========================== =========================
+Interface          Input valid after the edge  Output valid after the edge
+================== =========================== =========================
+router link        360 ps                      360 ps before the next edge
+credit messages    360 ps                      360 ps before the next edge
+scratchpad         440 ps                      440 ps before the next edge
+ring               1.6 ns                      1.6 ns before the next edge
+================== =========================== =========================
+
+The scan ports are used only in shift mode (``scan_en`` and ``test_mode`` at 1), in which both clock ports carry the tester's 100 MHz shift clock.
+
+Packets
+-------
+
+A packet is 4 to 32 flits of 256 bits on one link. Its first flit (the head flit) carries the header in bits 63:0, and the rest of the head flit is payload. The whole packet, head flit included, is written to the scratchpad, so the consumer sees the header.
+
+========= ======== ================================================================
+Bits      Field    Meaning
+========= ======== ================================================================
+7:0       tag      receive descriptor, 0 to 255
+23:8      seq      sequence number, modulo 2^16
+29:24     length   flits in the packet, head flit included; 4 to 32 are legal
+63:30     (free)   carried to the scratchpad, not read by RXU
+========= ======== ================================================================
+
+A packet with an illegal length still occupies the link. It is ``length`` flits long for a length of 1 to 63, and one flit long for a length of 0. The lane drops it in its header decoder and counts it under ``LENGTH``. It takes no context and sends no allocation request, and its flits are discarded as they arrive, so it never delays another packet.
+
+Link flow control
+-----------------
+
+Each link is credit based. The router sends a flit (``rtr<i>_valid`` high) only while it holds a credit, and each flit spends one. Each cycle in which ``rtr<i>_credit`` is high gives the router one credit. Both sides start from zero credits after a main reset. After the reset and the sweep (see Resets) the lane returns its initial credits, one per cycle.
+
+The lane keeps the router's outstanding credits (credits returned less flits received) at or below both the free staging flit slots and four times the free packet contexts plus the flits still due for the packet in progress. Four flits is the shortest legal packet, so every head flit that the router can send finds a free context. With ``IN_FLIGHT`` contexts and 512 staging flits the lane holds at most ``min(512, 4 * IN_FLIGHT)`` credits outstanding.
+
+Packets on one link arrive whole and in order. After a main reset the router discards the rest of any packet that the reset cut, flits still on their way through the mesh included, and the first flit that it sends on each link is a head flit. The lane treats the first flit that it receives after a reset as a head flit.
+
+Descriptors
+-----------
+
+Each of the 256 descriptors defines a circular receive buffer of ``2^slots_log2`` slots in the scratchpad. Scratchpad addresses are 14-bit word addresses, a word being 32 bytes. Flit ``k`` (the head flit is flit 0) of a packet with sequence number ``s`` is written to word ``(base + (s mod 2^slots_log2) * 2^pitch_log2 + k * stride) mod 2^14``. Bits 1:0 of the word address select the scratchpad bank and bits 13:2 give ``spm<j>_addr``.
+
+A descriptor also holds a head (the next sequence number expected in order), the credits due to the sender and not yet posted, and a 64-bit completion bitmap indexed by ``seq mod 64``. Its enable and a one-bit generation are held in registers that the main reset clears, so after a main reset every descriptor is disabled.
+
+Window, allocation and drops
+----------------------------
+
+The lane asks the descriptor partition for an allocation for every legal packet, in the order in which the packets arrived on its link. The offset of a packet is ``(seq - head) mod 2^16``.
+
+=================================== ============================= =====================
+Condition at allocation             Outcome                       Counter
+=================================== ============================= =====================
+descriptor disabled                 dropped                       ``DISABLED``
+offset 0 to 63                      granted, written to its slot
+offset 64 to 32767                  waits and retries             (``RETRY`` at the limit)
+offset 32768 to 65535 (behind)      dropped                       ``BEHIND``
+=================================== ============================= =====================
+
+A packet that waits stays in its lane's staging and asks again after at least 16 cycles. Its 32nd request is its last, and if that one also finds the packet outside the window the packet is dropped and counted under ``RETRY``. A lane serves its packets in arrival order, so a waiting packet holds back the packets behind it on the same link until it is granted or dropped. A conforming sender never causes a wait, because it holds only 64 credits.
+
+A dropped packet writes nothing to the scratchpad and sends no completion. Its staging slots and its context are freed.
+
+The head used by allocation can lag the completion pipeline's by up to four cycles. A packet that is up to four cycles behind the head can then be granted, and its completion is counted under ``WINDOW`` and changes nothing. Such a packet is a duplicate from the sender's point of view.
+
+Completion, head and credits
+----------------------------
+
+A granted packet is written word by word, in flit order, and the lane reports its completion once the scratchpad has taken every one of its words. A completion carries the generation that the grant gave.
+
+=========================================== =========================================== ==============
+Condition at completion                     Outcome                                     Counter
+=========================================== =========================================== ==============
+generation differs from the descriptor's    nothing changes                             ``STALE``
+offset 64 or more                           nothing changes                             ``WINDOW``
+bit ``seq mod 64`` already set              nothing changes                             ``DUPLICATE``
+otherwise                                   bit set, head advanced
+=========================================== =========================================== ==============
+
+While the bit at the head is set, the head advances by one and that bit clears, all in the same update, and each step adds one credit to the credits due. A credit message is then posted when the credits due reach the descriptor's threshold, or when the posting queue is empty. Credits due stay in the descriptor until a message carries them, so no credit is ever lost. When the posting queue is full the completion still takes effect, the credits due are kept and the descriptor is marked as having a post pending. Pending posts are sent as soon as the queue has room, in round-robin order of tags. So a stalled credit-message output never stops reception.
+
+Credit message
+--------------
+
+======== ========= ===================================================
+Bits     Field     Meaning
+======== ========= ===================================================
+7:0      node      the sender's node number from the descriptor (bit 7 is 0)
+15:8     tag       descriptor
+23:16    count     credits returned, 1 to 64
+39:24    head      the descriptor's head after this update
+63:40    (zero)
+======== ========= ===================================================
+
+``rtr_cmsg_valid`` stays high, with the message unchanged, until the cycle in which ``rtr_cmsg_ready`` is high. The router may hold ``rtr_cmsg_ready`` low for any time. The sum of the counts sent for a descriptor since its enable, less the 64 initial credits, equals the number of head advances since that enable.
+
+Enable and disable
+------------------
+
+An enable sets the descriptor's head from the ring write, clears its bitmap, flips its generation, sets the credits due to 64 and posts them. It is rejected, with no change, if the descriptor is already enabled. The enable disables the descriptor at once, so that it grants nothing new, then waits until every packet granted under the old generation has completed, and then runs as one operation of the completion pipeline. Its ring response is returned after that operation. So no old packet can write a slot of the new buffer or complete in it, however often the descriptor is re-enabled.
+
+A disable clears the enable at once. Packets already granted still complete and update the bitmap and head, and later packets for the descriptor are dropped and counted under ``DISABLED``.
+
+Ring
+----
+
+The ring is a chain of nodes on ``clk_ring``. Each node registers the frame from its predecessor and passes it on in the next cycle, so a node adds one cycle. The ring master sends requests and receives responses at the end of the chain. A frame has these fields.
+
+======== ========= ==================================================================
+Bits     Field     Meaning
+======== ========= ==================================================================
+95       response  0 request, 1 response
+94       write     1 write, 0 read
+93:92    status    response only: 0 ``OK``, 1 ``RESET``, 2 ``REJECT``, 3 ``BUSY``
+91:85    hops      request only: nodes still to pass before the addressed node
+84:80    (zero)
+79:64    address   register address
+63:0     data      write data, or read data in a response
+======== ========= ==================================================================
+
+A node forwards every response unchanged, and every request with ``hops`` above 0 with ``hops`` less one. A request with ``hops`` of 0 is for this node, which takes it off the ring (``ring_out_valid`` is low in that cycle). If the node already has an access in progress, it answers at once with ``BUSY`` in the same cycle. Otherwise it carries the access over to ``clk``. Once it has the result, it sends the response, with the request's write bit and address, in the first cycle in which no frame comes from the predecessor. A node has at most one access in progress.
+
+Access outcomes
+---------------
+
+An access caught by a reset of either domain ends with ``RESET`` or with no response, and is never repeated or lost without trace.
+
+* A main reset during an access ends it with a ``RESET`` response. A write of static fields may or may not have taken effect, and enables are cleared by the main reset in any case.
+* A ring reset during an access clears the ring side of the node at once, and the response is lost. The main side keeps the access until the descriptor partition has answered, and records its outcome in ``LAST_ACCESS``. Until the main side is idle again the node answers every request for it with ``BUSY``. Software that reset the ring reads ``LAST_ACCESS`` to learn whether its last write took effect.
+* During a main reset and its sweep the node holds any request that reaches it, without answering ``BUSY``, and starts the access once the main side is ready.
+
+Register map
+------------
+
+Registers are 64 bits wide. ``t`` is a tag and ``l`` a lane. Bits that the table does not name read as 0 and are ignored on a write. An access to an address outside the map, a write to a read-only register, or a field value outside its range is answered with ``REJECT`` and changes nothing.
+
+=================== ============ ====== =============================================================
+Address             Name         Access Fields
+=================== ============ ====== =============================================================
+``0x0000 + t``      DESC_LOW     RW     13:0 base, 19:16 slots_log2 (6 to 12), 27:24 pitch_log2 (0 to 13), 45:32 stride
+``0x0100 + t``      DESC_HIGH    RW     6:0 node, 22:16 threshold (0 to 64)
+``0x0200 + t``      DESC_CTRL    RW     write: 0 enable (1 enable, 0 disable), 31:16 head. Read: 0 enable, 1 generation, 2 post pending, 31:16 head, 46:40 credits due
+``0x0300 + t``      DESC_BITMAP  RO     63:0 completion bitmap
+``0x0400 + 8l + k`` ERR_COUNT    RW     31:0 count of error ``k`` on lane ``l``; a write of any value clears it
+``0x0800``          UNIT_STATUS  RO     0 main side ready
+``0x0801``          LAST_ACCESS  RO     15:0 address, 16 write, 18:17 status, 31:24 count of accesses executed, modulo 256
+=================== ============ ====== =============================================================
+
+A threshold of 0 or 1 posts at every head advance. The static fields can be written while the descriptor is enabled, but the effect on packets already in flight is undefined.
+
+The error counters saturate at ``0xFFFFFFFF``.
+
+==== ============ ====================================================
+k    Name         Counts
+==== ============ ====================================================
+0    BEHIND       packets dropped at allocation, behind the head
+1    DISABLED     packets dropped at allocation, descriptor disabled
+2    LENGTH       packets dropped by the header decoder, illegal length
+3    RETRY        packets dropped at the retry limit
+4    STALE        completions with a stale generation
+5    WINDOW       completions 64 or more ahead of the head
+6    DUPLICATE    completions whose bit was already set
+7    (none)       reads 0
+==== ============ ====================================================
+
+``LAST_ACCESS`` is updated when the descriptor partition answers an access, reads of ``LAST_ACCESS`` and ``UNIT_STATUS`` aside.
+
+Resets
+------
+
+``rst_n`` resets the main domain and ``rst_ring_n`` the ring domain. Each is asserted asynchronously and released through a two-stage synchronizer in its own domain.
+
+================================ ===========================================================================
+Case                             Outcome
+================================ ===========================================================================
+main reset alone                 every packet in flight is dropped, contexts and queues are cleared, every descriptor is disabled and its bitmap and head cleared in a sweep of 128 cycles after the release. Static fields are kept and error counters are cleared. Ring accesses wait.
+ring reset alone                 the ring node returns to idle, an access in progress is handled as under Access outcomes, and the main side keeps running.
+both                             as a main reset, and the ring node idle.
+================================ ===========================================================================
+
+During a main reset and the sweep no lane returns a link credit, ``rtr_cmsg_valid`` and every ``spm<j>_valid`` stay low, and any flit that the router sends is discarded. In the first cycle after the sweep ``UNIT_STATUS`` reads 1 and the lanes start to return credits. The ring node's main side is ready in that cycle too, so an access that arrives then is served.
+
+Scratchpad port
+---------------
+
+Each bank ``j`` takes one write per cycle. ``spm<j>_valid`` stays high, with address and data unchanged, until the cycle in which ``spm<j>_ready`` is high. The scratchpad may hold ``spm<j>_ready`` low for any time. The words of one packet are written in flit order. Packets from one link are written in their arrival order, and packets from different links in any order. When several links have words for one bank, the bank serves them in round-robin order.
+
+Orders at shared resources
+--------------------------
+
+================================================ ======================================================================
+Requests that meet                               Outcome
+================================================ ======================================================================
+two completions of one tag in consecutive cycles each sees the other's update, in the order in which the pipeline took them
+completion and enable of one tag                 ordered by the completion pipeline. The enable waits for every packet granted under the old generation, so a completion after it is always of the new generation.
+ring access and allocation                       a ring access to the static fields takes one cycle of both static SRAMs, and allocation and completion wait that cycle
+several completion queues at once                round-robin over the four lanes, the ring and the pending posts
+two lanes on one scratchpad bank                 round-robin per bank, one word per cycle
+read and write of one register-file word          the read returns the old contents. The pipeline forwards every update between its read and its write, so the order is never visible at the ports.
+================================================ ======================================================================
+
+Partition ports
+---------------
+
+Every partition port is registered inside the partition next to its pin, scan and clock ports aside. A handshake across the top therefore takes three cycles to answer, and every flow between partitions is under credits.
+
+Lane (``rxu_lane``)
+~~~~~~~~~~~~~~~~~~~
+
+========================= ===== ===== ======================================================
+Port                      Dir   Width Use
+========================= ===== ===== ======================================================
+``clk``, ``rst_n``        in    1     clock and synchronous reset
+``link_flit``             in    256   from ``rtr<i>_flit``
+``link_valid``            in    1     from ``rtr<i>_valid``
+``link_credit``           out   1     to ``rtr<i>_credit``
+``alloc_ready``           in    1     descriptor partition out of reset and past the sweep
+``alloc_req_valid``       out   1     allocation request
+``alloc_req_tag``         out   8
+``alloc_req_seq``         out   16
+``alloc_req_ctx``         out   6     context number
+``alloc_req_last``        out   1     the packet's last request before the retry limit
+``alloc_err_len``         out   1     a packet dropped for its length
+``alloc_gnt_valid``       in    1     grant
+``alloc_gnt_ctx``         in    6
+``alloc_gnt_kind``        in    2     0 granted, 1 wait, 2 drop
+``alloc_gnt_addr``        in    14    word address of flit 0
+``alloc_gnt_stride``      in    14
+``alloc_gnt_gen``         in    1
+``done_valid``            out   1     completion
+``done_tag``              out   8
+``done_seq``              out   16
+``done_gen``              out   1
+``done_credit``           in    1     a completion queue entry freed
+``xbar_valid``            out   1     one word for the crossbar
+``xbar_addr``             out   14
+``xbar_data``             out   256
+``xbar_ctx``              out   6
+``xbar_credit``           in    1     an entry of the lane's FIFO in the top freed
+``xbar_acc_valid``        in    4     bit ``j``: bank ``j`` took a word of this lane
+``xbar_acc_ctx``          in    24    bits ``6j+5:6j``: the context of that word
+``scan_en``, ``test_mode`` in   1
+``scan_in``, ``scan_out`` in/out 16
+========================= ===== ===== ======================================================
+
+A lane has at most four allocation requests without a grant, and at most four completions that the descriptor partition has not freed. It holds four credits for its FIFO in the top.
+
+Descriptor partition (``rxu_desc``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane ports are gathered into vectors, lane ``l`` at the ``l``-th field.
+
+========================= ===== ===== ======================================================
+Port                      Dir   Width Use
+========================= ===== ===== ======================================================
+``clk``, ``rst_n``        in    1
+``alloc_ready``           out   1     out of reset and past the sweep
+``alloc_req_valid``       in    4
+``alloc_req_tag``         in    32
+``alloc_req_seq``         in    64
+``alloc_req_ctx``         in    24
+``alloc_req_last``        in    4
+``alloc_err_len``         in    4
+``alloc_gnt_valid``       out   4
+``alloc_gnt_ctx``         out   24
+``alloc_gnt_kind``        out   8
+``alloc_gnt_addr``        out   56
+``alloc_gnt_stride``      out   56
+``alloc_gnt_gen``         out   4
+``done_valid``            in    4
+``done_tag``              in    32
+``done_seq``              in    64
+``done_gen``              in    4
+``done_credit``           out   4
+``cmsg_valid``            out   1     credit message to the top's output
+``cmsg_data``             out   64
+``cmsg_credit``           in    1     an entry of the top's credit-message buffer freed
+``cfg_ready``             out   1     ready for ring accesses
+``cfg_req_valid``         in    1     one-cycle access request
+``cfg_req_write``         in    1
+``cfg_req_addr``          in    16
+``cfg_req_data``          in    64
+``cfg_rsp_valid``         out   1     one-cycle response
+``cfg_rsp_status``        out   2
+``cfg_rsp_data``          out   64
+``scan_en``, ``test_mode`` in   1
+``scan_in``, ``scan_out`` in/out 16
+========================= ===== ===== ======================================================
+
+The descriptor partition holds four credits for the top's credit-message buffer. The ring node sends a new request only after the response to the last one.
