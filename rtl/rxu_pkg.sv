@@ -28,6 +28,13 @@ package rxu_pkg;
   localparam int XBAR_FIFO_DEPTH = 4;
   localparam int CMSG_CREDITS = 4;
 
+  // packet contexts per lane, the sizing parameter (16 to 48); the define serves the context-exhaustion run at 16
+`ifdef RXU_IN_FLIGHT
+  localparam int LANE_IN_FLIGHT = `RXU_IN_FLIGHT;
+`else
+  localparam int LANE_IN_FLIGHT = 32;
+`endif
+
   // waiting packets
   localparam int RETRY_INTERVAL = 16;
   localparam int RETRY_LIMIT = 32;

@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding below came with a failing case, and the plan was changed before the RTL was written. A second round, on the same terms, added the cases R1 to R6. The last column names the testbench run (``+test=NAME``), the model or the layout run that covers each one. Where a run has not been made yet, the column says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Lane 0 alone on bank 0, with a single registered transport register per lane and slice. The accept reaches the lane a cycle late and the register refills only every third cycle, so four lanes deliver 1.33 flits per cycle instead of 4.
+     - high
+     - Each lane sends into a FIFO of its own in the top, four entries deep, and holds credits for it. Every further boundary register on the path adds two entries.
+     - ``workload`` (``bench_flits_per_cycle`` at least 4.0) and ``backpressure`` with random ``spm<j>_ready``
+   * - 2
+     - Stride 1, flits 0 to 3 on banks 0 to 3, ``spm0_ready`` low for ten cycles. Flit 3 is written first, the lane reports the packet complete, and the head advances and credits leave while flit 0 is unwritten.
+     - high
+     - Every word carries its context number and every port accept returns it. The lane completes a packet only when its count of accepts reaches the length.
+     - ``backpressure``: one bank held not ready, the scoreboard fails on any head advance or credit before every word of the slot is written
+   * - 3
+     - Four lanes of four-flit packets, all on bank 0. Each lane drains a quarter flit per cycle and fills its 32 contexts after about 170 cycles while it still holds 384 link credits, so the 33rd head flit finds no context.
+     - high
+     - The outstanding link credits stay at or below the free staging slots and four times the free contexts, plus the flits still due for the packet in progress.
+     - ``conflict`` at the chosen ``IN_FLIGHT`` and at 16 (``make bench-16``)
+   * - 4
+     - Completions X, Y, X of two tags in consecutive cycles, with the write a cycle after the read data. The third operation reads the word that the first is still writing, the bit of X is lost, the head stops and the sender deadlocks once its credits are spent.
+     - medium
+     - The completion pipeline is specified cycle by cycle, and every update between its read and its write is forwarded by tag, for the bitmap and head copy 0.
+     - pipeline model; ``ooo`` and ``review`` with X, X and X, Y, X patterns; placed timing of the bitmap loop
+   * - 5
+     - One allocation and one completion per cycle at full rate. The completion needs the sender node and the threshold, which sat only in the single-port static SRAMs that allocation reads every cycle, so one of the two stalls and the rate halves.
+     - high
+     - The static fields are split by reader: the low word (base, slots, pitch, stride) is read by allocation and the high word (node, threshold) by completion. A ring access takes one cycle of both.
+     - ``workload`` at four-flit packets; ``ring`` with static writes in mid-traffic
+   * - 6
+     - After one ring access every toggle reads 1. A ring reset alone clears the request, the next write toggles it back to 1, the main side sees no change and the write is lost. A main reset alone does the reverse and repeats the last access, which can post a second 64 initial credits.
+     - high
+     - Four-phase level handshake. Each half is reset by both resets, synchronized into its own domain. An access starts only on a synchronized ready from the main side, and an access caught by a reset ends with an error response.
+     - ``reset_main`` and ``reset_ring``, each in the middle of an access and with an access in the first cycle after the reset; sign-off's crossing check
+   * - 7
+     - Credit threshold 16, ``rtr_cmsg_ready`` low for 300 cycles, posting queue full. A tag whose sender has spent its 64 credits crosses the threshold while the queue is full, and no later completion of that tag ever comes to post it.
+     - high
+     - Credits due stay in the descriptor until a message carries them. With R2 a completion that finds the queue full marks the tag pending and a poller posts it once there is room.
+     - message model; ``backpressure`` with ``rtr_cmsg_ready`` low for 300 cycles, all credits posted afterwards and the totals equal
+   * - 8
+     - Tag 9 at head 500 with packet 510 granted but held at a stalled port, then disabled and re-enabled at head 0. The old completion sets bit 62 of the new bitmap and the head later skips packet 62. Enables kept in SRAM are random after power-up and scan shift, and survive a main reset that clears the heads.
+     - high
+     - Enables and a generation bit per descriptor in flops that the main reset clears. Grants and completions carry the generation. A completion with a stale generation, an offset of 64 or more, or a bit already set changes nothing and is counted. Enables run through the completion pipeline, and software enables again after a main reset.
+     - ``ring`` (re-enable with packets in flight), ``errors`` (duplicate after its original completed), ``reset_main``; four-state reset simulation
+   * - 9
+     - The descriptor partition at 50 x 140 um with 2,600 um2 of cells and 2,528 um2 of SRAM is at 58% utilization, not 52%.
+     - medium
+     - Sized at about 54 x 140 um. Utilization is defined as standard-cell area over the core less the macro footprints, measured by the project's own script.
+     - floorplan check on the placed partition
+   * - 10
+     - The crossbar's 5,400 flops and multiplexers need about 2,300 um2 before repeaters and the clock tree, which does not fit the band below the descriptor partition and takes most of the top's 10,000-cell estimate.
+     - medium
+     - Crossbar of about 60 x 70 um in the centre column, outline re-estimated at about 345 x 216 um, and the top's cell count measured at the first synthesis.
+     - first placement of the top: utilization, global-route overflow and cell count
+   * - 11
+     - A trunk that gives 160 ps at SS gives 90 to 100 ps at FF, since cell delays halve, so one latency budget per clock pin cannot hold within 25 ps at both corners.
+     - medium
+     - Every latency budget has an SS and an FF figure from the first trees. Each partition's timing views are written in a session per corner, and the flat run holds each corner to its own figure.
+     - flat timing at SS and FF with extracted parasitics (not run yet: it needs the routed levels)
+   * - R1
+     - Tag 7, generation 0: sequence 5 is granted slot 5 on lane 0, and its words wait behind a busy bank. Software disables and enables the tag again with the same base. The new sequence 5 arrives on lane 1 and completes, and then lane 0 writes the old packet over slot 5. The generation check stops only the old completion. After two re-enables the one-bit generation is back at 0 and the old completion is accepted.
+     - high
+     - The descriptor partition counts open grants per tag. An enable disables the tag at once, waits until the tag's count is zero, and only then runs in the completion pipeline.
+     - ``ring`` and ``review`` (re-enable twice with an old packet held at a busy bank); message model
+   * - R2
+     - Tiles A and B stream to each other on many tags. A's credit output stalls because the mesh towards B is full of data, A's posting queue fills, completions stop, contexts fill and A returns no link credits. Data for A then fills the buffers that B's credit messages need, and both stop for good. 256 tags with 64 credits each allow 16,384 packets against 128 contexts, so sender credits don't prevent it.
+     - high
+     - A completion or enable that finds the posting queue full still takes effect. The credits stay due, a pending bit is set for the tag, and a poller posts the pending tags once there is room. Reception never waits for the credit output.
+     - ``backpressure`` (reception continues while ``rtr_cmsg_ready`` is low); message model
+   * - R3
+     - Software enables tag 5 with head 0. The request has crossed and waits in the descriptor partition when ``rst_ring_n`` pulses. The ring side loses the access, the main side still executes it and posts 64 credits, and software repeats the write. Sequences 0 to 9 have arrived meanwhile, the second enable clears the bitmap and posts 64 more credits, and the head stays at 0 for good. The first enable's late response can also answer a later access.
+     - high
+     - The main side keeps its access through a ring reset, answers nothing new until the descriptor partition has answered, and records the outcome in ``LAST_ACCESS``. An enable of an enabled descriptor is rejected.
+     - ``reset_ring`` and ``review`` (ring reset during an enable)
+   * - R4
+     - The port budgets were given against ``clk`` with no stated reference edge. If it is the clock port, the scratchpad outputs must be valid 424 ps after the edge while their registers are clocked at 420 ps, and router inputs that change at 0 ps need about 400 ps of hold delay on 1,028 pins. Placement with ideal clocks shows none of it.
+     - high
+     - The reference edge is stated: every port budget counts from the mean clock arrival at the registers that the port meets, and the constraints apply it with ``at_mean_arrival`` once the tree is built.
+     - constraints; sign-off's port-skew and slack checks on the routed top (not run yet)
+   * - R5
+     - The router has sent 10 flits of a 32-flit packet when ``rst_n`` pulses, keeps the 22 queued flits and sends flit 11 when credits return. The lane decodes payload as a header and can stay misaligned, since packet boundaries come only from the length field.
+     - medium
+     - The specification requires the router to discard the rest of any packet that a main reset cuts, and the first flit on each link after the reset to be a head flit.
+     - ``reset_main`` (the bench's router follows that rule)
+   * - R6
+     - A lane with one free context and four outstanding link credits receives four one-flit packets. Illegal lengths were dropped only at allocation, so the first takes the last context and the next head finds none, and either overwrites a live context or is lost uncounted.
+     - high
+     - The header decoder drops and counts illegal lengths without taking a context or sending a request. A packet of length 1 to 63 occupies that many link flits and one of length 0 occupies one.
+     - ``errors`` (one free context and four short illegal packets in a row)
