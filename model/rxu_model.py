@@ -1,0 +1,577 @@
+#!/usr/bin/env python3
+"""Transaction-level reference model of RXU for the testbench's traffic cases."""
+
+import argparse
+import os
+import sys
+from collections import Counter
+from dataclasses import dataclass, field
+
+SEQ_MOD = 1 << 16
+HALF_SEQ = 1 << 15
+ADDR_MOD = 1 << 14
+WORD_MASK = (1 << 64) - 1
+COUNTER_MAX = 0xFFFFFFFF
+DIGEST_KEY = 0x9E3779B97F4A7C15
+
+WINDOW = 64
+MIN_LEN = 4
+MAX_LEN = 32
+INITIAL_CREDITS = 64
+LANES = 4
+TAGS = 256
+COUNTERS_PER_LANE = 8
+EXPECT_WORDS = 2 + TAGS + LANES * COUNTERS_PER_LANE
+CASE_RECORDS = 16384
+
+OP_END = 0x00
+OP_DESC = 0x01
+OP_PKT = 0x02
+OP_DRAIN = 0x03
+OP_DISABLE = 0x04
+
+ERR_BEHIND = 0
+ERR_DISABLED = 1
+ERR_LENGTH = 2
+ERR_RETRY = 3
+ERR_STALE = 4
+ERR_WINDOW = 5
+ERR_DUPLICATE = 6
+ERROR_NAMES = ("BEHIND", "DISABLED", "LENGTH", "RETRY", "STALE", "WINDOW", "DUPLICATE", "NONE")
+
+GRANT = "grant"
+WAIT = "wait"
+BEHIND = "behind"
+
+
+class CaseError(Exception):
+    pass
+
+
+# Record fields
+
+def bits(value, high, low):
+    return (value >> low) & ((1 << (high - low + 1)) - 1)
+
+
+def put(value, width, low):
+    if value < 0 or value >= (1 << width):
+        raise CaseError(f"value {value} does not fit {width} bits")
+    return value << low
+
+
+@dataclass
+class Desc:
+    tag: int
+    base: int
+    slots_log2: int
+    pitch_log2: int
+    stride: int
+    node: int
+    threshold: int
+    head: int
+    index: int = 0
+
+
+@dataclass
+class Packet:
+    link: int
+    tag: int
+    seq: int
+    length: int
+    gap: int = 0
+    nocredit: int = 0
+    index: int = 0
+
+
+@dataclass
+class Drain:
+    index: int = 0
+
+
+@dataclass
+class Disable:
+    tag: int
+    index: int = 0
+
+
+def encode(record):
+    if isinstance(record, Desc):
+        return (put(OP_DESC, 8, 120) | put(record.tag, 8, 112) | put(record.base, 14, 98)
+                | put(record.slots_log2, 4, 94) | put(record.pitch_log2, 4, 90)
+                | put(record.stride, 14, 76) | put(record.node, 7, 69)
+                | put(record.threshold, 7, 62) | put(record.head, 16, 46))
+    if isinstance(record, Packet):
+        return (put(OP_PKT, 8, 120) | put(record.link, 2, 118) | put(record.tag, 8, 110)
+                | put(record.seq, 16, 94) | put(record.length, 6, 88) | put(record.gap, 16, 72)
+                | put(record.nocredit, 1, 71))
+    if isinstance(record, Drain):
+        return put(OP_DRAIN, 8, 120)
+    if isinstance(record, Disable):
+        return put(OP_DISABLE, 8, 120) | put(record.tag, 8, 112)
+    raise CaseError(f"cannot encode {record!r}")
+
+
+def decode(value, index):
+    op = bits(value, 127, 120)
+    if op == OP_END:
+        return None
+    if op == OP_DESC:
+        return Desc(tag=bits(value, 119, 112), base=bits(value, 111, 98),
+                    slots_log2=bits(value, 97, 94), pitch_log2=bits(value, 93, 90),
+                    stride=bits(value, 89, 76), node=bits(value, 75, 69),
+                    threshold=bits(value, 68, 62), head=bits(value, 61, 46), index=index)
+    if op == OP_PKT:
+        return Packet(link=bits(value, 119, 118), tag=bits(value, 117, 110),
+                      seq=bits(value, 109, 94), length=bits(value, 93, 88),
+                      gap=bits(value, 87, 72), nocredit=bits(value, 71, 71), index=index)
+    if op == OP_DRAIN:
+        return Drain(index=index)
+    if op == OP_DISABLE:
+        return Disable(tag=bits(value, 119, 112), index=index)
+    raise CaseError(f"record {index}: unknown op 0x{op:02x}")
+
+
+# Hex files
+
+def read_hex_words(path, width_bits):
+    digits = width_bits // 4
+    words = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.split("//", 1)[0].strip()
+            if not text:
+                continue
+            if len(text) != digits:
+                raise CaseError(f"{path}:{number}: expected {digits} hex digits, got '{text}'")
+            try:
+                words.append(int(text, 16))
+            except ValueError:
+                raise CaseError(f"{path}:{number}: not hex: '{text}'") from None
+    return words
+
+
+def write_hex_words(path, words, width_bits, comment):
+    digits = width_bits // 4
+    with open(path, "w") as handle:
+        handle.write(f"// {comment}\n")
+        for word in words:
+            handle.write(f"{word:0{digits}x}\n")
+
+
+def read_case(path):
+    values = read_hex_words(path, 128)
+    if len(values) > CASE_RECORDS:
+        raise CaseError(f"{path}: {len(values)} records, the testbench holds {CASE_RECORDS}")
+    records = []
+    for index, value in enumerate(values):
+        record = decode(value, index)
+        if record is None:
+            return records
+        records.append(record)
+    raise CaseError(f"{path}: no END record")
+
+
+def write_case(path, records, comment):
+    values = [encode(record) for record in records] + [0]
+    if len(values) > CASE_RECORDS:
+        raise CaseError(f"{path}: {len(values)} records, the testbench holds {CASE_RECORDS}")
+    write_hex_words(path, values, 128, comment)
+
+
+def read_expectation(path):
+    words = read_hex_words(path, 64)
+    if len(words) != EXPECT_WORDS:
+        raise CaseError(f"{path}: {len(words)} words, expected {EXPECT_WORDS}")
+    return words
+
+
+# Flit data and write digest
+
+def header(tag, seq, length):
+    free = (seq << 18) | (tag << 10) | 0x2A5
+    return (free << 30) | (length << 24) | (seq << 8) | tag
+
+
+def flit_data(tag, seq, length, k):
+    data = 0
+    for w in range(8):
+        if k == 0 and w < 2:
+            continue
+        data |= ((seq << 16) | (tag << 8) | ((k & 0x1F) << 3) | w) << (32 * w)
+    if k == 0:
+        data |= header(tag, seq, length)
+    return data
+
+
+def fold(data):
+    result = 0
+    for part in range(4):
+        result ^= (data >> (64 * part)) & WORD_MASK
+    return result
+
+
+def digest_term(address, data):
+    return fold(data) ^ ((address * DIGEST_KEY) & WORD_MASK)
+
+
+def word_address(desc, seq, k):
+    slot = seq % (1 << desc.slots_log2)
+    return (desc.base + (slot << desc.pitch_log2) + k * desc.stride) % ADDR_MOD
+
+
+# Offsets and outcomes
+
+def offset(seq, head):
+    return (seq - head) % SEQ_MOD
+
+
+def window_class(value):
+    if value < WINDOW:
+        return GRANT
+    if value < HALF_SEQ:
+        return WAIT
+    return BEHIND
+
+
+def class_over(rel, low, high):
+    """Allocation outcome for every head advance in [low, high], or None if it varies."""
+    top = (rel - low) % SEQ_MOD
+    if top < high - low:
+        return None
+    first = window_class(top)
+    if first != window_class(top - (high - low)):
+        return None
+    return first
+
+
+@dataclass
+class TagState:
+    base: int = 0
+    slots_log2: int = 6
+    pitch_log2: int = 0
+    stride: int = 0
+    node: int = 0
+    threshold: int = 0
+    enabled: bool = False
+    generation: int = 0
+    head: int = 0
+    bitmap: int = 0
+    checked: bool = False
+    # credits made by enables and head advances
+    created: int = 0
+    # unposted credits, kept as bounds where posting depends on timing
+    due_low: int = 0
+    due_high: int = 0
+    # unposted credits overwritten by a later enable
+    lost_low: int = 0
+    lost_high: int = 0
+    # credits spent by the testbench's sender
+    spent: int = 0
+    enables: int = 0
+    advances: int = 0
+
+    def slot_fields(self):
+        return Desc(tag=0, base=self.base, slots_log2=self.slots_log2, pitch_log2=self.pitch_log2,
+                    stride=self.stride, node=self.node, threshold=self.threshold, head=self.head)
+
+    def sender_low(self):
+        return self.created - self.lost_high - self.due_high - self.spent
+
+    def credits_total(self):
+        return self.created - self.lost_low - self.due_low
+
+    def credits_exact(self):
+        return self.due_low == self.due_high and self.lost_low == self.lost_high
+
+
+@dataclass
+class Outcome:
+    packet: Packet
+    kind: str
+
+
+@dataclass
+class Result:
+    writes: int = 0
+    digest: int = 0
+    tags: list = field(default_factory=lambda: [TagState() for _ in range(TAGS)])
+    errors: list = field(default_factory=lambda: [[0] * COUNTERS_PER_LANE for _ in range(LANES)])
+    hazards: list = field(default_factory=list)
+    outcomes: list = field(default_factory=list)
+    register_log: list = field(default_factory=list)
+
+    def expectation(self):
+        words = [self.writes, self.digest]
+        for state in self.tags:
+            if state.checked:
+                words.append((1 << 63) | (state.head << 32) | (state.credits_total() & COUNTER_MAX))
+            else:
+                words.append(0)
+        for lane in range(LANES):
+            words.extend(self.errors[lane])
+        return words
+
+
+class Model:
+    def __init__(self):
+        self.result = Result()
+        # every completion of the last segment has taken effect
+        self.settled = True
+        # no credit message is waiting in the posting queue
+        self.quiet = True
+
+    def hazard(self, index, text):
+        self.result.hazards.append(f"record {index}: {text}")
+
+    def count(self, lane, kind):
+        row = self.result.errors[lane]
+        row[kind] = min(COUNTER_MAX, row[kind] + 1)
+
+    def run(self, records):
+        segment = []
+        for record in records:
+            if isinstance(record, Packet):
+                segment.append(record)
+                continue
+            self.segment(segment)
+            segment = []
+            if isinstance(record, Drain):
+                self.settled = True
+                self.quiet = True
+            elif isinstance(record, Desc):
+                self.desc(record)
+            elif isinstance(record, Disable):
+                self.disable(record)
+        self.segment(segment)
+        for tag, state in enumerate(self.result.tags):
+            if state.checked and not state.credits_exact():
+                self.hazard(len(records), f"tag {tag}: credit total is between "
+                            f"{state.created - state.lost_high - state.due_high} and "
+                            f"{state.credits_total()} depending on timing")
+        return self.result
+
+    # Ring writes
+
+    def write_register(self, name, tag, ok, index):
+        self.result.register_log.append((name, tag, "OK" if ok else "REJECT"))
+        if not ok:
+            self.hazard(index, f"{name} write of tag {tag} is rejected, the testbench expects OK")
+        return ok
+
+    def desc(self, record):
+        state = self.result.tags[record.tag]
+        state.checked = True
+        index = record.index
+        if not self.settled:
+            self.hazard(index, f"DESC of tag {record.tag} without a DRAIN after packets")
+        low_ok = 6 <= record.slots_log2 <= 12 and record.pitch_log2 <= 13
+        if self.write_register("DESC_LOW", record.tag, low_ok, index):
+            state.base = record.base
+            state.slots_log2 = record.slots_log2
+            state.pitch_log2 = record.pitch_log2
+            state.stride = record.stride
+        if self.write_register("DESC_HIGH", record.tag, record.threshold <= 64, index):
+            state.node = record.node
+            state.threshold = record.threshold
+        if not self.write_register("DESC_CTRL", record.tag, not state.enabled, index):
+            return
+        state.enabled = True
+        state.generation ^= 1
+        state.head = record.head
+        state.bitmap = 0
+        state.lost_low += state.due_low
+        state.lost_high += state.due_high
+        state.due_low = state.due_high = 0
+        state.created += INITIAL_CREDITS
+        state.enables += 1
+        self.quiet = False
+
+    def disable(self, record):
+        state = self.result.tags[record.tag]
+        state.checked = True
+        if not self.settled:
+            self.hazard(record.index, f"DISABLE of tag {record.tag} without a DRAIN after packets")
+        self.write_register("DESC_CTRL", record.tag, True, record.index)
+        state.enabled = False
+
+    # Packets between barriers
+
+    def segment(self, packets):
+        if not packets:
+            return
+        groups = {}
+        for packet in packets:
+            groups.setdefault(packet.tag, []).append(packet)
+        single = len(packets) == 1 and self.quiet
+        for tag, group in groups.items():
+            self.tag_segment(tag, group, single)
+        self.settled = False
+        self.quiet = False
+
+    def tag_segment(self, tag, group, flush):
+        state = self.result.tags[tag]
+        legal = [p for p in group if MIN_LEN <= p.length <= MAX_LEN]
+        if legal:
+            state.checked = True
+        spending = [p for p in group if not p.nocredit]
+        sender_low = state.sender_low()
+        tokens_high = state.created - state.lost_low - state.spent
+        tokens_low = state.created - state.lost_high - state.spent
+        first = group[0].index
+
+        # The testbench's sender blocks on credits. Without enough credits in hand,
+        # only one link with consecutive new sequence numbers is known to progress.
+        if len(spending) > sender_low:
+            links = {p.link for p in group}
+            consecutive = all(offset(p.seq, state.head) == n for n, p in enumerate(group))
+            fresh = all(not (state.bitmap >> (p.seq % WINDOW)) & 1 for p in group)
+            if not (state.enabled and len(links) == 1 and len(spending) == len(group) == len(legal)
+                    and consecutive and fresh and tokens_low >= max(state.threshold, 1)):
+                self.hazard(first, f"tag {tag}: {len(spending)} packets need credits, "
+                            f"the sender is sure of {sender_low}")
+        state.spent += len(spending)
+
+        for packet in group:
+            if not MIN_LEN <= packet.length <= MAX_LEN:
+                self.count(packet.link, ERR_LENGTH)
+                self.result.outcomes.append(Outcome(packet, "LENGTH"))
+        if not state.enabled:
+            for packet in legal:
+                self.count(packet.link, ERR_DISABLED)
+                self.result.outcomes.append(Outcome(packet, "DISABLED"))
+            return
+
+        set_before = set()
+        for rel in range(1, WINDOW):
+            if (state.bitmap >> ((state.head + rel) % WINDOW)) & 1:
+                set_before.add(rel)
+        rels = [offset(p.seq, state.head) for p in legal]
+        repeats = Counter(rels)
+        covered = set_before | set(rels)
+        reach = 0
+        while reach in covered:
+            reach += 1
+
+        # credits that the sender has spent on the packet's link up to it
+        spent_on_link = Counter()
+        spent_by = {}
+        for packet in group:
+            spent_on_link[packet.link] += 0 if packet.nocredit else 1
+            spent_by[id(packet)] = spent_on_link[packet.link]
+
+        # Each outcome is worked out for every head that the unit can hold when the
+        # packet arrives. The credits that the sender must have received give the lowest,
+        # and the first sequence number that no other packet fills gives the highest.
+        # An outcome that changes over that range depends on timing.
+        completed = set()
+        sets = 0
+        for packet, rel in zip(legal, rels):
+            if repeats[rel] > 1:
+                self.hazard(packet.index, f"tag {tag} seq {packet.seq} sent twice in one segment")
+            low = max(0, spent_by[id(packet)] - tokens_high)
+            high = reach
+            if rel < reach and rel not in set_before and repeats[rel] == 1:
+                high = rel
+            if low > high:
+                self.hazard(packet.index, f"tag {tag} seq {packet.seq} cannot be sent")
+                high = low
+            kind = class_over(rel, low, high)
+            if kind is None:
+                self.hazard(packet.index, f"tag {tag} seq {packet.seq}: outcome depends on timing "
+                            f"(head advance {low} to {high})")
+                kind = window_class((rel - low) % SEQ_MOD)
+            if kind == BEHIND:
+                self.count(packet.link, ERR_BEHIND)
+                self.result.outcomes.append(Outcome(packet, "BEHIND"))
+                continue
+            if kind == WAIT:
+                self.hazard(packet.index, f"tag {tag} seq {packet.seq} waits outside the window, "
+                            "its retry limit is not bounded in time")
+                self.count(packet.link, ERR_RETRY)
+                self.result.outcomes.append(Outcome(packet, "RETRY"))
+                continue
+            self.write_packet(state, packet)
+            if rel in set_before:
+                self.count(packet.link, ERR_DUPLICATE)
+                self.result.outcomes.append(Outcome(packet, "DUPLICATE"))
+                continue
+            completed.add(rel)
+            sets += 1
+            self.result.outcomes.append(Outcome(packet, "COMPLETE"))
+
+        self.advance(state, set_before | completed, sets, flush)
+
+    def write_packet(self, state, packet):
+        desc = state.slot_fields()
+        for k in range(packet.length):
+            address = word_address(desc, packet.seq, k)
+            data = flit_data(packet.tag, packet.seq, packet.length, k)
+            self.result.writes += 1
+            self.result.digest = (self.result.digest + digest_term(address, data)) & WORD_MASK
+
+    def advance(self, state, done, sets, flush):
+        steps = 0
+        while steps in done:
+            steps += 1
+        bitmap = 0
+        for rel in done:
+            if rel > steps:
+                bitmap |= 1 << ((state.head + rel) % WINDOW)
+        state.head = (state.head + steps) % SEQ_MOD
+        state.bitmap = bitmap
+        state.created += steps
+        state.advances += steps
+        if sets == 0:
+            return
+        if flush and steps > 0:
+            state.due_low = state.due_high = 0
+        elif state.threshold <= 1 and steps > 0:
+            state.due_low = state.due_high = 0
+        else:
+            # An empty posting queue can post at any completion, and a threshold
+            # post carries whatever had piled up, so only bounds remain.
+            state.due_low = 0
+            state.due_high = state.due_high + steps
+            if state.threshold > 1:
+                state.due_high = min(state.due_high, state.threshold - 1)
+
+
+def run_case(records):
+    return Model().run(records)
+
+
+def expectation_comment(case_path):
+    return f"Generated by model/rxu_model.py from {os.path.basename(case_path)}, do not edit"
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the expectation file of an RXU case.")
+    parser.add_argument("case", help="case file (NAME.hex)")
+    parser.add_argument("-o", "--output", help="expectation file (default NAME.expect.hex beside the case)")
+    parser.add_argument("--allow-hazards", action="store_true",
+                        help="write the expectation even if the outcome can depend on timing")
+    args = parser.parse_args(argv)
+
+    try:
+        records = read_case(args.case)
+    except (OSError, CaseError) as error:
+        print(f"MODEL ERROR {error}", file=sys.stderr)
+        return 1
+    result = run_case(records)
+    for text in result.hazards:
+        print(f"MODEL HAZARD {text}", file=sys.stderr)
+    if result.hazards and not args.allow_hazards:
+        return 1
+
+    output = args.output
+    if output is None:
+        stem = args.case[:-4] if args.case.endswith(".hex") else args.case
+        output = stem + ".expect.hex"
+    write_hex_words(output, result.expectation(), 64, expectation_comment(args.case))
+    print(f"{output}: writes {result.writes} digest {result.digest:016x}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

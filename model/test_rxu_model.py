@@ -1,0 +1,423 @@
+"""Unit tests of the RXU reference model and the comparison script."""
+
+import contextlib
+import filecmp
+import io
+import os
+import sys
+import tempfile
+import unittest
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.abspath(os.path.join(HERE, ".."))
+CASES_DIR = os.path.join(ROOT, "tests", "cases")
+SCRATCH = os.path.join(ROOT, "build", "model")
+sys.path.insert(0, HERE)
+sys.path.insert(0, CASES_DIR)
+
+import compare  # noqa: E402
+import gen_cases  # noqa: E402
+import rxu_model as m  # noqa: E402
+from rxu_model import Desc, Disable, Drain, Packet  # noqa: E402
+
+CASE_NAMES = ("workload", "ooo", "conflict", "backpressure", "errors")
+
+
+def scratch_dir():
+    os.makedirs(SCRATCH, exist_ok=True)
+    return tempfile.TemporaryDirectory(dir=SCRATCH)
+
+
+def desc(tag, head=0, threshold=1, base=0, slots_log2=6, pitch_log2=5, stride=1, node=3):
+    return Desc(tag=tag, base=base, slots_log2=slots_log2, pitch_log2=pitch_log2, stride=stride,
+                node=node, threshold=threshold, head=head)
+
+
+def run(records):
+    for index, record in enumerate(records):
+        record.index = index
+    return m.run_case(records)
+
+
+def tag_word(result, tag):
+    return result.expectation()[2 + tag]
+
+
+def error(result, lane, kind):
+    return result.errors[lane][kind]
+
+
+class FlitFormat(unittest.TestCase):
+    def test_header_fields(self):
+        word = m.header(tag=0xA5, seq=0x1234, length=7)
+        self.assertEqual(word & 0xFF, 0xA5)
+        self.assertEqual((word >> 8) & 0xFFFF, 0x1234)
+        self.assertEqual((word >> 24) & 0x3F, 7)
+        self.assertEqual(word >> 30, (0x1234 << 18) | (0xA5 << 10) | 0x2A5)
+
+    def test_payload_words(self):
+        data = m.flit_data(tag=0x0C, seq=0xBEEF, length=9, k=3)
+        for w in range(8):
+            self.assertEqual((data >> (32 * w)) & 0xFFFFFFFF, (0xBEEF << 16) | (0x0C << 8) | (3 << 3) | w)
+        head = m.flit_data(tag=0x0C, seq=0xBEEF, length=9, k=0)
+        self.assertEqual(head & ((1 << 64) - 1), m.header(0x0C, 0xBEEF, 9))
+        self.assertEqual((head >> 64) & 0xFFFFFFFF, (0xBEEF << 16) | (0x0C << 8) | 2)
+
+    def test_address_wraps_the_scratchpad(self):
+        fields = desc(0, base=0x3FF0, slots_log2=6, pitch_log2=7, stride=4)
+        self.assertEqual(m.word_address(fields, seq=65, k=3), (0x3FF0 + 1 * 128 + 12) % (1 << 14))
+        self.assertEqual(m.word_address(fields, seq=1, k=3), m.word_address(fields, seq=65, k=3))
+
+    def test_digest_term(self):
+        data = (1 << 192) | (2 << 128) | (4 << 64) | 8
+        self.assertEqual(m.fold(data), 15)
+        self.assertEqual(m.digest_term(3, data), 15 ^ ((3 * 0x9E3779B97F4A7C15) % (1 << 64)))
+
+    def test_record_round_trip(self):
+        records = [desc(200, head=0xFFFE, threshold=64, base=0x3FFF, slots_log2=12, pitch_log2=13,
+                        stride=0x3FFF, node=127),
+                   Packet(link=3, tag=255, seq=0xFFFF, length=63, gap=0xFFFF, nocredit=1),
+                   Drain(), Disable(tag=9)]
+        decoded = [m.decode(m.encode(record), index) for index, record in enumerate(records)]
+        for index, (record, back) in enumerate(zip(records, decoded)):
+            record.index = index
+            self.assertEqual(record, back)
+        self.assertIsNone(m.decode(0, 4))
+        with self.assertRaises(m.CaseError):
+            m.encode(Packet(link=4, tag=0, seq=0, length=4))
+
+
+class Behaviour(unittest.TestCase):
+    def test_single_packet(self):
+        result = run([desc(4, head=10), Packet(link=1, tag=4, seq=10, length=5)])
+        self.assertEqual(result.writes, 5)
+        base = desc(4, head=10)
+        expected = sum(m.digest_term(m.word_address(base, 10, k), m.flit_data(4, 10, 5, k))
+                       for k in range(5)) % (1 << 64)
+        self.assertEqual(result.digest, expected)
+        self.assertEqual(tag_word(result, 4), (1 << 63) | (11 << 32) | 65)
+        self.assertEqual(result.hazards, [])
+
+    def test_digest_ignores_packet_order(self):
+        first = run([desc(4), Packet(0, 4, 0, 6), Packet(1, 4, 1, 9)])
+        second = run([desc(4), Packet(1, 4, 1, 9), Packet(0, 4, 0, 6)])
+        self.assertEqual(first.digest, second.digest)
+        self.assertEqual(first.expectation(), second.expectation())
+
+    def test_out_of_order_fills_gap(self):
+        records = [desc(4, head=0)]
+        records += [Packet(link=seq % 4, tag=4, seq=seq, length=4) for seq in (3, 1, 2, 0, 5)]
+        result = run(records)
+        self.assertEqual(result.hazards, [])
+        self.assertEqual((tag_word(result, 4) >> 32) & 0xFFFF, 4)
+        self.assertEqual(result.tags[4].bitmap, 1 << 5)
+        self.assertEqual(tag_word(result, 4) & 0xFFFFFFFF, 68)
+
+    def test_sequence_wraps(self):
+        records = [desc(4, head=0xFFFE)] + [Packet(0, 4, seq, 4) for seq in (0xFFFE, 0xFFFF, 0, 1)]
+        result = run(records)
+        self.assertEqual((tag_word(result, 4) >> 32) & 0xFFFF, 2)
+        self.assertEqual(result.hazards, [])
+
+    def test_illegal_lengths(self):
+        records = [desc(4)] + [Packet(link, 4, 0, length, nocredit=1)
+                               for link, length in zip((0, 1, 2, 3, 3), (0, 1, 3, 33, 63))]
+        result = run(records)
+        self.assertEqual([error(result, lane, m.ERR_LENGTH) for lane in range(4)], [1, 1, 1, 2])
+        self.assertEqual(result.writes, 0)
+        self.assertEqual((tag_word(result, 4) >> 32) & 0xFFFF, 0)
+        self.assertEqual(result.hazards, [])
+
+    def test_disabled_and_never_enabled(self):
+        records = [desc(4), Drain(), Disable(4), Packet(2, 4, 0, 4, nocredit=1), Packet(1, 9, 0, 4, nocredit=1)]
+        result = run(records)
+        self.assertEqual(error(result, 2, m.ERR_DISABLED), 1)
+        self.assertEqual(error(result, 1, m.ERR_DISABLED), 1)
+        self.assertEqual(tag_word(result, 9), 1 << 63)
+        self.assertEqual(result.writes, 0)
+        self.assertEqual(result.hazards, [])
+
+    def test_behind_after_drain(self):
+        records = [desc(4, head=100), Packet(0, 4, 100, 4), Packet(0, 4, 101, 4), Drain(),
+                   Packet(3, 4, 100, 4, nocredit=1), Packet(2, 4, 100 - 40000, 4, nocredit=1)]
+        result = run(records)
+        self.assertEqual(error(result, 3, m.ERR_BEHIND), 1)
+        # 40,000 behind is 25,536 ahead, which waits outside the window
+        self.assertEqual(error(result, 2, m.ERR_RETRY), 1)
+        self.assertTrue(any("waits outside the window" in text for text in result.hazards))
+
+    def test_duplicate_while_earlier_missing(self):
+        records = [desc(4, head=10), Packet(0, 4, 12, 4), Drain(), Packet(1, 4, 12, 4, nocredit=1), Drain(),
+                   Packet(2, 4, 10, 4), Packet(2, 4, 11, 4)]
+        result = run(records)
+        self.assertEqual(result.hazards, [])
+        self.assertEqual(error(result, 1, m.ERR_DUPLICATE), 1)
+        self.assertEqual(result.writes, 16)
+        self.assertEqual((tag_word(result, 4) >> 32) & 0xFFFF, 13)
+
+    def test_duplicate_racing_the_head_is_a_hazard(self):
+        records = [desc(4, head=10), Packet(0, 4, 12, 4), Drain(), Packet(1, 4, 12, 4, nocredit=1),
+                   Packet(2, 4, 10, 4), Packet(2, 4, 11, 4)]
+        result = run(records)
+        self.assertTrue(any("depends on timing" in text for text in result.hazards))
+
+    def test_same_sequence_twice_is_a_hazard(self):
+        result = run([desc(4), Packet(0, 4, 0, 4), Packet(1, 4, 0, 4, nocredit=1)])
+        self.assertTrue(any("sent twice" in text for text in result.hazards))
+
+    def test_reenable(self):
+        self.assertEqual(run([desc(4)]).tags[4].generation, 1)
+        records = [desc(4, head=5), Packet(0, 4, 5, 4), Drain(), Disable(4),
+                   desc(4, head=0x9000, base=0x200), Packet(0, 4, 0x9000, 4)]
+        result = run(records)
+        self.assertEqual(result.hazards, [])
+        self.assertEqual(result.tags[4].generation, 0)
+        self.assertEqual(tag_word(result, 4), (1 << 63) | (0x9001 << 32) | (128 + 2))
+
+    def test_enable_of_enabled_tag_is_rejected(self):
+        records = [desc(4, head=5), Drain(), desc(4, head=9, base=0x40)]
+        result = run(records)
+        self.assertEqual((tag_word(result, 4) >> 32) & 0xFFFF, 5)
+        self.assertEqual(result.tags[4].base, 0x40)
+        self.assertIn(("DESC_CTRL", 4, "REJECT"), result.register_log)
+        self.assertTrue(result.hazards)
+
+    def test_field_out_of_range_is_rejected(self):
+        result = run([desc(4, slots_log2=5, threshold=65)])
+        self.assertIn(("DESC_LOW", 4, "REJECT"), result.register_log)
+        self.assertIn(("DESC_HIGH", 4, "REJECT"), result.register_log)
+        self.assertEqual(result.tags[4].slots_log2, 6)
+        self.assertEqual(len(result.hazards), 2)
+
+    def test_ring_write_without_drain_is_a_hazard(self):
+        result = run([desc(4), Packet(0, 4, 0, 4), Disable(4)])
+        self.assertTrue(any("without a DRAIN" in text for text in result.hazards))
+        result = run([desc(4), Packet(0, 4, 0, 4), desc(5)])
+        self.assertTrue(any("without a DRAIN" in text for text in result.hazards))
+        self.assertEqual(run([desc(4), Packet(0, 4, 0, 4), Drain(), desc(5)]).hazards, [])
+
+    def test_window_edges(self):
+        result = run([desc(4, head=1000), Packet(0, 4, 1063, 4, nocredit=1)])
+        self.assertEqual(result.hazards, [])
+        self.assertEqual(result.writes, 4)
+        result = run([desc(4, head=1000), Packet(0, 4, 1064, 4, nocredit=1)])
+        self.assertEqual(error(result, 0, m.ERR_RETRY), 1)
+        self.assertTrue(any("waits outside the window" in text for text in result.hazards))
+        result = run([desc(4, head=1000), Packet(1, 4, 1000 + 32768, 4, nocredit=1)])
+        self.assertEqual(result.hazards, [])
+        self.assertEqual(error(result, 1, m.ERR_BEHIND), 1)
+        result = run([desc(4, head=1000), Packet(1, 4, 1000 + 32767, 4, nocredit=1)])
+        self.assertEqual(error(result, 1, m.ERR_RETRY), 1)
+
+    def test_enable_clears_bitmap(self):
+        records = [desc(4, head=10), Packet(0, 4, 12, 4), Drain(), Disable(4), desc(4, head=10),
+                   Packet(0, 4, 10, 4), Packet(0, 4, 11, 4)]
+        result = run(records)
+        self.assertEqual(result.hazards, [])
+        self.assertEqual((tag_word(result, 4) >> 32) & 0xFFFF, 12)
+        self.assertEqual(result.tags[4].bitmap, 0)
+
+    def test_counter_saturates(self):
+        model = m.Model()
+        model.result.errors[2][m.ERR_BEHIND] = m.COUNTER_MAX - 1
+        model.count(2, m.ERR_BEHIND)
+        model.count(2, m.ERR_BEHIND)
+        self.assertEqual(model.result.errors[2][m.ERR_BEHIND], m.COUNTER_MAX)
+
+
+class Credits(unittest.TestCase):
+    def test_long_single_link_run(self):
+        records = [desc(4, head=0xFF00, threshold=1)] + [Packet(1, 4, 0xFF00 + n, 4) for n in range(300)]
+        result = run(records)
+        self.assertEqual(result.hazards, [])
+        self.assertEqual(tag_word(result, 4), (1 << 63) | (((0xFF00 + 300) % 65536) << 32) | 364)
+
+    def test_spread_run_beyond_credits_is_a_hazard(self):
+        records = [desc(4)] + [Packet(n % 4, 4, n, 4) for n in range(65)]
+        result = run(records)
+        self.assertTrue(any("need credits" in text for text in result.hazards))
+
+    def test_spread_run_within_credits(self):
+        records = [desc(4)] + [Packet(n % 4, 4, 63 - n, 4) for n in range(64)]
+        result = run(records)
+        self.assertEqual(result.hazards, [])
+        self.assertEqual(tag_word(result, 4) & 0xFFFFFFFF, 128)
+
+    def test_threshold_without_flush_is_a_hazard(self):
+        records = [desc(4, threshold=16)] + [Packet(0, 4, n, 4) for n in range(20)]
+        result = run(records)
+        self.assertEqual(result.hazards, ["record 21: tag 4: credit total is between 69 and 84 depending on timing"])
+
+    def test_reenable_loses_unposted_credits(self):
+        records = [desc(4, threshold=16)] + [Packet(0, 4, n, 4) for n in range(20)]
+        records += [Drain(), Disable(4), desc(4, head=20, threshold=1), Packet(0, 4, 20, 4)]
+        result = run(records)
+        self.assertEqual(len(result.hazards), 1)
+        self.assertIn("credit total is between 134 and 149", result.hazards[0])
+
+    def test_threshold_with_flush(self):
+        records = [desc(4, threshold=16)] + [Packet(0, 4, n, 4) for n in range(20)]
+        records += [Drain(), Packet(0, 4, 20, 4)]
+        result = run(records)
+        self.assertEqual(result.hazards, [])
+        self.assertEqual(tag_word(result, 4) & 0xFFFFFFFF, 64 + 21)
+
+    def test_flush_needs_a_lone_packet(self):
+        records = [desc(4, threshold=16), desc(5)] + [Packet(0, 4, n, 4) for n in range(20)]
+        records += [Drain(), Packet(0, 4, 20, 4), Packet(1, 5, 0, 4)]
+        result = run(records)
+        self.assertTrue(any("tag 4: credit total" in text for text in result.hazards))
+
+    def test_threshold_needs_enough_tokens(self):
+        records = [desc(4, threshold=64)] + [Packet(0, 4, n, 4) for n in range(70)]
+        records += [Drain(), Packet(0, 4, 70, 4)]
+        result = run(records)
+        self.assertEqual(result.hazards, [])
+        self.assertEqual(tag_word(result, 4) & 0xFFFFFFFF, 64 + 71)
+
+        # a credit spent on a dropped packet leaves 63 tokens against threshold 64
+        records = [desc(4, head=100, threshold=64), Packet(0, 4, 50, 4), Drain()]
+        records += [Packet(0, 4, 100 + n, 4) for n in range(70)]
+        result = run(records)
+        self.assertEqual(error(result, 0, m.ERR_BEHIND), 1)
+        self.assertTrue(any("need credits" in text for text in result.hazards))
+
+
+class Comparison(unittest.TestCase):
+    def setUp(self):
+        records = [desc(4, head=10), Packet(0, 4, 10, 4), Packet(1, 4, 11, 7),
+                   Packet(2, 7, 0, 4, nocredit=1), Packet(3, 4, 0, 0, nocredit=1)]
+        self.words = run(records).expectation()
+        self.lines = self.log()
+
+    def log(self, measured=None):
+        return [line + "\n" for line in compare.bench_lines(self.words, measured)]
+
+    def check(self, lines, words=None, case="errors"):
+        return compare.compare(self.words if words is None else words, lines, case)
+
+    def test_matching_log_passes(self):
+        log = ["test errors, IN_FLIGHT 32, credit limit 128\n"] + self.lines + ["BENCH PASS\n"]
+        self.assertEqual(self.check(log), [])
+
+    def test_bench_difference_is_caught(self):
+        self.assertEqual(self.check(self.log({"tag 4 credits": 67})), ["tag 4 credits: bench 0x43 expected 0x42"])
+        self.assertEqual(self.check(self.log({"digest": 5})),
+                         [f"digest: bench 0x5 expected {self.words[1]:#x}"])
+        self.assertEqual(len(self.check(self.log({"lane 3 error 7": 1}))), 1)
+
+    def test_wrong_expectation_is_caught(self):
+        wrong = list(self.words)
+        wrong[2 + 4] += 1
+        problems = self.check(self.lines, wrong)
+        self.assertEqual(problems, ["tag 4 credits: the bench expected 0x42, the expectation file says 0x43",
+                                    "tag 4 credits: bench 0x42 expected 0x43"])
+
+    def test_wrong_expectation_fails_the_script(self):
+        wrong = list(self.words)
+        wrong[258 + 8 * 3 + m.ERR_LENGTH] = 0
+        with scratch_dir() as folder:
+            expect = os.path.join(folder, "errors.expect.hex")
+            log = os.path.join(folder, "bench.log")
+            m.write_hex_words(expect, wrong, 64, "unit test")
+            with open(log, "w") as handle:
+                handle.writelines(self.lines)
+            with contextlib.redirect_stdout(io.StringIO()) as output:
+                status = compare.main(["errors", log, "--expect", expect])
+            self.assertEqual(status, 1)
+            self.assertIn("lane 3 error 2", output.getvalue())
+            m.write_hex_words(expect, self.words, 64, "unit test")
+            with contextlib.redirect_stdout(io.StringIO()):
+                self.assertEqual(compare.main(["errors", log, "--expect", expect]), 0)
+
+    def test_missing_line_fails(self):
+        lines = [line for line in self.lines if "lane 2 counter 5:" not in line]
+        self.assertEqual(self.check(lines), ["lane 2 error 5: missing from the log"])
+        lines = [line for line in self.lines if not line.startswith("BENCH writes")]
+        self.assertEqual(self.check(lines), ["writes: missing from the log", "digest: missing from the log"])
+
+    def test_counter_seven_may_be_left_out(self):
+        lines = [line for line in self.lines if "counter 7:" not in line]
+        self.assertEqual(self.check(lines), [])
+
+    def test_unparsable_line_fails(self):
+        problems = self.check(self.lines + ["MODEL writes twelve digest 0\n"])
+        self.assertEqual(len(problems), 1)
+        self.assertIn("unparsable", problems[0])
+        problems = self.check([line.replace(", read head", " read head") for line in self.lines])
+        self.assertTrue(problems)
+
+    def test_repeated_line_fails(self):
+        self.assertTrue(any("printed twice" in text for text in self.check(self.lines + self.lines[2:3])))
+
+    def test_unchecked_tag_fails(self):
+        extra = "MODEL tag 100 head 0 credits 0, read head 0, credits sent 0\n"
+        self.assertEqual(self.check(self.lines + [extra]), ["tag 100 credits: not an item of the expectation",
+                                                            "tag 100 head: not an item of the expectation"])
+
+    def test_log_of_another_test_fails(self):
+        self.assertTrue(self.check(["test workload, IN_FLIGHT 32, credit limit 128\n"] + self.lines))
+
+    def test_empty_log_fails(self):
+        self.assertTrue(self.check([]))
+
+
+class CommittedCases(unittest.TestCase):
+    def test_cases_are_current(self):
+        with scratch_dir() as folder:
+            with contextlib.redirect_stdout(io.StringIO()):
+                self.assertEqual(gen_cases.main(["--out", folder]), 0)
+            for name in CASE_NAMES:
+                for suffix in (".hex", ".expect.hex"):
+                    committed = os.path.join(CASES_DIR, name + suffix)
+                    self.assertTrue(os.path.exists(committed), committed)
+                    self.assertTrue(filecmp.cmp(committed, os.path.join(folder, name + suffix), shallow=False),
+                                    f"{committed} differs from the generator's output")
+
+    def test_model_command_line(self):
+        with scratch_dir() as folder:
+            output = os.path.join(folder, "errors.expect.hex")
+            with contextlib.redirect_stdout(io.StringIO()):
+                status = m.main([os.path.join(CASES_DIR, "errors.hex"), "-o", output])
+            self.assertEqual(status, 0)
+            self.assertEqual(m.read_expectation(output), m.read_expectation(os.path.join(CASES_DIR, "errors.expect.hex")))
+
+    def test_files_start_with_a_comment(self):
+        for name in CASE_NAMES:
+            for suffix in (".hex", ".expect.hex"):
+                with open(os.path.join(CASES_DIR, name + suffix)) as handle:
+                    self.assertTrue(handle.readline().startswith("// Generated by"))
+
+    def test_case_sizes(self):
+        records = m.read_case(os.path.join(CASES_DIR, "workload.hex"))
+        packets = [r for r in records if isinstance(r, Packet)]
+        self.assertGreaterEqual(sum(p.length for p in packets), 20000)
+        self.assertEqual({p.gap for p in packets}, {0})
+        result = m.run_case(records)
+        for link in range(4):
+            tags = {p.tag for p in packets if p.link == link}
+            self.assertGreaterEqual(len(tags), 2)
+            for tag in tags:
+                fields = result.tags[tag]
+                self.assertEqual((fields.base % 4, fields.stride % 4, (1 << fields.pitch_log2) % 4), (link, 0, 0))
+                self.assertGreaterEqual(1 << fields.pitch_log2, 4 * 32)
+        errors = m.run_case(m.read_case(os.path.join(CASES_DIR, "errors.hex")))
+        kinds = {o.kind for o in errors.outcomes}
+        self.assertTrue({"LENGTH", "DISABLED", "BEHIND", "DUPLICATE"} <= kinds)
+        lengths = {o.packet.length for o in errors.outcomes if o.kind == "LENGTH"}
+        self.assertEqual(lengths, {0, 1, 3, 33, 63})
+
+    def test_bad_case_files_fail(self):
+        with scratch_dir() as folder:
+            path = os.path.join(folder, "bad.hex")
+            for body in ("// no end\n" + "02" + "0" * 30 + "\n", "zz\n", "05" + "0" * 30 + "\n"):
+                with open(path, "w") as handle:
+                    handle.write(body)
+                with self.assertRaises(m.CaseError):
+                    m.read_case(path)
+                with contextlib.redirect_stderr(io.StringIO()):
+                    self.assertEqual(m.main([path, "-o", os.path.join(folder, "bad.expect.hex")]), 1)
+
+
+if __name__ == "__main__":
+    unittest.main()
