@@ -31,8 +31,8 @@ Port                             Dir   Width   Clock      Use
 ``ring_out_frame``               out   96      ``clk_ring`` ring frame
 ``scan_en``                      in    1                  scan shift enable, 0 in functional mode
 ``test_mode``                    in    1                  test mode, 0 in functional mode
-``scan_in``                      in    96                 scan chain inputs
-``scan_out``                     out   96                 scan chain outputs
+``scan_in``                      in    108                scan chain inputs
+``scan_out``                     out   108                scan chain outputs
 ================================ ===== ======= ========== ==================================================
 
 Every synchronous input is sampled and every output launched on the rising edge of its clock. The budgets in the table below are counted from the mean clock arrival at the registers that the ports meet, which is the reference edge for the router, the scratchpad and the ring. The router and the scratchpad are timed against that edge, so the latency of RXU's own clock tree is not part of their budgets.
@@ -69,7 +69,7 @@ Link flow control
 
 Each link is credit based. The router sends a flit (``rtr<i>_valid`` high) only while it holds a credit, and each flit spends one. Each cycle in which ``rtr<i>_credit`` is high gives the router one credit. Both sides start from zero credits after a main reset. After the reset and the sweep (see Resets) the lane returns its initial credits, one per cycle.
 
-The lane keeps the router's outstanding credits (credits returned less flits received) at or below both the free staging flit slots and four times the free packet contexts plus the flits still due for the packet in progress. Four flits is the shortest legal packet, so every head flit that the router can send finds a free context. With ``IN_FLIGHT`` contexts and 512 staging flits the lane holds at most ``min(512, 4 * IN_FLIGHT)`` credits outstanding.
+The lane keeps the router's outstanding credits (credits returned less flits received) at or below both the free staging flit slots and four times the free packet contexts plus the flits still due for the packet in progress. Four flits is the shortest legal packet, so every head flit that the router can send finds a free context. After a reset, with every context and slot free, the lane returns ``min(512, 4 * IN_FLIGHT)`` credits. While a packet is in progress its flits still due come on top, so the router can hold up to ``4 * IN_FLIGHT + 62`` credits (never more than 512) right after the head flit of a 63-flit illegal packet, and up to ``4 * IN_FLIGHT + 27`` with legal packets.
 
 Packets on one link arrive whole and in order. After a main reset the router discards the rest of any packet that the reset cut, flits still on their way through the mesh included, and the first flit that it sends on each link is a head flit. The lane treats the first flit that it receives after a reset as a head flit.
 
@@ -114,7 +114,7 @@ bit ``seq mod 64`` already set              nothing changes                     
 otherwise                                   bit set, head advanced
 =========================================== =========================================== ==============
 
-While the bit at the head is set, the head advances by one and that bit clears, all in the same update, and each step adds one credit to the credits due. A credit message is then posted when the credits due reach the descriptor's threshold, or when the posting queue is empty. Credits due stay in the descriptor until a message carries them, so no credit is ever lost. When the posting queue is full the completion still takes effect, the credits due are kept and the descriptor is marked as having a post pending. Pending posts are sent as soon as the queue has room, in round-robin order of tags. So a stalled credit-message output never stops reception.
+While the bit at the head is set, the head advances by one and that bit clears, all in the same update, and each step adds one credit to the credits due. A credit message is then posted when the credits due reach the descriptor's threshold, or when the posting queue is empty. Credits due stay in the descriptor until a message carries them, so no credit is ever lost. When the posting queue is full the completion still takes effect and the credits due are kept. Whenever an update leaves credits due without posting them, below the threshold too, the descriptor is marked as having a post pending. Pending posts are sent, in round-robin order of tags, whenever the posting queue is empty. So a stalled credit-message output never stops reception, and the last credits of a stream are posted once the unit is quiet.
 
 Credit message
 --------------
@@ -215,7 +215,7 @@ ring reset alone                 the ring node returns to idle, an access in pro
 both                             as a main reset, and the ring node idle.
 ================================ ===========================================================================
 
-During a main reset and the sweep no lane returns a link credit, ``rtr_cmsg_valid`` and every ``spm<j>_valid`` stay low, and any flit that the router sends is discarded. In the first cycle after the sweep ``UNIT_STATUS`` reads 1 and the lanes start to return credits. The ring node's main side is ready in that cycle too, so an access that arrives then is served.
+A main reset takes effect at the second rising edge of ``clk`` after ``rst_n`` falls, so the outputs can still carry the transfers of the first cycle. From that edge, during the reset and the sweep, no lane returns a link credit, ``rtr_cmsg_valid`` and every ``spm<j>_valid`` stay low, and any flit that the router sends is discarded. In the first cycle after the sweep ``UNIT_STATUS`` reads 1 and the lanes start to return credits. The ring node's main side is ready in that cycle too, so an access that arrives then is served.
 
 Scratchpad port
 ---------------
@@ -321,7 +321,7 @@ Port                      Dir   Width Use
 ``cfg_rsp_status``        out   2
 ``cfg_rsp_data``          out   64
 ``scan_en``, ``test_mode`` in   1
-``scan_in``, ``scan_out`` in/out 16
+``scan_in``, ``scan_out`` in/out 20
 ========================= ===== ===== ======================================================
 
 The descriptor partition holds four credits for the top's credit-message buffer. The ring node sends a new request only after the response to the last one.

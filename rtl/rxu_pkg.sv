@@ -32,7 +32,7 @@ package rxu_pkg;
 `ifdef RXU_IN_FLIGHT
   localparam int LANE_IN_FLIGHT = `RXU_IN_FLIGHT;
 `else
-  localparam int LANE_IN_FLIGHT = 32;
+  localparam int LANE_IN_FLIGHT = 48;
 `endif
 
   // waiting packets
@@ -44,8 +44,8 @@ package rxu_pkg;
 
   // scan chains per level
   localparam int LANE_CHAINS = 16;
-  localparam int DESC_CHAINS = 16;
-  localparam int TOP_CHAINS = 16;
+  localparam int DESC_CHAINS = 20;
+  localparam int TOP_CHAINS = 24;
   localparam int ALL_CHAINS = 4 * LANE_CHAINS + DESC_CHAINS + TOP_CHAINS;
 
   // ring frame
