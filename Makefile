@@ -1,0 +1,139 @@
+# RXU build: synthesis and layout of every level
+LEVELS := rxu_lane rxu_desc rxu_top
+PARTITIONS := rxu_lane rxu_desc
+BUILD ?= build
+RTL_DIR ?= rtl
+RTL_FILES ?= $(RTL_DIR)/rxu_pkg.sv $(filter-out $(RTL_DIR)/rxu_pkg.sv,$(wildcard $(RTL_DIR)/*.sv))
+SDC_DIR ?= constraints
+PYTHON ?= python3
+
+.PHONY: all
+all: $(addprefix place-,$(LEVELS))
+
+include tools/tools.mk
+include $(wildcard mk/*.mk)
+
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+export FLOW_HOME
+SETTINGS = flow/settings/common.mk flow/settings/$$*.mk flow/settings.tcl
+STAGE_ENV = PYTHON=$(PYTHON) LEVEL=$* BUILD_DIR=$(BUILD)/$* BUILD_ROOT=$(BUILD) SDC=$(SDC_DIR)/$*.sdc
+TOP_VIEWS = $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition).lef)
+
+# Synthesis
+$(BUILD)/%/1_synth.v: $(RTL_FILES) $(SDC_DIR)/%.sdc tools/synth.tcl $(SETTINGS)
+	mkdir -p $(@D)
+	$(STAGE_ENV) RTL_DIR=$(RTL_DIR) RTL_FILES="$(RTL_FILES)" \
+	  $(SYNTH_RUN) $* $@ $(@D)/1_synth.stages $(@D)/1_synth.rpt $(SDC_DIR)/$*.sdc $(THREADS) > $(@D)/1_synth.log 2>&1
+	$(PYTHON) flow/cell_report.py --level $* $(@D)/1_synth.rpt > $(@D)/1_synth.cells || { cat $(@D)/1_synth.cells; rm $@; exit 1; }
+	cat $(@D)/1_synth.cells
+
+# Lane size against contexts in flight
+IN_FLIGHT_VALUES := 16 32 48
+.PHONY: cells-in-flight
+cells-in-flight: $(foreach n,$(IN_FLIGHT_VALUES),$(BUILD)/rxu_lane/in_flight_$(n)/1_synth.v)
+	@for n in $(IN_FLIGHT_VALUES); do printf 'IN_FLIGHT %s: ' $$n; grep '^cells' $(BUILD)/rxu_lane/in_flight_$$n/1_synth.cells; done
+
+$(BUILD)/rxu_lane/in_flight_%/1_synth.v: $(RTL_FILES) $(SDC_DIR)/rxu_lane.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	LEVEL=rxu_lane BUILD_DIR=$(@D) BUILD_ROOT=$(BUILD) SDC=$(SDC_DIR)/rxu_lane.sdc RTL_DIR=$(RTL_DIR) RTL_FILES="$(RTL_FILES)" \
+	  $(SYNTH_RUN) rxu_lane $@ $(@D)/1_synth.stages $(@D)/1_synth.rpt $(SDC_DIR)/rxu_lane.sdc $(THREADS) RXU_IN_FLIGHT=$* > $(@D)/1_synth.log 2>&1
+	$(PYTHON) flow/cell_report.py --level rxu_lane $(@D)/1_synth.rpt > $(@D)/1_synth.cells
+
+# Floorplan, macros and pins
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v flow/floorplan.tcl flow/macros.tcl flow/gen_pins.py flow/pins.map flow/load.tcl $(SETTINGS)
+	$(STAGE_ENV) NETLIST=$< $(PNR_RUN) -log $(@D)/2_floorplan.log flow/floorplan.tcl
+
+$(BUILD)/rxu_top/2_floorplan.odb: $(TOP_VIEWS)
+
+# Power grid
+$(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_floorplan.odb flow/pdn.tcl $(SETTINGS)
+	$(STAGE_ENV) INPUT_DB=$< $(PNR_RUN) -log $(@D)/3_pdn.log flow/pdn.tcl
+
+# Scan flops
+$(BUILD)/%/4_scan.odb: $(BUILD)/%/3_pdn.odb flow/scan_swap.tcl $(SETTINGS)
+	$(STAGE_ENV) INPUT_DB=$< $(PNR_RUN) -log $(@D)/4_scan.log flow/scan_swap.tcl
+
+# Global placement, chains, placement again
+$(BUILD)/%/5_1_place.odb: $(BUILD)/%/4_scan.odb flow/place.tcl $(SETTINGS)
+	$(STAGE_ENV) INPUT_DB=$< PLACE_STEP=first $(PNR_RUN) -log $(@D)/5_1_place.log flow/place.tcl
+
+$(BUILD)/%/5_2_stitch.odb: $(BUILD)/%/5_1_place.odb flow/stitch.tcl $(SETTINGS)
+	$(STAGE_ENV) INPUT_DB=$< $(PNR_RUN) -log $(@D)/5_2_stitch.log flow/stitch.tcl
+
+$(BUILD)/%/5_3_place.odb: $(BUILD)/%/5_2_stitch.odb flow/place.tcl $(SETTINGS)
+	$(STAGE_ENV) INPUT_DB=$< PLACE_STEP=final $(PNR_RUN) -log $(@D)/5_3_place.log flow/place.tcl
+
+# Checks of the placed level
+$(BUILD)/%/checks.rpt: $(BUILD)/%/5_3_place.odb flow/checks.tcl $(SETTINGS)
+	$(STAGE_ENV) INPUT_DB=$< REPORT=$@.tmp $(PNR_RUN) -log $(@D)/checks.log flow/checks.tcl
+	mv $@.tmp $@
+
+$(BUILD)/%/check_floorplan.rpt: $(BUILD)/%/5_3_place.odb scripts/check_floorplan.py flow/pins.map $(SETTINGS)
+	$(PYTHON) scripts/check_floorplan.py --level $* --def $(BUILD)/$*/5_3_place.def > $@.tmp
+	mv $@.tmp $@
+
+.PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix pdn-,$(LEVELS)) $(addprefix scan-,$(LEVELS)) $(addprefix place-,$(LEVELS))
+$(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/1_synth.v
+$(addprefix floorplan-,$(LEVELS)): floorplan-%: $(BUILD)/%/2_floorplan.odb
+$(addprefix pdn-,$(LEVELS)): pdn-%: $(BUILD)/%/3_pdn.odb
+$(addprefix scan-,$(LEVELS)): scan-%: $(BUILD)/%/4_scan.odb
+$(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/checks.rpt $(BUILD)/%/check_floorplan.rpt
+	@cat $(BUILD)/$*/checks.rpt $(BUILD)/$*/check_floorplan.rpt
+
+# Partition abstracts for the top
+define abstract_rule
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/5_3_place.odb flow/abstract.tcl
+	PYTHON=$(PYTHON) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BUILD_ROOT=$(BUILD) SDC=$(SDC_DIR)/$(1).sdc INPUT_DB=$$< PARTITION_VIEWS=1 \
+	  $$(PNR_RUN) -log $(BUILD)/$(1)/abstract.log flow/abstract.tcl
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call abstract_rule,$(partition))))
+
+# Checks of the flow shown failing on bad inputs
+.PHONY: test-flow
+test-flow: test-check-floorplan test-flow-checks
+
+# The floorplan check on a bad DEF and on bad settings
+.PHONY: test-check-floorplan
+test-check-floorplan: $(BUILD)/rxu_lane/5_3_place.odb
+	mkdir -p $(BUILD)/rxu_lane/tests
+	$(PYTHON) scripts/check_floorplan.py --level rxu_lane --def tests/cases/floorplan_bad.def > $(BUILD)/rxu_lane/tests/floorplan_bad_def.rpt; \
+	  test $$? -eq 1 || { cat $(BUILD)/rxu_lane/tests/floorplan_bad_def.rpt; echo "check_floorplan passed or could not judge a bad DEF"; exit 1; }
+	$(PYTHON) scripts/check_floorplan.py --level rxu_lane --def $(BUILD)/rxu_lane/5_3_place.def --override tests/cases/floorplan_bad.mk > $(BUILD)/rxu_lane/tests/floorplan_bad_settings.rpt; \
+	  test $$? -eq 1 || { cat $(BUILD)/rxu_lane/tests/floorplan_bad_settings.rpt; echo "check_floorplan passed or could not judge bad settings"; exit 1; }
+	@grep -H FAIL $(BUILD)/rxu_lane/tests/floorplan_bad_def.rpt $(BUILD)/rxu_lane/tests/floorplan_bad_settings.rpt
+
+# Each check of the flow shown failing once, on a copy of the placed lane with one fault
+FAULT_DIR = $(BUILD)/rxu_lane/tests
+FAULT_DB = $(BUILD)/rxu_lane/5_3_place.odb
+FLOW_FAULTS = unconstrained_endpoint empty_constraint illegal_macro unconnected_supply
+.PHONY: test-flow-checks
+test-flow-checks: $(foreach fault,$(FLOW_FAULTS),$(FAULT_DIR)/$(fault).rpt)
+	@for fault in $(FLOW_FAULTS); do grep -H FAIL $(FAULT_DIR)/$$fault.rpt; done
+
+$(FAULT_DIR)/%.odb: $(FAULT_DB) tests/cases/%.tcl tests/cases/save_fault.tcl
+	mkdir -p $(@D)
+	INPUT_DB=$< FAULT=tests/cases/$*.tcl OUTPUT_DB=$@ $(PNR_RUN) -log $(@D)/$*.plant.log tests/cases/save_fault.tcl
+
+$(FAULT_DIR)/empty_constraint.odb: $(FAULT_DB)
+	mkdir -p $(@D)
+	cp $< $@
+
+# The checks must fail, and the planted fault must be among the failures
+$(FAULT_DIR)/%.rpt: $(FAULT_DIR)/%.odb flow/checks.tcl
+	if PYTHON=$(PYTHON) LEVEL=rxu_lane BUILD_DIR=$(FAULT_DIR) BUILD_ROOT=$(BUILD) INPUT_DB=$< REPORT=$@.tmp \
+	  SDC=$(if $(filter empty_constraint,$*),tests/cases/empty_constraint.sdc,$(SDC_DIR)/rxu_lane.sdc) \
+	  $(PNR_RUN) -log $(@D)/$*.log flow/checks.tcl; then echo "$*: the checks passed a faulty design"; exit 1; fi
+	grep -q "^$(FAULT_CHECK_$*): FAIL" $@.tmp
+	mv $@.tmp $@
+
+FAULT_CHECK_unconstrained_endpoint = unconstrained_endpoints
+FAULT_CHECK_empty_constraint = empty_constraints
+FAULT_CHECK_illegal_macro = illegal_macros
+FAULT_CHECK_unconnected_supply = unconnected_supplies
+
+.PHONY: versions
+versions:
+	@$(TOOL_VERSIONS)

@@ -1,0 +1,24 @@
+# Synthesis
+MACRO_LIBS = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
+BLACK_BOXES =
+
+# Floorplan
+UTILIZATION = 52
+UTILIZATION_TOLERANCE = 2
+AREA_GROWTH = 1.14
+MACRO_LEFS = $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+MACRO_WEST = *u_static_low* *u_head0* *u_bitmap0*
+MACRO_EAST = *u_static_high* *u_head1* *u_bitmap1*
+MACRO_ORIENT_WEST = MY
+MACRO_ORIENT_EAST = R0
+
+# Routing
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M6
+CORRIDORS = 1
+
+# Power grid
+PDN_PIN_LAYER = M6
+
+# Scan
+SCAN_CHAINS = 20
