@@ -15,7 +15,7 @@ import settings as flow_settings  # noqa: E402
 UTILIZATION_TARGETS = {"rxu_lane": 54.0, "rxu_desc": 52.0}
 TOP_LAYERS = {"rxu_lane": "M6", "rxu_desc": "M6", "rxu_top": "M7"}
 CORRIDOR_SHARE = 1.0 / 3.0
-CHAINS = {"rxu_lane": 16, "rxu_desc": 16, "rxu_top": 16}
+CHAINS = {"rxu_lane": 16, "rxu_desc": 20, "rxu_top": 24}
 CHAIN_MAX_LENGTH = 400
 SECTIONS = {"COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "VIAS", "NONDEFAULTRULES",
             "REGIONS", "GROUPS", "PROPERTYDEFINITIONS", "SCANCHAINS", "FILLS", "STYLES"}
