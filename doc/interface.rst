@@ -138,6 +138,8 @@ An enable sets the descriptor's head from the ring write, clears its bitmap, fli
 
 A disable clears the enable at once. Packets already granted still complete and update the bitmap and head, and later packets for the descriptor are dropped and counted under ``DISABLED``.
 
+Two rules bind software and senders, since nothing at the descriptor can tell the packets apart. A sender never sends a sequence number again while an earlier copy of it may still be in flight, because a late copy granted in the window can overwrite the slot of the next lap. An enable after a disable loads the head with the sender's next sequence number, and the sender sends nothing more under the old enable, because a packet of the old stream that waits in a lane could otherwise land in the new window. The slot count must cover the 64-packet window plus the consumer's lag, since RXU does not protect slots that the consumer has not read yet.
+
 Ring
 ----
 

@@ -88,15 +88,15 @@ Credit posting
 
 A credit message is posted by the post stage in three cases:
 
-* a completion that advanced the head, when the credits due after the advance reach the threshold or the posting queue is empty,
+* a completion that takes effect, when credits are due and they reach the threshold or the posting queue is empty,
 * an enable, always,
 * a poll, when the tag has credits due.
 
-A post pushes the node, tag, count (all credits due) and new head into the posting queue and sets the credits due to 0. When the queue is full, the operation still takes effect, the credits due are kept and the tag's pending flag is set. A post clears the flag. A threshold of 0 or 1 posts at every advance. Credits due are 7 bits wide and saturate at 127, which only a sender that ignores its credits can reach.
+A post pushes the node, tag, count (all credits due) and new head into the posting queue and sets the credits due to 0. When the queue is full the operation still takes effect and the credits due are kept. Any operation that leaves credits due without posting them sets the tag's pending flag, also below the threshold, so that the last credits of a stream are never stranded. A post clears the flag. A threshold of 0 or 1 posts at every advance. Credits due are 7 bits wide and saturate at 127, which only a sender that ignores its credits can reach.
 
 The posting queue has four entries. A message leaves the queue for the ``cmsg_valid`` and ``cmsg_data`` output register when the partition holds one of its four credits for the top's buffer. Each ``cmsg_credit`` pulse returns one credit.
 
-The poller picks the next pending tag after the last one it served, round-robin over the 256 tags, and registers its pick. It offers a poll to the completion pipeline while the posting queue is not full and no other poll is in the pipeline. Because the pick is registered, it can be one cycle stale. A stale poll finds no credits due, clears the flag and changes nothing else.
+The poller picks the next pending tag after the last one it served, round-robin over the 256 tags, and registers its pick. It offers a poll to the completion pipeline while the posting queue is empty and no other poll is in the pipeline, so that polls never take a completion's slot while messages are flowing. Because the pick is registered, it can be one cycle stale. A stale poll finds no credits due, clears the flag and changes nothing else.
 
 Enable sequence
 ---------------
