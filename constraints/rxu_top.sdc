@@ -1,0 +1,111 @@
+# RXU top constraints (ps, fF)
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift flow}} {
+  error "rxu_top.sdc: unknown mode $mode"
+}
+set shift [expr {$mode eq "shift"}]
+
+# main clock
+create_clock -name clk -period [expr {$shift ? 10000.0 : 888.9}] [get_ports clk]
+
+# ring clock
+create_clock -name clk_ring -period [expr {$shift ? 10000.0 : 4000.0}] [get_ports clk_ring]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# test mode
+if {$mode eq "func"} {
+  # Functional mode holds the scan enable and the reset bypass of the synchronizers off.
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+} elseif {$shift} {
+  # Shift mode holds the scan enable and the reset bypass of the synchronizers on.
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set main_edge [at_mean_arrival clk]
+set ring_edge [at_mean_arrival clk_ring]
+
+# router links
+set link_inputs [get_ports {rtr?_flit[*] rtr?_valid}]
+set_input_delay {*}$main_edge -max 360 $link_inputs
+set_input_delay {*}$main_edge -min 0 $link_inputs
+set_output_delay {*}$main_edge -max 360 [get_ports rtr?_credit]
+set_output_delay {*}$main_edge -min 0 [get_ports rtr?_credit]
+
+# credit messages
+set_input_delay {*}$main_edge -max 360 [get_ports rtr_cmsg_ready]
+set_input_delay {*}$main_edge -min 0 [get_ports rtr_cmsg_ready]
+set cmsg_outputs [get_ports {rtr_cmsg_data[*] rtr_cmsg_valid}]
+set_output_delay {*}$main_edge -max 360 $cmsg_outputs
+set_output_delay {*}$main_edge -min 0 $cmsg_outputs
+
+# scratchpad
+set_input_delay {*}$main_edge -max 440 [get_ports spm*_ready]
+set_input_delay {*}$main_edge -min 0 [get_ports spm*_ready]
+set spm_outputs [get_ports {spm*_addr[*] spm*_data[*] spm*_valid}]
+set_output_delay {*}$main_edge -max 440 $spm_outputs
+set_output_delay {*}$main_edge -min 0 $spm_outputs
+
+# configuration ring
+set ring_inputs [get_ports {ring_in_valid ring_in_frame[*]}]
+set_input_delay {*}$ring_edge -max 1600 $ring_inputs
+set_input_delay {*}$ring_edge -min 0 $ring_inputs
+set ring_outputs [get_ports {ring_out_valid ring_out_frame[*]}]
+set_output_delay {*}$ring_edge -max 1600 $ring_outputs
+set_output_delay {*}$ring_edge -min 0 $ring_outputs
+
+# scan ports
+# A chain is clocked by clk or by clk_ring, and in shift mode both carry the tester's clock. Each scan port is
+# therefore timed against both clocks. The check on its own chain's clock is a full one, and the path on the other
+# clock is a crossing that keeps the crossing's bound below, which the 200 ps budget leaves room for.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+foreach edge [list $main_edge $ring_edge] {
+  set_input_delay {*}$edge -max 200 -add_delay $scan_inputs
+  set_input_delay {*}$edge -min 0 -add_delay $scan_inputs
+  set_output_delay {*}$edge -max 200 -add_delay $scan_outputs
+  set_output_delay {*}$edge -min 0 -add_delay $scan_outputs
+}
+if {$mode eq "flow"} {
+  # The flow leaves the test controls free, so that the scan enable tree is built and shift paths get hold repair.
+  set test_inputs [get_ports {scan_en test_mode}]
+  foreach edge [list $main_edge $ring_edge] {
+    set_input_delay {*}$edge -max 0 -add_delay $test_inputs
+    set_input_delay {*}$edge -min 0 -add_delay $test_inputs
+  }
+}
+
+# resets
+# Both resets are asserted at any time and released through two-stage synchronizers, so they keep only a bound of
+# one main cycle to the synchronizers and, in test mode, to the registers that they reset.
+set reset_inputs [get_ports {rst_n rst_ring_n}]
+set_max_delay 888.9 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+
+# ring crossing
+# The ring node hands requests to clk and responses back by a four-phase handshake with two-stage synchronizers, and
+# holds the data stable while the request is up. Paths between the two clocks therefore keep only a bound of one main
+# cycle, which limits the skew of the held data against the synchronized request.
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk]
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_ring]
