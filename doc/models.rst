@@ -1,0 +1,190 @@
+Protocol models
+===============
+
+RXU's sequence, window and credit rules are checked in two small Murphi models before the protocol RTL is trusted. The message model follows packets, grants, completions, credit messages and ring writes between a sender, one descriptor and two lanes. The pipeline model follows the descriptor partition's completion and allocation pipelines cycle by cycle. Both are explicit-state models run by rumur, at the smallest size at which requests collide.
+
+``make model`` builds and runs both (rumur's C output compiled with ``-O2 -mcx16``, four threads, five minutes per model) and fails on any error, time-out, crash or missing tool. It prints the states and time of each run. It runs outside CI. ``make model MURPHI_BREAK=name`` runs a broken variant instead, in every model that has it, and is expected to fail with a counterexample. The variants are selected through the ``BREAK`` constant of each model, so the checked model and its broken variants are one file.
+
+Both models post credits by the rule of the specification's section on completion, head and credits, which the RTL's post stage implements:
+
+* an accepted completion posts when credits are due and they reach the threshold or the posting queue is empty,
+* an enable always posts,
+* a poll posts whatever is due,
+* any operation that leaves credits due without posting them sets the tag's pending flag, also below the threshold, and a post clears it,
+* the poller offers a poll only while the posting queue is empty and no other poll is in the pipeline.
+
+Message model
+-------------
+
+The message model (``model/murphi/messages.m``) contains one sender, one descriptor with a window of four and four slots, two lanes and a posting queue shared with the other tags. Each rule is one message or one step of one unit.
+
+* The sender sends a packet on either lane while it holds a credit, and can send one late copy of a packet that the head has already passed.
+* Each lane allocates its packet against the descriptor's head, writes its two words to the slot and then reports the completion. The completion carries the generation of the grant.
+* The descriptor applies the completion outcomes of the specification (stale, window, duplicate, accepted), advances the head over completed slots, adds the credits due and posts them. It keeps an open-grant count per generation.
+* The posting queue holds two messages. The output can stall for any time, which is modelled by the router taking a message whenever it chooses. Other tags can fill the queue.
+* A poll is one atomic step, taken only when the descriptor's pending flag is set and the queue is empty.
+* Software disables and enables the descriptor over the ring. The enable disables the tag at once, waits for the old generation's open grants to drain and then runs. A ring reset loses the response and software repeats the write. While the main side still holds the first access the node answers ``BUSY``, and an enable of an enabled descriptor is rejected.
+
+The sender follows the two software rules of the specification. It never sends a sequence number again while an earlier copy may be in flight, and an enable loads the head with the sender's next sequence number after the sender has stopped sending under the old enable. The sender then restarts with no credits and takes the 64 initial credits (four here) from the enable's own credit message.
+
+============================== =========== =============================================
+Size                           Model       Real design
+============================== =========== =============================================
+window and slots               4           64, and 64 to 4096 slots
+sequence numbers               modulo 8    modulo 2^16
+lanes                          2           4
+packets staged per lane        1           up to ``IN_FLIGHT``
+words per packet               2           4 to 32
+posting queue                  2           4 entries
+credit threshold               2           0 to 64
+enables, disables, ring resets 3, 2, 1     unbounded
+late copies of a packet        1           unbounded
+============================== =========== =============================================
+
+The properties are checked in every reachable state.
+
+* Ownership: no slot is written by two packets of one lap, no slot is written by a grant of an older enable, and a copy of a consumed packet never writes a slot that the next lap has already written.
+* Data: an accepted completion finds its slot holding its own packet in every word, and the head passes only slots that hold their packet.
+* Order: the head advances only over completed slots, and the bit at the head is never left set.
+* Credits: sender credits, packets sent and not yet passed by the head, credits due and credits queued add up to the window while the descriptor is enabled. The sender never holds more than the window, and an enable runs at most once for one ring write.
+* Messages: a completion before the last word, a completion without an open grant, or a push into a full posting queue is an error.
+* Drain: from every reachable state in which the sender and software have stopped, a state is reachable in which the lanes and the posting queue are empty, no post is pending, the ring is idle and the sender holds every credit (a rumur liveness property).
+
+Left out of the message model: the retry path (with sequence numbers modulo 8 a conforming sender never reaches the wait region, so the ``RETRY`` outcome is never exercised), illegal lengths, main resets, the lane's context and link-credit accounting, several packets staged in one lane, threshold values other than two, and the delay between a poll's offer and its post. Allocation is one atomic step, so the lag of head copy 1 is left to the pipeline model.
+
+Sequence numbers wrap at 8 in the model, so a copy left unallocated in a lane while the head moves on four places would turn from behind to ahead. At the real size that takes 32,704 head advances with the packet still unallocated, so the model discards such states with an ``assume`` rather than checking them.
+
+Pipeline model
+--------------
+
+The pipeline model (``model/murphi/pipeline.m``) has one rule, the clock. Its parameters are the cycle's inputs: the arbiter's pick (idle, the tracked grant, a completion at the head of either tag, the enable or a poll), an allocation request, the credit-message output taking a message, and the ring enable. Every table and flop is a state variable: the bitmap table, head copies 0 and 1 (head and credits due), the generation, enable and pending flags, the open grants and the posting queue. Fields of an idle stage register are undefined, so they add no states.
+
+The stages follow the completion pipeline in ``rxu_desc_cpl``, with its forwarding table.
+
+===== ============ ==========================================================================================
+Cycle Stage        Work
+===== ============ ==========================================================================================
+0     dispatch     arbiter pick, bitmap and head copy 0 reads issued
+1     read         read data, bitmap and head forwarded from the post and held stages, credits from the held stage, generation compared
+2     update       bitmap and head forwarded from the post stage, credits from the held stage, bit set and head advanced
+3     post         credits forwarded from the held stage, credits added, post decision and pending flag, bitmap and both head copies written
+4     held         the written update, kept for forwarding
+5                  generation flipped and the tag enabled, for an enable
+===== ============ ==========================================================================================
+
+Allocation reads head copy 1 and checks the window one cycle later, against the enable flag and with the generation flop. The open-grant count of a completion is released in its read stage, and an enable is dispatched only when its tag has no open grant and no completion in the read stage. A poll is offered only while the posting queue is empty and no poll is in any stage, the held stage included.
+
+The model was cut to finish in well under five minutes. Tag 0 carries all of the traffic: allocation, the tracked grant, completions at its head, the enable and polls. Tag 1 stands for the other tags. It has at most two completions at its head in a run, and polls, which is enough for the sequences X, Y, X and Y, X, Y on consecutive cycles and for tag 1 to fill the posting queue in front of tag 0.
+
+======================= =========== ==============
+Size                    Model       Real design
+======================= =========== ==============
+tags                    2           256
+window (bitmap bits)    2           64
+sequence numbers        modulo 4    modulo 2^16
+tracked grants          1           per lane contexts
+posting queue           1 message   4 entries
+credit threshold        2           0 to 64
+enables (tag 0)         1           unbounded
+completions of tag 1    2           unbounded
+======================= =========== ==============
+
+Besides the tracked grant, the arbiter can pick a completion at the head of either tag while the sender holds a credit for it, so the sequences X, X and X, Y, X reach the pipeline on consecutive cycles. Allocation requests are for the head or one behind it, and the grant made on a lagging head copy then completes as a ``WINDOW`` completion.
+
+The properties are the following.
+
+* No update is lost: a reference applies every operation at once in dispatch order, and whenever no operation of a tag is in the pipeline its bitmap, head, generation and enable count equal the reference, and its credits due equal the credits that the reference generated under the current enable and that no post has carried.
+* Both head copies agree whenever no operation of the tag is in the pipeline.
+* A grant uses the reference head of the current cycle or of one of the four cycles before it, and never a head of the previous enable.
+* A completion granted under an older enable never sets a bit.
+* Quiet: from every reachable state the pipeline can empty, with no enable waiting, no post pending, no credits due and an empty posting queue (a rumur liveness property).
+
+Left out of the pipeline model:
+
+* allocation, grants and enables of tag 1, and more than two completions of tag 1,
+* completions out of order (only the tracked grant can complete away from the head),
+* a second enable of tag 0, so the generation coming round again is checked in the message model only,
+* plain disables, ring reads (``DESC_CTRL`` and ``DESC_BITMAP``) and the static SRAM cycle taken by a ring access,
+* the lanes, the scratchpad and the error counters,
+* the threshold from the high static word (fixed at 2) and the saturation of credits due at 127,
+* the round-robin order of the arbiter and of the poller (every pick is free),
+* the top's credit handshake, which is one free choice per cycle of the output taking a message,
+* the main reset and the sweep.
+
+The poller's pick is registered in the RTL, so a poll can be offered for a tag whose flag was cleared one cycle earlier. The model allows a poll for every tag whose flag is set, and for the tag of the held stage, which covers that stale pick. The model's sender is held to its credits only roughly, so credits due are bounded by the model at two windows. Late grants that the head passes by more than the sequence space are discarded, as in the message model.
+
+Results
+-------
+
+Runs of ``make model`` on the project's machine with rumur 2025.02.02 (Debian package), four threads, on the files as they stand.
+
+=========================== ============ ================ ======= =========================================
+Run                         Model        States           Time    Result
+=========================== ============ ================ ======= =========================================
+``make model``              messages     7,768,464        118 s   no error
+``make model``              pipeline     938,124          98 s    no error
+=========================== ============ ================ ======= =========================================
+
+The cut was made in steps, each run on four threads unless noted. The runs before the last one were made on intermediate versions of the pipeline model and are not repeatable from the files as they stand.
+
+=============================================================== ================ ======= ===============================================
+Pipeline model                                                  States           Time    Result
+=============================================================== ================ ======= ===============================================
+before the cut (both tags allocate and enable)                  over 12 million  300 s   time-out, 1 million states still queued
+tag 1 without allocation or enable, credits as one difference   2,770,000        53 s    search complete, quiet proof stopped by hand
+                                                                                         after about three minutes, 2.3 million states
+                                                                                         still unproved
+and at most one completion of tag 1 (two threads)               312,076          33 s    no error
+and at most two completions of tag 1 (two threads)              938,480          119 s   no error
+final model (grant check per enable, quiet with no credits due) 938,124          98 s    no error
+=============================================================== ================ ======= ===============================================
+
+We kept two completions of tag 1, so that Y, X, Y is reached as well as X, Y, X. In the final run the search takes 18 s, and the rest is rumur's proof of the quiet property, which runs on one thread and must prove almost every state (934,298 of them), because quiet states are rare.
+
+Each broken variant was run with ``make model MURPHI_BREAK=name`` on the same files, and every one failed with a counterexample, as it must. The trace length counts the start state and every rule fired. With four threads the counterexample found differs from run to run, so the trace lengths vary by a few steps between runs, as do the states of the failures found early in the search. The pipeline's ``threshold`` variant needs 205 s, because its failure is only known at the end of the quiet proof, which leaves less margin under the five-minute limit than the checked model has.
+
+=================== ========= ============================================ =========== ============ ======= ==========================================
+Variant             Model     Broken rule                                  Trace       States       Time    Failure
+=================== ========= ============================================ =========== ============ ======= ==========================================
+``reject``          messages  an enable of an enabled descriptor runs      9 steps     659          <1 s    enable ran twice for one ring write
+``open_grant``      messages  the enable does not wait for open grants     24 steps    10,844       <1 s    slot written by an old grant after a re-enable
+``open_grant``      pipeline  the enable does not wait for open grants     8 steps     33,069       <1 s    no update lost
+``threshold``       messages  pending flag only at the threshold           60 steps    7,557,616    97 s    drain (liveness)
+``threshold``       pipeline  pending flag only for a wanted post that     14 steps    1,325,428    205 s   quiet (liveness)
+                              finds the queue full
+``pending``         messages  no pending flag                              67 steps    7,557,616    116 s   drain (liveness)
+``resend``          messages  a copy of a packet still in flight           22 steps    891          <1 s    packet of a finished lap overwrites the next lap
+``forwarding``      pipeline  no forwarding                                7 steps     598          <1 s    no update lost
+``late_forwarding`` pipeline  no forwarding from the held stage            8 steps     628          <1 s    no update lost
+``early_enable``    pipeline  the enable takes effect in its write cycle   7 steps     294          <1 s    allocation uses a head older than four
+                                                                                                                cycles or of the previous enable
+=================== ========= ============================================ =========== ============ ======= ==========================================
+
+Counterexamples and decisions
+-----------------------------
+
+The checked models contain the decisions below. Each came from a counterexample, and the broken variant that shows it is kept.
+
+**Posting below the threshold.** With the post rule as first written, a completion whose credits due stay below the threshold while the posting queue holds another message posts nothing and sets no pending flag. If the sender then stops, those credits are never posted (``threshold`` variant, a state from which the system cannot drain). The specification and the RTL now set the pending flag for any credits left due, and a poll posts them once the queue is empty. Both models follow that rule, and the ``pending`` variant shows that the flag cannot be dropped altogether.
+
+**A copy of a packet in flight.** A second copy of a packet, sent on another link while the first is still in flight, can be granted inside the window. If its words wait at a busy scratchpad port while the first copy completes, the head advances, the credit goes back and the packet of the next lap is written to the same slot, and the late word of the copy then overwrites the new packet (``resend`` variant). No check at the descriptor can see this, because the copy's completion only arrives afterwards. The specification therefore forbids a sender to send a sequence number again while an earlier copy may still be in flight, and the model's sender sends only late copies of packets that the head has already passed, which are dropped as ``BEHIND``.
+
+**Re-enable with the old packets behind.** The enable's head is the sender's next sequence number. An old packet still staged in a lane is then behind the new head and is dropped, and a granted one is held off by the open-grant wait. With an arbitrary head an old packet that is still unallocated can land inside the new window and is indistinguishable from a new one, which is why the specification requires this head.
+
+**Enable one cycle after its write.** If the enable flag and the generation were set at the end of the enable's post stage, an allocation that read head copy 1 in that same cycle would see the tag enabled in the next cycle, but with the head of the previous enable. It would then grant a packet of the old stream in the new buffer (``early_enable`` variant). The RTL sets the flags one cycle later. The model's lag check first accepted any head of the last four cycles, so this variant could not fail. It now accepts only heads of the current enable, and the variant fails.
+
+**Scale.** In both models a packet left unallocated, or a late grant left open, while the head moved on came back into the window, because sequence numbers wrap at 8 and 4. At the real size this needs more than 32,000 head advances, so both models discard such states with an ``assume`` and say so in the source.
+
+Testbench cases
+---------------
+
+Each counterexample becomes one case of the testbench, with the variant that it came from in parentheses.
+
+1. Threshold 16, ``rtr_cmsg_ready`` held low until the posting queue is full, and the sender stops with credits below the threshold still due. Once ready returns and the queue has emptied, every credit must be posted, and the counts must add up to 64 plus the head advances (``threshold``, ``pending``).
+2. A stream of credit messages from other tags that keeps the posting queue from emptying while one tag has a post pending. No poll may be dispatched until the queue is empty, and the pending tag must then be posted.
+3. A packet granted and held at a port that is not ready, then the tag disabled and re-enabled twice. Nothing of the old packet may be written after the first enable, no bit may change, and its completion counts under ``STALE`` (``open_grant``).
+4. A ring reset while an enable waits for open grants, then the same write repeated. The repeat gets ``BUSY`` until the first access ends and ``REJECT`` after it, ``LAST_ACCESS`` shows the enable, and the 64 initial credits are posted once (``reject``).
+5. An allocation request for the tag whose head copy 1 read falls in the enable's post-stage cycle. It must be dropped as ``DISABLED`` (``early_enable``).
+6. Completions of one tag on consecutive cycles, three cycles apart, and X, Y, X with a second tag. Bitmap, head and credits must match the reference model (``forwarding``, ``late_forwarding``).
+7. A late copy of a packet that the head has passed, counted under ``BEHIND``, and a copy granted on the lagging head copy 1, counted under ``WINDOW``. Nothing else may change.
+8. A copy of a packet in flight sent on another link with a port held not ready. The scoreboard must flag the overwrite of the next lap as a breach of the sender rule (``resend``).
