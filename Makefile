@@ -137,3 +137,10 @@ FAULT_CHECK_unconnected_supply = unconnected_supplies
 .PHONY: versions
 versions:
 	@$(TOOL_VERSIONS)
+
+# Layout picture of the placed top
+PICTURE_LEVEL ?= rxu_top
+PICTURE_STAGE ?= 5_3_place
+doc/layout.png: $(BUILD)/$(PICTURE_LEVEL)/$(PICTURE_STAGE).odb flow/picture.tcl
+	LEVEL=$(PICTURE_LEVEL) BUILD_DIR=$(BUILD)/$(PICTURE_LEVEL) BUILD_ROOT=$(BUILD) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(PICTURE_LEVEL)/$(PICTURE_STAGE).def \
+	  PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$(PICTURE_LEVEL)/picture.log 2>&1

@@ -92,6 +92,9 @@ if {$mode eq "flow"} {
     set_input_delay {*}$edge -max 0 -add_delay $test_inputs
     set_input_delay {*}$edge -min 0 -add_delay $test_inputs
   }
+  # The test controls switch only in shift mode, whose clocks run at 10 ns, and hold still in functional mode, so the
+  # flow times their long wires across the die to the shift period rather than to the main clock's.
+  set_max_delay 10000 -from $test_inputs
 }
 
 # resets
