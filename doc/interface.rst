@@ -8,32 +8,32 @@ Top ports
 
 ``<i>`` is the link (0 north, 1 east, 2 south, 3 west of the router) and ``<j>`` the scratchpad bank. Directions are seen from RXU.
 
-================================ ===== ======= ========== ==================================================
-Port                             Dir   Width   Clock      Use
-================================ ===== ======= ========== ==================================================
-``clk``                          in    1                  main clock, 1.125 GHz
-``rst_n``                        in    1       async      main reset, active low
-``clk_ring``                     in    1                  configuration ring clock, 250 MHz
-``rst_ring_n``                   in    1       async      ring reset, active low
-``rtr<i>_flit``                  in    256     ``clk``    link flit
-``rtr<i>_valid``                 in    1       ``clk``    flit valid
-``rtr<i>_credit``                out   1       ``clk``    one link credit returned to the router
-``rtr_cmsg_data``                out   64      ``clk``    credit message
-``rtr_cmsg_valid``               out   1       ``clk``    credit message valid
-``rtr_cmsg_ready``               in    1       ``clk``    router takes the credit message
-``spm<j>_addr``                  out   12      ``clk``    word address within bank ``j``
-``spm<j>_data``                  out   256     ``clk``    write data
-``spm<j>_valid``                 out   1       ``clk``    write request
-``spm<j>_ready``                 in    1       ``clk``    scratchpad takes the write
+================================ ===== ======= ============ ==================================================
+Port                             Dir   Width   Clock        Use
+================================ ===== ======= ============ ==================================================
+``clk``                          in    1                    main clock, 1.125 GHz
+``rst_n``                        in    1       async        main reset, active low
+``clk_ring``                     in    1                    configuration ring clock, 250 MHz
+``rst_ring_n``                   in    1       async        ring reset, active low
+``rtr<i>_flit``                  in    256     ``clk``      link flit
+``rtr<i>_valid``                 in    1       ``clk``      flit valid
+``rtr<i>_credit``                out   1       ``clk``      one link credit returned to the router
+``rtr_cmsg_data``                out   64      ``clk``      credit message
+``rtr_cmsg_valid``               out   1       ``clk``      credit message valid
+``rtr_cmsg_ready``               in    1       ``clk``      router takes the credit message
+``spm<j>_addr``                  out   12      ``clk``      word address within bank ``j``
+``spm<j>_data``                  out   256     ``clk``      write data
+``spm<j>_valid``                 out   1       ``clk``      write request
+``spm<j>_ready``                 in    1       ``clk``      scratchpad takes the write
 ``ring_in_valid``                in    1       ``clk_ring`` ring frame valid, from the previous node
 ``ring_in_frame``                in    96      ``clk_ring`` ring frame
 ``ring_out_valid``               out   1       ``clk_ring`` ring frame valid, to the next node
 ``ring_out_frame``               out   96      ``clk_ring`` ring frame
-``scan_en``                      in    1                  scan shift enable, 0 in functional mode
-``test_mode``                    in    1                  test mode, 0 in functional mode
-``scan_in``                      in    108                scan chain inputs
-``scan_out``                     out   108                scan chain outputs
-================================ ===== ======= ========== ==================================================
+``scan_en``                      in    1                    scan shift enable, 0 in functional mode
+``test_mode``                    in    1                    test mode, 0 in functional mode
+``scan_in``                      in    108                  scan chain inputs
+``scan_out``                     out   108                  scan chain outputs
+================================ ===== ======= ============ ==================================================
 
 Every synchronous input is sampled and every output launched on the rising edge of its clock. The budgets in the table below are counted from the mean clock arrival at the registers that the ports meet, which is the reference edge for the router, the scratchpad and the ring. The router and the scratchpad are timed against that edge, so the latency of RXU's own clock tree is not part of their budgets.
 
@@ -246,41 +246,41 @@ Every partition port is registered inside the partition next to its pin, scan an
 Lane (``rxu_lane``)
 ~~~~~~~~~~~~~~~~~~~
 
-========================= ===== ===== ======================================================
-Port                      Dir   Width Use
-========================= ===== ===== ======================================================
-``clk``, ``rst_n``        in    1     clock and synchronous reset
-``link_flit``             in    256   from ``rtr<i>_flit``
-``link_valid``            in    1     from ``rtr<i>_valid``
-``link_credit``           out   1     to ``rtr<i>_credit``
-``alloc_ready``           in    1     descriptor partition out of reset and past the sweep
-``alloc_req_valid``       out   1     allocation request
-``alloc_req_tag``         out   8
-``alloc_req_seq``         out   16
-``alloc_req_ctx``         out   6     context number
-``alloc_req_last``        out   1     the packet's last request before the retry limit
-``alloc_err_len``         out   1     a packet dropped for its length
-``alloc_gnt_valid``       in    1     grant
-``alloc_gnt_ctx``         in    6
-``alloc_gnt_kind``        in    2     0 granted, 1 wait, 2 drop
-``alloc_gnt_addr``        in    14    word address of flit 0
-``alloc_gnt_stride``      in    14
-``alloc_gnt_gen``         in    1
-``done_valid``            out   1     completion
-``done_tag``              out   8
-``done_seq``              out   16
-``done_gen``              out   1
-``done_credit``           in    1     a completion queue entry freed
-``xbar_valid``            out   1     one word for the crossbar
-``xbar_addr``             out   14
-``xbar_data``             out   256
-``xbar_ctx``              out   6
-``xbar_credit``           in    1     an entry of the lane's FIFO in the top freed
-``xbar_acc_valid``        in    4     bit ``j``: bank ``j`` took a word of this lane
-``xbar_acc_ctx``          in    24    bits ``6j+5:6j``: the context of that word
-``scan_en``, ``test_mode`` in   1
-``scan_in``, ``scan_out`` in/out 16
-========================= ===== ===== ======================================================
+=========================== ====== ===== ======================================================
+Port                        Dir    Width Use
+=========================== ====== ===== ======================================================
+``clk``, ``rst_n``          in     1     clock and synchronous reset
+``link_flit``               in     256   from ``rtr<i>_flit``
+``link_valid``              in     1     from ``rtr<i>_valid``
+``link_credit``             out    1     to ``rtr<i>_credit``
+``alloc_ready``             in     1     descriptor partition out of reset and past the sweep
+``alloc_req_valid``         out    1     allocation request
+``alloc_req_tag``           out    8
+``alloc_req_seq``           out    16
+``alloc_req_ctx``           out    6     context number
+``alloc_req_last``          out    1     the packet's last request before the retry limit
+``alloc_err_len``           out    1     a packet dropped for its length
+``alloc_gnt_valid``         in     1     grant
+``alloc_gnt_ctx``           in     6
+``alloc_gnt_kind``          in     2     0 granted, 1 wait, 2 drop
+``alloc_gnt_addr``          in     14    word address of flit 0
+``alloc_gnt_stride``        in     14
+``alloc_gnt_gen``           in     1
+``done_valid``              out    1     completion
+``done_tag``                out    8
+``done_seq``                out    16
+``done_gen``                out    1
+``done_credit``             in     1     a completion queue entry freed
+``xbar_valid``              out    1     one word for the crossbar
+``xbar_addr``               out    14
+``xbar_data``               out    256
+``xbar_ctx``                out    6
+``xbar_credit``             in     1     an entry of the lane's FIFO in the top freed
+``xbar_acc_valid``          in     4     bit ``j``: bank ``j`` took a word of this lane
+``xbar_acc_ctx``            in     24    bits ``6j+5:6j``: the context of that word
+``scan_en``, ``test_mode``  in     1
+``scan_in``, ``scan_out``   in/out 16
+=========================== ====== ===== ======================================================
 
 A lane has at most four allocation requests without a grant, and at most four completions that the descriptor partition has not freed. It holds four credits for its FIFO in the top.
 
@@ -289,41 +289,41 @@ Descriptor partition (``rxu_desc``)
 
 The lane ports are gathered into vectors, lane ``l`` at the ``l``-th field.
 
-========================= ===== ===== ======================================================
-Port                      Dir   Width Use
-========================= ===== ===== ======================================================
-``clk``, ``rst_n``        in    1
-``alloc_ready``           out   1     out of reset and past the sweep
-``alloc_req_valid``       in    4
-``alloc_req_tag``         in    32
-``alloc_req_seq``         in    64
-``alloc_req_ctx``         in    24
-``alloc_req_last``        in    4
-``alloc_err_len``         in    4
-``alloc_gnt_valid``       out   4
-``alloc_gnt_ctx``         out   24
-``alloc_gnt_kind``        out   8
-``alloc_gnt_addr``        out   56
-``alloc_gnt_stride``      out   56
-``alloc_gnt_gen``         out   4
-``done_valid``            in    4
-``done_tag``              in    32
-``done_seq``              in    64
-``done_gen``              in    4
-``done_credit``           out   4
-``cmsg_valid``            out   1     credit message to the top's output
-``cmsg_data``             out   64
-``cmsg_credit``           in    1     an entry of the top's credit-message buffer freed
-``cfg_ready``             out   1     ready for ring accesses
-``cfg_req_valid``         in    1     one-cycle access request
-``cfg_req_write``         in    1
-``cfg_req_addr``          in    16
-``cfg_req_data``          in    64
-``cfg_rsp_valid``         out   1     one-cycle response
-``cfg_rsp_status``        out   2
-``cfg_rsp_data``          out   64
-``scan_en``, ``test_mode`` in   1
-``scan_in``, ``scan_out`` in/out 20
-========================= ===== ===== ======================================================
+=========================== ====== ===== ======================================================
+Port                        Dir    Width Use
+=========================== ====== ===== ======================================================
+``clk``, ``rst_n``          in     1
+``alloc_ready``             out    1     out of reset and past the sweep
+``alloc_req_valid``         in     4
+``alloc_req_tag``           in     32
+``alloc_req_seq``           in     64
+``alloc_req_ctx``           in     24
+``alloc_req_last``          in     4
+``alloc_err_len``           in     4
+``alloc_gnt_valid``         out    4
+``alloc_gnt_ctx``           out    24
+``alloc_gnt_kind``          out    8
+``alloc_gnt_addr``          out    56
+``alloc_gnt_stride``        out    56
+``alloc_gnt_gen``           out    4
+``done_valid``              in     4
+``done_tag``                in     32
+``done_seq``                in     64
+``done_gen``                in     4
+``done_credit``             out    4
+``cmsg_valid``              out    1     credit message to the top's output
+``cmsg_data``               out    64
+``cmsg_credit``             in     1     an entry of the top's credit-message buffer freed
+``cfg_ready``               out    1     ready for ring accesses
+``cfg_req_valid``           in     1     one-cycle access request
+``cfg_req_write``           in     1
+``cfg_req_addr``            in     16
+``cfg_req_data``            in     64
+``cfg_rsp_valid``           out    1     one-cycle response
+``cfg_rsp_status``          out    2
+``cfg_rsp_data``            out    64
+``scan_en``, ``test_mode``  in     1
+``scan_in``, ``scan_out``   in/out 20
+=========================== ====== ===== ======================================================
 
 The descriptor partition holds four credits for the top's credit-message buffer. The ring node sends a new request only after the response to the last one.

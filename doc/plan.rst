@@ -1,0 +1,693 @@
+RXU plan
+========
+
+RXU is the message receive unit of a compute tile. It sits between the tile's mesh router and its scratchpad, takes one 256-bit flit per cycle from each of the router's four links at 1.125 GHz, and writes every packet into a slot of a circular receive buffer in the scratchpad. Packets of one descriptor can arrive out of order, on any link, within a 64-packet window. When the slots at the head are complete, the head moves on and credits go back to the sender in credit messages. Software sets up the 256 receive descriptors over the tile's configuration ring.
+
+This document is the specification of the design: its units and pipelines, memories, clocks, resets and modes, floorplan, clock distribution and budgets, power grid and scan. What is seen at the ports and in the registers is in the RXU interface document, which is part of this specification. The results of the protocol models are in the RXU protocol models document.
+
+Levels
+------
+
+The design has two levels. Four instances of the lane partition and one descriptor partition are hardened blocks inside a top that holds the crossbar, the credit-message output and the ring node.
+
+================ ============== ============================ ====================================================
+Level            Module         Instances                    Macros
+================ ============== ============================ ====================================================
+lane             ``rxu_lane``   ``u_lane0`` to ``u_lane3``   4 x ``fakeram_256x128``
+descriptor       ``rxu_desc``   ``u_desc``                   2 x ``fakeram_256x64``, 4 x ``fakeregfile_128x64``
+top              ``rxu_top``                                 the five partitions
+================ ============== ============================ ====================================================
+
+Lane ``i`` serves router link ``i`` (0 north, 1 east, 2 south, 3 west of the router). ``IN_FLIGHT``, the number of packet contexts per lane, is a parameter of ``rxu_lane`` taken from ``rxu_pkg::LANE_IN_FLIGHT`` and never overridden at an instance. Its value is set from the first synthesis, within 16 to 48, to bring the lane nearest 22,000 cells (see Sizes).
+
+Lane partition
+--------------
+
+A lane takes the packets of one router link, keeps their flits in a staging memory of 512 flits and writes each granted packet, word by word and in arrival order, to the crossbar. It asks the descriptor partition for an allocation per legal packet, holds the grant in a context table, counts the accepts that come back from the scratchpad ports and reports each completed packet. The lane is built from four modules.
+
+======================= =================================================================
+Module                  Contents
+======================= =================================================================
+``rxu_lane``            reset register, staging SRAMs and their bank multiplexers
+``rxu_lane_input``      link pin registers, header decoder, held head flit, link credits
+``rxu_lane_context``    context table, requests and retries, accept counting, completions
+``rxu_lane_output``     output cursor, staging reads, scatter addresses, crossbar port
+======================= =================================================================
+
+Every partition input goes straight into a register and every output comes straight from one, the scan ports aside. ``rst_n`` is registered at the pin as well, and every other register uses that copy as a synchronous reset.
+
+Pipeline
+~~~~~~~~
+
+The table follows a head flit through a lane with nothing else in it. Cycle 1 is the cycle in which the head flit is valid at ``link_flit``, and each row names the registers loaded at the end of that cycle.
+
+===== ========================================================================= ==================
+Cycle Lane registers loaded at the end of the cycle                              Where
+===== ========================================================================= ==================
+1     flit and valid input registers                                             lane
+2     header decoded, staging write, held head flit, context taken, request      lane
+      register (``alloc_req_*``)
+3-6   request queue, arbiter, static reads, window check, grant register         descriptor
+7     grant input registers                                                      lane
+8     held head flit and its scatter address into the word queue, staging read   lane
+      of flit 1 issued
+9     lane output register (``xbar_*``), staging data of flit 1 into the queue   lane
+10    lane output register loaded with flit 1                                    lane
+===== ========================================================================= ==================
+
+So ``xbar_valid`` rises in cycle 10, nine cycles after the head flit was at the pin. Flit ``k`` of the packet follows ``k`` cycles later as long as it arrived on time, and the next packet's flit 0 follows the last flit of this one with no gap once its grant is in.
+
+In steady state every flit takes the same four steps, one cycle apart.
+
+========== ===================================================================
+Step       Action
+========== ===================================================================
+read       cursor issues the staging read, address and enable at the SRAM
+capture    SRAM data of the bank read last cycle is written into the word queue
+pop        queue head is loaded into the output register when a crossbar credit is free
+out        ``xbar_valid`` is high at the lane's pin
+========== ===================================================================
+
+Input stage and header decoder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input registers take ``link_flit`` and ``link_valid`` every cycle. A flit counts only once ``alloc_ready`` has been seen high after reset, so flits during the reset and the sweep are discarded. The decoder keeps the number of flits still due for the packet in progress. When that number is zero the flit is a head flit, so the first flit after reset is always one.
+
+================= ============================== ===================================================
+Length field      Flits on the link              Lane action
+================= ============================== ===================================================
+0                 1                              discarded, ``alloc_err_len`` pulses
+1 to 3            1 to 3                         discarded, ``alloc_err_len`` pulses once
+4 to 32           4 to 32                        staged, context taken, request sent
+33 to 63          33 to 63                       discarded, ``alloc_err_len`` pulses once
+================= ============================== ===================================================
+
+``alloc_err_len`` is registered and pulses in cycle 3 of the illegal packet. An illegal packet writes nothing to staging and takes no context.
+
+Link credits
+~~~~~~~~~~~~
+
+The lane keeps the router's outstanding credits (``O``, credits returned less flits received) within two bounds.
+
+* Staging: ``O`` plus the flits in staging must stay at or below 512.
+* Contexts: ``O`` must stay at or below four times the free contexts plus the flits still due for the packet in progress (``D``).
+
+We count a credit as outstanding from the cycle in which the lane decides to return it, and a flit as received in the cycle in which it sits in the input register. Both counts are early, so the lane's ``O`` never falls below the router's.
+
+The lane keeps two demands. The staging demand is ``O`` plus the staging occupancy. The context demand is ``O + 4 * used - D``, where ``used`` is the number of contexts in use. A credit may be returned when the staging demand is below 512 and the context demand below ``4 * IN_FLIGHT``. Arriving flits never raise either demand. A legal flit moves one count from ``O`` to the occupancy, and a head flit of length ``L`` changes the context demand by ``4 - L``, which is never positive. Freed slots and contexts lower the demands. Only returned credits raise them, by one each. So the lane registers both demands every cycle and compares last cycle's value, plus the credit returned in that cycle, against the limit. That keeps the adders off the credit decision. The result is at most one cycle more conservative than an exact count.
+
+After reset and the sweep the lane returns ``min(512, 4 * IN_FLIGHT)`` credits, one per cycle (128 at ``IN_FLIGHT`` = 32). While a packet is in progress its flits still due raise the context bound, so the router can hold more than that. The most is ``4 * IN_FLIGHT + 62``, right after the head flit of an illegal packet of 63 flits, or ``4 * IN_FLIGHT + 27`` with legal packets only, and never more than the staging bound allows. With long packets the staging bound is the one that binds.
+
+Staging
+~~~~~~~
+
+Staging has two banks of 256 flits, each made of two ``rxu_sram_256x128`` macros for the low and high 128 bits of the flit.
+
+================ ============================== =====================
+Instance         Contents                       Staging slots
+================ ============================== =====================
+``u_stage_a_lo`` bits 127:0, bank A             even slots
+``u_stage_a_hi`` bits 255:128, bank A           even slots
+``u_stage_b_lo`` bits 127:0, bank B             odd slots
+``u_stage_b_hi`` bits 255:128, bank B           odd slots
+================ ============================== =====================
+
+Flits are written to slots in arrival order, so consecutive flits go to alternate banks. Slot ``s`` sits at address ``s[8:1]`` in bank ``s[0]``. The write pointer and the read pointer are 10 bits wide, the top bit telling a full memory from an empty one. The read pointer frees a slot as soon as its read is issued or its packet is dropped.
+
+Each bank is single-port. A staging write always takes its bank in cycle 2 of its flit, and any valid input flit claims its bank for the address even if the flit turns out not to be written, which keeps the length decode off the SRAM address pins. A read that meets a claim on its bank waits a cycle. Reads and writes both run through the slots in order, so after one such wait they stay on opposite banks for as long as both run every cycle. A read also waits until its slot has been written.
+
+=========== ================== ================== ============================
+Cycle       Bank A             Bank B             Note
+=========== ================== ================== ============================
+t           write slot 20      read slot 7
+t+1         read slot 8        write slot 21
+t+2         write slot 22      read slot 9
+t+3         read slot 10       write slot 23
+=========== ================== ================== ============================
+
+Read data is X in the cycle after a cycle with the enable low, so the lane captures it into the word queue at the end of the cycle after the read, whatever the bank does then.
+
+The head flit of the newest legal packet is also kept in a 256-bit register, loaded through a clock gate (``rxu_clock_gate``, test enable on ``scan_en``) whose enable is the head decode. The flit is written to staging as well.
+
+Context table
+~~~~~~~~~~~~~
+
+The table holds ``IN_FLIGHT`` entries, used as a ring in arrival order. Four pointers walk it, each an entry number plus a lap bit.
+
+================ ==================================================================
+Pointer          Meaning
+================ ==================================================================
+allocation       next entry to take. The entry it points to is free, so it is loaded from the decoder every cycle while the table is not full, and a head flit only moves the pointer.
+request          oldest entry whose first request has not been sent
+cursor           packet being sent to the crossbar (in ``rxu_lane_output``)
+completion       oldest entry in use
+================ ==================================================================
+
+================ ===== ==============================================================
+Field            Bits  Use
+================ ===== ==============================================================
+tag              8     requests and the completion
+seq              16    requests and the completion
+length           6     cursor, last flit of the packet
+left             6     accepts still expected, loaded with the length
+tries            5     requests sent less one, for ``alloc_req_last``
+state            2     asked, waiting, granted, dropped
+phase            2     retry interval of a waiting entry
+address          14    grant, word address of flit 0
+stride           14    grant
+generation       1     grant, returned with the completion
+================ ===== ==============================================================
+
+That is 74 bits per entry. Only the state and phase are reset. The other fields are loaded before they are read.
+
+Requests, grants and retries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request is sent from the decoder in cycle 2 when there is no older unsent request and a request credit is free. Otherwise the packet waits in the table and is sent from the request pointer as soon as a credit is free. The lane holds four request credits. One is taken by every request and one comes back with every grant, and a grant in the input register can be used again in the same cycle. First requests go ahead of retries.
+
+=============== ========================================================================
+Grant kind      Lane action
+=============== ========================================================================
+0 granted       address, stride and generation stored, the cursor may send the packet
+1 wait          entry waits, then asks again
+2 drop          the cursor skips the packet and frees its slots, no completion is sent
+3               taken as a drop
+=============== ========================================================================
+
+A waiting entry moves one phase on every wrap of a 16-cycle timer and may ask again from phase 2. So the next request register is loaded at least 20 cycles after the grant register took the wait. The lowest numbered waiting entry is picked first. The pick is registered, and the entry just offered sits out one cycle so that it is never sent twice. The 32nd request of a packet carries ``alloc_req_last``. If a wait comes back for it all the same, the lane keeps asking with ``alloc_req_last`` set.
+
+A waiting packet holds the cursor, so every later packet on the link waits behind it until it is granted or dropped.
+
+Output stage
+~~~~~~~~~~~~
+
+The cursor looks at its entry, with the grant input register bypassed into the lookup, so a grant is used in the cycle after it arrives. For a dropped entry it moves to the next entry and advances the read pointer by the packet's length. For a granted entry it issues one staging read per cycle. When the cursor starts a granted packet whose head flit is still in the held register, that flit goes straight into the word queue. In the same cycle the read of flit 1 is issued, as long as no read lands in that cycle.
+
+The scatter address starts at the grant's address and adds the stride once per flit, modulo 2^14. A read carries the address of the word before it and a flag that says whether one stride is still to be added. The addition is done from registers in the cycle in which the read lands, which keeps the adder off the cursor's table lookup. The address and the context number go into the word queue with the data.
+
+The word queue holds two words. A read is issued only if the queue will still have room when its data lands, counting a pop in the current cycle but none in the next. With one read landing and one word popped every cycle the queue holds one word and the reads never stop. The output register takes the queue head whenever a crossbar credit is free. The lane starts with four credits (``XBAR_FIFO_DEPTH``), spends one per word and gets one back per ``xbar_credit`` cycle, which it can spend in the cycle after the pin register has it. With four credits the rate stays at one word per cycle for a credit loop of up to four cycles, counted from the output register's load to the cycle in which the returned credit can be spent.
+
+Accepts and completions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the four ``xbar_acc_valid`` bits comes with a context number. The lane counts the hits per entry in the cycle after the pin register and takes them off the entry's ``left`` count in the next cycle. The completion pointer looks at the oldest entry once the cursor has passed it.
+
+=============================== ========================================================
+Oldest entry                    Action
+=============================== ========================================================
+dropped                         freed
+granted and ``left`` is 0       completion sent if a completion credit is free, then freed
+otherwise                       waits
+=============================== ========================================================
+
+The completion carries the tag, the sequence number and the grant's generation. The lane holds four completion credits, returned by ``done_credit``. Completions go out in arrival order, at most one per cycle, so a packet whose words wait at a busy port also holds back the completions behind it. The completion is at the lane's pins at the earliest four cycles after the packet's last accept was.
+
+Reset
+~~~~~
+
+The registered reset clears the pointers, counters, credits, entry states and output valids. The lane returns no credit and takes no flit until ``alloc_ready`` has been high. Because ``rst_n`` is registered at the pin, the lane runs for one more cycle after ``rst_n`` falls, and its outputs can carry one last transfer in the first cycle of the reset.
+
+Descriptor partition
+--------------------
+
+The descriptor partition (``rxu_desc``) owns the 256 receive descriptors. It grants one allocation per cycle to the four lanes, takes one completion, enable, register read or pending post per cycle into its completion pipeline, posts credit messages to the top and serves the configuration port. Its state sits in six SRAM macros and a few flop arrays.
+
+=================== ======================= ================================================ ==============================
+Instance            Macro                   Contents                                         Ports used by
+=================== ======================= ================================================ ==============================
+``u_static_low``    ``rxu_sram_256x64``     base, slots_log2, pitch_log2, stride at tag      allocation (read), ring
+``u_static_high``   ``rxu_sram_256x64``     node, threshold at tag                           completion (read), ring
+``u_head0``         ``rxu_sram_rf128x64``   head and credits due, two tags per word          completion (read and write)
+``u_head1``         ``rxu_sram_rf128x64``   the same contents as ``u_head0``                 allocation (read), completion (write)
+``u_bitmap0``       ``rxu_sram_rf128x64``   bitmaps of the even tags                         completion (read and write)
+``u_bitmap1``       ``rxu_sram_rf128x64``   bitmaps of the odd tags                          completion (read and write)
+=================== ======================= ================================================ ==============================
+
+The register files are addressed by ``tag[7:1]``. In the head copies ``tag[0]`` selects the 32-bit half under the write mask, and each half holds the head in bits 15:0 and the credits due in bits 22:16. The static words are stored in the layout of their registers (DESC_LOW and DESC_HIGH), with the unnamed bits written as 0.
+
+Flops hold the enable, the generation and the post-pending flag of every tag, the open-grant count of every tag, and the error counters. All of them are cleared by the main reset.
+
+Every port is registered next to its pin. ``rst_n`` is registered once at the pin, and every flop that needs a reset uses that registered copy as a synchronous reset. Queue entries and pipeline payload have no reset, because their valid bits cover them.
+
+Allocation pipeline
+~~~~~~~~~~~~~~~~~~~
+
+Each lane has a four-entry request queue. A lane has at most four requests without a grant, so the queue never overflows. The arbiter looks at each lane's queue head, or at the lane's input register when the queue is empty, and dispatches one request per cycle round-robin. A request that is not picked goes into its lane's queue. Cycles are counted from the head flit at the lane's pin, so cycle 1 is the lane's input register, cycle 2 its request register and cycle 7 the lane's grant input register.
+
+===== ================= ====================================================== ===================================================================
+Cycle Stage             Reads and computes                                     Writes
+===== ================= ====================================================== ===================================================================
+3     input register    the ``alloc_req_*`` pins                               input registers
+4     dispatch          queue heads and input registers, round-robin pick      read of ``u_static_low`` at tag, read of ``u_head1`` at ``tag[7:1]``, check registers, unpicked requests into their queues
+5     check             static word, head half, enable and generation flags,   address registers
+                        offset ``(seq - head) mod 2^16``, grant kind, slot
+                        index ``seq mod 2^slots_log2`` shifted by pitch_log2
+6     address           ``(base + slot offset) mod 2^14``                      grant register of the lane, error counter, open-grant count
+===== ================= ====================================================== ===================================================================
+
+The kind is decided in this order: a disabled tag is dropped (``DISABLED``), an offset of 0 to 63 is granted, an offset of 64 to 32767 waits or, when ``alloc_req_last`` is set, is dropped (``RETRY``), and an offset of 32768 or more is dropped (``BEHIND``). The grant carries the context, the kind, the first word address, the stride and the generation read in cycle 5. Address and stride are valid only for a granted request.
+
+Allocation dispatches nothing in a cycle in which the configuration port owns the static SRAMs, nor before the sweep has ended. Otherwise it grants one request every cycle, and the round trip from cycle 2 to cycle 7 never grows.
+
+Allocation reads head copy 1 without forwarding, so its head can lag the completion pipeline's head by up to four cycles, as the specification allows.
+
+Completion pipeline
+~~~~~~~~~~~~~~~~~~~
+
+Six sources compete for the completion pipeline, round-robin: the four lanes' completion queues (four entries each), the configuration port and the pending-post poller. One operation is dispatched per cycle. A completion leaving its queue returns a ``done_credit`` pulse to its lane. The pipeline has four stages, with the register-file writes taken at the end of the post stage.
+
+====== ======== ================================================ ====================================================================
+Cycle  Stage    Memory ports                                     Work
+====== ======== ================================================ ====================================================================
+c      dispatch read ``u_bitmap0`` or ``u_bitmap1`` and          round-robin pick, tag compared against the three older operations
+                ``u_head0`` at ``tag[7:1]``, read
+                ``u_static_high`` at tag
+c+1    read     read data                                        bitmap word and head half selected by ``tag[0]``, forwarding from
+                                                                 the operations two and three ahead, generation compared, sequence
+                                                                 bit decoded, open-grant count decremented for a completion
+c+2    update                                                    forwarding from the operation one ahead, window, duplicate and
+                                                                 generation checks, bit set, head advance
+c+3    post     write ``u_bitmap0`` or ``u_bitmap1``,            credits due plus the advance, post decision, posting queue push,
+                ``u_head0`` and ``u_head1``                      pending flag, configuration result, error counter
+c+4    held                                                      the post result is kept one more cycle for forwarding
+====== ======== ================================================ ====================================================================
+
+The update stage works on the bitmap and head only. It ORs the sequence bit into the bitmap and finds the run of set bits that starts at the head bit. We compute that run as a carry chain over the bitmap written out twice, seeded at the head bit, so a run that wraps past bit 63 continues in the upper copy. The run's bits are cleared, the head moves to the first clear bit (and its upper ten bits step by one when the run covers bit 63), and the advance is the run's length, 0 to 64. The result replaces the old state only when the completion is accepted, so the bit at the head is always clear between operations.
+
+A completion is accepted when its generation matches, its offset ``(seq - head) mod 2^16`` is below 64 and its bit is clear. Otherwise it is counted on its lane, in this order: ``STALE``, ``WINDOW``, ``DUPLICATE``. A completion behind the head has a large offset and counts as ``WINDOW``. Every completion, whatever its outcome, decrements its tag's open-grant count.
+
+Forwarding
+^^^^^^^^^^
+
+The register files return the old contents when a word is read in the cycle in which it is written, and an operation's write lands at the end of its post stage. An operation therefore misses the updates of the three operations ahead of it, and takes them by tag from the stage registers instead. The match bits are computed at dispatch, so every forwarding multiplexer is selected straight from a flop.
+
+================= ======================================== ======================================== ========================================
+State             Operation one ahead                      Operation two ahead                      Operation three ahead
+================= ======================================== ======================================== ========================================
+bitmap and head   update stage, from the update register   read stage, from the update register     read stage, from the post register
+credits due       post stage, from the post register       update stage, from the post register     read stage, from the post register
+================= ======================================== ======================================== ========================================
+
+When several operations ahead have the same tag, the youngest one wins, because it already holds the updates of the older ones. Every operation, including a rejected completion, a register read and a poll, carries the tag's current state to the next stage, so a match never needs to know what the older operation did. The only single-cycle loop is the bitmap and head update, from the update register through the forwarding multiplexer, the checks and the carry chain back to the update register. The credits loop is a separate one, in the post stage. Completions of X, Y, X in consecutive cycles therefore see each other's updates exactly as X, X does, and the pipeline never stalls for a tag.
+
+Enable, generation and pending flags are flops. They are written at the end of a stage and read in a later cycle, so they need no forwarding.
+
+Credit posting
+~~~~~~~~~~~~~~
+
+A credit message is posted by the post stage in three cases:
+
+* a completion that takes effect, when credits are due and they reach the threshold or the posting queue is empty,
+* an enable, always,
+* a poll, when the tag has credits due.
+
+A post pushes the node, tag, count (all credits due) and new head into the posting queue and sets the credits due to 0. When the queue is full the operation still takes effect and the credits due are kept. Any operation that leaves credits due without posting them sets the tag's pending flag, also below the threshold, so that the last credits of a stream are never stranded. A post clears the flag. A threshold of 0 or 1 posts at every advance. Credits due are 7 bits wide and saturate at 127, which only a sender that ignores its credits can reach.
+
+The posting queue has four entries. A message leaves the queue for the ``cmsg_valid`` and ``cmsg_data`` output register when the partition holds one of its four credits for the top's buffer. Each ``cmsg_credit`` pulse returns one credit.
+
+The poller picks the next pending tag after the last one it served, round-robin over the 256 tags, and registers its pick. It offers a poll to the completion pipeline while the posting queue is empty and no other poll is in the pipeline, so that polls never take a completion's slot while messages are flowing. Because the pick is registered, it can be one cycle stale. A stale poll finds no credits due, clears the flag and changes nothing else.
+
+Enable sequence
+~~~~~~~~~~~~~~~
+
+An enable is a DESC_CTRL write with bit 0 set. It runs as follows:
+
+#. The access is decoded. If the tag is enabled, it is answered ``REJECT`` with no change.
+#. The port waits until the tag's open-grant count is zero and no grant of the tag is in the address stage. The count goes up with every granted grant in cycle 6 and down with every completion of the tag in its read stage, so a zero count means every packet granted under the old generation has entered the completion pipeline ahead of the enable.
+#. The enable is dispatched into the completion pipeline. Its update stage clears the bitmap and loads the head from the write data. Its post stage sets the credits due to 64, posts them, and writes both head copies and the bitmap.
+#. The response (``OK``) is loaded into the response register at the end of the post stage.
+#. One cycle after the post stage, the enable flag is set and the generation flips. The delay makes sure that no allocation sees the tag enabled together with a head read before the enable's write.
+
+Allocation sees the tag disabled throughout, so nothing is granted between the start of the wait and the flag. The open-grant count is 8 bits wide, because a tag can have at most four lanes' contexts and their unfreed completions open, ``4 * (IN_FLIGHT + 4)``, which is 208 at the largest ``IN_FLIGHT`` of 48. It is kept as an 8-bit maximal-length shift register per tag with XNOR feedback, stepped forward on a grant and backward on a completion, so that all zeros is a count of zero and the period of 255 covers that bound. Each count has its own clock gate, which runs only in a step or a reset.
+
+A disable (DESC_CTRL write with bit 0 clear) clears the enable flag at once and is answered ``OK``, whether or not the tag was enabled.
+
+Configuration port
+~~~~~~~~~~~~~~~~~~
+
+The port serves one access at a time. The request is registered at the pins and held there until the next request. The response is a one-cycle pulse from the response register.
+
+========================= ====================================================== ==================================
+Access                    Path                                                   Status
+========================= ====================================================== ==================================
+DESC_LOW, DESC_HIGH read  one cycle of both static SRAMs, data in the next cycle ``OK``
+DESC_LOW, DESC_HIGH write one cycle of both static SRAMs                         ``OK``, or ``REJECT`` out of range
+DESC_CTRL read            completion pipeline, state after every older operation ``OK``
+DESC_CTRL write, enable   wait for no open grant, then completion pipeline       ``OK``, or ``REJECT`` if enabled
+DESC_CTRL write, disable  enable flag cleared at once                            ``OK``
+DESC_BITMAP read          completion pipeline                                    ``OK``
+DESC_BITMAP write                                                                ``REJECT``
+ERR_COUNT read            counter read at once, kind 7 reads 0                   ``OK``
+ERR_COUNT write           counter cleared at once, kind 7 has no counter         ``OK``
+any other address                                                                ``REJECT``
+========================= ====================================================== ==================================
+
+UNIT_STATUS and LAST_ACCESS belong to the top's ring node. If they ever reach this port, they are answered ``REJECT``, like every address outside the map. The range checks are those of the register map: slots_log2 from 6 to 12, pitch_log2 up to 13 and threshold up to 64. A rejected write changes nothing. The DESC_CTRL read returns the enable and generation flags, the pending flag, the head and the credits due as the completion pipeline sees them in the read's post stage.
+
+A static access holds the static SRAMs for one cycle, in which neither allocation nor the completion pipeline dispatches.
+
+Error counters
+~~~~~~~~~~~~~~
+
+The 28 counters (four lanes by seven kinds) are 32 bits wide and saturate at ``0xFFFFFFFF``. ``BEHIND``, ``DISABLED`` and ``RETRY`` are counted in allocation cycle 6, ``STALE``, ``WINDOW`` and ``DUPLICATE`` in the completion post stage, and ``LENGTH`` from the registered ``alloc_err_len`` pulses, up to one per lane per cycle. Each counter has its own clock gate, enabled by an event, a clear or the reset. An ERR_COUNT write clears the counter. If an event of that counter comes in the same cycle, the clear wins and the event is not counted.
+
+Reset and sweep
+~~~~~~~~~~~~~~~
+
+The main reset clears every queue, pipeline valid bit, flag, count and counter. After the reset is released, the sweep writes zero to words 0 to 127 of both head copies and both bitmaps, one word per cycle with the full mask, which takes 128 cycles. The partition's ready flop and the ``alloc_ready`` and ``cfg_ready`` registers are set together at the end of the last sweep cycle. Before that, neither pipeline dispatches. The static SRAMs are not swept, so their fields survive the reset.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+=========================================================== =============================================================================
+Requests that meet                                          Outcome
+=========================================================== =============================================================================
+two completions of one tag in consecutive cycles, or with   each sees the other's update, in pipeline order, through forwarding
+one or two other operations between them
+completion and enable of one tag                            the enable waits until every completion of the old generation has entered the
+                                                            pipeline, so all of them are ahead of it and use the old state
+completion and DESC_CTRL or DESC_BITMAP read of one tag     in pipeline order, the read sees every operation dispatched before it
+ring static access and allocation or completion             the ring access takes one cycle of both static SRAMs, and neither pipeline
+                                                            dispatches in that cycle
+allocation and completion of one tag                        allocation reads head copy 1 up to four cycles behind the completion pipeline
+several completion queues, the ring and the poller          round-robin over the six sources, one dispatch per cycle
+several lanes' allocation requests                          round-robin over the four lanes, one dispatch per cycle
+grant and completion updating one open-grant count          both take effect in the same cycle
+error event and ERR_COUNT write of one counter              the clear wins and the event is lost
+post wanted while the posting queue is full                 the update takes effect, credits stay due, the pending flag is set
+=========================================================== =============================================================================
+
+Top level
+---------
+
+The top (``rxu_top``) holds the five partitions, a FIFO per lane, four crossbar slices in front of the scratchpad banks, the credit-message output, the ring node with its crossing to ``clk``, and three reset synchronizers. The lanes and the descriptor partition are connected to each other by wire alone, because every partition port is registered at its pin. Every other partition port meets a register of the top, so no path from one partition to another has logic in the top.
+
+======================== ================================= ==============================================================
+Module                   Instances                         Contents
+======================== ================================= ==============================================================
+``rxu_top_fifo``         ``g_fifo[l].u_fifo``, and the     credit-fed FIFO, one clock gate per entry, registered credit
+                         buffer in ``u_cmsg``
+``rxu_top_xbar_slice``   ``g_slice[j].u_slice``            arbiter, 4:1 multiplexer, output stage and accepts of bank ``j``
+``rxu_top_arbiter``      one per slice                     round-robin arbiter over the four lanes
+``rxu_top_skid``         one per slice, one in ``u_cmsg``  two-entry output stage for a valid/ready port
+``rxu_top_cmsg``         ``u_cmsg``                        credit-message buffer and router port
+``rxu_top_ring_node``    ``u_ring_node``                   ring side of the node on ``clk_ring``
+``rxu_top_ring_main``    ``u_ring_main``                   main side of the node on ``clk``
+======================== ================================= ==============================================================
+
+Crossbar
+~~~~~~~~
+
+Each lane writes its words into a FIFO of its own in the top, four entries of 276 bits (word address, data and context). The FIFO head of every lane is offered to the slice of the bank given by address bits 1:0. Each slice arbitrates round robin among the heads for its bank, starting from the lane after the last one granted, and moves the chosen word into its output stage. The grant pops the head, and the pop returns one credit to the lane in the next cycle.
+
+The output stage has two entries. The output register drives ``spm<j>_addr``, ``spm<j>_data`` and ``spm<j>_valid`` and holds its word until ``spm<j>_ready`` is high. The second entry catches the word that arrives in a cycle in which ready is low. The slice offers a grant only while the second entry is empty, and that condition is a register, so ``spm<j>_ready`` (valid 440 ps after the edge) only steers the load of the output register, the valid flags and the accept register. With ready held high the stage takes one word per cycle. After ready has been low, the second entry drains first and the port still sees no gap.
+
+Every word taken (valid and ready high in one cycle) sets bit ``j`` of the sending lane's ``xbar_acc_valid`` in the next cycle, with its context in ``xbar_acc_ctx[6j+5:6j]``. The output stage keeps the lane number with the word for this purpose. One context register per slice serves all four lanes, since only the lane whose valid bit is set reads it.
+
+The head-flit latency is counted as in the RXU plan, where the lane's output register is cycle 9.
+
+===== ==================================================================== =====================
+Cycle Event                                                                Register
+===== ==================================================================== =====================
+9     word in the lane's output register, ``xbar_valid`` high               lane
+10    word in the FIFO entry, head offered to the arbiter and multiplexer   FIFO entry
+11    word in the output register, ``spm<j>_valid`` high                    slice output register
+11    pop of cycle 10 reaches the lane as ``xbar_credit``                   FIFO credit register
+12    accept of a word taken in cycle 11 at ``xbar_acc_valid``              slice accept register
+===== ==================================================================== =====================
+
+FIFO depth
+^^^^^^^^^^
+
+A lane spends a credit when it loads its output register and gets it back through the top's credit register and its own pin register. Counting from the cycle in which the word is in the lane's output register (cycle ``t``), the credit is away for four cycles.
+
+======= ===================================================
+Cycle   Where the credit is
+======= ===================================================
+t       word in the lane's output register
+t + 1   word in the FIFO, popped by the slice
+t + 2   ``xbar_credit`` high (top register)
+t + 3   lane's pin register, a new word can be loaded
+======= ===================================================
+
+One word per cycle therefore needs four credits, which is the depth of ``rxu_pkg::XBAR_FIFO_DEPTH``. This holds only if the lane loads a new word in the cycle in which its pin register shows the credit. If the lane first counts the credit into a register, the loop is five cycles and the lane reaches 3.2 words per cycle into four entries. We saw both rates in the top's smoke test with a stand-in lane (4.0 and 3.2 words per cycle over 400 words per lane). Note that four entries leave no room for a boundary register. Each register that placement adds on the word path or on the credit path adds a cycle to the loop, so the FIFO and the lane's credit count both grow by one entry for each such register.
+
+Credit-message output
+~~~~~~~~~~~~~~~~~~~~~
+
+``u_desc`` sends credit messages under four credits into a four-entry buffer of the same design as the lane FIFOs. The buffer head moves into a two-entry output stage whenever the stage's second entry is empty, and each move returns ``cmsg_credit`` in the next cycle. The stage drives ``rtr_cmsg_data`` and ``rtr_cmsg_valid`` and holds the message until ``rtr_cmsg_ready`` is high. The credit loop is the same four cycles as above, so one message per cycle can pass. While the router holds ready low the top stores six messages (four in the buffer, two in the stage) and the descriptor partition stops on its credits.
+
+``rtr_cmsg_ready`` is valid 360 ps after the edge and reaches only the output register's load, the two valid flags and the move into the stage.
+
+Ring node
+~~~~~~~~~
+
+The ring side runs on ``clk_ring``. Every frame from the predecessor is registered into ``ring_out_frame`` in the cycle after it arrives. A response passes unchanged and a request with hops above 0 passes with hops less one. A request with hops 0 is for this node.
+
+=============================================================== ================================================
+Request for this node, ring side                                Outcome
+=============================================================== ================================================
+an access in progress or a response not yet sent                ``BUSY`` in the same slot
+main side seen busy with an access of its own                   ``BUSY`` in the same slot
+node idle, main side seen ready                                 taken off the ring, access started
+node idle, main side neither ready nor busy                     taken off the ring and held
+=============================================================== ================================================
+
+The main side is busy with an access of its own only when it finishes an access from before a ring reset. A request is held while the main side is in reset or its sweep, and in the first three ring cycles after a ring reset, while the ring side's synchronizers fill. A held request counts as an access in progress. It starts as soon as the main side is seen ready. If the main side turns out to be busy instead, the held request is answered ``BUSY`` in the first free slot.
+
+Crossing
+^^^^^^^^
+
+The crossing is a four-phase handshake on two levels, ``cross_req`` from the ring side and ``main_ack`` from the main side, each synchronized by two stages of ``rxu_sync``. The main side also sends three levels.
+
+============== ==================================================================
+Level          High when the main side is
+============== ==================================================================
+``main_up``    out of reset with ``cfg_ready`` high
+``main_ready`` up, idle, with its acknowledge low and no request seen
+``main_busy``  between the start of an access and the cycle in which it sees the request low
+============== ==================================================================
+
+The ring side passes the four synchronized levels through one more register before its state machine reads them, because a main reset clears the synchronizers at any time in the ring cycle.
+
+#. The ring side loads the access (write bit, address, data) into its own registers and raises ``cross_req``. These registers do not change until the next access is taken.
+#. The main side sees the request two ``clk`` edges later and, with ``cfg_ready`` high, copies the access into its own registers and drops ``main_ready``.
+#. UNIT_STATUS and LAST_ACCESS are answered by the main side, a write to either with ``REJECT``. Every other address goes to ``u_desc`` as a one-cycle ``cfg_req_valid`` and the main side waits for ``cfg_rsp_valid``. On that answer it records address, write bit, status and the access count in LAST_ACCESS.
+#. The main side loads status and data and raises ``main_ack`` at the same edge. It holds both while the acknowledge is up.
+#. The ring side sees the acknowledge, copies status and data and drops ``cross_req``.
+#. The main side sees the request low and drops ``main_ack`` and ``main_busy``. It raises ``main_ready`` one cycle later.
+#. The ring side sees the acknowledge and ``main_busy`` low and the main side ready, returns to idle and marks the response as pending. The response leaves in the first cycle in which no frame comes from the predecessor.
+
+The response waits for step 7, so the node is idle again when the master receives it, and an access sent right after a response never sees ``BUSY``. Because ``main_ready`` rises a cycle after ``main_ack`` and ``main_busy`` fall, a ring side that sees ready high also sees both low, and a stale acknowledge can never complete the next access. The ring side also requires the acknowledge low before it starts.
+
+The access fields and the response are sampled in the other domain without synchronizers. They are loaded at or before the edge that raises their request or acknowledge and stay stable until the other side has answered, so the capturing register samples them at least two of its own cycles after they last changed. The constraints must bound these paths (``u_ring_node`` access registers to ``u_ring_main``, and ``u_ring_main`` response registers to ``u_ring_node``) with a maximum delay of one ``clk`` period, which leaves that margin intact.
+
+Resets
+~~~~~~
+
+========================= =============== ============================== ===================================================
+Synchronizer              Clock           Input                          Resets
+========================= =============== ============================== ===================================================
+``u_reset_main``          ``clk``         ``rst_n``                      every partition, the crossbar, the credit-message output and the main side of the node
+``u_reset_ring``          ``clk_ring``    ``rst_ring_n``                 the ring side of the node
+``u_reset_main_ring``     ``clk_ring``    ``rst_n``                      the ring half of the crossing, with ``u_reset_ring``
+========================= =============== ============================== ===================================================
+
+Each synchronizer asserts its output at once and releases it after two edges of its clock. Every other flop uses a synchronous reset from these outputs, except the crossing synchronizers, which are cleared asynchronously by them. The ring half of the crossing is ``cross_req`` and the synchronizers of ``main_ack``, ``main_ready``, ``main_up`` and ``main_busy``, reset by both resets. The main half is the synchronizer of ``cross_req`` and the main-side state, which a ring reset does not reach, so an access there is always finished. In test mode every synchronizer passes its reset input straight through.
+
+=================== ===========================================================================================================
+Reset               Outcome in the top
+=================== ===========================================================================================================
+main reset alone    ``spm<j>_valid`` and ``rtr_cmsg_valid`` are gated by the synchronized reset and fall with ``rst_n``. FIFOs, slices, credit-message output and main side are cleared at the first ``clk`` edge in reset. An access waiting for the main side sees ``main_up`` fall and ends with ``RESET``. An access already acknowledged is answered normally. A request that arrives during the reset or the sweep is held and started once ``cfg_ready`` is seen high.
+ring reset alone    The ring side is cleared at the first ``clk_ring`` edge in reset and any response is lost. The main side finishes its access with ``u_desc``, records it in LAST_ACCESS, raises its acknowledge, sees the request low and goes idle. While it is seen busy, requests for this node get ``BUSY``. A request in the first cycles after the reset is held until the ring side's synchronizers show the main side, and is then started or answered ``BUSY``.
+both                As a main reset, with the ring side idle. The main side is not busy after its reset, so requests during the sweep are held.
+=================== ===========================================================================================================
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is an ``rxu_clock_gate`` with ``scan_en`` on its test enable. There is one per FIFO entry (16 for the lanes, 4 for the credit-message buffer), enabled by the write of that entry, and one per output stage for its second entry (5), enabled whenever a word arrives while that entry is empty. The second entry is loaded more often than it is needed, because an enable that waited for the late ready would not meet the gate's setup. The arbiters, valid flags, credits, accepts and output registers are not gated.
+
+Scan
+~~~~
+
+============== ================== ========================================
+Bits           Chains of          Connection in the RTL
+============== ================== ========================================
+15 to 0        ``u_lane0``        ``scan_in`` and ``scan_out`` of the lane
+31 to 16       ``u_lane1``        as above
+47 to 32       ``u_lane2``        as above
+63 to 48       ``u_lane3``        as above
+83 to 64       ``u_desc``         as above
+107 to 84      the top            not connected, ``scan_out`` tied to 0
+============== ================== ========================================
+
+The flow stitches the top's own flops into its 24 chains. The reset synchronizers, the crossing synchronizers and the flops of ``clk_ring`` must not share a chain with ``clk`` flops. ``scan_en`` and ``test_mode`` go to every partition.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Count
+     - Contents
+     - Port use per cycle
+   * - lane staging, banks A and B, low and high half
+     - ``fakeram_256x128`` (16.72 x 84 um)
+     - 4 per lane
+     - 512 flits of 256 bits, two banks of 256 flits
+     - one read or one write per macro; the halves of a bank work together
+   * - descriptor static fields, low and high word
+     - ``fakeram_256x64`` (16.72 x 42 um)
+     - 2
+     - 256 x 64 bits each
+     - low word read by allocation, high word read by completion; a ring access takes the cycle of both
+   * - head and credit state, copies 0 and 1
+     - ``fakeregfile_128x64`` (8.36 x 33.6 um, 1R1W)
+     - 2
+     - 256 x 32 bits each, two descriptors per word
+     - copy 0 read by completion, copy 1 read by allocation, both written by completion under the write mask
+   * - completion bitmaps, even and odd tags
+     - ``fakeregfile_128x64``
+     - 2
+     - 256 x 64 bits
+     - one read and one write by completion
+
+The register files have separate read and write clock pins, so the clock reaches 26 SRAM clock pins on the 22 macros. Every macro sits behind a wrapper (``rxu_sram_256x128``, ``rxu_sram_256x64``, ``rxu_sram_rf128x64``). The kit gives these macros a typical Liberty view only, so every timing and power figure that rests on them is an estimate. The kit's behavioural model of ``fakeregfile_128x64`` has the wrong ports, so we wrote our own from the pins of its LEF (``tb/models/``). In our models a read of a word that is written in the same cycle returns the old contents, and a single-port macro's read data is unknown in the cycle after a cycle in which it was not enabled, so every reader captures read data in the cycle after its read.
+
+Clocks, resets and modes
+------------------------
+
+============== ================================= ============= ================================================================
+Clock          Port                              Period        Reaches
+============== ================================= ============= ================================================================
+``clk``        ``clk``, middle of the north edge 888.9 ps      the five partitions, the crossbar, the credit output and the ring node's main side
+``clk_ring``   ``clk_ring``, west edge           4.0 ns        the ring side of the ring node
+============== ================================= ============= ================================================================
+
+The two clocks are asynchronous. The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1 by case analysis and both clock ports carry the tester's 100 MHz shift clock, still asynchronous to each other.
+
+``rst_n`` resets the main domain and ``rst_ring_n`` the ring domain. Each is asserted asynchronously and released through a two-stage synchronizer in its own domain. Main-domain logic uses a synchronous reset from that synchronized release, so every main-domain flop can be a scan flop. Only the reset synchronizers and the crossing synchronizers have asynchronous resets, and they stay out of the scan chains. In test mode the synchronizers pass the reset straight through, so the tester controls it.
+
+The outcome of each reset alone is given in the interface document (Resets, Access outcomes). In short, a main reset drops every packet in flight and disables every descriptor, and the descriptor partition clears all heads and bitmaps in a sweep of 128 cycles. Nothing leaves the unit until the sweep is over. A ring reset returns the ring node to idle while the main side keeps running, and the main side finishes an access it holds and records the outcome.
+
+Port budgets and the reference edge
+-----------------------------------
+
+Every port budget of the top counts from the mean clock arrival at the registers that the ports meet, not from the clock port. The router and the scratchpad see RXU's outputs launched and inputs captured at that edge, so the latency of RXU's own tree is not in their budgets. The constraints apply this with sign-off's ``at_mean_arrival`` once the tree is built. Before it they are counted from the ideal edge.
+
+=============================== =========== ===========================================
+Interface                       Budget      Left inside RXU at 888.9 ps less 25 ps
+=============================== =========== ===========================================
+router link in and out          360 ps      504 ps
+credit messages                 360 ps      504 ps
+scratchpad                      440 ps      424 ps
+ring (at 4 ns)                  1.6 ns      2.375 ns
+=============================== =========== ===========================================
+
+A boundary cycle from a register in one partition to a register in another, or in the top, is split 25% to the source partition (clock to output and the pin buffer), 50% to the top's wire and 25% to the sink partition (pin to register and setup). A partition output therefore carries an output delay of 667 ps and a partition input an input delay of 667 ps. The lane's link inputs get the top's 360 ps plus the top's wire from the pin. These budgets are in the partitions' own constraints, since the locked limits hold only the top's.
+
+Clock distribution and budgets
+------------------------------
+
+The clock enters at the middle of the north edge and reaches five partition clock pins, the top's own registers and, through the partitions, 26 SRAM clock pins. Each partition's clock pin sits at the centre of its north edge. The top builds a balanced trunk from the root buffer, with one branch to ``u_desc`` and a west and an east branch that each split to two lanes, the near lanes' wires matched to the far lanes'.
+
+The first budgets are below. They are replaced by SS and FF figures from the first trees.
+
+================================ ============================ ========================
+Point                            Latency at SS                Latency at FF
+================================ ============================ ========================
+each partition clock pin         160 ps from ``clk``          from the first trees
+registers inside a partition     260 ps from its pin          from the first trees
+SRAM clock pins in a partition   230 to 260 ps from its pin   from the first trees
+the top's own registers          420 ps from ``clk``          from the first trees
+================================ ============================ ========================
+
+At SS this puts every sink near 420 ps, under the ceiling of 595 ps and within the flat skew window of 100 ps. Cell delays at FF are about half those at SS, so each corner has its own figures, each partition's timing views are written in a session of their own for each corner, and the flat timing run holds each partition clock pin to its own corner's budget within 25 ps. The SRAMs are shallower than the registers around them, so the request, grant and crossbar paths launch and capture across clock-depth differences. The flat run checks each such boundary at both corners.
+
+Floorplan
+---------
+
+The data flows from north to south, so the partitions stand in one row between the router pins on the north edge and the scratchpad pins on the south edge, west to east ``u_lane0``, ``u_lane1``, the centre column, ``u_lane2``, ``u_lane3``. The centre column holds the clock entry and the credit-message output at the top, then ``u_desc``. The crossbar and the top's other cells sit in the band below the partitions, around the scratchpad pins in the middle of the south edge. The ring node and the test ports are at the west edge. ``u_lane2`` and ``u_lane3`` are mirrored copies (``MY``), so that every lane's allocation and completion pins face the centre column. Pins of both levels are generated from one map (``flow/pins.map``). The channels between partitions are 11 um wide.
+
+Each lane puts its two staging banks as two columns of two SRAMs along its west and east edges. The west column is mirrored, so that both columns' pin edges face the central logic strip, which is about 33 um wide. The input stage sits at the north end below the link pins and the output stage at the south end above the crossbar pins, and the allocation and completion pins are on the east edge. The descriptor partition puts its low static word, head copy 0 and even bitmap in a column on the west edge and the others on the east edge, facing the logic between them. SRAMs are placed by query on a pitch that lands their pin stubs on routing tracks, flush with the core edge so that no short row beside them is left without taps, with a 2.16 um halo.
+
+The top owns a third of the M6 tracks over every partition: horizontal corridors 3.84 um wide every 11.52 um at the same heights in every partition, kept free by routing blockages in the partition flow and left open in the partition's abstract. Partitions route on M2 to M6 and the top on M2 to M7.
+
+Utilization is standard-cell area (taps and buffers in, fill out) over the core area less the macro footprints, measured by ``scripts/check_floorplan.py`` on the placed database. The figures below are from run R02 (``runs/``), after placement with scan flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Cells (um2)
+     - Macros (um2)
+     - Utilization
+     - Target
+   * - ``rxu_lane``
+     - 66.312 x 187.920
+     - 3,646
+     - 5,618
+     - 53.3%
+     - 54%
+   * - ``rxu_desc``
+     - 83.592 x 133.920
+     - 4,550
+     - 2,528
+     - 52.5%
+     - 52%
+   * - ``rxu_top``
+     - 414.504 x 259.200
+     - 5,185 of its own
+     - the five partitions
+     - 11.9% of the core less the partitions
+     - none
+
+The top's outline follows from the row of partitions. The lanes and the descriptor partition with four channels and the west margin for the ring and test pins give a width of 414.5 um, and the 1.6:1 outline then gives a height of 259.2 um. The lanes are 187.9 um tall, so the band below them, about 70 um, holds the crossbar with plenty of room for the buses that run east and west to it. The plan's first estimate was 345 x 216 um, but the measured partitions are larger: the lane at ``IN_FLIGHT`` = 48 and the descriptor partition at 26,000 cells. The outline is fixed as a target at the RTL freeze.
+
+Power grid and IR drop
+----------------------
+
+Each partition carries a grid from the M1 and M2 rails to M6, with straps over the SRAMs that reach their M4 supply pins and supply pins on M6 outside the top's corridors. The top adds M7 straps over everything and joins the partitions' M6 pins. The top is fed at its M7 straps where the tile's grid above would cross them, and these points are named as sources in its sign-off configuration. The static drop limit of 3% is shared, 2% inside each partition and 1% in the top, with 2.5 mW per ``fakeram_256x128`` and 1.5 mW per other SRAM.
+
+Scan
+----
+
+Flops are swapped for scan flops after the floorplan and stitched by location after the first global placement, in chains of at most 400 flops that never mix clocks and never end on a synchronizer's first stage. Each partition declares its chains in its RTL, so that its LEF and RTL agree: 16 in a lane and 20 in the descriptor partition. The top adds 24 chains of its own, since it has about 7,300 flops on ``clk`` and 250 on ``clk_ring`` (first placement), and a chain never mixes clocks. The top brings every chain to its own ``scan_in[107:0]`` and ``scan_out[107:0]``: bits ``16l+15`` to ``16l`` belong to lane ``l``, bits 83 to 64 to ``u_desc`` and bits 107 to 84 to the top. The kit's scan flop has only an inverted output, so the chains invert at every stage. Clock gates are the kit's ICG cells behind ``rxu_clock_gate``, with their test enable on ``scan_en``.
+
+Sizes
+-----
+
+The staging memory holds 512 flits (two banks of 256 words of 256 bits, each bank two 128-bit macros), which covers a 32-flit packet per context for 16 contexts and, with four-flit packets, the 128 contexts that the link credits allow at ``IN_FLIGHT`` = 32. The link credit rule keeps the router's credits at or below four times the free contexts, since four flits is the shortest packet, so the credit loop never lets a head flit find no context (review finding 3).
+
+The lane's FIFO in the top is four entries deep. The credit loop from the lane's output register through the FIFO's write, its pop, the registered credit in the top and the lane's credit input register takes four cycles, so four credits keep one word per cycle flowing. Each boundary register that placement adds to that loop needs one more entry and one more credit. The credit-message buffer in the top has four entries for the same reason.
+
+The descriptor partition counts open grants per tag in 8 bits, since a tag can have at most 4 x (``IN_FLIGHT`` + 4) = 208 packets granted and not complete. Credits due are 7 bits wide and saturate at 127, which only a sender that ignores its credits can reach.
+
+``IN_FLIGHT`` moves the lane's size most. We synthesized the lane at three values at the slow corner (run R01) and chose 48, which comes nearest the estimate of 22,000 cells.
+
+=============== ============ ===================
+``IN_FLIGHT``   Lane cells   Difference to 22,000
+=============== ============ ===================
+16              10,734       -11,266
+32              15,851       -6,149
+48              20,724       -1,276
+=============== ============ ===================
+
+Cell counts at the first synthesis with the chosen value (run R02), buffers and ties included:
+
+================ ================= ================= =====================
+Level            Cells             Estimate          Planned size (limit)
+================ ================= ================= =====================
+``rxu_lane``     20,724 each       22,000            44,000
+``rxu_desc``     26,158            20,000            40,000
+``rxu_top`` own  18,686            10,000            20,000
+all              127,740           118,000
+================ ================= ================= =====================
+
+The descriptor partition is larger than its estimate mainly because of the 256 open-grant counts and the pending flags that the second design review called for (about 2,600 flops), and the 28 error counters of 32 bits (896 flops). The top holds about 7,300 flops on ``clk`` (16 FIFO entries of 270 bits, the four output stages of two entries each, the credit-message buffer and the ring node's main side) against the 5,400 of the estimate, which counted no output stages.
