@@ -160,9 +160,8 @@ module rxu_desc_cpl
   end
 
   // arbiter
-  // Polls wait for an empty posting queue, so that they never take a completion's slot while messages flow.
-  assign poll_ready = poll_found && post_empty && !poll_busy;
-  assign source_request = {poll_ready, config_valid, ~queue_empty};
+  logic urgent;
+  logic others_idle;
 
   rxu_desc_pick #(
     .WIDTH (SOURCES)
@@ -450,6 +449,25 @@ module rxu_desc_cpl
   end
 
   assign post = r3_valid && want_post && !post_full;
+
+  // poll admission
+  // Credits left below the threshold never hold a sender back, so their polls only take idle slots and never slow
+  // completions down. Once a post has been refused by a full queue, polls share the slots round-robin until no flag
+  // is left, because such a tag's sender can be waiting for those credits.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      urgent <= 1'b0;
+    end else if (r3_valid && want_post && post_full) begin
+      urgent <= 1'b1;
+    end else if (!poll_pick_found) begin
+      urgent <= 1'b0;
+    end
+  end
+
+  assign others_idle = !config_valid && &queue_empty;
+  assign poll_ready = poll_found && !poll_busy && (urgent ? !post_full : (post_empty && others_idle));
+  assign source_request = {poll_ready, config_valid, ~queue_empty};
+
   assign next_credits = post ? '0 : credit_total;
   assign write_bitmap = r3_valid && ((r3_kind == OP_DONE && r3_accept) || r3_kind == OP_ENABLE);
   assign write_head = write_bitmap || post;
