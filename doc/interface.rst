@@ -114,7 +114,7 @@ bit ``seq mod 64`` already set              nothing changes                     
 otherwise                                   bit set, head advanced
 =========================================== =========================================== ==============
 
-While the bit at the head is set, the head advances by one and that bit clears, all in the same update, and each step adds one credit to the credits due. A credit message is then posted when the credits due reach the descriptor's threshold, or when the posting queue is empty. Credits due stay in the descriptor until a message carries them, so no credit is ever lost. When the posting queue is full the completion still takes effect and the credits due are kept. Whenever an update leaves credits due without posting them, below the threshold too, the descriptor is marked as having a post pending. Pending posts are sent, in round-robin order of tags, whenever the posting queue is empty. So a stalled credit-message output never stops reception, and the last credits of a stream are posted once the unit is quiet.
+While the bit at the head is set, the head advances by one and that bit clears, all in the same update, and each step adds one credit to the credits due. A credit message is then posted when the credits due reach the descriptor's threshold, or when the posting queue is empty. Credits due stay in the descriptor until a message carries them, so no credit is ever lost. When the posting queue is full the completion still takes effect and the credits due are kept. Whenever an update leaves credits due without posting them, below the threshold too, the descriptor is marked as having a post pending. Pending posts are sent in round-robin order of tags. Credits left below the threshold never hold a sender back, since it still holds the rest of its 64, so they are posted only in cycles in which the posting queue is empty and no completion or ring access waits. After a post that found the queue full, pending posts share the completion slots with the completions until none is left. So a stalled credit-message output never stops reception, and the last credits of a stream are posted once the unit is quiet.
 
 Credit message
 --------------
@@ -222,7 +222,7 @@ A main reset takes effect at the second rising edge of ``clk`` after ``rst_n`` f
 Scratchpad port
 ---------------
 
-Each bank ``j`` takes one write per cycle. ``spm<j>_valid`` stays high, with address and data unchanged, until the cycle in which ``spm<j>_ready`` is high. The scratchpad may hold ``spm<j>_ready`` low for any time. The words of one packet are written in flit order. Packets from one link are written in their arrival order, and packets from different links in any order. When several links have words for one bank, the bank serves them in round-robin order.
+Each bank ``j`` takes one write per cycle. ``spm<j>_valid`` stays high, with address and data unchanged, until the cycle in which ``spm<j>_ready`` is high. The scratchpad may hold ``spm<j>_ready`` low for any time. On each bank, the words of one packet are written in flit order and the packets from one link in their arrival order. Words on different banks, and packets from different links, are written in any order, so a packet's words can reach the scratchpad out of order when a bank is busy. When several links have words for one bank, the bank serves them in round-robin order.
 
 Orders at shared resources
 --------------------------

@@ -305,7 +305,7 @@ A post pushes the node, tag, count (all credits due) and new head into the posti
 
 The posting queue has four entries. A message leaves the queue for the ``cmsg_valid`` and ``cmsg_data`` output register when the partition holds one of its four credits for the top's buffer. Each ``cmsg_credit`` pulse returns one credit.
 
-The poller picks the next pending tag after the last one it served, round-robin over the 256 tags, and registers its pick. It offers a poll to the completion pipeline while the posting queue is empty and no other poll is in the pipeline, so that polls never take a completion's slot while messages are flowing. Because the pick is registered, it can be one cycle stale. A stale poll finds no credits due, clears the flag and changes nothing else.
+The poller picks the next pending tag after the last one it served, round-robin over the 256 tags, and registers its pick. It offers a poll to the completion pipeline only while no other poll is in the pipeline. Credits left below the threshold never hold a sender back, so normally a poll is offered only while the posting queue is empty and no completion or ring access waits, and it never takes a completion's slot. Once a post has found the queue full, a flag (``urgent``) lets polls compete round-robin with the completions, whenever the queue is not full, until no pending flag is left. An earlier version offered polls whenever the queue was empty, and the bench's review run then measured 3.69 flits per cycle with four-flit packets and a threshold of 8. Because the pick is registered, it can be one cycle stale. A stale poll finds no credits due, clears the flag and changes nothing else.
 
 Enable sequence
 ~~~~~~~~~~~~~~~
