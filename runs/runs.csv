@@ -1,0 +1,8 @@
+run,date,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,area um2,note
+R01,2026-12-21,rxu_lane,placement,49.5,0,,,,2320,IN_FLIGHT 32; 16 chains; ideal clocks at SS
+R01,2026-12-21,rxu_desc,placement,44.3,0,,,,,16 chains: longest 377 of 400
+R01,2026-12-21,rxu_top,placement,-15.9,,,,,,16 own chains hold 7544 flops: 487 a chain; worst path scan_en to u_lane3
+R02,2026-12-21,rxu_lane,placement,48.4,0,-33.0,,,3594,IN_FLIGHT 48; 16 chains of at most 338
+R02,2026-12-21,rxu_desc,placement,39.4,0,,,,4508,20 chains of at most 302
+R02,2026-12-21,rxu_top,placement,-128.9,-310.1,-7.0,,,5185,24 chains of at most 318; three ends miss, all on scan_en to the lanes
+R03,2026-12-21,rxu_top,placement,70.7,0,,,,5234,test controls timed to the 10 ns shift period in the flow's own mode
