@@ -1,0 +1,73 @@
+# POCOSIN-RXU
+
+RXU is the message receive unit of a compute tile. It takes one 256-bit flit per cycle from each of the mesh router's four links at 1.125 GHz, maps every packet by its tag and sequence number to a slot of a circular receive buffer, writes it to the scratchpad through a 4x4 crossbar, and returns credits to the sender as 64-bit credit messages. Software sets up the 256 receive descriptors over a daisy-chained configuration ring. The design is ASAP7 at two levels: four lane partitions (`rxu_lane`) and a descriptor partition (`rxu_desc`) inside a top (`rxu_top`) that holds the crossbar, the credit-message output and the ring node, with 22 SRAMs.
+
+![Placed top](doc/layout.png)
+
+The picture is the top after global placement with the partitions' abstracts (`make doc/layout.png`). Nothing is routed yet.
+
+## Targets and results
+
+Figures are from the commit that carries this README unless a row says otherwise. The flow's figures are from placement at the SS corner with ideal clocks, scan flops, clock gates, 5% OCV and the uncertainty in. Every figure that rests on the SRAMs' typical-only views is an estimate.
+
+| Target | Limit | Measured | Source | State |
+|---|---|---|---|---|
+| Sustained rate, four lanes | at least 4.0 flits per cycle | 4.000 | bench `workload` | met |
+| Head-flit latency, idle unit | at most 14 cycles | 12 | bench `latency` | met |
+| Setup at SS, 888.9 ps, 5% OCV, 25 ps uncertainty | slack at least 0 after routing | +48.4 ps lane, +39.4 ps descriptor, +70.7 ps top, placed with ideal clocks | runs R02, R03 | placement only |
+| Hold at FF, 8 ps uncertainty | slack at least 0 | not measured: no clock tree yet | | open |
+| Insertion delay to any flop or SRAM clock pin | at most 595 ps | not measured | | open |
+| Flat skew | at most 100 ps | not measured | | open |
+| Partition clock pins against their budgets | within 25 ps at SS and FF | not measured | | open |
+| Hold buffers | under 10% of cell area | not measured | | open |
+| SLVT share | at most 32% of cells | 3.5% lane, 7.3% descriptor, 2.4% top, at synthesis | run R02 | met at synthesis |
+| Static IR drop | 2% per partition, 1% top | not measured | | open |
+| Utilization | 54% lanes, 52% descriptor | 53.3%, 52.5% | run R02, `scripts/check_floorplan.py` | met at placement |
+| Channels between partitions | at most 12 um | 11.0 um | run R03 | met |
+| Outline | 1.6:1 | 414.504 x 259.200 um (1.599:1) | run R03 | met at placement |
+| Top's share of M6 over the partitions | at least a third | 33.3% of the tracks as corridors | run R02 | met at placement |
+| Pin sides | router north, scratchpad south, ring west | all 2,594 top pins and every partition pin on their map's side | runs R02, R03 | met |
+| Scan chains | at most 400 flops, one clock each | longest 338 lane, 302 descriptor, 318 top | runs R02, R03 | met at placement |
+| Cells (estimate) | 22,000 lane, 20,000 descriptor, 10,000 top, 118,000 in all | 20,724 lane (`IN_FLIGHT` 48), 26,158 descriptor, 18,686 top, 127,740 in all | run R02 | measured |
+| Coverage | 90% of lines and branches | passes | `signoff run --only coverage` | met |
+| Equivalence of the placed lane with the RTL | proved | proved | `make eqcheck-rxu_lane` | met |
+
+## State
+
+STATE_TEXT
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: every CI step below, ending with a pass/fail count |
+| `make bench` | every testbench run in Verilator |
+| `make bench-16` | the context-exhaustion run at `IN_FLIGHT` = 16 |
+| `make model-test`, `make cases` | the reference model's unit tests; regenerate the traffic cases and expectations |
+| `make model` | the two protocol models (outside CI, a few minutes) |
+| `make place-rxu_lane` (and `rxu_desc`, `rxu_top`) | synthesis, floorplan, power grid, scan swap, placement, stitching and the placement checks of a level |
+| `make test-flow` | the flow's checks and the floorplan check, each on a planted fault |
+| `make eqcheck-rxu_lane` | equivalence of the placed lane netlist with the RTL |
+| `make early-rxu_lane` (and the others) | sign-off's early constraint check of a level |
+| `make signoff-bench`, `make signoff-mutants` | sign-off's bench and mutant checks at the top |
+
+CI (`.ci/run`) runs `make ci`.
+
+## Tools
+
+The project needs the installed sign-off command `signoff` (version 1.6d), whose verdict is the only sign-off. Synthesis, placement and routing, simulation and equivalence checking use the team's tools; `tools/` holds everything that names them, with their versions and which tool runs each step (`tools/README.rst`). Verilator runs the testbench, rumur (from Debian's packages) the protocol models, OpenROAD draws the layout picture, and Python 3 runs the glue and the reference model.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the SystemVerilog RTL, one module per file |
+| `tb/` | the self-checking testbench, its run list, the memory models and `tb/pending` |
+| `model/` | the Python reference model and the Murphi protocol models |
+| `tests/cases/` | traffic cases and expectations, and the bad inputs that show the project's checks failing |
+| `constraints/` | constraints by level and mode |
+| `flow/` | the layout scripts and their settings, the pin map |
+| `tools/` | tool commands, the synthesis script, the equivalence job |
+| `signoff/` | sign-off configurations, locked limits and `signoff/pending` |
+| `doc/` | the plan (the specification), the interface, the protocol models and the design review |
+| `runs/` | the table of runs and a record of each run that decided something |
