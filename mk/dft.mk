@@ -1,0 +1,110 @@
+# Scan shift simulation of the placed levels and the reset X check of the RTL
+# The simulator command lines are in the tools' make include.
+
+include tools/dft.mk
+
+DFT_BUILD ?= $(BUILD)/dft
+SCAN_PERIOD ?= 10
+SCAN_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+dft_setting = $(shell $(PYTHON) -B -c "import sys; sys.path.insert(0, 'flow'); import settings; print(settings.load('$(1)').get('$(2)', ''))")
+scan_macro_models = $(foreach lib,$(call dft_setting,$(1),MACRO_LIBS),tb/models/$(basename $(notdir $(lib))).v)
+
+# The latest layout stage of a level when make starts, placement if there is none yet
+SCAN_STAGES ?= final 7_route 6_cts
+scan_stage = $(or $(SCAN_STAGE),$(firstword $(foreach stage,$(SCAN_STAGES),$(if $(wildcard $(BUILD)/$(1)/$(stage).odb),$(stage))) 5_3_place))
+scan_netlist = $(DFT_BUILD)/$(1)/$(call scan_stage,$(1)).v
+
+# level, netlist, work folder, more options
+scan_shift = $(PYTHON) scripts/scan_shift.py --level $(1) --netlist $(2) --chains $(BUILD)/$(1)/5_2_stitch.chains \
+  --out $(3) --simulator '$(SCAN_SIM)' --period $(SCAN_PERIOD) --cell-models $(SCAN_CELL_MODELS) \
+  --macro-models $(call scan_macro_models,$(1)) --black-boxes $(call dft_setting,$(1),BLACK_BOXES) $(4)
+
+# netlist of a level's layout stage
+define scan_netlist_rule
+$(call scan_netlist,$(1)): $(BUILD)/$(1)/$(call scan_stage,$(1)).odb scripts/write_netlist.tcl
+	mkdir -p $$(@D)
+	NETLIST_DB=$$< NETLIST_OUT=$$@ NETLIST_PHYSICAL_CELLS="$$(call dft_setting,$(1),TAP_CELL)" \
+	  $$(PNR_RUN) -log $$(@D)/netlist.log scripts/write_netlist.tcl > /dev/null
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_netlist_rule,$(level))))
+
+# Each level's own chains. At the top the partitions are black boxes, so their chains are shifted in their own netlists.
+.PHONY: scan-shift $(addprefix scan-shift-,$(LEVELS))
+scan-shift: $(addprefix scan-shift-,$(LEVELS))
+
+$(foreach level,$(LEVELS),$(eval scan-shift-$(level): $(call scan_netlist,$(level))))
+$(addprefix scan-shift-,$(LEVELS)): scan-shift-%:
+	$(call scan_shift,$*,$(call scan_netlist,$*),$(DFT_BUILD)/$*/shift,)
+
+# Planted faults by level, and the chain or port pair that each must fail alone
+SCAN_FAULTS_rxu_lane = scan_open_si scan_enable_low
+SCAN_FAULTS_rxu_top = scan_partition_pin
+SCAN_FAULT_scan_open_si = 5
+SCAN_FAULT_scan_enable_low = 9
+SCAN_FAULT_scan_partition_pin = port39
+
+# level, fault
+define scan_fault_test
+{ work=$(DFT_BUILD)/$(1)/test_$(2); \
+  $(call scan_shift,$(1),$(call scan_netlist,$(1)),$$work,--fault tests/cases/$(2).txt) > /dev/null && status=0 || status=$$?; \
+  grep -e "^fault" -e "FAIL" $$work/scan_shift.rpt; \
+  [ $$status -eq 1 ] && grep -qx "failed chains: $(SCAN_FAULT_$(2))" $$work/scan_shift.rpt \
+  || { echo "test-scan-shift: FAIL, $(2) was not caught on $(SCAN_FAULT_$(2)) alone"; exit 1; }; }
+endef
+
+# Each planted fault must fail its own chain and no other, and a missing netlist must fail the run.
+.PHONY: test-scan-shift test-scan-shift-rxu_lane test-scan-shift-rxu_top
+test-scan-shift: test-scan-shift-rxu_lane test-scan-shift-rxu_top
+	@echo "test-scan-shift: PASS, every planted fault failed"
+
+test-scan-shift-rxu_lane: $(call scan_netlist,rxu_lane)
+test-scan-shift-rxu_top: $(call scan_netlist,rxu_top)
+test-scan-shift-rxu_lane test-scan-shift-rxu_top: test-scan-shift-%:
+	@$(foreach fault,$(SCAN_FAULTS_$*),$(call scan_fault_test,$*,$(fault));)
+	@work=$(DFT_BUILD)/$*/test_missing; \
+	  $(call scan_shift,$*,$(DFT_BUILD)/$*/missing.v,$$work,) > /dev/null && status=0 || status=$$?; \
+	  cat $$work/scan_shift.rpt; \
+	  if [ $$status -ne 1 ] || ! grep -q "cannot run: missing" $$work/scan_shift.rpt; then \
+	    echo "test-scan-shift: FAIL, a missing netlist did not fail the run"; exit 1; \
+	  fi
+
+# Reset X check of the whole RTL with the memory and cell models
+RESET_MODELS = $(wildcard tb/models/*.v)
+reset_sim = $(PYTHON) scripts/reset_xcheck.py --rtl $(RTL_DIR) --out $(1) $(2)
+
+.PHONY: reset-sim test-reset-sim
+reset-sim:
+	$(call reset_sim,$(DFT_BUILD)/reset,--models $(RESET_MODELS) --simulator '$(RESET_SIM)')
+
+# A register's reset dropped from a copy of the RTL must leave a control output unknown.
+test-reset-sim:
+	@work=$(DFT_BUILD)/test_reset; \
+	  $(call reset_sim,$$work,--models $(RESET_MODELS) --simulator '$(RESET_SIM)' \
+	    --drop-line tests/cases/reset_removed.txt) > /dev/null && status=0 || status=$$?; \
+	  grep -e "^fault" -e "FAIL" -e "^unknown" $$work/reset_xcheck.rpt; \
+	  if [ $$status -ne 1 ] || ! grep -q "^unknown outputs: .*link_credit" $$work/reset_xcheck.rpt; then \
+	    echo "test-reset-sim: FAIL, the dropped reset was not caught"; exit 1; \
+	  fi
+	@echo "test-reset-sim: PASS, the dropped reset was caught"
+
+# The same check on the layout netlists of every level together, which has none of the RTL's optimism
+# about unknown conditions. The kit's cell models replace the project's own models of three cells.
+RESET_NETLISTS = $(foreach level,$(LEVELS),$(call scan_netlist,$(level)))
+RESET_NETLIST_MODELS = $(wildcard tb/models/fake*.v)
+reset_sim_netlist = $(call reset_sim,$(1),--netlists $(RESET_NETLISTS) --cell-models $(SCAN_CELL_MODELS) \
+  --models $(RESET_NETLIST_MODELS) --simulator '$(RESET_NETLIST_SIM)' $(2))
+
+.PHONY: reset-sim-netlist test-reset-sim-netlist
+reset-sim-netlist: $(RESET_NETLISTS)
+	$(call reset_sim_netlist,$(DFT_BUILD)/reset_netlist,)
+
+# A partition's reset pin tied off in a copy of the top's netlist must leave control outputs unknown.
+test-reset-sim-netlist: $(RESET_NETLISTS)
+	@work=$(DFT_BUILD)/test_reset_netlist; \
+	  $(call reset_sim_netlist,$$work,--tie tests/cases/reset_partition_tied.txt) > /dev/null && status=0 || status=$$?; \
+	  grep -e "^fault" -e "FAIL" -e "^unknown" $$work/reset_xcheck.rpt; \
+	  if [ $$status -ne 1 ] || ! grep -q "^unknown outputs: .*u_lane0.link_credit" $$work/reset_xcheck.rpt; then \
+	    echo "test-reset-sim-netlist: FAIL, the tied reset was not caught"; exit 1; \
+	  fi
+	@echo "test-reset-sim-netlist: PASS, the tied reset was caught"
