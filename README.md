@@ -34,7 +34,24 @@ Figures are from the commit that carries this README unless a row says otherwise
 
 ## State
 
-STATE_TEXT
+The RTL, the testbench, the reference and protocol models, the constraints and the flow through global placement of every level are in place. Every level is placed on its designed floorplan at full size, and placed timing meets the clock at the slow corner at every level with ideal clocks. The design is **not signed off**: no level has a clock tree, routing or GDS yet, so the whole sign-off run has not been made at any level, and `signoff/pending` lists every check that has nothing to judge yet.
+
+Closed, with the check that shows it:
+
+- the ten testbench runs pass in Verilator and in the four-state simulator, and sign-off's `bench` and `coverage` checks pass at the top;
+- the reference model's expectations match at the end of every case that uses a traffic file;
+- both protocol models pass, and each broken rule fails with its counterexample (`make model`, `doc/models.rst`);
+- early sign-off (constraints, exceptions, taps) passes at every level;
+- the placed lane netlist is proved equal to the RTL;
+- the scan shift simulation passes through every chain of every level, and the four-state reset simulation leaves no control output unknown;
+- the floorplan check passes at every level (utilization, keep-outs, pin sides, macro orientation, chains, layers).
+
+Open, each in `signoff/pending` with its figure:
+
+- the mutant check: 25 of 30 and 13 of 20 caught, against 26 and 14 needed;
+- clock trees, routing, GDS, the partitions' hand-off views and every check that needs them (timing with parasitics at SS and FF, insertion delay, skew, hold buffers, IR drop, DRC, LVS, power);
+- flat timing across both levels, and the partition clock-pin budgets at SS and FF, which come from the first trees;
+- the RTL is not frozen yet.
 
 ## Use
 
