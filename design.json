@@ -71,7 +71,9 @@
       "+test=ring",
       "+test=reset_main",
       "+test=reset_ring",
-      "+test=review"
+      "+test=review",
+      "+test=posts",
+      "+test=retries"
     ]
   },
   "spec": "doc/plan.rst",

@@ -66,7 +66,9 @@
       "+test=ring",
       "+test=reset_main",
       "+test=reset_ring",
-      "+test=review"
+      "+test=review",
+      "+test=posts",
+      "+test=retries"
     ],
     "instance": "dut.u_lane0"
   },
