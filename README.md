@@ -30,6 +30,7 @@ Figures are from the commit that carries this README unless a row says otherwise
 | Scan chains | at most 400 flops, one clock each | longest 338 lane, 302 descriptor, 318 top | runs R02, R03 | met at placement |
 | Cells (estimate) | 22,000 lane, 20,000 descriptor, 10,000 top, 118,000 in all | 20,724 lane (`IN_FLIGHT` 48), 26,158 descriptor, 18,686 top, 127,740 in all | run R02 | measured |
 | Coverage | 90% of lines and branches | passes | `signoff run --only coverage` | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 85% (17 of 20) | `signoff run --only mutants`, `runs/mutants.rst` | met |
 | Equivalence of the placed lane with the RTL | proved | proved | `make eqcheck-rxu_lane` | met |
 
 ## State
@@ -38,7 +39,7 @@ The RTL, the testbench, the reference and protocol models, the constraints and t
 
 Closed, with the check that shows it:
 
-- the ten testbench runs pass in Verilator and in the four-state simulator, and sign-off's `bench` and `coverage` checks pass at the top;
+- the twelve testbench runs pass in Verilator (the first ten also in the four-state simulator), and sign-off's `bench`, `coverage` and `mutants` checks pass at the top (28 of 30 and 17 of 20 mutants caught);
 - the reference model's expectations match at the end of every case that uses a traffic file;
 - both protocol models pass, and each broken rule fails with its counterexample (`make model`, `doc/models.rst`);
 - early sign-off (constraints, exceptions, taps) passes at every level;
@@ -48,7 +49,6 @@ Closed, with the check that shows it:
 
 Open, each in `signoff/pending` with its figure:
 
-- the mutant check: 25 of 30 and 13 of 20 caught, against 26 and 14 needed;
 - clock trees, routing, GDS, the partitions' hand-off views and every check that needs them (timing with parasitics at SS and FF, insertion delay, skew, hold buffers, IR drop, DRC, LVS, power);
 - flat timing across both levels, and the partition clock-pin budgets at SS and FF, which come from the first trees;
 - the RTL is not frozen yet.
