@@ -144,3 +144,51 @@ PICTURE_STAGE ?= 5_3_place
 doc/layout.png: $(BUILD)/$(PICTURE_LEVEL)/$(PICTURE_STAGE).odb flow/picture.tcl
 	LEVEL=$(PICTURE_LEVEL) BUILD_DIR=$(BUILD)/$(PICTURE_LEVEL) BUILD_ROOT=$(BUILD) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(PICTURE_LEVEL)/$(PICTURE_STAGE).def \
 	  PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$(PICTURE_LEVEL)/picture.log 2>&1
+
+# Clock tree, routing and finishing
+CORNER_SCRIPTS = flow/load_corners.tcl flow/settings.tcl
+KLAYOUT ?= klayout
+
+$(BUILD)/%/6_cts.odb: $(BUILD)/%/5_3_place.odb flow/cts.tcl $(CORNER_SCRIPTS) $(SETTINGS)
+	$(STAGE_ENV) INPUT_DB=$< $(PNR_RUN) -log $(@D)/6_cts.log flow/cts.tcl
+
+$(BUILD)/%/7_route.odb: $(BUILD)/%/6_cts.odb flow/route.tcl $(CORNER_SCRIPTS) $(SETTINGS)
+	$(STAGE_ENV) INPUT_DB=$< $(PNR_RUN) -log $(@D)/7_route.log flow/route.tcl
+
+$(BUILD)/%/final.odb: $(BUILD)/%/7_route.odb flow/finish.tcl $(CORNER_SCRIPTS) $(SETTINGS)
+	$(STAGE_ENV) INPUT_DB=$< $(PNR_RUN) -log $(@D)/8_finish.log flow/finish.tcl
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/merge_gds.py $(SETTINGS)
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* BUILD_ROOT=$(BUILD) $(KLAYOUT) -zz -r flow/merge_gds.py > $(@D)/8_gds.log 2>&1 || { tail -20 $(@D)/8_gds.log; exit 1; }
+	@tail -3 $(@D)/8_gds.log
+
+$(BUILD)/rxu_top/final.gds: $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final.gds)
+
+.PHONY: $(addprefix cts-,$(LEVELS)) $(addprefix route-,$(LEVELS)) $(addprefix gds-,$(LEVELS))
+$(addprefix cts-,$(LEVELS)): cts-%: $(BUILD)/%/6_cts.odb
+$(addprefix route-,$(LEVELS)): route-%: $(BUILD)/%/7_route.odb
+$(addprefix gds-,$(LEVELS)): gds-%: $(BUILD)/%/final.gds
+
+# Views of a routed partition for the top, each timing corner in a run of its own
+VIEW_CORNERS = slow typical fast
+define views_rule
+$(BUILD)/$(1)/$(1).v: $(BUILD)/$(1)/final.odb flow/views.tcl $(CORNER_SCRIPTS) flow/settings/common.mk flow/settings/$(1).mk
+	PYTHON=$(PYTHON) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BUILD_ROOT=$(BUILD) SDC=$(SDC_DIR)/$(1).sdc INPUT_DB=$$< VIEW=lef \
+	  $$(PNR_RUN) -log $(BUILD)/$(1)/views_lef.log flow/views.tcl
+
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/final.odb flow/views.tcl $(CORNER_SCRIPTS) flow/settings/common.mk flow/settings/$(1).mk
+	PYTHON=$(PYTHON) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BUILD_ROOT=$(BUILD) SDC=$(SDC_DIR)/$(1).sdc INPUT_DB=$$< VIEW=$$* PARTITION_VIEWS=1 \
+	  $$(PNR_RUN) -log $(BUILD)/$(1)/views_$$*.log flow/views.tcl
+
+.PHONY: views-$(1)
+views-$(1): $(BUILD)/$(1)/$(1).v $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call views_rule,$(partition))))
+
+# Every level to GDS: the partitions and their views first, then the top on them
+.PHONY: layout signoff
+layout: $(addprefix gds-,$(PARTITIONS)) $(addprefix views-,$(PARTITIONS))
+	$(MAKE) gds-rxu_top
+
+signoff: layout
+	$(MAKE) signoff-rxu_top

@@ -69,3 +69,31 @@ PLACE_PAD = 1
 # Abstracts
 ABSTRACT_PIN_INSET = 0.5
 ABSTRACT_STRAP_CLEARANCE = 0.4
+
+# Corners
+FAST_LIBS = $(LIB_DIR)/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_LVT_FF_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_AO_RVT_FF_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_RVT_FF_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_AO_SLVT_FF_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_SLVT_FF_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_FF_nldm_211120.lib.gz
+TYPICAL_LIBS = $(LIB_DIR)/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_LVT_TT_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_RVT_TT_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_AO_SLVT_TT_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_TT_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_SLVT_TT_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_TT_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_TT_nldm_211120.lib.gz
+RC_RULES = $(PLATFORM)/rcx_patterns.rules
+
+# Clock tree
+SRAM_MASTERS = fakeram* fakeregfile*
+SRAM_CLOCK_PINS = clk rclk wclk
+CLOCK_WIRE_LAYER = M5
+CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
+CTS_MAX_SKEW = 30
+CLOCK_GATE_SWAP = ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL
+SETUP_MARGIN = 5
+HOLD_MARGIN = 10
+HOLD_DONT_USE = *_ASAP7_75t_R *_ASAP7_75t_L
+
+# Routing
+MIN_CLOCK_LAYER = M4
+GLOBAL_ROUTE_ITERATIONS = 100
+DETAILED_ROUTE_ITERATIONS = 64
+
+# Finishing
+FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+LAYER_TECH = $(PLATFORM)/KLayout/asap7.lyt
+CELL_GDS = $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_ALLOW_EMPTY = fake*
