@@ -78,6 +78,10 @@ module rxu_desc
   logic                        cfg_write_pin;
   logic [15:0]                 cfg_addr_pin;
   logic [63:0]                 cfg_data_pin;
+  logic                        cfg_write_in;
+  logic [15:0]                 cfg_addr_in;
+  logic [63:0]                 cfg_data_in;
+  logic                        cfg_valid_held;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -105,12 +109,27 @@ module rxu_desc
     done_gen_pin <= done_gen;
   end
 
-  // The ring request is held for the whole access, so its registers load only on the request pulse.
+  // The ring request is held for the whole access. The pin registers load every cycle and a second set holds the
+  // request from the pulse on, because an enable on the pin registers left no window between setup and hold.
   always_ff @(posedge clk) begin
-    if (cfg_req_valid) begin
-      cfg_write_pin <= cfg_req_write;
-      cfg_addr_pin <= cfg_req_addr;
-      cfg_data_pin <= cfg_req_data;
+    cfg_write_in <= cfg_req_write;
+    cfg_addr_in <= cfg_req_addr;
+    cfg_data_in <= cfg_req_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cfg_valid_held <= 1'b0;
+    end else begin
+      cfg_valid_held <= cfg_valid_pin;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cfg_valid_pin) begin
+      cfg_write_pin <= cfg_write_in;
+      cfg_addr_pin <= cfg_addr_in;
+      cfg_data_pin <= cfg_data_in;
     end
   end
 
@@ -430,7 +449,7 @@ module rxu_desc
   rxu_desc_cfg u_cfg (
     .clk               (clk),
     .reset             (reset),
-    .request_valid     (cfg_valid_pin),
+    .request_valid     (cfg_valid_held),
     .request_write     (cfg_write_pin),
     .request_addr      (cfg_addr_pin),
     .request_data      (cfg_data_pin),
