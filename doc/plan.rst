@@ -596,16 +596,35 @@ Clock distribution and budgets
 
 The clock enters at the middle of the north edge and reaches five partition clock pins, the top's own registers and, through the partitions, 26 SRAM clock pins. Each partition's clock pin sits at the centre of its north edge. The top builds a balanced trunk from the root buffer, with one branch to ``u_desc`` and a west and an east branch that each split to two lanes, the near lanes' wires matched to the far lanes'.
 
-The first budgets are below. They are replaced by SS and FF figures from the first trees.
+The first budgets are below, with the figures of the first partition trees (runs R04 and R05, with the 5% derates). The partitions' trees came out about 80 ps shallower than the plan's budget, and the descriptor partition's register files are its latest sinks rather than its earliest. The top has no tree yet (run R06 stopped at global route), so the partition clock-pin and top-register figures are still the plan's.
 
-================================ ============================ ========================
-Point                            Latency at SS                Latency at FF
-================================ ============================ ========================
-each partition clock pin         160 ps from ``clk``          from the first trees
-registers inside a partition     260 ps from its pin          from the first trees
-SRAM clock pins in a partition   230 to 260 ps from its pin   from the first trees
-the top's own registers          420 ps from ``clk``          from the first trees
-================================ ============================ ========================
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Plan at SS
+     - First trees at SS
+     - First trees at FF
+   * - each partition clock pin, from ``clk``
+     - 160 ps
+     - no top tree yet
+     - no top tree yet
+   * - registers inside a lane, from its pin
+     - 260 ps
+     - 147 to 181 ps
+     - 96 to 121 ps
+   * - SRAM clock pins inside a lane
+     - 230 to 260 ps
+     - within the registers' range
+     - within the registers' range
+   * - registers and SRAM clock pins inside ``u_desc``, from its pin
+     - 230 to 260 ps
+     - 138 to 220 ps, the register files last
+     - 84 to 131 ps
+   * - the top's own registers, from ``clk``
+     - 420 ps
+     - no top tree yet
+     - no top tree yet
 
 At SS this puts every sink near 420 ps, under the ceiling of 595 ps and within the flat skew window of 100 ps. Cell delays at FF are about half those at SS, so each corner has its own figures, each partition's timing views are written in a session of their own for each corner, and the flat timing run holds each partition clock pin to its own corner's budget within 25 ps. The SRAMs are shallower than the registers around them, so the request, grant and crossbar paths launch and capture across clock-depth differences. The flat run checks each such boundary at both corners.
 
