@@ -9,3 +9,4 @@ R03,2026-12-21,rxu_top,placement,70.7,0,,,,5234,test controls timed to the 10 ns
 R04,2026-12-21,rxu_lane,GDS,1.2,0,4.7,0,0,3873,SLVT tree and hold cells; port buffers; sign-off slack +0.3 ps setup and +2.8 ps hold
 R05,2026-12-21,rxu_desc,GDS,-15.0,-369.3,-0.6,0,0,4881,all misses on cfg_req_* ports whose valid enables 81 pin registers; SLVT clock gates; own SRAM clock buffers
 R06,2026-12-21,rxu_top,global route,165.9,0,15.8,144,,5784,slack after the tree; overflow in the 4.32 um north band; a trial at 8.64 um routed globally clean and left 177 router violations at partition edges
+R07,2026-12-21,rxu_desc,GDS,-6.9,-52.5,1.4,0,0,,configuration pin registers load every cycle; routing adjustment 0.15; misses on done_tag and done_seq pins

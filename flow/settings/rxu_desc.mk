@@ -15,7 +15,9 @@ MACRO_ORIENT_EAST = R0
 # Routing
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M6
-ROUTING_ADJUSTMENT = 0.2
+# At 0.2 the configuration pin registers, which now load every cycle, left a 3-track overflow in one spot of
+# 2 x 2 um at the north edge (run R07); the top's value routes it with no router violation.
+ROUTING_ADJUSTMENT = 0.15
 CORRIDORS = 1
 
 # Power grid
