@@ -52,3 +52,8 @@ reason = "the flow swaps flops for scan flops after the floorplan and stitches t
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has synchronous resets only and no test-mode logic; the port keeps its pins alike with the top's test controls"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_req_data[14]", "cfg_req_data[15]", "cfg_req_data[46]", "cfg_req_data[47]", "cfg_req_data[48]", "cfg_req_data[49]", "cfg_req_data[50]", "cfg_req_data[51]", "cfg_req_data[52]", "cfg_req_data[53]", "cfg_req_data[54]", "cfg_req_data[55]", "cfg_req_data[56]", "cfg_req_data[57]", "cfg_req_data[58]", "cfg_req_data[59]", "cfg_req_data[60]", "cfg_req_data[61]", "cfg_req_data[62]", "cfg_req_data[63]"]
+reason = "no register of the map has a field in these data bits, and the specification has writes ignore them"
