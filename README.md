@@ -4,38 +4,38 @@ RXU is the message receive unit of a compute tile. It takes one 256-bit flit per
 
 ![Placed top](doc/layout.png)
 
-The picture is the top after global placement with the partitions' abstracts (`make doc/layout.png`). Nothing is routed yet.
+The picture is the top after global placement with the partitions' abstracts (`make doc/layout.png`).
 
 ## Targets and results
 
-Figures are from the commit that carries this README unless a row says otherwise. The flow's figures are from placement at the SS corner with ideal clocks, scan flops, clock gates, 5% OCV and the uncertainty in. Every figure that rests on the SRAMs' typical-only views is an estimate.
+Figures are from commit 7e00cee and the runs named in the last column (records in `runs/`). Every figure that rests on the SRAMs' typical-only views is an estimate.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Sustained rate, four lanes | at least 4.0 flits per cycle | 4.000 | bench `workload` | met |
 | Head-flit latency, idle unit | at most 14 cycles | 12 | bench `latency` | met |
-| Setup at SS, 888.9 ps, 5% OCV, 25 ps uncertainty | slack at least 0 after routing | +48.4 ps lane, +39.4 ps descriptor, +70.7 ps top, placed with ideal clocks | runs R02, R03 | placement only |
-| Hold at FF, 8 ps uncertainty | slack at least 0 | not measured: no clock tree yet | | open |
-| Insertion delay to any flop or SRAM clock pin | at most 595 ps | not measured | | open |
-| Flat skew | at most 100 ps | not measured | | open |
+| Setup at SS, 888.9 ps, 5% OCV, 25 ps uncertainty | slack at least 0 | lane +0.3 ps (signed off); descriptor -8.2 ps; top +70.7 ps placed with ideal clocks | sign-off on the routed partitions, run R03 | lane met, descriptor and top open |
+| Hold at FF, 8 ps uncertainty | slack at least 0 | lane +2.8 ps (signed off); descriptor +3.6 ps | sign-off on the routed partitions | partitions met, top open |
+| Insertion delay to any flop or SRAM clock pin | at most 595 ps | from the partitions' pins at SS: 147 to 181 ps (lane), 138 to 220 ps (descriptor); flat figure not measured | runs R04, R07 | open: the top has no tree |
+| Flat skew | at most 100 ps | not measured; the lane alone 8.8 ps | sign-off on the lane | open |
 | Partition clock pins against their budgets | within 25 ps at SS and FF | not measured | | open |
-| Hold buffers | under 10% of cell area | not measured | | open |
+| Hold buffers | under 10% of cell area | not measured by a project script | | open |
 | SLVT share | at most 32% of cells | 3.5% lane, 7.3% descriptor, 2.4% top, at synthesis | run R02 | met at synthesis |
-| Static IR drop | 2% per partition, 1% top | not measured | | open |
+| Static IR drop | 2% per partition, 1% top | the lane within its 2% | sign-off on the lane | lane met, others open |
 | Utilization | 54% lanes, 52% descriptor | 53.3%, 52.5% | run R02, `scripts/check_floorplan.py` | met at placement |
 | Channels between partitions | at most 12 um | 11.0 um | run R03 | met |
 | Outline | 1.6:1 | 414.504 x 259.200 um (1.599:1) | run R03 | met at placement |
-| Top's share of M6 over the partitions | at least a third | 33.3% of the tracks as corridors | run R02 | met at placement |
-| Pin sides | router north, scratchpad south, ring west | all 2,594 top pins and every partition pin on their map's side | runs R02, R03 | met |
-| Scan chains | at most 400 flops, one clock each | longest 338 lane, 302 descriptor, 318 top | runs R02, R03 | met at placement |
+| Top's share of M6 over the partitions | at least a third | 33.3% of the tracks as corridors | run R02 | met in the partitions |
+| Pin sides | router north, scratchpad south, ring west | every pin on its map's side | runs R02, R03 | met |
+| Scan chains | at most 400 flops, one clock each | longest 338 lane, 302 descriptor, 318 top; the shift simulation passes through all | runs R02, R03, `make scan-shift` | met |
 | Cells (estimate) | 22,000 lane, 20,000 descriptor, 10,000 top, 118,000 in all | 20,724 lane (`IN_FLIGHT` 48), 26,158 descriptor, 18,686 top, 127,740 in all | run R02 | measured |
-| Coverage | 90% of lines and branches | passes | `signoff run --only coverage` | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 85% (17 of 20) | `signoff run --only mutants`, `runs/mutants.rst` | met |
-| Equivalence of the placed lane with the RTL | proved | proved | `make eqcheck-rxu_lane` | met |
+| Coverage | 90% of lines and branches | passes | sign-off at the top | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | top 93.3% and 85%; the descriptor partition's own draw 76.7% | sign-off, `runs/mutants.rst` | top met, descriptor open |
+| Sign-off verdict | SIGNOFF PASS at every level | `rxu_lane` SIGNOFF PASS; `rxu_desc` FAIL (setup, mutants); `rxu_top` not routed | `signoff run signoff/NAME.toml` | lane signed off |
 
 ## State
 
-The RTL, the testbench, the reference and protocol models, the constraints and the flow through global placement of every level are in place. Every level is placed on its designed floorplan at full size, and placed timing meets the clock at the slow corner at every level with ideal clocks. The design is **not signed off**: no level has a clock tree, routing or GDS yet, so the whole sign-off run has not been made at any level, and `signoff/pending` lists every check that has nothing to judge yet.
+The RTL, the testbench, the reference and protocol models, the constraints and the flow are in place, and every level is placed on its designed floorplan at full size. The lane partition is routed and **signed off**: its whole sign-off run gives SIGNOFF PASS (27 checks, setup +0.3 ps at SS, hold +2.8 ps at FF, 33.7 mW), and its figures are recorded in `runs/signoff.csv`. The descriptor partition is routed to GDS, and its whole run passes everything but setup (8.2 ps short on the completion pins) and its own mutant draw. The top stops at global route with overflow in the band north of the lanes (run R06), so it has no GDS, no whole run and no flat timing yet. **RXU as a whole is not signed off.** Every miss stands in `signoff/pending` with its figure.
 
 Closed, with the check that shows it:
 
@@ -43,14 +43,16 @@ Closed, with the check that shows it:
 - the reference model's expectations match at the end of every case that uses a traffic file;
 - both protocol models pass, and each broken rule fails with its counterexample (`make model`, `doc/models.rst`);
 - early sign-off (constraints, exceptions, taps) passes at every level;
-- the placed lane netlist is proved equal to the RTL;
+- the placed lane netlist is proved equal to the RTL in CI, and the routed lane by sign-off;
 - the scan shift simulation passes through every chain of every level, and the four-state reset simulation leaves no control output unknown;
 - the floorplan check passes at every level (utilization, keep-outs, pin sides, macro orientation, chains, layers).
 
-Open, each in `signoff/pending` with its figure:
+Open:
 
-- clock trees, routing, GDS, the partitions' hand-off views and every check that needs them (timing with parasitics at SS and FF, insertion delay, skew, hold buffers, IR drop, DRC, LVS, power);
-- flat timing across both levels, and the partition clock-pin budgets at SS and FF, which come from the first trees;
+- the descriptor partition's setup on the completion pins and its own mutant draw;
+- the top's routing, its GDS, the partitions' views at the top, and every check that needs them;
+- flat timing across both levels, insertion delay and skew across the hierarchy, and the partition clock-pin budgets at SS and FF, which need the top's tree;
+- project scripts for the hold-buffer share, the top's M6 share in the routed top, and cell counts against the estimates;
 - the RTL is not frozen yet.
 
 ## Use
@@ -67,6 +69,9 @@ Open, each in `signoff/pending` with its figure:
 | `make eqcheck-rxu_lane` | equivalence of the placed lane netlist with the RTL |
 | `make early-rxu_lane` (and the others) | sign-off's early constraint check of a level |
 | `make signoff-bench`, `make signoff-mutants` | sign-off's bench and mutant checks at the top |
+| `make gds-rxu_lane`, `make views-rxu_lane` (and `rxu_desc`) | clock tree, routing, fill, GDS and the hand-off views of a partition |
+| `make signoff` | every level to GDS, partitions first, then sign-off at each level |
+| `make scan-shift`, `make reset-sim` | the scan shift simulation of every level and the four-state reset simulation |
 
 CI (`.ci/run`) runs `make ci`.
 
