@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding below came with a failing case, and the plan was changed before the RTL was written. A second round, on the same terms, added the cases R1 to R6. The last column names the testbench run (``+test=NAME``), the model or the layout run that covers each one. Where a run has not been made yet, the column says so.
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding below came with a failing case, and the plan was changed before the RTL was written. A second round, on the same terms, added the cases S1 to S6. The last column names the testbench run (``+test=NAME``), the model or the layout run that covers each one. Where a run has not been made yet, the column says so.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +45,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - 7
      - Credit threshold 16, ``rtr_cmsg_ready`` low for 300 cycles, posting queue full. A tag whose sender has spent its 64 credits crosses the threshold while the queue is full, and no later completion of that tag ever comes to post it.
      - high
-     - Credits due stay in the descriptor until a message carries them. With R2 a completion that finds the queue full marks the tag pending and a poller posts it once there is room.
+     - Credits due stay in the descriptor until a message carries them. With S2 a completion that finds the queue full marks the tag pending and a poller posts it once there is room.
      - message model; ``backpressure`` with ``rtr_cmsg_ready`` low for 300 cycles, all credits posted afterwards and the totals equal
    * - 8
      - Tag 9 at head 500 with packet 510 granted but held at a stalled port, then disabled and re-enabled at head 0. The old completion sets bit 62 of the new bitmap and the head later skips packet 62. Enables kept in SRAM are random after power-up and scan shift, and survive a main reset that clears the heads.
@@ -66,33 +66,33 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A trunk that gives 160 ps at SS gives 90 to 100 ps at FF, since cell delays halve, so one latency budget per clock pin cannot hold within 25 ps at both corners.
      - medium
      - Every latency budget has an SS and an FF figure from the first trees. Each partition's timing views are written in a session per corner, and the flat run holds each corner to its own figure.
-     - flat timing at SS and FF with extracted parasitics (not run yet: it needs the routed levels)
-   * - R1
+     - flat timing at SS and FF with extracted parasitics (not run yet: the top is not routed)
+   * - S1
      - Tag 7, generation 0: sequence 5 is granted slot 5 on lane 0, and its words wait behind a busy bank. Software disables and enables the tag again with the same base. The new sequence 5 arrives on lane 1 and completes, and then lane 0 writes the old packet over slot 5. The generation check stops only the old completion. After two re-enables the one-bit generation is back at 0 and the old completion is accepted.
      - high
      - The descriptor partition counts open grants per tag. An enable disables the tag at once, waits until the tag's count is zero, and only then runs in the completion pipeline.
-     - ``ring`` and ``review`` (re-enable twice with an old packet held at a busy bank); message model
-   * - R2
+     - ``ring`` and ``review`` (re-enable twice with an old packet held at a busy bank), the final re-enable of every used tag in each run; message model
+   * - S2
      - Tiles A and B stream to each other on many tags. A's credit output stalls because the mesh towards B is full of data, A's posting queue fills, completions stop, contexts fill and A returns no link credits. Data for A then fills the buffers that B's credit messages need, and both stop for good. 256 tags with 64 credits each allow 16,384 packets against 128 contexts, so sender credits don't prevent it.
      - high
      - A completion or enable that finds the posting queue full still takes effect. The credits stay due, a pending bit is set for the tag, and a poller posts the pending tags once there is room. Reception never waits for the credit output.
-     - ``backpressure`` (reception continues while ``rtr_cmsg_ready`` is low); message model
-   * - R3
+     - ``backpressure`` (reception continues while ``rtr_cmsg_ready`` is low), ``posts`` (a post pending on every tag); message and pipeline models
+   * - S3
      - Software enables tag 5 with head 0. The request has crossed and waits in the descriptor partition when ``rst_ring_n`` pulses. The ring side loses the access, the main side still executes it and posts 64 credits, and software repeats the write. Sequences 0 to 9 have arrived meanwhile, the second enable clears the bitmap and posts 64 more credits, and the head stays at 0 for good. The first enable's late response can also answer a later access.
      - high
      - The main side keeps its access through a ring reset, answers nothing new until the descriptor partition has answered, and records the outcome in ``LAST_ACCESS``. An enable of an enabled descriptor is rejected.
      - ``reset_ring`` and ``review`` (ring reset during an enable)
-   * - R4
+   * - S4
      - The port budgets were given against ``clk`` with no stated reference edge. If it is the clock port, the scratchpad outputs must be valid 424 ps after the edge while their registers are clocked at 420 ps, and router inputs that change at 0 ps need about 400 ps of hold delay on 1,028 pins. Placement with ideal clocks shows none of it.
      - high
      - The reference edge is stated: every port budget counts from the mean clock arrival at the registers that the port meets, and the constraints apply it with ``at_mean_arrival`` once the tree is built.
      - constraints; sign-off's port-skew and slack checks on the routed top (not run yet)
-   * - R5
+   * - S5
      - The router has sent 10 flits of a 32-flit packet when ``rst_n`` pulses, keeps the 22 queued flits and sends flit 11 when credits return. The lane decodes payload as a header and can stay misaligned, since packet boundaries come only from the length field.
      - medium
      - The specification requires the router to discard the rest of any packet that a main reset cuts, and the first flit on each link after the reset to be a head flit.
      - ``reset_main`` (the bench's router follows that rule)
-   * - R6
+   * - S6
      - A lane with one free context and four outstanding link credits receives four one-flit packets. Illegal lengths were dropped only at allocation, so the first takes the last context and the next head finds none, and either overwrites a live context or is lost uncounted.
      - high
      - The header decoder drops and counts illegal lengths without taking a context or sending a request. A packet of length 1 to 63 occupies that many link flits and one of length 0 occupies one.
