@@ -181,10 +181,12 @@ Testbench cases
 Each counterexample becomes one case of the testbench, with the variant that it came from in parentheses.
 
 1. Threshold 16, ``rtr_cmsg_ready`` held low until the posting queue is full, and the sender stops with credits below the threshold still due. Once ready returns and the queue has emptied, every credit must be posted, and the counts must add up to 64 plus the head advances (``threshold``, ``pending``).
-2. A stream of credit messages from other tags that keeps the posting queue from emptying while one tag has a post pending. No poll may be dispatched until the queue is empty, and the pending tag must then be posted.
-3. A packet granted and held at a port that is not ready, then the tag disabled and re-enabled twice. Nothing of the old packet may be written after the first enable, no bit may change, and its completion counts under ``STALE`` (``open_grant``).
+2. A stream of credit messages from other tags that keeps the posting queue from emptying while one tag has credits below its threshold pending. No poll for it may take a completion's slot while messages flow, and the pending tag must be posted once the unit is quiet. After a post refused by a full queue, polls compete with completions until no flag is left.
+3. A packet granted and held at a port that is not ready, then the tag disabled and re-enabled twice. The first enable must wait until the old packet has completed, so nothing of the old packet is written after the enable runs and nothing counts under ``STALE`` (``open_grant``).
 4. A ring reset while an enable waits for open grants, then the same write repeated. The repeat gets ``BUSY`` until the first access ends and ``REJECT`` after it, ``LAST_ACCESS`` shows the enable, and the 64 initial credits are posted once (``reject``).
 5. An allocation request for the tag whose head copy 1 read falls in the enable's post-stage cycle. It must be dropped as ``DISABLED`` (``early_enable``).
 6. Completions of one tag on consecutive cycles, three cycles apart, and X, Y, X with a second tag. Bitmap, head and credits must match the reference model (``forwarding``, ``late_forwarding``).
 7. A late copy of a packet that the head has passed, counted under ``BEHIND``, and a copy granted on the lagging head copy 1, counted under ``WINDOW``. Nothing else may change.
 8. A copy of a packet in flight sent on another link with a port held not ready. The scoreboard must flag the overwrite of the next lap as a breach of the sender rule (``resend``).
+
+Where each case stands in the testbench, as read from its runs: case 1 is in ``backpressure`` and ``posts``; case 2 in ``posts`` in part (posts pending on every tag with the credit output held, then full-rate traffic that must keep 4.0 flits per cycle), without a stream from other tags holding the queue; case 3 in ``review``; case 4 in ``reset_ring`` and ``review``; case 6 in ``review`` as X, X and X, Y, X in consecutive cycles, without the case three cycles apart; case 7 in ``errors``, with the WINDOW completion made by two copies of one sequence number rather than by the lagging head copy. Cases 5 and 8 are not in the testbench: the first needs a request timed to one cycle of the enable, which the ports do not show, and the second needs a scoreboard rule for a breach of the sender rule.
