@@ -190,5 +190,6 @@ $(foreach partition,$(PARTITIONS),$(eval $(call views_rule,$(partition))))
 layout: $(addprefix gds-,$(PARTITIONS)) $(addprefix views-,$(PARTITIONS))
 	$(MAKE) gds-rxu_top
 
+# Sign-off at every level, then the project's own checks of what sign-off doesn't measure; -k runs them all
 signoff: layout
-	$(MAKE) signoff-rxu_top
+	$(MAKE) -k signoff-rxu_top scan-shift reset-sim reset-sim-netlist check-targets
