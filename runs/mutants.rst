@@ -21,3 +21,12 @@ Five survivors remain. Each was read against the RTL, and none changes what the 
 * the clear of lane 0's STALE counter, which never counts, since an enable waits until no packet of the old generation is open.
 
 Not run on the new runs: the four-state simulator and gate-level simulation.
+
+The descriptor partition's own run draws its mutants inside ``rxu_desc`` and tests them through the top's bench. Its first run caught 23 of 30. The survivors were the slot-index bit 9 (no descriptor had more than 512 slots), the clear of one lane's BEHIND counter, and open-grant counts of tags held open several at a time. The bench's ``ring`` run now uses a descriptor of 1,024 slots at head 512 and re-enables tags with up to twelve packets held at a busy bank, and ``errors`` clears one lane's BEHIND counter and checks the next lane's. The run then caught 28 of 30 and 16 of 20 in control logic. The two survivors left over all modules are a saturation bit that needs about four billion counts and the clear of the STALE counter, which never counts.
+
+============================ ============== ==============
+Descriptor partition's draw  All            Control
+============================ ============== ==============
+before                       23 of 30       passing
+after                        28 of 30       16 of 20
+============================ ============== ==============

@@ -19,23 +19,23 @@ Figures are from commit 7e00cee and the runs named in the last column (records i
 | Insertion delay to any flop or SRAM clock pin | at most 595 ps | from the partitions' pins at SS: 147 to 181 ps (lane), 138 to 220 ps (descriptor); flat figure not measured | runs R04, R07 | open: the top has no tree |
 | Flat skew | at most 100 ps | not measured; the lane alone 8.8 ps | sign-off on the lane | open |
 | Partition clock pins against their budgets | within 25 ps at SS and FF | not measured | | open |
-| Hold buffers | under 10% of cell area | not measured by a project script | | open |
-| SLVT share | at most 32% of cells | 3.5% lane, 7.3% descriptor, 2.4% top, at synthesis | run R02 | met at synthesis |
+| Hold buffers | under 10% of cell area | 4.6% lane, 3.6% descriptor; top not routed | `scripts/check_targets.py` | partitions met |
+| SLVT share | at most 32% of cells | 12.0% lane, 11.4% descriptor (routed), 7.2% top (synthesis) | `scripts/check_targets.py` | met |
 | Static IR drop | 2% per partition, 1% top | the lane within its 2% | sign-off on the lane | lane met, others open |
 | Utilization | 54% lanes, 52% descriptor | 53.3%, 52.5% | run R02, `scripts/check_floorplan.py` | met at placement |
 | Channels between partitions | at most 12 um | 11.0 um | run R03 | met |
 | Outline | 1.6:1 | 414.504 x 259.200 um (1.599:1) | run R03 | met at placement |
-| Top's share of M6 over the partitions | at least a third | 33.3% of the tracks as corridors | run R02 | met in the partitions |
+| Top's share of M6 over the partitions | at least a third | lane 32.7%, descriptor 34.4% of the tracks left to the top | `scripts/check_targets.py` | lane missed |
 | Pin sides | router north, scratchpad south, ring west | every pin on its map's side | runs R02, R03 | met |
 | Scan chains | at most 400 flops, one clock each | longest 338 lane, 302 descriptor, 318 top; the shift simulation passes through all | runs R02, R03, `make scan-shift` | met |
 | Cells (estimate) | 22,000 lane, 20,000 descriptor, 10,000 top, 118,000 in all | 20,724 lane (`IN_FLIGHT` 48), 26,158 descriptor, 18,686 top, 127,740 in all | run R02 | measured |
 | Coverage | 90% of lines and branches | passes | sign-off at the top | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | top 93.3% and 85%; the descriptor partition's own draw 76.7% | sign-off, `runs/mutants.rst` | top met, descriptor open |
-| Sign-off verdict | SIGNOFF PASS at every level | `rxu_lane` SIGNOFF PASS; `rxu_desc` FAIL (setup, mutants); `rxu_top` not routed | `signoff run signoff/NAME.toml` | lane signed off |
+| Mutants | 85% of 30, 70% of 20 in control logic | top 93.3% and 85%; the descriptor partition's own draw 93.3% and 80% | sign-off, `runs/mutants.rst` | met |
+| Sign-off verdict | SIGNOFF PASS at every level | `rxu_lane` SIGNOFF PASS; `rxu_desc` FAIL (setup 8.2 ps short); `rxu_top` not routed | `signoff run signoff/NAME.toml` | lane signed off |
 
 ## State
 
-The RTL, the testbench, the reference and protocol models, the constraints and the flow are in place, and every level is placed on its designed floorplan at full size. The lane partition is routed and **signed off**: its whole sign-off run gives SIGNOFF PASS (27 checks, setup +0.3 ps at SS, hold +2.8 ps at FF, 33.7 mW), and its figures are recorded in `runs/signoff.csv`. The descriptor partition is routed to GDS, and its whole run passes everything but setup (8.2 ps short on the completion pins) and its own mutant draw. The top stops at global route with overflow in the band north of the lanes (run R06), so it has no GDS, no whole run and no flat timing yet. **RXU as a whole is not signed off.** Every miss stands in `signoff/pending` with its figure.
+The RTL, the testbench, the reference and protocol models, the constraints and the flow are in place, and every level is placed on its designed floorplan at full size. The lane partition is routed and **signed off**: its whole sign-off run gives SIGNOFF PASS (27 checks, setup +0.3 ps at SS, hold +2.8 ps at FF, 33.7 mW), and its figures are recorded in `runs/signoff.csv`. The descriptor partition is routed to GDS, and its whole run passes everything but setup (8.2 ps short on the completion pins). The top stops at global route with overflow in the band north of the lanes (run R06), so it has no GDS, no whole run and no flat timing yet. **RXU as a whole is not signed off.** Every miss stands in `signoff/pending` with its figure.
 
 Closed, with the check that shows it:
 
@@ -49,10 +49,11 @@ Closed, with the check that shows it:
 
 Open:
 
-- the descriptor partition's setup on the completion pins and its own mutant draw;
+- the descriptor partition's setup on the completion pins;
+- the lane's M6 corridors leave the top 32.7% of the tracks, short of a third, because the lane's height is not a whole number of corridor pitches;
+- the top's own cells are 1.76 times their estimate;
 - the top's routing, its GDS, the partitions' views at the top, and every check that needs them;
 - flat timing across both levels, insertion delay and skew across the hierarchy, and the partition clock-pin budgets at SS and FF, which need the top's tree;
-- project scripts for the hold-buffer share, the top's M6 share in the routed top, and cell counts against the estimates;
 - the RTL is not frozen yet.
 
 ## Use
