@@ -73,6 +73,7 @@ Open:
 | `make gds-rxu_lane`, `make views-rxu_lane` (and `rxu_desc`) | clock tree, routing, fill, GDS and the hand-off views of a partition |
 | `make signoff` | every level to GDS, partitions first, then sign-off at each level |
 | `make scan-shift`, `make reset-sim` | the scan shift simulation of every level and the four-state reset simulation |
+| `make check-targets`, `make test-check-targets` | the hold-buffer, SLVT, cell-count and M6-share checks, and their failure on bad inputs |
 
 CI (`.ci/run`) runs `make ci`.
 
