@@ -64,9 +64,10 @@ tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_
 if {$::env(CORRIDORS)} {
   set corridor_layer [$tech findLayer $::env(CORRIDOR_LAYER)]
   set die [$block getDieArea]
-  for {set y $::env(CORRIDOR_OFFSET)} {$y + $::env(CORRIDOR_HEIGHT) <= $height} {set y [expr {$y + $::env(CORRIDOR_PITCH)}]} {
+  # A corridor that the north edge cuts stays open to the top as far as the edge
+  for {set y $::env(CORRIDOR_OFFSET)} {$y < $height} {set y [expr {$y + $::env(CORRIDOR_PITCH)}]} {
     odb::dbObstruction_create $block $corridor_layer [$die xMin] [expr {round($y * $dbu)}] \
-      [$die xMax] [expr {round(($y + $::env(CORRIDOR_HEIGHT)) * $dbu)}]
+      [$die xMax] [expr {round(min($y + $::env(CORRIDOR_HEIGHT), $height) * $dbu)}]
   }
 }
 

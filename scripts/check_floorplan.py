@@ -222,8 +222,8 @@ def main():
                  if blocked_layer == layer and x1 <= design["die"][0] and x2 >= design["die"][2]}
         expected_corridors = []
         y = offset
-        while y + corridor <= height:
-            expected_corridors.append((round(y, 3), round(y + corridor, 3)))
+        while y < height:
+            expected_corridors.append((round(y, 3), round(min(y + corridor, height), 3)))
             y += pitch
         missing = [band for band in expected_corridors if band not in found]
         share = corridor / pitch
