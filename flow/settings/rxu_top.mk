@@ -7,7 +7,8 @@ BLACK_BOXES = rxu_lane rxu_desc
 ASPECT_RATIO = 1.6
 TOP_CHANNEL = 10.8
 TOP_WEST_MARGIN = 10.8
-TOP_NORTH_MARGIN = 4.32
+# A 4.32 um band north of the lanes overflowed global route by 144 tracks with east-west nets (run R06)
+TOP_NORTH_MARGIN = 8.64
 TOP_STRIP = 17.28
 TOP_CENTRE_WIDTH = 64.8
 PARTITION_PITCH_X = 0.432
@@ -19,11 +20,16 @@ UTILIZATION_TOLERANCE = 3
 # Routing
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
-ROUTING_ADJUSTMENT = 0.15
+# At 0.15 one M4 edge in the crossbar band stayed a track over its adjusted capacity, with free tracks under it (run R08)
+ROUTING_ADJUSTMENT = 0.10
 CORRIDORS = 0
 
 # Power grid
 PDN_PIN_LAYER = M7
+PDN_M7_WIDTH = 0.544
+PDN_M7_SPACING = 0.192
+PDN_M7_PITCH = 10.8
+PDN_M7_EDGE_CLEARANCE = 1.0
 
 # Scan
 SCAN_CHAINS = 24
