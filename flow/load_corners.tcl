@@ -30,7 +30,7 @@ set dbu [$tech getDbUnitsPerMicron]
 
 # Slack of each corner, in ps
 proc corner_slack {corner kind} {
-  set path [lindex [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1] 0]
+  set path [lindex [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 -sort_by_slack] 0]
   if {$path eq ""} {
     error "no $kind path at the $corner corner"
   }

@@ -74,13 +74,65 @@ lassign [route_in_detail $build_dir] violations antennas
 extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
 puts "route: extracted, setup [corner_slack slow max] ps at SS, hold [corner_slack slow min] ps at SS and [corner_slack fast min] ps at FF"
 
-# One round of repair on the extracted wires where a corner still misses. The port paths have the narrowest
-# windows, and routing moves them by a few ps either way.
-if {[corner_slack slow max] < 0 || [corner_slack fast min] < 0 || [corner_slack slow min] < 0} {
+# Hold buffers on the paths that miss setup at SS, removed where hold at FF keeps its margin without them. Hold
+# repair sizes the port paths for its margin on estimated wires, and on extracted wires some of that is left over.
+proc trim_hold_buffers {setup_margin hold_margin} {
+  set removed {}
+  set ::unread_paths 0
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin -group_path_count 100000 -endpoint_path_count 1] {
+    set hold_path [lindex [find_timing_paths -path_delay min -corner fast -to [get_property $path endpoint] -group_path_count 1] 0]
+    if {$hold_path eq ""} {
+      continue
+    }
+    set needed [expr {$setup_margin - [get_property $path slack]}]
+    set room [expr {[get_property $hold_path slack] - $hold_margin}]
+    set fast_arrival {}
+    foreach point [get_property $hold_path points] {
+      if {[catch {dict set fast_arrival [get_full_name [get_property $point pin]] [get_property $point arrival]}]} {
+        incr ::unread_paths
+        continue
+      }
+    }
+
+    set previous ""
+    foreach point [get_property $path points] {
+      if {[catch {set name [get_full_name [get_property $point pin]]}]} {
+        incr ::unread_paths
+        break
+      }
+      if {$needed > 0 && [regexp {^(hold\d+)/Y$} $name -> inst] && $previous eq "$inst/A" && $inst ni $removed
+        && [dict exists $fast_arrival $name] && [dict exists $fast_arrival $previous]} {
+        set fast_delay [expr {[dict get $fast_arrival $name] - [dict get $fast_arrival $previous]}]
+        set through [lindex [find_timing_paths -path_delay min -corner fast -through [get_pins $name] -group_path_count 1] 0]
+        if {$through ne "" && $room >= $fast_delay && [get_property $through slack] - $hold_margin >= $fast_delay} {
+          lappend removed $inst
+          set room [expr {$room - $fast_delay}]
+          set needed [expr {$needed - ([get_property $point arrival] - $previous_arrival)}]
+        }
+      }
+      set previous $name
+      set previous_arrival [get_property $point arrival]
+    }
+  }
+  if {[llength $removed]} {
+    remove_buffers [get_cells $removed]
+  }
+  puts "route: [llength $removed] hold buffers removed from paths short of setup, $::unread_paths path points unread"
+}
+
+# Rounds of repair on the extracted wires while a corner misses. The port paths have the narrowest windows: their
+# capture registers can sit early at SS and late at FF against the port's reference register, so setup goes first and
+# hold repair then takes only what setup leaves.
+for {set round 1} {$round <= $::env(EXTRACTED_REPAIR_ROUNDS)} {incr round} {
+  if {[corner_slack slow max] >= $::env(ROUTED_SETUP_MARGIN) && [corner_slack fast min] >= $::env(ROUTED_HOLD_MARGIN) \
+    && [corner_slack slow min] >= $::env(ROUTED_HOLD_MARGIN)} {
+    break
+  }
   global_route -start_incremental
-  repair_timing -setup
+  trim_hold_buffers $::env(ROUTED_SETUP_MARGIN) $::env(ROUTED_HOLD_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   set_dont_use $::env(HOLD_DONT_USE)
-  repair_timing -hold
+  repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
   unset_dont_use $::env(HOLD_DONT_USE)
   set_dont_use $::env(DONT_USE)
   detailed_placement
@@ -89,6 +141,7 @@ if {[corner_slack slow max] < 0 || [corner_slack fast min] < 0 || [corner_slack 
 
   lassign [route_in_detail $build_dir] violations antennas
   extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
+  puts "route: extracted repair round $round, setup [corner_slack slow max] ps at SS, hold [corner_slack slow min] ps at SS and [corner_slack fast min] ps at FF"
 }
 
 set handle [open $report a]

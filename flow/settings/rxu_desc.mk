@@ -25,3 +25,8 @@ PDN_PIN_LAYER = M6
 
 # Scan
 SCAN_CHAINS = 20
+
+# Clock tree
+# At 30 ps the port pin registers were clocked up to 27 ps ahead of the port's reference register at SS and 22 ps
+# behind it at FF, which shut the window between setup and hold on those ports (run R08).
+CTS_MAX_SKEW = 10

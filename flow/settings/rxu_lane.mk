@@ -23,3 +23,12 @@ PDN_PIN_LAYER = M6
 
 # Scan
 SCAN_CHAINS = 16
+
+# Clock tree
+# At 30 ps the port pin registers were clocked up to 27 ps ahead of the port's reference register at SS and 22 ps
+# behind it at FF, which shut the window between setup and hold on those ports (run R08).
+CTS_MAX_SKEW = 10
+
+# Routing repair
+# At 3 ps the flow's own hold at FF read 3.2 ps where sign-off read 0.0 on a crossbar-accept port (run R08).
+ROUTED_HOLD_MARGIN = 5
