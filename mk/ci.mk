@@ -3,7 +3,7 @@
 
 CI_STEPS = design-json-check model-test reset-sim test-reset-sim bench-16 signoff-bench signoff-mutants \
   place-rxu_lane test-flow scan-shift-rxu_lane test-scan-shift-rxu_lane eqcheck-rxu_lane eqcheck-fault-rxu_lane \
-  synth-rxu_desc synth-rxu_top early-rxu_lane early-rxu_desc early-rxu_top
+  synth-rxu_desc synth-rxu_top early-rxu_lane early-rxu_desc early-rxu_top test-check-targets test-flat-timing
 
 .PHONY: ci
 ci:
