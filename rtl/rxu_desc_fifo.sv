@@ -44,8 +44,15 @@ module rxu_desc_fifo #(
   end
 
   // synthesis translate_off
+  // The check waits for the first reset, since a simulation that starts the registers at random values can show a
+  // full queue and a push before it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset && push && !pop && full) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && !reset && push && !pop && full) begin
       $error("queue overflow");
     end
   end
