@@ -24,9 +24,13 @@ technology.load(settings["LAYER_TECH"])
 options = technology.load_layout_options
 lefdef = options.lefdef_config
 
-# The technology's own LEF path counts from the DEF's folder, so every LEF is given in full here
+# A relative LEF path counts from the DEF's folder, so every LEF is given in full here. A partition whose LEF is not
+# found is taken as an empty macro, and a mirrored copy of it then lands a whole width away from its place.
 lefs = [settings["TECH_LEF"], *settings["CELL_LEFS"].split(), *settings["MACRO_LEFS"].split()]
-lefs += [str(build_root / name / f"{name}.lef") for name in settings["BLACK_BOXES"].split()]
+lefs += [str((build_root / name / f"{name}.lef").resolve()) for name in settings["BLACK_BOXES"].split()]
+for path in lefs:
+    if not Path(path).is_file():
+        raise MergeError(f"merge_gds: no LEF at {path}")
 lefdef.lef_files = lefs
 lefdef.read_lef_with_def = False
 
@@ -63,6 +67,27 @@ for cell in layout.each_cell():
             empty.append(cell.name)
 if empty:
     raise MergeError(f"merge_gds: {len(empty)} cells without layout, such as {', '.join(sorted(empty)[:5])}")
+
+# Each partition where the DEF places it, mirrored copies included
+sizes = {}
+for name in settings["BLACK_BOXES"].split():
+    for line in (build_root / name / f"{name}.lef").read_text().splitlines():
+        words = line.split()
+        if words[:1] == ["SIZE"]:
+            sizes[name] = (float(words[1]), float(words[3]))
+placements = {}
+for line in (build_dir / "final.def").read_text().splitlines():
+    words = line.split()
+    if len(words) >= 10 and words[0] == "-" and words[2] in sizes and words[4] in ("FIXED", "PLACED"):
+        placements[words[1]] = (words[2], int(words[6]) / 1000.0, int(words[7]) / 1000.0)
+found = {}
+for instance in top.each_inst():
+    found.setdefault(instance.cell.name, []).append(instance.dbbox())
+for name, (master, x, y) in placements.items():
+    width, height = sizes[master]
+    centre = (x + width / 2, y + height / 2)
+    if not any(abs(box.center().x - centre[0]) < 1.0 and abs(box.center().y - centre[1]) < 1.0 for box in found.get(master, [])):
+        raise MergeError(f"merge_gds: no {master} centred at {centre[0]:.3f} {centre[1]:.3f} um for {name}")
 
 output = build_dir / "final.gds"
 layout.write(str(output))
