@@ -101,17 +101,9 @@ modes = ["shift"]
 input_ns = [0.0, 1.6]
 output_ns = [0.0, 1.6]
 
-# The specification sets no budget for the scan ports, which are used in shift mode only. They get 200 ps there,
-# which is within the bound of the crossing between the two clocks that each scan port is also timed on, and no
-# outside delay in functional mode, where they carry nothing.
+# The specification sets no budget for the scan ports, which are used in shift mode only. The tester drives and
+# samples them at the pins, so they get no outside delay in either mode.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-modes = ["shift"]
-input_ns = [0.0, 0.2]
-output_ns = [0.0, 0.2]
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
 input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.0]
