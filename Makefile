@@ -46,7 +46,7 @@ $(BUILD)/rxu_lane/in_flight_%/1_synth.v: $(RTL_FILES) $(SDC_DIR)/rxu_lane.sdc to
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v flow/floorplan.tcl flow/macros.tcl flow/gen_pins.py flow/pins.map flow/load.tcl $(SETTINGS)
 	$(STAGE_ENV) NETLIST=$< $(PNR_RUN) -log $(@D)/2_floorplan.log flow/floorplan.tcl
 
-$(BUILD)/rxu_top/2_floorplan.odb: $(TOP_VIEWS)
+$(BUILD)/rxu_top/2_floorplan.odb: $(TOP_VIEWS) flow/top_outline.tcl
 
 # Power grid
 $(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_floorplan.odb flow/pdn.tcl $(SETTINGS)
@@ -103,7 +103,13 @@ test-check-floorplan: $(BUILD)/rxu_lane/5_3_place.odb
 	  test $$? -eq 1 || { cat $(BUILD)/rxu_lane/tests/floorplan_bad_def.rpt; echo "check_floorplan passed or could not judge a bad DEF"; exit 1; }
 	$(PYTHON) scripts/check_floorplan.py --level rxu_lane --def $(BUILD)/rxu_lane/5_3_place.def --override tests/cases/floorplan_bad.mk > $(BUILD)/rxu_lane/tests/floorplan_bad_settings.rpt; \
 	  test $$? -eq 1 || { cat $(BUILD)/rxu_lane/tests/floorplan_bad_settings.rpt; echo "check_floorplan passed or could not judge bad settings"; exit 1; }
-	@grep -H FAIL $(BUILD)/rxu_lane/tests/floorplan_bad_def.rpt $(BUILD)/rxu_lane/tests/floorplan_bad_settings.rpt
+	$(PYTHON) scripts/check_floorplan.py --level rxu_top --def tests/cases/floorplan_top_bad.def --lef-root tests/cases/floorplan_top \
+	  > $(BUILD)/rxu_lane/tests/floorplan_top_bad.rpt; \
+	  test $$? -eq 1 && grep -q '^outline: FAIL' $(BUILD)/rxu_lane/tests/floorplan_top_bad.rpt \
+	  && grep -q '^channels: FAIL' $(BUILD)/rxu_lane/tests/floorplan_top_bad.rpt \
+	  || { cat $(BUILD)/rxu_lane/tests/floorplan_top_bad.rpt; echo "check_floorplan passed a bad top outline or channel"; exit 1; }
+	@grep -H FAIL $(BUILD)/rxu_lane/tests/floorplan_bad_def.rpt $(BUILD)/rxu_lane/tests/floorplan_bad_settings.rpt \
+	  $(BUILD)/rxu_lane/tests/floorplan_top_bad.rpt
 
 # Each check of the flow shown failing once, on a copy of the placed lane with one fault
 FAULT_DIR = $(BUILD)/rxu_lane/tests
@@ -138,12 +144,15 @@ FAULT_CHECK_unconnected_supply = unconnected_supplies
 versions:
 	@$(TOOL_VERSIONS)
 
-# Layout picture of the placed top
-PICTURE_LEVEL ?= rxu_top
-PICTURE_STAGE ?= 5_3_place
-doc/layout.png: $(BUILD)/$(PICTURE_LEVEL)/$(PICTURE_STAGE).odb flow/picture.tcl
-	LEVEL=$(PICTURE_LEVEL) BUILD_DIR=$(BUILD)/$(PICTURE_LEVEL) BUILD_ROOT=$(BUILD) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(PICTURE_LEVEL)/$(PICTURE_STAGE).def \
-	  PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$(PICTURE_LEVEL)/picture.log 2>&1
+# Layout pictures of the routed levels
+PICTURE_RESOLUTION = 0.2
+PICTURE_RESOLUTION_rxu_top = 0.5
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),doc/layout_$(level).png)
+
+doc/layout_%.png: $(BUILD)/%/final.odb flow/picture.tcl
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* BUILD_ROOT=$(BUILD) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$*/final.def \
+	  PICTURE_PNG=$@ PICTURE_RESOLUTION=$(or $(PICTURE_RESOLUTION_$*),$(PICTURE_RESOLUTION)) openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1
 
 # Clock tree, routing and finishing
 CORNER_SCRIPTS = flow/load_corners.tcl flow/settings.tcl
@@ -192,4 +201,4 @@ layout: $(addprefix gds-,$(PARTITIONS)) $(addprefix views-,$(PARTITIONS))
 
 # Sign-off at every level, then the project's own checks of what sign-off doesn't measure; -k runs them all
 signoff: layout
-	$(MAKE) -k signoff-rxu_top scan-shift reset-sim reset-sim-netlist check-targets
+	$(MAKE) -k signoff-rxu_top flat-timing scan-shift reset-sim reset-sim-netlist check-targets

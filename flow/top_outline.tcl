@@ -27,7 +27,7 @@ foreach column $::env(PARTITIONS) {
   set x [expr {$x + ($column eq "centre" ? $centre_width : $lane_width) + $channel}]
 }
 set width [snap $x $::env(SITE_WIDTH)]
-set height [snap [expr {$width / $::env(ASPECT_RATIO)}] $::env(MACRO_PITCH_Y)]
+set height [expr {round($width / $::env(ASPECT_RATIO) / $::env(MACRO_PITCH_Y)) * $::env(MACRO_PITCH_Y)}]
 
 # North to south; the descriptor partition keeps the lanes' corridor heights
 set lane_y [expr {floor(($height - $::env(TOP_NORTH_MARGIN) - $lane_height) / $pitch_y) * $pitch_y}]

@@ -17,6 +17,9 @@ TOP_LAYERS = {"rxu_lane": "M6", "rxu_desc": "M6", "rxu_top": "M7"}
 CORRIDOR_SHARE = 1.0 / 3.0
 CHAINS = {"rxu_lane": 16, "rxu_desc": 20, "rxu_top": 24}
 CHAIN_MAX_LENGTH = 400
+OUTLINE_RATIO = 1.6
+OUTLINE_TOLERANCE = 0.01
+CHANNEL_MAX = 12.0
 SECTIONS = {"COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "VIAS", "NONDEFAULTRULES",
             "REGIONS", "GROUPS", "PROPERTYDEFINITIONS", "SCANCHAINS", "FILLS", "STYLES"}
 
@@ -146,13 +149,14 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--override", help="settings file read over the flow's")
+    parser.add_argument("--lef-root", help="folder of the partitions' LEF folders; default the DEF's build folder")
     args = parser.parse_args()
     level = args.level
 
     settings = flow_settings.load(level)
     if args.override:
         settings.update(flow_settings.read_file(Path(args.override), settings))
-    build_root = Path(args.def_file).resolve().parent.parent
+    build_root = Path(args.lef_root) if args.lef_root else Path(args.def_file).resolve().parent.parent
     lefs = settings["CELL_LEFS"].split() + settings["MACRO_LEFS"].split()
     lefs += [str(build_root / box / f"{box}.lef") for box in settings["BLACK_BOXES"].split()]
     sizes, directions = read_lef(lefs)
@@ -239,6 +243,25 @@ def main():
                      + (f", grid inside {straps[:2]}" if straps else ""))
     else:
         print("corridors: INFO the top owns its corridors; it blocks none")
+
+        # Outline and channels between neighbouring partitions in the row
+        ratio = width / height
+        report.check("outline", abs(ratio / OUTLINE_RATIO - 1) <= OUTLINE_TOLERANCE,
+                     f"{width:.3f} x {height:.3f} um, {ratio:.4f}:1 against {OUTLINE_RATIO}:1 within {100 * OUTLINE_TOLERANCE:.0f}%")
+        partitions = sorted((boxes[name], name) for name, component in components.items()
+                            if component["master"] in settings["BLACK_BOXES"].split())
+        channels = []
+        for index, (box, name) in enumerate(partitions):
+            beside = [(other[0] - box[2], other_name) for other, other_name in partitions[index + 1:]
+                      if other[0] >= box[2] and other[1] < box[3] and other[3] > box[1]]
+            if beside:
+                gap, other_name = min(beside)
+                channels.append((round(gap, 3), name, other_name))
+        wide = [channel for channel in channels if channel[0] > CHANNEL_MAX]
+        report.check("channels", len(partitions) > 1 and len(channels) == len(partitions) - 1 and not wide,
+                     f"{len(channels)} channels between {len(partitions)} partitions, widest "
+                     f"{max(channels)[0] if channels else 'none'} um, at most {CHANNEL_MAX} um"
+                     + (f", too wide: {wide[:3]}" if wide else ""))
 
     # Pin sides against the pin map
     rows = gen_pins.read_map(level)
