@@ -1,15 +1,29 @@
 name,figure,value
+rxu_desc,bench_flits_per_cycle,4
+rxu_desc,bench_head_latency_cycles,12
+rxu_desc,cell_area_um2,4842.19
+rxu_desc,core_area_um2,11252.5
+rxu_desc,die_area_um2,11252.5
+rxu_desc,excepted_endpoints,0
+rxu_desc,exceptions,2
+rxu_desc,hold_slack_ns,0.002176
+rxu_desc,period_ns,0.8889
+rxu_desc,power_mw,47.8026
+rxu_desc,setup_slack_ns,0.00296
+rxu_desc,synth_cells,26410
+rxu_desc,timed_endpoints,26560
+rxu_desc,wire_length_um,211826
 rxu_lane,bench_flits_per_cycle,4
 rxu_lane,bench_head_latency_cycles,12
-rxu_lane,cell_area_um2,3821.8
+rxu_lane,cell_area_um2,3850.65
 rxu_lane,core_area_um2,12461.4
 rxu_lane,die_area_um2,12461.4
 rxu_lane,excepted_endpoints,0
 rxu_lane,exceptions,2
-rxu_lane,hold_slack_ns,0.002816
+rxu_lane,hold_slack_ns,0.001986
 rxu_lane,period_ns,0.8889
-rxu_lane,power_mw,33.6619
-rxu_lane,setup_slack_ns,0.000312
+rxu_lane,power_mw,33.6319
+rxu_lane,setup_slack_ns,0.005961
 rxu_lane,synth_cells,20724
 rxu_lane,timed_endpoints,23444
-rxu_lane,wire_length_um,197861
+rxu_lane,wire_length_um,199445
