@@ -74,19 +74,27 @@ set_output_delay {*}$ring_edge -max 1600 $ring_outputs
 set_output_delay {*}$ring_edge -min 0 $ring_outputs
 
 # scan ports
-# A chain is clocked by clk or by clk_ring, and in shift mode both carry the tester's clock. Each scan port is
-# therefore timed against both clocks. The check on its own chain's clock is a full one, and the path on the other
-# clock is a crossing that keeps the crossing's bound below. The tester drives and samples the scan ports at the pins,
-# so they get no outside delay. The far lanes' chains cross most of the die to the west edge, and with 200 ps outside
-# they missed that bound by up to 161 ps.
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-foreach edge [list $main_edge $ring_edge] {
-  set_input_delay {*}$edge -max 0 -add_delay $scan_inputs
-  set_input_delay {*}$edge -min 0 -add_delay $scan_inputs
-  set_output_delay {*}$edge -max 0 -add_delay $scan_outputs
-  set_output_delay {*}$edge -min 0 -add_delay $scan_outputs
+# Every chain is on one clock: chain 107 holds the ring node's flops on clk_ring and the others are on clk, which the
+# stitching and the floorplan check keep so. Each scan port is timed on its own chain's clock. In shift mode both
+# clocks carry the tester's 100 MHz clock and the ports get 200 ps outside. In functional mode the ports carry
+# nothing, and the far lanes' chains cross most of the die to the west edge, so there they get 20 ps.
+set scan_budget [expr {$shift ? 200 : 20}]
+set main_inputs {}
+set main_outputs {}
+for {set chain 0} {$chain < 107} {incr chain} {
+  lappend main_inputs "scan_in\[$chain\]"
+  lappend main_outputs "scan_out\[$chain\]"
 }
+set scan_main_inputs [get_ports $main_inputs]
+set scan_main_outputs [get_ports $main_outputs]
+set_input_delay {*}$main_edge -max $scan_budget $scan_main_inputs
+set_input_delay {*}$main_edge -min 0 $scan_main_inputs
+set_output_delay {*}$main_edge -max $scan_budget $scan_main_outputs
+set_output_delay {*}$main_edge -min 0 $scan_main_outputs
+set_input_delay {*}$ring_edge -max $scan_budget [get_ports {scan_in[107]}]
+set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[107]}]
+set_output_delay {*}$ring_edge -max $scan_budget [get_ports {scan_out[107]}]
+set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[107]}]
 if {$mode eq "flow"} {
   # The flow leaves the test controls free, so that the scan enable tree is built and shift paths get hold repair.
   set test_inputs [get_ports {scan_en test_mode}]

@@ -110,9 +110,17 @@ set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing $shares] 0]
 dict incr shares $largest [expr {$::env(SCAN_CHAINS) - $given}]
 
 # Strips by x, each run down its west half and up its east half
+# The clock with the most flops takes the first ports, so the top's ring-clock chain is its last (107), as its
+# constraints assume.
 set report [open $build_dir/5_2_stitch.chains w]
 set chain 0
+set ranked {}
 dict for {key flops} $groups {
+  lappend ranked [list [llength $flops] $key]
+}
+foreach item [lsort -integer -decreasing -index 0 $ranked] {
+  set key [lindex $item 1]
+  set flops [dict get $groups $key]
   set count [dict get $shares $key]
   if {$count < 1} {
     error "stitch: no chain left for clock [lindex $key 0]"

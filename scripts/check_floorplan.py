@@ -17,6 +17,8 @@ TOP_LAYERS = {"rxu_lane": "M6", "rxu_desc": "M6", "rxu_top": "M7"}
 CORRIDOR_SHARE = 1.0 / 3.0
 CHAINS = {"rxu_lane": 16, "rxu_desc": 20, "rxu_top": 24}
 CHAIN_MAX_LENGTH = 400
+# The constraints time each scan port on its own chain's clock: the ring node's chain is the top's last
+RING_CHAINS = {"rxu_top": {107}}
 OUTLINE_RATIO = 1.6
 OUTLINE_TOLERANCE = 0.01
 CHANNEL_MAX = 12.0
@@ -391,6 +393,9 @@ def main():
         roots = {clock_root(member) for member in members}
         if len(roots) != 1 or None in roots:
             problems.append(f"chain {index} clocks {sorted(str(root) for root in roots)[:3]}")
+        expected = "clk_ring" if int(index) in RING_CHAINS.get(level, set()) else "clk"
+        if roots != {expected}:
+            problems.append(f"chain {index} on {sorted(str(root) for root in roots)[:2]}, its ports are timed on {expected}")
     loose = scan_flops - chained
     if loose:
         problems.append(f"{len(loose)} scan flops in no chain, such as {sorted(loose)[0]}")

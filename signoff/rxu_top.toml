@@ -101,9 +101,16 @@ modes = ["shift"]
 input_ns = [0.0, 1.6]
 output_ns = [0.0, 1.6]
 
-# The specification sets no budget for the scan ports, which are used in shift mode only. The tester drives and
-# samples them at the pins, so they get no outside delay in either mode.
+# The specification sets no budget for the scan ports, which are used in shift mode only. They get 200 ps there,
+# each on its own chain's clock, and 20 ps in functional mode, where they carry nothing.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+modes = ["shift"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.02]
+output_ns = [0.0, 0.02]
