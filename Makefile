@@ -85,7 +85,7 @@ $(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/checks.rpt $(BUILD)/%/check_f
 
 # Partition abstracts for the top
 define abstract_rule
-$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/5_3_place.odb flow/abstract.tcl
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/5_3_place.odb flow/abstract.tcl flow/abstract_pins.py
 	PYTHON=$(PYTHON) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BUILD_ROOT=$(BUILD) SDC=$(SDC_DIR)/$(1).sdc INPUT_DB=$$< PARTITION_VIEWS=1 \
 	  $$(PNR_RUN) -log $(BUILD)/$(1)/abstract.log flow/abstract.tcl
 endef
@@ -181,7 +181,7 @@ $(addprefix gds-,$(LEVELS)): gds-%: $(BUILD)/%/final.gds
 # Views of a routed partition for the top, each timing corner in a run of its own
 VIEW_CORNERS = slow typical fast
 define views_rule
-$(BUILD)/$(1)/$(1).v: $(BUILD)/$(1)/final.odb flow/views.tcl $(CORNER_SCRIPTS) flow/settings/common.mk flow/settings/$(1).mk
+$(BUILD)/$(1)/$(1).v: $(BUILD)/$(1)/final.odb flow/views.tcl flow/abstract_pins.py $(CORNER_SCRIPTS) flow/settings/common.mk flow/settings/$(1).mk
 	PYTHON=$(PYTHON) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BUILD_ROOT=$(BUILD) SDC=$(SDC_DIR)/$(1).sdc INPUT_DB=$$< VIEW=lef \
 	  $$(PNR_RUN) -log $(BUILD)/$(1)/views_lef.log flow/views.tcl
 

@@ -43,5 +43,6 @@ if {$bottom < $height} {
 
 # Without bloat, so that the shapes keep the gaps above the straps
 write_abstract_lef -bloat_factor 0 $build_dir/$level.lef
+exec $::env(PYTHON) [file dirname [info script]]/abstract_pins.py $build_dir/$level.lef >@ stdout
 
 write_timing_model -library_name ${level}_slow $build_dir/$level.lib

@@ -89,6 +89,9 @@ for name, (master, x, y) in placements.items():
     if not any(abs(box.center().x - centre[0]) < 1.0 and abs(box.center().y - centre[1]) < 1.0 for box in found.get(master, [])):
         raise MergeError(f"merge_gds: no {master} centred at {centre[0]:.3f} {centre[1]:.3f} um for {name}")
 
+# No time stamps, so that the same layout gives the same file
 output = build_dir / "final.gds"
-layout.write(str(output))
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(str(output), save_options)
 print(f"merge_gds: {output} with {layout.cells()} cells, top {top.name}")

@@ -46,6 +46,7 @@ if {$view eq "lef"} {
 
   # Routed wires in the open bands stay in the abstract as they are, unbloated
   write_abstract_lef -bloat_factor 0 $build_dir/$level.lef
+  exec $::env(PYTHON) [file dirname [info script]]/abstract_pins.py $build_dir/$level.lef >@ stdout
 } else {
   # One corner a run: with several loaded, every view takes the slow corner's clock-to-output
   read_db $::env(INPUT_DB)
