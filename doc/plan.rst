@@ -594,9 +594,9 @@ A boundary cycle from a register in one partition to a register in another, or i
 Clock distribution and budgets
 ------------------------------
 
-The clock enters at the middle of the north edge and reaches five partition clock pins, the top's own registers and, through the partitions, 26 SRAM clock pins. Each partition's clock pin sits at the centre of its north edge. The top builds a balanced trunk from the root buffer, with one branch to ``u_desc`` and a west and an east branch that each split to two lanes, the near lanes' wires matched to the far lanes'.
+The clock enters at the middle of the north edge and reaches five partition clock pins, the top's own registers and, through the partitions, 26 SRAM clock pins. Each partition's clock pin sits at the centre of its north edge. The top's tree starts from the root buffer at the clock pin and is balanced by the tree builder over the five partition pins and the top's own registers, with each partition pin counted at the insertion delay that the partition's timing view gives. We did not build a hand-drawn trunk with matched branches. The flat run below shows the builder's tree within the budgets.
 
-The first budgets are below, with the figures of the first partition trees (runs R04 and R05, with the 5% derates). The partitions' trees came out about 80 ps shallower than the plan's budget, and the descriptor partition's register files are its latest sinks rather than its earliest. The top has no tree yet (run R06 stopped at global route), so the partition clock-pin and top-register figures are still the plan's.
+The budgets below come from the first routed trees (runs R08 and R09, with the 5% derates, early to late). The partitions build their trees to 10 ps of skew, because their port windows are narrow: at 30 ps a lane's port pin registers were clocked 27 ps ahead of the port's reference register at SS and 22 ps behind it at FF, which left no window between setup and hold. The partitions' trees came out about 70 ps shallower than the plan's budget, and the descriptor partition's register files are its latest sinks rather than its earliest. The top's tree reaches the partition pins early, since it balances each partition pin against the partition's own latency as its timing view gives it.
 
 .. list-table::
    :header-rows: 1
@@ -607,26 +607,34 @@ The first budgets are below, with the figures of the first partition trees (runs
      - First trees at FF
    * - each partition clock pin, from ``clk``
      - 160 ps
-     - no top tree yet
-     - no top tree yet
+     - 117 to 157 ps
+     - 73 to 98 ps
+   * - budget of every partition clock pin, within 25 ps
+     -
+     - 97 ps
+     - 61 ps
    * - registers inside a lane, from its pin
      - 260 ps
-     - 147 to 181 ps
-     - 96 to 121 ps
+     - 158 to 192 ps
+     - 105 to 128 ps
    * - SRAM clock pins inside a lane
      - 230 to 260 ps
      - within the registers' range
      - within the registers' range
    * - registers and SRAM clock pins inside ``u_desc``, from its pin
      - 230 to 260 ps
-     - 138 to 220 ps, the register files last
-     - 84 to 131 ps
+     - 154 to 234 ps, the register files last
+     - 96 to 139 ps
    * - the top's own registers, from ``clk``
      - 420 ps
-     - no top tree yet
-     - no top tree yet
+     - up to 361 ps
+     - up to 232 ps
+   * - every flop and SRAM clock pin, flat, latest arrival
+     - 595 ps at most
+     - 287 to 340 ps (skew 52 ps)
+     - 183 to 223 ps (skew 40 ps)
 
-At SS this puts every sink near 420 ps, under the ceiling of 595 ps and within the flat skew window of 100 ps. Cell delays at FF are about half those at SS, so each corner has its own figures, each partition's timing views are written in a session of their own for each corner, and the flat timing run holds each partition clock pin to its own corner's budget within 25 ps. The SRAMs are shallower than the registers around them, so the request, grant and crossbar paths launch and capture across clock-depth differences. The flat run checks each such boundary at both corners.
+The budgets of 97 ps at SS and 61 ps at FF were set from the first routed top of run R09, whose partition pins arrived at 83 to 111 ps and 50 to 72 ps. The figures in the table are from the final top of that run, whose tree came out deeper: its own registers reach 361 ps, and the tree builder, which balances each partition pin against the partition's own latency, put the pins 20 to 60 ps later than the budget. That misses the 25 ps window at both corners and is listed as open. The flat figures are from ``make flat-timing``, which times the three netlists with every level's extracted parasitics, one corner a run. Every sink lands under the ceiling of 595 ps and within the flat skew window of 100 ps at both corners. Cell delays at FF are about two thirds of those at SS on the clock path, so each corner has its own budget, each partition's timing views are written in a session of their own for each corner, and the flat run holds each partition clock pin to its own corner's budget within 25 ps, early and late arrival alike. The SRAMs are shallower than the registers around them, so the request, grant and crossbar paths launch and capture across clock-depth differences. The flat run checks each such boundary at both corners, and marks the paths that start or end at an SRAM as estimates, since the SRAMs have a typical view only.
 
 Floorplan
 ---------
@@ -635,9 +643,9 @@ The data flows from north to south, so the partitions stand in one row between t
 
 Each lane puts its two staging banks as two columns of two SRAMs along its west and east edges. The west column is mirrored, so that both columns' pin edges face the central logic strip, which is about 33 um wide. The input stage sits at the north end below the link pins and the output stage at the south end above the crossbar pins, and the allocation and completion pins are on the east edge. The descriptor partition puts its low static word, head copy 0 and even bitmap in a column on the west edge and the others on the east edge, facing the logic between them. SRAMs are placed by query on a pitch that lands their pin stubs on routing tracks, flush with the core edge so that no short row beside them is left without taps, with a 2.16 um halo.
 
-The top owns a third of the M6 tracks over every partition: horizontal corridors 3.84 um wide every 11.52 um at the same heights in every partition, kept free by routing blockages in the partition flow and left open in the partition's abstract. Partitions route on M2 to M6 and the top on M2 to M7.
+The top owns a third of the M6 tracks over every partition: horizontal corridors 3.84 um wide every 11.52 um at the same heights in every partition, kept free by routing blockages in the partition flow and left open in the partition's abstract. A corridor that a partition's north edge cuts is kept free up to the edge, so the lane, whose 187.92 um are not a whole number of pitches, leaves the top 33.6% of its M6 tracks and the descriptor partition 34.4%. Partitions route on M2 to M6 and the top on M2 to M7.
 
-Utilization is standard-cell area (taps and buffers in, fill out) over the core area less the macro footprints, measured by ``scripts/check_floorplan.py`` on the placed database. The figures below are from run R02 (``runs/``), after placement with scan flops.
+Utilization is standard-cell area (taps and buffers in, fill out) over the core area less the macro footprints, measured by ``scripts/check_floorplan.py`` on the placed database. The figures below are from runs R08 and R09 (``runs/``), after placement with scan flops.
 
 .. list-table::
    :header-rows: 1
@@ -655,29 +663,42 @@ Utilization is standard-cell area (taps and buffers in, fill out) over the core 
      - 53.3%
      - 54%
    * - ``rxu_desc``
-     - 83.592 x 133.920
-     - 4,550
+     - 84.024 x 133.920
+     - 4,580
      - 2,528
      - 52.5%
      - 52%
    * - ``rxu_top``
-     - 414.504 x 259.200
-     - 5,185 of its own
+     - 414.936 x 259.200
+     - about 5,530 of its own
      - the five partitions
      - 11.9% of the core less the partitions
      - none
 
-The top's outline follows from the row of partitions. The lanes and the descriptor partition with four channels and the west margin for the ring and test pins give a width of 414.5 um, and the 1.6:1 outline then gives a height of 259.2 um. The lanes are 187.9 um tall, so the band below them, about 70 um, holds the crossbar with plenty of room for the buses that run east and west to it. The plan's first estimate was 345 x 216 um, but the measured partitions are larger: the lane at ``IN_FLIGHT`` = 48 and the descriptor partition at 26,000 cells. The outline is fixed as a target at the RTL freeze.
+The top's outline follows from the row of partitions. The lanes and the descriptor partition with four channels of 11.016 um and the west margin for the ring and test pins give a width of 414.936 um, and the 1.6:1 outline then gives a height of 259.2 um, the nearest multiple of the 2.16 um macro pitch (1.6008:1). The lanes are 187.92 um tall and stand 8.64 um below the north edge, because a band of 4.32 um overflowed global route with the east-west nets that run above the lanes (run R06). The band below them, 62.6 um, holds the crossbar and the buses that run east and west to it. The plan's first estimate was 345 x 216 um, but the measured partitions are larger: the lane at ``IN_FLIGHT`` = 48 and the descriptor partition at 26,400 cells. ``scripts/check_floorplan.py`` holds the top to the 1.6:1 outline within 1% and every channel between neighbouring partitions to 12 um.
+
+RTL freeze outline
+~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at the commit that states it in the README. The outline below is derived from the utilization targets (54% in a lane and 52% in the descriptor partition, standard-cell area over the core less the macros) and the row of partitions, and is measured on the routed levels of runs R08 and R09. It is fixed as a target from the freeze on.
+
+=============== ==================== ============= ==============
+Level           Width x height (um)  Area (um2)    Aspect
+=============== ==================== ============= ==============
+``rxu_lane``    66.312 x 187.920     12,461.35     1:2.83
+``rxu_desc``    84.024 x 133.920     11,252.49     1:1.59
+``rxu_top``     414.936 x 259.200    107,551.41    1.6008:1
+=============== ==================== ============= ==============
 
 Power grid and IR drop
 ----------------------
 
-Each partition carries a grid from the M1 and M2 rails to M6, with straps over the SRAMs that reach their M4 supply pins and supply pins on M6 outside the top's corridors. The top adds M7 straps over everything and joins the partitions' M6 pins. The top is fed at its M7 straps where the tile's grid above would cross them, and these points are named as sources in its sign-off configuration. The static drop limit of 3% is shared, 2% inside each partition and 1% in the top, with 2.5 mW per ``fakeram_256x128`` and 1.5 mW per other SRAM.
+Each partition carries a grid from the M1 and M2 rails to M6, with straps over the SRAMs that reach their M4 supply pins and supply pins on M6 outside the top's corridors. The top adds pairs of M7 straps every 10.8 um over everything and joins the partitions' M6 pins with vias alone. The pairs sit in the middle of the widest gap between the partitions' edges modulo their pitch, 2.5 um clear of every edge, because a pair over an edge put the vias of the top's and the partition's M6 too close for the V6 spacing rule. The top's own M6 straps run at the partitions' strap heights for the same reason. The top is fed over its M7 straps, its supply pins, as a block under the tile's grid, and its sign-off configuration names no other sources. The static drop limit of 3% is shared, 2% inside each partition and 1% in the top, with 2.5 mW per ``fakeram_256x128`` and 1.5 mW per other SRAM.
 
 Scan
 ----
 
-Flops are swapped for scan flops after the floorplan and stitched by location after the first global placement, in chains of at most 400 flops that never mix clocks and never end on a synchronizer's first stage. Each partition declares its chains in its RTL, so that its LEF and RTL agree: 16 in a lane and 20 in the descriptor partition. The top adds 24 chains of its own, since it has about 7,300 flops on ``clk`` and 250 on ``clk_ring`` (first placement), and a chain never mixes clocks. The top brings every chain to its own ``scan_in[107:0]`` and ``scan_out[107:0]``: bits ``16l+15`` to ``16l`` belong to lane ``l``, bits 83 to 64 to ``u_desc`` and bits 107 to 84 to the top. The kit's scan flop has only an inverted output, so the chains invert at every stage. Clock gates are the kit's ICG cells behind ``rxu_clock_gate``, with their test enable on ``scan_en``.
+Flops are swapped for scan flops after the floorplan and stitched by location after the first global placement, in chains of at most 400 flops that never mix clocks and never end on a synchronizer's first stage. Each partition declares its chains in its RTL, so that its LEF and RTL agree: 16 in a lane and 20 in the descriptor partition. The top adds 24 chains of its own, since it has about 7,300 flops on ``clk`` and 250 on ``clk_ring`` (first placement), and a chain never mixes clocks. The clock with the most flops takes the first ports, so chain 107 holds the ring node's flops on ``clk_ring`` and every other chain is on ``clk``. The top's constraints time each scan port on its own chain's clock, with 200 ps outside in shift mode and 20 ps in functional mode, where the ports carry nothing. The top brings every chain to its own ``scan_in[107:0]`` and ``scan_out[107:0]``: bits ``16l+15`` to ``16l`` belong to lane ``l``, bits 83 to 64 to ``u_desc`` and bits 107 to 84 to the top. The kit's scan flop has only an inverted output, so the chains invert at every stage. Clock gates are the kit's ICG cells behind ``rxu_clock_gate``, with their test enable on ``scan_en``.
 
 Sizes
 -----
@@ -698,15 +719,15 @@ The descriptor partition counts open grants per tag in 8 bits, since a tag can h
 48              20,724       -1,276
 =============== ============ ===================
 
-Cell counts at the first synthesis with the chosen value (run R02), buffers and ties included:
+Cell counts at synthesis of the frozen RTL (runs R08 and R09), buffers and ties included:
 
 ================ ================= ================= =====================
 Level            Cells             Estimate          Planned size (limit)
 ================ ================= ================= =====================
 ``rxu_lane``     20,724 each       22,000            44,000
-``rxu_desc``     26,158            20,000            40,000
-``rxu_top`` own  18,686            10,000            20,000
-all              127,740           118,000
+``rxu_desc``     26,410            20,000            40,000
+``rxu_top`` own  17,876            10,000            20,000
+all              127,182           118,000
 ================ ================= ================= =====================
 
 The descriptor partition is larger than its estimate mainly because of the 256 open-grant counts and the pending flags that the second design review called for (about 2,600 flops), and the 28 error counters of 32 bits (896 flops). The top holds about 7,300 flops on ``clk`` (16 FIFO entries of 270 bits, the four output stages of two entries each, the credit-message buffer and the ring node's main side) against the 5,400 of the estimate, which counted no output stages.

@@ -33,3 +33,8 @@ PDN_M7_EDGE_CLEARANCE = 1.0
 
 # Scan
 SCAN_CHAINS = 24
+
+# Clock tree
+# Latency budget of every partition clock pin, in ps, from the first routed top (run R09)
+CLOCK_PIN_BUDGET_SLOW = 97
+CLOCK_PIN_BUDGET_FAST = 61
