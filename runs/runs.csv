@@ -10,3 +10,6 @@ R04,2026-12-21,rxu_lane,GDS,1.2,0,4.7,0,0,3873,SLVT tree and hold cells; port bu
 R05,2026-12-21,rxu_desc,GDS,-15.0,-369.3,-0.6,0,0,4881,all misses on cfg_req_* ports whose valid enables 81 pin registers; SLVT clock gates; own SRAM clock buffers
 R06,2026-12-21,rxu_top,global route,165.9,0,15.8,144,,5784,slack after the tree; overflow in the 4.32 um north band; a trial at 8.64 um routed globally clean and left 177 router violations at partition edges
 R07,2026-12-21,rxu_desc,GDS,-6.9,-52.5,1.4,0,0,,configuration pin registers load every cycle; routing adjustment 0.15; misses on done_tag and done_seq pins
+R08,2026-12-21,rxu_lane,GDS,5.0,0,3.2,0,0,9520,tree skew 10 ps; hold-buffer trimming after extraction; routed hold margin 5 ps; corridor cut at the north edge blocked
+R08,2026-12-21,rxu_desc,GDS,5.0,0,3.1,0,0,7412,tree skew 10 ps; 162 hold buffers trimmed on the completion and configuration ports
+R09,2026-12-21,rxu_top,GDS,51.6,0,9.7,0,0,67363,M7 straps clear of the partitions' edges and M6 straps at the partitions' heights; 8.64 um north band; scan ports on their own chain's clock; 414.936 x 259.200 um
