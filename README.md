@@ -2,59 +2,78 @@
 
 RXU is the message receive unit of a compute tile. It takes one 256-bit flit per cycle from each of the mesh router's four links at 1.125 GHz, maps every packet by its tag and sequence number to a slot of a circular receive buffer, writes it to the scratchpad through a 4x4 crossbar, and returns credits to the sender as 64-bit credit messages. Software sets up the 256 receive descriptors over a daisy-chained configuration ring. The design is ASAP7 at two levels: four lane partitions (`rxu_lane`) and a descriptor partition (`rxu_desc`) inside a top (`rxu_top`) that holds the crossbar, the credit-message output and the ring node, with 22 SRAMs.
 
-![Placed top](doc/layout.png)
+![Routed top](doc/layout_rxu_top.png)
 
-The picture is the top after global placement with the partitions' abstracts (`make doc/layout.png`).
+The picture is the routed top with the partitions' abstracts, supply nets hidden (`make pictures`, run R09). The routed partitions are in `doc/layout_rxu_lane.png` and `doc/layout_rxu_desc.png`.
+
+## RTL freeze
+
+The RTL is frozen at the commit that adds this section. The measured outline below is fixed as a target from here on, and a later RTL change needs a reason from a report, a review or a failing test.
+
+| Level | Width x height | Area |
+|---|---|---|
+| `rxu_top` | 414.936 x 259.200 um (1.6008:1) | 107,551 um2 |
+| `rxu_lane` | 66.312 x 187.920 um | 12,461 um2 |
+| `rxu_desc` | 84.024 x 133.920 um | 11,252 um2 |
+
+The partitions' outlines follow from their utilization targets (54% and 52% of the core less the SRAMs) and their SRAM columns, and the top's from the row of partitions at 1.6:1 (plan, sections Floorplan and RTL freeze outline).
 
 ## Targets and results
 
-Figures are from commit 7e00cee and the runs named in the last column (records in `runs/`). Every figure that rests on the SRAMs' typical-only views is an estimate.
+Figures are from the runs named in the source column (records in `runs/`), made from the commit that froze the RTL. Every sign-off figure is from the whole runs whose excerpts are in `runs/`. Every figure that rests on the SRAMs' typical-only views is an estimate.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Sustained rate, four lanes | at least 4.0 flits per cycle | 4.000 | bench `workload` | met |
 | Head-flit latency, idle unit | at most 14 cycles | 12 | bench `latency` | met |
-| Setup at SS, 888.9 ps, 5% OCV, 25 ps uncertainty | slack at least 0 | lane +0.3 ps (signed off); descriptor -8.2 ps; top +70.7 ps placed with ideal clocks | sign-off on the routed partitions, run R03 | lane met, descriptor and top open |
-| Hold at FF, 8 ps uncertainty | slack at least 0 | lane +2.8 ps (signed off); descriptor +3.6 ps | sign-off on the routed partitions | partitions met, top open |
-| Insertion delay to any flop or SRAM clock pin | at most 595 ps | from the partitions' pins at SS: 147 to 181 ps (lane), 138 to 220 ps (descriptor); flat figure not measured | runs R04, R07 | open: the top has no tree |
-| Flat skew | at most 100 ps | not measured; the lane alone 8.8 ps | sign-off on the lane | open |
-| Partition clock pins against their budgets | within 25 ps at SS and FF | not measured | | open |
-| Hold buffers | under 10% of cell area | 4.6% lane, 3.6% descriptor; top not routed | `scripts/check_targets.py` | partitions met |
-| SLVT share | at most 32% of cells | 12.0% lane, 11.4% descriptor (routed), 7.2% top (synthesis) | `scripts/check_targets.py` | met |
-| Static IR drop | 2% per partition, 1% top | the lane within its 2% | sign-off on the lane | lane met, others open |
-| Utilization | 54% lanes, 52% descriptor | 53.3%, 52.5% | run R02, `scripts/check_floorplan.py` | met at placement |
-| Channels between partitions | at most 12 um | 11.0 um | run R03 | met |
-| Outline | 1.6:1 | 414.504 x 259.200 um (1.599:1) | run R03 | met at placement |
-| Top's share of M6 over the partitions | at least a third | lane 32.7%, descriptor 34.4% of the tracks left to the top | `scripts/check_targets.py` | lane missed |
-| Pin sides | router north, scratchpad south, ring west | every pin on its map's side | runs R02, R03 | met |
-| Scan chains | at most 400 flops, one clock each | longest 338 lane, 302 descriptor, 318 top; the shift simulation passes through all | runs R02, R03, `make scan-shift` | met |
-| Cells (estimate) | 22,000 lane, 20,000 descriptor, 10,000 top, 118,000 in all | 20,724 lane (`IN_FLIGHT` 48), 26,158 descriptor, 18,686 top, 127,740 in all | run R02 | measured |
-| Coverage | 90% of lines and branches | passes | sign-off at the top | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | top 93.3% and 85%; the descriptor partition's own draw 93.3% and 80% | sign-off, `runs/mutants.rst` | met |
-| Sign-off verdict | SIGNOFF PASS at every level | `rxu_lane` SIGNOFF PASS; `rxu_desc` FAIL (setup 8.2 ps short); `rxu_top` not routed | `signoff run signoff/NAME.toml` | lane signed off |
+| Setup at SS, 888.9 ps, 5% OCV, 25 ps uncertainty | slack at least 0 | lane +6.0 ps, descriptor +3.0 ps, top +57.9 ps (sign-off); flat +24.9 ps | sign-off, `make flat-timing`, runs R08, R09 | met |
+| Hold at FF, 8 ps uncertainty | slack at least 0 | lane +2.0 ps, descriptor +2.2 ps, top +8.8 ps (sign-off); flat +9.7 ps | sign-off, `make flat-timing`, runs R08, R09 | met |
+| Insertion delay to any flop or SRAM clock pin | at most 595 ps | 339.6 ps at SS (an SRAM pin, an estimate), 222.7 ps at FF (flat) | `make flat-timing`, run R09 | met |
+| Flat skew | at most 100 ps | 52.4 ps at SS, 39.7 ps at FF | `make flat-timing`, run R09 | met |
+| Partition clock pins against their budgets | within 25 ps at SS and FF | 117.0 to 157.4 ps at SS against 97 ps, 73.1 to 98.4 ps at FF against 61 ps | `make flat-timing`, run R09 | missed at nine of ten pins |
+| Hold buffers | under 10% of cell area | 5.2% lane, 3.6% descriptor, 3.1% top | `scripts/check_targets.py` | met |
+| SLVT share | at most 32% of cells | 12.7% lane, 11.7% descriptor, 17.5% top | `scripts/check_targets.py` | met |
+| Static IR drop | 2% per partition, 1% top | lane 0.57%, descriptor 0.46%, top 0.93%, each the worse of VDD and VSS | sign-off | met |
+| Utilization | 54% lanes, 52% descriptor | 53.3%, 52.5% | `scripts/check_floorplan.py`, run R08 | met |
+| Channels between partitions | at most 12 um | 11.016 um | `scripts/check_floorplan.py`, run R09 | met |
+| Outline | 1.6:1 | 414.936 x 259.200 um (1.6008:1) | `scripts/check_floorplan.py`, run R09 | met |
+| Top's share of M6 over the partitions | at least a third | lane 33.6%, descriptor 34.4% of the tracks | `scripts/check_targets.py` | met |
+| Pin sides | router north, scratchpad south, ring west | every pin on its map's side | `scripts/check_floorplan.py` | met |
+| Scan chains | at most 400 flops, one clock each | longest 338 lane, 305 descriptor, 318 top; the shift simulation passes through all | `make scan-shift` | met |
+| Cells (estimate) | 22,000 lane, 20,000 descriptor, 10,000 top, 118,000 in all | 20,724 lane (`IN_FLIGHT` 48), 26,410 descriptor, 17,876 top, 127,182 in all | synthesis, runs R08, R09 | measured; the top is 1.79 times its estimate |
+| Coverage | 90% of lines and branches | passes | sign-off at every level | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | top 93.3% (28 of 30) and 85% (17 of 20); the lane's own draw 90% and 70% (14 of 20, at the bar); the descriptor partition's 93.3% and 80% | sign-off, `runs/mutants.rst` | met |
+| Sign-off verdict | SIGNOFF PASS at every level | `rxu_lane` and `rxu_desc` SIGNOFF PASS; `rxu_top` SIGNOFF PASS | `signoff run signoff/NAME.toml`, excerpts in `runs/` | met at every level |
 
 ## State
 
-The RTL, the testbench, the reference and protocol models, the constraints and the flow are in place, and every level is placed on its designed floorplan at full size. The lane partition is routed and **signed off**: its whole sign-off run gives SIGNOFF PASS (27 checks, setup +0.3 ps at SS, hold +2.8 ps at FF, 33.7 mW), and its figures are recorded in `runs/signoff.csv`. The descriptor partition is routed to GDS, and its whole run passes everything but setup (8.2 ps short on the completion pins). The top stops at global route with overflow in the band north of the lanes (run R06), so it has no GDS, no whole run and no flat timing yet. **RXU as a whole is not signed off.** Every miss stands in `signoff/pending` with its figure.
+`make signoff` rebuilds every level to GDS and runs sign-off and the project's own checks. The figures here come from the same make targets, run level by level in this checkout (`make gds-NAME views-NAME`, then `signoff run` on each level), not from one clean call of `make signoff`. Every level's whole sign-off run gives SIGNOFF PASS: `rxu_lane` and `rxu_desc` with 27 checks each (run R08), `rxu_top` with 29 checks (run R09). Their figures are recorded in `runs/signoff.csv`, and excerpts of the three runs are in `runs/signoff_NAME.txt`.
+
+| Level | Verdict | Setup SS / FF | Hold SS / FF | Outline |
+|---|---|---|---|---|
+| `rxu_lane` | SIGNOFF PASS | +6.0 / +87.0 ps | +32.4 / +2.0 ps | 66.312 x 187.920 um |
+| `rxu_desc` | SIGNOFF PASS | +3.0 / +88.1 ps | +26.6 / +2.2 ps | 84.024 x 133.920 um |
+| `rxu_top` | SIGNOFF PASS | +57.9 / +214.9 ps | +28.1 / +8.8 ps | 414.936 x 259.200 um |
+
+Flat timing across both levels (`make flat-timing`, run R09) meets setup (+24.9 ps at SS) and hold (+9.7 ps at FF), puts every flop and SRAM clock pin under 595 ps (339.6 ps at SS, at an SRAM pin, an estimate) and keeps the flat skew at 52.4 ps (SS) and 39.7 ps (FF). It misses one target: the partition clock pins arrive 20 to 60 ps after the budgets (97 ps at SS, 61 ps at FF) that the first routed top of run R09 set. The final top's tree is deeper, and the tree builder balances the pins against the partitions' own latency. A trunk of the top's own that holds the pins to their budgets is the next step. **So every level is signed off, but RXU still misses that one target of its own and is not ready for release.**
 
 Closed, with the check that shows it:
 
-- the twelve testbench runs pass in Verilator (the first ten also in the four-state simulator), and sign-off's `bench`, `coverage` and `mutants` checks pass at the top (28 of 30 and 17 of 20 mutants caught);
+- the twelve testbench runs pass in Verilator (the first ten also in the four-state simulator), and sign-off's `bench`, `coverage`, `gatesim` and `mutants` checks pass at every level;
 - the reference model's expectations match at the end of every case that uses a traffic file;
 - both protocol models pass, and each broken rule fails with its counterexample (`make model`, `doc/models.rst`);
-- early sign-off (constraints, exceptions, taps) passes at every level;
-- the placed lane netlist is proved equal to the RTL in CI, and the routed lane by sign-off;
-- the scan shift simulation passes through every chain of every level, and the four-state reset simulation leaves no control output unknown;
-- the floorplan check passes at every level (utilization, keep-outs, pin sides, macro orientation, chains, layers).
+- early sign-off (constraints, exceptions, taps) passes at every level in CI;
+- the placed lane netlist is proved equal to the RTL in CI, and each routed level by sign-off;
+- the scan shift simulation passes through every chain of every routed level (16, 20 and 24 chains), and the four-state reset simulation leaves no control output unknown, in the RTL and in the three routed netlists together (36 of 36);
+- the floorplan check passes at every level (utilization, keep-outs, pin sides, macro orientation, chains, layers, and at the top the outline and channels), and the target checks pass but for the top's cell count.
 
-Open:
+Open, each in `signoff/pending` with its figure:
 
-- the descriptor partition's setup on the completion pins;
-- the lane's M6 corridors leave the top 32.7% of the tracks, short of a third, because the lane's height is not a whole number of corridor pitches;
-- the top's own cells are 1.76 times their estimate;
-- the top's routing, its GDS, the partitions' views at the top, and every check that needs them;
-- flat timing across both levels, insertion delay and skew across the hierarchy, and the partition clock-pin budgets at SS and FF, which need the top's tree;
-- the RTL is not frozen yet.
+- the partition clock pins against their budgets in flat timing (above);
+- the top's own cells are 1.79 times their estimate of 10,000 (17,876), within the planned size of 20,000; the estimate left out the crossbar's output stages;
+- two of the protocol model's counterexamples have no testbench case (`doc/models.rst`).
+
+Not run: sign-off with `--release`, and static timing with SRAM views other than the typical one, which the kit does not have.
 
 ## Use
 
@@ -71,22 +90,24 @@ Open:
 | `make early-rxu_lane` (and the others) | sign-off's early constraint check of a level |
 | `make signoff-bench`, `make signoff-mutants` | sign-off's bench and mutant checks at the top |
 | `make gds-rxu_lane`, `make views-rxu_lane` (and `rxu_desc`) | clock tree, routing, fill, GDS and the hand-off views of a partition |
-| `make signoff` | every level to GDS, partitions first, then sign-off at each level |
-| `make scan-shift`, `make reset-sim` | the scan shift simulation of every level and the four-state reset simulation |
+| `make signoff` | every level to GDS, partitions first, then sign-off at each level, flat timing, the scan shift and reset simulations and the target checks |
+| `make flat-timing`, `make test-flat-timing` | flat timing of both levels at SS and FF, and the checker's failure on bad reports |
+| `make pictures` | the pictures of the three routed levels in `doc/` |
+| `make scan-shift`, `make reset-sim`, `make reset-sim-netlist` | the scan shift simulation of every level, and the four-state reset simulation of the RTL and of the three layout netlists together |
 | `make check-targets`, `make test-check-targets` | the hold-buffer, SLVT, cell-count and M6-share checks, and their failure on bad inputs |
 
 CI (`.ci/run`) runs `make ci`.
 
 ## Tools
 
-The project needs the installed sign-off command `signoff` (version 1.6d), whose verdict is the only sign-off. Synthesis, placement and routing, simulation and equivalence checking use the team's tools; `tools/` holds everything that names them, with their versions and which tool runs each step (`tools/README.rst`). Verilator runs the testbench, rumur (from Debian's packages) the protocol models, OpenROAD draws the layout picture, and Python 3 runs the glue and the reference model.
+The project needs the installed sign-off command `signoff` (version 1.6d), whose verdict is the only sign-off. Synthesis, placement and routing, simulation and equivalence checking use the team's tools; `tools/` holds everything that names them, with their versions and which tool runs each step (`tools/README.rst`). Verilator runs the testbench, rumur (from Debian's packages) the protocol models, OpenROAD draws the layout pictures, and Python 3 runs the glue and the reference model.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file |
-| `tb/` | the self-checking testbench, its run list, the memory models and `tb/pending` |
+| `tb/` | the self-checking testbench, its run list and the memory models |
 | `model/` | the Python reference model and the Murphi protocol models |
 | `tests/cases/` | traffic cases and expectations, and the bad inputs that show the project's checks failing |
 | `constraints/` | constraints by level and mode |
@@ -94,4 +115,4 @@ The project needs the installed sign-off command `signoff` (version 1.6d), whose
 | `tools/` | tool commands, the synthesis script, the equivalence job |
 | `signoff/` | sign-off configurations, locked limits and `signoff/pending` |
 | `doc/` | the plan (the specification), the interface, the protocol models and the design review |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs, a record of each run that decided something, the recorded sign-off figures and excerpts of the whole sign-off runs |
