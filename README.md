@@ -47,7 +47,7 @@ Figures are from the runs named in the source column (records in `runs/`), made 
 
 ## State
 
-`make signoff` rebuilds every level to GDS and runs sign-off and the project's own checks. The figures here come from the same make targets, run level by level in this checkout (`make gds-NAME views-NAME`, then `signoff run` on each level), not from one clean call of `make signoff`. Every level's whole sign-off run gives SIGNOFF PASS: `rxu_lane` and `rxu_desc` with 27 checks each (run R08), `rxu_top` with 29 checks (run R09). Their figures are recorded in `runs/signoff.csv`, and excerpts of the three runs are in `runs/signoff_NAME.txt`.
+`make signoff` rebuilds every level to GDS and runs sign-off and the project's own checks. The figures here come from the same make targets, run level by level in this checkout. One call of `make signoff` on a fresh clone of this commit took 84 minutes on 4 threads: it rebuilt the three layouts byte for byte (the same DEF and GDS files), gave SIGNOFF PASS at every level with the recorded figures unchanged, passed the scan shift and reset simulations and all target checks but one, and failed, as listed below, the partition clock-pin budgets in flat timing and the top's cell count. Every level's whole sign-off run gives SIGNOFF PASS: `rxu_lane` and `rxu_desc` with 27 checks each (run R08), `rxu_top` with 29 checks (run R09). Their figures are recorded in `runs/signoff.csv`, and excerpts of the three runs are in `runs/signoff_NAME.txt`.
 
 | Level | Verdict | Setup SS / FF | Hold SS / FF | Outline |
 |---|---|---|---|---|
