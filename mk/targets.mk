@@ -22,8 +22,9 @@ check-targets:
 
 # bad inputs
 # Each case must fail the check, not crash it, and the report must name the planted fault. The clean corridor
-# case must pass, so the others fail on their own fault.
-TARGET_TESTS = hold slvt_def slvt_netlist cells m6_good m6_wire m6_supply m6_share m6_pin m6_abstract
+# case and the top's count at its bound must pass, so the others fail on their own fault. A cell report without
+# its cells line must end the check as unable to run (exit 2).
+TARGET_TESTS = hold slvt_def slvt_netlist cells cells_top_at cells_top_over cells_unread m6_good m6_wire m6_supply m6_share m6_pin m6_abstract
 
 test_args_hold = hold --level rxu_lane --def $(TARGET_CASES)/targets_hold_bad.def
 test_expect_hold = 1 hold: FAIL.*2 hold buffers
@@ -36,6 +37,16 @@ test_expect_slvt_netlist = 1 slvt: FAIL.*3 of 8 cells
 
 test_args_cells = cells --level rxu_lane --cells $(TARGET_CASES)/targets_cells_bad.cells
 test_expect_cells = 1 cells: FAIL.*33001
+
+# The top's count at its bound passes and one cell more fails, so the bound is 1.1 times the planned size.
+test_args_cells_top_at = cells --level rxu_top --cells $(TARGET_CASES)/targets_cells_top_at.cells
+test_expect_cells_top_at = 0 cells: PASS.*19690 synthesized cells against a planned size of 17900
+
+test_args_cells_top_over = cells --level rxu_top --cells $(TARGET_CASES)/targets_cells_top_over.cells
+test_expect_cells_top_over = 1 cells: FAIL.*19691 synthesized cells against a planned size of 17900
+
+test_args_cells_unread = cells --level rxu_top --cells $(TARGET_CASES)/targets_cells_unread.cells
+test_expect_cells_unread = 2 could not run.*no cells line
 
 test_args_m6_good = m6 --level rxu_lane --def $(TARGET_CASES)/targets_m6_good.def --lef $(TARGET_CASES)/targets_m6_good.lef
 test_expect_m6_good = 0 m6: PASS.*120 of 360

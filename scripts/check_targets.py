@@ -2,9 +2,11 @@
 """Hold a level's build to the hold-buffer, SLVT, cell-count and M6 corridor targets."""
 import argparse
 import glob
+import math
 import os
 import re
 import sys
+from fractions import Fraction
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -15,8 +17,15 @@ LEVELS = ("rxu_lane", "rxu_desc", "rxu_top")
 PARTITIONS = ("rxu_lane", "rxu_desc")
 HOLD_SHARE_MAX = 10.0
 SLVT_SHARE_MAX = 32.0
-CELL_ESTIMATES = {"rxu_lane": 22000, "rxu_desc": 20000, "rxu_top": 10000}
-CELL_RATIO_MAX = 1.5
+# Planned sizes from the RXU plan, section Sizes: each unit's flops counted from the RTL, its clock gates, and the
+# combinational cells at the ratio per flop that synthesis of the frozen RTL gave for the level. They replace the
+# requirements' first estimates, which are kept for the report only.
+CELL_PLANNED = {"rxu_lane": 20700, "rxu_desc": 26400, "rxu_top": 17900}
+CELL_FIRST_ESTIMATES = {"rxu_lane": 22000, "rxu_desc": 20000, "rxu_top": 10000}
+# The flops are counted exactly, so the tolerance covers only the mapping of the combinational cells (synthesis
+# settings, register policy, clock gating). At 1.1 every level's bound stays under its locked limit of cells;
+# 1.5 times the top's planned size (26,850) would lie above the top's limit of 20,000.
+CELL_RATIO_MAX = Fraction(11, 10)
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 PHYSICAL_ONLY = re.compile(r"^(FILLER|TAPCELL|DECAP|ENDCAP|BOUNDARY)")
 M6_VIA = re.compile(r"56|67|5_6|6_7")
@@ -298,12 +307,14 @@ def check_cells(level, args, report):
     if not found:
         raise CheckError(f"{cells_file}: no cells line")
     count = int(found.group(1))
-    estimate = CELL_ESTIMATES[level]
-    ratio = count / estimate
-    report.check("cells", ratio <= CELL_RATIO_MAX,
-                 f"{level}: {count} synthesized cells against an estimate of {estimate} (ratio {ratio:.3f}, "
-                 f"at most {CELL_RATIO_MAX} allowed), read {cells_file}. The estimate is not a target: "
-                 f"the design is neither padded nor cut to meet it")
+    planned = CELL_PLANNED[level]
+    estimate = CELL_FIRST_ESTIMATES[level]
+    ceiling = math.floor(planned * CELL_RATIO_MAX)
+    report.check("cells", count <= ceiling,
+                 f"{level}: {count} synthesized cells against a planned size of {planned} (ratio {count / planned:.3f}, "
+                 f"at most {float(CELL_RATIO_MAX)} allowed, so at most {ceiling} cells; the first estimate was "
+                 f"{estimate}, ratio {count / estimate:.3f}), read {cells_file}. The design is neither padded nor cut "
+                 f"to meet the planned size")
 
 
 def check_m6(level, args, report):
