@@ -302,3 +302,4 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -d
 set handle [open $report_file a]
 puts $handle "\[end\]"
 close $handle
+source [file dirname [file normalize [info script]]]/flat_reports.tcl
