@@ -147,3 +147,8 @@ test-handoff:
 	@$(call handoff_case,inputs_missing,$(MAKE) --no-print-directory handoff-inputs BUILD=$(HANDOFF_TEST_DIR)/empty,\
 	  2 ^handoff: no $(HANDOFF_TEST_DIR)/empty/rxu_lane/final.odb)
 	@missed=$$(cat $(HANDOFF_TEST_DIR)/missed 2>/dev/null | wc -l); echo "test-handoff: $$missed missed"; test $$missed -eq 0
+
+# The excerpt of the flat clock reports in runs/flat_clock.txt, from the flat run in FLAT_DIR
+.PHONY: flat-clock-excerpt
+flat-clock-excerpt:
+	$(PYTHON) scripts/handoff_excerpt.py --flat-dir $(FLAT_DIR) $(addprefix --input ,$(HANDOFF_DBS)) --out runs/flat_clock.txt

@@ -56,7 +56,7 @@ Each level's folder
 rxu_top also holds
   budgets.txt          each partition's port budgets by group, and each partition clock pin's latency budget at
                        SS and FF (scripts/handoff_budgets.py).
-  clock_budgets.txt    the committed clock-pin budget file, as it is.
+  clock_budgets.txt    the clock-pin budget file of the constraints, copied as it is.
   flat/                the flat timing of both levels with every level's parasitics, one corner a run:
                        flat_slow.rpt, flat_fast.rpt and the check of both (flat_check.rpt); flat_paths_*.rpt, the
                        worst paths of each boundary group; flat_clock_*.rpt, every partition clock pin against its
@@ -64,7 +64,8 @@ rxu_top also holds
                        clock pin and paths that start or end at an SRAM are marked as estimates (typical views).
 
 run/                   the logs of every run of the layout tool in this build, the constraints each view read, the
-                       read-back of the top's LEF and its check, and the check of each SDC copy.
+                       read-back of the top's LEF and its check, and the check of each SDC copy. They name the
+                       files at .new/ in this folder, where the build wrote them before it moved them up.
 
 What the build's logs warned of (each distinct warning once, with the first log that gave it)
 {warnings}
