@@ -103,7 +103,7 @@ handoff: handoff-inputs
 # clock budget file with an unread row or a missing corner, and the input check on a build without the layout.
 # Each good case must pass, so that the others fail on their planted fault alone.
 HANDOFF_CASES = tests/cases/handoff
-HANDOFF_TEST_DIR = $(BUILD)/handoff-tests
+HANDOFF_TEST_DIR = $(BUILD)/handoff-dev/tests
 HANDOFF_LEF_TESTS = good wrong_side unreadable
 handoff_lef_expect_good = 0 ^handoff-lef: 0 failed
 handoff_lef_expect_wrong_side = 1 ^FAIL pin sides: .*spm0_valid .* on N, not S
