@@ -173,6 +173,43 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/merge_gds.py $(SETTINGS)
 
 $(BUILD)/rxu_top/final.gds: $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final.gds)
 
+# The top's clock trunk, built to the partition clock-pin budgets
+CLOCK_BUDGETS = constraints/clock_budgets.txt
+$(BUILD)/rxu_top/6_cts.odb: flow/clock_trunk.tcl $(CLOCK_BUDGETS)
+$(BUILD)/rxu_top/7_route.odb: flow/clock_trunk.tcl
+
+# Mean register arrival of each routed partition at each corner, one session each, and the budgets that follow
+# from them. The check fails when the committed budgets no longer match the partitions.
+CLOCK_ARRIVALS = $(BUILD)/clock_budgets
+define arrival_rule
+$(CLOCK_ARRIVALS)/$(1)_$(2).arrival: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/$(1).spef flow/clock_arrival.tcl $(CORNER_SCRIPTS)
+	mkdir -p $$(@D)
+	PYTHON=$(PYTHON) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BUILD_ROOT=$(BUILD) SDC=$(SDC_DIR)/$(1).sdc INPUT_DB=$(BUILD)/$(1)/final.odb \
+	  CORNER=$(2) SPEF=$(BUILD)/$(1)/$(1).spef ARRIVAL_REPORT=$$@ \
+	  $$(PNR_RUN) -log $$(@D)/$(1)_$(2).log flow/clock_arrival.tcl > /dev/null || { tail -20 $$(@D)/$(1)_$(2).log; exit 1; }
+endef
+$(foreach partition,$(PARTITIONS),$(foreach corner,slow fast,$(eval $(call arrival_rule,$(partition),$(corner)))))
+CLOCK_ARRIVAL_FILES = $(foreach partition,$(PARTITIONS),$(foreach corner,slow fast,$(CLOCK_ARRIVALS)/$(partition)_$(corner).arrival))
+
+.PHONY: clock-budgets clock-budgets-check
+clock-budgets: $(CLOCK_ARRIVAL_FILES)
+	$(PYTHON) scripts/clock_budgets.py --arrivals $(CLOCK_ARRIVALS)
+
+clock-budgets-check: $(CLOCK_ARRIVAL_FILES)
+	$(PYTHON) scripts/clock_budgets.py --arrivals $(CLOCK_ARRIVALS) --check
+
+# The check on committed arrivals: the good budgets pass, a changed budget and an unread arrival fail.
+.PHONY: test-clock-budgets
+test-clock-budgets:
+	@missed=0; \
+	$(PYTHON) scripts/clock_budgets.py --arrivals tests/cases/clock_arrivals --output tests/cases/clock_budgets_good.txt --check > /dev/null \
+	  && echo "good: as expected (exit 0)" || { echo "good: MISS"; missed=1; }; \
+	$(PYTHON) scripts/clock_budgets.py --arrivals tests/cases/clock_arrivals --output tests/cases/clock_budgets_bad.txt --check > /dev/null \
+	  && { echo "bad: MISS, passed"; missed=1; } || echo "bad: as expected (exit 1)"; \
+	$(PYTHON) scripts/clock_budgets.py --arrivals tests/cases/clock_arrivals_unparsed --output tests/cases/clock_budgets_good.txt --check \
+	  > /dev/null 2>&1 && { echo "unparsed: MISS, passed"; missed=1; } || echo "unparsed: as expected (exit 1)"; \
+	echo "test-clock-budgets: $$missed missed"; test $$missed -eq 0
+
 .PHONY: $(addprefix cts-,$(LEVELS)) $(addprefix route-,$(LEVELS)) $(addprefix gds-,$(LEVELS))
 $(addprefix cts-,$(LEVELS)): cts-%: $(BUILD)/%/6_cts.odb
 $(addprefix route-,$(LEVELS)): route-%: $(BUILD)/%/7_route.odb
@@ -201,4 +238,4 @@ layout: $(addprefix gds-,$(PARTITIONS)) $(addprefix views-,$(PARTITIONS))
 
 # Sign-off at every level, then the project's own checks of what sign-off doesn't measure; -k runs them all
 signoff: layout
-	$(MAKE) -k signoff-rxu_top flat-timing scan-shift reset-sim reset-sim-netlist check-targets
+	$(MAKE) -k signoff-rxu_top clock-budgets-check flat-timing scan-shift reset-sim reset-sim-netlist check-targets

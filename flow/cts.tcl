@@ -45,7 +45,20 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off for the tree"
 
-clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -max_skew $::env(CTS_MAX_SKEW)
+# The top's trunk comes first, and the tree builder then builds the leaves of the top's own registers from its tap.
+if {$::env(CLOCK_TRUNK)} {
+  source [file dirname [info script]]/clock_trunk.tcl
+  trunk_build
+  detailed_placement
+  trunk_tune
+}
+
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -max_skew $::env(CTS_MAX_SKEW) \
+  {*}$::env(CTS_EXTRA_ARGS)
+
+if {$::env(CLOCK_TRUNK)} {
+  trunk_tune_south
+}
 
 # Leaf nets of the register tree, each with the net it hangs from
 proc tree_root {net} {
@@ -153,6 +166,9 @@ report_design_area >> $report
 puts "cts: setup [corner_slack slow max] ps at SS, hold [corner_slack slow min] ps at SS and [corner_slack fast min] ps at FF"
 
 # Insertion delay and skew for the latency budgets
+if {$::env(CLOCK_TRUNK)} {
+  trunk_report $build_dir/6_cts.clock_pins
+}
 foreach corner {slow fast} {
   report_clock_latency -corner $corner > $build_dir/6_cts.latency_$corner
   report_clock_skew -corner $corner > $build_dir/6_cts.skew_$corner

@@ -160,6 +160,12 @@ report_checks -path_delay min -corner fast -group_path_count 5 -format full_cloc
 report_design_area >> $report
 puts "route: final, setup [corner_slack slow max] ps at SS, hold [corner_slack slow min] ps at SS and [corner_slack fast min] ps at FF"
 
+# Partition clock pins against their budgets on extracted wires, ahead of the flat run
+if {$::env(CLOCK_TRUNK)} {
+  source [file dirname [info script]]/clock_trunk.tcl
+  trunk_report $build_dir/7_route.clock_pins
+}
+
 write_db $build_dir/7_route.odb
 write_def $build_dir/7_route.def
 

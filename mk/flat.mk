@@ -29,20 +29,24 @@ $(FLAT_DIR)/flat_%.rpt: $(FLAT_DIR)/rxu_top.spef scripts/flat_timing.tcl
 # The two corners must not run side by side, to keep to the thread count.
 .NOTPARALLEL: flat-timing
 flat-timing: $(FLAT_REPORTS)
-	$(FLAT_CHECK) --slow $(FLAT_DIR)/flat_slow.rpt --fast $(FLAT_DIR)/flat_fast.rpt > $(FLAT_DIR)/flat_check.rpt; \
+	$(FLAT_CHECK) --budgets $(CLOCK_BUDGETS) --slow $(FLAT_DIR)/flat_slow.rpt --fast $(FLAT_DIR)/flat_fast.rpt > $(FLAT_DIR)/flat_check.rpt; \
 	  status=$$?; cat $(FLAT_DIR)/flat_check.rpt; exit $$status
 
 # bad inputs
 # Each case must fail the check with its own fault named. The good pair must pass, so that the others fail on their
-# planted fault alone. Budgets are given here, so that the cases hold whatever the settings say.
+# planted fault alone. Each case names its budgets file, so that the cases hold whatever the committed budgets say.
 FLAT_CASES = tests/cases/flat_timing
 FLAT_TEST_DIR = $(BUILD)/flat-tests
 FLAT_TESTS = good insertion skew no_section unparsed spef_unmatched spef_limited spef_empty annotation partial link \
-  budget_slow budget_fast pin_early hold setup falling_edge missing_report swapped_corners
-FLAT_BUDGETS = CLOCK_PIN_BUDGET_SLOW=95 CLOCK_PIN_BUDGET_FAST=63
+  budget_slow budget_fast budget_missing budget_unparsed budget_absent pin_early hold setup falling_edge missing_report \
+  swapped_corners
+FLAT_BUDGETS = $(FLAT_CASES)_budgets_good.txt
 
-flat_budgets_budget_slow = CLOCK_PIN_BUDGET_SLOW=140 CLOCK_PIN_BUDGET_FAST=63
-flat_budgets_budget_fast = CLOCK_PIN_BUDGET_SLOW=95 CLOCK_PIN_BUDGET_FAST=40
+flat_budgets_budget_slow = $(FLAT_CASES)_budgets_slow.txt
+flat_budgets_budget_fast = $(FLAT_CASES)_budgets_fast.txt
+flat_budgets_budget_missing = $(FLAT_CASES)_budgets_missing.txt
+flat_budgets_budget_unparsed = $(FLAT_CASES)_budgets_unparsed.txt
+flat_budgets_budget_absent = $(FLAT_CASES)_budgets_absent.txt
 
 flat_reports_good = good_slow good_fast
 flat_expect_good = 0 flat-timing: 0 failed
@@ -70,6 +74,12 @@ flat_reports_budget_slow = good_slow good_fast
 flat_expect_budget_slow = 1 FAIL clock pin u_desc SS: .*budget 140
 flat_reports_budget_fast = good_slow good_fast
 flat_expect_budget_fast = 1 FAIL clock pin u_lane3 FF: .*budget 40
+flat_reports_budget_missing = good_slow good_fast
+flat_expect_budget_missing = 1 FAIL budgets: .*no fast budget for u_lane2
+flat_reports_budget_unparsed = good_slow good_fast
+flat_expect_budget_unparsed = 1 FAIL budgets: .*unparsed line: pin u_desc slow ninety
+flat_reports_budget_absent = good_slow good_fast
+flat_expect_budget_absent = 1 FAIL budgets: .*No such file
 flat_reports_pin_early = good_slow pin_early_fast
 flat_expect_pin_early = 1 FAIL clock pin u_desc FF: early 35.20
 flat_reports_hold = good_slow hold_fast
@@ -87,7 +97,7 @@ flat_expect_swapped_corners = 1 FAIL report SS: .*a fast report given as the slo
 test-flat-timing:
 	@mkdir -p $(FLAT_TEST_DIR); missed=0; \
 	$(foreach test,$(FLAT_TESTS),\
-	  env -u CLOCK_PIN_BUDGET_SLOW -u CLOCK_PIN_BUDGET_FAST $(or $(flat_budgets_$(test)),$(FLAT_BUDGETS)) $(FLAT_CHECK) \
+	  $(FLAT_CHECK) --budgets $(or $(flat_budgets_$(test)),$(FLAT_BUDGETS)) \
 	    --slow $(FLAT_CASES)_$(word 1,$(flat_reports_$(test))).rpt --fast $(FLAT_CASES)_$(word 2,$(flat_reports_$(test))).rpt \
 	    > $(FLAT_TEST_DIR)/$(test).rpt; status=$$?; \
 	  if test $$status -eq $(word 1,$(flat_expect_$(test))) && grep -q -- '$(wordlist 2,99,$(flat_expect_$(test)))' $(FLAT_TEST_DIR)/$(test).rpt; \
@@ -105,7 +115,7 @@ test-flat-timing-run: flat-inputs
 	mkdir -p $(FLAT_TEST_DIR)
 	$(FLAT_ENV) FLAT_STEP=timing FLAT_CORNER=slow TOP_SPEF=$(BUILD)/rxu_desc/rxu_desc.spef FLAT_REPORT=$(FLAT_TEST_DIR)/wrong_spef_slow.rpt \
 	  $(PNR_RUN) -log $(FLAT_TEST_DIR)/wrong_spef_slow.log scripts/flat_timing.tcl > /dev/null || { tail -20 $(FLAT_TEST_DIR)/wrong_spef_slow.log; exit 1; }
-	$(FLAT_BUDGETS) $(FLAT_CHECK) --slow $(FLAT_TEST_DIR)/wrong_spef_slow.rpt --fast $(FLAT_CASES)_good_fast.rpt \
+	$(FLAT_CHECK) --budgets $(FLAT_BUDGETS) --slow $(FLAT_TEST_DIR)/wrong_spef_slow.rpt --fast $(FLAT_CASES)_good_fast.rpt \
 	  > $(FLAT_TEST_DIR)/wrong_spef.rpt; status=$$?; \
 	  if test $$status -eq 1 && grep -q '^FAIL spef rxu_top SS:' $(FLAT_TEST_DIR)/wrong_spef.rpt; \
 	  then echo "wrong_spef: as expected (exit $$status): $$(grep -m1 '^FAIL spef rxu_top' $(FLAT_TEST_DIR)/wrong_spef.rpt)"; \

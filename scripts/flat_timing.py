@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Hold the flat timing reports of both corners to the clock, slack and parasitics limits."""
 import argparse
-import os
 import re
 import sys
 from pathlib import Path
@@ -15,7 +14,6 @@ SKEW_MAX = 100.0
 PIN_WINDOW = 25.0
 PARTITIONS = ("u_lane0", "u_lane1", "u_lane2", "u_lane3", "u_desc")
 SPEF_NAMES = PARTITIONS + ("rxu_top",)
-BUDGET_NAMES = {"slow": "CLOCK_PIN_BUDGET_SLOW", "fast": "CLOCK_PIN_BUDGET_FAST"}
 CORNER_NAMES = {"slow": "SS", "fast": "FF"}
 
 # Unloaded drivers (unused carry outputs, unused SRAM read bits) have no wire to extract and are only counted.
@@ -98,16 +96,30 @@ def one(report, section, key, path):
     return rows[0]
 
 
-def budget(corner):
-    name = BUDGET_NAMES[corner]
-    value = os.environ.get(name) or settings.load("rxu_top").get(name, "")
-    value = value.strip()
-    if not value:
-        raise ReportError(f"{name} is set neither in the environment nor in the top's settings")
+BUDGET_TARGET = re.compile(r"^target (slow|fast) (-?\d+(?:\.\d+)?)$")
+BUDGET_PIN = re.compile(r"^pin (\S+) (slow|fast) (-?\d+(?:\.\d+)?) (-?\d+(?:\.\d+)?)$")
+
+
+def read_budgets(path):
+    """Clock-pin budgets of every partition instance at both corners, from the committed budgets file."""
     try:
-        return float(value)
-    except ValueError:
-        raise ReportError(f"{name} = {value!r} is no number") from None
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise ReportError(f"budgets {path}: {error.strerror}") from None
+    budgets = {}
+    for line in lines:
+        if not line.strip() or line.startswith("#") or BUDGET_TARGET.match(line):
+            continue
+        match = BUDGET_PIN.match(line)
+        if not match:
+            raise ReportError(f"budgets {path}: unparsed line: {line}")
+        name, corner, value, _ = match.groups()
+        budgets[(name, corner)] = float(value)
+    for name in PARTITIONS:
+        for corner in CORNER_NAMES:
+            if (name, corner) not in budgets:
+                raise ReportError(f"budgets {path}: no {corner} budget for {name}")
+    return budgets
 
 
 class Results:
@@ -124,7 +136,7 @@ class Results:
         self.lines.append(f"INFO {name}: {detail}")
 
 
-def judge(corner, path, report, results):
+def judge(corner, path, report, results, budgets):
     tag = CORNER_NAMES[corner]
     results.info(f"report {tag}", f"{path}, top netlist {one(report, 'head', 'top_netlist', path)[0]}")
 
@@ -196,15 +208,15 @@ def judge(corner, path, report, results):
             results.info(f"skew {clock} {tag}", skew)
 
     # partition clock pins
-    target = budget(corner)
     arrivals = {row[0]: (float(row[1]), float(row[2])) for row in report["partition_pins"].get("pin", [])}
     for name in PARTITIONS:
         if name not in arrivals:
             raise ReportError(f"{path}: no arrival at {name}/clk")
         early, late_arrival = arrivals[name]
+        target = budgets[(name, corner)]
         worst = max(abs(early - target), abs(late_arrival - target))
         results.check(f"clock pin {name} {tag}", worst <= PIN_WINDOW,
-                      f"early {early:.2f} ps, late {late_arrival:.2f} ps, budget {target:.0f} ps, "
+                      f"early {early:.2f} ps, late {late_arrival:.2f} ps, budget {target:.1f} ps, "
                       f"{worst:.2f} ps off (at most {PIN_WINDOW:.0f})")
 
     unconstrained = int(one(report, "constraints", "unconstrained", path)[0])
@@ -215,16 +227,26 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--slow", required=True, help="report of the SS run")
     parser.add_argument("--fast", required=True, help="report of the FF run")
+    parser.add_argument("--budgets", help="clock-pin budgets (default: the top's CLOCK_BUDGETS)")
     args = parser.parse_args()
 
     results = Results()
+    budgets_path = args.budgets or str(ROOT / settings.load("rxu_top").get("CLOCK_BUDGETS", ""))
+    try:
+        budgets = read_budgets(budgets_path)
+    except ReportError as error:
+        results.check("budgets", False, str(error))
+        print("\n".join(results.lines))
+        print(f"flat-timing: {results.failed} failed")
+        return 1
+    results.info("budgets", budgets_path)
     for corner, path in (("slow", args.slow), ("fast", args.fast)):
         try:
             report = parse(path)
             found = one(report, "head", "corner", path)[0]
             if found != corner:
                 raise ReportError(f"{path}: a {found} report given as the {corner} one")
-            judge(corner, path, report, results)
+            judge(corner, path, report, results, budgets)
         except ReportError as error:
             results.check(f"report {CORNER_NAMES[corner]}", False, str(error))
 

@@ -35,6 +35,19 @@ PDN_M7_EDGE_CLEARANCE = 1.0
 SCAN_CHAINS = 24
 
 # Clock tree
-# Latency budget of every partition clock pin, in ps, from the first routed top (run R09)
-CLOCK_PIN_BUDGET_SLOW = 97
-CLOCK_PIN_BUDGET_FAST = 61
+# Flat target for the mean register arrival, in ps from clk, at each corner. The partition clock-pin budgets follow
+# from it in CLOCK_BUDGETS. The top's own tree reached a mean of 310 ps at SS and 198 ps at FF in run R09, and the
+# targets leave it about 10 ps for the extra stages of the trunk.
+CLOCK_TARGET_SLOW = 375
+CLOCK_TARGET_FAST = 242
+CLOCK_BUDGETS = constraints/clock_budgets.txt
+CLOCK_TRUNK = 1
+CLOCK_TRUNK_RULE = clock_trunk
+CLOCK_TRUNK_ROOT = BUFx12f_ASAP7_75t_SL
+CLOCK_TRUNK_BUFFER = BUFx4f_ASAP7_75t_SL
+# Buffers a few ps slower than the stage cell at SS, for the last stage of a branch
+CLOCK_TRIM_BUFFERS = BUFx5_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
+CLOCK_BRANCH_STAGES = 4
+CLOCK_REPEATER = BUFx8_ASAP7_75t_SL
+CLOCK_REPEATER_SPACING = 40
+CLOCK_STAGES_MAX = 40
