@@ -50,9 +50,10 @@ source /opt/signoff/sdc.tcl
 set ::partition_edge [at_mean_arrival clk]
 
 # A partition pin leaves 222 ps of the cycle to its register, a quarter of the cycle at each end and half for the
-# top's wire. For hold we assume that each level's mean register clock arrival lands within 25 ps of the common
-# latency budget, so two levels' registers can be clocked 50 ps apart. Every output is therefore held 25 ps past this
-# partition's mean edge, and every input may change 25 ps before it.
+# top's wire. For hold we assume that each level's mean register clock arrival lands within 25 ps of the flat target
+# (375 ps at SS, 242 ps at FF), which the top holds by its clock-pin budgets, so two levels' registers can be clocked
+# 50 ps apart. Every output is therefore held 25 ps past this partition's mean edge, and every input may change 25 ps
+# before it.
 proc input_budget {ports max} {
   set_input_delay {*}$::partition_edge -max $max $ports
   set_input_delay {*}$::partition_edge -min -25 $ports

@@ -594,47 +594,96 @@ A boundary cycle from a register in one partition to a register in another, or i
 Clock distribution and budgets
 ------------------------------
 
-The clock enters at the middle of the north edge and reaches five partition clock pins, the top's own registers and, through the partitions, 26 SRAM clock pins. Each partition's clock pin sits at the centre of its north edge. The top's tree starts from the root buffer at the clock pin and is balanced by the tree builder over the five partition pins and the top's own registers, with each partition pin counted at the insertion delay that the partition's timing view gives. We did not build a hand-drawn trunk with matched branches. The flat run below shows the builder's tree within the budgets.
+The clock enters at the middle of the north edge and reaches five partition clock pins, the top's own registers and, through the partitions, 26 SRAM clock pins. Each partition's clock pin sits at the centre of its north edge. Registers on both sides of every boundary should see the same edge, so the clock is planned from one flat target for the mean register arrival, the same at every level, and each partition clock pin gets a budget of that target less the partition's own mean register arrival from its pin. The partitions build their trees to 10 ps of skew, because their port windows are narrow: at 30 ps a lane's port pin registers were clocked 27 ps ahead of the port's reference register at SS and 22 ps behind it at FF, which left no window between setup and hold.
 
-The budgets below come from the first routed trees (runs R08 and R09, with the 5% derates, early to late). The partitions build their trees to 10 ps of skew, because their port windows are narrow: at 30 ps a lane's port pin registers were clocked 27 ps ahead of the port's reference register at SS and 22 ps behind it at FF, which left no window between setup and hold. The partitions' trees came out about 70 ps shallower than the plan's budget, and the descriptor partition's register files are its latest sinks rather than its earliest. The top's tree reaches the partition pins early, since it balances each partition pin against the partition's own latency as its timing view gives it.
+Budgets
+~~~~~~~
+
+The partitions' mean arrivals are measured on their routed trees (run R08), one corner a session, midway between the early and the late arrival with the 5% derates, the same mean that the port budgets count from. The flat target was set from trials of the trunk's tree (run R10): the tree builder's own tree under the south tap reaches a mean of 294 ps at SS and 189 ps at FF from the clock pin, and the target leaves room for the delay stages that put the top's registers on it, with the lane branches long enough to be trimmed. Cell delays at FF are about two thirds of those at SS on the clock path, so each corner has its own target and budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Flat target, SS
+     - Partition mean, SS
+     - Budget, SS
+     - Flat target, FF
+     - Partition mean, FF
+     - Budget, FF
+   * - ``u_lane0`` to ``u_lane3``
+     - 375 ps
+     - 158.9 ps
+     - 216.1 ps
+     - 242 ps
+     - 109.8 ps
+     - 132.2 ps
+   * - ``u_desc``
+     - 375 ps
+     - 141.8 ps
+     - 233.2 ps
+     - 242 ps
+     - 94.1 ps
+     - 147.9 ps
+
+A pin passes when its early and its late arrival, in flat timing with every level's extracted parasitics, both lie within 25 ps of its budget at that corner. The derates alone spread a pin's arrivals by 10% of its latency, about 22 ps at SS, so the trunk aims each pin's middle at its budget. The budgets are kept in one file (``constraints/clock_budgets.txt``), written by ``scripts/clock_budgets.py`` from the measured means and the targets in the top's settings. The top's clock script, the flat check and the hand-off all read it, and ``make clock-budgets-check`` measures the routed partitions again and fails if the file no longer matches them.
+
+The partitions' hold budgets rest on these figures. Each partition constraint holds its outputs 25 ps past its own mean edge and lets its inputs change 25 ps before it, so that two levels' registers can be clocked 50 ps apart. A pin within 25 ps of its budget puts that partition's mean register arrival within 25 ps of the flat target (375 ps at SS, 242 ps at FF), and the top's own registers are set on the same target, which keeps every boundary inside that 50 ps.
+
+Trunk
+~~~~~
+
+The top's clock is a designed trunk, built by ``flow/clock_trunk.tcl`` before the tree builder runs. The script finds the clock port, the partition clock pins and the top's own sinks by query.
+
+* The root buffer (``BUFx12f``, SLVT) sits at the ``clk`` pin in the middle of the north edge.
+* Each partition pin has a branch of its own from the root. It starts with delay stages (``BUFx4f``) packed beside the root, then repeaters (``BUFx8``) at most 40 um apart along the north band to the pin, which is where the lanes' pins lie. The descriptor partition's branch runs straight down the centre column to its pin. The number of delay stages is set for the pin's budget, and the cell of the last stage is then chosen from four buffers a few ps apart to bring the pin closer. The lanes are mirrored pairs about the root, so the branches to ``u_lane0`` and ``u_lane3``, and to ``u_lane1`` and ``u_lane2``, have the same length and are tuned to the same budgets. Legalization leaves mirror pairs a few ps apart, which the trim takes up.
+* The south branch runs from the root over the descriptor partition on the top's layers to a buffer below it, and on to a tap at the centroid of the top's own registers. The tree builder builds the leaves of the FIFOs, crossbar slices and credit-message buffer from the tap, with the partition pins kept out of its balancing. Delay stages between the root and the south branch are then set so that the mean arrival at the top's registers meets the flat target.
+* Every trunk net has a non-default rule of twice the spacing and is routed on the clock's layers, M4 to M7. The top owns M7 and a third of M6 over the partitions, so the south branch crosses ``u_desc`` there. The trunk's cells and nets, and the net from the port to the root, are ``dont_touch`` once wired, so that neither the tree builder nor the repairs rebuild them. No wire is pre-routed.
+
+The branches are tuned on placement estimates that use the extraction rules, which came within 2 ps of the extracted latencies at every pin. The flow reports each partition pin against its budget after the tree (``6_cts.clock_pins``) and after routing (``7_route.clock_pins``), so that a miss shows before flat timing.
+
+Flat figures
+~~~~~~~~~~~~
+
+The figures below are from run R10 (``make flat-timing``, SS and FF each in a session of its own, the three netlists with every level's extracted parasitics and the 5% derates, early to late). The SRAM figures rest on typical views and are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Point
-     - Plan at SS
-     - First trees at SS
-     - First trees at FF
-   * - each partition clock pin, from ``clk``
-     - 160 ps
-     - 117 to 157 ps
-     - 73 to 98 ps
-   * - budget of every partition clock pin, within 25 ps
-     -
-     - 97 ps
-     - 61 ps
+     - Budget
+     - SS
+     - FF
+   * - each lane clock pin, early to late
+     - 216.1 ps at SS, 132.2 ps at FF, within 25 ps
+     - 196.6 to 228.3 ps
+     - 123.5 to 143.1 ps
+   * - ``u_desc`` clock pin, early to late
+     - 233.2 ps at SS, 147.9 ps at FF, within 25 ps
+     - 213.4 to 244.1 ps
+     - 132.7 to 150.3 ps
    * - registers inside a lane, from its pin
-     - 260 ps
-     - 158 to 192 ps
-     - 105 to 128 ps
-   * - SRAM clock pins inside a lane
-     - 230 to 260 ps
-     - within the registers' range
-     - within the registers' range
-   * - registers and SRAM clock pins inside ``u_desc``, from its pin
-     - 230 to 260 ps
-     - 154 to 234 ps, the register files last
-     - 96 to 139 ps
-   * - the top's own registers, from ``clk``
-     - 420 ps
-     - up to 361 ps
-     - up to 232 ps
+     -
+     - 146.3 to 182.5 ps
+     - 99.7 to 124.8 ps
+   * - registers inside ``u_desc``, from its pin
+     -
+     - 128.9 to 163.3 ps, its register files to 206.5 ps
+     - 85.4 to 107.8 ps, its register files to 127.9 ps
+   * - the top's own registers, mean
+     - 375 ps at SS, 242 ps at FF
+     - 379.6 ps
+     - 240.4 ps
    * - every flop and SRAM clock pin, flat, latest arrival
      - 595 ps at most
-     - 287 to 340 ps (skew 52 ps)
-     - 183 to 223 ps (skew 40 ps)
+     - 450.7 ps (an SRAM pin, an estimate)
+     - 285.9 ps
+   * - flat skew
+     - 100 ps at most
+     - 58.7 ps
+     - 35.4 ps
 
-The budgets of 97 ps at SS and 61 ps at FF were set from the first routed top of run R09, whose partition pins arrived at 83 to 111 ps and 50 to 72 ps. The figures in the table are from the final top of that run, whose tree came out deeper: its own registers reach 361 ps, and the tree builder, which balances each partition pin against the partition's own latency, put the pins 20 to 60 ps later than the budget. That misses the 25 ps window at both corners and is listed as open. The flat figures are from ``make flat-timing``, which times the three netlists with every level's extracted parasitics, one corner a run. Every sink lands under the ceiling of 595 ps and within the flat skew window of 100 ps at both corners. Cell delays at FF are about two thirds of those at SS on the clock path, so each corner has its own budget, each partition's timing views are written in a session of their own for each corner, and the flat run holds each partition clock pin to its own corner's budget within 25 ps, early and late arrival alike. The SRAMs are shallower than the registers around them, so the request, grant and crossbar paths launch and capture across clock-depth differences. The flat run checks each such boundary at both corners, and marks the paths that start or end at an SRAM as estimates, since the SRAMs have a typical view only.
+The top's mean comes from the route stage's report on extracted wires. The SRAMs are shallower than the registers around them in the lanes and later in the descriptor partition, whose register files are its latest sinks, so the request, grant and crossbar paths launch and capture across clock-depth differences. The flat run checks each such boundary at both corners, and marks the paths that start or end at an SRAM as estimates.
 
 Floorplan
 ---------
