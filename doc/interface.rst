@@ -136,9 +136,13 @@ Enable and disable
 
 An enable sets the descriptor's head from the ring write, clears its bitmap, flips its generation, sets the credits due to 64 and posts them. It is rejected, with no change, if the descriptor is already enabled. The enable disables the descriptor at once, so that it grants nothing new, then waits until every packet granted under the old generation has completed, and then runs as one operation of the completion pipeline. Its ring response is returned after that operation. So no old packet can write a slot of the new buffer or complete in it, however often the descriptor is re-enabled.
 
+An allocation request for the tag is checked either before the enable has run, and the packet is then dropped and counted under ``DISABLED``, or after it, against the new head and generation and for the new buffer. It is never checked against the head or the generation of the previous enable: the enable writes the new head before the tag counts as enabled again, so a request that still reads the previous head finds the tag disabled. At the ports, with no other allocation request in the descriptor partition, no ring access to the static fields and no other credit message queued or at the output, a packet whose head flit is received (``rtr<i>_valid`` high) six cycles or less before the enable's credit message is first valid (``rtr_cmsg_valid``), or later, is checked under the new enable, and one received seven cycles or more before it is dropped. Other traffic can only delay the check or the credit message, so a packet received six cycles or less before the enable's credit message, or later, is always checked under the new enable. The packets of one link are checked in their arrival order, so once one of them has been checked under the new enable no later packet of the tag on that link is dropped as ``DISABLED`` until the next disable.
+
 A disable clears the enable at once. Packets already granted still complete and update the bitmap and head, and later packets for the descriptor are dropped and counted under ``DISABLED``.
 
 Two rules bind software and senders, since nothing at the descriptor can tell the packets apart. A sender never sends a sequence number again while an earlier copy of it may still be in flight, because a late copy granted in the window can overwrite the slot of the next lap. An enable after a disable loads the head with the sender's next sequence number, and the sender sends nothing more under the old enable, because a packet of the old stream that waits in a lane could otherwise land in the new window. The slot count must cover the 64-packet window plus the consumer's lag, since RXU does not protect slots that the consumer has not read yet.
+
+A sender that breaks the first rule is not stopped, and it gets the following outcome. Each copy is allocated on its own, so a copy that arrives while another copy is in flight can be granted in the window as well. Its words are written to its slot whenever the scratchpad takes them. If by then the head has passed the sequence number and the packet of the next lap in that slot has been written, the copy overwrites that packet, which still completes as usual. The first copy to complete updates the descriptor. Each later one changes nothing and is counted on its own lane, under ``DUPLICATE`` while the bit is still set and under ``WINDOW`` once the head has passed the sequence number. The next lap's packet is granted only after the head has passed the sequence number, so a copy that overwrites it always completes under ``WINDOW``. No other tag and no other slot change, nor the tag's head, bitmap, credits due and generation. The ``WINDOW`` count on the copy's lane is the breach's only trace at the ports, and it does not tell an overwrite from a late copy that overwrote nothing.
 
 Ring
 ----

@@ -43,6 +43,12 @@ GRANT = "grant"
 WAIT = "wait"
 BEHIND = "behind"
 
+# Allocation around an enable (the interface document, section Enable and disable). In a unit in which no other
+# allocation request waits and no other credit message is queued, a packet whose head flit reaches its link at most
+# this many cycles before the enable's credit message is first valid, or later, is allocated under the new enable,
+# and an earlier one is dropped under DISABLED. It is never allocated against the previous enable's head.
+ENABLE_GRANT_LEAD = 6
+
 
 class CaseError(Exception):
     pass
@@ -86,6 +92,31 @@ class Packet:
 
 @dataclass
 class Drain:
+    index: int = 0
+
+
+@dataclass
+class Early:
+    """A packet whose head flit reaches its link `lead` cycles from the credit message of the enable just before it
+    (negative: before the message). Not a record of the case files: the testbench's ring run places such
+    packets itself."""
+    link: int
+    tag: int
+    seq: int
+    length: int
+    lead: int
+    index: int = 0
+
+
+@dataclass
+class LateCopy:
+    """A copy of a packet granted while another copy was in flight, whose words are written after the head has
+    passed its sequence number: a breach of the sender rule (the interface document, section Enable and disable).
+    Not a record of the case files: the testbench's errors run makes it itself."""
+    link: int
+    tag: int
+    seq: int
+    length: int
     index: int = 0
 
 
@@ -298,6 +329,7 @@ class Result:
     tags: list = field(default_factory=lambda: [TagState() for _ in range(TAGS)])
     errors: list = field(default_factory=lambda: [[0] * COUNTERS_PER_LANE for _ in range(LANES)])
     hazards: list = field(default_factory=list)
+    breaches: list = field(default_factory=list)
     outcomes: list = field(default_factory=list)
     register_log: list = field(default_factory=list)
 
@@ -333,6 +365,14 @@ class Model:
         for record in records:
             if isinstance(record, Packet):
                 segment.append(record)
+                continue
+            if isinstance(record, Early):
+                packet = self.early(record)
+                if packet is not None:
+                    segment.append(packet)
+                continue
+            if isinstance(record, LateCopy):
+                self.late_copy(record)
                 continue
             self.segment(segment)
             segment = []
@@ -394,6 +434,40 @@ class Model:
             self.hazard(record.index, f"DISABLE of tag {record.tag} without a DRAIN after packets")
         self.write_register("DESC_CTRL", record.tag, True, record.index)
         state.enabled = False
+
+    # Around an enable, and a breach of the sender rule
+
+    def early(self, record):
+        """Outcome of a packet near the enable that precedes it: dropped under DISABLED if its head flit comes more
+        than ENABLE_GRANT_LEAD cycles before the enable's credit message, otherwise a packet of the new enable,
+        checked against the new head (returned for the segment)."""
+        state = self.result.tags[record.tag]
+        state.checked = True
+        if not state.enabled:
+            self.hazard(record.index, f"tag {record.tag} seq {record.seq} placed around an enable that did not run")
+        if not MIN_LEN <= record.length <= MAX_LEN:
+            self.hazard(record.index, f"tag {record.tag} seq {record.seq}: illegal length around an enable")
+        if record.lead < -ENABLE_GRANT_LEAD or not state.enabled:
+            self.count(record.link, ERR_DISABLED)
+            self.result.outcomes.append(Outcome(record, "DISABLED"))
+            return None
+        return Packet(link=record.link, tag=record.tag, seq=record.seq, length=record.length, nocredit=1,
+                      index=record.index)
+
+    def late_copy(self, record):
+        """A late copy writes its words to its slot, over the next lap if that lap was written first, and its
+        completion is counted under WINDOW on its lane. Nothing else changes."""
+        state = self.result.tags[record.tag]
+        state.checked = True
+        if not state.enabled:
+            self.hazard(record.index, f"late copy of tag {record.tag} seq {record.seq} while the tag is disabled")
+        if offset(record.seq, state.head) < HALF_SEQ:
+            self.hazard(record.index, f"late copy of tag {record.tag} seq {record.seq}: the head has not passed it")
+        self.write_packet(state, Packet(link=record.link, tag=record.tag, seq=record.seq, length=record.length))
+        self.count(record.link, ERR_WINDOW)
+        self.result.outcomes.append(Outcome(record, "WINDOW"))
+        self.result.breaches.append(f"record {record.index}: tag {record.tag} seq {record.seq}: a copy written after "
+                                    "the head passed it, over the next lap if that lap was written first")
 
     # Packets between barriers
 

@@ -18,7 +18,7 @@ sys.path.insert(0, CASES_DIR)
 import compare  # noqa: E402
 import gen_cases  # noqa: E402
 import rxu_model as m  # noqa: E402
-from rxu_model import Desc, Disable, Drain, Packet  # noqa: E402
+from rxu_model import Desc, Disable, Drain, Early, LateCopy, Packet  # noqa: E402
 
 CASE_NAMES = ("workload", "ooo", "conflict", "backpressure", "errors")
 
@@ -223,6 +223,100 @@ class Behaviour(unittest.TestCase):
         model.count(2, m.ERR_BEHIND)
         model.count(2, m.ERR_BEHIND)
         self.assertEqual(model.result.errors[2][m.ERR_BEHIND], m.COUNTER_MAX)
+
+
+class AroundAnEnable(unittest.TestCase):
+    """Allocation around an enable, with the previous enable's head 1000 ahead of the new one."""
+
+    def reenable(self):
+        return [desc(4, head=20000), Packet(0, 4, 20000, 4), Drain(), Disable(4),
+                desc(4, head=19000, base=0x400)]
+
+    def test_boundary(self):
+        lead = m.ENABLE_GRANT_LEAD
+        result = run(self.reenable() + [Early(1, 4, 19000, 4, lead=-lead - 1)])
+        self.assertEqual(result.hazards, [])
+        self.assertEqual(error(result, 1, m.ERR_DISABLED), 1)
+        self.assertEqual(result.writes, 4)
+        self.assertEqual((tag_word(result, 4) >> 32) & 0xFFFF, 19000)
+        result = run(self.reenable() + [Early(1, 4, 19000, 4, lead=-lead)])
+        self.assertEqual(result.hazards, [])
+        self.assertEqual(error(result, 1, m.ERR_DISABLED), 0)
+        self.assertEqual(result.writes, 8)
+        self.assertEqual((tag_word(result, 4) >> 32) & 0xFFFF, 19001)
+
+    def test_never_the_previous_head(self):
+        # 1000 behind the previous head, so a check against it would count under BEHIND
+        result = run(self.reenable() + [Early(2, 4, 19000 + i, 4, lead=n) for i, n in enumerate(range(-6, 40))])
+        self.assertEqual(result.hazards, [])
+        self.assertEqual([error(result, lane, m.ERR_BEHIND) for lane in range(4)], [0, 0, 0, 0])
+        self.assertEqual((tag_word(result, 4) >> 32) & 0xFFFF, 19046)
+
+    def test_written_to_the_new_buffer(self):
+        result = run(self.reenable() + [Early(3, 4, 19000, 5, lead=0)])
+        old = desc(4, head=20000)
+        new = desc(4, head=19000, base=0x400)
+        first = sum(m.digest_term(m.word_address(old, 20000, k), m.flit_data(4, 20000, 4, k)) for k in range(4))
+        second = sum(m.digest_term(m.word_address(new, 19000, k), m.flit_data(4, 19000, 5, k)) for k in range(5))
+        self.assertEqual(result.digest, (first + second) % (1 << 64))
+
+    def test_sweep_is_monotone(self):
+        leads = list(range(-40, 20))
+        records = self.reenable() + [Early(n % 4, 4, 19000 + i, 4, lead=n) for i, n in enumerate(leads)]
+        result = run(records)
+        kinds = [o.kind for o in result.outcomes if isinstance(o.packet, Early)]
+        dropped = [n for n, kind in zip(leads, kinds) if kind == "DISABLED"]
+        self.assertEqual(dropped, list(range(-40, -m.ENABLE_GRANT_LEAD)))
+        self.assertEqual(sum(error(result, lane, m.ERR_DISABLED) for lane in range(4)), len(dropped))
+        # the dropped packets leave a gap at the head, the granted ones wait in the bitmap
+        self.assertEqual((tag_word(result, 4) >> 32) & 0xFFFF, 19000)
+        self.assertEqual(bin(result.tags[4].bitmap).count("1"), len(leads) - len(dropped))
+
+    def test_without_the_enable_is_a_hazard(self):
+        result = run([desc(4), Drain(), Disable(4), Early(0, 4, 0, 4, lead=10)])
+        self.assertEqual(error(result, 0, m.ERR_DISABLED), 1)
+        self.assertTrue(any("did not run" in text for text in result.hazards))
+
+    def test_not_a_case_record(self):
+        with self.assertRaises(m.CaseError):
+            m.encode(Early(0, 4, 0, 4, lead=0))
+        with self.assertRaises(m.CaseError):
+            m.encode(LateCopy(0, 4, 0, 4))
+
+
+class SenderRuleBreach(unittest.TestCase):
+    """A copy in flight on link 3 while the first copy completes and the next lap is written."""
+
+    def records(self):
+        return [desc(4, head=300, stride=4), Packet(0, 4, 300, 4), Drain(), Packet(1, 4, 364, 4), Drain()]
+
+    def test_counted_under_window_and_nothing_else(self):
+        before = run(self.records())
+        after = run(self.records() + [LateCopy(3, 4, 300, 4)])
+        self.assertEqual(after.hazards, [])
+        self.assertEqual(error(after, 3, m.ERR_WINDOW), 1)
+        for lane in range(4):
+            for kind in range(m.COUNTERS_PER_LANE):
+                if (lane, kind) != (3, m.ERR_WINDOW):
+                    self.assertEqual(error(after, lane, kind), error(before, lane, kind))
+        self.assertEqual(tag_word(after, 4), tag_word(before, 4))
+        self.assertEqual(after.tags[4].bitmap, before.tags[4].bitmap)
+        self.assertEqual(after.tags[4].bitmap, 1 << (364 % 64))
+        self.assertEqual(after.writes, before.writes + 4)
+        self.assertEqual(len(after.breaches), 1)
+        self.assertEqual(before.breaches, [])
+
+    def test_copies_words_land_in_its_slot(self):
+        after = run(self.records() + [LateCopy(3, 4, 300, 4)])
+        fields = desc(4, head=300, stride=4)
+        words = {m.word_address(fields, seq, k) for seq in (300, 364) for k in range(4)}
+        self.assertEqual(len(words), 4)
+        late = sum(m.digest_term(m.word_address(fields, 300, k), m.flit_data(4, 300, 4, k)) for k in range(4))
+        self.assertEqual(after.digest, (run(self.records()).digest + late) % (1 << 64))
+
+    def test_copy_before_the_head_passes_is_a_hazard(self):
+        result = run([desc(4, head=300), LateCopy(3, 4, 300, 4)])
+        self.assertTrue(any("has not passed it" in text for text in result.hazards))
 
 
 class Credits(unittest.TestCase):
