@@ -12,7 +12,8 @@ VERILATOR ?= verilator
 .PHONY: bench bench-16
 
 # Build into a folder, then run each line of a runs file from the project root. Verilator's own
-# closing lines start with "- " and are left out when the last line is judged.
+# closing lines start with "- " and are left out when the last line is judged. A runs file that is missing or holds
+# no run fails.
 define bench_build
 	mkdir -p $(1)
 	$(VERILATOR) --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(BENCH_JOBS) --top-module rxu_tb \
@@ -20,9 +21,11 @@ define bench_build
 endef
 
 define bench_runs
-	@cd $(BENCH_ROOT) && failed=0; \
+	@cd $(BENCH_ROOT) && test -s $(2) || { echo "FAIL  no runs in $(2)"; exit 1; }; \
+	failed=0; runs=0; \
 	while read -r args; do \
 	  [ -z "$$args" ] && continue; \
+	  runs=$$((runs + 1)); \
 	  name=$$(echo $$args | sed 's/^+//; s/ +/,/g'); \
 	  log=$(1)/$$name.log; \
 	  start=$$(date +%s.%N); \
@@ -36,6 +39,7 @@ define bench_runs
 	  fi; \
 	  grep "^FIGURE" $$log || true; \
 	done < $(2); \
+	[ $$runs -gt 0 ] || { echo "FAIL  no runs in $(2)"; exit 1; }; \
 	exit $$failed
 endef
 
