@@ -167,11 +167,11 @@ The checked models contain the decisions below. Each came from a counterexample,
 
 **Posting below the threshold.** With the post rule as first written, a completion whose credits due stay below the threshold while the posting queue holds another message posts nothing and sets no pending flag. If the sender then stops, those credits are never posted (``threshold`` variant, a state from which the system cannot drain). The specification and the RTL now set the pending flag for any credits left due, and a poll posts them once the queue is empty. Both models follow that rule, and the ``pending`` variant shows that the flag cannot be dropped altogether.
 
-**A copy of a packet in flight.** A second copy of a packet, sent on another link while the first is still in flight, can be granted inside the window. If its words wait at a busy scratchpad port while the first copy completes, the head advances, the credit goes back and the packet of the next lap is written to the same slot, and the late word of the copy then overwrites the new packet (``resend`` variant). No check at the descriptor can see this, because the copy's completion only arrives afterwards. The specification therefore forbids a sender to send a sequence number again while an earlier copy may still be in flight, and the model's sender sends only late copies of packets that the head has already passed, which are dropped as ``BEHIND``.
+**A copy of a packet in flight.** A second copy of a packet, sent on another link while the first is still in flight, can be granted inside the window. If its words wait at a busy scratchpad port while the first copy completes, the head advances, the credit goes back and the packet of the next lap is written to the same slot, and the late word of the copy then overwrites the new packet (``resend`` variant). No check at the descriptor can see this, because the copy's completion only arrives afterwards. The specification therefore forbids a sender to send a sequence number again while an earlier copy may still be in flight, and the model's sender sends only late copies of packets that the head has already passed, which are dropped as ``BEHIND``. The interface document (section Enable and disable) now also gives the outcome for a sender that breaks the rule, read from the RTL and seen in the second part of the testbench's ``errors`` run: the copy's words land in its slot, over the next lap's packet if that was written first, and the copy's completion is counted under ``WINDOW`` on its own lane and changes nothing else. That count is the only trace of the breach at the ports. The reference model applies the same outcome to a ``LateCopy`` (``model/rxu_model.py``, with its unit tests).
 
 **Re-enable with the old packets behind.** The enable's head is the sender's next sequence number. An old packet still staged in a lane is then behind the new head and is dropped, and a granted one is held off by the open-grant wait. With an arbitrary head an old packet that is still unallocated can land inside the new window and is indistinguishable from a new one, which is why the specification requires this head.
 
-**Enable one cycle after its write.** If the enable flag and the generation were set at the end of the enable's post stage, an allocation that read head copy 1 in that same cycle would see the tag enabled in the next cycle, but with the head of the previous enable. It would then grant a packet of the old stream in the new buffer (``early_enable`` variant). The RTL sets the flags one cycle later. The model's lag check first accepted any head of the last four cycles, so this variant could not fail. It now accepts only heads of the current enable, and the variant fails.
+**Enable one cycle after its write.** If the enable flag and the generation were set at the end of the enable's post stage, an allocation that read head copy 1 in that same cycle would see the tag enabled in the next cycle, but with the head of the previous enable. It would then grant a packet of the old stream in the new buffer (``early_enable`` variant). The RTL sets the flags one cycle later. The model's lag check first accepted any head of the last four cycles, so this variant could not fail. It now accepts only heads of the current enable, and the variant fails. The interface document (section Enable and disable) now gives the outcome at the ports. In a unit with no other allocation request and no other credit message, a packet whose head flit is received seven cycles or more before the enable's credit message is first valid is dropped under ``DISABLED``, and one received six cycles or less before it, or later, is checked under the new enable. The packet seven cycles before is the one whose head copy 1 read falls in the post-stage cycle. That was seen once, with a copy of the bench that also printed the descriptor partition's allocation dispatch and check and the enable's post stage (the copy is not kept): in each of the twelve enables of the ``ring`` run's second part, in the four-state simulator, the request dispatched in the enable's post-stage cycle was checked with the previous head and the tag disabled, and dropped. The reference model carries the same boundary (``ENABLE_GRANT_LEAD`` and the ``Early`` record, with their unit tests).
 
 **Scale.** In both models a packet left unallocated, or a late grant left open, while the head moved on came back into the window, because sequence numbers wrap at 8 and 4. At the real size this needs more than 32,000 head advances, so both models discard such states with an ``assume`` and say so in the source.
 
@@ -189,4 +189,10 @@ Each counterexample becomes one case of the testbench, with the variant that it 
 7. A late copy of a packet that the head has passed, counted under ``BEHIND``, and a copy granted on the lagging head copy 1, counted under ``WINDOW``. Nothing else may change.
 8. A copy of a packet in flight sent on another link with a port held not ready. The scoreboard must flag the overwrite of the next lap as a breach of the sender rule (``resend``).
 
-Where each case stands in the testbench, as read from its runs: case 1 is in ``backpressure`` and ``posts``; case 2 in ``posts`` in part (posts pending on every tag with the credit output held, then full-rate traffic that must keep 4.0 flits per cycle), without a stream from other tags holding the queue; case 3 in ``review``; case 4 in ``reset_ring`` and ``review``; case 6 in ``review`` as X, X and X, Y, X in consecutive cycles, without the case three cycles apart; case 7 in ``errors``, with the WINDOW completion made by two copies of one sequence number rather than by the lagging head copy. Cases 5 and 8 are not in the testbench: the first needs a request timed to one cycle of the enable, which the ports do not show, and the second needs a scoreboard rule for a breach of the sender rule.
+Where each case stands in the testbench, as read from its runs: case 1 is in ``backpressure`` and ``posts``; case 2 in ``posts`` in part (posts pending on every tag with the credit output held, then full-rate traffic that must keep 4.0 flits per cycle), without a stream from other tags holding the queue; case 3 in ``review``; case 4 in ``reset_ring`` and ``review``; case 5 in ``ring``, in its second part; case 6 in ``review`` as X, X and X, Y, X in consecutive cycles, without the case three cycles apart; case 7 in ``errors``, with the WINDOW completion made by two copies of one sequence number rather than by the lagging head copy; case 8 in ``errors``, in its second part. Sign-off takes at most twelve bench runs, so both cases are parts of existing runs.
+
+The ports do not show the enable's post-stage cycle, so the second part of ``ring`` aims at every cycle around it instead. It enables one tag twelve times: eight enables run as soon as their ring write arrives, with the ring clock's phase drifting against ``clk``, and four wait for a packet of the previous enable held at a bank. Around each enable, head flits of the new stream come one a cycle, the four links in turn, 60 in all, and each packet is judged by its head flit's offset from the enable's credit message. Over the run the head flits cover every cycle from 47 before that message to 50 after it, which takes in the enables' ring writes (from 19 cycles before the message) and their responses (up to 38 after it). At every offset the bench requires the outcome of the interface document: dropped under ``DISABLED`` with nothing written up to seven cycles before the message, and from six cycles before it granted with the new head and written to the new buffer, whose base changes at each of the eight enables that run at once. The new head is 1000 behind the previous one, so a check against the previous head would count under ``BEHIND``, and a grant of the previous generation would complete under ``STALE``; both counters must stay at zero. In the run every enable drops up to offset -7 and grants from offset -6. The figures in this paragraph are from the ``ring`` run of ``make bench`` and of ``make sim-bench`` on the files as they stand, which print the same offsets. The outcome with other traffic in the unit is not tested.
+
+The second part of ``errors`` holds a copy of sequence number 300 on link 3 behind a word for a held bank, while the first copy completes on link 0, its credit comes back and the next lap's sequence number 364 is written to the same slot. Released, the copy's four words overwrite the next lap. The scoreboard flags a write of an older sequence number over a newer one of the same tag, enable and slot as a breach of the sender rule. Anywhere else that fails the run, and this part requires exactly this breach. It also requires the copy's completion under ``WINDOW`` on lane 3, the tag's head and bitmap as they were before the copy's words, every other counter unchanged, and every other slot, of this tag and of two others, holding its own packet.
+
+``make test-bench-checks`` runs both parts against bad expectations, and each run must fail: ``errors`` with the copy taken for a conforming packet (``+resend_unexpected``), and ``ring`` with the boundary moved by one cycle either way (``+enable_boundary_shift``).
