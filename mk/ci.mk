@@ -3,7 +3,8 @@
 
 CI_STEPS = design-json-check model-test reset-sim test-reset-sim bench-16 sim-bench test-bench-checks signoff-bench signoff-mutants \
   place-rxu_lane test-flow scan-shift-rxu_lane test-scan-shift-rxu_lane eqcheck-rxu_lane eqcheck-fault-rxu_lane \
-  synth-rxu_desc synth-rxu_top early-rxu_lane early-rxu_desc early-rxu_top test-check-targets test-flat-timing
+  synth-rxu_desc synth-rxu_top early-rxu_lane early-rxu_desc early-rxu_top test-check-targets test-flat-timing \
+  test-clock-budgets test-handoff
 
 .PHONY: ci
 ci:
