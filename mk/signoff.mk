@@ -2,6 +2,8 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
+# SIGNOFF_ARGS=--release applies the release bars in the whole runs of every level
+SIGNOFF_ARGS ?=
 SIGNOFF_RUNS = $(BUILD)/signoff-runs
 
 # design files
@@ -35,10 +37,10 @@ early-rxu_desc early-rxu_top: early-%: $(BUILD)/%/1_synth.v
 # whole runs, partitions first
 .PHONY: signoff-rxu_lane signoff-rxu_desc signoff-rxu_top
 signoff-rxu_lane signoff-rxu_desc: signoff-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 signoff-rxu_top: signoff-rxu_lane signoff-rxu_desc
-	$(SIGNOFF) run signoff/rxu_top.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/rxu_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # Equivalence checks of the placed netlists live with the tool's own make include under tools/.
 include $(filter-out $(MAKEFILE_LIST),$(wildcard tools/*.mk))
