@@ -10,27 +10,25 @@ The call
 
     make handoff THREADS=4
 
-It started at 02:10:27 UTC and ended at 02:11:06 UTC: 38.8 s of wall time, 57 s of CPU. The flat timing reports came from ``build/rxu_top/flat``, written by ``make flat-timing`` at 02:10 UTC (about 20 s for both corners) with ``scripts/flat_reports.tcl`` already sourced at its end. A first full call, at 02:07 UTC on the flat run in ``build/handoff-dev/flat``, took 34.0 s.
+It ran at 02:41 UTC and took 39.0 s of wall time and 61 s of CPU, on the routed levels of runs R08 (partitions) and R10 (top). The flat timing reports came from ``build/rxu_top/flat``, written by ``make flat-timing`` on the same databases at 02:12 UTC with ``scripts/flat_reports.tcl`` sourced at its end.
 
 What it was built from
 ----------------------
 
-The manifest names commit ``b5f0514`` with 24 paths of the work tree changed: uncommitted work on the top's clock tree (``flow/cts.tcl``, ``flow/route.tcl``, ``flow/clock_trunk.tcl``, ``flow/clock_arrival.tcl``, the top's settings, ``scripts/flat_timing.py``, ``mk/flat.mk``), on the testbench and the model, and the clock budget file ``constraints/clock_budgets.txt``, which was not yet committed. The layout databases (size, first digits of the SHA-256):
+The manifest names commit ``b212b58`` with a clean tree. The layout databases (size, first digits of the SHA-256):
 
 ================================ ============= ==================
 Database                         Bytes         SHA-256
 ================================ ============= ==================
 ``build/rxu_lane/final.odb``     64,330,483    ``80dafad539add319``
 ``build/rxu_desc/final.odb``     84,148,813    ``b7b93953ae7f86fb``
-``build/rxu_top/final.odb``      369,632,162   ``5f395c547beb35a6``
+``build/rxu_top/final.odb``      368,888,677   ``0852cefdbe3c6f70``
 ================================ ============= ==================
-
-The top's database had been written at 02:09:27 UTC, its merged GDS at 02:09:55.
 
 What was built
 --------------
 
-80 files, 551 MB:
+80 files, 550 MB:
 
 ====================== ====== ======= =========================================================================
 Folder                 Files  Size    Contents
@@ -56,14 +54,14 @@ Checks of the call
 - The top's LEF read back with the kit's technology and cell LEFs with no error or warning; all 2,596 pins were read, and the 2,594 signal pins lie on the edges and within the spans that ``flow/pins.map`` gives them and match the netlist's ports one for one.
 - Each of the six SDC copies (three levels, two modes), read with the other mode set, resolved at SS to the same constraints as the committed SDC read in its own mode.
 - The budgets file lists every partition port in a group. Both partitions' budgets are the same in func and shift mode; ``scan_en`` and ``test_mode`` have a budget only in the flow's own mode.
-- The flat check of the run that the call took failed one item, and the folder's README lists it: setup at SS, -6.12 ps from ``spm1_ready`` to ``g_slice[1].u_slice.u_stage.out_data[219]``, TNS -14.06 ps. The hand-off packs the reports as they are and does not judge them.
+- The flat check of the run that the call took passed every item (``flat_check.rpt``). The hand-off packs the reports as they are and does not judge them.
 
 ``make test-handoff`` passed all ten cases: the good LEF, SDC and budget cases pass, and the LEF with ``spm0_valid`` moved from the south to the north edge, the LEF that can't be read, the two SDCs whose mode can't be fixed, the budget files with an unread row and without a corner, and the input check on an empty build each fail with their own fault named.
 
 What failed, and what was not done
 ----------------------------------
 
-- An earlier attempt, at about 02:06 UTC, stopped at the top's SS view: the top's SPEF named 3,003 objects that the top's database lacked. The top's final database had been rewritten after that flat run extracted it. The SPEF check stopped the view as it should; the next full call ran on a consistent pair.
+- An earlier attempt, at about 02:06 UTC on a top that was being laid out again, stopped at the top's SS view: the top's SPEF named 3,003 objects that the top's database lacked. The top's final database had been rewritten after that flat run extracted it. The SPEF check stopped the view as it should.
 - ``make handoff`` checks only that its inputs are there and not empty. A check that each output is no older than what it was made from was tried and removed: the shared build folder was seen with its files restored under new times, so the times could not tell a stale view.
 - The delivered SDCs are the committed ones with the mode fixed, not resolved ones. Resolved in the layout tool on this build, the lane's func constraints at SS take ``u_input.outstanding[4]`` as the register nearest the mean clock arrival, while the effective constraints of the build's last sign-off run of the lane (``build/signoff/rxu_lane``) name ``u_output.queue_data[1]``. A resolved file holds one timer's pick, so it would not be what sign-off reads. The copies' equality with the committed SDC was checked at SS only.
 - The layout tool warned that the top's timing model leaves out exceptions given with ``-through`` or ``-to`` (the bounds of the ring crossing between ``clk`` and ``clk_ring``), so the model may be tighter than the top's constraints on those paths. It also warned that with the partitions' ``scan_en`` pins tied by case analysis, gates inside a partition's model may switch together unseen.
