@@ -120,3 +120,15 @@ test-flat-timing-run: flat-inputs
 	  if test $$status -eq 1 && grep -q '^FAIL spef rxu_top SS:' $(FLAT_TEST_DIR)/wrong_spef.rpt; \
 	  then echo "wrong_spef: as expected (exit $$status): $$(grep -m1 '^FAIL spef rxu_top' $(FLAT_TEST_DIR)/wrong_spef.rpt)"; \
 	  else cat $(FLAT_TEST_DIR)/wrong_spef.rpt; echo "wrong_spef: MISS, exit $$status"; exit 1; fi
+
+# The excerpt of the flat check and of each boundary group's worst paths in runs/flat_timing.txt
+.PHONY: flat-timing-excerpt
+flat-timing-excerpt:
+	@for file in $(FLAT_DIR)/flat_check.rpt $(FLAT_DIR)/flat_paths_slow.rpt $(FLAT_DIR)/flat_paths_fast.rpt; do \
+	  test -s $$file || { echo "flat-timing-excerpt: no $$file"; exit 1; }; done
+	{ echo "Flat timing, an excerpt written by make flat-timing-excerpt (mk/flat.mk) from $(FLAT_DIR); do not edit."; \
+	  echo "Excerpt written at commit $$(git rev-parse --short HEAD); reports written $$(date -u -r $(FLAT_DIR)/flat_check.rpt '+%Y-%m-%d %H:%M UTC')."; \
+	  echo; echo "Flat check (scripts/flat_timing.py)"; grep -v '^PASS spef' $(FLAT_DIR)/flat_check.rpt; \
+	  for corner in slow fast; do echo; echo "Worst path of each boundary group, $$corner corner (scripts/flat_reports.tcl)"; \
+	    sed -n '/^\[groups\]/,/^\[/p' $(FLAT_DIR)/flat_paths_$$corner.rpt | grep -v '^\['; done; } > runs/flat_timing.txt
+	@wc -l runs/flat_timing.txt
