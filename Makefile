@@ -20,7 +20,7 @@ include $(wildcard mk/*.mk)
 export FLOW_HOME
 SETTINGS = flow/settings/common.mk flow/settings/$$*.mk flow/settings.tcl
 STAGE_ENV = PYTHON=$(PYTHON) LEVEL=$* BUILD_DIR=$(BUILD)/$* BUILD_ROOT=$(BUILD) SDC=$(SDC_DIR)/$*.sdc
-TOP_VIEWS = $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition).lef)
+TOP_VIEWS = $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition).lef $(BUILD)/$(partition)/$(partition).lib)
 
 # Synthesis
 $(BUILD)/%/1_synth.v: $(RTL_FILES) $(SDC_DIR)/%.sdc tools/synth.tcl $(SETTINGS)
@@ -83,11 +83,15 @@ $(addprefix scan-,$(LEVELS)): scan-%: $(BUILD)/%/4_scan.odb
 $(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/checks.rpt $(BUILD)/%/check_floorplan.rpt
 	@cat $(BUILD)/$*/checks.rpt $(BUILD)/$*/check_floorplan.rpt
 
-# Partition abstracts for the top
+# Abstracts of a placed partition, for trials of the top before the partitions are routed. The top's own flow reads
+# only the routed partitions' views below, so that no placed abstract can stand in for them.
 define abstract_rule
-$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/5_3_place.odb flow/abstract.tcl flow/abstract_pins.py
+$(BUILD)/$(1)/$(1)_placed.lef: $(BUILD)/$(1)/5_3_place.odb flow/abstract.tcl flow/abstract_pins.py
 	PYTHON=$(PYTHON) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BUILD_ROOT=$(BUILD) SDC=$(SDC_DIR)/$(1).sdc INPUT_DB=$$< PARTITION_VIEWS=1 \
 	  $$(PNR_RUN) -log $(BUILD)/$(1)/abstract.log flow/abstract.tcl
+
+.PHONY: abstract-$(1)
+abstract-$(1): $(BUILD)/$(1)/$(1)_placed.lef
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call abstract_rule,$(partition))))
 
@@ -226,8 +230,12 @@ $(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/final.odb flow/views.tcl $(CORNER_SCRIPT
 	PYTHON=$(PYTHON) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BUILD_ROOT=$(BUILD) SDC=$(SDC_DIR)/$(1).sdc INPUT_DB=$$< VIEW=$$* PARTITION_VIEWS=1 \
 	  $$(PNR_RUN) -log $(BUILD)/$(1)/views_$$*.log flow/views.tcl
 
+# The abstract is written with the netlist, and the slow view is copied under the partition's plain name.
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1).v
+$(BUILD)/$(1)/$(1).lib: $(BUILD)/$(1)/$(1)_slow.lib
+
 .PHONY: views-$(1)
-views-$(1): $(BUILD)/$(1)/$(1).v $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
+views-$(1): $(BUILD)/$(1)/$(1).v $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).lib $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call views_rule,$(partition))))
 

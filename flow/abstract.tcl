@@ -42,7 +42,7 @@ if {$bottom < $height} {
 }
 
 # Without bloat, so that the shapes keep the gaps above the straps
-write_abstract_lef -bloat_factor 0 $build_dir/$level.lef
-exec $::env(PYTHON) [file dirname [info script]]/abstract_pins.py $build_dir/$level.lef >@ stdout
+write_abstract_lef -bloat_factor 0 $build_dir/${level}_placed.lef
+exec $::env(PYTHON) [file dirname [info script]]/abstract_pins.py $build_dir/${level}_placed.lef >@ stdout
 
-write_timing_model -library_name ${level}_slow $build_dir/$level.lib
+write_timing_model -library_name ${level}_slow $build_dir/${level}_placed.lib
