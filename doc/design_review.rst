@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work. Each finding below came with a failing case, and the plan was changed before the RTL was written. A second round, by reading the plan and the requirements alone, added the cases S1 to S6, which were settled in the specification and the RTL as the table says. The last column names the testbench run (``+test=NAME``), the model or the layout run that covers each one. Where a run has not been made yet, the column says so.
+The plan was reviewed against the requirements before design work. Each finding below came with a failing case, and the plan was changed before the RTL was written. A second round, by reading the plan and the requirements alone, added the cases S1 to S6, which were settled in the specification and the RTL as the table says. The clock plan changed after the first routed top, from the tree builder's tree to a designed trunk with planned clock-pin budgets, and a review of that section in the same way added the cases C1 to C6. The last column names the testbench run (``+test=NAME``), the model or the layout run that covers each one. Where a run has not been made yet, the column says so.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,33 @@ The plan was reviewed against the requirements before design work. Each finding 
      - high
      - The header decoder drops and counts illegal lengths without taking a context or sending a request. A packet of length 1 to 63 occupies that many link flits and one of length 0 occupies one.
      - ``errors`` (one free context and four short illegal packets in a row)
+   * - C1
+     - A lane pin 25 ps early (191.1 ps at SS) launches into a top register clocked late by its own spread. The lane's data changes from 375.0 ps and a top register at the top's mean of 379.6 ps with a late derate on about 360 ps of unshared path captures until about 397.6 ps, 22.6 ps short before hold uncertainty. The budgets bound only the top's mean.
+     - medium
+     - The plan states that the budgets hold partition-to-partition boundaries only. The top side of each boundary is held by the top's hold repair against the partitions' timing views and by flat hold on every path, reported for each boundary group.
+     - flat timing of run R10: hold at FF at least 58 ps on every boundary between two levels (``runs/flat_timing.txt``); sign-off of the top
+   * - C2
+     - A lane pin at its early limit facing a ``u_desc`` pin at its late limit leaves 0 ps of hold margin, and the partitions' spread from their pins in flat timing (lane 146.3 to 182.5 ps at SS) is wider than a 10 ps tree around the measured mean.
+     - medium
+     - The plan states the rule as a planning rule with no margin at its limits, gives the partitions' spread in flat timing, and makes flat hold the pass criterion.
+     - flat timing of run R10: lane to ``u_desc`` hold at FF 77.3 ps, ``u_desc`` to lane 85.5 ps
+   * - C3
+     - With a west margin of 21.6 um and none on the east, the lane branches are 152.7 and 174.3 um (``u_lane0``, ``u_lane3``) and 75.4 and 97.0 um, a repeater apart, and ``u_desc``'s pin sits 10.8 um east of the root.
+     - medium
+     - The plan states the margins, 10.8 um at the west and east edges, so the row is centred on the clock pin: the branches are 163.5 and 86.2 um to either side and ``u_desc``'s pin lies below the root. Each branch is tuned and reported on its own.
+     - ``7_route.clock_pins`` and flat timing of run R10, every pin reported separately
+   * - C4
+     - Read as a mean per port group, the reference edge puts link 0's and link 3's pin registers up to 50 ps apart while each passes its own budget, and the router, on one clock, loses up to 25 ps of a 360 ps budget outside any check.
+     - medium
+     - The plan states one reference edge per clock, the register nearest the mean over all of RXU's registers on it (``at_mean_arrival``), so a group off the mean shows as slack inside RXU's sign-off.
+     - constraints; sign-off's port-skew and slack checks of the top
+   * - C5
+     - The derates spread a pin by 30.7 ps at SS (``u_desc``), not about 22 ps, which leaves about 10 ps of aim, and one trunk cannot centre both corners: at FF ``u_desc`` lands about 6 ps early.
+     - low
+     - The plan gives the measured spread, the aim left and the corner error.
+     - flat timing of run R10: every pin within 25 ps, the closest 5.2 ps inside the window
+   * - C6
+     - Flat skew is not defined: mixing early and late arrivals gives 107.8 ps from the table's rows, over the 100 ps limit.
+     - low
+     - The plan defines flat skew as the spread of late arrivals over every flop and SRAM clock pin of one clock at one corner, as the flat check holds it, and adds the figures of ``clk_ring``.
+     - flat timing of run R10: 58.7 ps (SS) and 35.4 ps (FF)

@@ -578,7 +578,7 @@ The outcome of each reset alone is given in the interface document (Resets, Acce
 Port budgets and the reference edge
 -----------------------------------
 
-Every port budget of the top counts from the mean clock arrival at the registers that the ports meet, not from the clock port. The router and the scratchpad see RXU's outputs launched and inputs captured at that edge, so the latency of RXU's own tree is not in their budgets. The constraints apply this with sign-off's ``at_mean_arrival`` once the tree is built. Before it they are counted from the ideal edge.
+Every port budget of the top counts from one reference edge per clock, the mean clock arrival at RXU's registers on that clock, not from the clock port. The router and the scratchpad see RXU's outputs launched and inputs captured at that edge, so the latency of RXU's own tree is not in their budgets. The constraints apply this with sign-off's ``at_mean_arrival`` once the tree is built, which picks the one register nearest that mean as the reference for every port of the clock, so a port group whose registers sit off the mean shows it as slack inside RXU. Since the top's registers and the partitions' are set on one flat target, the mean over the top's own registers (the top's sign-off, with the partitions as timing views) and over every level's (flat timing) are the same edge within a few ps. Before the tree the budgets are counted from the ideal edge.
 
 =============================== =========== ===========================================
 Interface                       Budget      Left inside RXU at 888.9 ps less 25 ps
@@ -626,9 +626,11 @@ The partitions' mean arrivals are measured on their routed trees (run R08), one 
      - 94.1 ps
      - 147.9 ps
 
-A pin passes when its early and its late arrival, in flat timing with every level's extracted parasitics, both lie within 25 ps of its budget at that corner. The derates alone spread a pin's arrivals by 10% of its latency, about 22 ps at SS, so the trunk aims each pin's middle at its budget. The budgets are kept in one file (``constraints/clock_budgets.txt``), written by ``scripts/clock_budgets.py`` from the measured means and the targets in the top's settings. The top's clock script, the flat check and the hand-off all read it, and ``make clock-budgets-check`` measures the routed partitions again and fails if the file no longer matches them.
+A pin passes when its early and its late arrival, in flat timing with every level's extracted parasitics, both lie within 25 ps of its budget at that corner. The derates spread a pin's arrivals by 27 to 31 ps at SS and 16 to 18 ps at FF (run R10), more than the 10% of its latency that the cell derates alone give, so the trunk aims each pin's middle at its budget and about 10 ps of aim is left at SS. The trunk is tuned at both corners at once, and a branch's delay scales from SS to FF by about 0.62 where the budgets need 0.61 (lanes) and 0.63 (``u_desc``), so ``u_desc`` lands about 6 ps early at FF. The budgets are kept in one file (``constraints/clock_budgets.txt``), written by ``scripts/clock_budgets.py`` from the measured means and the targets in the top's settings. The top's clock script, the flat check and the hand-off all read it, and ``make clock-budgets-check`` measures the routed partitions again and fails if the file no longer matches them.
 
-The partitions' hold budgets rest on these figures. Each partition constraint holds its outputs 25 ps past its own mean edge and lets its inputs change 25 ps before it, so that two levels' registers can be clocked 50 ps apart. A pin within 25 ps of its budget puts that partition's mean register arrival within 25 ps of the flat target (375 ps at SS, 242 ps at FF), and the top's own registers are set on the same target, which keeps every boundary inside that 50 ps.
+The partitions' hold budgets rest on these figures. Each partition constraint holds its outputs 25 ps past its own mean edge and lets its inputs change 25 ps before it, so that two levels' registers can be clocked 50 ps apart. A pin within 25 ps of its budget puts that partition's mean register arrival within 25 ps of the flat target (375 ps at SS, 242 ps at FF), which keeps every boundary between two partitions inside that 50 ps. At the limits the rule leaves no margin: a lane pin 25 ps early facing a ``u_desc`` pin 25 ps late meets hold with nothing to spare, and a partition's own spread in flat timing is somewhat wider than on its own (146 to 183 ps from a lane's pin at SS, against 143 to 179 ps alone). The rule is a planning rule. What passes is hold in flat timing, which the flat run checks on every path and reports for each boundary group (lane to ``u_desc`` and back, lane and ``u_desc`` to the top and back, the ports), and which had at least 58 ps at FF on every boundary between two levels in run R10 (lane to the top), and 11 ps on the paths from the ports.
+
+The top's own registers have only their mean set on the target, and nothing bounds a single register's arrival in that rule. A lane pin 25 ps early can launch into a top register clocked late by its own spread, so the top side of each boundary is held by the top's hold repair against the partitions' timing views, which carry the partition's own latency, and by the flat run, not by the budgets.
 
 Trunk
 ~~~~~
@@ -636,8 +638,8 @@ Trunk
 The top's clock is a designed trunk, built by ``flow/clock_trunk.tcl`` before the tree builder runs. The script finds the clock port, the partition clock pins and the top's own sinks by query.
 
 * The root buffer (``BUFx12f``, SLVT) sits at the ``clk`` pin in the middle of the north edge.
-* Each partition pin has a branch of its own from the root. It starts with delay stages (``BUFx4f``) packed beside the root, then repeaters (``BUFx8``) at most 40 um apart along the north band to the pin, which is where the lanes' pins lie. The descriptor partition's branch runs straight down the centre column to its pin. The number of delay stages is set for the pin's budget, and the cell of the last stage is then chosen from four buffers a few ps apart to bring the pin closer. The lanes are mirrored pairs about the root, so the branches to ``u_lane0`` and ``u_lane3``, and to ``u_lane1`` and ``u_lane2``, have the same length and are tuned to the same budgets. Legalization leaves mirror pairs a few ps apart, which the trim takes up.
-* The south branch runs from the root over the descriptor partition on the top's layers to a buffer below it, and on to a tap at the centroid of the top's own registers. The tree builder builds the leaves of the FIFOs, crossbar slices and credit-message buffer from the tap, with the partition pins kept out of its balancing. Delay stages between the root and the south branch are then set so that the mean arrival at the top's registers meets the flat target.
+* Each partition pin has a branch of its own from the root. It starts with delay stages (``BUFx4f``) packed beside the root, then repeaters (``BUFx8``) at most 40 um apart along the north band to the pin, which is where the lanes' pins lie. The descriptor partition's pin lies right below the root, and its branch runs straight down the centre column to it. The number of delay stages is set for the pin's budget, and the cell of the last stage is then chosen from four buffers a few ps apart to bring the pin closer. The lanes are mirrored pairs about the root (163.5 um and 86.2 um to either side), so the branches to ``u_lane0`` and ``u_lane3``, and to ``u_lane1`` and ``u_lane2``, have the same wire and are tuned to the same budgets. Each branch is still tuned on its own, because legalization places the stages of a pair differently, and a pair can end one delay stage apart.
+* The south branch runs from the root over the descriptor partition on the top's layers to a buffer below it, and on to a tap at the centroid of the top's own registers. The tree builder builds the leaves of every register of the top on ``clk`` from the tap (the FIFOs, crossbar slices, credit-message buffer and output stage, the ring node's main side and the reset synchronizers), with the partition pins kept out of its balancing. Delay stages between the root and the south branch are then set so that the mean arrival at the top's registers meets the flat target.
 * Every trunk net has a non-default rule of twice the spacing and is routed on the clock's layers, M4 to M7. The top owns M7 and a third of M6 over the partitions, so the south branch crosses ``u_desc`` there. The trunk's cells and nets, and the net from the port to the root, are ``dont_touch`` once wired, so that neither the tree builder nor the repairs rebuild them. No wire is pre-routed.
 
 The branches are tuned on placement estimates that use the extraction rules, which came within 2 ps of the extracted latencies at every pin. The flow reports each partition pin against its budget after the tree (``6_cts.clock_pins``) and after routing (``7_route.clock_pins``), so that a miss shows before flat timing.
@@ -682,8 +684,12 @@ The figures below are from run R10 (``make flat-timing``, SS and FF each in a se
      - 100 ps at most
      - 58.7 ps
      - 35.4 ps
+   * - every flop on ``clk_ring``, latest arrival and skew
+     - 595 ps and 100 ps at most
+     - 92.4 ps, 5.9 ps
+     - 56.5 ps, 5.7 ps
 
-The top's mean comes from the route stage's report on extracted wires. The SRAMs are shallower than the registers around them in the lanes and later in the descriptor partition, whose register files are its latest sinks, so the request, grant and crossbar paths launch and capture across clock-depth differences. The flat run checks each such boundary at both corners, and marks the paths that start or end at an SRAM as estimates.
+Flat skew is the spread of the late arrivals over every flop and SRAM clock pin of one clock at one corner, which is what the flat check holds to 100 ps. The top's mean comes from the route stage's report on extracted wires. The SRAMs are shallower than the registers around them in the lanes and later in the descriptor partition, whose register files are its latest sinks, so the request, grant and crossbar paths launch and capture across clock-depth differences. The flat run checks each such boundary at both corners, and marks the paths that start or end at an SRAM as estimates.
 
 Floorplan
 ---------
@@ -724,7 +730,7 @@ Utilization is standard-cell area (taps and buffers in, fill out) over the core 
      - 11.9% of the core less the partitions
      - none
 
-The top's outline follows from the row of partitions. The lanes and the descriptor partition with four channels of 11.016 um and the west margin for the ring and test pins give a width of 414.936 um, and the 1.6:1 outline then gives a height of 259.2 um, the nearest multiple of the 2.16 um macro pitch (1.6008:1). The lanes are 187.92 um tall and stand 8.64 um below the north edge, because a band of 4.32 um overflowed global route with the east-west nets that run above the lanes (run R06). The band below them, 62.6 um, holds the crossbar and the buses that run east and west to it. The plan's first estimate was 345 x 216 um, but the measured partitions are larger: the lane at ``IN_FLIGHT`` = 48 and the descriptor partition at 26,400 cells. ``scripts/check_floorplan.py`` holds the top to the 1.6:1 outline within 1% and every channel between neighbouring partitions to 12 um.
+The top's outline follows from the row of partitions. The lanes and the descriptor partition with four channels of 11.016 um and margins of 10.8 um at the west edge (the ring and test pins) and at the east edge give a width of 414.936 um, so that the row is centred on the clock pin at 207.468 um, and the 1.6:1 outline then gives a height of 259.2 um, the nearest multiple of the 2.16 um macro pitch (1.6008:1). The lanes are 187.92 um tall and stand 8.64 um below the north edge, because a band of 4.32 um overflowed global route with the east-west nets that run above the lanes (run R06). The band below them, 62.6 um, holds the crossbar and the buses that run east and west to it. The plan's first estimate was 345 x 216 um, but the measured partitions are larger: the lane at ``IN_FLIGHT`` = 48 and the descriptor partition at 26,400 cells. ``scripts/check_floorplan.py`` holds the top to the 1.6:1 outline within 1% and every channel between neighbouring partitions to 12 um.
 
 RTL freeze outline
 ~~~~~~~~~~~~~~~~~~
