@@ -43,11 +43,11 @@ The trunk as built
 =========== ============ ============================== =========== ===========
 Branch      Delay stages Last stage                     Repeaters   After route
 =========== ============ ============================== =========== ===========
-``u_lane0`` 5            ``BUFx4``                      5           217.9 / 134.1
-``u_lane1`` 8            ``BUFx4f``                     3           214.5 / 130.9
-``u_lane2`` 8            ``BUFx5``                      3           215.0 / 131.8
-``u_lane3`` 6            ``BUFx4f``                     5           219.2 / 134.8
-``u_desc``  13           ``BUFx4f``                     1           235.2 / 141.9
+``u_lane0`` 5            ``BUFx4``                      4           216.8 / 133.7
+``u_lane1`` 8            ``BUFx4f``                     3           214.0 / 130.6
+``u_lane2`` 8            ``BUFx5``                      3           214.1 / 131.3
+``u_lane3`` 6            ``BUFx4f``                     4           218.1 / 134.1
+``u_desc``  13           ``BUFx4f``                     1           235.1 / 141.9
 south       6            ``BUFx4f``                     2 and a tap 379.6 / 240.4
 =========== ============ ============================== =========== ===========
 

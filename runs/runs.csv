@@ -13,3 +13,4 @@ R07,2026-12-21,rxu_desc,GDS,-6.9,-52.5,1.4,0,0,,configuration pin registers load
 R08,2026-12-21,rxu_lane,GDS,5.0,0,3.2,0,0,9520,tree skew 10 ps; hold-buffer trimming after extraction; routed hold margin 5 ps; corridor cut at the north edge blocked
 R08,2026-12-21,rxu_desc,GDS,5.0,0,3.1,0,0,7412,tree skew 10 ps; 162 hold buffers trimmed on the completion and configuration ports
 R09,2026-12-21,rxu_top,GDS,51.6,0,9.7,0,0,67363,M7 straps clear of the partitions' edges and M6 straps at the partitions' heights; 8.64 um north band; scan ports on their own chain's clock; 414.936 x 259.200 um
+R10,2026-12-22,rxu_top,GDS,15.6,0,10.6,0,0,67425,designed clock trunk to planned clock-pin budgets (flat target 375 ps SS and 242 ps FF); branches tuned on estimates with the extraction rules; flat timing passes with every pin within 25 ps
