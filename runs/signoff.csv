@@ -29,16 +29,16 @@ rxu_lane,timed_endpoints,23444
 rxu_lane,wire_length_um,199445
 rxu_top,bench_flits_per_cycle,4
 rxu_top,bench_head_latency_cycles,12
-rxu_top,cell_area_um2,5942.79
+rxu_top,cell_area_um2,6004.8
 rxu_top,core_area_um2,107551
 rxu_top,die_area_um2,107551
 rxu_top,excepted_endpoints,912
 rxu_top,exceptions,8
-rxu_top,hold_slack_ns,0.008815
+rxu_top,hold_slack_ns,0.010247
 rxu_top,max_delays_ns,0.8889
 rxu_top,period_ns,0.8889
-rxu_top,power_mw,190.81
-rxu_top,setup_slack_ns,0.057879
+rxu_top,power_mw,190.774
+rxu_top,setup_slack_ns,0.01704
 rxu_top,synth_cells,17876
 rxu_top,timed_endpoints,36371
-rxu_top,wire_length_um,604921
+rxu_top,wire_length_um,604838
