@@ -14,3 +14,6 @@ R08,2026-12-21,rxu_lane,GDS,5.0,0,3.2,0,0,9520,tree skew 10 ps; hold-buffer trim
 R08,2026-12-21,rxu_desc,GDS,5.0,0,3.1,0,0,7412,tree skew 10 ps; 162 hold buffers trimmed on the completion and configuration ports
 R09,2026-12-21,rxu_top,GDS,51.6,0,9.7,0,0,67363,M7 straps clear of the partitions' edges and M6 straps at the partitions' heights; 8.64 um north band; scan ports on their own chain's clock; 414.936 x 259.200 um
 R10,2026-12-22,rxu_top,GDS,15.6,0,10.6,0,0,67425,designed clock trunk to planned clock-pin budgets (flat target 375 ps SS and 242 ps FF); branches tuned on estimates with the extraction rules; flat timing passes with every pin within 25 ps
+R11,2026-12-22,rxu_lane,GDS,6.0,0,2.0,0,0,9520,release 1.0 from a fresh clone of 8a58224; layout identical to R08; sign-off --release PASS
+R11,2026-12-22,rxu_desc,GDS,3.0,0,2.2,0,0,7412,release 1.0 from a fresh clone of 8a58224; layout identical to R08; sign-off --release PASS
+R11,2026-12-22,rxu_top,GDS,17.0,0,10.2,0,0,67425,release 1.0 from a fresh clone of 8a58224; layout identical to R10; sign-off --release PASS; flat timing and hand-off as R10

@@ -31,11 +31,13 @@ Each figure names the run that made it (records in `runs/`). The partitions are 
 | Cells against the planned size | at most 1.1 times 20,700 lane, 26,400 descriptor, 17,900 top (plan, Sizes) | 20,724, 26,410 and 17,876: 1.001, 1.000 and 0.999 times; against the first estimates of 22,000, 20,000 and 10,000, 0.94, 1.32 and 1.79 times | synthesis, R08 and R09; `make check-targets` | met |
 | Coverage | 90% of lines and branches | passes | sign-off at every level | met |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 93.3% (28 of 30) and 85% (17 of 20), the same with the testbench that holds cases 5 and 8 (R10); the lane's own draw 90% and 70%; the descriptor partition's 93.3% and 80% | sign-off, `runs/mutants.rst` | met |
-| Sign-off verdict | SIGNOFF PASS at every level, in a whole run and at the release bars | whole runs: `rxu_lane` and `rxu_desc` SIGNOFF PASS (R08), `rxu_top` SIGNOFF PASS (R10); release runs: see Release 1.0 | `signoff run signoff/NAME.toml` (`--release`) | met |
+| Sign-off verdict | SIGNOFF PASS at every level, in a whole run and at the release bars | whole runs: `rxu_lane` and `rxu_desc` SIGNOFF PASS (R08), `rxu_top` SIGNOFF PASS (R10); release runs: SIGNOFF PASS at every level (R11) | `signoff run signoff/NAME.toml` (`--release`) | met |
 
 ## Release 1.0
 
-This commit is the candidate for release 1.0. The release run, one `make signoff SIGNOFF_ARGS=--release` and one `make handoff` from a fresh clone of it, is recorded in `runs/` when it ends, and this section then states its verdicts.
+Release 1.0 is commit `8a58224`. One call of `make signoff SIGNOFF_ARGS=--release` and one of `make handoff` on a fresh clone of it (run R11, `runs/R11_release.rst`) rebuilt all three layouts byte for byte, gave SIGNOFF PASS at the release bars at every level (`rxu_lane` 29 checks, `rxu_desc` 29, `rxu_top` 30), passed the clock-budget check, flat timing, the scan shift and reset simulations and the target checks, and packed the hand-off. It took 51 minutes on 8 threads. Every figure in the table above was repeated, and the commits after `8a58224` change documents and records only.
+
+Closed: every target in the table, every sign-off check at the release bars, and the two protocol-model cases that were open. Open: nothing in `signoff/pending`. The weaknesses listed under State stand as written, and no check of the hand-off views in a tile's own flow was run.
 
 ## State
 
@@ -43,11 +45,11 @@ This commit is the candidate for release 1.0. The release run, one `make signoff
 
 | Level | Whole run | Release run | Setup SS / FF | Hold SS / FF | Outline |
 |---|---|---|---|---|---|
-| `rxu_lane` | SIGNOFF PASS, 27 checks (R08) | SIGNOFF PASS, 29 checks, on the earlier testbench | +6.0 / +87.0 ps | +32.4 / +2.0 ps | 66.312 x 187.920 um |
-| `rxu_desc` | SIGNOFF PASS, 27 checks (R08) | SIGNOFF PASS, 29 checks, on the earlier testbench | +3.0 / +88.1 ps | +26.6 / +2.2 ps | 84.024 x 133.920 um |
-| `rxu_top` | SIGNOFF PASS, 29 checks (R10) | every check passed but `record`, which then held R09's figures (R10); see Release 1.0 | +17.0 / +190.6 ps | +33.8 / +10.2 ps | 414.936 x 259.200 um |
+| `rxu_lane` | SIGNOFF PASS, 27 checks (R08) | SIGNOFF PASS, 29 checks (R11) | +6.0 / +87.0 ps | +32.4 / +2.0 ps | 66.312 x 187.920 um |
+| `rxu_desc` | SIGNOFF PASS, 27 checks (R08) | SIGNOFF PASS, 29 checks (R11) | +3.0 / +88.1 ps | +26.6 / +2.2 ps | 84.024 x 133.920 um |
+| `rxu_top` | SIGNOFF PASS, 29 checks (R10) | SIGNOFF PASS, 30 checks (R11) | +17.0 / +190.6 ps | +33.8 / +10.2 ps | 414.936 x 259.200 um |
 
-The partitions' runs in this table read the testbench as it stood before the protocol-model cases 5 and 8 were added to its `ring` and `errors` runs. The top's runs and the release run below read the testbench as it stands.
+The partitions' whole runs of R08 read the testbench as it stood before the protocol-model cases 5 and 8 were added to its `ring` and `errors` runs. The top's whole run and every release run read the testbench as it stands.
 
 The top's clock is a designed trunk (plan, Clock distribution and budgets; run R10). Each partition clock pin has a budget planned from one flat target for the mean register arrival (375 ps at SS, 242 ps at FF) less the partition's own mean arrival on its routed tree, kept in `constraints/clock_budgets.txt` with its generator, and a branch of delay stages and repeaters from the root buffer at the clock pin, tuned to that budget. A south branch feeds the tap from which the tree builder builds the top's own leaves, set so that the top's registers meet the same target.
 
