@@ -29,15 +29,15 @@ define eqcheck_inputs
 endef
 
 # Only exit 0 is a proof. A time-out, no answer (2) or a refused input fails like a difference.
-.PHONY: $(addprefix eqcheck-,$(EQCHECK_LEVELS))
-$(addprefix eqcheck-,$(EQCHECK_LEVELS)): eqcheck-%: $(BUILD)/%/$(EQCHECK_STAGE).odb $(BUILD)/%/1_synth.v
+.PHONY: $(addprefix equiv-,$(EQCHECK_LEVELS))
+$(addprefix equiv-,$(EQCHECK_LEVELS)): equiv-%: $(BUILD)/%/$(EQCHECK_STAGE).odb $(BUILD)/%/1_synth.v
 	$(call eqcheck_inputs,$*,$(EQCHECK_ROOT)/$*,)
 	cd $(EQCHECK_ROOT)/$* && timeout $$(( $(EQCHECK_WALL) + 120 )) $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -n 3 run.log; echo "eqcheck $*: exit $$status"; test $$status -eq 0
 
 # The same job on a copy with one gate swapped must end in a difference (exit 1).
-.PHONY: $(addprefix eqcheck-fault-,$(EQCHECK_LEVELS))
-$(addprefix eqcheck-fault-,$(EQCHECK_LEVELS)): eqcheck-fault-%: $(BUILD)/%/$(EQCHECK_STAGE).odb $(BUILD)/%/1_synth.v
+.PHONY: $(addprefix equiv-fault-,$(EQCHECK_LEVELS))
+$(addprefix equiv-fault-,$(EQCHECK_LEVELS)): equiv-fault-%: $(BUILD)/%/$(EQCHECK_STAGE).odb $(BUILD)/%/1_synth.v
 	$(call eqcheck_inputs,$*,$(EQCHECK_ROOT)/$*_fault,$(EQCHECK_FAULT))
 	cd $(EQCHECK_ROOT)/$*_fault && timeout $$(( $(EQCHECK_WALL) + 120 )) $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -n 3 run.log; echo "eqcheck $* with $(EQCHECK_FAULT): exit $$status"; test $$status -eq 1
