@@ -106,7 +106,7 @@ foreach lane $::lane_names {
   set lanes [concat $lanes $::owned($lane)]
 }
 
-# Groups: name, from, to. The brief's five boundary groups come first.
+# Groups: name, from, to. The specification's five boundary groups come first.
 set groups [list \
   [list "lane -> desc" $lanes $::owned(u_desc)] \
   [list "desc -> lane" $::owned(u_desc) $lanes] \

@@ -96,7 +96,7 @@ The flow has one set of extraction rules, so one SPEF per level serves every cor
 | `make model` | the two protocol models (outside CI, a few minutes) |
 | `make place-rxu_lane` (and `rxu_desc`, `rxu_top`) | synthesis, floorplan, power grid, scan swap, placement, stitching and the placement checks of a level |
 | `make test-flow` | the flow's checks and the floorplan check, each on a planted fault |
-| `make eqcheck-rxu_lane` | equivalence of the placed lane netlist with the RTL |
+| `make equiv-rxu_lane` | equivalence of the placed lane netlist with the RTL |
 | `make early-rxu_lane` (and the others) | sign-off's early constraint check of a level |
 | `make signoff-bench`, `make signoff-mutants` | sign-off's bench and mutant checks at the top |
 | `make gds-rxu_lane`, `make views-rxu_lane` (and `rxu_desc`) | clock tree, routing, fill, GDS and the views of a partition for the top |
