@@ -745,6 +745,19 @@ Level           Width x height (um)  Area (um2)    Aspect
 ``rxu_top``     414.936 x 259.200    107,551.41    1.6008:1
 =============== ==================== ============= ==============
 
+Compact outline (release 1.1, derived, not yet laid out)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification now limits the top to 96,000 um2 at 1.6:1. The row of partitions sets the width, so the first step is the descriptor partition at the lanes' height. The figures below are worked from the synthesis and floorplan figures of run R08 and the rules of ``flow/floorplan.tcl`` and ``flow/top_outline.tcl``. No layout of this outline has been run yet.
+
+- Descriptor partition: core area = 3,956.3 um2 of cells x 1.14 (growth) / 0.52 + 2,528.1 um2 of macros = 11,201.5 um2. At the lanes' 187.92 um that is 59.608 um, or 1,104 sites, raised to 1,108 sites (a multiple of 8 plus 4, as for every partition) = 59.832 um. The outline is 59.832 x 187.920 um = 11,243.6 um2, against its goal of 11,253 um2, and its utilization target stays 52%. Its SRAM columns fit the 133.92 um of release 1.0 with their end bands, so at 187.92 um the logic gains about 54 um of full-width rows at the ends.
+- Row: a west margin of 10.8 um (ring and test pins), four lanes of 66.312 um, the descriptor partition of 59.832 um, four channels of 11.016 um (10.8 um snapped to the 0.432 um placement pitch, under the 12 um limit) and an east margin of 10.8 um give 390.744 um. The row stays centred on the clock pin at 195.372 um.
+- Height: 390.744 / 1.6 = 244.215 um, and the nearest multiple of 2.16 um is 244.080 um (1.6009:1). The area is 95,372.8 um2, 11.3% less than release 1.0 and under the 96,000 um2 goal.
+- Partitions: all five stand at y = 47.488 um (on the 0.064 um pitch), 8.672 um below the north edge, so the descriptor partition's corridors meet the lanes' at the same heights. The strip of 17.28 um above the descriptor partition goes: the clock entry, the trunk's root and the credit-message buffer (four entries of 64 bits) move into the north margin above it and into the channels beside it.
+- Band: 47.488 um high under all five partitions (62.6 um under the lanes and 97.2 um under the descriptor partition in release 1.0), 18,556 um2 across the row. The top's own cells took 6,005 um2 routed in run R10: the area left by the partitions is 34,284 um2 (17.5% used), and the band alone would be 32.4% used if it held them all. The crossbar sits over the scratchpad pins in the middle 56% of the south edge, between the lanes' south pins and those pins.
+
+Open in this derivation: the band's routing and timing are not yet judged at global placement and global route, the smaller steps (narrower margins, reshaped lanes) are not worked out, and the section has had no independent review.
+
 Power grid and IR drop
 ----------------------
 

@@ -23,7 +23,7 @@ Each figure names the run that made it (records in `runs/`). The partitions are 
 | SLVT share | at most 32% of cells | 12.7% lane, 11.7% descriptor, 18.6% top | `make check-targets`, R08 and R10 | met |
 | Static IR drop, worse of VDD and VSS | 2% per partition, 1% top | lane 0.57%, descriptor 0.46% (R08), top 0.93% (R10) | sign-off | met |
 | Utilization | 54% lanes, 52% descriptor | 53.3%, 52.5% | `scripts/check_floorplan.py`, R08 | met |
-| Outline (RTL freeze) | lane 12,462, descriptor 11,253, top 107,552 um2; top 1.6:1 | 12,461, 11,252 and 107,551 um2; 414.936 x 259.200 um (1.6008:1) | sign-off's goals; `scripts/check_floorplan.py` | met |
+| Outline | lane 12,462, descriptor 11,253, top 96,000 um2 (release 1.1; 107,552 at release 1.0); top 1.6:1 | 12,461, 11,252 and 107,551 um2; 414.936 x 259.200 um (1.6008:1) | sign-off's goals; `scripts/check_floorplan.py` | partitions met; top open, 12% over (see State) |
 | Channels between partitions | at most 12 um | 11.016 um | `scripts/check_floorplan.py`, R09 placement | met |
 | Top's share of M6 over the partitions | at least a third | lane 33.6%, descriptor 34.4% of the tracks | `make check-targets`, R08 | met |
 | Pin sides | router north, scratchpad south, ring west | every pin on its map's side, at every level and in the hand-off's top LEF | `scripts/check_floorplan.py`, `make handoff` | met |
@@ -35,7 +35,7 @@ Each figure names the run that made it (records in `runs/`). The partitions are 
 
 ## Release 1.0
 
-Release 1.0 is commit `8a58224`. One call of `make signoff SIGNOFF_ARGS=--release` and one of `make handoff` on a fresh clone of it (run R11, `runs/R11_release.rst`) rebuilt all three layouts byte for byte, gave SIGNOFF PASS at the release bars at every level (`rxu_lane` 29 checks, `rxu_desc` 29, `rxu_top` 30), passed the clock-budget check, flat timing, the scan shift and reset simulations and the target checks, and packed the hand-off. It took 51 minutes on 8 threads. Every figure in the table above was repeated, and the commits after `8a58224` change documents and records only.
+Release 1.0 is commit `8a58224`. One call of `make signoff SIGNOFF_ARGS=--release` and one of `make handoff` on a fresh clone of it (run R11, `runs/R11_release.rst`) rebuilt all three layouts byte for byte, gave SIGNOFF PASS at the release bars at every level (`rxu_lane` 29 checks, `rxu_desc` 29, `rxu_top` 30), passed the clock-budget check, flat timing, the scan shift and reset simulations and the target checks, and packed the hand-off. It took 51 minutes on 8 threads. Every figure in the table above was repeated, and the commits after `8a58224` up to `9591576` change documents and records only.
 
 Closed: every target in the table, every sign-off check at the release bars, and the two protocol-model cases that were open. Open: nothing in `signoff/pending`. The weaknesses listed under State stand as written, and no check of the hand-off views in a tile's own flow was run.
 
@@ -69,7 +69,7 @@ Open or weak, with what stands in for a check:
 - the top's GDS reaches 0.023 um past its north and south edges (the ends of the M5 supply straps and their via pads, gate cuts of the edge rows, and the M1 and M2 rails and M7 straps by 0.009 um; integration notes, Open items). Sign-off passes, and no abutment check against the tile was run;
 - static timing has only the SRAMs' typical views, which the kit provides, so every path and clock figure at an SRAM is an estimate.
 
-`signoff/pending` is empty.
+Release 1.1 (in progress): the specification now limits the top to 96,000 um2, still 1.6:1. The top of release 1.0 (107,552 um2) misses that goal by 12%, so `signoff run` on the top gives SIGNOFF OPEN, with the goal as the one row of `signoff/pending`. The compact outline, 390.744 x 244.080 um (95,373 um2) with the descriptor partition at the lanes' height (59.832 x 187.920 um), is derived in the plan (Floorplan, Compact outline). It has not been laid out, reviewed or signed off, and the flow's settings still build the outline of release 1.0. The GDS extent check of every level against its outline is not written yet.
 
 ## Hand-off
 
