@@ -42,6 +42,14 @@ if {$level eq "rxu_top"} {
     set columns_width [expr {$columns_width + $column_width + $::env(MACRO_HALO)}]
   }
 
+  # A partition that stands in the top's row takes the row's height, if its macros fit under it
+  if {[info exists ::env(PARTITION_HEIGHT)] && $::env(PARTITION_HEIGHT) ne ""} {
+    if {$::env(PARTITION_HEIGHT) < $height} {
+      error "floorplan: the macro columns need [format %.3f $height] um, more than PARTITION_HEIGHT $::env(PARTITION_HEIGHT) um"
+    }
+    set height [snap_up $::env(PARTITION_HEIGHT) $::env(MACRO_PITCH_Y)]
+  }
+
   # Sites a multiple of 8 plus 4, so that a mirrored copy keeps its pins on the top's tracks
   set width [expr {max($core_area / $height, $columns_width + $::env(LOGIC_STRIP_MIN))}]
   set sites [expr {int(ceil($width / $::env(SITE_WIDTH) - 1e-9))}]
@@ -50,7 +58,11 @@ if {$level eq "rxu_top"} {
 }
 puts "floorplan: outline [format %.3f $width] x [format %.3f $height] um"
 
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $::env(SITE)
+# The rows stop CORE_INSET_Y short of the north and south edges, so that no rail, strap end, via pad or gate cut of an
+# edge row reaches past the outline
+set inset $::env(CORE_INSET_Y)
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 $inset $width [expr {$height - $inset}]] \
+  -site $::env(SITE)
 source $::env(TRACKS)
 
 # Macros

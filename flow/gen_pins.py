@@ -75,22 +75,24 @@ def tracks(settings, layer):
     return {"x": (x_offset, x_pitch), "y": (y_offset, y_pitch)}
 
 
-def blocked_intervals(settings, layer, length):
+def blocked_intervals(settings, layer, length, m6_shift):
     """Straps and corridors that a pin on this layer must keep clear of, across the edge."""
     numbers = flow_settings.numbers
     intervals = []
+
+    # A strap's offset is its centre line, counted from the core's edge
     if layer == "M5":
         width, spacing, pitch, offset = (float(settings[name]) for name in ("PDN_M5_WIDTH", "PDN_M5_SPACING", "PDN_M5_PITCH", "PDN_M5_OFFSET"))
         position = offset
         while position < length:
-            intervals.append((position, position + 2 * width + spacing))
+            intervals.append((position - width / 2, position + 1.5 * width + spacing))
             position += pitch
     if layer == "M6":
         width, spacing, pitch = float(settings["PDN_M6_WIDTH"]), float(settings["PDN_M6_SPACING"]), float(settings["CORRIDOR_PITCH"])
         for offset in numbers(settings["PDN_M6_OFFSETS"]):
-            position = offset
+            position = float(settings["CORE_INSET_Y"]) + (offset + m6_shift) % pitch
             while position < length:
-                intervals.append((position, position + 2 * width + spacing))
+                intervals.append((position - width / 2, position + 1.5 * width + spacing))
                 position += pitch
         if settings["CORRIDORS"] == "1":
             position, height = float(settings["CORRIDOR_OFFSET"]), float(settings["CORRIDOR_HEIGHT"])
@@ -100,13 +102,13 @@ def blocked_intervals(settings, layer, length):
     return intervals
 
 
-def free_slots(settings, edge, die, layer):
+def free_slots(settings, edge, die, layer, m6_shift):
     vertical = edge in "NS"
     length = die[2] if vertical else die[3]
     offset, pitch = tracks(settings, layer)["x" if vertical else "y"]
     half = dict(zip(settings["PIN_WIDTHS"].split()[::2], map(float, settings["PIN_WIDTHS"].split()[1::2])))[layer] / 2
     clearance = float(settings["PIN_CLEARANCE"])
-    blocked = blocked_intervals(settings, layer, length)
+    blocked = blocked_intervals(settings, layer, length, m6_shift)
     slots = []
     position = offset
     while position < length - pitch:
@@ -130,7 +132,13 @@ def main():
               "E": settings["PIN_LAYER_HORIZONTAL"], "W": settings["PIN_LAYER_HORIZONTAL"]}
     widths = dict(zip(settings["PIN_WIDTHS"].split()[::2], map(float, settings["PIN_WIDTHS"].split()[1::2])))
     depth = float(settings["PIN_DEPTH"])
-    slots = {edge: free_slots(settings, edge, die, layers[edge]) for edge in "NSEW"}
+    # The top runs its M6 straps at the partitions' strap heights, as the power grid does
+    pitch = float(settings["CORRIDOR_PITCH"])
+    shifts = {round(box[1] % pitch, 3) for box in blocks.values()} if args.level == "rxu_top" else {0.0}
+    if len(shifts) != 1:
+        raise SystemExit(f"gen_pins: the partitions stand at more than one height modulo {pitch} um: {sorted(shifts)}")
+    m6_shift = shifts.pop()
+    slots = {edge: free_slots(settings, edge, die, layers[edge], m6_shift) for edge in "NSEW"}
     taken = {edge: set() for edge in "NSEW"}
     placed = {}
 

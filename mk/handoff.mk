@@ -80,6 +80,10 @@ handoff: handoff-inputs
 	  HANDOFF_OUT=$(HANDOFF_NEW)/rxu_top $(PNR_RUN) -log $(HANDOFF_RUN)/top_abstract.log flow/handoff_views.tcl \
 	  > /dev/null || { tail -20 $(HANDOFF_RUN)/top_abstract.log; exit 1; }
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_top_lib,$(corner)))
+	@failed=0; for level in $(LEVELS); do \
+	  $(KLAYOUT_PYTHON) scripts/check_gds_extent.py --gds $(HANDOFF_NEW)/$$level/$$level.gds --cell $$level \
+	    --lef $(HANDOFF_NEW)/$$level/$$level.lef > $(HANDOFF_RUN)/gds_extent_$$level.rpt 2>&1 || failed=1; \
+	  cat $(HANDOFF_RUN)/gds_extent_$$level.rpt; done; test $$failed -eq 0
 	$(HANDOFF_ENV) LEVEL=rxu_top BUILD_DIR=$(BUILD)/rxu_top VIEW=readback HANDOFF_OUT=$(HANDOFF_RUN) \
 	  READBACK_LEF=$(HANDOFF_NEW)/rxu_top/rxu_top.lef READBACK_MACRO=rxu_top READBACK_REPORT=$(HANDOFF_RUN)/lef_readback.rpt \
 	  $(PNR_RUN) -log $(HANDOFF_RUN)/lef_readback.log flow/handoff_views.tcl > /dev/null; \

@@ -20,6 +20,10 @@ MACRO_HALO = 2.160
 MACRO_GAP = 2.160
 LOGIC_BAND = 8.640
 LOGIC_STRIP_MIN = 10.8
+# Rows, rails and straps stop a rail pair short of the north and south edges. With the rows on the edge, the M5
+# strap ends and their via pads reached 0.023 um past the outline, the edge rows' gate cuts 0.022 um and the M1 and
+# M2 rails 0.009 um (top of run R10).
+CORE_INSET_Y = 0.54
 TAP_CELL = TAPCELL_ASAP7_75t_R
 TAP_DISTANCE = 25
 
