@@ -165,10 +165,13 @@ KLAYOUT ?= klayout
 $(BUILD)/%/6_cts.odb: $(BUILD)/%/5_3_place.odb flow/cts.tcl $(CORNER_SCRIPTS) $(SETTINGS)
 	$(STAGE_ENV) INPUT_DB=$< $(PNR_RUN) -log $(@D)/6_cts.log flow/cts.tcl
 
-$(BUILD)/%/7_route.odb: $(BUILD)/%/6_cts.odb flow/route.tcl $(CORNER_SCRIPTS) $(SETTINGS)
+$(BUILD)/%/7_route.odb: $(BUILD)/%/6_cts.odb flow/route.tcl flow/route_detail.tcl $(CORNER_SCRIPTS) $(SETTINGS)
 	$(STAGE_ENV) INPUT_DB=$< $(PNR_RUN) -log $(@D)/7_route.log flow/route.tcl
 
-$(BUILD)/%/final.odb: $(BUILD)/%/7_route.odb flow/finish.tcl $(CORNER_SCRIPTS) $(SETTINGS)
+$(BUILD)/%/7_eco.odb: $(BUILD)/%/7_route.odb flow/eco.tcl flow/route_detail.tcl $(CORNER_SCRIPTS) $(SETTINGS)
+	$(STAGE_ENV) INPUT_DB=$< $(PNR_RUN) -log $(@D)/7_eco.log flow/eco.tcl
+
+$(BUILD)/%/final.odb: $(BUILD)/%/7_eco.odb flow/finish.tcl $(CORNER_SCRIPTS) $(SETTINGS)
 	$(STAGE_ENV) INPUT_DB=$< $(PNR_RUN) -log $(@D)/8_finish.log flow/finish.tcl
 
 $(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/merge_gds.py $(SETTINGS)
@@ -214,9 +217,10 @@ test-clock-budgets:
 	  > /dev/null 2>&1 && { echo "unparsed: MISS, passed"; missed=1; } || echo "unparsed: as expected (exit 1)"; \
 	echo "test-clock-budgets: $$missed missed"; test $$missed -eq 0
 
-.PHONY: $(addprefix cts-,$(LEVELS)) $(addprefix route-,$(LEVELS)) $(addprefix gds-,$(LEVELS))
+.PHONY: $(addprefix cts-,$(LEVELS)) $(addprefix route-,$(LEVELS)) $(addprefix eco-,$(LEVELS)) $(addprefix gds-,$(LEVELS))
 $(addprefix cts-,$(LEVELS)): cts-%: $(BUILD)/%/6_cts.odb
 $(addprefix route-,$(LEVELS)): route-%: $(BUILD)/%/7_route.odb
+$(addprefix eco-,$(LEVELS)): eco-%: $(BUILD)/%/7_eco.odb
 $(addprefix gds-,$(LEVELS)): gds-%: $(BUILD)/%/final.gds
 
 # Views of a routed partition for the top, each timing corner in a run of its own

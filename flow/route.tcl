@@ -53,22 +53,8 @@ if {$antennas > 0} {
   repair_antennas
 }
 
-# Detailed route, then the router's violations and the antenna check
-proc route_in_detail {build_dir} {
-  detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -output_drc $build_dir/7_route.drc -verbose 1
-  set handle [open $build_dir/7_route.drc]
-  set text [read $handle]
-  close $handle
-  set violations [regexp -all -line {^\s*violation type} $text]
-  if {$violations == 0 && [string trim $text] ne ""} {
-    error "route: unread lines in the router's violation report"
-  }
-  set antennas [check_antennas -report_file $build_dir/7_route.antenna]
-  puts "route: $violations router violations, $antennas antenna violations"
-  return [list $violations $antennas]
-}
-
-lassign [route_in_detail $build_dir] violations antennas
+source [file dirname [info script]]/route_detail.tcl
+lassign [route_in_detail $build_dir/7_route] violations antennas
 
 # Timing on extracted wires
 extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
@@ -139,7 +125,7 @@ for {set round 1} {$round <= $::env(EXTRACTED_REPAIR_ROUNDS)} {incr round} {
   global_route -end_incremental
   check_placement
 
-  lassign [route_in_detail $build_dir] violations antennas
+  lassign [route_in_detail $build_dir/7_route] violations antennas
   extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
   puts "route: extracted repair round $round, setup [corner_slack slow max] ps at SS, hold [corner_slack slow min] ps at SS and [corner_slack fast min] ps at FF"
 }
