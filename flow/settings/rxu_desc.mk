@@ -6,6 +6,8 @@ BLACK_BOXES =
 UTILIZATION = 52
 UTILIZATION_TOLERANCE = 2
 AREA_GROWTH = 1.14
+# The lanes' height, so that the partition stands in the top's row at their height (plan, Floorplan, Compact outline)
+PARTITION_HEIGHT = 187.92
 MACRO_LEFS = $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
 MACRO_WEST = *u_static_low* *u_head0* *u_bitmap0*
 MACRO_EAST = *u_static_high* *u_head1* *u_bitmap1*

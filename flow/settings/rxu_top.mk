@@ -9,8 +9,10 @@ TOP_CHANNEL = 10.8
 TOP_WEST_MARGIN = 10.8
 # A 4.32 um band north of the lanes overflowed global route by 144 tracks with east-west nets (run R06)
 TOP_NORTH_MARGIN = 8.64
-TOP_STRIP = 17.28
-TOP_CENTRE_WIDTH = 64.8
+# The descriptor partition stands at the lanes' height and y, and its column is its own width (plan, Floorplan,
+# Compact outline)
+TOP_STRIP = 0
+TOP_CENTRE_WIDTH = 0
 PARTITION_PITCH_X = 0.432
 PARTITION_PITCH_Y = 0.064
 PARTITIONS = u_lane0 u_lane1 centre u_lane2 u_lane3
