@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work. Each finding below came with a failing case, and the plan was changed before the RTL was written. A second round, by reading the plan and the requirements alone, added the cases S1 to S6, which were settled in the specification and the RTL as the table says. The clock plan changed after the first routed top, from the tree builder's tree to a designed trunk with planned clock-pin budgets, and a review of that section in the same way added the cases C1 to C6. The last column names the testbench run (``+test=NAME``), the model or the layout run that covers each one. Where a run has not been made yet, the column says so.
+The plan was reviewed against the requirements before design work. Each finding below came with a failing case, and the plan was changed before the RTL was written. A second round, by reading the plan and the requirements alone, added the cases S1 to S6, which were settled in the specification and the RTL as the table says. The clock plan changed after the first routed top, from the tree builder's tree to a designed trunk with planned clock-pin budgets, and a review of that section in the same way added the cases C1 to C6. The compact outline of release 1.1 (plan, Floorplan, Compact outline) was reviewed the same way, from the requirements and the plan alone, and added the cases F1 to F4. The last column names the testbench run (``+test=NAME``), the model or the layout run that covers each one. Where a run has not been made yet, the column says so.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,23 @@ The plan was reviewed against the requirements before design work. Each finding 
      - low
      - The plan defines flat skew as the spread of late arrivals over every flop and SRAM clock pin of one clock at one corner, as the flat check holds it, and adds the figures of ``clk_ring``.
      - flat timing of run R10: 58.7 ps (SS) and 35.4 ps (FF)
+   * - F1
+     - The descriptor partition is sized from 3,956 um2 of cells grown by 1.14, but it placed 4,580 um2 at release 1.0, a growth of 1.158. Over the new outline less its SRAMs that is 52.6%, or 52.9% over the rows that the inset leaves, against 52%. Reaching 52% exactly needs 1,124 sites and 11,406 um2, over the area goal of 11,253 um2.
+     - medium
+     - The plan keeps the area goal and holds utilization to 52% within the floorplan check's 2%, counted over the outline less the SRAMs. It does not widen the partition.
+     - run R12: 52.8% placed (``scripts/check_floorplan.py``), 59.832 x 187.920 um = 11,244 um2
+   * - F2
+     - The 1,100 nets at the busiest cut of the band count only the FIFO heads. West of ``u_desc`` the configuration port from the ring node, the partitions' scan chains from the west test ports and the slices' accepts and pops cross as well, about 1,390 nets on 1,900 tracks (73%), over the plan's own 70%, and the area goal leaves no taller band.
+     - high
+     - The band is judged at global and detailed route, on the nets that cross each cut of the routed top. The smaller outline stays an estimate, not laid out.
+     - run R12: no overflow at global route and no router violation; the routed wires under the partitions cross x = 195.4 um on 1,340 nets, 56% of the M4 tracks and 53% of the M6 tracks in the band
+   * - F3
+     - The credit-message output (395 flops and about 540 other cells) fills 40 to 65% of the 487 um2 of rows above ``u_desc``, where a 4.32 um margin overflowed with routing alone (run R06), beside the clock root and its delay stages.
+     - medium
+     - Placement puts the credit-message cells where their nets pull them, in the north margin and the channels beside ``u_desc``. The margin is judged at global route, and the credit-message paths by setup at SS.
+     - run R12: global route without overflow, the tightest spot 112% of one 2.3 um gcell at the north end of the channel west of ``u_desc``; top setup at SS +36.6 ps in the flow
+   * - F4
+     - The partitions stand at y = 47.488 um, on the M6 pitch but 16 nm off the M4 pitch, so a partition pin on M4 would sit off the top's tracks. The inset also moves the core by 0.54 um, which would take the SRAMs off their tracks if their pitch counted from the core.
+     - medium
+     - No partition pin is on M4 (the pin map puts them on M5 and M6, whose pitches the partition pitch of 0.432 by 0.064 um keeps), and the SRAMs are placed from the outline's origin, not the core's. The plan says both.
+     - run R12: the floorplan and routing checks of each level and the detailed route with no violation

@@ -694,13 +694,13 @@ Flat skew is the spread of the late arrivals over every flop and SRAM clock pin 
 Floorplan
 ---------
 
-The data flows from north to south, so the partitions stand in one row between the router pins on the north edge and the scratchpad pins on the south edge, west to east ``u_lane0``, ``u_lane1``, the centre column, ``u_lane2``, ``u_lane3``. The centre column holds the clock entry and the credit-message output at the top, then ``u_desc``. The crossbar and the top's other cells sit in the band below the partitions, around the scratchpad pins in the middle of the south edge. The ring node and the test ports are at the west edge. ``u_lane2`` and ``u_lane3`` are mirrored copies (``MY``), so that every lane's allocation and completion pins face the centre column. Pins of both levels are generated from one map (``flow/pins.map``). The channels between partitions are 11 um wide.
+The data flows from north to south, so the partitions stand in one row between the router pins on the north edge and the scratchpad pins on the south edge, west to east ``u_lane0``, ``u_lane1``, the centre column, ``u_lane2``, ``u_lane3``. The centre column holds ``u_desc`` at the lanes' height, with the clock entry and the credit-message output in the north margin above it (release 1.1; at release 1.0 they stood in a strip of their own above a shorter ``u_desc``). The crossbar and the top's other cells sit in the band below the partitions, around the scratchpad pins in the middle of the south edge. The ring node and the test ports are at the west edge. ``u_lane2`` and ``u_lane3`` are mirrored copies (``MY``), so that every lane's allocation and completion pins face the centre column. Pins of both levels are generated from one map (``flow/pins.map``). The channels between partitions are 11 um wide.
 
 Each lane puts its two staging banks as two columns of two SRAMs along its west and east edges. The west column is mirrored, so that both columns' pin edges face the central logic strip, which is about 33 um wide. The input stage sits at the north end below the link pins and the output stage at the south end above the crossbar pins, and the allocation and completion pins are on the east edge. The descriptor partition puts its low static word, head copy 0 and even bitmap in a column on the west edge and the others on the east edge, facing the logic between them. SRAMs are placed by query on a pitch that lands their pin stubs on routing tracks, flush with the core edge so that no short row beside them is left without taps, with a 2.16 um halo.
 
-The top owns a third of the M6 tracks over every partition: horizontal corridors 3.84 um wide every 11.52 um at the same heights in every partition, kept free by routing blockages in the partition flow and left open in the partition's abstract. A corridor that a partition's north edge cuts is kept free up to the edge, so the lane, whose 187.92 um are not a whole number of pitches, leaves the top 33.6% of its M6 tracks and the descriptor partition 34.4%. Partitions route on M2 to M6 and the top on M2 to M7.
+The top owns a third of the M6 tracks over every partition: horizontal corridors 3.84 um wide every 11.52 um at the same heights in every partition, kept free by routing blockages in the partition flow and left open in the partition's abstract. A corridor that a partition's north edge cuts is kept free up to the edge, so a partition of 187.92 um, which is not a whole number of pitches, leaves the top 33.6% of its M6 tracks. Partitions route on M2 to M6 and the top on M2 to M7.
 
-Utilization is standard-cell area (taps and buffers in, fill out) over the core area less the macro footprints, measured by ``scripts/check_floorplan.py`` on the placed database. The figures below are from runs R08 and R09 (``runs/``), after placement with scan flops.
+Utilization is standard-cell area (taps and buffers in, fill out) over the core area less the macro footprints, measured by ``scripts/check_floorplan.py`` on the placed database. The figures below are from run R12 (``runs/``), after placement with scan flops.
 
 .. list-table::
    :header-rows: 1
@@ -713,24 +713,24 @@ Utilization is standard-cell area (taps and buffers in, fill out) over the core 
      - Target
    * - ``rxu_lane``
      - 66.312 x 187.920
-     - 3,646
+     - 3,650
      - 5,618
      - 53.3%
      - 54%
    * - ``rxu_desc``
-     - 84.024 x 133.920
-     - 4,580
+     - 59.832 x 187.920
+     - 4,604
      - 2,528
-     - 52.5%
+     - 52.8%
      - 52%
    * - ``rxu_top``
-     - 414.936 x 259.200
-     - about 5,530 of its own
+     - 390.744 x 244.080
+     - about 5,700 of its own
      - the five partitions
-     - 11.9% of the core less the partitions
+     - 16.7% of the core less the partitions
      - none
 
-The top's outline follows from the row of partitions. The lanes and the descriptor partition with four channels of 11.016 um and margins of 10.8 um at the west edge (the ring and test pins) and at the east edge give a width of 414.936 um, so that the row is centred on the clock pin at 207.468 um, and the 1.6:1 outline then gives a height of 259.2 um, the nearest multiple of the 2.16 um macro pitch (1.6008:1). The lanes are 187.92 um tall and stand 8.64 um below the north edge, because a band of 4.32 um overflowed global route with the east-west nets that run above the lanes (run R06). The band below them, 62.6 um, holds the crossbar and the buses that run east and west to it. The plan's first estimate was 345 x 216 um, but the measured partitions are larger: the lane at ``IN_FLIGHT`` = 48 and the descriptor partition at 26,400 cells. ``scripts/check_floorplan.py`` holds the top to the 1.6:1 outline within 1% and every channel between neighbouring partitions to 12 um.
+At release 1.0 the top's outline followed from the row of partitions as below. Release 1.1 keeps the rules and changes the descriptor partition's shape (Compact outline). The lanes and the descriptor partition with four channels of 11.016 um and margins of 10.8 um at the west edge (the ring and test pins) and at the east edge give a width of 414.936 um, so that the row is centred on the clock pin at 207.468 um, and the 1.6:1 outline then gives a height of 259.2 um, the nearest multiple of the 2.16 um macro pitch (1.6008:1). The lanes are 187.92 um tall and stand 8.64 um below the north edge, because a band of 4.32 um overflowed global route with the east-west nets that run above the lanes (run R06). The band below them, 62.6 um, holds the crossbar and the buses that run east and west to it. The plan's first estimate was 345 x 216 um, but the measured partitions are larger: the lane at ``IN_FLIGHT`` = 48 and the descriptor partition at 26,400 cells. ``scripts/check_floorplan.py`` holds the top to the 1.6:1 outline within 1% and every channel between neighbouring partitions to 12 um.
 
 RTL freeze outline
 ~~~~~~~~~~~~~~~~~~
@@ -745,18 +745,28 @@ Level           Width x height (um)  Area (um2)    Aspect
 ``rxu_top``     414.936 x 259.200    107,551.41    1.6008:1
 =============== ==================== ============= ==============
 
-Compact outline (release 1.1, derived, not yet laid out)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.1 replaces the rows of ``rxu_desc`` (59.832 x 187.920 um, 11,243.6 um2) and ``rxu_top`` (390.744 x 244.080 um, 95,372.8 um2, 1.6009:1) with the compact outline below, under the specification's new limit of 96,000 um2 for the top.
 
-The specification now limits the top to 96,000 um2 at 1.6:1. The row of partitions sets the width, so the first step is the descriptor partition at the lanes' height. The figures below are worked from the synthesis and floorplan figures of run R08 and the rules of ``flow/floorplan.tcl`` and ``flow/top_outline.tcl``. No layout of this outline has been run yet.
+Compact outline (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Descriptor partition: core area = 3,956.3 um2 of cells x 1.14 (growth) / 0.52 + 2,528.1 um2 of macros = 11,201.5 um2. At the lanes' 187.92 um that is 59.608 um, or 1,104 sites, raised to 1,108 sites (a multiple of 8 plus 4, as for every partition) = 59.832 um. The outline is 59.832 x 187.920 um = 11,243.6 um2, against its goal of 11,253 um2, and its utilization target stays 52%. Its SRAM columns fit the 133.92 um of release 1.0 with their end bands, so at 187.92 um the logic gains about 54 um of full-width rows at the ends.
+The specification now limits the top to 96,000 um2 at 1.6:1. The row of partitions sets the width, so the first step is the descriptor partition at the lanes' height. The figures below are worked from the synthesis and floorplan figures of run R08 and the rules of ``flow/floorplan.tcl`` and ``flow/top_outline.tcl``, and run R12 built them.
+
+- Descriptor partition: core area = 3,956.3 um2 of cells x 1.14 (growth) / 0.52 + 2,528.1 um2 of macros = 11,201.5 um2. At the lanes' 187.92 um that is 59.608 um, or 1,104 sites, raised to 1,108 sites (a multiple of 8 plus 4, as for every partition) = 59.832 um. The outline is 59.832 x 187.920 um = 11,243.6 um2, against its goal of 11,253 um2, and its utilization target stays 52%. Its SRAM columns are 113.5 um high and, with their halos, 37.8 um wide, so at 187.92 um the logic gains about 37 um of full-width rows at each end, and the logic strip between the columns is 22.1 um wide.
 - Row: a west margin of 10.8 um (ring and test pins), four lanes of 66.312 um, the descriptor partition of 59.832 um, four channels of 11.016 um (10.8 um snapped to the 0.432 um placement pitch, under the 12 um limit) and an east margin of 10.8 um give 390.744 um. The row stays centred on the clock pin at 195.372 um.
 - Height: 390.744 / 1.6 = 244.215 um, and the nearest multiple of 2.16 um is 244.080 um (1.6009:1). The area is 95,372.8 um2, 11.3% less than release 1.0 and under the 96,000 um2 goal.
-- Partitions: all five stand at y = 47.488 um (on the 0.064 um pitch), 8.672 um below the north edge, so the descriptor partition's corridors meet the lanes' at the same heights. The strip of 17.28 um above the descriptor partition goes: the clock entry, the trunk's root and the credit-message buffer (four entries of 64 bits) move into the north margin above it and into the channels beside it.
-- Band: 47.488 um high under all five partitions (62.6 um under the lanes and 97.2 um under the descriptor partition in release 1.0), 18,556 um2 across the row. The top's own cells took 6,005 um2 routed in run R10: the area left by the partitions is 34,284 um2 (17.5% used), and the band alone would be 32.4% used if it held them all. The crossbar sits over the scratchpad pins in the middle 56% of the south edge, between the lanes' south pins and those pins.
+- Partitions: all five stand at y = 47.488 um (on the 0.064 um pitch), 8.672 um below the north edge, so the descriptor partition's corridors meet the lanes' at the same heights. The strip of 17.28 um above the descriptor partition goes. The clock entry, the trunk's root and the credit-message output (four buffer entries and the two-entry stage of 64 bits, about 400 flops) move into the north margin above it (8.672 x 59.832 um) and the channels beside it, next to their router pins.
+- Band: 47.488 um high under all five partitions (62.6 um under the lanes and 97.2 um under the descriptor partition in release 1.0), 18,556 um2 across the row. The top's own cells took 6,005 um2 routed in run R10: the area left by the partitions is 34,284 um2 (17.5% used), and the band alone would be 32.4% used if it held them all.
 
-Open in this derivation: the band's routing and timing are not yet judged at global placement and global route, the smaller steps (narrower margins, reshaped lanes) are not worked out, and the section has had no independent review.
+Each lane's FIFO sits under the lane's south pins, and the four slices with their output stages sit over the scratchpad pins, which take the middle 56% of the south edge (x = 86 to 305 um). Every FIFO head goes to all four slices, so a word of 274 bits crosses the band east or west to the slices on the far side. The busiest cut is the one through the descriptor partition's column: the heads of ``u_lane0`` and ``u_lane1`` cross it eastwards and those of ``u_lane2`` and ``u_lane3`` westwards, about 1,100 nets. Below the partitions the band offers about 40 horizontal tracks per um after the router's 10% adjustment (M4 at 0.048 um and M6 at 0.064 um less its supply straps, and a third of M2), or about 1,900 tracks in 47.488 um, so the cut is about 58% full. The top's corridors on M6 over the partitions add 16 corridors of 60 tracks. In release 1.0 the same nets had 62.6 um below the lanes (about 44% full) and routed with no overflow (run R10).
+
+The smallest outline follows from that cut. If the busiest cut may be at most 70% full, the band must be at least 1,100 / (0.7 x 40) = 39 um high, which gives a height of 235.6 um and, at 1.6:1, a width of 377 um. The row is then 13.7 um narrower than above, which only the margins can give, and the ring and test pins on the west edge and the trunk's repeaters in the east margin would have about 4 um. That outline (about 88,800 um2) is not laid out. We lay out the outline above first, and take the next step only if its global route shows the band's cut with room to spare.
+
+The descriptor partition keeps its area goal, and its utilization is held to 52% within the floorplan check's 2%, counted over the outline less the SRAMs. It placed at 52.8% in run R12. Partition pins sit on M5 (north and south) and M6 (east and west) only, and the partition pitch of 0.432 x 0.064 um is a whole number of M5 and M6 pitches, so y = 47.488 um keeps every pin on the top's tracks. The SRAMs inside a partition are placed on their pitch from the outline's origin.
+
+Run R12 laid this outline out. Global route ended with no overflow and detailed route with no violation. On the routed top, 1,340 nets cross the middle of the band (x = 195.4 um) below the partitions, on 56% of the M4 tracks and 53% of the M6 tracks there, and the cuts at x = 160 and 230 um carry about 1,200 nets each. The count includes the configuration, scan and accept nets as well as the FIFO heads, so the estimate above was about 20% low.
+
+Every level's rows, rails and straps stop 0.54 um (a pair of rows) short of its north and south edges (``CORE_INSET_Y``). With the rows on the edge, the top's GDS of release 1.0 reached 0.023 um past its outline with the M5 strap ends and their via pads, 0.022 um with the gate cuts of the edge rows and 0.009 um with the M1 and M2 rails and the M7 straps. The inset takes 72 um2 of rows from a lane and 65 um2 from the descriptor partition, which the utilization, counted over the outline less the SRAMs, does not show. ``make gds-extent`` checks each level's GDS against its outline.
 
 Power grid and IR drop
 ----------------------
