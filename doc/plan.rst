@@ -771,7 +771,7 @@ Every level's rows, rails and straps stop 0.54 um (a pair of rows) short of its 
 Power grid and IR drop
 ----------------------
 
-Each partition carries a grid from the M1 and M2 rails to M6, with straps over the SRAMs that reach their M4 supply pins and supply pins on M6 outside the top's corridors. The top adds pairs of M7 straps every 10.8 um over everything and joins the partitions' M6 pins with vias alone. The pairs sit in the middle of the widest gap between the partitions' edges modulo their pitch, 2.5 um clear of every edge, because a pair over an edge put the vias of the top's and the partition's M6 too close for the V6 spacing rule. The top's own M6 straps run at the partitions' strap heights for the same reason. The top is fed over its M7 straps, its supply pins, as a block under the tile's grid, and its sign-off configuration names no other sources. The static drop limit of 3% is shared, 2% inside each partition and 1% in the top, with 2.5 mW per ``fakeram_256x128`` and 1.5 mW per other SRAM.
+Each partition carries a grid from the M1 and M2 rails to M6, with straps over the SRAMs that reach their M4 supply pins and supply pins on M6 outside the top's corridors. The top adds pairs of M7 straps every 10.8 um over everything and joins the partitions' M6 pins with vias alone. The pairs sit in the middle of the widest gap between the partitions' edges modulo their pitch, at least 2.2 um clear of every edge (2.276 um in run R12), because a pair over an edge put the vias of the top's and the partition's M6 too close for the V6 spacing rule. The top's own M6 straps run at the partitions' strap heights for the same reason. The top is fed over its M7 straps, its supply pins, as a block under the tile's grid, and its sign-off configuration names no other sources. The static drop limit of 3% is shared, 2% inside each partition and 1% in the top, with 2.5 mW per ``fakeram_256x128`` and 1.5 mW per other SRAM.
 
 Scan
 ----

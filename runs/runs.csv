@@ -20,3 +20,6 @@ R11,2026-12-22,rxu_top,GDS,17.0,0,10.2,0,0,67425,release 1.0 from a fresh clone 
 R12,2026-12-22,rxu_lane,GDS,5.1,0,5.2,0,0,9524,rows 0.54 um short of the north and south edges; E/W pins clear of the straps as built; setup ECO swapped 2 buffers; sign-off PASS
 R12,2026-12-22,rxu_desc,GDS,0.9,0,3.0,0,0,7439,59.832 x 187.920 um at the lanes' height; 52.8% placed; setup ECO took SS from -2.9 to +0.9 ps with 41 buffer swaps; sign-off PASS
 R12,2026-12-22,rxu_top,GDS,36.6,0,4.7,0,0,67515,390.744 x 244.080 um (95373 um2); all partitions at y 47.488; 47.5 um band; budgets regenerated; flat timing passes with every pin within 21 ps; every GDS inside its outline
+R13,2026-12-22,rxu_lane,GDS,5.1,0,5.2,0,0,9524,release 1.1 from a fresh clone of 02afaa4; layout identical to R12; sign-off --release PASS
+R13,2026-12-22,rxu_desc,GDS,0.9,0,3.0,0,0,7439,release 1.1 from a fresh clone of 02afaa4; layout identical to R12; sign-off --release PASS
+R13,2026-12-22,rxu_top,GDS,36.6,0,4.7,0,0,67515,release 1.1 from a fresh clone of 02afaa4; layout identical to R12; sign-off --release PASS; flat timing, extent check and hand-off pass

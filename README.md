@@ -4,54 +4,81 @@ RXU is the message receive unit of a compute tile. It takes one 256-bit flit per
 
 ![Routed top](doc/layout_rxu_top.png)
 
-The picture is the routed top of run R10 with the partitions' abstracts, supply nets hidden (`make pictures`). The vertical line over `u_desc` is the clock trunk's south branch. The routed partitions are in `doc/layout_rxu_lane.png` and `doc/layout_rxu_desc.png`.
+The picture is the routed top of run R12 with the partitions' abstracts, supply nets hidden (`make pictures`). The crossbar sits in the band below the partitions, over the scratchpad pins in the middle of the south edge. The routed partitions are in `doc/layout_rxu_lane.png` and `doc/layout_rxu_desc.png`.
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`). The partitions are those of run R08 and the top that of run R10, laid out on them. Sign-off figures are from the whole runs whose excerpts are in `runs/signoff_NAME.txt` and `runs/signoff_release_NAME.txt`. Every figure that rests on the SRAMs' typical-only views is an estimate.
+Each figure names the run that made it (records in `runs/`). The three levels are those of run R12, the compact outline of release 1.1. Sign-off figures are from the whole runs whose excerpts are in `runs/signoff_NAME.txt`, and from the release runs in `runs/signoff_release_NAME.txt`. Every figure that rests on the SRAMs' typical-only views is an estimate.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Sustained rate, four lanes | at least 4.0 flits per cycle | 4.000 | bench `workload`, sign-off | met |
 | Head-flit latency, idle unit | at most 14 cycles | 12 | bench `latency`, sign-off | met |
-| Setup at SS, 888.9 ps, 5% OCV, 25 ps uncertainty | slack at least 0 | lane +6.0 ps, descriptor +3.0 ps (R08), top +17.0 ps (R10); flat +11.3 ps (R10) | sign-off; `make flat-timing` | met |
-| Hold at FF, 8 ps uncertainty | slack at least 0 | lane +2.0 ps, descriptor +2.2 ps (R08), top +10.2 ps (R10); flat +9.9 ps (R10) | sign-off; `make flat-timing` | met |
-| Insertion delay to any flop or SRAM clock pin | at most 595 ps | 450.7 ps at SS (an SRAM pin, an estimate), 285.9 ps at FF | `make flat-timing`, R10 | met |
-| Flat skew | at most 100 ps | 58.7 ps at SS, 35.4 ps at FF | `make flat-timing`, R10 | met |
-| Partition clock pins against their planned budgets | early and late within 25 ps at SS and FF | lanes 196.6 to 228.3 ps against 216.1 ps at SS and 123.5 to 143.1 ps against 132.2 ps at FF; `u_desc` 213.4 to 244.1 ps against 233.2 ps and 132.7 to 150.3 ps against 147.9 ps; the closest 5.2 ps inside the window | `make flat-timing`, R10 | met |
-| Hold buffers | under 10% of cell area | 5.2% lane, 3.6% descriptor, 4.0% top | `make check-targets`, R08 and R10 | met |
-| SLVT share | at most 32% of cells | 12.7% lane, 11.7% descriptor, 18.6% top | `make check-targets`, R08 and R10 | met |
-| Static IR drop, worse of VDD and VSS | 2% per partition, 1% top | lane 0.57%, descriptor 0.46% (R08), top 0.93% (R10) | sign-off | met |
-| Utilization | 54% lanes, 52% descriptor | 53.3%, 52.5% | `scripts/check_floorplan.py`, R08 | met |
-| Outline | lane 12,462, descriptor 11,253, top 96,000 um2 (release 1.1; 107,552 at release 1.0); top 1.6:1 | 12,461, 11,252 and 107,551 um2; 414.936 x 259.200 um (1.6008:1) | sign-off's goals; `scripts/check_floorplan.py` | partitions met; top open, 12% over (see State) |
-| Channels between partitions | at most 12 um | 11.016 um | `scripts/check_floorplan.py`, R09 placement | met |
-| Top's share of M6 over the partitions | at least a third | lane 33.6%, descriptor 34.4% of the tracks | `make check-targets`, R08 | met |
+| Setup at SS, 888.9 ps, 5% OCV, 25 ps uncertainty | slack at least 0 | lane +4.7 ps, descriptor +4.7 ps, top +29.9 ps; flat +24.9 ps | sign-off, R12; `make flat-timing`, R12 | met |
+| Hold at FF, 8 ps uncertainty | slack at least 0 | lane +2.1 ps, descriptor +2.7 ps, top +3.5 ps; flat +4.7 ps | sign-off, R12; `make flat-timing`, R12 | met |
+| Insertion delay to any flop or SRAM clock pin | at most 595 ps | 421.1 ps at SS (an SRAM pin, an estimate), 278.8 ps at FF | `make flat-timing`, R12 | met |
+| Flat skew | at most 100 ps | 33.2 ps at SS, 28.1 ps at FF | `make flat-timing`, R12 | met |
+| Partition clock pins against their planned budgets | early and late within 25 ps at SS and FF | lanes 207.4 to 239.8 ps against 225.8 ps at SS and 129.4 to 149.6 ps against 143.0 ps at FF; `u_desc` 190.5 to 217.7 ps against 211.1 ps and 118.5 to 134.1 ps against 131.8 ps; the farthest 20.6 ps from its budget | `make flat-timing`, R12 | met |
+| Hold buffers | under 10% of cell area | 4.9% lane, 3.8% descriptor, 7.3% top | `make check-targets`, R12 | met |
+| SLVT share | at most 32% of cells | 13.6% lane, 13.4% descriptor, 21.4% top | `make check-targets`, R12 | met |
+| Static IR drop, worse of VDD and VSS | 2% per partition, 1% top | lane 0.44%, descriptor 0.44%, top 0.76% | sign-off, R12 | met |
+| Utilization | 54% lanes, 52% descriptor | 53.3%, 52.8% | `scripts/check_floorplan.py`, R12 | met |
+| Outline | lane 12,462, descriptor 11,253, top 96,000 um2; top 1.6:1 | 12,461, 11,244 and 95,373 um2; top 390.744 x 244.080 um (1.6009:1), 11.3% less than release 1.0 | sign-off's goals; `scripts/check_floorplan.py`, R12 | met |
+| Every shape inside its outline | no GDS shape past the outline | every level's GDS inside its outline on all four edges | `make gds-extent`, R12 | met |
+| Channels between partitions | at most 12 um | 11.016 um | `scripts/check_floorplan.py`, R12 | met |
+| Top's share of M6 over the partitions | at least a third | 33.6% of the tracks in the lane and in the descriptor partition | `make check-targets`, R12 | met |
 | Pin sides | router north, scratchpad south, ring west | every pin on its map's side, at every level and in the hand-off's top LEF | `scripts/check_floorplan.py`, `make handoff` | met |
-| Scan chains | at most 400 flops, one clock each | longest 338 lane, 305 descriptor, 318 top; the shift simulation passes through all 108 | `make scan-shift`, R08 and R10 | met |
-| Cells against the planned size | at most 1.1 times 20,700 lane, 26,400 descriptor, 17,900 top (plan, Sizes) | 20,724, 26,410 and 17,876: 1.001, 1.000 and 0.999 times; against the first estimates of 22,000, 20,000 and 10,000, 0.94, 1.32 and 1.79 times | synthesis, R08 and R09; `make check-targets` | met |
-| Coverage | 90% of lines and branches | passes | sign-off at every level | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | top 93.3% (28 of 30) and 85% (17 of 20), the same with the testbench that holds cases 5 and 8 (R10); the lane's own draw 90% and 70%; the descriptor partition's 93.3% and 80% | sign-off, `runs/mutants.rst` | met |
-| Sign-off verdict | SIGNOFF PASS at every level, in a whole run and at the release bars | whole runs: `rxu_lane` and `rxu_desc` SIGNOFF PASS (R08), `rxu_top` SIGNOFF PASS (R10); release runs: SIGNOFF PASS at every level (R11) | `signoff run signoff/NAME.toml` (`--release`) | met |
+| Scan chains | at most 400 flops, one clock each | longest 338 lane, 305 descriptor, 318 top; the shift simulation passes through all 108 | `make scan-shift`, R12 | met |
+| Cells against the planned size | at most 1.1 times 20,700 lane, 26,400 descriptor, 17,900 top (plan, Sizes) | 20,724, 26,410 and 17,876: 1.001, 1.000 and 0.999 times | synthesis; `make check-targets`, R12 | met |
+| Coverage | 90% of lines and branches | passes | sign-off at every level, R12 | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | top 93.3% (28 of 30) and 85% (17 of 20); the lane's own draw 90% and 70%, the descriptor partition's 93.3% and 80% | sign-off, R12; `runs/mutants.rst` | met |
+| Sign-off verdict | SIGNOFF PASS at every level, in a whole run and at the release bars | whole runs: SIGNOFF PASS at every level (R12); release runs: SIGNOFF PASS at every level from a fresh clone (R13) | `signoff run signoff/NAME.toml` (`--release`) | met |
+
+## Release 1.1
+
+Release 1.1 is commit `02afaa4`. It changes the floorplan only, and the RTL and the testbench are those of release 1.0. One call of `make signoff SIGNOFF_ARGS=--release` and one of `make handoff` on a fresh clone of it (run R13, `runs/R13_release_1_1.rst`) rebuilt all three layouts byte for byte as in run R12, gave SIGNOFF PASS at the release bars at every level (`rxu_lane` 29 checks, `rxu_desc` 29, `rxu_top` 30), passed the clock-budget check, flat timing, the scan shift and reset simulations, the target checks and the GDS extent check, and packed the hand-off. It took 58 minutes on 8 threads.
+
+What changed from release 1.0 (run R12, `runs/R12_compact_outline.rst`):
+
+| | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Top outline | 414.936 x 259.200 um, 107,551 um2 | 390.744 x 244.080 um, 95,373 um2 (11.3% less) |
+| Descriptor partition | 84.024 x 133.920 um | 59.832 x 187.920 um, at the lanes' height |
+| Band below the lanes | 62.6 um | 47.5 um |
+| Top's own cells in the area outside the partitions | 11.9% | 16.7% |
+| Top wire length, power (sign-off) | 604,838 um, 190.8 mW | 547,609 um, 190.4 mW |
+| Worst setup at SS (sign-off; flat) | lane +6.0, descriptor +3.0, top +17.0 ps; flat +11.3 ps | lane +4.7, descriptor +4.7, top +29.9 ps; flat +24.9 ps |
+| Worst hold at FF (sign-off; flat) | lane +2.0, descriptor +2.2, top +10.2 ps; flat +9.9 ps | lane +2.1, descriptor +2.7, top +3.5 ps; flat +4.7 ps |
+| Global route overflow, router violations | 0, 0 | 0, 0 |
+| Partition clock pins, farthest from budget | 19.8 ps | 20.6 ps |
+| GDS past the outline | 0.023 um at the top's north and south edges | none at any level |
+
+- The descriptor partition stands at the lanes' height, and all five partitions stand in one row at y = 47.488 um (plan, Floorplan, Compact outline). The plan's section had one review from the requirements and the plan alone, whose cases F1 to F4 are in the design review with the run that covers each.
+- Every level's rows, rails and straps stop 0.54 um short of its north and south edges, and the pin generator keeps the east and west pins clear of the supply straps where the grid puts them. `make gds-extent` checks every GDS against its outline in `make signoff` and `make handoff`, and fails on bad inputs in CI.
+- A setup ECO stage on the routed database (`flow/eco.tcl`) swaps the buffers of port paths whose window is a few ps wide. It took the descriptor partition from -2.9 to +0.9 ps at SS in the flow's own timing.
+- The clock-pin budgets were regenerated from the new partitions (lane 225.8 / 143.0 ps, descriptor 211.1 / 131.8 ps at SS / FF), and the trunk retuned itself to them.
+
+Closed: every target in the table above, with the top under 96,000 um2, every sign-off check at the release bars, and the shapes past the outline. Open: nothing in `signoff/pending`. The weaknesses listed under State stand, and no check of the hand-off views in a tile's own flow and no abutment check against the tile were run.
 
 ## Release 1.0
 
-Release 1.0 is commit `8a58224`. One call of `make signoff SIGNOFF_ARGS=--release` and one of `make handoff` on a fresh clone of it (run R11, `runs/R11_release.rst`) rebuilt all three layouts byte for byte, gave SIGNOFF PASS at the release bars at every level (`rxu_lane` 29 checks, `rxu_desc` 29, `rxu_top` 30), passed the clock-budget check, flat timing, the scan shift and reset simulations and the target checks, and packed the hand-off. It took 51 minutes on 8 threads. Every figure in the table above was repeated, and the commits after `8a58224` up to `9591576` change documents and records only.
+Release 1.0 is commit `8a58224`. One call of `make signoff SIGNOFF_ARGS=--release` and one of `make handoff` on a fresh clone of it (run R11, `runs/R11_release.rst`) rebuilt all three layouts byte for byte, gave SIGNOFF PASS at the release bars at every level (`rxu_lane` 29 checks, `rxu_desc` 29, `rxu_top` 30), passed the clock-budget check, flat timing, the scan shift and reset simulations and the target checks, and packed the hand-off. It took 51 minutes on 8 threads. Every figure of release 1.0 was repeated (`runs/R11_release.rst`), and the commits after `8a58224` up to `9591576` change documents and records only. Its top was 414.936 x 259.200 um (107,551 um2), and its descriptor partition 84.024 x 133.920 um.
 
 Closed: every target in the table, every sign-off check at the release bars, and the two protocol-model cases that were open. Open: nothing in `signoff/pending`. The weaknesses listed under State stand as written, and no check of the hand-off views in a tile's own flow was run.
 
 ## State
 
-`make signoff` rebuilds every level to GDS and runs sign-off at every level (`SIGNOFF_ARGS=--release` applies the release bars), the check of the clock-pin budgets against the routed partitions, flat timing, the scan shift and reset simulations and the target checks. `make handoff` then packs the views for integration.
+`make signoff` rebuilds every level to GDS and runs sign-off at every level (`SIGNOFF_ARGS=--release` applies the release bars), the check of the clock-pin budgets against the routed partitions, flat timing, the scan shift and reset simulations, the target checks and the GDS extent check. `make handoff` then packs the views for integration.
 
 | Level | Whole run | Release run | Setup SS / FF | Hold SS / FF | Outline |
 |---|---|---|---|---|---|
-| `rxu_lane` | SIGNOFF PASS, 27 checks (R08) | SIGNOFF PASS, 29 checks (R11) | +6.0 / +87.0 ps | +32.4 / +2.0 ps | 66.312 x 187.920 um |
-| `rxu_desc` | SIGNOFF PASS, 27 checks (R08) | SIGNOFF PASS, 29 checks (R11) | +3.0 / +88.1 ps | +26.6 / +2.2 ps | 84.024 x 133.920 um |
-| `rxu_top` | SIGNOFF PASS, 29 checks (R10) | SIGNOFF PASS, 30 checks (R11) | +17.0 / +190.6 ps | +33.8 / +10.2 ps | 414.936 x 259.200 um |
+| `rxu_lane` | SIGNOFF PASS, 29 checks (R12) | SIGNOFF PASS, 29 checks (R13) | +4.7 / +85.2 ps | +30.7 / +2.1 ps | 66.312 x 187.920 um |
+| `rxu_desc` | SIGNOFF PASS, 29 checks (R12) | SIGNOFF PASS, 29 checks (R13) | +4.7 / +83.3 ps | +26.5 / +2.7 ps | 59.832 x 187.920 um |
+| `rxu_top` | SIGNOFF PASS, 30 checks (R12) | SIGNOFF PASS, 30 checks (R13) | +29.9 / +195.8 ps | +30.5 / +3.5 ps | 390.744 x 244.080 um |
 
-The partitions' whole runs of R08 read the testbench as it stood before the protocol-model cases 5 and 8 were added to its `ring` and `errors` runs. The top's whole run and every release run read the testbench as it stands.
+Every whole run and release run of release 1.1 reads the testbench as it stands, with the protocol-model cases 5 and 8.
 
-The top's clock is a designed trunk (plan, Clock distribution and budgets; run R10). Each partition clock pin has a budget planned from one flat target for the mean register arrival (375 ps at SS, 242 ps at FF) less the partition's own mean arrival on its routed tree, kept in `constraints/clock_budgets.txt` with its generator, and a branch of delay stages and repeaters from the root buffer at the clock pin, tuned to that budget. A south branch feeds the tap from which the tree builder builds the top's own leaves, set so that the top's registers meet the same target.
+The top's clock is a designed trunk (plan, Clock distribution and budgets; runs R10 and R12). Each partition clock pin has a budget planned from one flat target for the mean register arrival (375 ps at SS, 242 ps at FF) less the partition's own mean arrival on its routed tree, kept in `constraints/clock_budgets.txt` with its generator, and a branch of delay stages and repeaters from the root buffer at the clock pin, tuned to that budget. A south branch feeds the tap from which the tree builder builds the top's own leaves, set so that the top's registers meet the same target.
 
 Closed, with the check that shows it:
 
@@ -59,17 +86,19 @@ Closed, with the check that shows it:
 - the protocol models' counterexamples 5 (an allocation at the early enable) and 8 (a resent copy in flight over the next lap) are cases of the `ring` and `errors` runs, and the bench's own checks fail on planted bad expectations (`make test-bench-checks`);
 - the reference model's expectations match at the end of every case that uses a traffic file, and both protocol models pass, with each broken rule failing with its counterexample (`make model`);
 - early sign-off passes at every level in CI, the placed lane netlist is proved equal to the RTL in CI and each routed level by sign-off;
-- the scan shift simulation passes through every chain of every routed level, and the four-state reset simulation leaves no control output unknown in the RTL and in the three routed netlists together (36 of 36), both on the top of run R10;
+- the scan shift simulation passes through every chain of every routed level, and the four-state reset simulation leaves no control output unknown in the RTL and in the three routed netlists together (36 of 36), both on the layout of run R12;
 - flat timing passes at SS and FF with every partition clock pin within 25 ps of its planned budget;
-- the floorplan check and the target checks pass at every level, with each level's cells within 1.1 times its planned size.
+- the floorplan check and the target checks pass at every level, with each level's cells within 1.1 times its planned size;
+- every level's GDS lies inside its outline (`make gds-extent`), and the check fails on a rail 0.009 um past the edge (`make test-gds-extent`).
 
 Open or weak, with what stands in for a check:
 
 - a resent copy that overwrites the next lap (protocol models, case 8) is visible at the ports only as a `WINDOW` count on its lane, which cannot tell an overwrite from a late copy that overwrote nothing (interface document, Enable and disable);
-- the top's GDS reaches 0.023 um past its north and south edges (the ends of the M5 supply straps and their via pads, gate cuts of the edge rows, and the M1 and M2 rails and M7 straps by 0.009 um; integration notes, Open items). Sign-off passes, and no abutment check against the tile was run;
+- no abutment check of the GDS against the tile was run; the extent check shows only that no shape of RXU crosses its outline;
+- the descriptor partition's worst setup path at SS (`done_valid[1]`, +4.7 ps in sign-off, +0.9 ps in the flow's own timing) has a logic gate in its input path, which the setup ECO does not walk through;
+- the top's sign-off reads the descriptor partition's clock pin 0.004 ps inside its minimum period at SS (`min_period`, a figure of the partition's timing view), which passes and which we have read but not explained;
 - static timing has only the SRAMs' typical views, which the kit provides, so every path and clock figure at an SRAM is an estimate.
 
-Release 1.1 (in progress): the specification now limits the top to 96,000 um2, still 1.6:1. The top of release 1.0 (107,552 um2) misses that goal by 12%, so `signoff run` on the top gives SIGNOFF OPEN, with the goal as the one row of `signoff/pending`. The compact outline, 390.744 x 244.080 um (95,373 um2) with the descriptor partition at the lanes' height (59.832 x 187.920 um), is derived in the plan (Floorplan, Compact outline). It has not been laid out, reviewed or signed off, and the flow's settings still build the outline of release 1.0. The GDS extent check of every level against its outline is not written yet.
 
 ## Hand-off
 
@@ -99,13 +128,14 @@ The flow has one set of extraction rules, so one SPEF per level serves every cor
 | `make equiv-rxu_lane` | equivalence of the placed lane netlist with the RTL |
 | `make early-rxu_lane` (and the others) | sign-off's early constraint check of a level |
 | `make signoff-bench`, `make signoff-mutants` | sign-off's bench and mutant checks at the top |
-| `make gds-rxu_lane`, `make views-rxu_lane` (and `rxu_desc`) | clock tree, routing, fill, GDS and the views of a partition for the top |
-| `make signoff` | every level to GDS, partitions first, then sign-off at each level, the clock-budget check, flat timing, the scan shift and reset simulations and the target checks (`SIGNOFF_ARGS=--release` for the release bars) |
+| `make gds-rxu_lane`, `make views-rxu_lane` (and `rxu_desc`) | clock tree, routing, the setup ECO (`make eco-rxu_lane`), fill, GDS and the views of a partition for the top |
+| `make signoff` | every level to GDS, partitions first, then sign-off at each level, the clock-budget check, flat timing, the scan shift and reset simulations, the target checks and the GDS extent check (`SIGNOFF_ARGS=--release` for the release bars) |
 | `make clock-budgets`, `make clock-budgets-check` | measure the routed partitions' mean clock arrival and write, or check, `constraints/clock_budgets.txt` |
 | `make flat-timing`, `make test-flat-timing` | flat timing of both levels at SS and FF, and the checker's failure on bad reports |
 | `make handoff`, `make test-handoff` | the hand-off views of every level, and its checks' failure on bad inputs |
 | `make pictures` | the pictures of the three routed levels in `doc/` |
 | `make scan-shift`, `make reset-sim`, `make reset-sim-netlist` | the scan shift simulation of every level, and the four-state reset simulation of the RTL and of the three layout netlists together |
+| `make gds-extent`, `make test-gds-extent` | every level's GDS against its outline, and the check's failure on bad inputs |
 | `make check-targets`, `make test-check-targets` | the hold-buffer, SLVT, cell-count and M6-share checks, and their failure on bad inputs |
 
 CI (`.ci/run`) runs `make ci`.
@@ -116,13 +146,13 @@ The project needs the installed sign-off command `signoff` (version 1.6d), whose
 
 ## RTL freeze
 
-The RTL is frozen, and a later RTL change needs a reason from a report, a review or a failing test. None has been made since the freeze. The measured outline is a goal in every level's limits.
+The RTL is frozen, and a later RTL change needs a reason from a report, a review or a failing test. None has been made since the freeze, and release 1.1 changed the floorplan only. Each level's limits hold an area goal: the partitions' measured at the freeze, and the top's of at most 96,000 um2 since release 1.1.
 
-| Level | Width x height | Area |
+| Level | Freeze (release 1.0) | Release 1.1 |
 |---|---|---|
-| `rxu_top` | 414.936 x 259.200 um (1.6008:1) | 107,551 um2 |
-| `rxu_lane` | 66.312 x 187.920 um | 12,461 um2 |
-| `rxu_desc` | 84.024 x 133.920 um | 11,252 um2 |
+| `rxu_top` | 414.936 x 259.200 um (1.6008:1), 107,551 um2 | 390.744 x 244.080 um (1.6009:1), 95,373 um2 |
+| `rxu_lane` | 66.312 x 187.920 um, 12,461 um2 | unchanged |
+| `rxu_desc` | 84.024 x 133.920 um, 11,252 um2 | 59.832 x 187.920 um, 11,244 um2 |
 
 ## Layout of the repository
 
