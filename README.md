@@ -36,7 +36,7 @@ Each figure names the run that made it (records in `runs/`). The three levels ar
 
 ## Release 1.1
 
-Release 1.1 is commit `02afaa4`. It changes the floorplan only, and the RTL and the testbench are those of release 1.0. One call of `make signoff SIGNOFF_ARGS=--release` and one of `make handoff` on a fresh clone of it (run R13, `runs/R13_release_1_1.rst`) rebuilt all three layouts byte for byte as in run R12, gave SIGNOFF PASS at the release bars at every level (`rxu_lane` 29 checks, `rxu_desc` 29, `rxu_top` 30), passed the clock-budget check, flat timing, the scan shift and reset simulations, the target checks and the GDS extent check, and packed the hand-off. It took 58 minutes on 8 threads.
+Release 1.1 is commit `02afaa4`. It changes the floorplan only, and the RTL and the testbench are those of release 1.0. One call of `make signoff SIGNOFF_ARGS=--release` and one of `make handoff` on a fresh clone of it (run R13, `runs/R13_release_1_1.rst`) rebuilt all three layouts byte for byte as in run R12, gave SIGNOFF PASS at the release bars at every level (`rxu_lane` 29 checks, `rxu_desc` 29, `rxu_top` 30), passed the clock-budget check, flat timing, the scan shift and reset simulations, the target checks and the GDS extent check, and packed the hand-off. It took 58 minutes on 8 threads. The commits after `02afaa4` change documents and records only.
 
 What changed from release 1.0 (run R12, `runs/R12_compact_outline.rst`):
 
@@ -58,7 +58,7 @@ What changed from release 1.0 (run R12, `runs/R12_compact_outline.rst`):
 - A setup ECO stage on the routed database (`flow/eco.tcl`) swaps the buffers of port paths whose window is a few ps wide. It took the descriptor partition from -2.9 to +0.9 ps at SS in the flow's own timing.
 - The clock-pin budgets were regenerated from the new partitions (lane 225.8 / 143.0 ps, descriptor 211.1 / 131.8 ps at SS / FF), and the trunk retuned itself to them.
 
-Closed: every target in the table above, with the top under 96,000 um2, every sign-off check at the release bars, and the shapes past the outline. Open: nothing in `signoff/pending`. The weaknesses listed under State stand, and no check of the hand-off views in a tile's own flow and no abutment check against the tile were run.
+Closed: every target in the table above, with the top under 96,000 um2, every sign-off check at the release bars, and the shapes past the outline. Open: nothing in `signoff/pending`. The smaller outline of about 88,800 um2 that the plan works out from the band's busiest cut was not laid out. The weaknesses listed under State stand, and no check of the hand-off views in a tile's own flow and no abutment check against the tile were run.
 
 ## Release 1.0
 
