@@ -98,21 +98,24 @@ A packet that waits stays in its lane's staging and asks again after at least 16
 
 A dropped packet writes nothing to the scratchpad and sends no completion. Its staging slots and its context are freed.
 
-The head used by allocation can lag the completion pipeline's by up to four cycles. A packet that is up to four cycles behind the head can then be granted, and its completion is counted under ``WINDOW`` and changes nothing. Such a packet is a duplicate from the sender's point of view.
+The head used by allocation can lag the completion pipeline's by up to four cycles. A packet that is up to four cycles behind the head can then be granted, and its completion is counted under ``LAPPED`` or ``WINDOW`` (Completion, head and credits) and changes nothing. Such a packet is a duplicate from the sender's point of view.
 
 Completion, head and credits
 ----------------------------
 
 A granted packet is written word by word, in flit order, and the lane reports its completion once the scratchpad has taken every one of its words. A completion carries the generation that the grant gave.
 
-=========================================== =========================================== ==============
-Condition at completion                     Outcome                                     Counter
-=========================================== =========================================== ==============
-generation differs from the descriptor's    nothing changes                             ``STALE``
-offset 64 or more                           nothing changes                             ``WINDOW``
-bit ``seq mod 64`` already set              nothing changes                             ``DUPLICATE``
-otherwise                                   bit set, head advanced
-=========================================== =========================================== ==============
+================================================= ======================== ==============
+Condition at completion                           Outcome                  Counter
+================================================= ======================== ==============
+generation differs from the descriptor's          nothing changes          ``STALE``
+offset 64 or more, ``d + 63 >= 2^slots_log2``     nothing changes          ``LAPPED``
+offset 64 or more, otherwise                      nothing changes          ``WINDOW``
+bit ``seq mod 64`` already set                    nothing changes          ``DUPLICATE``
+otherwise                                         bit set, head advanced
+================================================= ======================== ==============
+
+The conditions are checked from the top row down. ``d`` is the completion's lag ``(head - seq) mod 2^16``, with the head as the completion pipeline has it when the completion is checked, after every older operation. A completion of the current generation at an offset of 64 or more is always behind the head, since its grant found it in a window that never runs ahead of the completion pipeline's. It is counted under ``LAPPED`` when the next lap of its slot, ``seq + 2^slots_log2``, has entered the window ``head`` to ``head + 63``, so that a packet of that lap could have been granted and written into the slot. Otherwise, with ``1 <= d <= 2^slots_log2 - 64``, it is counted under ``WINDOW``. With 64 slots (``slots_log2`` = 6) every such completion is counted under ``LAPPED`` and ``WINDOW`` is never counted for a completion of the current generation. For example, with 256 slots, a completion of sequence number 1000 is counted under ``WINDOW`` at a head of 1192 (``d`` = 192) and under ``LAPPED`` at a head of 1193 (``d`` = 193), where its next lap 1256 is at ``head + 63``.
 
 While the bit at the head is set, the head advances by one and that bit clears, all in the same update, and each step adds one credit to the credits due. A credit message is then posted when the credits due reach the descriptor's threshold, or when the posting queue is empty. Credits due stay in the descriptor until a message carries them, so no credit is ever lost. When the posting queue is full the completion still takes effect and the credits due are kept. Whenever an update leaves credits due without posting them, below the threshold too, the descriptor is marked as having a post pending. Pending posts are sent in round-robin order of tags. Credits left below the threshold never hold a sender back, since it still holds the rest of its 64, so they are posted only in cycles in which the posting queue is empty and no completion or ring access waits. After a post that found the queue full, pending posts share the completion slots with the completions until none is left. So a stalled credit-message output never stops reception, and the last credits of a stream are posted once the unit is quiet.
 
@@ -142,7 +145,7 @@ A disable clears the enable at once. Packets already granted still complete and 
 
 Two rules bind software and senders, since nothing at the descriptor can tell the packets apart. A sender never sends a sequence number again while an earlier copy of it may still be in flight, because a late copy granted in the window can overwrite the slot of the next lap. An enable after a disable loads the head with the sender's next sequence number, and the sender sends nothing more under the old enable, because a packet of the old stream that waits in a lane could otherwise land in the new window. The slot count must cover the 64-packet window plus the consumer's lag, since RXU does not protect slots that the consumer has not read yet.
 
-A sender that breaks the first rule is not stopped, and it gets the following outcome. Each copy is allocated on its own, so a copy that arrives while another copy is in flight can be granted in the window as well. Its words are written to its slot whenever the scratchpad takes them. If by then the head has passed the sequence number and the packet of the next lap in that slot has been written, the copy overwrites that packet, which still completes as usual. The first copy to complete updates the descriptor. Each later one changes nothing and is counted on its own lane, under ``DUPLICATE`` while the bit is still set and under ``WINDOW`` once the head has passed the sequence number. The next lap's packet is granted only after the head has passed the sequence number, so a copy that overwrites it always completes under ``WINDOW``. No other tag and no other slot change, nor the tag's head, bitmap, credits due and generation. The ``WINDOW`` count on the copy's lane is the breach's only trace at the ports, and it does not tell an overwrite from a late copy that overwrote nothing.
+A sender that breaks the first rule is not stopped, and it gets the following outcome. Each copy is allocated on its own, so a copy that arrives while another copy is in flight can be granted in the window as well. Its words are written to its slot whenever the scratchpad takes them. If by then the head has passed the sequence number and the packet of the next lap in that slot has been written, the copy overwrites that packet, which still completes as usual. The first copy to complete updates the descriptor. Each later one changes nothing and is counted on its own lane, under ``DUPLICATE`` while the bit is still set, and under ``LAPPED`` or ``WINDOW`` by the rule of Completion, head and credits once the head has passed the sequence number. The copy completes under ``LAPPED`` when its slot's next lap had entered the window by then. A packet of a later lap can only be granted once its sequence number has entered the window, and the copy's words are all written before the copy completes, so every copy that overwrites such a packet is counted under ``LAPPED``, and a copy counted under ``WINDOW`` overwrote nothing. ``LAPPED`` also counts a copy whose next lap was in the window but not yet granted or written, so it means that the copy could have overwritten a packet, not that it did. This holds while the head has moved at most ``2^16 - 64`` past the sequence number, and beyond that the sequence space aliases (the RXU plan, section Lapped completions). No other tag and no other slot change, nor the tag's head, bitmap, credits due and generation. The ``LAPPED`` and ``WINDOW`` counts on the copy's lane are the breach's only trace at the ports.
 
 Ring
 ----
@@ -166,9 +169,11 @@ A node forwards every response unchanged, and every request with ``hops`` above 
 Access outcomes
 ---------------
 
+A read of DESC_LOW or DESC_HIGH takes one cycle of both static SRAMs, as in release 1.1. A write of either takes two cycles of both and is answered in the second, one cycle later than before, because it also writes the copy of ``slots_log2`` in the high static word (Register map). At the descriptor partition's ports ``cfg_rsp_valid`` is high five cycles after ``cfg_req_valid`` for a static read and for a static write.
+
 An access caught by a reset of either domain ends with ``RESET`` or with no response, and is never repeated or lost without trace.
 
-* A main reset during an access ends it with a ``RESET`` response. A write of static fields may or may not have taken effect, and enables are cleared by the main reset in any case.
+* A main reset during an access ends it with a ``RESET`` response. A write of static fields may or may not have taken effect, and that includes the copy of ``slots_log2``, so software writes both static words of the tag again. Enables are cleared by the main reset in any case.
 * A ring reset during an access clears the ring side of the node at once, and the response is lost. The main side keeps the access until the descriptor partition has answered, and records its outcome in ``LAST_ACCESS``. Until the main side is idle again the node answers every request for it with ``BUSY``. Software that reset the ring reads ``LAST_ACCESS`` to learn whether its last write took effect.
 * During a main reset and its sweep the node holds any request that reaches it, without answering ``BUSY``, and starts the access once the main side is ready.
 
@@ -189,7 +194,9 @@ Address             Name         Access Fields
 ``0x0801``          LAST_ACCESS  RO     15:0 address, 16 write, 18:17 status, 31:24 count of accesses executed, modulo 256
 =================== ============ ====== =============================================================
 
-A threshold of 0 or 1 posts at every head advance. The static fields can be written while the descriptor is enabled, but the effect on packets already in flight is undefined.
+A threshold of 0 or 1 posts at every head advance. The static fields can be written while the descriptor is enabled, but the effect on packets already in flight is undefined, and that includes the split of their completions between ``LAPPED`` and ``WINDOW``.
+
+The descriptor partition keeps a copy of ``slots_log2`` in bits 51:48 of the high static word, because its completion pipeline reads only that word. Every write of DESC_LOW or DESC_HIGH writes the copy from ``slots_log2`` as the low word then holds it. The copy is not a field of DESC_HIGH, so its bits read as 0 and are ignored on a write.
 
 The error counters saturate at ``0xFFFFFFFF``.
 
@@ -201,9 +208,9 @@ k    Name         Counts
 2    LENGTH       packets dropped by the header decoder, illegal length
 3    RETRY        packets dropped at the retry limit
 4    STALE        completions with a stale generation
-5    WINDOW       completions 64 or more ahead of the head
+5    WINDOW       completions behind the head whose slot's next lap had not entered the window
 6    DUPLICATE    completions whose bit was already set
-7    (none)       reads 0
+7    LAPPED       completions behind the head whose slot's next lap had entered the window
 ==== ============ ====================================================
 
 ``LAST_ACCESS`` is updated when the descriptor partition answers an access, reads of ``LAST_ACCESS`` and ``UNIT_STATUS`` aside.
@@ -236,7 +243,7 @@ Requests that meet                               Outcome
 ================================================ ======================================================================
 two completions of one tag in consecutive cycles each sees the other's update, in the order in which the pipeline took them
 completion and enable of one tag                 ordered by the completion pipeline. The enable waits for every packet granted under the old generation, so a completion after it is always of the new generation.
-ring access and allocation                       a ring access to the static fields takes one cycle of both static SRAMs, and allocation and completion wait that cycle
+ring access and allocation                       a ring read of the static fields takes one cycle of both static SRAMs and a ring write two, and allocation and completion wait those cycles
 several completion queues at once                round-robin over the four lanes, the ring and the pending posts
 two lanes on one scratchpad bank                 round-robin per bank, one word per cycle
 read and write of one register-file word          the read returns the old contents. The pipeline forwards every update between its read and its write, so the order is never visible at the ports.

@@ -216,14 +216,14 @@ The descriptor partition (``rxu_desc``) owns the 256 receive descriptors. It gra
 Instance            Macro                   Contents                                         Ports used by
 =================== ======================= ================================================ ==============================
 ``u_static_low``    ``rxu_sram_256x64``     base, slots_log2, pitch_log2, stride at tag      allocation (read), ring
-``u_static_high``   ``rxu_sram_256x64``     node, threshold at tag                           completion (read), ring
+``u_static_high``   ``rxu_sram_256x64``     node, threshold, copy of slots_log2 at tag       completion (read), ring
 ``u_head0``         ``rxu_sram_rf128x64``   head and credits due, two tags per word          completion (read and write)
 ``u_head1``         ``rxu_sram_rf128x64``   the same contents as ``u_head0``                 allocation (read), completion (write)
 ``u_bitmap0``       ``rxu_sram_rf128x64``   bitmaps of the even tags                         completion (read and write)
 ``u_bitmap1``       ``rxu_sram_rf128x64``   bitmaps of the odd tags                          completion (read and write)
 =================== ======================= ================================================ ==============================
 
-The register files are addressed by ``tag[7:1]``. In the head copies ``tag[0]`` selects the 32-bit half under the write mask, and each half holds the head in bits 15:0 and the credits due in bits 22:16. The static words are stored in the layout of their registers (DESC_LOW and DESC_HIGH), with the unnamed bits written as 0.
+The register files are addressed by ``tag[7:1]``. In the head copies ``tag[0]`` selects the 32-bit half under the write mask, and each half holds the head in bits 15:0 and the credits due in bits 22:16. The static words are stored in the layout of their registers (DESC_LOW and DESC_HIGH), with the unnamed bits written as 0, except bits 51:48 of the high word, which hold a copy of slots_log2 for the completion pipeline (Lapped completions).
 
 Flops hold the enable, the generation and the post-pending flag of every tag, the open-grant count of every tag, and the error counters. All of them are cleared by the main reset.
 
@@ -264,9 +264,11 @@ c      dispatch read ``u_bitmap0`` or ``u_bitmap1`` and          round-robin pic
                 ``u_static_high`` at tag
 c+1    read     read data                                        bitmap word and head half selected by ``tag[0]``, forwarding from
                                                                  the operations two and three ahead, generation compared, sequence
-                                                                 bit decoded, open-grant count decremented for a completion
+                                                                 bit decoded, open-grant count decremented for a completion, node,
+                                                                 threshold and the copy of slots_log2 registered
 c+2    update                                                    forwarding from the operation one ahead, window, duplicate and
-                                                                 generation checks, bit set, head advance
+                                                                 generation checks, bit set, head advance, lag from the forwarded
+                                                                 head, ``LAPPED`` or ``WINDOW``
 c+3    post     write ``u_bitmap0`` or ``u_bitmap1``,            credits due plus the advance, post decision, posting queue push,
                 ``u_head0`` and ``u_head1``                      pending flag, configuration result, error counter
 c+4    held                                                      the post result is kept one more cycle for forwarding
@@ -274,7 +276,9 @@ c+4    held                                                      the post result
 
 The update stage works on the bitmap and head only. It ORs the sequence bit into the bitmap and finds the run of set bits that starts at the head bit. We compute that run as a carry chain over the bitmap written out twice, seeded at the head bit, so a run that wraps past bit 63 continues in the upper copy. The run's bits are cleared, the head moves to the first clear bit (and its upper ten bits step by one when the run covers bit 63), and the advance is the run's length, 0 to 64. The result replaces the old state only when the completion is accepted, so the bit at the head is always clear between operations.
 
-A completion is accepted when its generation matches, its offset ``(seq - head) mod 2^16`` is below 64 and its bit is clear. Otherwise it is counted on its lane, in this order: ``STALE``, ``WINDOW``, ``DUPLICATE``. A completion behind the head has a large offset and counts as ``WINDOW``. Every completion, whatever its outcome, decrements its tag's open-grant count.
+A completion is accepted when its generation matches, its offset ``(seq - head) mod 2^16`` is below 64 and its bit is clear. Otherwise it is counted on its lane, in this order: ``STALE``, then ``LAPPED`` or ``WINDOW``, then ``DUPLICATE``. A completion behind the head has a large offset and counts as ``LAPPED`` or ``WINDOW`` by its lag (Lapped completions). Every completion, whatever its outcome, decrements its tag's open-grant count.
+
+The update stage computes the lag ``(head - seq) mod 2^16`` from the same forwarded head as the window check, and the choice between ``LAPPED`` and ``WINDOW`` ends in the error-kind register of the post stage, which the post stage counts. Nothing is fed back from it, so the bitmap and head update of one tag stays a one-cycle loop and the allocation round trip gains no stage.
 
 Forwarding
 ^^^^^^^^^^
@@ -290,7 +294,52 @@ credits due       post stage, from the post register       update stage, from th
 
 When several operations ahead have the same tag, the youngest one wins, because it already holds the updates of the older ones. Every operation, including a rejected completion, a register read and a poll, carries the tag's current state to the next stage, so a match never needs to know what the older operation did. The only single-cycle loop is the bitmap and head update, from the update register through the forwarding multiplexer, the checks and the carry chain back to the update register. The credits loop is a separate one, in the post stage. Completions of X, Y, X in consecutive cycles therefore see each other's updates exactly as X, X does, and the pipeline never stalls for a tag.
 
-Enable, generation and pending flags are flops. They are written at the end of a stage and read in a later cycle, so they need no forwarding.
+Enable, generation and pending flags are flops. They are written at the end of a stage and read in a later cycle, so they need no forwarding. The copy of slots_log2 needs none either, because only a static write changes it (Lapped completions).
+
+Lapped completions
+~~~~~~~~~~~~~~~~~~
+
+A completion of the current generation is never more than 63 ahead of the head, because its grant found it in the allocation's window and that window never runs ahead of the completion pipeline's. A completion of the current generation with an offset of 64 or more is therefore behind the head, and its lag ``d = (head - seq) mod 2^16`` is at least 1. The head is the one that the completion sees in its update stage, after every older operation. With ``n`` = slots_log2, the update stage counts such a completion as ``LAPPED`` when ``d + 63 >= 2^n`` and as ``WINDOW`` when ``1 <= d <= 2^n - 64``. The first case is exactly the one in which the next lap of the completion's slot, ``seq + 2^n``, has entered the window ``head`` to ``head + 63`` (or the head has passed it), so a packet of that lap could have been granted and written into the slot.
+
+The rule catches every overwrite. Take a copy of sequence number ``s`` and a packet of a later lap in the same slot, ``s + k * 2^n`` with ``k >= 1``, granted under the same enable. For the copy's words to overwrite that packet's, the packet must have been granted before the copy's last word was taken. The lane reports the copy's completion only after all of its words are taken, so the packet was granted before the completion was dispatched. Its grant found ``s + k * 2^n`` at most 63 ahead of the allocation's head. That head was read from head copy 1, which only operations older than the completion had written, and it lags the completion pipeline's head by up to four cycles but is never ahead of it. The head only moves forward between enables, and no enable can come between the copy's grant and its completion, because the enable waits for the copy's open grant. So in the copy's update stage the head is at least ``s + k * 2^n - 63``, which is at least ``s + 2^n - 63``, and the copy is counted as ``LAPPED``. The other way round, a completion counted as ``WINDOW`` had ``d <= 2^n - 64``. Neither the completion pipeline's head nor the allocation's had come within 63 of ``s + 2^n`` by then, so no packet of a later lap in the slot had been granted, and one granted later writes its words after the copy's. A ``WINDOW`` completion therefore overwrote nothing. A ``DUPLICATE`` completion is still in the window, so its next lap is not, and it overwrote nothing either.
+
+``LAPPED`` means that the copy could have overwritten a packet, not that it did. It also counts a copy whose next lap was in the window but not yet granted, because its packet had not been sent or still waited in a lane, and a copy whose next lap's words were all written after its own, so that the later lap overwrote the copy and no packet was lost. Nothing at the descriptor tells these cases apart.
+
+The 16-bit arithmetic is exact while the head has moved at most ``2^16 - 64`` past the copy's sequence number. Over that range the offset ``2^16 - d`` runs from 65,535 down to 64 and the lag equals the distance the head has moved, from 1 to 65,472. One step further the offset falls back below 64, the completion looks as if it were in the window and is counted under ``DUPLICATE`` or even accepted, and further on the lag is the distance modulo ``2^16``. The sequence space aliases there as it did before release 1.2. Within the exact range the rule splits the lags and offsets as follows.
+
+=========== ================ ============== ======================== ======================
+slots_log2  ``LAPPED`` lag   ``WINDOW`` lag ``LAPPED`` offset        ``WINDOW`` offset
+=========== ================ ============== ======================== ======================
+6           1 to 65,472      none           64 to 65,535             none
+7           65 to 65,472     1 to 64        64 to 65,471             65,472 to 65,535
+8           193 to 65,472    1 to 192       64 to 65,343             65,344 to 65,535
+9           449 to 65,472    1 to 448       64 to 65,087             65,088 to 65,535
+10          961 to 65,472    1 to 960       64 to 64,575             64,576 to 65,535
+11          1,985 to 65,472  1 to 1,984     64 to 63,551             63,552 to 65,535
+12          4,033 to 65,472  1 to 4,032     64 to 61,503             61,504 to 65,535
+=========== ================ ============== ======================== ======================
+
+With 64 slots every completion behind the head is ``LAPPED``, since the next lap of a slot one behind the head is already at ``head + 63``, and ``WINDOW`` is never counted for a completion of the current generation. The examples below show the boundary at 256 and 4,096 slots and a case near the 16-bit wrap.
+
+=========== ====== ====== ======= ===== ====================== ================== ==========
+slots_log2  head   seq    offset  d     ``(d + 63) >> n``      next lap           counter
+=========== ====== ====== ======= ===== ====================== ================== ==========
+6           1000   999    65,535  1     64 >> 6 = 1            1063, head + 63    ``LAPPED``
+8           1192   1000   65,344  192   255 >> 8 = 0           1256, head + 64    ``WINDOW``
+8           1193   1000   65,343  193   256 >> 8 = 1           1256, head + 63    ``LAPPED``
+12          4132   100    61,504  4032  4095 >> 12 = 0         4196, head + 64    ``WINDOW``
+12          4133   100    61,503  4033  4096 >> 12 = 1         4196, head + 63    ``LAPPED``
+6           5      65530  65,525  11    74 >> 6 = 1            58, head + 53      ``LAPPED``
+7           5      65530  65,525  11    74 >> 7 = 0            122, head + 117    ``WINDOW``
+=========== ====== ====== ======= ===== ====================== ================== ==========
+
+In the last two rows the head has wrapped past 65,535, and the lag of 11 is still the distance the head has moved past the sequence number.
+
+slots_log2 runs from 6 to 12, as the DESC_LOW range check holds it, and the completion pipeline reads it from a copy in bits 51:48 of the high static word. The read stage registers the copy with the node and the threshold. The update stage subtracts the sequence number from the forwarded head in 16 bits, adds 63 in 17 bits and shifts the sum right by the copy, and the completion is ``LAPPED`` when the result is not zero, which is ``d + 63 >= 2^n``. Every completed static write of the tag loads the copy from slots_log2 as the low word then holds it, so after any such write the copy and DESC_LOW agree. Like the static fields themselves, the copy holds no defined value after power-up until the tag's static words are written.
+
+A write of static fields while packets of the tag are in flight stays undefined, and a completion in flight may then be split by the old or the new slots_log2. This is also why the copy needs no forwarding. It changes only by a static write, neither pipeline dispatches during the write, and every operation already in the pipeline read its high word before the write began. Only a completion of a packet in flight could see the difference, and for such a packet the write is undefined anyway.
+
+The copy sits in the high static word because the completion pipeline reads only that word. The low word belongs to allocation, which can read it every cycle (Design review, the case of one allocation and one completion per cycle), and a separate array of 256 copies in flops would cost 1,024 flops and a 256-way multiplexer, while the high word has spare bits. The static SRAMs have no write mask, so a DESC_LOW write must write the high word again with its node and threshold, and a DESC_HIGH write must take slots_log2 from the low word. The port therefore reads before it writes, and a static write takes two cycles (Configuration port). The first writes the low word (DESC_LOW) or reads it (DESC_HIGH) and reads the high word, and the second writes the high word with its fields and the copy and answers. No new request can arrive in the second cycle. The ring node has at most one access in progress and sends the next request only after the response, and the response leaves the partition only after the second cycle, so the request stays in the port's registers through both cycles.
 
 Credit posting
 ~~~~~~~~~~~~~~
@@ -331,30 +380,33 @@ The port serves one access at a time. The request is registered at the pins and 
 Access                    Path                                                   Status
 ========================= ====================================================== ==================================
 DESC_LOW, DESC_HIGH read  one cycle of both static SRAMs, data in the next cycle ``OK``
-DESC_LOW, DESC_HIGH write one cycle of both static SRAMs                         ``OK``, or ``REJECT`` out of range
+DESC_LOW, DESC_HIGH write two cycles of both static SRAMs. The first writes the  ``OK``, or ``REJECT`` out of range
+                          low word (DESC_LOW) or reads it (DESC_HIGH) and reads
+                          the high word. The second writes the high word with
+                          its fields and the copy of slots_log2, and answers.
 DESC_CTRL read            completion pipeline, state after every older operation ``OK``
 DESC_CTRL write, enable   wait for no open grant, then completion pipeline       ``OK``, or ``REJECT`` if enabled
 DESC_CTRL write, disable  enable flag cleared at once                            ``OK``
 DESC_BITMAP read          completion pipeline                                    ``OK``
 DESC_BITMAP write                                                                ``REJECT``
-ERR_COUNT read            counter read at once, kind 7 reads 0                   ``OK``
-ERR_COUNT write           counter cleared at once, kind 7 has no counter         ``OK``
+ERR_COUNT read            counter read at once, kind 7 reads ``LAPPED``          ``OK``
+ERR_COUNT write           counter cleared at once, kind 7 clears ``LAPPED``      ``OK``
 any other address                                                                ``REJECT``
 ========================= ====================================================== ==================================
 
 UNIT_STATUS and LAST_ACCESS belong to the top's ring node. If they ever reach this port, they are answered ``REJECT``, like every address outside the map. The range checks are those of the register map: slots_log2 from 6 to 12, pitch_log2 up to 13 and threshold up to 64. A rejected write changes nothing. The DESC_CTRL read returns the enable and generation flags, the pending flag, the head and the credits due as the completion pipeline sees them in the read's post stage.
 
-A static access holds the static SRAMs for one cycle, in which neither allocation nor the completion pipeline dispatches.
+A static read holds the static SRAMs for one cycle and a static write for two, and neither allocation nor the completion pipeline dispatches in those cycles. A flop (``static_copy``) marks the write's second cycle, the only cycle in which the high SRAM writes. The low SRAM is enabled in both cycles, so a DESC_LOW write writes its word twice with the same data. The response register loads in both cycles with the same status and data, and only its valid waits for the second, so a static write is answered one cycle later than in release 1.1 and as late as a static read. A DESC_HIGH read returns the copy's bits as 0. A rejected write is answered from the decode and takes no SRAM cycle. Lapped completions gives the reasons for the second cycle.
 
 Error counters
 ~~~~~~~~~~~~~~
 
-The 28 counters (four lanes by seven kinds) are 32 bits wide and saturate at ``0xFFFFFFFF``. ``BEHIND``, ``DISABLED`` and ``RETRY`` are counted in allocation cycle 6, ``STALE``, ``WINDOW`` and ``DUPLICATE`` in the completion post stage, and ``LENGTH`` from the registered ``alloc_err_len`` pulses, up to one per lane per cycle. Each counter has its own clock gate, enabled by an event, a clear or the reset. An ERR_COUNT write clears the counter. If an event of that counter comes in the same cycle, the clear wins and the event is not counted.
+The 32 counters (four lanes by eight kinds) are 32 bits wide and saturate at ``0xFFFFFFFF``. ``BEHIND``, ``DISABLED`` and ``RETRY`` are counted in allocation cycle 6, ``STALE``, ``WINDOW``, ``DUPLICATE`` and ``LAPPED`` in the completion post stage, and ``LENGTH`` from the registered ``alloc_err_len`` pulses, up to one per lane per cycle. Each counter has its own clock gate, enabled by an event, a clear or the reset. The four ``LAPPED`` counters of release 1.2 also have an incrementer each, so that the counters of kinds 0 to 6 keep their logic. An ERR_COUNT write clears the counter. If an event of that counter comes in the same cycle, the clear wins and the event is not counted.
 
 Reset and sweep
 ~~~~~~~~~~~~~~~
 
-The main reset clears every queue, pipeline valid bit, flag, count and counter. After the reset is released, the sweep writes zero to words 0 to 127 of both head copies and both bitmaps, one word per cycle with the full mask, which takes 128 cycles. The partition's ready flop and the ``alloc_ready`` and ``cfg_ready`` registers are set together at the end of the last sweep cycle. Before that, neither pipeline dispatches. The static SRAMs are not swept, so their fields survive the reset.
+The main reset clears every queue, pipeline valid bit, flag, count and counter. After the reset is released, the sweep writes zero to words 0 to 127 of both head copies and both bitmaps, one word per cycle with the full mask, which takes 128 cycles. The partition's ready flop and the ``alloc_ready`` and ``cfg_ready`` registers are set together at the end of the last sweep cycle. Before that, neither pipeline dispatches. The static SRAMs are not swept, so their fields and the copy of slots_log2 survive the reset.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -367,8 +419,8 @@ one or two other operations between them
 completion and enable of one tag                            the enable waits until every completion of the old generation has entered the
                                                             pipeline, so all of them are ahead of it and use the old state
 completion and DESC_CTRL or DESC_BITMAP read of one tag     in pipeline order, the read sees every operation dispatched before it
-ring static access and allocation or completion             the ring access takes one cycle of both static SRAMs, and neither pipeline
-                                                            dispatches in that cycle
+ring static access and allocation or completion             a ring read takes one cycle of both static SRAMs and a ring write two, and
+                                                            neither pipeline dispatches in those cycles
 allocation and completion of one tag                        allocation reads head copy 1 up to four cycles behind the completion pipeline
 several completion queues, the ring and the poller          round-robin over the six sources, one dispatch per cycle
 several lanes' allocation requests                          round-robin over the four lanes, one dispatch per cycle
@@ -545,7 +597,7 @@ Memories
      - ``fakeram_256x64`` (16.72 x 42 um)
      - 2
      - 256 x 64 bits each
-     - low word read by allocation, high word read by completion; a ring access takes the cycle of both
+     - low word read by allocation, high word read by completion; a ring read takes one cycle of both and a ring write two
    * - head and credit state, copies 0 and 1
      - ``fakeregfile_128x64`` (8.36 x 33.6 um, 1R1W)
      - 2
@@ -836,7 +888,7 @@ The requirements gave each level a first estimate of its cells. The planned size
      - 1.001
      -
 
-Counts include buffers and ties and exclude the SRAMs and, at the top, the partitions.
+Counts include buffers and ties and exclude the SRAMs and, at the top, the partitions. The figures are those of release 1.1, and Descriptor partition cells gives the plan's estimate of what release 1.2 adds.
 
 Top cells
 ^^^^^^^^^
@@ -963,8 +1015,8 @@ Descriptor partition cells
      - 256 x 3
      - 768
    * - error counters
-     - 28 x 32
-     - 896
+     - 32 x 32
+     - 1,024
    * - allocation request queues
      - 4 x 4 x 31 (tag, sequence, context, last)
      - 496
@@ -981,13 +1033,15 @@ Descriptor partition cells
      - 64 + 44 + 152 + 2 + 28
      - 290
    * - completion pipeline: four stages, poller, queue pointers, source pick, commit and credit returns
-     - 457 + 17 + 28 + 17
-     - 519
+     - 461 + 17 + 28 + 17
+     - 523
    * - posting output, configuration port, sweep, ready flags and the enable's idle check
-     - 75 + 70 + 12
-     - 157
+     - 75 + 71 + 12
+     - 158
    * - total
      -
-     - 6,128
+     - 6,261
 
-Synthesis (run R08) keeps 6,088 of these flops: bits 15:14 and 63:46 of the configuration data reach no register field, so the port's two data registers lose 20 bits each. It adds 284 clock gates, one per open-grant count and one per error counter, and 20,038 other cells, 3.291 per flop. The planned size is 6,088 + 284 + 20,038 = 26,410 cells, 26,400 rounded. The partition is 1.32 times its first estimate mainly because of the open-grant counts and pending flags that the second round of the Design review added (its cases S1 and S2), 2,304 flops and 256 clock gates, and the 28 error counters of 32 bits (896 flops and 28 clock gates).
+The table counts the RTL of release 1.2. Its change (Lapped completions) adds 133 flops and 4 clock gates to the 6,128 flops of release 1.1: the four ``LAPPED`` counters (4 x 32 flops, each with its clock gate), the copy of slots_log2 in the completion pipeline's read stage (4) and the flop that marks a static write's second cycle (1). These are the plan's estimate of the change, counted from the RTL. No synthesis of release 1.2 is quoted in this document, so the synthesized figures below and in the table of planned sizes are those of release 1.1.
+
+Synthesis of release 1.1 (run R08) keeps 6,088 of its 6,128 flops: bits 15:14 and 63:46 of the configuration data reach no register field, so the port's two data registers lose 20 bits each. It adds 284 clock gates, one per open-grant count and one per error counter, and 20,038 other cells, 3.291 per flop. The planned size is 6,088 + 284 + 20,038 = 26,410 cells, 26,400 rounded, and it stays there until release 1.2 is synthesized. At the same ratio the change would add about 440 other cells, or about 575 cells in all, which is within the tenth that the size check allows above the planned size. The partition is 1.32 times its first estimate mainly because of the open-grant counts and pending flags that the second round of the Design review added (its cases S1 and S2), 2,304 flops and 256 clock gates, and the 28 error counters of 32 bits of release 1.1 (896 flops and 28 clock gates).
