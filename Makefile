@@ -19,10 +19,8 @@ include $(wildcard mk/*.mk)
 
 export FLOW_HOME
 SETTINGS = flow/settings/common.mk flow/settings/$$*.mk flow/settings.tcl
-STAGE_ENV = PYTHON=$(PYTHON) LEVEL=$* BUILD_DIR=$(BUILD)/$* BUILD_ROOT=$(BUILD) SDC=$(SDC_DIR)/$*.sdc VIEW_DIRS="$(VIEW_DIRS)"
-# The top reads each partition's views from its build folder, or from the folder that VIEW_DIRS gives as PARTITION=DIR
-view_dir = $(or $(patsubst $(1)=%,%,$(filter $(1)=%,$(VIEW_DIRS))),$(BUILD)/$(1))
-TOP_VIEWS = $(foreach partition,$(PARTITIONS),$(call view_dir,$(partition))/$(partition).lef $(call view_dir,$(partition))/$(partition).lib)
+STAGE_ENV = PYTHON=$(PYTHON) LEVEL=$* BUILD_DIR=$(BUILD)/$* BUILD_ROOT=$(BUILD) SDC=$(SDC_DIR)/$*.sdc
+TOP_VIEWS = $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition).lef $(BUILD)/$(partition)/$(partition).lib)
 
 # Synthesis
 $(BUILD)/%/1_synth.v: $(RTL_FILES) $(SDC_DIR)/%.sdc tools/synth.tcl $(SETTINGS)
@@ -252,4 +250,5 @@ layout: $(addprefix gds-,$(PARTITIONS)) $(addprefix views-,$(PARTITIONS))
 
 # Sign-off at every level, then the project's own checks of what sign-off doesn't measure; -k runs them all
 signoff: layout
-	$(MAKE) -k signoff-rxu_top clock-budgets-check flat-timing scan-shift reset-sim reset-sim-netlist check-targets gds-extent eco-base-check
+	$(MAKE) -k signoff-rxu_top clock-budgets-check flat-timing scan-shift reset-sim reset-sim-netlist check-targets gds-extent
+	$(MAKE) -k eco-signoff eco-base-check

@@ -352,7 +352,9 @@ set endpoint_names {}
 foreach path [find_timing_paths -path_delay max -corner slow -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
   set cells {}
   foreach point [get_property $path points] {
-    set inst [get_cells -quiet -of_objects [get_property $point pin]]
+    if {[catch {get_cells -quiet -of_objects [get_property $point pin]} inst]} {
+      continue
+    }
     if {$inst ne "" && [lsearch -exact $cells [get_full_name $inst]] < 0} {
       lappend cells [get_full_name $inst]
     }

@@ -9,7 +9,7 @@ if {[info exists ::env(INPUT_DB)]} {
     read_lef $lef
   }
   foreach partition $::env(BLACK_BOXES) {
-    read_lef [partition_dir $partition]/$partition.lef
+    read_lef $::env(BUILD_ROOT)/$partition/$partition.lef
   }
 }
 
@@ -17,8 +17,8 @@ foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
 foreach partition $::env(BLACK_BOXES) {
-  if {[file exists [partition_dir $partition]/$partition.lib]} {
-    read_liberty [partition_dir $partition]/$partition.lib
+  if {[file exists $::env(BUILD_ROOT)/$partition/$partition.lib]} {
+    read_liberty $::env(BUILD_ROOT)/$partition/$partition.lib
   }
 }
 

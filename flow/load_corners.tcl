@@ -11,9 +11,9 @@ foreach corner {slow fast} {
 
   # A partition's own view of the corner once it is routed, its placed view before
   foreach partition $::env(BLACK_BOXES) {
-    set view [partition_dir $partition]/${partition}_$corner.lib
+    set view $::env(BUILD_ROOT)/$partition/${partition}_$corner.lib
     if {![file exists $view]} {
-      set view [partition_dir $partition]/$partition.lib
+      set view $::env(BUILD_ROOT)/$partition/$partition.lib
     }
     read_liberty -corner $corner $view
   }

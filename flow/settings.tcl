@@ -29,16 +29,3 @@ dict for {name value} $settings {
 }
 
 set build_dir $::env(BUILD_DIR)
-
-# A partition's views: its build folder, or the folder that VIEW_DIRS gives as PARTITION=DIR
-proc partition_dir {partition} {
-  if {[info exists ::env(VIEW_DIRS)]} {
-    foreach entry $::env(VIEW_DIRS) {
-      lassign [split $entry =] name dir
-      if {$name eq $partition} {
-        return $dir
-      }
-    }
-  }
-  return $::env(BUILD_ROOT)/$partition
-}

@@ -1,86 +1,109 @@
-# Release 1.2: the descriptor partition as a functional ECO of the release 1.1 layout
+# Release 1.2: the descriptor partition's change as a functional ECO of the release 1.1 layout
 #
-# The base is rebuilt from this checkout: the RTL with the change's patch taken back out, through the usual flow
-# in a build folder of its own. Its layouts must match those of release 1.1 byte for byte (eco/base.sha256). The
-# ECO stage then joins the synthesized change logic to the base's routed database, and the top is laid out on the
-# partition views that it was released with.
+# rtl/, tb/ and the flow stay as release 1.1, so that make rebuilds its databases. The change is a set of patches in
+# eco/ that make applies to a copy of the sources in build/eco/src. The ECO stage joins the synthesized change logic
+# to the routed partition of the usual build, in build/eco/rxu_desc. The top keeps its layout, and its GDS takes the
+# new partition at a merge of its own in build/eco/rxu_top.
 
-ECO_PATCH = eco/rxu_desc_release_1_2.patch
-BASE_BUILD = $(BUILD)/base
-BASE_RTL = $(BASE_BUILD)/rtl
-ECO_DIR = $(BUILD)/rxu_desc/eco
+ECO_BUILD = $(BUILD)/eco
+ECO_SRC = $(ECO_BUILD)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_DESC = $(ECO_BUILD)/rxu_desc
 ECO_SETTINGS = flow/settings/common.mk flow/settings/rxu_desc.mk flow/settings.tcl
 
-ifndef RXU_BASE_BUILD
+ifndef RXU_ECO_BUILD
 
-# RTL of the base
-$(BASE_RTL)/.patched: $(RTL_FILES) $(ECO_PATCH)
-	rm -rf $(BASE_RTL)
-	mkdir -p $(BASE_RTL)
-	cp $(RTL_FILES) $(BASE_RTL)/
-	patch -R -p1 -s -d $(BASE_BUILD) < $(ECO_PATCH)
+# Sources of release 1.2: a copy of the tree's RTL, testbench, models and cases with the patches applied
+$(ECO_SRC)/.patched: $(ECO_PATCHES) scripts/eco_design_json.py design.json $(wildcard designs/*.json) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v model/*.py model/murphi/*.m tests/cases/*.hex)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design_json.py --source $(ECO_SRC)
 	touch $@
 
-# Layout of the base, by the flow as it stands
-BASE_DESC = $(foreach file,final.odb final.def final.gds rxu_desc.v rxu_desc.lef rxu_desc.lib $(foreach corner,$(VIEW_CORNERS),rxu_desc_$(corner).lib),$(BASE_BUILD)/rxu_desc/$(file))
-$(BASE_DESC) &: $(BASE_RTL)/.patched
-	$(MAKE) RXU_BASE_BUILD=1 BUILD=$(BASE_BUILD) RTL_DIR=$(BASE_RTL) gds-rxu_desc views-rxu_desc
+# The new RTL synthesized as a whole, for the equivalence check
+$(ECO_DESC)/1_synth.v: $(ECO_SRC)/.patched
+	$(MAKE) RXU_ECO_BUILD=1 BUILD=$(ECO_BUILD) RTL_DIR=$(ECO_SRC)/rtl $@
 
-# The change logic on its own, and its joins to the base
-$(ECO_DIR)/change.v: eco/rxu_desc_eco.sv $(RTL_DIR)/rxu_pkg.sv $(RTL_DIR)/rxu_clock_gate.sv constraints/rxu_desc_eco.sdc tools/synth.tcl $(ECO_SETTINGS)
+# The change logic on its own, and its joins to the release 1.1 layout
+$(ECO_DESC)/eco/change.v: eco/rxu_desc_eco.sv $(ECO_SRC)/.patched constraints/rxu_desc_eco.sdc tools/synth.tcl $(ECO_SETTINGS)
 	mkdir -p $(@D)
-	PYTHON=$(PYTHON) LEVEL=rxu_desc BUILD_DIR=$(@D) BUILD_ROOT=$(BUILD) SDC=constraints/rxu_desc_eco.sdc RTL_DIR=$(RTL_DIR) \
-	  RTL_FILES="$(RTL_DIR)/rxu_pkg.sv $(RTL_DIR)/rxu_clock_gate.sv eco/rxu_desc_eco.sv" \
+	PYTHON=$(PYTHON) LEVEL=rxu_desc BUILD_DIR=$(@D) BUILD_ROOT=$(ECO_BUILD) SDC=constraints/rxu_desc_eco.sdc RTL_DIR=$(ECO_SRC)/rtl \
+	  RTL_FILES="$(ECO_SRC)/rtl/rxu_pkg.sv $(ECO_SRC)/rtl/rxu_clock_gate.sv eco/rxu_desc_eco.sv" \
 	  $(SYNTH_RUN) rxu_desc_eco $@ $(@D)/change.stages $(@D)/change.rpt constraints/rxu_desc_eco.sdc $(THREADS) > $(@D)/change.log 2>&1 \
 	  || { tail -20 $(@D)/change.log; exit 1; }
 
-$(ECO_DIR)/edits.tcl: $(ECO_DIR)/change.v eco/rxu_desc_eco.map flow/eco_edit.py $(BASE_BUILD)/rxu_desc/final.def
-	$(PYTHON) flow/eco_edit.py --netlist $< --map eco/rxu_desc_eco.map --base-def $(BASE_BUILD)/rxu_desc/final.def --output $@
+$(ECO_DESC)/eco/edits.tcl: $(ECO_DESC)/eco/change.v eco/rxu_desc_eco.map flow/eco_edit.py $(BUILD)/rxu_desc/final.def
+	$(PYTHON) flow/eco_edit.py --netlist $< --map eco/rxu_desc_eco.map --base-def $(BUILD)/rxu_desc/final.def --output $@
 
-# ECO stage on the routed base, then fill and the final database
-$(BUILD)/rxu_desc/8_eco.odb: $(BASE_BUILD)/rxu_desc/final.odb $(ECO_DIR)/edits.tcl flow/eco_change.tcl flow/route_detail.tcl $(CORNER_SCRIPTS) $(ECO_SETTINGS)
-	PYTHON=$(PYTHON) LEVEL=rxu_desc BUILD_DIR=$(@D) BUILD_ROOT=$(BUILD) SDC=$(SDC_DIR)/rxu_desc.sdc INPUT_DB=$< ECO_EDITS=$(ECO_DIR)/edits.tcl \
+# ECO stage on the routed partition, fill and the final database
+$(ECO_DESC)/8_eco.odb: $(BUILD)/rxu_desc/final.odb $(ECO_DESC)/eco/edits.tcl flow/eco_change.tcl flow/route_detail.tcl $(CORNER_SCRIPTS) $(ECO_SETTINGS)
+	PYTHON=$(PYTHON) LEVEL=rxu_desc BUILD_DIR=$(@D) BUILD_ROOT=$(ECO_BUILD) SDC=$(SDC_DIR)/rxu_desc.sdc INPUT_DB=$< ECO_EDITS=$(ECO_DESC)/eco/edits.tcl \
 	  $(PNR_RUN) -log $(@D)/8_eco.log flow/eco_change.tcl
 
-$(BUILD)/rxu_desc/final.odb: $(BUILD)/rxu_desc/8_eco.odb flow/finish.tcl $(CORNER_SCRIPTS) $(ECO_SETTINGS)
-	PYTHON=$(PYTHON) LEVEL=rxu_desc BUILD_DIR=$(@D) BUILD_ROOT=$(BUILD) SDC=$(SDC_DIR)/rxu_desc.sdc INPUT_DB=$< \
+$(ECO_DESC)/final.odb: $(ECO_DESC)/8_eco.odb flow/finish.tcl $(CORNER_SCRIPTS) $(ECO_SETTINGS)
+	PYTHON=$(PYTHON) LEVEL=rxu_desc BUILD_DIR=$(@D) BUILD_ROOT=$(ECO_BUILD) SDC=$(SDC_DIR)/rxu_desc.sdc INPUT_DB=$< \
 	  $(PNR_RUN) -log $(@D)/8_finish.log flow/finish.tcl
 
-# The top is laid out on the descriptor partition's views of release 1.1, and takes the new GDS at the merge.
-VIEW_DIRS = rxu_desc=$(BASE_BUILD)/rxu_desc
+# GDS and views of the new partition, by the usual rules in the ECO's build folder
+ECO_DESC_VIEWS = $(ECO_DESC)/final.gds $(ECO_DESC)/rxu_desc.v $(ECO_DESC)/rxu_desc.lef $(ECO_DESC)/rxu_desc.lib \
+  $(foreach corner,$(VIEW_CORNERS),$(ECO_DESC)/rxu_desc_$(corner).lib)
+$(ECO_DESC_VIEWS) &: $(ECO_DESC)/final.odb
+	$(MAKE) RXU_ECO_BUILD=1 BUILD=$(ECO_BUILD) gds-rxu_desc views-rxu_desc
 
-.PHONY: eco-rxu_desc eco-base eco-base-check test-eco-edit test-check-base
-eco-rxu_desc: $(BUILD)/rxu_desc/8_eco.odb
-eco-base: $(BASE_DESC)
+# The top: its release 1.1 layout, with the lane's and the new partition's GDS merged in
+ECO_TOP = $(ECO_BUILD)/rxu_top
+$(ECO_TOP)/final.gds: $(BUILD)/rxu_top/final.odb $(BUILD)/rxu_lane/final.gds $(ECO_DESC_VIEWS) flow/merge_gds.py
+	mkdir -p $(ECO_TOP)
+	rm -rf $(ECO_BUILD)/rxu_lane
+	ln -s $(abspath $(BUILD)/rxu_lane) $(ECO_BUILD)/rxu_lane
+	cp $(BUILD)/rxu_top/final.odb $(BUILD)/rxu_top/final.def $(BUILD)/rxu_top/final.v $(ECO_TOP)/
+	LEVEL=rxu_top BUILD_DIR=$(ECO_TOP) BUILD_ROOT=$(ECO_BUILD) $(KLAYOUT) -zz -r flow/merge_gds.py > $(ECO_TOP)/8_gds.log 2>&1 \
+	  || { tail -20 $(ECO_TOP)/8_gds.log; exit 1; }
 
-# Layouts against release 1.1: the base and the levels that the change does not touch, and the partition's pins
-eco-base-check: $(BASE_DESC) $(BUILD)/rxu_desc/rxu_desc.lef $(BUILD)/rxu_lane/final.gds $(BUILD)/rxu_top/final.def
-	$(PYTHON) scripts/check_base.py --hashes eco/base.sha256 --build $(BUILD) --base $(BASE_BUILD) \
+.PHONY: eco eco-rxu_desc eco-signoff eco-base-check eco-base-names test-eco-edit
+eco-rxu_desc: $(ECO_DESC)/8_eco.odb
+eco: $(ECO_DESC)/1_synth.v $(ECO_DESC_VIEWS) $(ECO_TOP)/final.gds
+
+# Sign-off of the ECO: the partition against its release 1.1 layout, then the top on the new partition
+eco-signoff: eco
+	$(SIGNOFF) run signoff/rxu_desc_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/rxu_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+# The usual build against release 1.1, and the new partition's pins and routing blockages against the old
+eco-base-check: $(BUILD)/rxu_desc/final.gds $(BUILD)/rxu_lane/final.gds $(BUILD)/rxu_top/final.gds $(ECO_DESC)/rxu_desc.lef
+	$(PYTHON) scripts/check_base.py --hashes eco/base.sha256 --build $(ECO_BUILD) --base $(BUILD) \
 	  --same-lef rxu_desc | tee $(BUILD)/eco_base_check.txt
 
-# The edit generator on the map and on bad maps, against the base's instance names (make eco-base-names)
-test-eco-edit: $(ECO_DIR)/change.v
+# The edit generator on the map and on bad maps, against the release 1.1 instance names (make eco-base-names)
+test-eco-edit: $(ECO_DESC)/eco/change.v
 	@missed=0; \
 	$(PYTHON) flow/eco_edit.py --netlist $< --map eco/rxu_desc_eco.map --base-names tests/cases/eco_base_names.txt \
-	  --output $(ECO_DIR)/test.tcl > /dev/null && echo "eco/rxu_desc_eco.map: as expected, read" || { echo "eco/rxu_desc_eco.map: MISS, refused"; missed=1; }; \
+	  --output $(ECO_DESC)/eco/test.tcl > /dev/null && echo "eco/rxu_desc_eco.map: as expected, read" || { echo "eco/rxu_desc_eco.map: MISS, refused"; missed=1; }; \
 	for case in tests/cases/eco_map_*.map; do \
 	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
 	  if $(PYTHON) flow/eco_edit.py --netlist $< --map $$case --base-names tests/cases/eco_base_names.txt \
-	    --output $(ECO_DIR)/test.tcl > $(ECO_DIR)/test.log 2>&1; then echo "$$case: MISS, accepted"; missed=1; \
-	  elif [ -z "$$expect" ] || ! grep -qF "$$expect" $(ECO_DIR)/test.log; then echo "$$case: MISS, refused for another reason: $$(cat $(ECO_DIR)/test.log)"; missed=1; \
-	  else echo "$$case: as expected, $$(cat $(ECO_DIR)/test.log)"; fi; \
+	    --output $(ECO_DESC)/eco/test.tcl > $(ECO_DESC)/eco/test.log 2>&1; then echo "$$case: MISS, accepted"; missed=1; \
+	  elif [ -z "$$expect" ] || ! grep -qF "$$expect" $(ECO_DESC)/eco/test.log; then echo "$$case: MISS, refused for another reason: $$(cat $(ECO_DESC)/eco/test.log)"; missed=1; \
+	  else echo "$$case: as expected, $$(cat $(ECO_DESC)/eco/test.log)"; fi; \
 	done; \
 	echo "test-eco-edit: $$missed missed"; test $$missed -eq 0
 
-.PHONY: eco-base-names
-eco-base-names: $(ECO_DIR)/change.v $(BASE_BUILD)/rxu_desc/final.def
-	$(PYTHON) flow/eco_edit.py --netlist $< --map eco/rxu_desc_eco.map --base-def $(BASE_BUILD)/rxu_desc/final.def \
-	  --output $(ECO_DIR)/names.tcl --write-names tests/cases/eco_base_names.txt
+eco-base-names: $(ECO_DESC)/eco/change.v $(BUILD)/rxu_desc/final.def
+	$(PYTHON) flow/eco_edit.py --netlist $< --map eco/rxu_desc_eco.map --base-def $(BUILD)/rxu_desc/final.def \
+	  --output $(ECO_DESC)/eco/names.tcl --write-names tests/cases/eco_base_names.txt
+
+else
+
+# Inside the ECO's own make, the partition's final database is the ECO stage's, never the usual flow's
+$(BUILD)/rxu_desc/final.odb: ;
 
 endif
 
 # The base check on small files: a good list passes, with an implant shape changed in the abstract; a changed file,
 # a missing one, an unread line and another blockage on a routing layer fail
+.PHONY: test-check-base
 test-check-base:
 	@missed=0; cases=tests/cases/eco_base; \
 	for list in good changed missing unread blockage; do \

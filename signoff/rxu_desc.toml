@@ -57,12 +57,3 @@ reason = "the partition has synchronous resets only and no test-mode logic; the 
 what = "unread_input"
 names = ["cfg_req_data[14]", "cfg_req_data[15]", "cfg_req_data[46]", "cfg_req_data[47]", "cfg_req_data[48]", "cfg_req_data[49]", "cfg_req_data[50]", "cfg_req_data[51]", "cfg_req_data[52]", "cfg_req_data[53]", "cfg_req_data[54]", "cfg_req_data[55]", "cfg_req_data[56]", "cfg_req_data[57]", "cfg_req_data[58]", "cfg_req_data[59]", "cfg_req_data[60]", "cfg_req_data[61]", "cfg_req_data[62]", "cfg_req_data[63]"]
 reason = "no register of the map has a field in these data bits, and the specification has writes ignore them"
-
-# Release 1.2 is a functional ECO of the release 1.1 layout, which the flow rebuilds from this checkout as the base
-# (eco/base.sha256 holds its hashes). The cells that the change adds are new names, and each start cell that it
-# removes is listed here with the fill that the new cells displaced.
-[frozen]
-start = "build/base/rxu_desc/final.def"
-keep = ["placement", "pins", "pin_order", "outline"]
-except = ["_27195_", "u_static_high.u_ram_1928", "u_static_high.u_ram_1929", "u_static_high.u_ram_1930", "u_static_high.u_ram_1931"]
-reason = "_27195_ drove the high static SRAM's write enable, which the change's second write cycle now drives; the four tie cells held the SRAM's data bits 51:48 at 0, which now carry the copy of slots_log2"
