@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work. Each finding below came with a failing case, and the plan was changed before the RTL was written. A second round, by reading the plan and the requirements alone, added the cases S1 to S6, which were settled in the specification and the RTL as the table says. The clock plan changed after the first routed top, from the tree builder's tree to a designed trunk with planned clock-pin budgets, and a review of that section in the same way added the cases C1 to C6. The compact outline of release 1.1 (plan, Floorplan, Compact outline) was reviewed the same way, from the requirements and the plan alone, and added the cases F1 to F4. The last column names the testbench run (``+test=NAME``), the model or the layout run that covers each one. Where a run has not been made yet, the column says so.
+The plan was reviewed against the requirements before design work. Each finding below came with a failing case, and the plan was changed before the RTL was written. A second round, by reading the plan and the requirements alone, added the cases S1 to S6, which were settled in the specification and the RTL as the table says. The clock plan changed after the first routed top, from the tree builder's tree to a designed trunk with planned clock-pin budgets, and a review of that section in the same way added the cases C1 to C6. The compact outline of release 1.1 (plan, Floorplan, Compact outline) was reviewed the same way, from the requirements and the plan alone, and added the cases F1 to F4. The plan of release 1.2, the ``LAPPED`` rule and its functional ECO (plan, Lapped completions and Functional ECO), had one review of the same kind, which found no fault in the rule and added the cases G1 to G4 on the ECO. The last column names the testbench run (``+test=NAME``), the model or the layout run that covers each one. Where a run has not been made yet, the column says so.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,23 @@ The plan was reviewed against the requirements before design work. Each finding 
      - medium
      - No partition pin is on M4 (the pin map puts them on M5 and M6, whose pitches the partition pitch of 0.432 by 0.064 um keeps), and the SRAMs are placed from the outline's origin, not the core's. The plan says both.
      - run R12: the floorplan and routing checks of each level and the detailed route with no violation
+   * - G1
+     - The ECO kept the release 1.2 RTL in ``rtl/`` and rebuilt the base by taking the patch back out, where the frozen design's RTL and scripts must stay as they are and the change must be a patch in ``eco/`` that make applies to a copy.
+     - high
+     - ``rtl/``, the flow and the sign-off configurations are those of release 1.1 again. ``mk/eco.mk`` applies the patches in ``eco/`` to a copy in ``build/eco/src``, and the ECO builds and signs off in ``build/eco`` with ``signoff/rxu_desc_eco.toml`` and ``signoff/rxu_top_eco.toml``.
+     - ``make eco-base-check``: the usual build repeats release 1.1's layouts byte for byte
+   * - G2
+     - The check that the top may keep its layout compared only the rebuilt base with release 1.1, never the ECO's own partition, so a new M6 wire in a corridor or a moved pin would pass it.
+     - high
+     - ``scripts/check_base.py`` compares the ECO partition's LEF with the base's: the pins exactly, and the blockages on every routing and cut layer. The top's ECO sign-off reads the new partition's views and the merged GDS.
+     - ``make test-check-base`` fails on a changed M6 blockage; ``make eco-base-check`` on the ECO build (not yet passing: the ECO's wires still change M6 shapes outside the corridors)
+   * - G3
+     - The plan called each join a pure addition to the old function of its pin, which is false for the high SRAM's write enable and cleared data bits, and for the masked read bits.
+     - medium
+     - The plan gives, for each join, the cycles in which the pin's function changes, and rests the ECO's correctness on sign-off's ``equiv`` and ``rtl`` checks, not on that argument.
+     - ``signoff/rxu_desc_eco.toml``: ``equiv`` and ``rtl`` passed on the ECO of the first layout (before the move to ``build/eco``)
+   * - G4
+     - The joins of ``r3_error_kind[1]`` and ``u_cfg.state[0]`` are right only for particular encodings, and the lag test needs the forwarded head, which the plan did not say how the ECO reads.
+     - medium
+     - The plan gives the encodings (``STATIC`` is 1, so a write's first cycle needs only bit 0; the kinds are 4 to 7, so ``LAPPED`` is ``WINDOW`` with bit 1 set) and the nets read: the D pin of ``r3_error_kind[0]``, and the registers ``r2_head``, ``r3_head`` and ``r2_match1``, from which the ECO builds its own copy of the forwarding multiplexer outside the one-cycle loop.
+     - ``equiv`` as for G3

@@ -820,6 +820,51 @@ Run R12 laid this outline out. Global route ended with no overflow and detailed 
 
 Every level's rows, rails and straps stop 0.54 um (a pair of rows) short of its north and south edges (``CORE_INSET_Y``). With the rows on the edge, the top's GDS of release 1.0 reached 0.023 um past its outline with the M5 strap ends and their via pads, 0.022 um with the gate cuts of the edge rows and 0.009 um with the M1 and M2 rails and the M7 straps. The inset takes 72 um2 of rows from a lane and 65 um2 from the descriptor partition, which the utilization, counted over the outline less the SRAMs, does not show. ``make gds-extent`` checks each level's GDS against its outline.
 
+Functional ECO (release 1.2)
+----------------------------
+
+Release 1.2 adds the ``LAPPED`` counters (Lapped completions) to the routed descriptor partition of release 1.1 as an ECO, the way a late change reaches a block whose layout is signed off. Every placed cell and wire that the change does not need stays, the top keeps its layout, and the lanes are untouched.
+
+The frozen design's RTL, testbench, flow and sign-off configurations stay as release 1.1, so ``make`` rebuilds its layouts. ``make eco-base-check`` compares the SHA-256 of every level's ``final.def`` and ``final.gds`` with those of release 1.1 in ``eco/base.sha256``. The change is a set of patches in ``eco/``, which ``mk/eco.mk`` applies to a copy of the sources in ``build/eco/src``: ``eco/rxu_desc_release_1_2.patch`` is the RTL change. The ECO builds in ``build/eco``, and ``signoff/rxu_desc_eco.toml`` and ``signoff/rxu_top_eco.toml`` sign it off with the same limits and a ``[frozen]`` table against the release 1.1 layout.
+
+The ECO netlist is the partition's routed netlist of release 1.1 plus the change, written as logic at that netlist's boundary in ``eco/rxu_desc_eco.sv``. Each input of that module is a net of the base: a register's ``QN``, an SRAM output, or the net on a pin that the change reads or moves. Each output drives a register's D pin or an SRAM input in place of its old net. ``eco/rxu_desc_eco.map`` names the pins, and the new registers take the RTL's own names.
+
+========================================== ========================================= ============================================
+RTL change                                 Where it joins the base                   Cycles in which the pin's function changes
+========================================== ========================================= ============================================
+static write holds ``STATIC`` a cycle      D of ``u_cfg.state[0]``                   the first cycle of a static write
+response waits for the second cycle        D of ``u_cfg.response_valid``             the first cycle of a static write
+second write cycle                         new register ``u_cfg.static_copy``
+low static SRAM read in every static cycle ``ce_in`` of ``u_static_low``             a static access to DESC_HIGH
+high static SRAM enable                    ``ce_in`` of ``u_static_high``            a static access to DESC_LOW
+high static SRAM write                     ``we_in`` of ``u_static_high``, now       both cycles of a static write
+                                           ``static_copy``
+high word's fields and copy                ``wd_in`` 22:16, 6:0 and 51:48            every cycle (the data matter only in the
+                                                                                     second write cycle)
+other fields of the low word               ``wd_in`` 45:32, 27:24 and 13:7, tied 0   every cycle, as above
+DESC_HIGH reads the copy as 0              D of ``u_cfg.response_data[51:48]``       ``STATIC_DATA``
+copy in the read stage                     new registers ``u_cpl.r2_slots``
+``LAPPED`` kind                            D of ``u_cpl.r3_error_kind[1]``           an update stage with a ``LAPPED`` completion
+``LAPPED`` counters                        new ``u_errors.g_lapped[*]``
+ERR_COUNT kind 7 reads the count           D of ``u_cfg.response_data[31:0]``        the cycle that answers a kind-7 read
+========================================== ========================================= ============================================
+
+Outside those cycles each pin keeps the function it had. Two joins rely on encodings. ``STATIC`` is state 1 and ``IDLE`` is 0, so holding ``STATIC`` in a write's first cycle sets bit 0 of the next state alone. The error kinds are 4 (``STALE``), 5 (``WINDOW``), 6 (``DUPLICATE``) and 7 (``LAPPED``), so a ``LAPPED`` completion is a ``WINDOW`` one with bit 1 set: the join ORs into bit 1 the lag test ANDed with bit 0's own D and ``r2_valid``. The lag test reads the registers ``r2_head``, ``r3_head``, ``r2_match1`` and ``r2_seq`` and builds its own copy of the forwarding multiplexer, so the one-cycle bitmap and head loop is not loaded. The old logic cones are reused whole. Five cells of the base lose every load and are removed: the old driver of the high SRAM's write enable and the four tie cells of its data bits 51:48. Sign-off's ``equiv`` check proves the ECO's final netlist equal to the new RTL synthesized as a whole, and its ``rtl`` check compares it with the RTL. That proof, not the table, is what shows the joins right.
+
+The ECO stage (``flow/eco_change.tcl``, ``make eco``) works on the partition's routed database:
+
+#. The fill is removed, and the edits that ``flow/eco_edit.py`` writes from the synthesized module and the map create the cells and nets and move the pins.
+#. Each new cell starts at the centre of the placed cells it connects to. Incremental global placement spreads the new cells with every cell of the base locked, and detailed placement legalizes them.
+#. Repair buffers and sizes the new cells only. The base's cells and every net that the change does not read are ``dont_touch``, and the repair moves no cell.
+#. Incremental global and detailed routing wire the new and changed nets, with M6, which the top shares over the partition, all but closed to them.
+#. Repair rounds on extracted wires aim the change's paths at 25 ps of setup slack at SS, because sign-off times SS with the wires' highest resistance and capacitance, which the flow's one set of extraction rules does not.
+#. Cells on paths still short of setup at SS take the SLVT version of the same cell in place, if hold keeps its margin through the cell at both corners: the change's own cells up to its margin, and the base's cells where a join lengthened a path of the base below 5 ps. Each swap of a base cell is listed in the run record.
+#. Fill, the final database, the GDS and the views follow as for any level.
+
+The new registers hang on the clock tree's leaf nets next to the registers they work with: ``static_copy`` on that of ``u_cfg.state``, ``r2_slots`` on that of ``r2_threshold``, and each lane's ``LAPPED`` clock gate on that of the lane's ``DUPLICATE`` clock gate. Each new clock gate drives its 32 registers through one buffer, as the tree builder did for the older counters. The 133 new registers are not on a scan chain, so stuck-at faults in the ``LAPPED`` counters are not covered by scan. The change's synthesis gives about 110 um2 of cells for the fixed outline. The floorplan check has not been run on the ECO's layout, so its utilization against the 52% within 2% is not yet known.
+
+The top keeps its release 1.1 layout, and its GDS takes the new partition at a merge of its own in ``build/eco/rxu_top``. That holds if the partition keeps its pins and its blockages on the routing layers, which ``make eco-base-check`` compares between the ECO's abstract and the base's. The top's ECO sign-off then reads the new partition's views. The flat timing and the clock-budget check have not yet been run on the new partition.
+
 Power grid and IR drop
 ----------------------
 
