@@ -34,6 +34,17 @@ Each figure names the run that made it (records in `runs/`). The three levels ar
 | Mutants | 85% of 30, 70% of 20 in control logic | top 93.3% (28 of 30) and 85% (17 of 20); the lane's own draw 90% and 70%, the descriptor partition's 93.3% and 80% | sign-off, R12; `runs/mutants.rst` | met |
 | Sign-off verdict | SIGNOFF PASS at every level, in a whole run and at the release bars | whole runs: SIGNOFF PASS at every level (R12); release runs: SIGNOFF PASS at every level from a fresh clone (R13) | `signoff run signoff/NAME.toml` (`--release`) | met |
 
+## Release 1.2 (in progress)
+
+Release 1.2 counts, under the new error kind 7 ``LAPPED``, each completion behind the head whose slot's next lap had entered the window, so that a resent copy that overwrote the packet of the next lap (protocol models, case 8) is no longer hidden in the ``WINDOW`` count (plan, Lapped completions). With ``d = (head - seq) mod 2^16``, a completion of the current generation at an offset of 64 or more is ``LAPPED`` when ``d + 63 >= 2^slots_log2`` and ``WINDOW`` otherwise. The completion pipeline reads ``slots_log2`` from a copy in bits 51:48 of the high static word, which every static write now writes in a second cycle.
+
+It is built as a functional ECO of the release 1.1 layout (plan, Functional ECO). ``rtl/``, ``tb/``, the flow and the sign-off configurations stay as release 1.1, and the change is a patch in ``eco/`` that ``make eco`` applies to a copy in ``build/eco/src``. What stands:
+
+- the specification, the RTL patch and the ECO flow are committed, and the plan's ECO section had one review from the requirements and the plan alone (design review, G1 to G4);
+- the usual build of this checkout repeated release 1.1's layouts of all three levels byte for byte;
+- on the ECO of the layout, before the ECO moved to its own build folder, sign-off's ``equiv``, ``rtl``, ``frozen``, ``structure`` and ``electrical`` checks passed on ``rxu_desc``, and ``slack`` failed by 7.9 ps at SS on one ``LAPPED`` counter's clear path;
+- not done: the testbench and the protocol and reference models for ``LAPPED`` (as patches in ``eco/``), whole and release runs of the ECO at both levels, flat timing and the clock-budget check on the new partition, the run record and the hand-off.
+
 ## Release 1.1
 
 Release 1.1 is commit `02afaa4`. It changes the floorplan only, and the RTL and the testbench are those of release 1.0. One call of `make signoff SIGNOFF_ARGS=--release` and one of `make handoff` on a fresh clone of it (run R13, `runs/R13_release_1_1.rst`) rebuilt all three layouts byte for byte as in run R12, gave SIGNOFF PASS at the release bars at every level (`rxu_lane` 29 checks, `rxu_desc` 29, `rxu_top` 30), passed the clock-budget check, flat timing, the scan shift and reset simulations, the target checks and the GDS extent check, and packed the hand-off. It took 58 minutes on 8 threads. The commits after `02afaa4` change documents and records only.
@@ -93,10 +104,10 @@ Closed, with the check that shows it:
 
 Open or weak, with what stands in for a check:
 
-- a resent copy that overwrites the next lap (protocol models, case 8) is visible at the ports only as a `WINDOW` count on its lane, which cannot tell an overwrite from a late copy that overwrote nothing (interface document, Enable and disable);
+- in release 1.1, a resent copy that overwrites the next lap (protocol models, case 8) is visible at the ports only as a `WINDOW` count on its lane; release 1.2 counts it under `LAPPED`, but is not signed off yet;
 - no abutment check of the GDS against the tile was run; the extent check shows only that no shape of RXU crosses its outline;
 - the descriptor partition's worst setup path at SS (`done_valid[1]`, +4.7 ps in sign-off, +0.9 ps in the flow's own timing) has a logic gate in its input path, which the setup ECO does not walk through;
-- the top's sign-off reads the descriptor partition's clock pin 0.004 ps inside its minimum period at SS (`min_period`, a figure of the partition's timing view), which passes and which we have read but not explained;
+- the top's sign-off reads the descriptor partition's clock pin 0.004 ps inside its minimum period at SS. The partition's slow view states a minimum period of 888.896 ps because the view writer loads every output port to its driver's capacitance limit, not to the 10 fF of the SDC: at 92 fF on `scan_out[0]`, whose net also feeds the logic of `u_tags.query_idle`, that register's path would need 929.1 ps, and the writer caps the figure just under the period. With the real load (10 fF at the top) the partition needs 845.4 ps. The fix, a capacitance limit on the design in `flow/views.tcl` before the view is written, is not applied, because it changes the views that release 1.1's top was laid out on;
 - static timing has only the SRAMs' typical views, which the kit provides, so every path and clock figure at an SRAM is an estimate.
 
 
@@ -137,6 +148,8 @@ The flow has one set of extraction rules, so one SPEF per level serves every cor
 | `make scan-shift`, `make reset-sim`, `make reset-sim-netlist` | the scan shift simulation of every level, and the four-state reset simulation of the RTL and of the three layout netlists together |
 | `make gds-extent`, `make test-gds-extent` | every level's GDS against its outline, and the check's failure on bad inputs |
 | `make check-targets`, `make test-check-targets` | the hold-buffer, SLVT, cell-count and M6-share checks, and their failure on bad inputs |
+| `make eco`, `make eco-signoff` | release 1.2: the patched sources, the ECO of the descriptor partition on its release 1.1 layout, the top's GDS with it, and their sign-off |
+| `make eco-base-check`, `make test-check-base`, `make test-eco-edit` | the usual build against release 1.1's hashes and the ECO's abstract against the base's; the check's and the ECO edit generator's failure on bad inputs |
 
 CI (`.ci/run`) runs `make ci`.
 
@@ -146,7 +159,7 @@ The project needs the installed sign-off command `signoff` (version 1.6d), whose
 
 ## RTL freeze
 
-The RTL is frozen, and a later RTL change needs a reason from a report, a review or a failing test. None has been made since the freeze, and release 1.1 changed the floorplan only. Each level's limits hold an area goal: the partitions' measured at the freeze, and the top's of at most 96,000 um2 since release 1.1.
+The RTL is frozen, and a later RTL change needs a reason from a report, a review or a failing test. Release 1.1 changed the floorplan only. Release 1.2 changes the descriptor partition's RTL for the `LAPPED` count, whose reason is the weakness of case 8 that the README and the design review listed since release 1.0, as a patch in `eco/` built as a functional ECO. `rtl/` stays frozen as release 1.1. Each level's limits hold an area goal: the partitions' measured at the freeze, and the top's of at most 96,000 um2 since release 1.1.
 
 | Level | Freeze (release 1.0) | Release 1.1 |
 |---|---|---|
