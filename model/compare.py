@@ -11,7 +11,6 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import rxu_model  # noqa: E402
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
-ERROR_KINDS = 7
 
 DEC = r"([0-9]+)"
 HEX = r"([0-9a-fA-F]+)"
@@ -26,23 +25,23 @@ TEST_LINE = re.compile(r"^test (\S+),")
 
 
 def expected_items(words):
-    """Expectation items, with those that the log may leave out marked optional."""
-    items = {"writes": (words[0], True), "digest": (words[1], True)}
+    """Expectation items by name, every one of which the log must hold."""
+    items = {"writes": words[0], "digest": words[1]}
     for tag in range(rxu_model.TAGS):
         word = words[2 + tag]
         if word >> 63:
-            items[f"tag {tag} head"] = ((word >> 32) & 0xFFFF, True)
-            items[f"tag {tag} credits"] = (word & 0xFFFFFFFF, True)
+            items[f"tag {tag} head"] = (word >> 32) & 0xFFFF
+            items[f"tag {tag} credits"] = word & 0xFFFFFFFF
     for lane in range(rxu_model.LANES):
         for kind in range(rxu_model.COUNTERS_PER_LANE):
-            items[f"lane {lane} error {kind}"] = (words[258 + 8 * lane + kind], kind < ERROR_KINDS)
+            items[f"lane {lane} error {kind}"] = words[258 + 8 * lane + kind]
     return items
 
 
 def bench_lines(words, measured=None):
     """The lines that the testbench prints for an expectation, reading back the values in measured."""
     measured = measured or {}
-    expected = {name: value for name, (value, _) in expected_items(words).items()}
+    expected = expected_items(words)
     read = {**expected, **measured}
     lines = [f"MODEL writes {words[0]} digest {words[1]:016x}",
              f"BENCH writes {read['writes']} digest {read['digest']:016x}"]
@@ -101,10 +100,9 @@ def parse_log(lines, case):
 def compare(words, lines, case):
     expected = expected_items(words)
     printed, measured, problems = parse_log(lines, case)
-    for name, (value, required) in expected.items():
+    for name, value in expected.items():
         if name not in measured:
-            if required:
-                problems.append(f"{name}: missing from the log")
+            problems.append(f"{name}: missing from the log")
             continue
         if name not in printed:
             problems.append(f"{name}: the bench's expected value is missing from the log")

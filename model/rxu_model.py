@@ -37,7 +37,9 @@ ERR_RETRY = 3
 ERR_STALE = 4
 ERR_WINDOW = 5
 ERR_DUPLICATE = 6
-ERROR_NAMES = ("BEHIND", "DISABLED", "LENGTH", "RETRY", "STALE", "WINDOW", "DUPLICATE", "NONE")
+ERR_LAPPED = 7
+ERROR_NAMES = ("BEHIND", "DISABLED", "LENGTH", "RETRY", "STALE", "WINDOW", "DUPLICATE", "LAPPED")
+ERR_COUNT_BASE = 0x0400
 
 GRANT = "grant"
 WAIT = "wait"
@@ -265,6 +267,26 @@ def window_class(value):
     return BEHIND
 
 
+def lag(seq, head):
+    return (head - seq) % SEQ_MOD
+
+
+def lapped(seq, head, slots_log2):
+    """A completion outside the window whose slot's next lap, seq + 2^slots_log2, had entered the window."""
+    return lag(seq, head) + WINDOW - 1 >= (1 << slots_log2)
+
+
+def completion_error(state, seq, generation):
+    """Counter of a completion against the tag's state, or None if it takes effect."""
+    if generation != state.generation:
+        return ERR_STALE
+    if offset(seq, state.head) >= WINDOW:
+        return ERR_LAPPED if lapped(seq, state.head, state.slots_log2) else ERR_WINDOW
+    if (state.bitmap >> (seq % WINDOW)) & 1:
+        return ERR_DUPLICATE
+    return None
+
+
 def class_over(rel, low, high):
     """Allocation outcome for every head advance in [low, high], or None if it varies."""
     top = (rel - low) % SEQ_MOD
@@ -359,6 +381,21 @@ class Model:
     def count(self, lane, kind):
         row = self.result.errors[lane]
         row[kind] = min(COUNTER_MAX, row[kind] + 1)
+
+    # ERR_COUNT reads and writes, which the case files do not carry
+
+    def error_register(self, address):
+        if not ERR_COUNT_BASE <= address < ERR_COUNT_BASE + LANES * COUNTERS_PER_LANE:
+            raise CaseError(f"address 0x{address:04x} is not an ERR_COUNT register")
+        return divmod(address - ERR_COUNT_BASE, COUNTERS_PER_LANE)
+
+    def read_error(self, address):
+        lane, kind = self.error_register(address)
+        return self.result.errors[lane][kind]
+
+    def clear_error(self, address):
+        lane, kind = self.error_register(address)
+        self.result.errors[lane][kind] = 0
 
     def run(self, records):
         segment = []
@@ -456,7 +493,8 @@ class Model:
 
     def late_copy(self, record):
         """A late copy writes its words to its slot, over the next lap if that lap was written first, and its
-        completion is counted under WINDOW on its lane. Nothing else changes."""
+        completion is counted on its lane, under LAPPED or WINDOW by its lag behind the head. Nothing else
+        changes."""
         state = self.result.tags[record.tag]
         state.checked = True
         if not state.enabled:
@@ -464,10 +502,19 @@ class Model:
         if offset(record.seq, state.head) < HALF_SEQ:
             self.hazard(record.index, f"late copy of tag {record.tag} seq {record.seq}: the head has not passed it")
         self.write_packet(state, Packet(link=record.link, tag=record.tag, seq=record.seq, length=record.length))
-        self.count(record.link, ERR_WINDOW)
-        self.result.outcomes.append(Outcome(record, "WINDOW"))
+        kind = completion_error(state, record.seq, state.generation)
+        if kind is None:
+            # only with the hazard above, and the model does not say what such a copy does
+            self.result.outcomes.append(Outcome(record, "HAZARD"))
+        else:
+            self.count(record.link, kind)
+            self.result.outcomes.append(Outcome(record, ERROR_NAMES[kind]))
+        if kind == ERR_WINDOW:
+            where = "before a packet of the next lap could be granted"
+        else:
+            where = "over the next lap if that lap was written first"
         self.result.breaches.append(f"record {record.index}: tag {record.tag} seq {record.seq}: a copy written after "
-                                    "the head passed it, over the next lap if that lap was written first")
+                                    f"the head passed it, {where}")
 
     # Packets between barriers
 

@@ -290,14 +290,15 @@ class SenderRuleBreach(unittest.TestCase):
     def records(self):
         return [desc(4, head=300, stride=4), Packet(0, 4, 300, 4), Drain(), Packet(1, 4, 364, 4), Drain()]
 
-    def test_counted_under_window_and_nothing_else(self):
+    def test_counted_under_lapped_and_nothing_else(self):
         before = run(self.records())
         after = run(self.records() + [LateCopy(3, 4, 300, 4)])
         self.assertEqual(after.hazards, [])
-        self.assertEqual(error(after, 3, m.ERR_WINDOW), 1)
+        self.assertEqual(error(after, 3, m.ERR_LAPPED), 1)
+        self.assertEqual(error(after, 3, m.ERR_WINDOW), 0)
         for lane in range(4):
             for kind in range(m.COUNTERS_PER_LANE):
-                if (lane, kind) != (3, m.ERR_WINDOW):
+                if (lane, kind) != (3, m.ERR_LAPPED):
                     self.assertEqual(error(after, lane, kind), error(before, lane, kind))
         self.assertEqual(tag_word(after, 4), tag_word(before, 4))
         self.assertEqual(after.tags[4].bitmap, before.tags[4].bitmap)
@@ -317,6 +318,125 @@ class SenderRuleBreach(unittest.TestCase):
     def test_copy_before_the_head_passes_is_a_hazard(self):
         result = run([desc(4, head=300), LateCopy(3, 4, 300, 4)])
         self.assertTrue(any("has not passed it" in text for text in result.hazards))
+
+
+class LappedCompletions(unittest.TestCase):
+    """Completions behind the head: LAPPED once the slot's next lap could have been granted, WINDOW before."""
+
+    def state(self, head, slots_log2, bitmap=0, generation=1):
+        return m.TagState(slots_log2=slots_log2, enabled=True, generation=generation, head=head, bitmap=bitmap)
+
+    def kind(self, head, seq, slots_log2, **fields):
+        return m.completion_error(self.state(head, slots_log2, **fields), seq, 1)
+
+    def test_bound_at_64_slots(self):
+        # every completion behind the head is LAPPED, and WINDOW is never counted
+        self.assertEqual(self.kind(1000, 999, 6), m.ERR_LAPPED)
+        self.assertIsNone(self.kind(1000, 1000, 6))
+        self.assertIsNone(self.kind(1000, 1063, 6))
+        self.assertEqual(self.kind(1000, 1064, 6), m.ERR_LAPPED)
+        kinds = {self.kind(1000, (1000 + rel) % m.SEQ_MOD, 6) for rel in range(64, m.SEQ_MOD)}
+        self.assertEqual(kinds, {m.ERR_LAPPED})
+
+    def test_bound_at_256_slots(self):
+        self.assertEqual(self.kind(1000, 1000 - 1, 8), m.ERR_WINDOW)
+        self.assertEqual(self.kind(1000, 1000 - 192, 8), m.ERR_WINDOW)
+        self.assertEqual(self.kind(1000, 1000 - 193, 8), m.ERR_LAPPED)
+        self.assertEqual(self.kind(1000, 1000 - 194, 8), m.ERR_LAPPED)
+
+    def test_bound_at_4096_slots(self):
+        self.assertEqual(self.kind(5000, 5000 - 4032, 12), m.ERR_WINDOW)
+        self.assertEqual(self.kind(5000, 5000 - 4033, 12), m.ERR_LAPPED)
+        # ahead of the window is a large lag as well
+        self.assertEqual(self.kind(5000, 5064, 12), m.ERR_LAPPED)
+        self.assertEqual(self.kind(5000, 5000 + 32768, 12), m.ERR_LAPPED)
+
+    def test_every_slot_count_at_its_bound(self):
+        for slots_log2 in range(6, 13):
+            bound = (1 << slots_log2) - 63
+            if bound > 1:
+                self.assertEqual(self.kind(30000, 30000 - (bound - 1), slots_log2), m.ERR_WINDOW, slots_log2)
+            self.assertEqual(self.kind(30000, 30000 - bound, slots_log2), m.ERR_LAPPED, slots_log2)
+
+    def test_sequence_wraps(self):
+        # head just past 0, seq just below 65536
+        self.assertEqual(m.lag(65535, 5), 6)
+        self.assertEqual(self.kind(5, 65535, 6), m.ERR_LAPPED)
+        self.assertEqual(self.kind(5, 65535, 8), m.ERR_WINDOW)
+        self.assertEqual(self.kind(100, 65536 + 100 - 192, 8), m.ERR_WINDOW)
+        self.assertEqual(self.kind(100, 65536 + 100 - 193, 8), m.ERR_LAPPED)
+        self.assertEqual(self.kind(0, 65535 - 4031, 12), m.ERR_WINDOW)
+        self.assertEqual(self.kind(0, 65535 - 4032, 12), m.ERR_LAPPED)
+
+    def test_priority(self):
+        # STALE before LAPPED and WINDOW
+        state = self.state(1000, 8, generation=0)
+        self.assertEqual(m.completion_error(state, 1000 - 193, 1), m.ERR_STALE)
+        self.assertEqual(m.completion_error(state, 1000 - 1, 1), m.ERR_STALE)
+        self.assertEqual(m.completion_error(state, 1000 + 3, 1), m.ERR_STALE)
+        # LAPPED and WINDOW before DUPLICATE: the next lap's bit is the copy's bit
+        for seq, slots_log2, expected in ((936, 6, m.ERR_LAPPED), (807, 8, m.ERR_LAPPED), (936, 8, m.ERR_WINDOW)):
+            state = self.state(1000, slots_log2, bitmap=1 << (seq % 64))
+            self.assertEqual(m.completion_error(state, seq, 1), expected)
+        state = self.state(1000, 8, bitmap=1 << (1003 % 64))
+        self.assertEqual(m.completion_error(state, 1003, 1), m.ERR_DUPLICATE)
+
+    def test_late_copy_at_256_slots_is_window(self):
+        records = [desc(4, head=300, slots_log2=8, stride=4), Packet(0, 4, 300, 4), Drain()]
+        result = run(records + [LateCopy(2, 4, 300, 4)])
+        self.assertEqual(result.hazards, [])
+        self.assertEqual(error(result, 2, m.ERR_WINDOW), 1)
+        self.assertEqual(error(result, 2, m.ERR_LAPPED), 0)
+        self.assertEqual([o.kind for o in result.outcomes if isinstance(o.packet, LateCopy)], ["WINDOW"])
+        self.assertIn("could be granted", result.breaches[0])
+
+    def test_late_copy_follows_the_descriptor_rewrite(self):
+        # the same lag is WINDOW at 256 slots and LAPPED at 64 slots after a new DESC_LOW
+        def records(slots_log2):
+            return [desc(4, head=300, slots_log2=8), Drain(), Disable(4), desc(4, head=300, slots_log2=slots_log2),
+                    Packet(0, 4, 300, 4), Drain(), LateCopy(1, 4, 300, 4)]
+
+        result = run(records(6))
+        self.assertEqual(result.hazards, [])
+        self.assertEqual(error(result, 1, m.ERR_LAPPED), 1)
+        self.assertEqual(error(result, 1, m.ERR_WINDOW), 0)
+        # a rejected DESC_LOW keeps the slot count of the last one written
+        result = run(records(13))
+        self.assertEqual(result.tags[4].slots_log2, 8)
+        self.assertEqual(error(result, 1, m.ERR_WINDOW), 1)
+        self.assertEqual(error(result, 1, m.ERR_LAPPED), 0)
+
+    def test_register_read_and_clear(self):
+        model = m.Model()
+        model.run([desc(4, head=300), Packet(0, 4, 300, 4), Drain(), LateCopy(3, 4, 300, 4),
+                   LateCopy(3, 4, 300, 4)])
+        address = 0x0400 + 8 * 3 + 7
+        self.assertEqual(model.read_error(address), 2)
+        model.clear_error(address)
+        self.assertEqual(model.read_error(address), 0)
+        self.assertEqual(model.result.expectation()[258 + 8 * 3 + 7], 0)
+        with self.assertRaises(m.CaseError):
+            model.read_error(0x0420)
+
+    def test_clear_touches_one_counter(self):
+        model = m.Model()
+        for lane in range(4):
+            for kind in range(8):
+                model.result.errors[lane][kind] = 10 + 8 * lane + kind
+        model.clear_error(0x0400 + 8 * 2 + 7)
+        for lane in range(4):
+            for kind in range(8):
+                expected = 0 if (lane, kind) == (2, 7) else 10 + 8 * lane + kind
+                self.assertEqual(model.read_error(0x0400 + 8 * lane + kind), expected)
+
+    def test_saturates(self):
+        model = m.Model()
+        model.result.errors[1][m.ERR_LAPPED] = m.COUNTER_MAX - 1
+        model.count(1, m.ERR_LAPPED)
+        self.assertEqual(model.read_error(0x0400 + 8 + 7), m.COUNTER_MAX)
+        model.count(1, m.ERR_LAPPED)
+        self.assertEqual(model.read_error(0x0400 + 8 + 7), m.COUNTER_MAX)
+        self.assertEqual(model.result.errors[1][m.ERR_WINDOW], 0)
 
 
 class Credits(unittest.TestCase):
@@ -430,9 +550,10 @@ class Comparison(unittest.TestCase):
         lines = [line for line in self.lines if not line.startswith("BENCH writes")]
         self.assertEqual(self.check(lines), ["writes: missing from the log", "digest: missing from the log"])
 
-    def test_counter_seven_may_be_left_out(self):
-        lines = [line for line in self.lines if "counter 7:" not in line]
-        self.assertEqual(self.check(lines), [])
+    def test_lapped_counter_is_required(self):
+        lines = [line for line in self.lines if "lane 1 counter 7:" not in line]
+        self.assertEqual(self.check(lines), ["lane 1 error 7: missing from the log"])
+        self.assertEqual(self.check(self.log({"lane 2 error 7": 3})), ["lane 2 error 7: bench 0x3 expected 0x0"])
 
     def test_unparsable_line_fails(self):
         problems = self.check(self.lines + ["MODEL writes twelve digest 0\n"])
