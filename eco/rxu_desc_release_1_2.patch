@@ -1,8 +1,7 @@
-diff --git a/rtl/rxu_desc.sv b/rtl/rxu_desc.sv
-index 7062b17..cf83d41 100644
+diff -ruN a/rtl/rxu_desc.sv b/rtl/rxu_desc.sv
 --- a/rtl/rxu_desc.sv
 +++ b/rtl/rxu_desc.sv
-@@ -184,10 +184,11 @@ module rxu_desc
+@@ -184,10 +184,11 @@
    logic [TAG_W-1:0] cpl_static_addr;
    logic             cfg_static_busy;
    logic             cfg_static_low;
@@ -15,7 +14,7 @@ index 7062b17..cf83d41 100644
  
    // register file writes, sweep first
    logic [1:0]  bitmap_write;
-@@ -208,7 +209,7 @@ module rxu_desc
+@@ -208,7 +209,7 @@
  
    rxu_sram_256x64 u_static_low (
      .clk   (clk),
@@ -24,7 +23,7 @@ index 7062b17..cf83d41 100644
      .write (cfg_static_low && cfg_static_write),
      .addr  (cfg_static_busy ? cfg_static_addr : alloc_static_addr),
      .wdata (cfg_static_wdata),
-@@ -217,10 +218,10 @@ module rxu_desc
+@@ -217,10 +218,10 @@
  
    rxu_sram_256x64 u_static_high (
      .clk   (clk),
@@ -38,7 +37,7 @@ index 7062b17..cf83d41 100644
      .rdata (static_high_rdata)
    );
  
-@@ -455,10 +456,11 @@ module rxu_desc
+@@ -455,10 +456,11 @@
      .request_data      (cfg_data_pin),
      .static_busy       (cfg_static_busy),
      .static_low        (cfg_static_low),
@@ -51,8 +50,7 @@ index 7062b17..cf83d41 100644
      .static_low_rdata  (static_low_rdata),
      .static_high_rdata (static_high_rdata),
      .enabled           (enabled),
-diff --git a/rtl/rxu_desc_cfg.sv b/rtl/rxu_desc_cfg.sv
-index 88b0450..11fb533 100644
+diff -ruN a/rtl/rxu_desc_cfg.sv b/rtl/rxu_desc_cfg.sv
 --- a/rtl/rxu_desc_cfg.sv
 +++ b/rtl/rxu_desc_cfg.sv
 @@ -1,7 +1,7 @@
@@ -66,7 +64,7 @@ index 88b0450..11fb533 100644
  module rxu_desc_cfg
    import rxu_pkg::*;
  (
-@@ -20,10 +20,11 @@ module rxu_desc_cfg
+@@ -20,10 +20,11 @@
    // static SRAMs
    output logic             static_busy,
    output logic             static_low,
@@ -79,7 +77,7 @@ index 88b0450..11fb533 100644
    input  logic [63:0]      static_low_rdata,
    input  logic [63:0]      static_high_rdata,
  
-@@ -69,6 +70,11 @@ module rxu_desc_cfg
+@@ -69,6 +70,11 @@
  
    state_t state;
  
@@ -91,7 +89,7 @@ index 88b0450..11fb533 100644
    // decode
    logic [TAG_W-1:0] tag;
    logic             is_low;
-@@ -138,6 +144,8 @@ module rxu_desc_cfg
+@@ -138,6 +144,8 @@
        STATIC_DATA: begin
          respond = 1'b1;
          respond_data = is_low ? static_low_rdata : static_high_rdata;
@@ -100,7 +98,7 @@ index 88b0450..11fb533 100644
        end
        RESULT: begin
          if (result_valid) begin
-@@ -172,7 +180,7 @@ module rxu_desc_cfg
+@@ -172,7 +180,7 @@
            end
          end
          STATIC: begin
@@ -109,7 +107,7 @@ index 88b0450..11fb533 100644
          end
          STATIC_DATA: begin
            state <= IDLE;
-@@ -199,11 +207,21 @@ module rxu_desc_cfg
+@@ -199,15 +207,35 @@
      end
    end
  
@@ -121,18 +119,32 @@ index 88b0450..11fb533 100644
      end else begin
 -      response_valid <= respond;
 +      response_valid <= respond && !static_first;
-+    end
-+  end
-+
-+  always_ff @(posedge clk) begin
+     end
+   end
+ 
+   always_ff @(posedge clk) begin
 +    if (reset) begin
 +      static_copy <= 1'b0;
 +    end else begin
 +      static_copy <= static_first;
-     end
-   end
- 
-@@ -216,8 +234,8 @@ module rxu_desc_cfg
++    end
++  end
++
++  // The second cycle of a static write is never IDLE's, so a request must not arrive in it. The ring node has one
++  // access at a time and sends the next only after this one's response, which leaves in that cycle.
++  // synthesis translate_off
++  always_ff @(posedge clk) begin
++    if (!reset) begin
++      assert (!(static_copy && request_valid));
++    end
++  end
++  // synthesis translate_on
++
++  always_ff @(posedge clk) begin
+     if (respond) begin
+       response_status <= respond_status;
+       response_data <= respond_data;
+@@ -216,8 +244,8 @@
  
    // static access
    assign static_busy = state == STATIC;
@@ -142,7 +154,7 @@ index 88b0450..11fb533 100644
    assign static_write = request_write;
    assign static_addr = tag;
  
-@@ -229,6 +247,22 @@ module rxu_desc_cfg
+@@ -229,6 +257,22 @@
      end
    end
  
@@ -165,11 +177,10 @@ index 88b0450..11fb533 100644
    // pipeline operation
    assign query_tag = tag;
    assign config_valid = state == PIPE;
-diff --git a/rtl/rxu_desc_cpl.sv b/rtl/rxu_desc_cpl.sv
-index 8137058..416c98b 100644
+diff -ruN a/rtl/rxu_desc_cpl.sv b/rtl/rxu_desc_cpl.sv
 --- a/rtl/rxu_desc_cpl.sv
 +++ b/rtl/rxu_desc_cpl.sv
-@@ -51,7 +51,7 @@ module rxu_desc_cpl
+@@ -51,7 +51,7 @@
    output logic                        static_read,
    output logic [TAG_W-1:0]            static_addr,
    /* verilator lint_off UNUSEDSIGNAL */
@@ -178,7 +189,7 @@ index 8137058..416c98b 100644
    input  logic [63:0]                 static_rdata,
    /* verilator lint_on UNUSEDSIGNAL */
  
-@@ -238,6 +238,7 @@ module rxu_desc_cpl
+@@ -238,6 +238,7 @@
    logic [6:0]       r2_credits;
    logic [6:0]       r2_node;
    logic [6:0]       r2_threshold;
@@ -186,7 +197,7 @@ index 8137058..416c98b 100644
    logic [63:0]      r2_seq_bit;
    logic [9:0]       r2_seq_high_less;
    logic             r2_gen_match;
-@@ -333,6 +334,7 @@ module rxu_desc_cpl
+@@ -333,6 +334,7 @@
        r2_credits <= read_credits;
        r2_node <= static_rdata[6:0];
        r2_threshold <= static_rdata[22:16];
@@ -194,7 +205,7 @@ index 8137058..416c98b 100644
        r2_seq_bit <= 64'd1 << r1_seq[5:0];
        r2_seq_high_less <= r1_seq[SEQ_W-1:6] - 10'd1;
        r2_gen_match <= r1_gen == generation[r1_tag];
-@@ -373,6 +375,16 @@ module rxu_desc_cpl
+@@ -373,6 +375,16 @@
      .advance     (advance_count)
    );
  
@@ -211,7 +222,7 @@ index 8137058..416c98b 100644
    logic [63:0]      next_bitmap;
    logic [SEQ_W-1:0] next_head;
    logic [6:0]       next_advance;
-@@ -420,7 +432,7 @@ module rxu_desc_cpl
+@@ -420,7 +432,7 @@
        r3_threshold <= r2_threshold;
        r3_accept <= next_accept;
        r3_error <= r2_kind == OP_DONE && (advance_stale || advance_outside || advance_duplicate);
@@ -220,8 +231,7 @@ index 8137058..416c98b 100644
        r3_match1 <= r2_match1;
      end
    end
-diff --git a/rtl/rxu_desc_errors.sv b/rtl/rxu_desc_errors.sv
-index ab43a08..b281cf1 100644
+diff -ruN a/rtl/rxu_desc_errors.sv b/rtl/rxu_desc_errors.sv
 --- a/rtl/rxu_desc_errors.sv
 +++ b/rtl/rxu_desc_errors.sv
 @@ -1,4 +1,4 @@
@@ -230,7 +240,7 @@ index ab43a08..b281cf1 100644
  module rxu_desc_errors
    import rxu_pkg::*;
  (
-@@ -95,6 +95,39 @@ module rxu_desc_errors
+@@ -95,6 +95,39 @@
      end
    end
  
@@ -271,11 +281,10 @@ index ab43a08..b281cf1 100644
 +  assign read_count = access_kind == 3'(ERR_LAPPED) ? lapped_count[access_lane] : count[access_lane][access_kind];
  
  endmodule
-diff --git a/rtl/rxu_pkg.sv b/rtl/rxu_pkg.sv
-index 272272d..f8f9368 100644
+diff -ruN a/rtl/rxu_pkg.sv b/rtl/rxu_pkg.sv
 --- a/rtl/rxu_pkg.sv
 +++ b/rtl/rxu_pkg.sv
-@@ -82,6 +82,11 @@ package rxu_pkg;
+@@ -82,6 +82,11 @@
    localparam int ERR_STALE = 4;
    localparam int ERR_WINDOW = 5;
    localparam int ERR_DUPLICATE = 6;

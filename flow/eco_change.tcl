@@ -3,13 +3,21 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/load_corners.tcl
 source [file dirname [info script]]/route_detail.tcl
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+# The change's global routes stay below the layer that the top shares over the partition, so that the abstract
+# keeps its blockages there. The detailed router gets every layer back, to reach the partition's pins on M6.
+proc eco_layers {top} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top -clock $::env(MIN_CLOCK_LAYER)-$top
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$top $::env(ROUTING_ADJUSTMENT)
+}
 
-# The change's wires keep off the layer that the top shares over the partition, so that the abstract keeps its
-# blockages there. Its pins stay within reach of the router.
-set_global_routing_layer_adjustment $::env(ECO_CLOSED_LAYER) 0.99
+proc eco_detailed_route {prefix} {
+  eco_layers $::env(MAX_ROUTING_LAYER)
+  set result [route_in_detail $prefix]
+  eco_layers $::env(ECO_TOP_GLOBAL_LAYER)
+  return $result
+}
+
+eco_layers $::env(ECO_TOP_GLOBAL_LAYER)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 set db [ord::get_db]
@@ -52,8 +60,8 @@ proc eco_take_net {port instance pin} {
   lappend ::eco_touched_nets $net
 }
 
-proc eco_new_net {name} {
-  dict set ::eco_nets $name [odb::dbNet_create $::block eco_$name]
+proc eco_new_net {name db_name} {
+  dict set ::eco_nets $name [odb::dbNet_create $::block eco_$db_name]
 }
 
 proc eco_new_cell {instance master_name} {
@@ -295,7 +303,7 @@ puts "eco: repaired, setup [corner_slack slow max] ps at SS, hold [corner_slack 
 
 base_moved "second placement"
 global_route -end_incremental
-lassign [route_in_detail $build_dir/8_eco] violations antennas
+lassign [eco_detailed_route $build_dir/8_eco] violations antennas
 base_moved routing
 extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
 puts "eco: routed, setup [corner_slack slow max] ps at SS, hold [corner_slack slow min] ps at SS and [corner_slack fast min] ps at FF"
@@ -328,7 +336,7 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
   lock_base 0
   check_placement
   global_route -end_incremental
-  lassign [route_in_detail $build_dir/8_eco] violations antennas
+  lassign [eco_detailed_route $build_dir/8_eco] violations antennas
   base_moved "repair round $round"
   extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
   puts "eco: repair round $round, setup [corner_slack slow max] ps at SS, hold [corner_slack slow min] ps at SS and [corner_slack fast min] ps at FF"
@@ -363,9 +371,13 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max $::env(E
 }
 foreach item $endpoint_names {
   lassign $item endpoint_name cell_names
-  set endpoint [get_pins -quiet $endpoint_name]
+  set pattern [string map {[ \\[ ] \\]} $endpoint_name]
+  set endpoint [get_pins -quiet $pattern]
   if {$endpoint eq ""} {
-    set endpoint [get_ports $endpoint_name]
+    set endpoint [get_ports -quiet $pattern]
+  }
+  if {$endpoint eq ""} {
+    error "eco: endpoint $endpoint_name not found"
   }
   foreach base_turn {0 1} {
     set target [expr {$base_turn ? $::env(ROUTED_SETUP_MARGIN) : $::env(ECO_SETUP_MARGIN)}]
@@ -377,7 +389,10 @@ foreach item $endpoint_names {
       if {$slack >= $target} {
         break
       }
-      set inst [get_cells $cell_name]
+      set inst [get_cells -quiet [string map {[ \\[ ] \\]} $cell_name]]
+      if {$inst eq ""} {
+        continue
+      }
       set master [get_property $inst ref_name]
       if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} {
         continue
@@ -406,7 +421,7 @@ foreach swap $swaps {
   }
 }
 if {[llength $swaps]} {
-  lassign [route_in_detail $build_dir/8_eco] violations antennas
+  lassign [eco_detailed_route $build_dir/8_eco] violations antennas
   extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
   puts "eco: after the swaps, setup [corner_slack slow max] ps at SS, hold [corner_slack slow min] ps at SS and [corner_slack fast min] ps at FF"
 }

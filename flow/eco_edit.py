@@ -104,6 +104,16 @@ def tcl_quote(text):
     return "{" + text + "}"
 
 
+def instance_name(name):
+    """A register's name as the database holds those that it read from Verilog, with its brackets escaped."""
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def net_name(name):
+    """A net of the change logic, named without brackets, which a DEF reader would take for a bus."""
+    return re.sub(r"[\[\]]", "_", name)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", type=Path, required=True, help="synthesized change logic")
@@ -207,12 +217,12 @@ def main():
                 continue
             nets.add(net)
     for net in sorted(nets):
-        lines.append(f"eco_new_net {tcl_quote(net)}")
+        lines.append(f"eco_new_net {tcl_quote(net)} {net_name(net)}")
     lines.append("")
     lines.append("# cells of the change logic")
     for name, master, pins in cells:
         sequential = pins.get("CLK") == "clk"
-        instance = name if ("$" in name or "u_icg" in name) else f"eco{name}"
+        instance = instance_name(name) if ("$" in name or "u_icg" in name) else f"eco{name}"
         lines.append(f"eco_new_cell {tcl_quote(instance)} {master}")
         for pin, net in pins.items():
             if net == "clk":
@@ -240,7 +250,7 @@ def main():
         if not matched:
             fail(f"gate rule {pattern} matches no clock gate")
         for name in matched:
-            lines.append(f"eco_gate_buffer {tcl_quote(name)} {master}")
+            lines.append(f"eco_gate_buffer {tcl_quote(instance_name(name))} {master}")
     args.output.write_text("\n".join(lines) + "\n")
     if args.write_names:
         header = "# Base instances that eco/rxu_desc_eco.map names, written by flow/eco_edit.py --write-names (make eco-base-names)"

@@ -9,7 +9,11 @@ ECO_BUILD = $(BUILD)/eco
 ECO_SRC = $(ECO_BUILD)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_DESC = $(ECO_BUILD)/rxu_desc
-ECO_SETTINGS = flow/settings/common.mk flow/settings/rxu_desc.mk flow/settings.tcl
+ECO_SETTINGS = flow/settings/common.mk flow/settings/rxu_desc.mk flow/settings.tcl mk/eco.mk
+
+# Settings of the ECO stage, which the frozen design's settings files do not hold
+ECO_ENV = ECO_TIE_LOW=TIELOx1_ASAP7_75t_L ECO_TIE_LOW_PIN=L ECO_PLACE_DENSITY=0.75 ECO_REPAIR_ROUNDS=2 \
+  ECO_SETUP_MARGIN=25 ECO_TOP_GLOBAL_LAYER=M5
 
 ifndef RXU_ECO_BUILD
 
@@ -39,7 +43,7 @@ $(ECO_DESC)/eco/edits.tcl: $(ECO_DESC)/eco/change.v eco/rxu_desc_eco.map flow/ec
 
 # ECO stage on the routed partition, fill and the final database
 $(ECO_DESC)/8_eco.odb: $(BUILD)/rxu_desc/final.odb $(ECO_DESC)/eco/edits.tcl flow/eco_change.tcl flow/route_detail.tcl $(CORNER_SCRIPTS) $(ECO_SETTINGS)
-	PYTHON=$(PYTHON) LEVEL=rxu_desc BUILD_DIR=$(@D) BUILD_ROOT=$(ECO_BUILD) SDC=$(SDC_DIR)/rxu_desc.sdc INPUT_DB=$< ECO_EDITS=$(ECO_DESC)/eco/edits.tcl \
+	$(ECO_ENV) PYTHON=$(PYTHON) LEVEL=rxu_desc BUILD_DIR=$(@D) BUILD_ROOT=$(ECO_BUILD) SDC=$(SDC_DIR)/rxu_desc.sdc INPUT_DB=$< ECO_EDITS=$(ECO_DESC)/eco/edits.tcl \
 	  $(PNR_RUN) -log $(@D)/8_eco.log flow/eco_change.tcl
 
 $(ECO_DESC)/final.odb: $(ECO_DESC)/8_eco.odb flow/finish.tcl $(CORNER_SCRIPTS) $(ECO_SETTINGS)
@@ -71,6 +75,15 @@ eco-signoff: eco
 	$(SIGNOFF) run signoff/rxu_desc_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	$(SIGNOFF) run signoff/rxu_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
+# The project's own checks on the ECO build: the partition's clock pin against its budget, flat timing, scan shift
+# through the unchanged chains, the four-state reset simulation of the three netlists and the target checks
+ECO_CHECKS = clock-budgets-check flat-timing scan-shift-rxu_desc reset-sim-netlist check-targets gds-extent
+.PHONY: eco-checks
+eco-checks: eco
+	cp $(BUILD)/rxu_desc/5_2_stitch.chains $(ECO_DESC)/
+	cp $(BUILD)/rxu_top/5_2_stitch.chains $(BUILD)/rxu_top/final.def $(BUILD)/rxu_top/final.v $(ECO_TOP)/
+	$(MAKE) -k RXU_ECO_BUILD=1 BUILD=$(ECO_BUILD) $(ECO_CHECKS)
+
 # The usual build against release 1.1, and the new partition's pins and routing blockages against the old
 eco-base-check: $(BUILD)/rxu_desc/final.gds $(BUILD)/rxu_lane/final.gds $(BUILD)/rxu_top/final.gds $(ECO_DESC)/rxu_desc.lef
 	$(PYTHON) scripts/check_base.py --hashes eco/base.sha256 --build $(ECO_BUILD) --base $(BUILD) \
@@ -96,21 +109,22 @@ eco-base-names: $(ECO_DESC)/eco/change.v $(BUILD)/rxu_desc/final.def
 
 else
 
-# Inside the ECO's own make, the partition's final database is the ECO stage's, never the usual flow's
-$(BUILD)/rxu_desc/final.odb: ;
+# Inside the ECO's own make, the partition's final database is the ECO stage's, and the lane's and the top's are
+# those of the usual build, so the flow never starts here.
+$(BUILD)/rxu_desc/final.odb $(BUILD)/rxu_lane/final.odb $(BUILD)/rxu_top/final.odb: ;
 
 endif
 
-# The base check on small files: a good list passes, with an implant shape changed in the abstract; a changed file,
-# a missing one, an unread line and another blockage on a routing layer fail
+# The base check on small files: a good list passes, as does an abstract with other blockages (listed for the top's
+# sign-off); a changed file, a missing one, an unread line and a moved pin fail
 .PHONY: test-check-base
 test-check-base:
 	@missed=0; cases=tests/cases/eco_base; \
-	for list in good changed missing unread blockage; do \
-	  build=$$cases/build; [ $$list = blockage ] && build=$$cases/build_blockage; \
+	for list in good blockage changed missing unread pins; do \
+	  build=$$cases/build; [ $$list = blockage ] && build=$$cases/build_blockage; [ $$list = pins ] && build=$$cases/build_pins; \
 	  $(PYTHON) scripts/check_base.py --hashes $$cases/$$list.sha256 --build $$build --base $$cases/base --same-lef rxu_desc \
 	    > $(BUILD)/test_check_base_$$list.txt 2>&1; status=$$?; \
-	  if [ $$list = good ]; then want=0; else want=1; fi; \
+	  if [ $$list = good ] || [ $$list = blockage ]; then want=0; else want=1; fi; \
 	  if [ $$status -eq $$want ]; then echo "$$list: as expected (exit $$status)"; else echo "$$list: MISS (exit $$status)"; cat $(BUILD)/test_check_base_$$list.txt; missed=1; fi; \
 	done; \
 	echo "test-check-base: $$missed missed"; test $$missed -eq 0

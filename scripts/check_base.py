@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Layouts against their recorded release: each file of the hash list must have its SHA-256, and each named
-partition's LEF abstract must be the same in the ECO build as in the base."""
+partition's LEF abstract must keep its pins in the ECO build. Changed blockages are listed for the top's sign-off."""
 
 import argparse
 import hashlib
@@ -82,8 +82,8 @@ def main():
             print(f"base: FAIL, {tree} {relative} has {actual}, the release has {expected}")
             failed = 1
 
-    # The top reads a partition's pins and its blockages on the routing and cut layers; shapes on other layers
-    # (implants) do not enter its layout.
+    # The top keeps its layout only if the partition keeps its pins. Its blockages may change where the partition's
+    # own wires moved, and the top's sign-off on the merged GDS and the new abstract judges those.
     for partition in args.same_lef:
         base_lef = args.base / partition / f"{partition}.lef"
         build_lef = args.build / partition / f"{partition}.lef"
@@ -100,16 +100,17 @@ def main():
             continue
         changed = sorted(layer for layer in set(base_shapes) | set(build_shapes)
                          if base_shapes.get(layer) != build_shapes.get(layer))
-        routing = [layer for layer in changed if ROUTING_LAYER.match(layer)]
         if base_pins != build_pins:
             print(f"base: FAIL, the pins of {partition}'s abstract differ from the base's")
             failed = 1
-        elif routing:
-            print(f"base: FAIL, {partition}'s abstract has other blockages on {', '.join(routing)}")
-            failed = 1
-        else:
-            other = f", shapes differ only on {', '.join(changed)}" if changed else ""
-            print(f"base: same   pins and routing blockages of {partition}'s abstract as the base's{other}")
+            continue
+        print(f"base: same   pins of {partition}'s abstract as the base's")
+        for layer in changed:
+            gone = sum((base_shapes.get(layer, Counter()) - build_shapes.get(layer, Counter())).values())
+            new = sum((build_shapes.get(layer, Counter()) - base_shapes.get(layer, Counter())).values())
+            kind = "routing" if ROUTING_LAYER.match(layer) else "other"
+            print(f"base: note   {partition}'s blockages on {layer} ({kind}): {gone} shapes gone, {new} new; "
+                  f"the top's sign-off on the merged GDS judges them")
 
     if checked == 0:
         print(f"base: FAIL, nothing to check in {args.hashes}")

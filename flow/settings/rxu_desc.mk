@@ -32,11 +32,3 @@ SCAN_CHAINS = 20
 # At 30 ps the port pin registers were clocked up to 27 ps ahead of the port's reference register at SS and 22 ps
 # behind it at FF, which shut the window between setup and hold on those ports (run R08).
 CTS_MAX_SKEW = 10
-
-# Functional ECO of release 1.2
-ECO_TIE_LOW = TIELOx1_ASAP7_75t_L
-ECO_TIE_LOW_PIN = L
-ECO_PLACE_DENSITY = 0.75
-ECO_REPAIR_ROUNDS = 2
-ECO_SETUP_MARGIN = 25
-ECO_CLOSED_LAYER = M6
