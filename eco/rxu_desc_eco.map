@@ -58,12 +58,12 @@ net response_count_d_old[31:0] u_cfg.response_data[%]$*/D 31:0
 pin response_count_d[31:0] u_cfg.response_data[%]$*/D    31:0
 
 # clocks of the new registers, from their neighbours. The LAPPED counters are read into the configuration port's
-# response registers, where placement puts them, so their clock gates take the leaf net of the port's state
-# register. The response registers' own leaf nets also clock port registers, whose windows are a few ps wide.
+# response registers, where placement puts them. Their clock gates take two leaf nets there that feed only the
+# open-grant counts' clock gates, so that they see the same insertion as those.
 clock u_cfg.static_copy*   u_cfg.state[0]$*/CLK
 clock u_cpl.r2_slots*      u_cpl.r2_threshold[0]$*/CLK
-clock u_errors.g_lapped[0].* u_cfg.state[0]$*/CLK
-clock u_errors.g_lapped[1].* u_cfg.state[0]$*/CLK
-clock u_errors.g_lapped[2].* u_cfg.state[0]$*/CLK
-clock u_errors.g_lapped[3].* u_cfg.state[0]$*/CLK
+clock u_errors.g_lapped[0].* u_tags.g_open[101].u_gate.u_icg/CLK
+clock u_errors.g_lapped[1].* u_tags.g_open[101].u_gate.u_icg/CLK
+clock u_errors.g_lapped[2].* u_tags.g_open[14].u_gate.u_icg/CLK
+clock u_errors.g_lapped[3].* u_tags.g_open[14].u_gate.u_icg/CLK
 gate u_errors.g_lapped[*].u_gate.u_icg BUFx12f_ASAP7_75t_SL

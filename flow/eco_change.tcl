@@ -231,6 +231,31 @@ foreach inst [$block getInsts] {
   }
 }
 global_placement -incremental -density $::env(ECO_PLACE_DENSITY)
+
+# Each new gated clock's buffer and clock gate stand among the registers that they clock, as the tree builder
+# would put them, since placement pulls the gate towards its enable's logic.
+foreach inst $eco_cells {
+  if {![string match clkbuf_eco_* [$inst getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  $inst setLocation $x $y
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setLocation $x $y
+    }
+  }
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[dict exists $base_cells [$inst getName]]} {
@@ -257,6 +282,9 @@ foreach net $eco_touched_nets {
 }
 set kept_nets {}
 foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
   if {![string match eco_* [$net getName]] && ![dict exists $read_nets [$net getName]]} {
     lappend kept_nets [$net getName]
   }
@@ -425,6 +453,9 @@ if {[llength $swaps]} {
   extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
   puts "eco: after the swaps, setup [corner_slack slow max] ps at SS, hold [corner_slack slow min] ps at SS and [corner_slack fast min] ps at FF"
 }
+
+# The marks of the repair stay out of the database, so that the fill joins the supplies
+unset_dont_touch [get_nets $kept_nets]
 
 # What the ECO did to the base
 set added {}
