@@ -132,3 +132,10 @@ test-check-base:
 	  if [ $$status -eq $$want ]; then echo "$$list: as expected (exit $$status)"; else echo "$$list: MISS (exit $$status)"; cat $(BUILD)/test_check_base_$$list.txt; missed=1; fi; \
 	done; \
 	echo "test-check-base: $$missed missed"; test $$missed -eq 0
+
+# Picture of the ECO's partition, its added cells in red
+.PHONY: eco-picture
+eco-picture: doc/layout_rxu_desc_eco.png
+doc/layout_rxu_desc_eco.png: $(ECO_DESC)/final.odb flow/eco_picture.py
+	LEVEL=rxu_desc PICTURE_DEF=$(ECO_DESC)/final.def PICTURE_PNG=$@ ECO_ADDED=$(ECO_DESC)/eco/added.txt \
+	  $(KLAYOUT) -zz -r flow/eco_picture.py

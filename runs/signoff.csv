@@ -13,6 +13,20 @@ rxu_desc,setup_slack_ns,0.004721
 rxu_desc,synth_cells,26410
 rxu_desc,timed_endpoints,26560
 rxu_desc,wire_length_um,211870
+rxu_desc_eco,bench_flits_per_cycle,4
+rxu_desc_eco,bench_head_latency_cycles,12
+rxu_desc_eco,cell_area_um2,4983.15
+rxu_desc_eco,core_area_um2,11179
+rxu_desc_eco,die_area_um2,11243.6
+rxu_desc_eco,excepted_endpoints,0
+rxu_desc_eco,exceptions,2
+rxu_desc_eco,hold_slack_ns,0.002629
+rxu_desc_eco,period_ns,0.8889
+rxu_desc_eco,power_mw,47.7058
+rxu_desc_eco,setup_slack_ns,0.003411
+rxu_desc_eco,synth_cells,27116
+rxu_desc_eco,timed_endpoints,26792
+rxu_desc_eco,wire_length_um,218148
 rxu_lane,bench_flits_per_cycle,4
 rxu_lane,bench_head_latency_cycles,12
 rxu_lane,cell_area_um2,3854.7
