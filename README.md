@@ -36,14 +36,29 @@ Each figure names the run that made it (records in `runs/`). The three levels ar
 
 ## Release 1.2 (in progress)
 
-Release 1.2 counts, under the new error kind 7 ``LAPPED``, each completion behind the head whose slot's next lap had entered the window, so that a resent copy that overwrote the packet of the next lap (protocol models, case 8) is no longer hidden in the ``WINDOW`` count (plan, Lapped completions). With ``d = (head - seq) mod 2^16``, a completion of the current generation at an offset of 64 or more is ``LAPPED`` when ``d + 63 >= 2^slots_log2`` and ``WINDOW`` otherwise. The completion pipeline reads ``slots_log2`` from a copy in bits 51:48 of the high static word, which every static write now writes in a second cycle.
+Release 1.2 counts, under the new error kind 7 `LAPPED`, each completion behind the head whose slot's next lap had entered the window, so that a resent copy that overwrote the packet of the next lap (protocol models, case 8) is no longer hidden in the `WINDOW` count (plan, Lapped completions). With `d = (head - seq) mod 2^16`, a completion of the current generation at an offset of 64 or more is `LAPPED` when `d + 63 >= 2^slots_log2` and `WINDOW` otherwise. The completion pipeline reads `slots_log2` from a copy in bits 51:48 of the high static word, which every static write now writes in a second cycle. The reason is the weakness of case 8 that the README and the design review listed since release 1.0.
 
-It is built as a functional ECO of the release 1.1 layout (plan, Functional ECO). ``rtl/``, ``tb/``, the flow and the sign-off configurations stay as release 1.1, and the change is a patch in ``eco/`` that ``make eco`` applies to a copy in ``build/eco/src``. What stands:
+It is built as a functional ECO of the release 1.1 layout (plan, Functional ECO). `rtl/`, `tb/`, the flow and the sign-off configurations stay as release 1.1, and the change is a set of patches in `eco/` (the RTL and the testbench) that `make eco` applies to a copy in `build/eco/src`. `make eco-signoff` signs it off with `signoff/rxu_desc_eco.toml` and `signoff/rxu_top_eco.toml`, and `make eco-checks` runs the project's own checks on it. Run R14 (`runs/R14_release_1_2_eco.rst`) holds the figures.
 
-- the specification, the RTL patch and the ECO flow are committed, and the plan's ECO section had one review from the requirements and the plan alone (design review, G1 to G4);
-- the usual build of this checkout repeated release 1.1's layouts of all three levels byte for byte;
-- on the ECO of the layout, before the ECO moved to its own build folder, sign-off's ``equiv``, ``rtl``, ``frozen``, ``structure`` and ``electrical`` checks passed on ``rxu_desc``, and ``slack`` failed by 7.9 ps at SS on one ``LAPPED`` counter's clear path;
-- not done: the testbench and the protocol and reference models for ``LAPPED`` (as patches in ``eco/``), whole and release runs of the ECO at both levels, flat timing and the clock-budget check on the new partition, the run record and the hand-off.
+![ECO of the descriptor partition](doc/layout_rxu_desc_eco.png)
+
+| | Release 1.1 | Release 1.2 (R14) |
+|---|---|---|
+| `rxu_desc` sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks, `[frozen]` against release 1.1 |
+| Cells added, removed, resized, moved; nets rerouted | | 1,066, 5, 4, 0; 1,416 |
+| Setup at SS, hold at FF, partition | +4.7, +2.7 ps | +3.4, +2.6 ps |
+| Flat setup at SS, hold at FF | +24.9, +4.7 ps | +12.1, +4.7 ps |
+| Flat insertion and skew at SS | 421.1, 33.2 ps | 440.3, 52.4 ps |
+| `u_desc` clock pin, farthest from budget | 20.6 ps | 20.6 ps at SS, 13.3 ps at FF, trunk as released |
+| Partition power, synthesized cells | 47.67 mW, 26,410 | 47.71 mW, 27,116 |
+
+What stands and what does not:
+
+- the specification, the protocol and reference models, the RTL and testbench patches and the ECO flow are committed, and the plan's ECO section had one review from the requirements and the plan alone (design review, G1 to G4);
+- the usual build of this checkout repeats release 1.1's layouts of all three levels byte for byte (`make eco-base-check`);
+- the ECO's partition passes a whole sign-off run, and the ECO build passes flat timing, the scan shift, the reset simulation, the target checks and the extent check;
+- the top's ECO sign-off is recorded in run R14;
+- not done: `--release` runs, `make signoff SIGNOFF_ARGS=--release` and `make handoff` from a fresh clone, and a hand-off of release 1.2's views (`make handoff` packs release 1.1's).
 
 ## Release 1.1
 
@@ -104,7 +119,8 @@ Closed, with the check that shows it:
 
 Open or weak, with what stands in for a check:
 
-- in release 1.1, a resent copy that overwrites the next lap (protocol models, case 8) is visible at the ports only as a `WINDOW` count on its lane; release 1.2 counts it under `LAPPED`, but is not signed off yet;
+- in release 1.1, a resent copy that overwrites the next lap (protocol models, case 8) is visible at the ports only as a `WINDOW` count on its lane; release 1.2 counts it under `LAPPED`;
+- in release 1.2, the 133 new registers are not on a scan chain, and the partition's utilization at placement, where the floorplan check holds it to 52% within 2%, is only estimated (about 54.1%);
 - no abutment check of the GDS against the tile was run; the extent check shows only that no shape of RXU crosses its outline;
 - the descriptor partition's worst setup path at SS (`done_valid[1]`, +4.7 ps in sign-off, +0.9 ps in the flow's own timing) has a logic gate in its input path, which the setup ECO does not walk through;
 - the top's sign-off reads the descriptor partition's clock pin 0.004 ps inside its minimum period at SS. The partition's slow view states a minimum period of 888.896 ps because the view writer loads every output port to its driver's capacitance limit, not to the 10 fF of the SDC: at 92 fF on `scan_out[0]`, whose net also feeds the logic of `u_tags.query_idle`, that register's path would need 929.1 ps, and the writer caps the figure just under the period. With the real load (10 fF at the top) the partition needs 845.4 ps. The fix, a capacitance limit on the design in `flow/views.tcl` before the view is written, is not applied, because it changes the views that release 1.1's top was laid out on;
@@ -148,7 +164,7 @@ The flow has one set of extraction rules, so one SPEF per level serves every cor
 | `make scan-shift`, `make reset-sim`, `make reset-sim-netlist` | the scan shift simulation of every level, and the four-state reset simulation of the RTL and of the three layout netlists together |
 | `make gds-extent`, `make test-gds-extent` | every level's GDS against its outline, and the check's failure on bad inputs |
 | `make check-targets`, `make test-check-targets` | the hold-buffer, SLVT, cell-count and M6-share checks, and their failure on bad inputs |
-| `make eco`, `make eco-signoff` | release 1.2: the patched sources, the ECO of the descriptor partition on its release 1.1 layout, the top's GDS with it, and their sign-off |
+| `make eco`, `make eco-signoff`, `make eco-checks`, `make eco-picture` | release 1.2: the patched sources, the ECO of the descriptor partition on its release 1.1 layout, the top's GDS with it, their sign-off, the project's own checks on them and the picture of the ECO's cells |
 | `make eco-base-check`, `make test-check-base`, `make test-eco-edit` | the usual build against release 1.1's hashes and the ECO's abstract against the base's; the check's and the ECO edit generator's failure on bad inputs |
 
 CI (`.ci/run`) runs `make ci`.
