@@ -155,13 +155,13 @@ The plan was reviewed against the requirements before design work. Each finding 
    * - G2
      - The check that the top may keep its layout compared only the rebuilt base with release 1.1, never the ECO's own partition, so a new M6 wire in a corridor or a moved pin would pass it.
      - high
-     - ``scripts/check_base.py`` compares the ECO partition's LEF with the base's: the pins exactly, and the blockages on every routing and cut layer. The top's ECO sign-off reads the new partition's views and the merged GDS.
-     - ``make test-check-base`` fails on a changed M6 blockage; ``make eco-base-check`` on the ECO build (not yet passing: the ECO's wires still change M6 shapes outside the corridors)
+     - ``scripts/check_base.py`` compares the ECO partition's LEF with the base's: it fails on any change of the pins and lists every changed blockage. The M6 target check finds any shape of the partition in a corridor, and the top's ECO sign-off reads the new partition's views and the merged GDS.
+     - ``make test-check-base`` fails on a moved pin; run R14: the pins are the base's, 14 M6 blockages are gone and 35 new, none in a corridor (``make eco-checks``, M6 check), and the top's ECO sign-off on the merged GDS
    * - G3
      - The plan called each join a pure addition to the old function of its pin, which is false for the high SRAM's write enable and cleared data bits, and for the masked read bits.
      - medium
      - The plan gives, for each join, the cycles in which the pin's function changes, and rests the ECO's correctness on sign-off's ``equiv`` and ``rtl`` checks, not on that argument.
-     - ``signoff/rxu_desc_eco.toml``: ``equiv`` and ``rtl`` passed on the ECO of the first layout (before the move to ``build/eco``)
+     - run R14: ``equiv`` and ``rtl`` of ``signoff/rxu_desc_eco.toml`` in its whole run
    * - G4
      - The joins of ``r3_error_kind[1]`` and ``u_cfg.state[0]`` are right only for particular encodings, and the lag test needs the forwarded head, which the plan did not say how the ECO reads.
      - medium

@@ -854,16 +854,16 @@ Outside those cycles each pin keeps the function it had. Two joins rely on encod
 The ECO stage (``flow/eco_change.tcl``, ``make eco``) works on the partition's routed database:
 
 #. The fill is removed, and the edits that ``flow/eco_edit.py`` writes from the synthesized module and the map create the cells and nets and move the pins.
-#. Each new cell starts at the centre of the placed cells it connects to. Incremental global placement spreads the new cells with every cell of the base locked, and detailed placement legalizes them.
+#. Each new cell starts at the centre of the placed cells it connects to. Incremental global placement spreads the new cells with every cell of the base locked. Each new clock gate and its buffer are then moved among the registers that they clock, and detailed placement legalizes the new cells.
 #. Repair buffers and sizes the new cells only. The base's cells and every net that the change does not read are ``dont_touch``, and the repair moves no cell.
-#. Incremental global and detailed routing wire the new and changed nets, with M6, which the top shares over the partition, all but closed to them.
+#. Incremental global and detailed routing wire the new and changed nets. Global routing keeps them below M6, which the top shares over the partition, and the detailed router still uses M6 in a few places outside the corridors (run R14: 14 blockages of the abstract gone and 35 new).
 #. Repair rounds on extracted wires aim the change's paths at 25 ps of setup slack at SS, because sign-off times SS with the wires' highest resistance and capacitance, which the flow's one set of extraction rules does not.
 #. Cells on paths still short of setup at SS take the SLVT version of the same cell in place, if hold keeps its margin through the cell at both corners: the change's own cells up to its margin, and the base's cells where a join lengthened a path of the base below 5 ps. Each swap of a base cell is listed in the run record.
 #. Fill, the final database, the GDS and the views follow as for any level.
 
-The new registers hang on the clock tree's leaf nets next to the registers they work with: ``static_copy`` on that of ``u_cfg.state``, ``r2_slots`` on that of ``r2_threshold``, and each lane's ``LAPPED`` clock gate on that of the lane's ``DUPLICATE`` clock gate. Each new clock gate drives its 32 registers through one buffer, as the tree builder did for the older counters. The 133 new registers are not on a scan chain, so stuck-at faults in the ``LAPPED`` counters are not covered by scan. The change's synthesis gives about 110 um2 of cells for the fixed outline. The floorplan check has not been run on the ECO's layout, so its utilization against the 52% within 2% is not yet known.
+The new registers hang on the clock tree's leaf nets next to the registers they work with: ``static_copy`` on that of ``u_cfg.state``, ``r2_slots`` on that of ``r2_threshold``, and the ``LAPPED`` clock gates on two leaf nets beside the counters that feed only the open-grant counts' clock gates. Each new clock gate drives its 32 registers through one buffer, as the tree builder did for the older counters. The 133 new registers are not on a scan chain, so stuck-at faults in the ``LAPPED`` counters are not covered by scan. The change's synthesis gives about 110 um2 of cells for the fixed outline. The floorplan check has not been run on the ECO's layout, so its utilization against the 52% within 2% is not yet known.
 
-The top keeps its release 1.1 layout, and its GDS takes the new partition at a merge of its own in ``build/eco/rxu_top``. That holds if the partition keeps its pins and its blockages on the routing layers, which ``make eco-base-check`` compares between the ECO's abstract and the base's. The top's ECO sign-off then reads the new partition's views. The flat timing and the clock-budget check have not yet been run on the new partition.
+The top keeps its release 1.1 layout, and its GDS takes the new partition at a merge of its own in ``build/eco/rxu_top``. That holds if the partition keeps its pins, which ``make eco-base-check`` compares between the ECO's abstract and the base's, and if its changed blockages meet nothing of the top, which the top's ECO sign-off on the merged GDS and the new abstract judges. ``make eco-checks`` runs flat timing on the new partition with the trunk as released, so the partition clock pins are held to release 1.1's budgets, and writes the budgets that the new means would give without checking them.
 
 Power grid and IR drop
 ----------------------
