@@ -107,7 +107,7 @@ diff -ruN a/rtl/rxu_desc_cfg.sv b/rtl/rxu_desc_cfg.sv
          end
          STATIC_DATA: begin
            state <= IDLE;
-@@ -199,15 +207,35 @@
+@@ -199,13 +207,39 @@
      end
    end
  
@@ -119,10 +119,10 @@ diff -ruN a/rtl/rxu_desc_cfg.sv b/rtl/rxu_desc_cfg.sv
      end else begin
 -      response_valid <= respond;
 +      response_valid <= respond && !static_first;
-     end
-   end
- 
-   always_ff @(posedge clk) begin
++    end
++  end
++
++  always_ff @(posedge clk) begin
 +    if (reset) begin
 +      static_copy <= 1'b0;
 +    end else begin
@@ -130,21 +130,25 @@ diff -ruN a/rtl/rxu_desc_cfg.sv b/rtl/rxu_desc_cfg.sv
 +    end
 +  end
 +
-+  // The second cycle of a static write is never IDLE's, so a request must not arrive in it. The ring node has one
-+  // access at a time and sends the next only after this one's response, which leaves in that cycle.
 +  // synthesis translate_off
-+  always_ff @(posedge clk) begin
-+    if (!reset) begin
-+      assert (!(static_copy && request_valid));
-+    end
-+  end
-+  // synthesis translate_on
++  // The second cycle of a static write is never IDLE's, so a request must not arrive in it. The ring node has one
++  // access at a time and sends the next only after this one's response, which leaves in that cycle. The check waits
++  // for the first reset, since a simulation that starts the registers at random values can show both before it.
++  logic reset_seen = 1'b0;
 +
 +  always_ff @(posedge clk) begin
++    if (reset) begin
++      reset_seen <= 1'b1;
++    end
++    if (reset_seen && !reset && static_copy && request_valid) begin
++      $error("configuration request in the second cycle of a static write");
+     end
+   end
++  // synthesis translate_on
+ 
+   always_ff @(posedge clk) begin
      if (respond) begin
-       response_status <= respond_status;
-       response_data <= respond_data;
-@@ -216,8 +244,8 @@
+@@ -216,8 +250,8 @@
  
    // static access
    assign static_busy = state == STATIC;
@@ -154,7 +158,7 @@ diff -ruN a/rtl/rxu_desc_cfg.sv b/rtl/rxu_desc_cfg.sv
    assign static_write = request_write;
    assign static_addr = tag;
  
-@@ -229,6 +257,22 @@
+@@ -229,6 +263,22 @@
      end
    end
  
