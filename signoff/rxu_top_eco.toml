@@ -116,7 +116,5 @@ modes = ["func"]
 input_ns = [0.0, 0.02]
 output_ns = [0.0, 0.02]
 
-# The top's own layout is that of release 1.1.
-[frozen]
-start = "build/rxu_top/final.def"
-keep = ["netlist", "placement", "pins", "pin_order", "outline"]
+# The top's own layout is that of release 1.1, a byte copy of it that make eco-base-check compares by SHA-256, so this
+# configuration has no [frozen] table: sign-off refuses a start that is the final layout itself.
