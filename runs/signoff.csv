@@ -56,3 +56,18 @@ rxu_top,setup_slack_ns,0.029899
 rxu_top,synth_cells,17876
 rxu_top,timed_endpoints,36371
 rxu_top,wire_length_um,547609
+rxu_top_eco,bench_flits_per_cycle,4
+rxu_top_eco,bench_head_latency_cycles,12
+rxu_top_eco,cell_area_um2,6123.82
+rxu_top_eco,core_area_um2,94950.8
+rxu_top_eco,die_area_um2,95372.8
+rxu_top_eco,excepted_endpoints,912
+rxu_top_eco,exceptions,8
+rxu_top_eco,hold_slack_ns,0.003518
+rxu_top_eco,max_delays_ns,0.8889
+rxu_top_eco,period_ns,0.8889
+rxu_top_eco,power_mw,190.414
+rxu_top_eco,setup_slack_ns,0.029899
+rxu_top_eco,synth_cells,17876
+rxu_top_eco,timed_endpoints,36371
+rxu_top_eco,wire_length_um,547609

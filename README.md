@@ -57,7 +57,7 @@ What stands and what does not:
 - the specification, the protocol and reference models, the RTL and testbench patches and the ECO flow are committed, and the plan's ECO section had one review from the requirements and the plan alone (design review, G1 to G4);
 - the usual build of this checkout repeats release 1.1's layouts of all three levels byte for byte (`make eco-base-check`);
 - the ECO's partition passes a whole sign-off run, and the ECO build passes flat timing, the scan shift, the reset simulation, the target checks and the extent check;
-- the top's ECO sign-off is recorded in run R14;
+- the top's ECO sign-off passed 29 checks, merged GDS and the new partition's views included, and failed only `frozen`, which sign-off refuses for a start that is the final layout itself; the table is now out of `signoff/rxu_top_eco.toml`, and its whole run on that configuration is the next step (R14);
 - not done: `--release` runs, `make signoff SIGNOFF_ARGS=--release` and `make handoff` from a fresh clone, and a hand-off of release 1.2's views (`make handoff` packs release 1.1's).
 
 ## Release 1.1
