@@ -139,3 +139,8 @@ eco-picture: doc/layout_rxu_desc_eco.png
 doc/layout_rxu_desc_eco.png: $(ECO_DESC)/final.odb flow/eco_picture.py
 	LEVEL=rxu_desc PICTURE_DEF=$(ECO_DESC)/final.def PICTURE_PNG=$@ ECO_ADDED=$(ECO_DESC)/eco/added.txt \
 	  $(KLAYOUT) -zz -r flow/eco_picture.py
+
+# Hand-off views of release 1.2: the usual hand-off, read from the ECO's build folder
+.PHONY: eco-handoff
+eco-handoff: eco
+	$(MAKE) RXU_ECO_BUILD=1 BUILD=$(ECO_BUILD) handoff

@@ -58,7 +58,8 @@ What stands and what does not:
 - the usual build of this checkout repeats release 1.1's layouts of all three levels byte for byte (`make eco-base-check`);
 - the ECO's partition passes a whole sign-off run, and the ECO build passes flat timing, the scan shift, the reset simulation, the target checks and the extent check;
 - the top's ECO sign-off passed 29 checks, merged GDS and the new partition's views included, and failed only `frozen`, which sign-off refuses for a start that is the final layout itself; the table is now out of `signoff/rxu_top_eco.toml`, and its whole run on that configuration is the next step (R14);
-- not done: `--release` runs, `make signoff SIGNOFF_ARGS=--release` and `make handoff` from a fresh clone, and a hand-off of release 1.2's views (`make handoff` packs release 1.1's).
+- `make eco-handoff` packs release 1.2's hand-off in `build/eco/handoff` (83 files, every check of the hand-off passed; its partition GDS and merged top GDS are the ECO's), while `make handoff` packs release 1.1's;
+- not done: `--release` runs, and `make signoff SIGNOFF_ARGS=--release` with the hand-off from a fresh clone.
 
 ## Release 1.1
 
@@ -164,7 +165,7 @@ The flow has one set of extraction rules, so one SPEF per level serves every cor
 | `make scan-shift`, `make reset-sim`, `make reset-sim-netlist` | the scan shift simulation of every level, and the four-state reset simulation of the RTL and of the three layout netlists together |
 | `make gds-extent`, `make test-gds-extent` | every level's GDS against its outline, and the check's failure on bad inputs |
 | `make check-targets`, `make test-check-targets` | the hold-buffer, SLVT, cell-count and M6-share checks, and their failure on bad inputs |
-| `make eco`, `make eco-signoff`, `make eco-checks`, `make eco-picture` | release 1.2: the patched sources, the ECO of the descriptor partition on its release 1.1 layout, the top's GDS with it, their sign-off, the project's own checks on them and the picture of the ECO's cells |
+| `make eco`, `make eco-signoff`, `make eco-checks`, `make eco-picture`, `make eco-handoff` | release 1.2: the patched sources, the ECO of the descriptor partition on its release 1.1 layout, the top's GDS with it, their sign-off, the project's own checks on them, the picture of the ECO's cells and release 1.2's hand-off |
 | `make eco-base-check`, `make test-check-base`, `make test-eco-edit` | the usual build against release 1.1's hashes and the ECO's abstract against the base's; the check's and the ECO edit generator's failure on bad inputs |
 
 CI (`.ci/run`) runs `make ci`.
