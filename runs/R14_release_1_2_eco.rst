@@ -73,7 +73,7 @@ The top
 
 The top keeps release 1.1's layout byte for byte (``build/eco/rxu_top/final.def`` is a copy, and the usual build repeats R13's hashes). Its GDS takes the new partition at a merge of its own, and ``signoff/rxu_top_eco.toml`` reads the new partition's abstract, GDS and timing views.
 
-The first whole run of ``rxu_top_eco`` stopped its gate-level runs at the RTL patch's new check in ``rxu_desc_cfg.sv``, which fired in the first cycles of a random start, before any reset. The check now waits for the first reset, as the FIFO's own check does, and the partition's whole run was repeated on that patch (SIGNOFF PASS, 29 checks, same figures). The second whole run of the top passed 29 checks, among them ``levels``, ``gatesim``, ``routing``, ``drc`` and ``lvs`` on the merged GDS, ``slack`` (setup +29.9 ps at SS, hold +3.5 ps at FF) and ``mutants``, with power 190.41 mW and 547,610 um of wire. It failed ``frozen`` alone, with an error: sign-off refuses a ``[frozen]`` start that is the final layout itself, which a byte copy is. The table was taken out of the top's configuration, whose layout ``make eco-base-check`` compares by SHA-256, and a third whole run was started on it.
+The first whole run of ``rxu_top_eco`` stopped its gate-level runs at the RTL patch's new check in ``rxu_desc_cfg.sv``, which fired in the first cycles of a random start, before any reset. The check now waits for the first reset, as the FIFO's own check does, and the partition's whole run was repeated on that patch (SIGNOFF PASS, 29 checks, same figures). The second whole run of the top passed 29 checks, among them ``levels``, ``gatesim``, ``routing``, ``drc`` and ``lvs`` on the merged GDS, ``slack`` (setup +29.9 ps at SS, hold +3.5 ps at FF) and ``mutants``, with power 190.41 mW and 547,610 um of wire. It failed ``frozen`` alone, with an error: sign-off refuses a ``[frozen]`` start that is the final layout itself, which a byte copy is. The table was taken out of the top's configuration, whose layout ``make eco-base-check`` compares by SHA-256, and the third whole run on it gave SIGNOFF PASS, 29 checks (``runs/signoff_rxu_top_eco.txt``), with the same setup, hold, power and wire figures.
 
 Not checked, or open
 --------------------

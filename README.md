@@ -45,6 +45,7 @@ It is built as a functional ECO of the release 1.1 layout (plan, Functional ECO)
 | | Release 1.1 | Release 1.2 (R14) |
 |---|---|---|
 | `rxu_desc` sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks, `[frozen]` against release 1.1 |
+| `rxu_top` sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks, on the new partition |
 | Cells added, removed, resized, moved; nets rerouted | | 1,066, 5, 4, 0; 1,416 |
 | Setup at SS, hold at FF, partition | +4.7, +2.7 ps | +3.4, +2.6 ps |
 | Flat setup at SS, hold at FF | +24.9, +4.7 ps | +12.1, +4.7 ps |
@@ -57,7 +58,7 @@ What stands and what does not:
 - the specification, the protocol and reference models, the RTL and testbench patches and the ECO flow are committed, and the plan's ECO section had one review from the requirements and the plan alone (design review, G1 to G4);
 - the usual build of this checkout repeats release 1.1's layouts of all three levels byte for byte (`make eco-base-check`);
 - the ECO's partition passes a whole sign-off run, and the ECO build passes flat timing, the scan shift, the reset simulation, the target checks and the extent check;
-- the top's ECO sign-off passed 29 checks, merged GDS and the new partition's views included, and failed only `frozen`, which sign-off refuses for a start that is the final layout itself; the table is now out of `signoff/rxu_top_eco.toml`, and its whole run on that configuration is the next step (R14);
+- the top's ECO sign-off gave SIGNOFF PASS, 29 checks, on the merged GDS and the new partition's views (setup +29.9 ps at SS, hold +3.5 ps at FF). Its `[frozen]` table was taken out, because sign-off refuses a start that is the final layout itself and the top's layout is a byte copy of release 1.1's (R14);
 - `make eco-handoff` packs release 1.2's hand-off in `build/eco/handoff` (83 files, every check of the hand-off passed; its partition GDS and merged top GDS are the ECO's), while `make handoff` packs release 1.1's;
 - not done: `--release` runs, and `make signoff SIGNOFF_ARGS=--release` with the hand-off from a fresh clone.
 
