@@ -50,11 +50,18 @@ $(ECO_DESC)/final.odb: $(ECO_DESC)/8_eco.odb flow/finish.tcl $(CORNER_SCRIPTS) $
 	PYTHON=$(PYTHON) LEVEL=rxu_desc BUILD_DIR=$(@D) BUILD_ROOT=$(ECO_BUILD) SDC=$(SDC_DIR)/rxu_desc.sdc INPUT_DB=$< \
 	  $(PNR_RUN) -log $(@D)/8_finish.log flow/finish.tcl
 
-# GDS and views of the new partition, by the usual rules in the ECO's build folder
+# GDS and views of the new partition, by the usual rules in the ECO's build folder. The timing views read the
+# partition's constraints with a limit on its output loads, which the views of release 1.1 lack.
 ECO_DESC_VIEWS = $(ECO_DESC)/final.gds $(ECO_DESC)/rxu_desc.v $(ECO_DESC)/rxu_desc.lef $(ECO_DESC)/rxu_desc.lib \
   $(foreach corner,$(VIEW_CORNERS),$(ECO_DESC)/rxu_desc_$(corner).lib)
-$(ECO_DESC_VIEWS) &: $(ECO_DESC)/final.odb
-	$(MAKE) RXU_ECO_BUILD=1 BUILD=$(ECO_BUILD) gds-rxu_desc views-rxu_desc
+ECO_VIEW_SDC = $(ECO_BUILD)/views_sdc/rxu_desc.sdc
+$(ECO_VIEW_SDC): constraints/rxu_desc.sdc constraints/rxu_desc_eco_views.sdc
+	mkdir -p $(@D)
+	cat $^ > $@
+
+$(ECO_DESC_VIEWS) &: $(ECO_DESC)/final.odb $(ECO_VIEW_SDC)
+	rm -f $(ECO_DESC)/rxu_desc.lib $(foreach corner,$(VIEW_CORNERS),$(ECO_DESC)/rxu_desc_$(corner).lib)
+	$(MAKE) RXU_ECO_BUILD=1 BUILD=$(ECO_BUILD) SDC_DIR=$(ECO_BUILD)/views_sdc gds-rxu_desc views-rxu_desc
 
 # The top: its release 1.1 layout, with the lane's and the new partition's GDS merged in
 ECO_TOP = $(ECO_BUILD)/rxu_top
@@ -133,14 +140,31 @@ test-check-base:
 	done; \
 	echo "test-check-base: $$missed missed"; test $$missed -eq 0
 
-# Picture of the ECO's partition, its added cells in red
+# Picture of the ECO's partition, its added cells in red, and the usual pictures of the partition and of the top on
+# its abstract, drawn from the ECO's build folder
 .PHONY: eco-picture
-eco-picture: doc/layout_rxu_desc_eco.png
+eco-picture: doc/layout_rxu_desc_eco.png doc/layout_rxu_desc_release_1_2.png doc/layout_rxu_top_release_1_2.png
+doc/layout_%_release_1_2.png: $(ECO_BUILD)/%/final.odb flow/picture.tcl
+	LEVEL=$* BUILD_DIR=$(ECO_BUILD)/$* BUILD_ROOT=$(ECO_BUILD) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_BUILD)/$*/final.def \
+	  PICTURE_PNG=$@ PICTURE_RESOLUTION=$(or $(PICTURE_RESOLUTION_$*),$(PICTURE_RESOLUTION)) openroad -no_splash -exit flow/picture.tcl \
+	  > $(ECO_BUILD)/$*/picture.log 2>&1
+
 doc/layout_rxu_desc_eco.png: $(ECO_DESC)/final.odb flow/eco_picture.py
 	LEVEL=rxu_desc PICTURE_DEF=$(ECO_DESC)/final.def PICTURE_PNG=$@ ECO_ADDED=$(ECO_DESC)/eco/added.txt \
 	  $(KLAYOUT) -zz -r flow/eco_picture.py
 
-# Hand-off views of release 1.2: the usual hand-off, read from the ECO's build folder
-.PHONY: eco-handoff
+# The hand-off is release 1.2's, packed by the usual rules from the ECO's build folder into build/handoff, after
+# make signoff. Release 1.1's is packed from the usual build into build/handoff-1.1.
+.PHONY: handoff handoff-1.1 eco-handoff
+ifdef RXU_ECO_BUILD
+handoff: handoff-pack
+else
+handoff:
+	$(MAKE) RXU_ECO_BUILD=1 BUILD=$(ECO_BUILD) HANDOFF_DIR=$(BUILD)/handoff handoff-pack
+
+handoff-1.1: HANDOFF_DIR = $(BUILD)/handoff-1.1
+handoff-1.1: handoff-pack
+
 eco-handoff: eco
-	$(MAKE) RXU_ECO_BUILD=1 BUILD=$(ECO_BUILD) handoff
+	$(MAKE) handoff
+endif

@@ -131,7 +131,7 @@ Open or weak, with what stands in for a check:
 
 ## Hand-off
 
-`make handoff` builds `build/handoff/` from the routed levels, after `make signoff`. It never starts the layout flow and fails if an input is missing.
+`make handoff` builds release 1.2's hand-off in `build/handoff/` from the routed levels of the ECO's build folder, after `make signoff`: the lanes and the top of release 1.1 and the descriptor partition of the ECO, with the top's GDS merged with it. `make handoff-1.1` packs release 1.1's from the usual build into `build/handoff-1.1/`. Neither starts the layout flow, and each fails if an input is missing.
 
 | Path | Contents |
 |---|---|
@@ -161,12 +161,12 @@ The flow has one set of extraction rules, so one SPEF per level serves every cor
 | `make signoff` | every level to GDS, partitions first, then sign-off at each level, the clock-budget check, flat timing, the scan shift and reset simulations, the target checks and the GDS extent check (`SIGNOFF_ARGS=--release` for the release bars) |
 | `make clock-budgets`, `make clock-budgets-check` | measure the routed partitions' mean clock arrival and write, or check, `constraints/clock_budgets.txt` |
 | `make flat-timing`, `make test-flat-timing` | flat timing of both levels at SS and FF, and the checker's failure on bad reports |
-| `make handoff`, `make test-handoff` | the hand-off views of every level, and its checks' failure on bad inputs |
-| `make pictures` | the pictures of the three routed levels in `doc/` |
+| `make handoff`, `make handoff-1.1`, `make test-handoff` | the hand-off views of every level of release 1.2 (or 1.1), and its checks' failure on bad inputs |
+| `make pictures` | the pictures of the three routed levels of the usual build (release 1.1) in `doc/` |
 | `make scan-shift`, `make reset-sim`, `make reset-sim-netlist` | the scan shift simulation of every level, and the four-state reset simulation of the RTL and of the three layout netlists together |
 | `make gds-extent`, `make test-gds-extent` | every level's GDS against its outline, and the check's failure on bad inputs |
 | `make check-targets`, `make test-check-targets` | the hold-buffer, SLVT, cell-count and M6-share checks, and their failure on bad inputs |
-| `make eco`, `make eco-signoff`, `make eco-checks`, `make eco-picture`, `make eco-handoff` | release 1.2: the patched sources, the ECO of the descriptor partition on its release 1.1 layout, the top's GDS with it, their sign-off, the project's own checks on them, the picture of the ECO's cells and release 1.2's hand-off |
+| `make eco`, `make eco-signoff`, `make eco-checks`, `make eco-picture`, `make eco-handoff` | release 1.2: the patched sources, the ECO of the descriptor partition on its release 1.1 layout, the top's GDS with it, their sign-off, the project's own checks on them, the pictures of the ECO's cells and of the release 1.2 partition and top, and the ECO followed by the hand-off |
 | `make eco-base-check`, `make test-check-base`, `make test-eco-edit` | the usual build against release 1.1's hashes and the ECO's abstract against the base's; the check's and the ECO edit generator's failure on bad inputs |
 
 CI (`.ci/run`) runs `make ci`.
