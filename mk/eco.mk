@@ -83,15 +83,15 @@ eco-signoff: eco
 	$(SIGNOFF) run signoff/rxu_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # The project's own checks on the ECO build: flat timing with every partition clock pin against its budget, scan
-# shift through the unchanged chains, the four-state reset simulation of the three netlists, the target checks and
-# the GDS extent. The top's trunk stays as released, so the budgets stay those of release 1.1; the partitions' mean
-# arrivals are measured and the budgets that they would give are written beside, not checked.
+# shift through the unchanged chains, the four-state reset simulation of the three netlists on release 1.2's RTL, the
+# target checks and the GDS extent. The top's trunk stays as released, so the budgets stay those of release 1.1; the
+# partitions' mean arrivals are measured and the budgets that they would give are written beside, not checked.
 ECO_CHECKS = flat-timing scan-shift-rxu_desc reset-sim-netlist check-targets gds-extent
 .PHONY: eco-checks
 eco-checks: eco
 	cp $(BUILD)/rxu_desc/5_2_stitch.chains $(ECO_DESC)/
 	cp $(BUILD)/rxu_top/5_2_stitch.chains $(BUILD)/rxu_top/final.def $(BUILD)/rxu_top/final.v $(BUILD)/rxu_top/1_synth.cells $(ECO_TOP)/
-	$(MAKE) -k RXU_ECO_BUILD=1 BUILD=$(ECO_BUILD) $(ECO_CHECKS) \
+	$(MAKE) -k RXU_ECO_BUILD=1 BUILD=$(ECO_BUILD) RTL_DIR=$(ECO_SRC)/rtl $(ECO_CHECKS) \
 	  $(foreach partition,$(PARTITIONS),$(foreach corner,slow fast,$(ECO_BUILD)/clock_budgets/$(partition)_$(corner).arrival))
 	$(PYTHON) scripts/clock_budgets.py --arrivals $(ECO_BUILD)/clock_budgets --output $(ECO_BUILD)/clock_budgets.txt
 
