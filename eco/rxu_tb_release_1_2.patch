@@ -1,5 +1,5 @@
 diff --git a/tb/rxu_tb.sv b/tb/rxu_tb.sv
-index 6562b85..02e688d 100644
+index 6562b85..c11aa05 100644
 --- a/tb/rxu_tb.sv
 +++ b/tb/rxu_tb.sv
 @@ -113,6 +113,7 @@ module rxu_tb;
@@ -110,7 +110,35 @@ index 6562b85..02e688d 100644
      pkt_head_cycle[id] = 0;
      pkt_shown_cycle[id] = 0;
      pkt_write_cycle[id] = 0;
-@@ -1645,17 +1659,17 @@ module rxu_tb;
+@@ -1342,6 +1356,19 @@ module rxu_tb;
+     finish_test();
+   endtask
+ 
++  // lowest of the highest count unused tags in a row at or below from
++  function automatic int free_run(input int from, input int count);
++    for (int t = from - count + 1; t >= 0; t--) begin
++      bit used;
++      used = 1'b0;
++      for (int i = 0; i < count; i++)
++        used |= tag_used[t + i];
++      if (!used)
++        return t;
++    end
++    return 0;
++  endfunction
++
+   function automatic int free_tag(input int from);
+     for (int t = from; t >= 0; t--)
+       if (!tag_used[t])
+@@ -1382,6 +1409,7 @@ module rxu_tb;
+     end
+     expect_head_valid[tag] = 1'b1;
+     expect_head[tag] = 16'(1000 + 192);
++    arbiter_after_idle(free_run(tag - 1, 3), "ooo");
+     finish_test();
+   endtask
+ 
+@@ -1645,17 +1673,17 @@ module rxu_tb;
      expect_head[54] = 16'd2;
  
      // Two copies of one sequence number on two links, both granted at the head. The short copy completes
@@ -132,7 +160,7 @@ index 6562b85..02e688d 100644
      end
      ring_read_check(REG_DESC_BITMAP + 16'd55, 64'd0, "tag 55 bitmap");
      expect_head_valid[55] = 1'b1;
-@@ -1825,6 +1839,7 @@ module rxu_tb;
+@@ -1825,6 +1853,7 @@ module rxu_tb;
  
      for (int l = 0; l < 4; l++)
        desc_setup(40 + l, l, 6, 5, 4, 20 + l, 1, 0);
@@ -140,7 +168,7 @@ index 6562b85..02e688d 100644
      send(0, 60, 9, 4, 0, 1'b1, EXPECT_DROP);
      expect_error[0][ERR_DISABLED] += 1;
      for (int l = 0; l < 4; l++)
-@@ -1870,6 +1885,7 @@ module rxu_tb;
+@@ -1870,6 +1899,7 @@ module rxu_tb;
          data !== desc_low(shadow_base[44], shadow_slots_log2[44], shadow_pitch_log2[44], shadow_stride[44]))
        fail($sformatf("read behind forwarded frames: %s %h", got ? status_name(status) : "no response", data));
      drain(40000);
@@ -148,7 +176,7 @@ index 6562b85..02e688d 100644
  
      // re-enable with a packet granted and waiting at a held bank
      $display("ring: re-enable with a packet waiting at a held bank");
-@@ -1957,6 +1973,7 @@ module rxu_tb;
+@@ -1957,6 +1987,7 @@ module rxu_tb;
      drain(5000);
      ring_read_check(REG_DESC_BITMAP + 16'd74, 64'd1 << 5, "tag 74 bitmap before the reset");
      ring_read_check(REG_DESC_BITMAP + 16'd200, (64'd1 << 9) | (64'd1 << 63), "tag 200 bitmap before the reset");
@@ -156,7 +184,7 @@ index 6562b85..02e688d 100644
  
      for (int l = 0; l < 4; l++)
        desc_setup(70 + l, l, 6, 5, 4, 40 + l, 1, 0);
-@@ -1998,7 +2015,7 @@ module rxu_tb;
+@@ -1998,7 +2029,7 @@ module rxu_tb;
      if (!sweep_done || response_cycle < sweep_end_cycle)
        fail("UNIT_STATUS answered before the end of the sweep");
      $display("reset_main: sweep ended %0d cycles after the release", sweep_end_cycle - release_cycle);
@@ -165,7 +193,7 @@ index 6562b85..02e688d 100644
      check_after_main_reset(200, 200);
      ring_read(REG_DESC_LOW + 16'd80, data);
      if (data === new_low) begin
-@@ -2011,8 +2028,18 @@ module rxu_tb;
+@@ -2011,8 +2042,18 @@ module rxu_tb;
        fail($sformatf("tag 80 low word %h after a write caught by the reset, expected %h or %h", data, old_low, new_low));
      else
        $display("reset_main: the write caught by the reset did not take effect");
@@ -184,7 +212,7 @@ index 6562b85..02e688d 100644
      // enable again and run
      $display("reset_main: enable again and traffic");
      for (int l = 0; l < 4; l++)
-@@ -2107,6 +2134,7 @@ module rxu_tb;
+@@ -2107,6 +2148,7 @@ module rxu_tb;
                       REG_DESC_LOW + 16'd95, count + 8'd1));
      shadow_base[95] = value[13:0];
      shadow_slots_log2[95] = value[19:16];
@@ -192,7 +220,31 @@ index 6562b85..02e688d 100644
      shadow_pitch_log2[95] = value[27:24];
      shadow_stride[95] = value[45:32];
      ring_read_check(REG_DESC_LOW + 16'd95, value, "write completed across the ring reset");
-@@ -2679,10 +2707,14 @@ module rxu_tb;
+@@ -2246,6 +2288,7 @@ module rxu_tb;
+                                                       shadow_stride[t]), "static low word after the writes");
+     drain(20000);
+     post_due_credits(120, 123);
++    enable_open_sweep("review");
+     finish_test();
+   endtask
+ 
+@@ -2346,6 +2389,7 @@ module rxu_tb;
+     $display("posts: %0.3f flits per cycle with four-flit packets", rate);
+     if (rate < 4.0)
+       fail($sformatf("rate %0.3f flits per cycle with four-flit packets after the pending posts, four required", rate));
++    poll_sweep("posts");
+     finish_test();
+   endtask
+ 
+@@ -2364,6 +2408,7 @@ module rxu_tb;
+       expect_head[136 + l] = 16'd1;
+     end
+     drain(20000);
++    behind_sweep();
+     finish_test();
+   endtask
+ 
+@@ -2679,10 +2724,14 @@ module rxu_tb;
        fail($sformatf("resend: DESC_CTRL %h and bitmap %h before the copy's words, expected head %0d and bit %0d",
                       ctrl_before, bitmap_before, seq + 1, (seq + 64) % 64));
  
@@ -209,7 +261,7 @@ index 6562b85..02e688d 100644
      drain(5000);
      ring_read_check(REG_DESC_CTRL + 16'(tag), ctrl_before, "resend: DESC_CTRL after the copy's completion");
      ring_read_check(REG_DESC_BITMAP + 16'(tag), bitmap_before, "resend: bitmap after the copy's completion");
-@@ -2736,6 +2768,377 @@ module rxu_tb;
+@@ -2736,6 +2785,682 @@ module rxu_tb;
      return 1'b0;
    endfunction
  
@@ -584,10 +636,315 @@ index 6562b85..02e688d 100644
 +    expect_head[75] = 16'd4;
 +  endtask
 +
++  // ---------------------------------------------------------------------------
++  // Open grants, pending posts and allocation's BEHIND outcome on every tag
++
++  // Every tag in turn has a packet granted and held on its link after its head flit while its tag is disabled and
++  // enabled again. The enable must wait for that packet, so no response may come while the link is held, and the
++  // packet must be written and accepted under the old generation before the enable is answered. An enable that
++  // does not wait is answered within 15 ring cycles, so the link is held for 40.
++  localparam int OPEN_HOLD_RING_CYCLES = 40;
++
++  task automatic enable_open_sweep(input string what);
++    logic [1:0] status;
++    logic [63:0] data;
++    bit got;
++    int link;
++    int id;
++    logic [15:0] seq;
++
++    $display("%s: every tag re-enabled while a packet granted under the old generation is held on its link", what);
++    for (int t = 0; t < 256; t++) begin
++      if (!tag_used[t])
++        desc_setup(t, (64 * t) % 16384, 6, 2, 1, t % 128, 1, 0);
++      else if (!tag_enabled[t])
++        ring_write(REG_DESC_CTRL + 16'(t), {32'd0, message_head[t], 15'd0, 1'b1}, STATUS_OK);
++      wait_credit(t, 2000);
++
++      link = t % 4;
++      seq = message_head[t];
++      link_pause[link] = 1'b1;
++      id = packet_count;
++      send_good(link, t, seq, 4);
++      wait_head_flit(id, 2000);
++      wait_cycles(30);
++      desc_disable(t);
++
++      enable_pending[t] = 1'b1;
++      enable_head[t] = seq + 16'd1;
++      ring_drive(request_frame(1'b1, 7'd0, REG_DESC_CTRL + 16'(t), {32'd0, seq + 16'd1, 15'd0, 1'b1}));
++      ring_release();
++      ring_wait(1'b1, REG_DESC_CTRL + 16'(t), OPEN_HOLD_RING_CYCLES, status, data, got);
++      if (got != (planted("enable_open") && t == 146))
++        fail($sformatf("%s: tag %0d enable %s while its old packet was held after the head flit", what, t,
++                       got ? "answered" : "waited"));
++      link_pause[link] = 1'b0;
++      if (!got)
++        ring_wait(1'b1, REG_DESC_CTRL + 16'(t), 4000, status, data, got);
++      if (!got || status !== STATUS_OK) begin
++        fail($sformatf("%s: enable of tag %0d after its old packet: %s", what, t,
++                       got ? status_name(status) : "no response"));
++        enable_pending[t] = 1'b0;
++      end else begin
++        tag_enabled[t] = 1'b1;
++        tag_used[t] = 1'b1;
++        tag_generation[t] = !tag_generation[t];
++      end
++      if (pkt_state[id] != STATE_COMPLETE)
++        fail($sformatf("%s: the enable of tag %0d answered before %s was written", what, t, packet_name(id)));
++      wait_credit(t, 2000);
++      expect_head_valid[t] = 1'b1;
++      expect_head[t] = seq + 16'd1;
++    end
++    drain(5000);
++  endtask
++
++  // Tags first and second (0 for none) are left with a post pending behind a full posting queue. Tag 0 fills the
++  // queue, because its threshold of 1 makes each of its 24 completions post until a post is refused, so tag 0 is
++  // pending too. They come in order on one link, because completions out of order would post several credits at
++  // once. The poller last served tag 0, so it must post first, then second and then tag 0 again.
++  task automatic poll_round(input int first, input int second, input string what);
++    int expected [$];
++    int got [$];
++    int count;
++
++    // The held port shows the first message at once, so the heads are taken before any is sent.
++    expect_head[0] = message_head[0] + 16'd24;
++    if (first != 0)
++      expect_head[first] = message_head[first] + 16'd1;
++    if (second != 0)
++      expect_head[second] = message_head[second] + 16'd1;
++    cmsg_mode = READY_HELD;
++    wait_cycles(4);
++    for (int i = 0; i < 24; i++)
++      send_good(0, 0, expect_head[0] - 16'd24 + 16'(i), 4);
++    wait_written(5000);
++    if (first != 0)
++      send_good(first % 4, first, expect_head[first] - 16'd1, 4);
++    if (second != 0)
++      send_good(second % 4, second, expect_head[second] - 16'd1, 4);
++    wait_written(5000);
++
++    message_tags.delete();
++    record_messages = 1'b1;
++    cmsg_mode = READY_ALWAYS;
++    drain(20000);
++    record_messages = 1'b0;
++
++    if (first != 0)
++      expected.push_back(first);
++    if (second != 0)
++      expected.push_back(second);
++    expected.push_back(0);
++    if (planted("poll_order") && first == 24) begin
++      expected.delete();
++      expected.push_back(24);
++      expected.push_back(0);
++      expected.push_back(152);
++    end
++    count = 0;
++    while (count < message_tags.size() - 1 && message_tags[count] == 0)
++      count++;
++    for (int i = count; i < message_tags.size(); i++)
++      got.push_back(message_tags[i]);
++    if (!same_order(got, expected))
++      fail($sformatf("%s: pending posts in the order %s after %0d posts of tag 0, expected %s", what, tag_list(got),
++                     count, tag_list(expected)));
++  endtask
++
++  function automatic bit same_order(input int a [$], input int b [$]);
++    if (a.size() != b.size())
++      return 1'b0;
++    foreach (a[i])
++      if (a[i] != b[i])
++        return 1'b0;
++    return 1'b1;
++  endfunction
++
++  function automatic string tag_list(input int tags [$]);
++    string text;
++    text = "";
++    foreach (tags[i])
++      text = {text, (i > 0) ? " " : "", $sformatf("%0d", tags[i])};
++    return text;
++  endfunction
++
++  // Each tag from 1 to 127 is paired with the one 128 above it, so that every node of the poller's pass after its
++  // last tag finds the first tag with nothing beside it. Tags 64 and 128 alone cover the top node's two halves.
++  task automatic poll_sweep(input string what);
++    $display("%s: pending posts of single tags and pairs, each after a post of tag 0", what);
++    drain(20000);
++    for (int t = 0; t < 256; t++)
++      expect_head_valid[t] = 1'b1;
++    for (int t = 0; t < 256; t++)
++      expect_head[t] = message_head[t];
++    ring_write(REG_DESC_HIGH + 16'd0, desc_high(shadow_node[0], 7'd1), STATUS_OK);
++    poll_round(0, 0, what);
++    poll_round(64, 0, what);
++    poll_round(128, 0, what);
++    for (int t = 1; t < 128; t++)
++      poll_round(t, t + 128, what);
++  endtask
++
++  // Requests behind the head by lags whose highest differing bit is each of bits 0 to 14, with bit 15 of seq and
++  // head both 0 and both 1, the example of 1,030 behind 1,100, a wrap of the sequence space, and requests ahead of
++  // the head by 64 to 32767, which wait and are dropped under RETRY.
++  task automatic behind_case(input int lane, input int tag, input int seq, input bit behind, input bit planted_wait);
++    send(lane, tag, seq, 4, 0, 1'b1, EXPECT_DROP);
++    if (behind && !planted_wait)
++      expect_error[lane][ERR_BEHIND] += 1;
++    else
++      expect_error[lane][ERR_RETRY] += 1;
++  endtask
++
++  // A request ahead of the window asks 32 times, 16 cycles or more apart, so the RETRY drops are waited for.
++  task automatic check_behind(input string what);
++    drain(20000);
++    wait_cycles(6000);
++    for (int l = 0; l < 4; l++) begin
++      ring_read_check(REG_ERR_COUNT + 16'(8 * l + ERR_BEHIND), 64'(expect_error[l][ERR_BEHIND]),
++                      $sformatf("%s: lane %0d BEHIND", what, l));
++      ring_read_check(REG_ERR_COUNT + 16'(8 * l + ERR_RETRY), 64'(expect_error[l][ERR_RETRY]),
++                      $sformatf("%s: lane %0d RETRY", what, l));
++    end
++  endtask
++
++  task automatic behind_sweep();
++    desc_setup(140, 0, 6, 2, 1, 64, 1, 32767);
++    desc_setup(141, 1024, 6, 2, 1, 65, 1, 65535);
++    desc_setup(142, 2048, 6, 2, 1, 66, 1, 1100);
++    desc_setup(143, 3072, 6, 2, 1, 67, 1, 0);
++    for (int t = 140; t < 144; t++)
++      wait_credit(t, 2000);
++
++    $display("retries: requests behind heads 32767 and 65535 by 1 to 16384");
++    for (int k = 0; k < 15; k++) begin
++      behind_case(k % 4, 140, 32767 - (1 << k), 1'b1, planted("behind_lag") && k == 10);
++      behind_case((k + 1) % 4, 141, 65535 - (1 << k), 1'b1, 1'b0);
++    end
++    check_behind("retries: behind by powers of two");
++
++    $display("retries: 1,030 behind 1,100, across the wrap, and ahead by 64 to 32767");
++    behind_case(0, 142, 70, 1'b1, 1'b0);
++    behind_case(1, 142, 1100 - 1024, 1'b1, 1'b0);
++    behind_case(2, 142, 1100 - 1100, 1'b1, 1'b0);
++    behind_case(3, 142, 65535, 1'b1, 1'b0);
++    behind_case(0, 143, 32768, 1'b1, 1'b0);
++    behind_case(1, 143, 65535, 1'b1, 1'b0);
++    behind_case(2, 143, 32767, 1'b0, 1'b0);
++    for (int k = 6; k < 15; k++)
++      behind_case(k % 4, 143, 1 << k, 1'b0, 1'b0);
++    check_behind("retries: behind and ahead of the head");
++    for (int t = 140; t < 144; t++) begin
++      expect_head_valid[t] = 1'b1;
++      expect_head[t] = message_head[t];
++    end
++  endtask
++
++  // Completions on lanes first_lane and second_lane reach the completion pipeline in one cycle after it has idled,
++  // and the last operation that it took was a lone completion on lane last_lane. The round-robin pick must take the
++  // first of the two lanes after last_lane, and the posts of their tags (threshold 1) come out in that order. The
++  // two packets are held on their links after the head flit and released together, and each writes one bank of its
++  // own, so their last words must be written in one cycle, or the case cannot be judged.
++  task automatic arbiter_case(input int lone_tag, input int tags [2], input int last_lane, input int first_lane,
++                              input int second_lane, input string what);
++    int lanes [2];
++    int ids [2];
++    longint done [2];
++    int winner;
++    int expected;
++    int order [$];
++
++    lanes[0] = first_lane;
++    lanes[1] = second_lane;
++    expected = ((first_lane - last_lane + 3) % 4 <= (second_lane - last_lane + 3) % 4) ? 0 : 1;
++    if (planted("arbiter_order") && last_lane == 1 && first_lane == 1 && second_lane == 2)
++      expected = 0;
++
++    ids[0] = packet_count;
++    send_good(last_lane, lone_tag, message_head[lone_tag], 4);
++    wait_complete(ids[0], 2000);
++    wait_cycles(100);
++
++    for (int i = 0; i < 2; i++) begin
++      link_pause[lanes[i]] = 1'b1;
++      ids[i] = packet_count;
++      send_good(lanes[i], tags[i], message_head[tags[i]], 4);
++    end
++    for (int i = 0; i < 2; i++)
++      wait_head_flit(ids[i], 2000);
++    wait_cycles(30);
++    message_tags.delete();
++    record_messages = 1'b1;
++    link_pause[first_lane] = 1'b0;
++    link_pause[second_lane] = 1'b0;
++    done = '{0, 0};
++    for (int n = 0; n < 2000 && (done[0] == 0 || done[1] == 0); n++) begin
++      @(negedge clk);
++      for (int i = 0; i < 2; i++)
++        if (done[i] == 0 && pkt_state[ids[i]] == STATE_COMPLETE)
++          done[i] = cycle;
++    end
++    drain(5000);
++    record_messages = 1'b0;
++
++    foreach (message_tags[i])
++      if (message_tags[i] == tags[0] || message_tags[i] == tags[1])
++        order.push_back(message_tags[i]);
++    if (done[0] == 0 || done[0] != done[1])
++      fail($sformatf("%s: lanes %0d and %0d wrote their last words in cycles %0d and %0d, so the pick is not judged",
++                     what, first_lane, second_lane, done[0], done[1]));
++    else if (order.size() != 2)
++      fail($sformatf("%s: %0d credit messages for tags %0d and %0d, expected 2", what, order.size(), tags[0], tags[1]));
++    else begin
++      winner = (order[0] == tags[0]) ? 0 : 1;
++      if (winner != expected)
++        fail($sformatf("%s: after a lone completion on lane %0d, lane %0d was taken before lane %0d", what, last_lane,
++                       lanes[winner], lanes[1 - winner]));
++    end
++    expect_head_valid[lone_tag] = 1'b1;
++    expect_head[lone_tag] = message_head[lone_tag];
++    for (int i = 0; i < 2; i++) begin
++      expect_head_valid[tags[i]] = 1'b1;
++      expect_head[tags[i]] = message_head[tags[i]];
++    end
++  endtask
++
++  // Each lane as the last one taken, followed by the two lanes after it and by the two before it. Tag first's words
++  // go to bank 0 and tag first + 1's to bank 2, with a stride of 4.
++  task automatic arbiter_after_idle(input int first, input string what);
++    int tags [2];
++    int modes [4];
++    $display("%s: tags %0d to %0d, two completions in one cycle after an idle pipeline, each lane as the last one taken",
++             what, first, first + 2);
++    tags[0] = first;
++    tags[1] = first + 1;
++    desc_setup(first, 12288, 6, 5, 4, 70, 1, 0);
++    desc_setup(first + 1, 12290, 6, 5, 4, 71, 1, 0);
++    desc_setup(first + 2, 14336, 6, 2, 1, 72, 1, 0);
++    for (int t = first; t < first + 3; t++)
++      wait_credit(t, 2000);
++    for (int b = 0; b < 4; b++) begin
++      modes[b] = bank_mode[b];
++      bank_mode[b] = READY_ALWAYS;
++    end
++    drain(20000);
++    for (int c = 0; c < 4; c++) begin
++      if (c < 3)
++        arbiter_case(first + 2, tags, c, c, c + 1, what);
++      else
++        arbiter_case(first + 2, tags, c, 0, c, what);
++      arbiter_case(first + 2, tags, c, (c + 2) % 4 < (c + 3) % 4 ? (c + 2) % 4 : (c + 3) % 4,
++                   (c + 2) % 4 < (c + 3) % 4 ? (c + 3) % 4 : (c + 2) % 4, what);
++    end
++    for (int b = 0; b < 4; b++)
++      bank_mode[b] = modes[b];
++  endtask
++
    // watchdog
    initial begin : watchdog
      longint limit_ns;
-@@ -2765,6 +3168,12 @@ module rxu_tb;
+@@ -2765,6 +3490,12 @@ module rxu_tb;
  
    initial begin : run
      trace = $test$plusargs("trace");
@@ -600,7 +957,7 @@ index 6562b85..02e688d 100644
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      $display("test %s, IN_FLIGHT %0d, credit limit %0d", test_name, LANE_IN_FLIGHT, CREDIT_LIMIT);
-@@ -2821,6 +3230,7 @@ module rxu_tb;
+@@ -2821,6 +3552,7 @@ module rxu_tb;
      if (test_name == "errors") begin
        run_errors();
        run_resend();
@@ -608,16 +965,16 @@ index 6562b85..02e688d 100644
        end_run();
      end
    end
-@@ -2875,3 +3285,4 @@ module rxu_tb;
+@@ -2875,3 +3607,4 @@ module rxu_tb;
    end
  
  endmodule
 +
 diff --git a/tests/cases/bench_checks.txt b/tests/cases/bench_checks.txt
-index 91ed6e9..c986591 100644
+index 91ed6e9..c1d2a9c 100644
 --- a/tests/cases/bench_checks.txt
 +++ b/tests/cases/bench_checks.txt
-@@ -5,3 +5,23 @@
+@@ -5,3 +5,31 @@
  # The ring run's boundary around the enable moved by one cycle either way: the packets at the true boundary must fail the run.
  +test=ring +enable_boundary_shift=1 | granted; it must be dropped
  +test=ring +enable_boundary_shift=-1 | dropped; it must be granted
@@ -641,3 +998,11 @@ index 91ed6e9..c986591 100644
 ++test=ring +bad_expectation=copy_bits | DESC_HIGH: read
 ++test=ring +bad_expectation=high_copy | ring: 256 slots after DESC_LOW and DESC_HIGH writes: lane 0 LAPPED
 ++test=ring +bad_expectation=low_fields | node and threshold kept: DESC_HIGH: read
++# The enable of tag 146 taken to be answered while its old packet is still held on its link.
+++test=review +bad_expectation=enable_open | review: tag 146 enable waited while its old packet was held
++# The pending posts of tags 24 and 152 taken to wrap to tag 0 before tag 152.
+++test=posts +bad_expectation=poll_order | expected 24 0 152
++# The request 1,024 behind a head of 32767 taken to wait and be dropped under RETRY.
+++test=retries +bad_expectation=behind_lag | retries: behind by powers of two: lane 2 BEHIND
++# Lane 1 taken to win over lane 2 right after a lone completion on lane 1, both arriving in one cycle.
+++test=ooo +bad_expectation=arbiter_order | after a lone completion on lane 1, lane 2 was taken before lane 1
