@@ -5,7 +5,7 @@ RXU is the message receive unit of the compute tile, a hard block of 390.744 x 2
 
 These notes are for release 1.1. The figures below come from the routed databases of run R12, which laid out the compact outline (the RXU plan, section Floorplan, Compact outline), from their sign-off runs and from flat timing of both levels (``make flat-timing``) on them. Release 1.0 (runs R08 and R10) had a top of 414.936 x 259.200 um. Each figure names its run. A figure that rests on the abstract SRAMs is an estimate (see SRAM abstracts).
 
-The hand-off is built by ``make handoff`` (``mk/handoff.mk``) into ``build/handoff/``, a folder per level with a README and a manifest. It is release 1.2's, read from the ECO's build folder, and ``make handoff-1.1`` packs release 1.1's into ``build/handoff-1.1/``. For each level it holds the GDS (the top's merged with the partitions'), the LEF abstract, the routed netlist, Liberty views at SS, TT and FF, the SPEF, and the constraints of each mode (func and shift) as sign-off reads them. The top's folder adds the partitions' port budgets and clock-pin budgets (``budgets.txt``, ``clock_budgets.txt``) and the flat timing and clock reports. It starts no layout step: it takes the routed databases and the flat run's reports as they are, and writes only the top's abstract and its three Liberty views. Its own checks are these. The top's LEF, read back in the layout tool after the kit's LEFs, must give no error or warning, every pin must be read, every signal pin must lie on the edge, and within the span, that the pin map gives it, and the pins must match the netlist's ports one for one. Each SDC copy, read in the other mode, must resolve at SS to the same constraints as the committed SDC read in its own mode. The budgets file must place every partition port in a group and give each clock pin a budget at SS and FF. The manifest gives the size, SHA-256 and commit of every file and the layout databases that the views were written from. ``make test-handoff`` shows each check failing on a bad input: a LEF with ``spm0_valid`` moved to the north edge, a LEF that can't be read, two SDCs whose mode can't be fixed, budget files with an unread row or without a corner, and a build without the layout. The hand-off checks only that its inputs are there and not empty, not that they are current, and it packs the flat reports without judging them. The record of the hand-off (Hand-off: the views of all three levels, with a manifest, section Checks of the call) is of release 1.0's call. Release 1.1's hand-off is recorded with run R13 (R13: release 1.1, section Hand-off): a call from a fresh clone of commit ``02afaa4``, in which every check passed, each level's GDS lay inside the outline of its own LEF, and the flat check that it packed had no failure. The abstract was checked against the pin map only; it was not tried in a tile's placement or routing, and no view of the hand-off went through sign-off's checks.
+The hand-off is built by ``make handoff`` (``mk/handoff.mk``) into ``build/handoff/``, a folder per level with a README and a manifest. It is release 1.2's, read from the ECO's build folder, and ``make handoff-1.1`` packs release 1.1's into ``build/handoff-1.1/``. For each level it holds the GDS (the top's merged with the partitions'), the LEF abstract, the routed netlist, Liberty views at SS, TT and FF, the SPEF, and the constraints of each mode (func and shift) as sign-off reads them. The top's folder adds the partitions' port budgets and clock-pin budgets (``budgets.txt``, ``clock_budgets.txt``) and the flat timing and clock reports. It starts no layout step: it takes the routed databases and the flat run's reports as they are, and writes only the top's abstract and its three Liberty views. Its own checks are these. The top's LEF, read back in the layout tool after the kit's LEFs, must give no error or warning, every pin must be read, every signal pin must lie on the edge, and within the span, that the pin map gives it, and the pins must match the netlist's ports one for one. Each SDC copy, read in the other mode, must resolve at SS to the same constraints as the committed SDC read in its own mode. The budgets file must place every partition port in a group and give each clock pin a budget at SS and FF. The manifest gives the size, SHA-256 and commit of every file and the layout databases that the views were written from. ``make test-handoff`` shows each check failing on a bad input: a LEF with ``spm0_valid`` moved to the north edge, a LEF that can't be read, two SDCs whose mode can't be fixed, budget files with an unread row or without a corner, and a build without the layout. The hand-off checks only that its inputs are there and not empty, not that they are current, and it packs the flat reports without judging them. The record of the hand-off (Hand-off: the views of all three levels, with a manifest, section Checks of the call) is of release 1.0's call. Release 1.1's hand-off is recorded with run R13 (R13: release 1.1, section Hand-off): a call from a fresh clone of commit ``02afaa4``, in which every check passed, each level's GDS lay inside the outline of its own LEF, and the flat check that it packed had no failure. Release 1.2's hand-off is recorded with run R15 (R15: release 1.2, section Hand-off), a call from a fresh clone of commit ``aa94b98`` in which every check passed, and whose partition and top GDS are the ECO's. The abstract was checked against the pin map only; it was not tried in a tile's placement or routing, and no view of the hand-off went through sign-off's checks.
 
 Outline and pins
 ----------------

@@ -856,10 +856,12 @@ The ECO stage (``flow/eco_change.tcl``, ``make eco``) works on the partition's r
 #. The fill is removed, and the edits that ``flow/eco_edit.py`` writes from the synthesized module and the map create the cells and nets and move the pins.
 #. Each new cell starts at the centre of the placed cells it connects to. Incremental global placement spreads the new cells with every cell of the base locked. Each new clock gate and its buffer are then moved among the registers that they clock, and detailed placement legalizes the new cells.
 #. Repair buffers and sizes the new cells only. The base's cells and every net that the change does not read are ``dont_touch``, and the repair moves no cell.
-#. Incremental global and detailed routing wire the new and changed nets. Global routing keeps them below M6, which the top shares over the partition, and the detailed router still uses M6 in a few places outside the corridors (run R14: 14 blockages of the abstract gone and 35 new).
+#. Incremental global and detailed routing wire the new and changed nets. Global routing keeps them below M6, which the top shares over the partition, and the detailed router still uses M6 in a few places outside the corridors (run R15: 13 M6 blockages of the abstract gone and 26 new).
 #. Repair rounds on extracted wires aim the change's paths at 25 ps of setup slack at SS, because sign-off times SS with the wires' highest resistance and capacitance, which the flow's one set of extraction rules does not.
 #. Cells on paths still short of setup at SS take the SLVT version of the same cell in place, if hold keeps its margin through the cell at both corners: the change's own cells up to its margin, and the base's cells where a join lengthened a path of the base below 5 ps. Each swap of a base cell is listed in the run record.
 #. Fill, the final database, the GDS and the views follow as for any level.
+
+The timing views of the new partition add a limit of 20 fF on its outputs (``constraints/rxu_desc_eco_views.sdc``). Without a limit on the design, the view writer works out the clock pin's minimum period with every output at its driver's own limit, 92 fF on ``scan_out[0]``, whose net also feeds the tag unit's idle logic. There that path does not fit in the period, and release 1.1's slow view states 888.896 ps, which the top's sign-off read 0.004 ps inside the period. With the limit, the slow view states 877.042 ps and the fast view 560.137 ps, and the limit becomes a capacitance check on the partition's pins at the top. The largest load there is 13.5 fF on ``u_desc/scan_out[3]`` (run R15). Release 1.1's views keep the old figure, since its top was laid out and signed off on them.
 
 The new registers hang on the clock tree's leaf nets next to the registers they work with: ``static_copy`` on that of ``u_cfg.state``, ``r2_slots`` on that of ``r2_threshold``, and the ``LAPPED`` clock gates on two leaf nets beside the counters that feed only the open-grant counts' clock gates. Each new clock gate drives its 32 registers through one buffer, as the tree builder did for the older counters. The 133 new registers are not on a scan chain, so stuck-at faults in the ``LAPPED`` counters are not covered by scan. The change's synthesis gives about 110 um2 of cells for the fixed outline. The floorplan check has not been run on the ECO's layout, so its utilization against the 52% within 2% is not yet known.
 

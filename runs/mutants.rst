@@ -30,3 +30,24 @@ Descriptor partition's draw  All            Control
 before                       23 of 30       passing
 after                        28 of 30       16 of 20
 ============================ ============== ==============
+
+Release 1.2
+-----------
+
+The descriptor partition's draw on release 1.2's RTL (``signoff/rxu_desc_eco.toml``, run R14) caught 29 of 30 and 15 of 20, with one more proved equivalent. Four of the survivors showed behaviour that no run exercised: the open-grant count of tag 146, which no run used, one node of the pending-post picker, the completion pick's memory of the last lane taken, and allocation's ``behind`` test at a lag whose highest differing bit is bit 10. Release 1.2's testbench patch adds a check for each class, in existing runs:
+
+================ =====================================================================================================
+Run              Check
+================ =====================================================================================================
+``review``       every tag is disabled and enabled again while a packet of its old generation is held on its link after the head flit, and the enable must wait for that packet
+``posts``        single tags and pairs ``t``, ``t + 128`` are left with a post pending behind a full posting queue, and the posts must come out in the picker's order after tag 0
+``ooo``          two completions reach the pipeline in one cycle after each lane in turn was the last one taken, and the round-robin order shows in the credit messages
+``retries``      requests behind the head by every power of two up to 16,384, with bit 15 of both 0 and both 1, must count under ``BEHIND``, and requests 64 to 32,767 ahead under ``RETRY``
+================ =====================================================================================================
+
+Each check fails on its planted bad expectation (``tests/cases/bench_checks.txt`` in the patch). The run of ``--only mutants`` on the new patch drew the same mutants and caught 29 of 30 and 19 of 20. Two survivors remain, and neither can be caught at the ports:
+
+* the saturation test of lane 2's ``LENGTH`` counter with bit 19 stuck at 1, which would stop the counter at ``0xFFF7FFFF``. Reaching that value takes 4,294,443,007 events, because a write only clears a counter and it counts at most once a cycle;
+* ``r3_head`` loaded in cycles in which the stage before it holds nothing. Every reader of ``r3_head`` is gated by ``r3_valid``, or by a forwarding match that was set against a valid older operation, so the extra loads are never read.
+
+The new checks cover the picker's pass after its last tag and the four lanes as the last one taken. The picker's wrap-around half is exercised only on tag 0's path, and the ring port and the poller as the last source taken are not covered. The review and posts runs grew from about 1 and 4.5 s to about 9.4 and 8.6 s in Verilator.

@@ -25,3 +25,6 @@ R13,2026-12-22,rxu_desc,GDS,0.9,0,3.0,0,0,7439,release 1.1 from a fresh clone of
 R13,2026-12-22,rxu_top,GDS,36.6,0,4.7,0,0,67515,release 1.1 from a fresh clone of 02afaa4; layout identical to R12; sign-off --release PASS; flat timing, extent check and hand-off pass
 R14,2026-12-23,rxu_desc,GDS (ECO),3.4,0,2.6,0,0,7511,release 1.2 ECO of the release 1.1 layout; 1066 cells added, 5 removed, 4 resized, 0 moved; sign-off PASS (rxu_desc_eco)
 R14,2026-12-23,rxu_top,GDS (merge),29.9,0,3.5,0,0,,release 1.2: release 1.1 layout with the ECO'd partition merged; sign-off PASS (rxu_top_eco)
+R15,2026-12-23,rxu_lane,GDS,4.7,0,2.1,0,0,9524,release 1.2 from a fresh clone of aa94b98; sign-off slacks; layout identical to R13; sign-off --release PASS
+R15,2026-12-23,rxu_desc,GDS (ECO),3.4,0,2.6,0,0,7511,release 1.2 from a fresh clone of aa94b98; ECO identical to the working build; views with a 20 fF output limit; sign-off --release PASS (rxu_desc_eco); release 1.1's partition also PASS
+R15,2026-12-23,rxu_top,GDS (merge),29.9,0,3.5,0,0,,release 1.2 from a fresh clone of aa94b98; sign-off --release PASS (rxu_top_eco) and release 1.1's top PASS; flat timing and hand-off pass
