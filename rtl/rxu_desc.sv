@@ -184,10 +184,11 @@ module rxu_desc
   logic [TAG_W-1:0] cpl_static_addr;
   logic             cfg_static_busy;
   logic             cfg_static_low;
-  logic             cfg_static_high;
   logic             cfg_static_write;
+  logic             cfg_static_copy;
   logic [TAG_W-1:0] cfg_static_addr;
   logic [63:0]      cfg_static_wdata;
+  logic [63:0]      cfg_static_high_wdata;
 
   // register file writes, sweep first
   logic [1:0]  bitmap_write;
@@ -208,7 +209,7 @@ module rxu_desc
 
   rxu_sram_256x64 u_static_low (
     .clk   (clk),
-    .enable(alloc_static_read || cfg_static_low),
+    .enable(alloc_static_read || cfg_static_busy),
     .write (cfg_static_low && cfg_static_write),
     .addr  (cfg_static_busy ? cfg_static_addr : alloc_static_addr),
     .wdata (cfg_static_wdata),
@@ -217,10 +218,10 @@ module rxu_desc
 
   rxu_sram_256x64 u_static_high (
     .clk   (clk),
-    .enable(cpl_static_read || cfg_static_high),
-    .write (cfg_static_high && cfg_static_write),
+    .enable(cpl_static_read || cfg_static_busy),
+    .write (cfg_static_copy),
     .addr  (cfg_static_busy ? cfg_static_addr : cpl_static_addr),
-    .wdata (cfg_static_wdata),
+    .wdata (cfg_static_high_wdata),
     .rdata (static_high_rdata)
   );
 
@@ -455,10 +456,11 @@ module rxu_desc
     .request_data      (cfg_data_pin),
     .static_busy       (cfg_static_busy),
     .static_low        (cfg_static_low),
-    .static_high       (cfg_static_high),
     .static_write      (cfg_static_write),
+    .static_copy       (cfg_static_copy),
     .static_addr       (cfg_static_addr),
     .static_wdata      (cfg_static_wdata),
+    .static_high_wdata (cfg_static_high_wdata),
     .static_low_rdata  (static_low_rdata),
     .static_high_rdata (static_high_rdata),
     .enabled           (enabled),

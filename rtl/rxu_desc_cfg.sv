@@ -1,7 +1,7 @@
 // Configuration port of the descriptor partition.
-// One access at a time is decoded from the pin registers and answered with a one-cycle response. Static fields
-// take one cycle of both static SRAMs, descriptor control and bitmap reads and enables go through the completion
-// pipeline, and an enable first waits until the tag has no open grant.
+// One access at a time is decoded from the pin registers and answered with a one-cycle response. A static read
+// takes one cycle of both static SRAMs and a static write two, descriptor control and bitmap reads and enables go
+// through the completion pipeline, and an enable first waits until the tag has no open grant.
 module rxu_desc_cfg
   import rxu_pkg::*;
 (
@@ -20,10 +20,11 @@ module rxu_desc_cfg
   // static SRAMs
   output logic             static_busy,
   output logic             static_low,
-  output logic             static_high,
   output logic             static_write,
+  output logic             static_copy,
   output logic [TAG_W-1:0] static_addr,
   output logic [63:0]      static_wdata,
+  output logic [63:0]      static_high_wdata,
   input  logic [63:0]      static_low_rdata,
   input  logic [63:0]      static_high_rdata,
 
@@ -68,6 +69,11 @@ module rxu_desc_cfg
   } state_t;
 
   state_t state;
+
+  // A write of either static word holds both static SRAMs for two cycles. The first writes the low word, or
+  // reads it for a DESC_HIGH write, and reads the high word. The second (static_copy) writes the high word with
+  // its fields and the copy of slots_log2 that the completion pipeline reads, and answers the access.
+  logic static_first;
 
   // decode
   logic [TAG_W-1:0] tag;
@@ -138,6 +144,8 @@ module rxu_desc_cfg
       STATIC_DATA: begin
         respond = 1'b1;
         respond_data = is_low ? static_low_rdata : static_high_rdata;
+        // the copy of slots_log2 is not a field of DESC_HIGH and reads as 0
+        respond_data[SLOTS_COPY_LSB +: 4] = 4'd0;
       end
       RESULT: begin
         if (result_valid) begin
@@ -172,7 +180,7 @@ module rxu_desc_cfg
           end
         end
         STATIC: begin
-          state <= request_write ? IDLE : STATIC_DATA;
+          state <= static_first ? STATIC : request_write ? IDLE : STATIC_DATA;
         end
         STATIC_DATA: begin
           state <= IDLE;
@@ -199,13 +207,39 @@ module rxu_desc_cfg
     end
   end
 
+  // A static write answers in its second cycle. The response registers load in both cycles with the same
+  // values, and only the valid waits.
   always_ff @(posedge clk) begin
     if (reset) begin
       response_valid <= 1'b0;
     end else begin
-      response_valid <= respond;
+      response_valid <= respond && !static_first;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      static_copy <= 1'b0;
+    end else begin
+      static_copy <= static_first;
+    end
+  end
+
+  // synthesis translate_off
+  // The second cycle of a static write is never IDLE's, so a request must not arrive in it. The ring node has one
+  // access at a time and sends the next only after this one's response, which leaves in that cycle. The check waits
+  // for the first reset, since a simulation that starts the registers at random values can show both before it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && !reset && static_copy && request_valid) begin
+      $error("configuration request in the second cycle of a static write");
+    end
+  end
+  // synthesis translate_on
 
   always_ff @(posedge clk) begin
     if (respond) begin
@@ -216,8 +250,8 @@ module rxu_desc_cfg
 
   // static access
   assign static_busy = state == STATIC;
+  assign static_first = static_busy && request_write && !static_copy;
   assign static_low = static_busy && is_low;
-  assign static_high = static_busy && is_high;
   assign static_write = request_write;
   assign static_addr = tag;
 
@@ -226,6 +260,22 @@ module rxu_desc_cfg
       static_wdata = {18'd0, request_data[45:32], 4'd0, request_data[27:24], 4'd0, request_data[19:16], 2'd0, request_data[13:0]};
     end else begin
       static_wdata = {41'd0, request_data[22:16], 9'd0, request_data[6:0]};
+    end
+  end
+
+  // The high word as the second cycle of a static write writes it: for a DESC_LOW write its own fields as read in
+  // the first cycle and the new slots_log2, for a DESC_HIGH write the new fields and slots_log2 as the low word
+  // held it. The high SRAM writes only in that cycle.
+  always_comb begin
+    static_high_wdata = '0;
+    if (is_low) begin
+      static_high_wdata[22:16] = static_high_rdata[22:16];
+      static_high_wdata[6:0] = static_high_rdata[6:0];
+      static_high_wdata[SLOTS_COPY_LSB +: 4] = request_data[19:16];
+    end else begin
+      static_high_wdata[22:16] = request_data[22:16];
+      static_high_wdata[6:0] = request_data[6:0];
+      static_high_wdata[SLOTS_COPY_LSB +: 4] = static_low_rdata[19:16];
     end
   end
 

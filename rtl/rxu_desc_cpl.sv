@@ -51,7 +51,7 @@ module rxu_desc_cpl
   output logic                        static_read,
   output logic [TAG_W-1:0]            static_addr,
   /* verilator lint_off UNUSEDSIGNAL */
-  // only node and threshold of the high static word are used
+  // only node, threshold and the copy of slots_log2 of the high static word are used
   input  logic [63:0]                 static_rdata,
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -238,6 +238,7 @@ module rxu_desc_cpl
   logic [6:0]       r2_credits;
   logic [6:0]       r2_node;
   logic [6:0]       r2_threshold;
+  logic [3:0]       r2_slots;
   logic [63:0]      r2_seq_bit;
   logic [9:0]       r2_seq_high_less;
   logic             r2_gen_match;
@@ -333,6 +334,7 @@ module rxu_desc_cpl
       r2_credits <= read_credits;
       r2_node <= static_rdata[6:0];
       r2_threshold <= static_rdata[22:16];
+      r2_slots <= static_rdata[SLOTS_COPY_LSB +: 4];
       r2_seq_bit <= 64'd1 << r1_seq[5:0];
       r2_seq_high_less <= r1_seq[SEQ_W-1:6] - 10'd1;
       r2_gen_match <= r1_gen == generation[r1_tag];
@@ -372,6 +374,16 @@ module rxu_desc_cpl
     .head_next   (advance_head),
     .advance     (advance_count)
   );
+
+  // A completion outside the window is LAPPED when its slot's next lap, seq + 2^slots_log2, has entered the
+  // window, that is when its lag (head - seq) mod 2^16 plus 63 reaches 2^slots_log2. Otherwise it stays WINDOW.
+  logic [SEQ_W-1:0] lag;
+  logic [SEQ_W:0]   lag_reach;
+  logic             lapped;
+
+  assign lag = update_head - r2_seq;
+  assign lag_reach = {1'b0, lag} + (SEQ_W + 1)'(WINDOW - 1);
+  assign lapped = (lag_reach >> r2_slots) != '0;
 
   logic [63:0]      next_bitmap;
   logic [SEQ_W-1:0] next_head;
@@ -420,7 +432,7 @@ module rxu_desc_cpl
       r3_threshold <= r2_threshold;
       r3_accept <= next_accept;
       r3_error <= r2_kind == OP_DONE && (advance_stale || advance_outside || advance_duplicate);
-      r3_error_kind <= advance_duplicate ? 3'(ERR_DUPLICATE) : advance_outside ? 3'(ERR_WINDOW) : 3'(ERR_STALE);
+      r3_error_kind <= advance_duplicate ? 3'(ERR_DUPLICATE) : advance_outside ? (lapped ? 3'(ERR_LAPPED) : 3'(ERR_WINDOW)) : 3'(ERR_STALE);
       r3_match1 <= r2_match1;
     end
   end

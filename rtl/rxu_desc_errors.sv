@@ -1,4 +1,4 @@
-// Error counters, four lanes by seven kinds, saturating
+// Error counters, four lanes by eight kinds, saturating
 module rxu_desc_errors
   import rxu_pkg::*;
 (
@@ -95,6 +95,39 @@ module rxu_desc_errors
     end
   end
 
-  assign read_count = access_kind == 3'd7 ? '0 : count[access_lane][access_kind];
+  // LAPPED: completions behind the head whose slot's next lap had entered the window. Each counter has its own
+  // incrementer and clock gate, like LENGTH, so that the older counters keep their logic.
+  logic [31:0] lapped_count [LANES];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lapped
+    logic clear;
+    logic done_hit;
+
+    assign clear = clear_valid && access_lane == 2'(l) && access_kind == 3'(ERR_LAPPED);
+    assign done_hit = done_valid && done_lane == 2'(l) && done_kind == 3'(ERR_LAPPED);
+
+    logic        count_clk;
+    logic [31:0] value;
+
+    rxu_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (reset || clear || done_hit),
+      .scan_en   (scan_en),
+      .gated_clk (count_clk)
+    );
+
+    // A clear in the same cycle as an event wins, and the event is lost.
+    always_ff @(posedge count_clk) begin
+      if (reset || clear) begin
+        value <= '0;
+      end else begin
+        value <= saturating_increment(value);
+      end
+    end
+
+    assign lapped_count[l] = value;
+  end
+
+  assign read_count = access_kind == 3'(ERR_LAPPED) ? lapped_count[access_lane] : count[access_lane][access_kind];
 
 endmodule

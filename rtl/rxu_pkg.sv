@@ -82,6 +82,11 @@ package rxu_pkg;
   localparam int ERR_STALE = 4;
   localparam int ERR_WINDOW = 5;
   localparam int ERR_DUPLICATE = 6;
+  // kinds 0 to 6 share one array of counters; LAPPED, added in release 1.2, has counters of its own
   localparam int ERR_KINDS = 7;
+  localparam int ERR_LAPPED = 7;
+
+  // copy of slots_log2 in the high static word, which the completion pipeline reads (bits 51:48)
+  localparam int SLOTS_COPY_LSB = 48;
 
 endpackage
