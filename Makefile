@@ -223,15 +223,17 @@ $(addprefix route-,$(LEVELS)): route-%: $(BUILD)/%/7_route.odb
 $(addprefix eco-,$(LEVELS)): eco-%: $(BUILD)/%/7_eco.odb
 $(addprefix gds-,$(LEVELS)): gds-%: $(BUILD)/%/final.gds
 
-# Views of a routed partition for the top, each timing corner in a run of its own
+# Views of a routed partition for the top, each timing corner in a run of its own. A partition's NAME_views.sdc, where
+# there is one, adds limits that only its views need.
 VIEW_CORNERS = slow typical fast
 define views_rule
 $(BUILD)/$(1)/$(1).v: $(BUILD)/$(1)/final.odb flow/views.tcl flow/abstract_pins.py $(CORNER_SCRIPTS) flow/settings/common.mk flow/settings/$(1).mk
 	PYTHON=$(PYTHON) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BUILD_ROOT=$(BUILD) SDC=$(SDC_DIR)/$(1).sdc INPUT_DB=$$< VIEW=lef \
 	  $$(PNR_RUN) -log $(BUILD)/$(1)/views_lef.log flow/views.tcl
 
-$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/final.odb flow/views.tcl $(CORNER_SCRIPTS) flow/settings/common.mk flow/settings/$(1).mk
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/final.odb flow/views.tcl $(CORNER_SCRIPTS) flow/settings/common.mk flow/settings/$(1).mk $(wildcard $(SDC_DIR)/$(1)_views.sdc)
 	PYTHON=$(PYTHON) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BUILD_ROOT=$(BUILD) SDC=$(SDC_DIR)/$(1).sdc INPUT_DB=$$< VIEW=$$* PARTITION_VIEWS=1 \
+	  VIEW_LIMITS="$(wildcard $(SDC_DIR)/$(1)_views.sdc)" \
 	  $$(PNR_RUN) -log $(BUILD)/$(1)/views_$$*.log flow/views.tcl
 
 # The abstract is written with the netlist, and the slow view is copied under the partition's plain name.

@@ -55,14 +55,17 @@ if {$view eq "lef"} {
   }
 
   # The view's constraints leave out every driving cell, which the model would count into each arc
-  set handle [open $::env(SDC)]
+  set limits [expr {[info exists ::env(VIEW_LIMITS)] ? $::env(VIEW_LIMITS) : ""}]
   set lines {}
-  foreach line [split [read $handle] \n] {
-    if {![regexp {^\s*set_driving_cell\M} $line]} {
-      lappend lines $line
+  foreach sdc [concat $::env(SDC) $limits] {
+    set handle [open $sdc]
+    foreach line [split [read $handle] \n] {
+      if {![regexp {^\s*set_driving_cell\M} $line]} {
+        lappend lines $line
+      }
     }
+    close $handle
   }
-  close $handle
   set view_sdc $build_dir/views_$view.sdc
   set handle [open $view_sdc w]
   puts $handle [join $lines \n]

@@ -1,4 +1,4 @@
-# RXU descriptor partition, release 1.2 timing views: limit on the output loads (fF)
+# RXU descriptor partition timing views: limit on the output loads (fF)
 
 # Without a limit on the design, the view writer works out the clock pin's minimum period with every output loaded
 # to its driver's own limit (92 fF on scan_out[0], whose net also feeds the tag unit's idle logic), where that path
