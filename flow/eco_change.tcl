@@ -21,7 +21,7 @@ eco_layers $::env(ECO_TOP_GLOBAL_LAYER)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 set db [ord::get_db]
-set report_dir $build_dir/eco
+set report_dir $build_dir/change
 file mkdir $report_dir
 
 # The base as it stands

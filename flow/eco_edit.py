@@ -1,6 +1,17 @@
 #!/usr/bin/env python3
 """Write the database edits of a functional ECO: the cells of the synthesized change logic, joined to the base
-netlist by the map. The result is a Tcl file of odb commands that flow/eco_change.tcl sources."""
+netlist by the map. The result is a Tcl file of odb commands that flow/eco_change.tcl sources.
+
+Each line of the map is one join:
+  net   PORT PIN       the port takes the net that is on PIN
+  pin   PORT PIN       PIN leaves its net and is driven by the port
+  tie0  - PIN          PIN leaves its net and gets a tie-low cell of its own
+  clock PATTERN PIN    new registers and clock gates whose names match PATTERN take the clock net on PIN
+  gate  PATTERN CELL   the gated clock of each new clock gate that matches PATTERN gets a buffer CELL
+PIN is INSTANCE/PIN, and * in an instance name stands for the suffix that synthesis gave a register. A bus port takes
+one pin a bit, with % replaced by the bit's index in the list after the pin, most significant first. Every input of
+the change logic but clk needs a net, every output a pin, and each instance pattern must match exactly one instance.
+"""
 
 import argparse
 import re
@@ -8,7 +19,7 @@ import sys
 from pathlib import Path
 
 PORT_RE = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;")
-CELL_RE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
+CELL_RE = re.compile(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 CONN_RE = re.compile(r"\.(\w+)\(([^()]*)\)")
 BIT_RE = re.compile(r"^(\w+)\[(\d+)\]$")
 
@@ -253,7 +264,7 @@ def main():
             lines.append(f"eco_gate_buffer {tcl_quote(instance_name(name))} {master}")
     args.output.write_text("\n".join(lines) + "\n")
     if args.write_names:
-        header = "# Base instances that eco/rxu_desc_eco.map names, written by flow/eco_edit.py --write-names (make eco-base-names)"
+        header = f"# Base instances that {args.map} names, written by flow/eco_edit.py --write-names"
         args.write_names.write_text("\n".join([header] + sorted(set(resolver.cache.values()))) + "\n")
     print(f"eco_edit: {len(cells)} cells, {len(nets)} nets, {sum(len(t) for t in outputs.values())} moved pins, "
           f"{len(ties)} tied pins, {len(inputs)} base nets read")

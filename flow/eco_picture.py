@@ -10,7 +10,7 @@ import klayout.lay as lay
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import settings as flow_settings  # noqa: E402
 
-settings = flow_settings.load("rxu_desc")
+settings = flow_settings.load(os.environ["LEVEL"])
 sizes = {}
 for lef in [*settings["CELL_LEFS"].split(), *settings["MACRO_LEFS"].split()]:
     macro = None
@@ -28,7 +28,7 @@ for line in Path(os.environ["ECO_ADDED"]).read_text().splitlines():
 
 layout = db.Layout()
 layout.dbu = 0.001
-top = layout.create_cell("rxu_desc")
+top = layout.create_cell(os.environ["LEVEL"])
 layers = {name: layout.layer(number, 0) for number, name in enumerate(["die", "macro", "base", "eco"])}
 text = Path(os.environ["PICTURE_DEF"]).read_text()
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))

@@ -24,7 +24,7 @@ HANDOFF_INPUTS = $(HANDOFF_DBS) $(foreach level,$(LEVELS),$(BUILD)/$(level)/fina
     $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))) \
   $(BUILD)/rxu_top/final.v $(addprefix $(FLAT_DIR)/,$(HANDOFF_FLAT_FILES)) $(CLOCK_BUDGET_FILE)
 
-.PHONY: handoff-pack handoff-inputs test-handoff
+.PHONY: handoff handoff-inputs test-handoff
 handoff-inputs:
 	@missing=0; for file in $(HANDOFF_INPUTS); do test -s $$file || { echo "handoff: no $$file"; missing=1; }; done; \
 	  test $$missing -eq 0
@@ -66,7 +66,7 @@ define handoff_sdc
 
 endef
 
-handoff-pack: handoff-inputs
+handoff: handoff-inputs
 	@echo "handoff: building $(HANDOFF_NEW), started $$(date -u '+%Y-%m-%d %H:%M:%S UTC')"
 	rm -rf $(HANDOFF_NEW)
 	mkdir -p $(HANDOFF_RUN) $(HANDOFF_NEW)/rxu_top/flat $(addprefix $(HANDOFF_NEW)/,$(PARTITIONS))
