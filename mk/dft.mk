@@ -1,4 +1,4 @@
-# Scan shift simulation of the placed levels and the reset X check of the RTL
+# Scan shift simulation and scan coverage of the placed levels, and the reset X check of the RTL
 # The simulator command lines are in the tools' make include.
 
 include tools/dft.mk
@@ -68,6 +68,76 @@ test-scan-shift-rxu_lane test-scan-shift-rxu_top: test-scan-shift-%:
 	  if [ $$status -ne 1 ] || ! grep -q "cannot run: missing" $$work/scan_shift.rpt; then \
 	    echo "test-scan-shift: FAIL, a missing netlist did not fail the run"; exit 1; \
 	  fi
+
+# Scan coverage: every register of a level's netlist on one of its own chains, except the flops of the kept
+# synchronizer modules, which must be on none. Memory patterns are quoted to keep the shell from expanding them.
+# level, netlist, chains, report
+scan_cover = $(PYTHON) scripts/check_scan_cover.py --level $(1) --netlist $(2) --chains $(3) --out $(4) \
+  --exclude-modules $(call dft_setting,$(1),SCAN_EXCLUDE_MODULES) --black-boxes $(call dft_setting,$(1),BLACK_BOXES) \
+  --macros $(foreach pattern,$(call dft_setting,$(1),SRAM_MASTERS),'$(pattern)') \
+  --max-length $(call dft_setting,$(1),SCAN_MAX_LENGTH) --chain-count $(call dft_setting,$(1),SCAN_CHAINS)
+
+.PHONY: scan-cover $(addprefix scan-cover-,$(LEVELS))
+scan-cover: $(addprefix scan-cover-,$(LEVELS))
+
+$(foreach level,$(LEVELS),$(eval scan-cover-$(level): $(call scan_netlist,$(level))))
+$(addprefix scan-cover-,$(LEVELS)): scan-cover-%:
+	$(call scan_cover,$*,$(call scan_netlist,$*),$(BUILD)/$*/5_2_stitch.chains,$(DFT_BUILD)/$*/scan_cover.rpt)
+
+# Test inputs made from the lane's netlist, and for each the exit status and a report line it must give. The case
+# script writes the names it expects in the report beside each netlist.
+SCAN_COVER_TEST = $(DFT_BUILD)/rxu_lane/test_cover
+SCAN_COVER_CHAINS = $(BUILD)/rxu_lane/5_2_stitch.chains
+SCAN_COVER_CASES = good cut_si bypass added_flop sync_on_chain sync_off_chain second_clock over_length unparsed truncated missing
+SCAN_COVER_NETLIST = $(or $(SCAN_COVER_NETLIST_$(1)),$(SCAN_COVER_TEST)/$(1).v)
+SCAN_COVER_NETLIST_good = $(call scan_netlist,rxu_lane)
+SCAN_COVER_NETLIST_over_length = $(call scan_netlist,rxu_lane)
+SCAN_COVER_NETLIST_unparsed = $(call scan_netlist,rxu_lane)
+SCAN_COVER_CHAINS_over_length = $(SCAN_COVER_TEST)/over_length.chains
+SCAN_COVER_CHAINS_unparsed = $(SCAN_COVER_TEST)/unparsed.chains
+SCAN_COVER_STATUS_good = 0
+SCAN_COVER_STATUS_sync_off_chain = 0
+SCAN_COVER_STATUS_unparsed = 2
+SCAN_COVER_STATUS_truncated = 2
+SCAN_COVER_STATUS_missing = 2
+SCAN_COVER_REASON_good = ^scan-cover rxu_lane: PASS$$
+SCAN_COVER_REASON_cut_si = ^problem: chain 3: cannot be traced
+SCAN_COVER_REASON_bypass = ^missing: 1$$
+SCAN_COVER_REASON_added_flop = ^missing: 1$$
+SCAN_COVER_REASON_sync_on_chain = ^problem: 1 excluded registers on chains$$
+SCAN_COVER_REASON_sync_off_chain = ^excluded: 2$$
+SCAN_COVER_REASON_second_clock = ^problem: chain 13: 2 clocks (clk
+SCAN_COVER_REASON_over_length = ^problem: chain 0: .*401 flops, over 400$$
+SCAN_COVER_REASON_unparsed = cannot run: .*unparsed line
+SCAN_COVER_REASON_truncated = cannot run: netlist .* ends inside a statement
+SCAN_COVER_REASON_missing = cannot run: missing
+
+# case
+define scan_cover_test
+report=$(SCAN_COVER_TEST)/$(1).rpt; \
+  $(call scan_cover,rxu_lane,$(call SCAN_COVER_NETLIST,$(1)),$(or $(SCAN_COVER_CHAINS_$(1)),$(SCAN_COVER_CHAINS)),$$report) \
+    > /dev/null && status=0 || status=$$?; \
+  result="as expected"; \
+  [ $$status -eq $(or $(SCAN_COVER_STATUS_$(1)),1) ] || result="MISS, exit $$status"; \
+  grep -q '$(SCAN_COVER_REASON_$(1))' $$report || result="MISS, no line '$(SCAN_COVER_REASON_$(1))'"; \
+  if [ -f $(SCAN_COVER_TEST)/$(1).expect ]; then \
+    while IFS= read -r line; do grep -qxF -- "$$line" $$report || result="MISS, no line '$$line'"; done \
+      < $(SCAN_COVER_TEST)/$(1).expect; \
+  fi; \
+  echo "$(1): exit $$status, $$result ($$report)"; \
+  [ "$$result" = "as expected" ] && passed=$$((passed + 1)) || failed=$$((failed + 1));
+endef
+
+# Every bad case must fail for its own reason, and the good netlist and the off-chain synchronizer must pass.
+.PHONY: test-scan-cover
+test-scan-cover: $(call scan_netlist,rxu_lane)
+	@rm -rf $(SCAN_COVER_TEST)
+	$(PYTHON) tests/cases/scan_cover_cases.py --level rxu_lane --netlist $< --chains $(SCAN_COVER_CHAINS) \
+	  --out $(SCAN_COVER_TEST)
+	@passed=0; failed=0; \
+	  $(foreach case,$(SCAN_COVER_CASES),$(call scan_cover_test,$(case))) \
+	  echo "test-scan-cover: $$passed passed, $$failed failed"; \
+	  [ $$failed -eq 0 ]
 
 # Reset X check of the whole RTL with the memory and cell models
 RESET_MODELS = $(wildcard tb/models/*.v)
