@@ -13,7 +13,10 @@ puts "eco: routed, setup [corner_slack slow max] ps at SS, hold [corner_slack sl
 
 # Worst slack of the paths that the arguments select, in ps; none counts as met
 proc worst_slack {kind corner args} {
-  set path [lindex [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 {*}$args] 0]
+  if {[catch {find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 {*}$args} paths]} {
+    return 1e6
+  }
+  set path [lindex $paths 0]
   return [expr {$path eq "" ? 1e6 : [get_property $path slack]}]
 }
 
@@ -25,7 +28,7 @@ proc hold_through {pin} {
 # repair rounds undo each other. A buffer on such a path swapped for another drive or threshold voltage moves the
 # SS delay three to five times as far as the FF delay. Each swap must improve the endpoint at SS, keep hold at both
 # corners at its margin through the cell, and keep every other path through the cell above the endpoint's slack.
-set setup_margin $::env(ROUTED_SETUP_MARGIN)
+set setup_margin $::env(SETUP_ECO_MARGIN)
 set hold_margin $::env(ROUTED_HOLD_MARGIN)
 set swapped {}
 set unmet {}
@@ -41,8 +44,12 @@ foreach endpoint_name $endpoint_names {
       break
     }
 
-    # The chain of buffers that drives the endpoint, walked back through the netlist
+    # The chain of buffers that drives the endpoint, walked back through the netlist. A port register with a
+    # synchronous reset has a gate ahead of its D pin, and its hold buffers sit behind that gate, so the walk goes on
+    # through up to ECO_GATES_PER_PATH gates, and any inverters, by the input with the worst setup slack to the
+    # endpoint.
     set pin_names {}
+    set gates 0
     set iterm [$block findITerm $endpoint_name]
     while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
       set driver "NULL"
@@ -51,11 +58,35 @@ foreach endpoint_name $endpoint_names {
           set driver $other
         }
       }
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      if {$driver eq "NULL"} {
         break
       }
-      lappend pin_names [$driver getName]
-      set iterm [[$driver getInst] findITerm A]
+      if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        lappend pin_names [$driver getName]
+        set iterm [[$driver getInst] findITerm A]
+        continue
+      }
+      if {$gates >= $::env(ECO_GATES_PER_PATH)} {
+        break
+      }
+      # Inverter pairs from repair stand among the hold buffers and count as no gate
+      if {![string match INV* [[[$driver getInst] getMaster] getName]]} {
+        incr gates
+      }
+      set iterm "NULL"
+      set input_slack 1e6
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+          set pin [get_pins -quiet [$input getName]]
+          if {$pin ne ""} {
+            set through [worst_slack max slow -through $pin -to $endpoint]
+            if {$through < $input_slack} {
+              set iterm $input
+              set input_slack $through
+            }
+          }
+        }
+      }
     }
     set best ""
     set best_slack $slack

@@ -32,3 +32,8 @@ SCAN_CHAINS = 20
 # At 30 ps the port pin registers were clocked up to 27 ps ahead of the port's reference register at SS and 22 ps
 # behind it at FF, which shut the window between setup and hold on those ports (run R08).
 CTS_MAX_SKEW = 10
+
+# Setup ECO
+# Sign-off's extraction at SS read the port paths up to 6 ps slower than the flow's own: alloc_tag_pin[23] was above
+# the 5 ps margin in the flow and -0.7 ps at sign-off (run R16).
+SETUP_ECO_MARGIN = 10

@@ -32,3 +32,7 @@ CTS_MAX_SKEW = 10
 # Routing repair
 # At 3 ps the flow's own hold at FF read 3.2 ps where sign-off read 0.0 on a crossbar-accept port (run R08).
 ROUTED_HOLD_MARGIN = 5
+
+# Setup ECO
+# The lanes keep the layout of release 1.1, whose ECO walked buffers only; they met setup at sign-off that way.
+ECO_GATES_PER_PATH = 0
