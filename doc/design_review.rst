@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work. Each finding below came with a failing case, and the plan was changed before the RTL was written. A second round, by reading the plan and the requirements alone, added the cases S1 to S6, which were settled in the specification and the RTL as the table says. The clock plan changed after the first routed top, from the tree builder's tree to a designed trunk with planned clock-pin budgets, and a review of that section in the same way added the cases C1 to C6. The compact outline of release 1.1 (plan, Floorplan, Compact outline) was reviewed the same way, from the requirements and the plan alone, and added the cases F1 to F4. The plan of release 1.2, the ``LAPPED`` rule and its functional ECO (plan, Lapped completions and Functional ECO), had one review of the same kind, which found no fault in the rule and added the cases G1 to G4 on the ECO. The last column names the testbench run (``+test=NAME``), the model or the layout run that covers each one. Where a run has not been made yet, the column says so.
+The plan was reviewed against the requirements before design work. Each finding below came with a failing case, and the plan was changed before the RTL was written. A second round, by reading the plan and the requirements alone, added the cases S1 to S6, which were settled in the specification and the RTL as the table says. The clock plan changed after the first routed top, from the tree builder's tree to a designed trunk with planned clock-pin budgets, and a review of that section in the same way added the cases C1 to C6. The compact outline of release 1.1 (plan, Floorplan, Compact outline) was reviewed the same way, from the requirements and the plan alone, and added the cases F1 to F4. The plan of release 1.2, the ``LAPPED`` rule and its functional ECO (plan, Lapped completions and Functional ECO), had one review of the same kind, which found no fault in the rule and added the cases G1 to G4 on the ECO. Release 1.3 took that change into ``rtl/`` and laid the block out anew, so the ECO's files that G1 to G4 name (``eco/``, ``signoff/rxu_desc_eco.toml``, ``signoff/rxu_top_eco.toml``) now exist only in release 1.2's commit, and the ECO stage of the plan (plan, ECO stage) keeps their rules for the next change. The last column names the testbench run (``+test=NAME``), the model or the layout run that covers each one. Where a run has not been made yet, the column says so.
 
 .. list-table::
    :header-rows: 1

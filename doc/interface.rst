@@ -169,7 +169,7 @@ A node forwards every response unchanged, and every request with ``hops`` above 
 Access outcomes
 ---------------
 
-A read of DESC_LOW or DESC_HIGH takes one cycle of both static SRAMs, as in release 1.1. A write of either takes two cycles of both and is answered in the second, one cycle later than before, because it also writes the copy of ``slots_log2`` in the high static word (Register map). At the descriptor partition's ports ``cfg_rsp_valid`` is high five cycles after ``cfg_req_valid`` for a static read and for a static write.
+A read of DESC_LOW or DESC_HIGH takes one cycle of both static SRAMs. A write of either takes two cycles of both and is answered in the second, because it also writes the copy of ``slots_log2`` in the high static word (Register map). At the descriptor partition's ports ``cfg_rsp_valid`` is high five cycles after ``cfg_req_valid`` for a static read and for a static write.
 
 An access caught by a reset of either domain ends with ``RESET`` or with no response, and is never repeated or lost without trace.
 

@@ -305,7 +305,7 @@ The rule catches every overwrite. Take a copy of sequence number ``s`` and a pac
 
 ``LAPPED`` means that the copy could have overwritten a packet, not that it did. It also counts a copy whose next lap was in the window but not yet granted, because its packet had not been sent or still waited in a lane, and a copy whose next lap's words were all written after its own, so that the later lap overwrote the copy and no packet was lost. Nothing at the descriptor tells these cases apart.
 
-The 16-bit arithmetic is exact while the head has moved at most ``2^16 - 64`` past the copy's sequence number. Over that range the offset ``2^16 - d`` runs from 65,535 down to 64 and the lag equals the distance the head has moved, from 1 to 65,472. One step further the offset falls back below 64, the completion looks as if it were in the window and is counted under ``DUPLICATE`` or even accepted, and further on the lag is the distance modulo ``2^16``. The sequence space aliases there as it did before release 1.2. Within the exact range the rule splits the lags and offsets as follows.
+The 16-bit arithmetic is exact while the head has moved at most ``2^16 - 64`` past the copy's sequence number. Over that range the offset ``2^16 - d`` runs from 65,535 down to 64 and the lag equals the distance the head has moved, from 1 to 65,472. One step further the offset falls back below 64, the completion looks as if it were in the window and is counted under ``DUPLICATE`` or even accepted, and further on the lag is the distance modulo ``2^16``. The 16-bit sequence space aliases there, with or without the ``LAPPED`` rule. Within the exact range the rule splits the lags and offsets as follows.
 
 =========== ================ ============== ======================== ======================
 slots_log2  ``LAPPED`` lag   ``WINDOW`` lag ``LAPPED`` offset        ``WINDOW`` offset
@@ -396,12 +396,12 @@ any other address                                                               
 
 UNIT_STATUS and LAST_ACCESS belong to the top's ring node. If they ever reach this port, they are answered ``REJECT``, like every address outside the map. The range checks are those of the register map: slots_log2 from 6 to 12, pitch_log2 up to 13 and threshold up to 64. A rejected write changes nothing. The DESC_CTRL read returns the enable and generation flags, the pending flag, the head and the credits due as the completion pipeline sees them in the read's post stage.
 
-A static read holds the static SRAMs for one cycle and a static write for two, and neither allocation nor the completion pipeline dispatches in those cycles. A flop (``static_copy``) marks the write's second cycle, the only cycle in which the high SRAM writes. The low SRAM is enabled in both cycles, so a DESC_LOW write writes its word twice with the same data. The response register loads in both cycles with the same status and data, and only its valid waits for the second, so a static write is answered one cycle later than in release 1.1 and as late as a static read. A DESC_HIGH read returns the copy's bits as 0. A rejected write is answered from the decode and takes no SRAM cycle. Lapped completions gives the reasons for the second cycle.
+A static read holds the static SRAMs for one cycle and a static write for two, and neither allocation nor the completion pipeline dispatches in those cycles. A flop (``static_copy``) marks the write's second cycle, the only cycle in which the high SRAM writes. The low SRAM is enabled in both cycles, so a DESC_LOW write writes its word twice with the same data. The response register loads in both cycles with the same status and data, and only its valid waits for the second, so a static write is answered as late as a static read. A DESC_HIGH read returns the copy's bits as 0. A rejected write is answered from the decode and takes no SRAM cycle. Lapped completions gives the reasons for the second cycle.
 
 Error counters
 ~~~~~~~~~~~~~~
 
-The 32 counters (four lanes by eight kinds) are 32 bits wide and saturate at ``0xFFFFFFFF``. ``BEHIND``, ``DISABLED`` and ``RETRY`` are counted in allocation cycle 6, ``STALE``, ``WINDOW``, ``DUPLICATE`` and ``LAPPED`` in the completion post stage, and ``LENGTH`` from the registered ``alloc_err_len`` pulses, up to one per lane per cycle. Each counter has its own clock gate, enabled by an event, a clear or the reset. The four ``LAPPED`` counters of release 1.2 also have an incrementer each, so that the counters of kinds 0 to 6 keep their logic. An ERR_COUNT write clears the counter. If an event of that counter comes in the same cycle, the clear wins and the event is not counted.
+The 32 counters (four lanes by eight kinds) are 32 bits wide and saturate at ``0xFFFFFFFF``. ``BEHIND``, ``DISABLED`` and ``RETRY`` are counted in allocation cycle 6, ``STALE``, ``WINDOW``, ``DUPLICATE`` and ``LAPPED`` in the completion post stage, and ``LENGTH`` from the registered ``alloc_err_len`` pulses, up to one per lane per cycle. Each counter has its own clock gate, enabled by an event, a clear or the reset. The four ``LAPPED`` counters also have an incrementer each, so that the counters of kinds 0 to 6 keep their logic. An ERR_COUNT write clears the counter. If an event of that counter comes in the same cycle, the clear wins and the event is not counted.
 
 Reset and sweep
 ~~~~~~~~~~~~~~~
@@ -678,6 +678,8 @@ The partitions' mean arrivals are measured on their routed trees (run R08), one 
      - 94.1 ps
      - 147.9 ps
 
+The table gives the first budgets, and they are written again whenever a partition is laid out anew. In run R16 a lane's mean was 149.2 ps at SS and 99.0 ps at FF, as in release 1.1, and the descriptor partition's 190.0 ps and 132.7 ps, 26.1 ps and 22.5 ps later than release 1.1's. Its tree has grown from six levels and 411 buffers for 6,088 sinks to seven levels and 448 buffers for 6,221. The budgets are 225.8 ps and 143.0 ps for a lane and 185.0 ps and 109.3 ps for ``u_desc``.
+
 A pin passes when its early and its late arrival, in flat timing with every level's extracted parasitics, both lie within 25 ps of its budget at that corner. The derates spread a pin's arrivals by 27 to 31 ps at SS and 16 to 18 ps at FF (run R10), more than the 10% of its latency that the cell derates alone give, so the trunk aims each pin's middle at its budget and about 10 ps of aim is left at SS. The trunk is tuned at both corners at once, and a branch's delay scales from SS to FF by about 0.62 where the budgets need 0.61 (lanes) and 0.63 (``u_desc``), so ``u_desc`` lands about 6 ps early at FF. The budgets are kept in one file (``constraints/clock_budgets.txt``), written by ``scripts/clock_budgets.py`` from the measured means and the targets in the top's settings. The top's clock script, the flat check and the hand-off all read it, and ``make clock-budgets-check`` measures the routed partitions again and fails if the file no longer matches them.
 
 The partitions' hold budgets rest on these figures. Each partition constraint holds its outputs 25 ps past its own mean edge and lets its inputs change 25 ps before it, so that two levels' registers can be clocked 50 ps apart. A pin within 25 ps of its budget puts that partition's mean register arrival within 25 ps of the flat target (375 ps at SS, 242 ps at FF), which keeps every boundary between two partitions inside that 50 ps. At the limits the rule leaves no margin: a lane pin 25 ps early facing a ``u_desc`` pin 25 ps late meets hold with nothing to spare, and a partition's own spread in flat timing is somewhat wider than on its own (146 to 183 ps from a lane's pin at SS, against 143 to 179 ps alone). The rule is a planning rule. What passes is hold in flat timing, which the flat run checks on every path and reports for each boundary group (lane to ``u_desc`` and back, lane and ``u_desc`` to the top and back, the ports), and which had at least 58 ps at FF on every boundary between two levels in run R10 (lane to the top), and 11 ps on the paths from the ports.
@@ -770,16 +772,16 @@ Utilization is standard-cell area (taps and buffers in, fill out) over the core 
      - 53.3%
      - 54%
    * - ``rxu_desc``
-     - 59.832 x 187.920
-     - 4,604
+     - 61.128 x 187.920
+     - 4,720
      - 2,528
-     - 52.8%
+     - 52.7%
      - 52%
    * - ``rxu_top``
-     - 390.744 x 244.080
+     - 392.040 x 244.080
      - about 5,700 of its own
      - the five partitions
-     - 16.7% of the core less the partitions
+     - 15.6% of the core less the partitions
      - none
 
 At release 1.0 the top's outline followed from the row of partitions as below. Release 1.1 keeps the rules and changes the descriptor partition's shape (Compact outline). The lanes and the descriptor partition with four channels of 11.016 um and margins of 10.8 um at the west edge (the ring and test pins) and at the east edge give a width of 414.936 um, so that the row is centred on the clock pin at 207.468 um, and the 1.6:1 outline then gives a height of 259.2 um, the nearest multiple of the 2.16 um macro pitch (1.6008:1). The lanes are 187.92 um tall and stand 8.64 um below the north edge, because a band of 4.32 um overflowed global route with the east-west nets that run above the lanes (run R06). The band below them, 62.6 um, holds the crossbar and the buses that run east and west to it. The plan's first estimate was 345 x 216 um, but the measured partitions are larger: the lane at ``IN_FLIGHT`` = 48 and the descriptor partition at 26,400 cells. ``scripts/check_floorplan.py`` holds the top to the 1.6:1 outline within 1% and every channel between neighbouring partitions to 12 um.
@@ -814,58 +816,45 @@ Each lane's FIFO sits under the lane's south pins, and the four slices with thei
 
 The smallest outline follows from that cut. If the busiest cut may be at most 70% full, the band must be at least 1,100 / (0.7 x 40) = 39 um high, which gives a height of 235.6 um and, at 1.6:1, a width of 377 um. The row is then 13.7 um narrower than above, which only the margins can give, and the ring and test pins on the west edge and the trunk's repeaters in the east margin would have about 4 um. That outline (about 88,800 um2) is not laid out. We lay out the outline above first, and take the next step only if its global route shows the band's cut with room to spare.
 
-The descriptor partition keeps its area goal, and its utilization is held to 52% within the floorplan check's 2%, counted over the outline less the SRAMs. It placed at 52.8% in run R12. Partition pins sit on M5 (north and south) and M6 (east and west) only, and the partition pitch of 0.432 x 0.064 um is a whole number of M5 and M6 pitches, so y = 47.488 um keeps every pin on the top's tracks. The SRAMs inside a partition are placed on their pitch from the outline's origin.
+Release 1.3 outline
+~~~~~~~~~~~~~~~~~~~
+
+The ``LAPPED`` counters (Lapped completions) add 133 flops and 4 clock gates to the descriptor partition, and the same rules give it a wider outline. The specification's goal for the partition is now at most 11,600 um2, the outline that 52% gives with those cells. Run R16 built it.
+
+- Descriptor partition: core area = 4,056.0 um2 of cells x 1.14 / 0.52 + 2,528.1 um2 of macros = 11,420.0 um2. At 187.92 um that is 60.770 um, or 1,126 sites, raised to 1,132 sites = 61.128 um. The outline is 61.128 x 187.920 um = 11,487.1 um2, six site columns and two of the 0.432 um steps wider than release 1.1's.
+- Row: the same margins, lanes and channels with the wider centre column give 392.040 um, 1.296 um more.
+- Height: 392.040 / 1.6 = 245.025 um, and the nearest multiple of 2.16 um is still 244.080 um (1.6062:1, within the 1% that the floorplan check allows). The area is 95,688.7 um2, under the 96,000 um2 goal. A row 0.216 um wider would have rounded the height up to 246.240 um and 96,537 um2, past the goal; the channels or the lanes would then have had to give the width back.
+- Partitions: ``u_desc`` stands at x = 165.456 um as before, and ``u_lane2`` and ``u_lane3`` move 1.296 um east. The lanes keep their layouts of release 1.1 byte for byte.
+
+The descriptor partition keeps its utilization at 52% within the floorplan check's 2%, counted over the outline less the SRAMs. It placed at 52.8% in run R12 and at 52.7% in run R16. Partition pins sit on M5 (north and south) and M6 (east and west) only, and the partition pitch of 0.432 x 0.064 um is a whole number of M5 and M6 pitches, so y = 47.488 um keeps every pin on the top's tracks. The SRAMs inside a partition are placed on their pitch from the outline's origin.
 
 Run R12 laid this outline out. Global route ended with no overflow and detailed route with no violation. On the routed top, 1,340 nets cross the middle of the band (x = 195.4 um) below the partitions, on 56% of the M4 tracks and 53% of the M6 tracks there, and the cuts at x = 160 and 230 um carry about 1,200 nets each. The count includes the configuration, scan and accept nets as well as the FIFO heads, so the estimate above was about 20% low.
 
 Every level's rows, rails and straps stop 0.54 um (a pair of rows) short of its north and south edges (``CORE_INSET_Y``). With the rows on the edge, the top's GDS of release 1.0 reached 0.023 um past its outline with the M5 strap ends and their via pads, 0.022 um with the gate cuts of the edge rows and 0.009 um with the M1 and M2 rails and the M7 straps. The inset takes 72 um2 of rows from a lane and 65 um2 from the descriptor partition, which the utilization, counted over the outline less the SRAMs, does not show. ``make gds-extent`` checks each level's GDS against its outline.
 
-Functional ECO (release 1.2)
-----------------------------
+ECO stage
+---------
 
-Release 1.2 adds the ``LAPPED`` counters (Lapped completions) to the routed descriptor partition of release 1.1 as an ECO, the way a late change reaches a block whose layout is signed off. Every placed cell and wire that the change does not need stays, the top keeps its layout, and the lanes are untouched.
+A late change to a block whose layout is signed off goes in as a functional ECO on the routed database, so that every placed cell and wire that the change does not need stays. Release 1.2 added the ``LAPPED`` counters to release 1.1's descriptor partition that way (runs R14 and R15). Release 1.3 took the change into ``rtl/`` and laid the block out anew, and release 1.2 is rebuilt from its own commit (see the README). The stage is kept for the next late change.
 
-The frozen design's RTL, testbench, flow and sign-off configurations stay as release 1.1, so ``make`` rebuilds its layouts. ``make eco-base-check`` compares the SHA-256 of every level's ``final.def`` and ``final.gds`` with those of release 1.1 in ``eco/base.sha256``. The change is a set of patches in ``eco/``, which ``mk/eco.mk`` applies to a copy of the sources in ``build/eco/src``: ``eco/rxu_desc_release_1_2.patch`` is the RTL change. The ECO builds in ``build/eco``, and ``signoff/rxu_desc_eco.toml`` and ``signoff/rxu_top_eco.toml`` sign it off with the same limits and a ``[frozen]`` table against the release 1.1 layout.
-
-The ECO netlist is the partition's routed netlist of release 1.1 plus the change, written as logic at that netlist's boundary in ``eco/rxu_desc_eco.sv``. Each input of that module is a net of the base: a register's ``QN``, an SRAM output, or the net on a pin that the change reads or moves. Each output drives a register's D pin or an SRAM input in place of its old net. ``eco/rxu_desc_eco.map`` names the pins, and the new registers take the RTL's own names.
-
-========================================== ========================================= ============================================
-RTL change                                 Where it joins the base                   Cycles in which the pin's function changes
-========================================== ========================================= ============================================
-static write holds ``STATIC`` a cycle      D of ``u_cfg.state[0]``                   the first cycle of a static write
-response waits for the second cycle        D of ``u_cfg.response_valid``             the first cycle of a static write
-second write cycle                         new register ``u_cfg.static_copy``
-low static SRAM read in every static cycle ``ce_in`` of ``u_static_low``             a static access to DESC_HIGH
-high static SRAM enable                    ``ce_in`` of ``u_static_high``            a static access to DESC_LOW
-high static SRAM write                     ``we_in`` of ``u_static_high``, now       both cycles of a static write
-                                           ``static_copy``
-high word's fields and copy                ``wd_in`` 22:16, 6:0 and 51:48            every cycle (the data matter only in the
-                                                                                     second write cycle)
-other fields of the low word               ``wd_in`` 45:32, 27:24 and 13:7, tied 0   every cycle, as above
-DESC_HIGH reads the copy as 0              D of ``u_cfg.response_data[51:48]``       ``STATIC_DATA``
-copy in the read stage                     new registers ``u_cpl.r2_slots``
-``LAPPED`` kind                            D of ``u_cpl.r3_error_kind[1]``           an update stage with a ``LAPPED`` completion
-``LAPPED`` counters                        new ``u_errors.g_lapped[*]``
-ERR_COUNT kind 7 reads the count           D of ``u_cfg.response_data[31:0]``        the cycle that answers a kind-7 read
-========================================== ========================================= ============================================
-
-Outside those cycles each pin keeps the function it had. Two joins rely on encodings. ``STATIC`` is state 1 and ``IDLE`` is 0, so holding ``STATIC`` in a write's first cycle sets bit 0 of the next state alone. The error kinds are 4 (``STALE``), 5 (``WINDOW``), 6 (``DUPLICATE``) and 7 (``LAPPED``), so a ``LAPPED`` completion is a ``WINDOW`` one with bit 1 set: the join ORs into bit 1 the lag test ANDed with bit 0's own D and ``r2_valid``. The lag test reads the registers ``r2_head``, ``r3_head``, ``r2_match1`` and ``r2_seq`` and builds its own copy of the forwarding multiplexer, so the one-cycle bitmap and head loop is not loaded. The old logic cones are reused whole. Five cells of the base lose every load and are removed: the old driver of the high SRAM's write enable and the four tie cells of its data bits 51:48. Sign-off's ``equiv`` check proves the ECO's final netlist equal to the new RTL synthesized as a whole, and its ``rtl`` check compares it with the RTL. That proof, not the table, is what shows the joins right.
+For an ECO, the frozen design's RTL, testbench, flow and sign-off configurations stay as they are, so that ``make`` rebuilds the released layouts, and the change to the RTL and the testbench is a set of patches in ``eco/`` that make applies to a copy of the sources. The change logic is written as a module at the boundary of the routed netlist. Each input of that module is a net of the base (a register's ``QN``, an SRAM output, or the net on a pin that the change reads or moves), and each output drives a register's D pin or an SRAM input in place of its old net. A map names those pins, and new registers take the RTL's own names. ``mk/eco.mk`` takes the module, its constraints and the map as ``ECO_CHANGE``, ``ECO_CHANGE_SDC`` and ``ECO_MAP``, and ``scripts/check_base.py`` compares the usual build with the release's hashes and the ECO's abstract with the base's (``ECO_BASE_HASHES``). The map's joins are an argument, not a proof. The ECO's own sign-off configuration proves its final netlist equal to the new RTL synthesized whole (``equiv`` and ``rtl``), with a ``[frozen]`` table against the base layout.
 
 The ECO stage (``flow/eco_change.tcl``, ``make eco``) works on the partition's routed database:
 
 #. The fill is removed, and the edits that ``flow/eco_edit.py`` writes from the synthesized module and the map create the cells and nets and move the pins.
 #. Each new cell starts at the centre of the placed cells it connects to. Incremental global placement spreads the new cells with every cell of the base locked. Each new clock gate and its buffer are then moved among the registers that they clock, and detailed placement legalizes the new cells.
 #. Repair buffers and sizes the new cells only. The base's cells and every net that the change does not read are ``dont_touch``, and the repair moves no cell.
-#. Incremental global and detailed routing wire the new and changed nets. Global routing keeps them below M6, which the top shares over the partition, and the detailed router still uses M6 in a few places outside the corridors (run R15: 13 M6 blockages of the abstract gone and 26 new).
+#. Incremental global and detailed routing wire the new and changed nets. Global routing keeps them below M6, which the top shares over the partition, and the detailed router still used M6 in a few places outside the corridors in release 1.2 (13 M6 blockages of the abstract gone and 26 new, run R15).
 #. Repair rounds on extracted wires aim the change's paths at 25 ps of setup slack at SS, because sign-off times SS with the wires' highest resistance and capacitance, which the flow's one set of extraction rules does not.
 #. Cells on paths still short of setup at SS take the SLVT version of the same cell in place, if hold keeps its margin through the cell at both corners: the change's own cells up to its margin, and the base's cells where a join lengthened a path of the base below 5 ps. Each swap of a base cell is listed in the run record.
 #. Fill, the final database, the GDS and the views follow as for any level.
 
-The timing views of the new partition add a limit of 20 fF on its outputs (``constraints/rxu_desc_eco_views.sdc``). Without a limit on the design, the view writer works out the clock pin's minimum period with every output at its driver's own limit, 92 fF on ``scan_out[0]``, whose net also feeds the tag unit's idle logic. There that path does not fit in the period, and release 1.1's slow view states 888.896 ps, which the top's sign-off read 0.004 ps inside the period. With the limit, the slow view states 877.042 ps and the fast view 560.137 ps, and the limit becomes a capacitance check on the partition's pins at the top. The largest load there is 13.5 fF on ``u_desc/scan_out[3]`` (run R15). Release 1.1's views keep the old figure, since its top was laid out and signed off on them.
+The stage stitches no scan. New registers stay off the chains until the block is laid out again, and ``make scan-cover`` fails on them: on release 1.2's netlist it lists the 133 ECO registers (run R16). The top keeps its layout only if the partition keeps its pins, which the base check compares, and its changed blockages must be judged by the top's sign-off on the merged GDS. ``make test-eco-edit`` synthesizes a small change (``tests/cases/eco``) and shows the edit generator reading its map and refusing six bad ones, each for its own reason.
 
-The new registers hang on the clock tree's leaf nets next to the registers they work with: ``static_copy`` on that of ``u_cfg.state``, ``r2_slots`` on that of ``r2_threshold``, and the ``LAPPED`` clock gates on two leaf nets beside the counters that feed only the open-grant counts' clock gates. Each new clock gate drives its 32 registers through one buffer, as the tree builder did for the older counters. The 133 new registers are not on a scan chain, so stuck-at faults in the ``LAPPED`` counters are not covered by scan. The change's synthesis gives about 110 um2 of cells for the fixed outline. The floorplan check has not been run on the ECO's layout, so its utilization against the 52% within 2% is not yet known.
+Partition timing views
+----------------------
 
-The top keeps its release 1.1 layout, and its GDS takes the new partition at a merge of its own in ``build/eco/rxu_top``. That holds if the partition keeps its pins, which ``make eco-base-check`` compares between the ECO's abstract and the base's, and if its changed blockages meet nothing of the top, which the top's ECO sign-off on the merged GDS and the new abstract judges. ``make eco-checks`` runs flat timing on the new partition with the trunk as released, so the partition clock pins are held to release 1.1's budgets, and writes the budgets that the new means would give without checking them.
+The descriptor partition's timing views add a limit of 20 fF on its outputs (``constraints/rxu_desc_views.sdc``), which only the views read. Without a limit on the design, the view writer works out the clock pin's minimum period with every output at its driver's own limit, 92 fF on ``scan_out[0]``, whose net also feeds the tag unit's idle logic. That path does not fit in the period at such a load, and release 1.1's slow view stated 888.896 ps, which the top's sign-off read 0.004 ps inside the period. The limit becomes a capacitance check on the partition's pins at the top, where the largest load was 13.5 fF in release 1.2 (run R15). The lanes' views carry no such limit, since they are those of release 1.1.
 
 Power grid and IR drop
 ----------------------
@@ -876,6 +865,8 @@ Scan
 ----
 
 Flops are swapped for scan flops after the floorplan and stitched by location after the first global placement, in chains of at most 400 flops that never mix clocks and never end on a synchronizer's first stage. Each partition declares its chains in its RTL, so that its LEF and RTL agree: 16 in a lane and 20 in the descriptor partition. The top adds 24 chains of its own, since it has about 7,300 flops on ``clk`` and 250 on ``clk_ring`` (first placement), and a chain never mixes clocks. The clock with the most flops takes the first ports, so chain 107 holds the ring node's flops on ``clk_ring`` and every other chain is on ``clk``. The top's constraints time each scan port on its own chain's clock, with 200 ps outside in shift mode and 20 ps in functional mode, where the ports carry nothing. The top brings every chain to its own ``scan_in[107:0]`` and ``scan_out[107:0]``: bits ``16l+15`` to ``16l`` belong to lane ``l``, bits 83 to 64 to ``u_desc`` and bits 107 to 84 to the top. The kit's scan flop has only an inverted output, so the chains invert at every stage. Clock gates are the kit's ICG cells behind ``rxu_clock_gate``, with their test enable on ``scan_en``.
+
+``make scan-cover`` counts the registers in each level's final netlist, traces every chain from ``scan_in[k]`` to ``scan_out[k]``, and fails on a register that is on no chain, or on a synchronizer flop that is on one. In run R16 every register is on a chain: 5,408 in a lane, 6,221 in the descriptor partition and 7,544 of the top's 7,560, whose other 16 are the flops of its three reset and five crossing synchronizers.
 
 Sizes
 -----
@@ -919,8 +910,8 @@ The requirements gave each level a first estimate of its cells. The planned size
    * - ``rxu_desc``
      - 20,000
      - 26,400
-     - 26,410
-     - 1.000
+     - 27,116 (run R16)
+     - 1.027
      - 40,000
    * - ``rxu_top`` own
      - 10,000
@@ -935,7 +926,7 @@ The requirements gave each level a first estimate of its cells. The planned size
      - 1.001
      -
 
-Counts include buffers and ties and exclude the SRAMs and, at the top, the partitions. The figures are those of release 1.1, and Descriptor partition cells gives the plan's estimate of what release 1.2 adds.
+Counts include buffers and ties and exclude the SRAMs and, at the top, the partitions. The descriptor partition's figure is that of release 1.3, which holds the ``LAPPED`` counters (Descriptor partition cells), and the others are unchanged since runs R08 and R09.
 
 Top cells
 ^^^^^^^^^
@@ -1089,6 +1080,6 @@ Descriptor partition cells
      -
      - 6,261
 
-The table counts the RTL of release 1.2. Its change (Lapped completions) adds 133 flops and 4 clock gates to the 6,128 flops of release 1.1: the four ``LAPPED`` counters (4 x 32 flops, each with its clock gate), the copy of slots_log2 in the completion pipeline's read stage (4) and the flop that marks a static write's second cycle (1). These are the plan's estimate of the change, counted from the RTL. No synthesis of release 1.2 is quoted in this document, so the synthesized figures below and in the table of planned sizes are those of release 1.1.
+The table counts the RTL with the ``LAPPED`` counters (Lapped completions), which added 133 flops and 4 clock gates to the 6,128 flops before them: the four ``LAPPED`` counters (4 x 32 flops, each with its clock gate), the copy of slots_log2 in the completion pipeline's read stage (4) and the flop that marks a static write's second cycle (1).
 
-Synthesis of release 1.1 (run R08) keeps 6,088 of its 6,128 flops: bits 15:14 and 63:46 of the configuration data reach no register field, so the port's two data registers lose 20 bits each. It adds 284 clock gates, one per open-grant count and one per error counter, and 20,038 other cells, 3.291 per flop. The planned size is 6,088 + 284 + 20,038 = 26,410 cells, 26,400 rounded, and it stays there until release 1.2 is synthesized. At the same ratio the change would add about 440 other cells, or about 575 cells in all, which is within the tenth that the size check allows above the planned size. The partition is 1.32 times its first estimate mainly because of the open-grant counts and pending flags that the second round of the Design review added (its cases S1 and S2), 2,304 flops and 256 clock gates, and the 28 error counters of 32 bits of release 1.1 (896 flops and 28 clock gates).
+Synthesis (run R16) keeps 6,221 of the 6,261 flops: bits 15:14 and 63:46 of the configuration data reach no register field, so the port's two data registers lose 20 bits each. It adds 288 clock gates, one per open-grant count and one per error counter, and 20,607 other cells, 3.31 per flop, for 27,116 cells. The planned size stays 26,400, worked out before the counters from release 1.1's synthesis (6,088 flops, 284 clock gates and 20,038 other cells, 3.291 per flop, run R08), so synthesis is 1.027 times it, inside the tenth that the size check allows. The partition is 1.36 times its first estimate mainly because of the open-grant counts and pending flags that the second round of the Design review added (its cases S1 and S2), 2,304 flops and 256 clock gates, and the 28 error counters of 32 bits of release 1.1 (896 flops and 28 clock gates).
