@@ -51,3 +51,8 @@ Each check fails on its planted bad expectation (``tests/cases/bench_checks.txt`
 * ``r3_head`` loaded in cycles in which the stage before it holds nothing. Every reader of ``r3_head`` is gated by ``r3_valid``, or by a forwarding match that was set against a valid older operation, so the extra loads are never read.
 
 The new checks cover the picker's pass after its last tag and the four lanes as the last one taken. The picker's wrap-around half is exercised only on tag 0's path, and the ring port and the poller as the last source taken are not covered. The review and posts runs grew from about 1 and 4.5 s to about 9.4 and 8.6 s in Verilator.
+
+Release 1.3
+-----------
+
+Release 1.3 (run R16) holds release 1.2's RTL and testbench in the tree and lays every level out anew. The whole runs drew the same mutants as before. The top's draw caught 28 of 30 and 17 of 20, with the five survivors listed above, and the descriptor partition's draw caught 29 of 30 and 19 of 20, with the two survivors of release 1.2 (the ``LENGTH`` counter's saturation at bit 19 and ``r3_head`` loaded in empty cycles). No test was changed for release 1.3.

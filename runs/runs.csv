@@ -28,3 +28,10 @@ R14,2026-12-23,rxu_top,GDS (merge),29.9,0,3.5,0,0,,release 1.2: release 1.1 layo
 R15,2026-12-23,rxu_lane,GDS,4.7,0,2.1,0,0,9524,release 1.2 from a fresh clone of aa94b98; sign-off slacks; layout identical to R13; sign-off --release PASS
 R15,2026-12-23,rxu_desc,GDS (ECO),3.4,0,2.6,0,0,7511,release 1.2 from a fresh clone of aa94b98; ECO identical to the working build; views with a 20 fF output limit; sign-off --release PASS (rxu_desc_eco); release 1.1's partition also PASS
 R15,2026-12-23,rxu_top,GDS (merge),29.9,0,3.5,0,0,,release 1.2 from a fresh clone of aa94b98; sign-off --release PASS (rxu_top_eco) and release 1.1's top PASS; flat timing and hand-off pass
+R16,2026-12-23,rxu_desc,GDS,-3.7,-4.3,4.1,0,0,7575,release 1.3 sources; 61.128 x 187.920 um; 52.7% at placement; first sign-off FAIL slack: alloc_err_len[1] through the reset gate of its pin register and alloc_tag_pin[23]
+R16,2026-12-23,rxu_desc,GDS (setup ECO through a gate),4.3,0,3.0,0,0,7575,setup ECO walks through one gate and inverters and aims at 10 ps; 333 swaps; sign-off PASS (28 checks); every register on a chain
+R16,2026-12-23,rxu_lane,GDS,4.7,0,2.1,0,0,9524,layout identical to R12 (SHA-256); sign-off PASS (28 checks) on the release 1.3 sources
+R16,2026-12-23,rxu_top,GDS,34.6,0,9.5,0,0,,392.040 x 244.080 um on the new partition; budgets regenerated (u_desc 185.0 / 109.3 ps); 28 checks passed and levels failed on run order, then passed alone; flat +26.1 / +9.4 ps
+R16,2026-12-23,rxu_lane,GDS,4.7,0,2.1,0,0,9524,release 1.3 from a fresh clone of 6dbd663; layout identical to R12; sign-off --release PASS (29 checks)
+R16,2026-12-23,rxu_desc,GDS,4.3,0,3.0,0,0,7575,release 1.3 from a fresh clone of 6dbd663; layout identical to the working build; sign-off --release PASS (29 checks)
+R16,2026-12-23,rxu_top,GDS,34.6,0,9.5,0,0,,release 1.3 from a fresh clone of 6dbd663; sign-off --release PASS (30 checks); flat timing, scan shift and cover, hand-off pass
