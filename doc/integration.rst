@@ -1,26 +1,26 @@
 RXU integration notes
 =====================
 
-RXU is the message receive unit of the compute tile, a hard block of 390.744 x 244.080 um in ASAP7 that the tile places between its mesh router and its scratchpad. It takes one 256-bit flit per cycle from each of the router's four links at 1.125 GHz, writes every packet into a slot of a receive buffer in the scratchpad's four banks and returns credits to the sender as credit messages. Software sets it up over the configuration ring. Inside, four lane partitions and the descriptor partition stand in one row between the router pins on the north edge and the scratchpad pins on the south edge, and the top holds the crossbar, the credit-message output and the ring node. The design is specified in the RXU plan, and its ports and registers in the RXU interface document.
+RXU is the message receive unit of the compute tile, a hard block of 392.040 x 244.080 um in ASAP7 that the tile places between its mesh router and its scratchpad. It takes one 256-bit flit per cycle from each of the router's four links at 1.125 GHz, writes every packet into a slot of a receive buffer in the scratchpad's four banks and returns credits to the sender as credit messages. Software sets it up over the configuration ring. Inside, four lane partitions and the descriptor partition stand in one row between the router pins on the north edge and the scratchpad pins on the south edge, and the top holds the crossbar, the credit-message output and the ring node. The design is specified in the RXU plan, and its ports and registers in the RXU interface document.
 
-These notes are for release 1.1. The figures below come from the routed databases of run R12, which laid out the compact outline (the RXU plan, section Floorplan, Compact outline), from their sign-off runs and from flat timing of both levels (``make flat-timing``) on them. Release 1.0 (runs R08 and R10) had a top of 414.936 x 259.200 um. Each figure names its run. A figure that rests on the abstract SRAMs is an estimate (see SRAM abstracts).
+These notes are for release 1.3. It lays the block out anew from release 1.2's RTL (the ``LAPPED`` error counters, error kind 7) with every register on a scan chain, and adds no function. The figures below come from the routed databases of run R16 (the RXU plan, section Floorplan, Release 1.3 outline), from their sign-off runs and from flat timing of both levels (``make flat-timing``) on them. The lanes' layouts are those of run R12 byte for byte, so a figure of a lane alone names run R12. Release 1.0 had a top of 414.936 x 259.200 um, and releases 1.1 and 1.2 one of 390.744 x 244.080 um. Each figure names its run. A figure that rests on the abstract SRAMs is an estimate (see SRAM abstracts).
 
-The hand-off is built by ``make handoff`` (``mk/handoff.mk``) into ``build/handoff/``, a folder per level with a README and a manifest. It is release 1.2's, read from the ECO's build folder, and ``make handoff-1.1`` packs release 1.1's into ``build/handoff-1.1/``. For each level it holds the GDS (the top's merged with the partitions'), the LEF abstract, the routed netlist, Liberty views at SS, TT and FF, the SPEF, and the constraints of each mode (func and shift) as sign-off reads them. The top's folder adds the partitions' port budgets and clock-pin budgets (``budgets.txt``, ``clock_budgets.txt``) and the flat timing and clock reports. It starts no layout step: it takes the routed databases and the flat run's reports as they are, and writes only the top's abstract and its three Liberty views. Its own checks are these. The top's LEF, read back in the layout tool after the kit's LEFs, must give no error or warning, every pin must be read, every signal pin must lie on the edge, and within the span, that the pin map gives it, and the pins must match the netlist's ports one for one. Each SDC copy, read in the other mode, must resolve at SS to the same constraints as the committed SDC read in its own mode. The budgets file must place every partition port in a group and give each clock pin a budget at SS and FF. The manifest gives the size, SHA-256 and commit of every file and the layout databases that the views were written from. ``make test-handoff`` shows each check failing on a bad input: a LEF with ``spm0_valid`` moved to the north edge, a LEF that can't be read, two SDCs whose mode can't be fixed, budget files with an unread row or without a corner, and a build without the layout. The hand-off checks only that its inputs are there and not empty, not that they are current, and it packs the flat reports without judging them. The record of the hand-off (Hand-off: the views of all three levels, with a manifest, section Checks of the call) is of release 1.0's call. Release 1.1's hand-off is recorded with run R13 (R13: release 1.1, section Hand-off): a call from a fresh clone of commit ``02afaa4``, in which every check passed, each level's GDS lay inside the outline of its own LEF, and the flat check that it packed had no failure. Release 1.2's hand-off is recorded with run R15 (R15: release 1.2, section Hand-off), a call from a fresh clone of commit ``aa94b98`` in which every check passed, and whose partition and top GDS are the ECO's. The abstract was checked against the pin map only; it was not tried in a tile's placement or routing, and no view of the hand-off went through sign-off's checks.
+The hand-off is built by ``make handoff`` (``mk/handoff.mk``) into ``build/handoff/``, a folder per level with a README and a manifest. It packs release 1.3 from the usual build. The hand-offs of releases 1.0, 1.1 and 1.2 are rebuilt from their commits (``8a58224``, ``02afaa4`` and ``aa94b98``). For each level it holds the GDS (the top's merged with the partitions'), the LEF abstract, the routed netlist, Liberty views at SS, TT and FF, the SPEF, and the constraints of each mode (func and shift) as sign-off reads them. The top's folder adds the partitions' port budgets and clock-pin budgets (``budgets.txt``, ``clock_budgets.txt``) and the flat timing and clock reports. It starts no layout step: it takes the routed databases and the flat run's reports as they are, and writes only the top's abstract and its three Liberty views. Its own checks are these. The top's LEF, read back in the layout tool after the kit's LEFs, must give no error or warning, every pin must be read, every signal pin must lie on the edge, and within the span, that the pin map gives it, and the pins must match the netlist's ports one for one. Each SDC copy, read in the other mode, must resolve at SS to the same constraints as the committed SDC read in its own mode. The budgets file must place every partition port in a group and give each clock pin a budget at SS and FF. The manifest gives the size, SHA-256 and commit of every file and the layout databases that the views were written from. ``make test-handoff`` shows each check failing on a bad input: a LEF with ``spm0_valid`` moved to the north edge, a LEF that can't be read, two SDCs whose mode can't be fixed, budget files with an unread row or without a corner, and a build without the layout. The hand-off checks only that its inputs are there and not empty, not that they are current, and it packs the flat reports without judging them. The record of the hand-off (Hand-off: the views of all three levels, with a manifest, section Checks of the call) is of release 1.0's call. Release 1.1's hand-off is recorded with run R13 (R13: release 1.1, section Hand-off) and release 1.2's with run R15 (R15: release 1.2, section Hand-off). Release 1.3's is recorded with run R16 (R16: release 1.3, section Release run from a fresh clone): a call from a fresh clone of commit ``6dbd663``, which wrote 83 files. Every check passed, each level's GDS lies inside the outline of its own LEF, and the flat check that it packed has no failure. The abstract was checked against the pin map only; it was not tried in a tile's placement or routing, and no view of the hand-off went through sign-off's checks.
 
 Outline and pins
 ----------------
 
-The outline is that of release 1.1 (the RXU plan, section Compact outline). Coordinates are from the lower left corner of the die, as placed in run R12.
+The outline is that of release 1.3 (the RXU plan, section Release 1.3 outline). The descriptor partition is 1.296 um wider than in releases 1.1 and 1.2, so the top is 1.296 um wider (95,688.7 um2, 1.6062:1) and ``u_lane2`` and ``u_lane3`` stand 1.296 um further east. The descriptor partition was placed at 52.7% utilization. Coordinates are from the lower left corner of the die, as placed in run R16.
 
 =============== ==================== ===================== ===========
 Instance        Size (um)            Lower left (um)       Orientation
 =============== ==================== ===================== ===========
-``rxu_top``     390.744 x 244.080    0, 0                  N
+``rxu_top``     392.040 x 244.080    0, 0                  N
 ``u_lane0``     66.312 x 187.920     10.800, 47.488        N
 ``u_lane1``     66.312 x 187.920     88.128, 47.488        N
-``u_desc``      59.832 x 187.920     165.456, 47.488       N
-``u_lane2``     66.312 x 187.920     236.304, 47.488       FN (MY)
-``u_lane3``     66.312 x 187.920     313.632, 47.488       FN (MY)
+``u_desc``      61.128 x 187.920     165.456, 47.488       N
+``u_lane2``     66.312 x 187.920     237.600, 47.488       FN (MY)
+``u_lane3``     66.312 x 187.920     314.928, 47.488       FN (MY)
 =============== ==================== ===================== ===========
 
 Each router link's pins lie over the lane that serves it, and the credit-message pins over the descriptor partition, so the router's link ``i`` meets RXU at the north edge above ``u_lane<i>``. The clock enters at the middle of the north edge. The scratchpad banks are on the south edge, bank 0 to the west and bank 3 to the east. The west edge carries the ring, its clock and reset, the main reset, the test controls and the scan ports. The east edge has no pins.
@@ -28,23 +28,23 @@ Each router link's pins lie over the lane that serves it, and the credit-message
 Pin map
 ~~~~~~~
 
-Pins of both levels are placed from one pin map (``flow/pins.map``). The tables below are generated by ``scripts/pin_map_table.py`` from that map and the routed DEF of run R12, so they show where the pins landed, not only where the map asked for them. They are regenerated, not edited. Centres run west to east on the north and south edges and south to north on the west edge. The pitch is the smallest distance between two pin centres of a row. The second table gives the supply straps that form RXU's supply pins (see Power).
+Pins of both levels are placed from one pin map (``flow/pins.map``). The tables below are generated by ``scripts/pin_map_table.py`` from that map and the routed DEF of run R16, so they show where the pins landed, not only where the map asked for them. They are regenerated, not edited. Centres run west to east on the north and south edges and south to north on the west edge. The pitch is the smallest distance between two pin centres of a row. The second table gives the supply straps that form RXU's supply pins (see Power).
 
 .. Generated by scripts/pin_map_table.py --level rxu_top from the pin map and the routed DEF.
 
 ==== ====================================================================================================================== ===== ===== ================ ================== ============= ==========
 Edge Pins                                                                                                                   Count Layer Map              Centres (um)       Pin (um)      Pitch (um)
 ==== ====================================================================================================================== ===== ===== ================ ================== ============= ==========
-N    ``clk``                                                                                                                1     M5    0.50             195.372            0.024 x 0.240 -
+N    ``clk``                                                                                                                1     M5    0.50             195.996            0.024 x 0.240 -
 N    ``rtr0_valid``, ``rtr0_flit[255:0]``, ``rtr0_credit``                                                                  258   M5    over ``u_lane0`` 10.812 to 77.100   0.024 x 0.240 0.192
 N    ``rtr1_valid``, ``rtr1_flit[255:0]``, ``rtr1_credit``                                                                  258   M5    over ``u_lane1`` 88.140 to 154.428  0.024 x 0.240 0.192
-N    ``rtr2_valid``, ``rtr2_flit[255:0]``, ``rtr2_credit``                                                                  258   M5    over ``u_lane2`` 236.316 to 302.508 0.024 x 0.240 0.192
-N    ``rtr3_valid``, ``rtr3_flit[255:0]``, ``rtr3_credit``                                                                  258   M5    over ``u_lane3`` 313.884 to 379.932 0.024 x 0.240 0.192
-N    ``rtr_cmsg_data[63:0]``, ``rtr_cmsg_ready``, ``rtr_cmsg_valid``                                                        66    M5    over ``u_desc``  165.468 to 225.276 0.024 x 0.240 0.816
-S    ``spm0_addr[11:0]``, ``spm0_data[255:0]``, ``spm0_ready``, ``spm0_valid``                                              270   M5    0.22 to 0.78     85.980 to 140.412  0.024 x 0.240 0.144
-S    ``spm1_addr[11:0]``, ``spm1_data[255:0]``, ``spm1_ready``, ``spm1_valid``                                              270   M5    0.22 to 0.78     141.132 to 195.564 0.024 x 0.240 0.144
-S    ``spm2_addr[11:0]``, ``spm2_data[255:0]``, ``spm2_ready``, ``spm2_valid``                                              270   M5    0.22 to 0.78     195.708 to 250.140 0.024 x 0.240 0.144
-S    ``spm3_addr[11:0]``, ``spm3_data[255:0]``, ``spm3_ready``, ``spm3_valid``                                              270   M5    0.22 to 0.78     250.332 to 304.764 0.024 x 0.240 0.144
+N    ``rtr2_valid``, ``rtr2_flit[255:0]``, ``rtr2_credit``                                                                  258   M5    over ``u_lane2`` 237.612 to 303.900 0.024 x 0.240 0.192
+N    ``rtr3_valid``, ``rtr3_flit[255:0]``, ``rtr3_credit``                                                                  258   M5    over ``u_lane3`` 314.940 to 381.228 0.024 x 0.240 0.192
+N    ``rtr_cmsg_data[63:0]``, ``rtr_cmsg_ready``, ``rtr_cmsg_valid``                                                        66    M5    over ``u_desc``  165.468 to 226.572 0.024 x 0.240 0.816
+S    ``spm0_addr[11:0]``, ``spm0_data[255:0]``, ``spm0_ready``, ``spm0_valid``                                              270   M5    0.22 to 0.78     86.268 to 141.420  0.024 x 0.240 0.144
+S    ``spm1_addr[11:0]``, ``spm1_data[255:0]``, ``spm1_ready``, ``spm1_valid``                                              270   M5    0.22 to 0.78     141.564 to 196.188 0.024 x 0.240 0.144
+S    ``spm2_addr[11:0]``, ``spm2_data[255:0]``, ``spm2_ready``, ``spm2_valid``                                              270   M5    0.22 to 0.78     196.380 to 251.004 0.024 x 0.240 0.144
+S    ``spm3_addr[11:0]``, ``spm3_data[255:0]``, ``spm3_ready``, ``spm3_valid``                                              270   M5    0.22 to 0.78     251.148 to 305.772 0.024 x 0.240 0.144
 W    ``clk_ring``, ``rst_ring_n``, ``ring_in_valid``, ``ring_in_frame[95:0]``, ``ring_out_valid``, ``ring_out_frame[95:0]`` 196   M6    0.70 to 0.95     170.896 to 231.824 0.240 x 0.032 0.256
 W    ``rst_n``, ``scan_en``, ``test_mode``                                                                                  3     M6    0.60 to 0.68     147.088 to 165.968 0.240 x 0.032 8.960
 W    ``scan_in[107:0]``, ``scan_out[107:0]``                                                                                216   M6    0.05 to 0.58     12.240 to 141.520  0.240 x 0.032 0.448
@@ -53,13 +53,13 @@ W    ``scan_in[107:0]``, ``scan_out[107:0]``                                    
 ======= ===== ======== ===== ========== ================ ========== ================
 Net     Layer Straps   Count Width (um) Centres (um)     Pitch (um) Extent (um)
 ======= ===== ======== ===== ========== ================ ========== ================
-``VDD`` M7    vertical 36    0.544      6.768 to 384.768 10.800     0.531 to 243.549
-``VSS`` M7    vertical 36    0.544      6.032 to 384.032 10.800     0.531 to 243.549
+``VDD`` M7    vertical 36    0.544      7.408 to 385.408 10.800     0.531 to 243.549
+``VSS`` M7    vertical 36    0.544      6.672 to 384.672 10.800     0.531 to 243.549
 ======= ===== ======== ===== ========== ================ ========== ================
 
 Other supply pin shapes, each shorter than the die: 1802 on M1, 1802 on M2, 168 on M6.
 
-Pins on the north and south edges are on M5 and those on the west edge on M6, each 0.240 um deep from the edge. In run R12 ``clk`` sits at 195.372 um on the north edge, ``clk_ring`` at 170.896 um and ``rst_n`` at 147.088 um on the west edge. The small supply shapes on M1, M2 and M6 are the ends of RXU's own rails and straps where they meet the west and east edges of the die. Every level's rows, rails and straps stop 0.54 um short of its north and south edges, so no shape of RXU's GDS lies past its outline (``make gds-extent``, run R12). They are not connection points.
+Pins on the north and south edges are on M5 and those on the west edge on M6, each 0.240 um deep from the edge. In run R16 ``clk`` sits at 195.996 um on the north edge, ``clk_ring`` at 170.896 um and ``rst_n`` at 147.088 um on the west edge. The small supply shapes on M1, M2 and M6 are the ends of RXU's own rails and straps where they meet the west and east edges of the die. Every level's rows, rails and straps stop 0.54 um short of its north and south edges, so no shape of RXU's GDS lies past its outline (``make gds-extent``, run R16). They are not connection points.
 
 Layers and routing over RXU
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -68,8 +68,8 @@ Layers and routing over RXU
 Level           Routing        Supply pins           Notes
 =============== ============== ===================== ==================================================================
 ``rxu_lane``    M2 to M6       M6 straps             M6 corridors of 3.84 um every 11.52 um are left to the top (33.6% of the lane's M6 tracks, run R12)
-``rxu_desc``    M2 to M6       M6 straps             the same corridors (33.6% of its M6 tracks, run R12)
-``rxu_top``     M2 to M7       M7 straps             22.3 mm of signal wire on M7 and none above it (sign-off of run R12)
+``rxu_desc``    M2 to M6       M6 straps             the same corridors (33.6% of its M6 tracks, since the share depends on the height alone)
+``rxu_top``     M2 to M7       M7 straps             22.1 mm of signal wire on M7 and none above it (sign-off of run R16)
 =============== ============== ===================== ==================================================================
 
 RXU uses every layer up to M7 over its whole outline, so the tile places nothing inside it and routes over it on M8 and M9 only. The top's DEF holds no placement or routing blockage. The partitions' abstracts block M1 to M4, M5 but for the pin edges, and M6 but for the top's corridors and their own supply straps (the RXU plan, section Floorplan). RXU's parasitics were extracted with nothing above M7, so tile wires over RXU add coupling that the sign-off figures do not contain.
@@ -89,7 +89,7 @@ every level     M6       0.288        0.096         two per 11.52   VDD and VSS 
 ``rxu_top``     M7       0.544        0.192         10.8            36 VSS and VDD pairs from 0.54 um above the south edge to 0.54 um below the north edge, RXU's supply pins
 =============== ======== ============ ============= =============== =====================================================
 
-The tile's grid connects to RXU on the M7 straps only, from M8 down. In run R12 the VSS straps are centred at 6.032 um plus multiples of 10.8 um and the VDD straps 0.736 um east of them, and each pair stands 2.276 um clear of the partitions' edges. Sign-off's drop analysis feeds each net over all 36 of its M7 straps as ideal supplies, so the tile must connect every strap, and the drop along the straps up to the tile's vias is the tile's.
+The tile's grid connects to RXU on the M7 straps only, from M8 down. In run R16 the VSS straps are centred at 6.672 um plus multiples of 10.8 um and the VDD straps 0.736 um east of them, and each pair stands 2.924 um clear of the partitions' edges. Sign-off's drop analysis feeds each net over all 36 of its M7 straps as ideal supplies, so the tile must connect every strap, and the drop along the straps up to the tile's vias is the tile's.
 
 The specification's limit is 3% static drop per rail. RXU shares it out as 2% inside each partition and 1% in the top, because the drops of the two levels add.
 
@@ -97,64 +97,64 @@ The specification's limit is 3% static drop per rail. RXU shares it out as 2% in
 Level           Limit   VDD            VSS            Run
 =============== ======= ============== ============== ==========================
 ``rxu_lane``    2%      0.35%          0.44%          sign-off of run R12
-``rxu_desc``    2%      0.44%          0.42%          sign-off of run R12
-``rxu_top``     1%      0.73%          0.76%          sign-off of run R12
-RXU, worst sum  3%      1.17%          1.20%          R12, top plus the worse partition
+``rxu_desc``    2%      0.44%          0.42%          sign-off of run R16
+``rxu_top``     1%      0.51%          0.51%          sign-off of run R16
+RXU, worst sum  3%      0.96%          0.95%          R16, top plus the worse partition
 =============== ======= ============== ============== ==========================
 
-The allotment gives RXU's two levels the whole 3% per rail, so by budget nothing of it is left for the tile's grid, whose drop up to the M7 straps comes on top of these figures. As measured, RXU uses at most 1.20% (VSS), which leaves 1.80% of the 3% on VSS and 1.83% on VDD. That margin can go to the tile only if the chip's power budget counts it there. It rests on the estimated SRAM power, and it is not an allotment.
+The allotment gives RXU's two levels the whole 3% per rail, so by budget nothing of it is left for the tile's grid, whose drop up to the M7 straps comes on top of these figures. As measured, RXU uses at most 0.96% (VDD), which leaves 2.04% of the 3% on VDD and 2.05% on VSS. That margin can go to the tile only if the chip's power budget counts it there. It rests on the estimated SRAM power, and it is not an allotment.
 
-The whole of RXU draws 190.4 mW at the typical corner on the testbench's sustained workload (sign-off of run R12), about 0.27 A at 0.70 V. The SRAMs account for about 130.9 mW of it (22.7 mW in each lane and 40.1 mW in the descriptor partition, sign-off of run R08, figures that rest on the SRAMs' views and not on the layout), so the figure is an estimate.
+The whole of RXU draws 190.9 mW at the typical corner on the testbench's sustained workload (sign-off of run R16), about 0.27 A at 0.70 V. The SRAMs account for about 130.9 mW of it (22.7 mW in each lane and 40.1 mW in the descriptor partition, sign-off of run R08, figures that rest on the SRAMs' views and not on the layout), so the figure is an estimate.
 
 Clocks
 ------
 
 =============== ============ ================================== ==================================================
-Clock           Period       Pin (run R12)                      Tree
+Clock           Period       Pin (run R16)                      Tree
 =============== ============ ================================== ==================================================
-``clk``         888.9 ps     north edge, 195.372 um, M5         a designed trunk from the root buffer ``clktrunk_root`` (BUFx12f_ASAP7_75t_SL) at the pin: a branch to each of the five partition clock pins, each partition with a tree of its own, and a south branch to a tap under which the tree builder built the leaves of the top's 7,296 registers
+``clk``         888.9 ps     north edge, 195.996 um, M5         a designed trunk from the root buffer ``clktrunk_root`` (BUFx12f_ASAP7_75t_SL) at the pin: a branch to each of the five partition clock pins, each partition with a tree of its own, and a south branch to a tap under which the tree builder built the leaves of the top's 7,296 registers
 ``clk_ring``    4 ns         west edge, 170.896 um, M6          the ring node's 264 flops
 =============== ============ ================================== ==================================================
 
 The two clocks are asynchronous to each other. In shift mode both carry the tester's 100 MHz clock (see Scan and test mode).
 
-The top's ``clk`` tree is a designed trunk (the RXU plan, section Clock distribution and budgets), built by ``flow/clock_trunk.tcl`` before the tree builder runs. The root buffer ``clktrunk_root`` (BUFx12f_ASAP7_75t_SL) stands at the ``clk`` pin in the middle of the north edge. Each partition clock pin has a branch of its own from the root: delay stages packed beside the root, whose number and last cell set the pin's latency, then repeaters along the north band to a lane's pin, or straight down the centre column to the pin of ``u_desc``. The south branch runs from the root over ``u_desc`` to a buffer below it and on to a tap among the top's registers (``clktrunk_tap``, BUFx12f_ASAP7_75t_SL). Under the tap the tree builder built the leaves of the top's registers on ``clk``, with the partition pins kept out of its balancing. Every trunk net has a non-default rule of twice the spacing, and the trunk's cells and nets, and the net from the pin to the root, are ``dont_touch``. The routed DEF of run R12 holds the trunk below, every cell of it SLVT.
+The top's ``clk`` tree is a designed trunk (the RXU plan, section Clock distribution and budgets), built by ``flow/clock_trunk.tcl`` before the tree builder runs. The root buffer ``clktrunk_root`` (BUFx12f_ASAP7_75t_SL) stands at the ``clk`` pin in the middle of the north edge. Each partition clock pin has a branch of its own from the root: delay stages packed beside the root, whose number and last cell set the pin's latency, then repeaters along the north band to a lane's pin, or straight down the centre column to the pin of ``u_desc``. The south branch runs from the root over ``u_desc`` to a buffer below it and on to a tap among the top's registers (``clktrunk_tap``, BUFx12f_ASAP7_75t_SL). Under the tap the tree builder built the leaves of the top's registers on ``clk``, with the partition pins kept out of its balancing. Every trunk net has a non-default rule of twice the spacing, and the trunk's cells and nets, and the net from the pin to the root, are ``dont_touch``. The routed DEF of run R16 holds the trunk below, every cell of it SLVT.
 
 =========== ================================== ====================== ===================================
 Branch      Delay stages beside the root       Then                   Route stage, SS / FF (ps)
 =========== ================================== ====================== ===================================
-``u_lane0`` 6, five BUFx4f and a BUFx5 last    4 BUFx8 repeaters      231.5 / 142.4, budget 225.8 / 143.0
-``u_lane1`` 10, nine BUFx4f and a BUFx5 last   2 BUFx8 repeaters      230.9 / 140.3, budget 225.8 / 143.0
-``u_lane2`` 10, nine BUFx4f and a BUFx5 last   2 BUFx8 repeaters      228.1 / 138.8, budget 225.8 / 143.0
-``u_lane3`` 6, five BUFx4f and a BUFx4 last    4 BUFx8 repeaters      228.8 / 140.6, budget 225.8 / 143.0
-``u_desc``  11, ten BUFx4f and a BUFx5 last    1 BUFx8 repeater       210.7 / 127.5, budget 211.1 / 131.8
-south       6 BUFx4f                           2 BUFx12f and the tap  378.9 / 242.3, target 375 / 242
+``u_lane0`` 6, five BUFx4f and a BUFx5 last    4 BUFx8 repeaters      232.7 / 143.3, budget 225.8 / 143.0
+``u_lane1`` 10 BUFx4f                          2 BUFx8 repeaters      229.3 / 138.6, budget 225.8 / 143.0
+``u_lane2`` 10, nine BUFx4f and a BUFx5 last   2 BUFx8 repeaters      228.2 / 138.7, budget 225.8 / 143.0
+``u_lane3`` 6, five BUFx4f and a BUFx4 last    4 BUFx8 repeaters      229.5 / 140.9, budget 225.8 / 143.0
+``u_desc``  10 BUFx4f                          1 BUFx8 repeater       189.7 / 114.5, budget 185.0 / 109.3
+south       6 BUFx4f                           2 BUFx12f and the tap  385.7 / 240.5, target 375 / 242
 =========== ================================== ====================== ===================================
 
-The last column is the route stage's report on extracted wires (``7_route.clock_pins``, run R12): for a partition pin the middle of its early and late arrival, for the south branch the mean over the top's 7,296 registers on ``clk``. The targets are judged on flat timing, in the table further below.
+The last column is the route stage's report on extracted wires (``7_route.clock_pins``, run R16): for a partition pin the middle of its early and late arrival, for the south branch the mean over the top's 7,296 registers on ``clk``. The targets are judged on flat timing, in the table further below.
 
-Every port budget of RXU counts from the reference edge, one per clock: the mean clock arrival at RXU's registers on that clock, not the clock pin (the RXU plan, section Port budgets and the reference edge). The router and the scratchpad therefore see RXU's outputs launched, and its inputs captured, at that edge, and the latency of RXU's own tree stays out of their budgets. On ``clk`` that edge is the flat target, 375 ps at SS and 242 ps at FF, on which the top's registers and, through their pins' budgets, the partitions' registers are set. Sign-off of run R10 measures it at the top's registers as 372.0 ps at SS and 247.1 ps at FF, and the route stage's report of the same run as 379.6 ps and 240.4 ps. To align RXU with the router and the scratchpad, the tile's tree builder should treat RXU's ``clk`` pin as a sink with an insertion delay equal to the reference edge, 375 ps at SS and 242 ps at FF, the way the top's trunk was built to its partitions' clock-pin budgets. The two corners differ by 133 ps, so a tile tree whose own delay to the router's registers scales differently will leave part of that difference as skew between RXU and the router, which the port budgets must absorb.
+Every port budget of RXU counts from the reference edge, one per clock: the mean clock arrival at RXU's registers on that clock, not the clock pin (the RXU plan, section Port budgets and the reference edge). The router and the scratchpad therefore see RXU's outputs launched, and its inputs captured, at that edge, and the latency of RXU's own tree stays out of their budgets. On ``clk`` that edge is the flat target, 375 ps at SS and 242 ps at FF, on which the top's registers and, through their pins' budgets, the partitions' registers are set. Sign-off's measure of it at the top's registers is in the table below. To align RXU with the router and the scratchpad, the tile's tree builder should treat RXU's ``clk`` pin as a sink with an insertion delay equal to the reference edge, 375 ps at SS and 242 ps at FF, the way the top's trunk was built to its partitions' clock-pin budgets. The two corners differ by 133 ps, so a tile tree whose own delay to the router's registers scales differently will leave part of that difference as skew between RXU and the router, which the port budgets must absorb.
 
 All times are from the rising edge at the clock pin, with the 5% derates, late arrival unless stated otherwise.
 
 ============================================================ =================== =================== ==========================
 Point                                                        SS                  FF                  Run
 ============================================================ =================== =================== ==========================
-reference edge of ``clk``, mean over the top's registers     372.3 ps            249.4 ps            sign-off of run R12
-port registers off the mean (limit 44.4 ps)                  21.2 ps at most     15.5 ps at most     sign-off of run R12
-every flop and SRAM clock pin on ``clk``                     387.9 to 421.1 ps   250.7 to 278.8 ps   flat timing, run R12
-earliest early arrival at a flop or SRAM clock pin           333.6 ps            217.8 ps            flat timing, run R12
-flat skew on ``clk`` (limit 100 ps)                          33.2 ps             28.1 ps             flat timing, run R12
-lane clock pins, early to late                               207.4 to 239.8 ps   129.4 to 149.6 ps   flat timing, run R12
-lane budget, and the farthest arrival from it (limit 25 ps)  225.8 ps, 18.4 ps   143.0 ps, 13.6 ps   flat timing, run R12
-``u_desc`` clock pin, early to late                          190.5 to 217.7 ps   118.5 to 134.1 ps   flat timing, run R12
-``u_desc`` budget, and the farthest arrival from it          211.1 ps, 20.6 ps   131.8 ps, 13.3 ps   flat timing, run R12
-reference edge of ``clk_ring``                               73.2 ps             44.3 ps             sign-off of run R12
-every flop on ``clk_ring``                                   78.4 to 81.5 ps     46.1 to 49.6 ps     flat timing, run R12
-skew on ``clk_ring``                                         3.1 ps              3.5 ps              flat timing, run R12
+reference edge of ``clk``, mean over the top's registers     379.6 ps            246.8 ps            sign-off of run R16
+port registers off the mean (limit 44.4 ps)                  11.2 ps at most     21.9 ps at most     sign-off of run R16
+every flop and SRAM clock pin on ``clk``                     396.6 to 427.4 ps   251.0 to 281.5 ps   flat timing, run R16
+earliest early arrival at a flop or SRAM clock pin           344.2 ps            220.6 ps            flat timing, run R16
+flat skew on ``clk`` (limit 100 ps)                          30.8 ps             30.5 ps             flat timing, run R16
+lane clock pins, early to late                               207.5 to 241.1 ps   129.2 to 150.6 ps   flat timing, run R16
+lane budget, and the farthest arrival from it (limit 25 ps)  225.8 ps, 18.3 ps   143.0 ps, 13.8 ps   flat timing, run R16
+``u_desc`` clock pin, early to late                          173.0 to 198.2 ps   107.9 to 122.3 ps   flat timing, run R16
+``u_desc`` budget, and the farthest arrival from it          185.0 ps, 13.2 ps   109.3 ps, 13.0 ps   flat timing, run R16
+reference edge of ``clk_ring``                               78.9 ps             47.5 ps             sign-off of run R16
+every flop on ``clk_ring``                                   82.2 to 85.9 ps     48.9 to 51.5 ps     flat timing, run R16
+skew on ``clk_ring``                                         3.6 ps              2.7 ps              flat timing, run R16
 ============================================================ =================== =================== ==========================
 
-The latest arrival at SS is at an SRAM clock pin (``u_desc/u_bitmap1.u_ram/wclk``), so 421.1 ps is an estimate. At FF the latest is a flop of the credit-message buffer. Every sink is under the specification's insertion limit of 595 ps. Flat skew is the spread of the late arrivals over every flop and SRAM clock pin of one clock at one corner. Sign-off takes the mean over the top's registers, with the partitions as timing views, and the flat run places its reference register by the same rule over every flop of both levels but does not print the mean. Every partition clock pin lies within 25 ps of its budget at both corners, early and late arrival alike; the farthest is ``u_desc`` at SS, whose early arrival is 20.6 ps before its budget. Flat timing of run R12 meets setup at SS by 24.9 ps, from ``spm0_ready`` into a crossbar slice, and hold at FF by 4.7 ps, inside a crossbar FIFO's scan chain.
+The latest arrival at SS is at an SRAM clock pin (``u_desc/u_head0.u_ram/wclk``), so 427.4 ps is an estimate. At FF the latest is a flop of the ring node's main side (``u_ring_main``) in the top. Every sink is under the specification's insertion limit of 595 ps. Flat skew is the spread of the late arrivals over every flop and SRAM clock pin of one clock at one corner. Sign-off takes the mean over the top's registers, with the partitions as timing views, and the flat run places its reference register by the same rule over every flop of both levels but does not print the mean. Every partition clock pin lies within 25 ps of its budget at both corners, early and late arrival alike. The farthest is ``u_lane2`` at SS, whose early arrival is 18.3 ps before its budget. For ``u_desc`` the farthest is now the late arrival, 13.2 ps past its budget at SS and 13.0 ps at FF. Flat timing of run R16 meets setup at SS by 26.05 ps, from ``rtr_cmsg_ready`` into the credit-message output stage, and hold at FF by 9.4 ps, on a scan path inside the descriptor partition.
 
 Port budgets
 ------------
@@ -177,14 +177,14 @@ scan, functional    ``scan_in[k]``                 ``scan_out[k]``              
 
 The minimum delay of every budget is 0 ps. "Left inside RXU" is the period less the budget and the 25 ps setup uncertainty. Scan chains 0 to 106 are on ``clk`` and chain 107 on ``clk_ring``. ``scan_en`` and ``test_mode`` are static in both modes and are not timed as data. ``rst_n`` and ``rst_ring_n`` keep only a bound of one ``clk`` period, to the synchronizers and in test mode to the registers that they reset, with no hold check, because they are asserted at any time and released through the synchronizers.
 
-The worst setup path of the top's sign-off starts at a port (run R12, with the partitions as timing views).
+The worst setup path of the top's sign-off starts at a port (run R16, with the partitions as timing views).
 
 ================ ====== ============ =====================================================
 Check            Corner Slack        Path
 ================ ====== ============ =====================================================
-setup            SS     +29.9 ps     ``spm0_ready`` to the bank 0 slice's accept register
-output setup     SS     +140.3 ps    a crossbar FIFO entry to ``scan_out[103]``, idle in functional mode
-output hold      FF     +43.9 ps     the bank 1 output stage to ``spm1_data[254]``
+setup            SS     +34.6 ps     ``spm1_ready`` to the bank 1 slice's output stage
+output setup     SS     +115.4 ps    a crossbar FIFO entry to ``scan_out[102]``, idle in functional mode
+output hold      FF     +50.2 ps     the ring node's output register to ``ring_out_frame[77]``
 ================ ====== ============ =====================================================
 
 Resets
@@ -222,7 +222,7 @@ RXU is one node of the tile's configuration ring, on ``clk_ring`` at 250 MHz. ``
 Scan and test mode
 ------------------
 
-RXU has 108 scan chains, each on one clock, with its own ``scan_in[k]`` and ``scan_out[k]`` on the west edge. The lengths are those stitched in run R12, the same as in release 1.0.
+RXU has 108 scan chains, each on one clock, with its own ``scan_in[k]`` and ``scan_out[k]`` on the west edge. The lengths are those stitched in run R16. Every register is on a chain (``make scan-cover``) but for the 16 flops of the top's reset and crossing synchronizers, which the specification keeps off the chains.
 
 =========== ================ ============== ================================
 Bits        Chains of        Clock          Flops per chain
@@ -231,7 +231,7 @@ Bits        Chains of        Clock          Flops per chain
 31 to 16    ``u_lane1``      ``clk``        338
 47 to 32    ``u_lane2``      ``clk``        338
 63 to 48    ``u_lane3``      ``clk``        338
-83 to 64    ``u_desc``       ``clk``        305, and 293 in chain 83
+83 to 64    ``u_desc``       ``clk``        312, and 293 in chain 83
 105 to 84   the top          ``clk``        318
 106         the top          ``clk``        296
 107         the ring node    ``clk_ring``   252
@@ -251,7 +251,7 @@ SRAM abstracts
 
 The 22 SRAMs are the kit's abstract memories: 16 ``fakeram_256x128`` in the lanes, and two ``fakeram_256x64`` and four ``fakeregfile_128x64`` in the descriptor partition. The kit gives them a LEF and a typical Liberty view only, and no layout. The following rests on them.
 
-* Timing. Every path that starts or ends at an SRAM is timed on the typical view at both corners, with a 10% derate. In flat timing of run R12 none of the 100 worst setup paths at SS or at FF starts or ends at an SRAM, but the latest clock arrival at SS is at an SRAM pin. These figures are estimates.
+* Timing. Every path that starts or ends at an SRAM is timed on the typical view at both corners, with a 10% derate. In flat timing of run R16 none of the 100 worst setup paths at SS or at FF starts or ends at an SRAM, but the latest clock arrival at SS is at an SRAM pin. These figures are estimates.
 * Power and drop. The SRAMs are counted from their typical Liberty and the specification's 2.5 mW per ``fakeram_256x128`` and 1.5 mW per other SRAM, so the power and every drop figure above are estimates.
 * Layout. The SRAM cells are empty in the partitions' GDS, and DRC and LVS took them as their LEF pins. The chip's memories must replace them, and timing, drop, DRC and LVS must then be run again with their views.
 * Simulation. The behavioural model of ``fakeregfile_128x64`` is our own, written from the pins of its LEF, because the kit's model has other ports.
@@ -261,7 +261,7 @@ Not run
 
 * Timing with SRAM views other than the typical one, which the kit does not have.
 * A capture mode (``scan_en`` at 0 with ``test_mode`` at 1), which no constraint covers, and test pattern generation.
-* The DRC deck on the whole die. It ran on 200 of the top's 1,000 windows and on a share of each partition's (sign-off of run R12), and the 87,993 markers at the top that fall in 15 rules that stock blocks also break were not judged.
+* The DRC deck on the whole die. It ran on 200 of the top's 1,000 windows and on a share of each partition's (sign-off of run R16, and of run R12 for the lane), and the 91,442 markers at the top that fall in 15 rules that stock blocks also break were not judged.
 * Device-level LVS. The kit has no LVS deck, so sign-off traced the GDS's metal and vias to the cells' pins, and at the top to the partitions' pins.
 * Antenna checks. The kit has no antenna rules.
 * Dynamic drop and electromigration. Only the static drop was analysed, on activity from a simulation without cell delays, so glitch power is left out.
@@ -269,7 +269,7 @@ Not run
 * A check of the hand-off views in a tile, or by sign-off (see the hand-off above).
 * An abutment check of RXU's GDS against the tile.
 
-These notes were written from the sign-off reports, the flat reports and the routed DEF and GDS of run R12, its record, the hand-off's record and the clock budget file. The pin tables were generated from the routed DEF of run R12, and the extent of every GDS was read by ``make gds-extent``.
+These notes were written from the sign-off reports and timing data, the flat reports, the clock trunk's logs and the routed DEF of run R16, the hand-off packed from that build and the clock budget file, and for the lanes alone from run R12. The pin tables were generated from the routed DEF of run R16, and the extent of every GDS was read by ``make gds-extent``.
 
 Open items
 ----------
@@ -277,11 +277,12 @@ Open items
 =========================================================== ===============================================================================================
 Item                                                        State
 =========================================================== ===============================================================================================
-partition clock pins against their budgets in flat timing   Closed in runs R10 and R12. Every pin lies within 25 ps of its budget at SS and FF, early and late arrival alike; the farthest in run R12 is ``u_desc`` at SS, 20.6 ps early (see Clocks).
-the top's own cells                                         Closed. The target is now the planned size (the RXU plan, section Planned cell counts), 17,900 cells, within 1.1 times. The top's synthesis gives 17,876 cells (0.999 times) in runs R10 and R12.
+partition clock pins against their budgets in flat timing   Closed in runs R10, R12 and R16. Every pin lies within 25 ps of its budget at SS and FF, early and late arrival alike. The farthest in run R16 is ``u_lane2`` at SS, 18.3 ps early (see Clocks).
+the top's own cells                                         Closed. The target is now the planned size (the RXU plan, section Planned cell counts), 17,900 cells, within 1.1 times. The top's synthesis gives 17,876 cells (0.999 times) in runs R10, R12 and R16.
 two protocol-model counterexamples                          Closed. The early enable and the resend cases (the RXU protocol models document, section Testbench cases, cases 5 and 8) stand in the second parts of the testbench's ``ring`` and ``errors`` runs, and their rows have left ``signoff/pending``. Every sign-off run of run R12 read the testbench with them.
-shapes past the outline                                     Closed in run R12. In release 1.0 the top's GDS reached 0.023 um past the north and south edges, with the M5 strap ends and their via pads, the edge rows' gate cuts and the M1 and M2 rails. Every level's rows now stop 0.54 um short of those edges, and ``make gds-extent`` reads every level's GDS inside its outline on all four edges. No abutment check against the tile was run.
-the sender rule at the ports                                Open, a known weakness of the interface. A sender that sends a packet again while an earlier copy may still be in flight breaks the sender rule, and the late copy can overwrite the next lap's packet in the scratchpad (the RXU protocol models document, section Testbench cases, case 8). Outside RXU the breach shows only as a count under ``WINDOW`` on the copy's lane, read over the ring, which cannot tell such an overwrite from a late copy that overwrote nothing (case 7 of the same section). The testbench sees the overwrite only because its scoreboard watches the scratchpad. The item is not in ``signoff/pending``.
+shapes past the outline                                     Closed in run R12, and again in run R16. In release 1.0 the top's GDS reached 0.023 um past the north and south edges, with the M5 strap ends and their via pads, the edge rows' gate cuts and the M1 and M2 rails. Every level's rows now stop 0.54 um short of those edges, and ``make gds-extent`` reads every level's GDS inside its outline on all four edges (run R16). No abutment check against the tile was run.
+the lane's sign-off on release 1.3's sources                Closed in run R16. The top's whole run failed its ``levels`` check alone, because it ran before the lane's run on release 1.3's sources. The lane's run then gave SIGNOFF PASS, ``levels`` passed on its own, and the release run from a fresh clone gave SIGNOFF PASS at every level.
+the sender rule at the ports                                Open, a known weakness of the interface. A sender that sends a packet again while an earlier copy may still be in flight breaks the sender rule, and the late copy can overwrite the next lap's packet in the scratchpad (the RXU protocol models document, section Testbench cases, case 8). Outside RXU the breach shows only as a count on the copy's lane, read over the ring. Since release 1.2 every copy that overwrites a packet is counted under ``LAPPED``, but ``LAPPED`` also counts a copy that could have overwritten one and did not, so the count cannot tell the two apart (the RXU interface document, section Enable and disable). The testbench sees the overwrite only because its scoreboard watches the scratchpad. The item is not in ``signoff/pending``.
 =========================================================== ===============================================================================================
 
-``signoff/pending`` is empty. The sign-off figures above come from the whole sign-off runs of run R12, which give SIGNOFF PASS at every level (``runs/signoff_NAME.txt``). The release runs at every level are recorded with release 1.1 in ``runs/`` and the README.
+``signoff/pending`` is empty. The sign-off figures above come from the whole sign-off runs of run R16 (``runs/signoff_NAME.txt``). The lane's and the descriptor partition's give SIGNOFF PASS, and the top's passed every check but ``levels`` (see Open items). The release runs of every level, from a fresh clone of release 1.3, give SIGNOFF PASS at the release bars (``runs/signoff_release_NAME.txt``). Release 1.3's runs are recorded with run R16 and in the README.

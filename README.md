@@ -2,37 +2,66 @@
 
 RXU is the message receive unit of a compute tile. It takes one 256-bit flit per cycle from each of the mesh router's four links at 1.125 GHz, maps every packet by its tag and sequence number to a slot of a circular receive buffer, writes it to the scratchpad through a 4x4 crossbar, and returns credits to the sender as 64-bit credit messages. Software sets up the 256 receive descriptors over a daisy-chained configuration ring. The design is ASAP7 at two levels: four lane partitions (`rxu_lane`) and a descriptor partition (`rxu_desc`) inside a top (`rxu_top`) that holds the crossbar, the credit-message output and the ring node, with 22 SRAMs.
 
-![Routed top](doc/layout_rxu_top_release_1_2.png)
+![Routed top](doc/layout_rxu_top.png)
 
-The picture is the routed top of release 1.2 with the partitions' abstracts, supply nets hidden (`make eco-picture`). The top's layout is that of run R12, and the descriptor partition in its middle is the ECO of run R14. The crossbar sits in the band below the partitions, over the scratchpad pins in the middle of the south edge. The routed partitions are in `doc/layout_rxu_lane.png` and `doc/layout_rxu_desc_release_1_2.png`, and release 1.1's top and descriptor partition in `doc/layout_rxu_top.png` and `doc/layout_rxu_desc.png`.
+The picture is the routed top of release 1.3 with the partitions' abstracts, supply nets hidden (`make pictures`, run R16). The crossbar sits in the band below the partitions, over the scratchpad pins in the middle of the south edge. The routed partitions are in `doc/layout_rxu_lane.png` and `doc/layout_rxu_desc.png`.
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`). The levels are those of release 1.2: the lanes and the top of run R12, laid out in release 1.1, and the descriptor partition of the ECO of run R14, all rebuilt from a fresh clone in run R15. Sign-off figures are from the whole runs whose excerpts are in `runs/signoff_NAME.txt`, and from the release runs in `runs/signoff_release_NAME.txt`. Release 1.1's figures are under Release 1.1. Every figure that rests on the SRAMs' typical-only views is an estimate.
+Each figure names the run that made it (records in `runs/`). The levels are those of release 1.3 (run R16): the descriptor partition and the top laid out anew, and the lanes, whose layouts are those of run R12 byte for byte. Sign-off figures are from the whole runs whose excerpts are in `runs/signoff_NAME.txt`, and from the release runs in `runs/signoff_release_NAME.txt`. Figures of earlier releases are under their own sections. Every figure that rests on the SRAMs' typical-only views is an estimate.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Sustained rate, four lanes | at least 4.0 flits per cycle | 4.000 | bench `workload`, sign-off | met |
 | Head-flit latency, idle unit | at most 14 cycles | 12 | bench `latency`, sign-off | met |
-| Setup at SS, 888.9 ps, 5% OCV, 25 ps uncertainty | slack at least 0 | lane +4.7 ps, descriptor +3.4 ps, top +29.9 ps; flat +12.1 ps | sign-off, R12 and R14; `make eco-checks`, R14 | met |
-| Hold at FF, 8 ps uncertainty | slack at least 0 | lane +2.1 ps, descriptor +2.6 ps, top +3.5 ps; flat +4.7 ps | sign-off, R12 and R14; `make eco-checks`, R14 | met |
-| Insertion delay to any flop or SRAM clock pin | at most 595 ps | 440.3 ps at SS (a `LAPPED` counter's flop), 278.8 ps at FF | `make eco-checks`, R14 | met |
-| Flat skew | at most 100 ps | 52.4 ps at SS, 27.9 ps at FF | `make eco-checks`, R14 | met |
-| Partition clock pins against their planned budgets | early and late within 25 ps at SS and FF | lanes 207.4 to 239.8 ps against 225.8 ps at SS and 129.4 to 149.6 ps against 143.0 ps at FF; `u_desc` 190.5 to 217.7 ps against 211.1 ps and 118.5 to 134.1 ps against 131.8 ps; the farthest 20.6 ps from its budget | `make eco-checks`, R14 | met |
-| Hold buffers | under 10% of cell area | 4.9% lane, 3.8% descriptor, 7.3% top | `make check-targets`, R12 and R14 | met |
-| SLVT share | at most 32% of cells | 13.6% lane, 13.7% descriptor, 21.4% top | `make check-targets`, R12 and R14 | met |
-| Static IR drop, worse of VDD and VSS | 2% per partition, 1% top | lane 0.44%, descriptor 0.44%, top 0.76% | sign-off, R12 and R14 | met |
-| Utilization | 54% lanes, 52% descriptor, within 2% | 53.3%, 52.8% at placement in release 1.1; about 54.1% for release 1.2's partition, an estimate, since the ECO has no placement | `scripts/check_floorplan.py`, R12; R14 | met in release 1.1; release 1.2 estimated only |
-| Outline | lane 12,462, descriptor 11,253, top 96,000 um2; top 1.6:1 | 12,461, 11,244 and 95,373 um2; top 390.744 x 244.080 um (1.6009:1), 11.3% less than release 1.0 | sign-off's goals; `scripts/check_floorplan.py`, R12 | met |
-| Every shape inside its outline | no GDS shape past the outline | every level's GDS inside its outline on all four edges | `make gds-extent`, R12 and R14 | met |
-| Channels between partitions | at most 12 um | 11.016 um | `scripts/check_floorplan.py`, R12 | met |
-| Top's share of M6 over the partitions | at least a third | 33.6% of the tracks in the lane and in the descriptor partition, and no M6 shape of the ECO in a corridor | `make check-targets`, R12 and R14 | met |
-| Pin sides | router north, scratchpad south, ring west | every pin on its map's side, at every level and in the hand-off's top LEF | `scripts/check_floorplan.py`, `make handoff`, R15 | met |
-| Scan chains | at most 400 flops, one clock each | longest 338 lane, 305 descriptor, 318 top; the shift simulation passes through all 108; the 133 registers of the ECO are on no chain | `make scan-shift`, R12; `make eco-checks`, R14 | met, with the ECO's registers left out |
-| Cells against the planned size | at most 1.1 times 20,700 lane, 26,400 descriptor, 17,900 top (plan, Sizes) | 20,724, 27,116 and 17,876: 1.001, 1.027 and 0.999 times | synthesis; `make check-targets`, R12 and R14 | met |
-| Coverage | 90% of lines and branches | passes | sign-off at every level, R12 and R14 | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | top 93.3% (28 of 30) and 85% (17 of 20); the lane's own draw 90% and 70%, the descriptor partition's 96.7% (29 of 30) and 75% (19 of 20) | sign-off, R12, R14 and R15; `runs/mutants.rst` | met |
-| Sign-off verdict | SIGNOFF PASS at every level, in a whole run and at the release bars | whole runs: SIGNOFF PASS at every level (R12, R14); release runs: SIGNOFF PASS at every level from a fresh clone (R15) | `signoff run signoff/NAME.toml` (`--release`) | met |
+| Setup at SS, 888.9 ps, 5% OCV, 25 ps uncertainty | slack at least 0 | lane +4.7 ps, descriptor +4.3 ps, top +34.6 ps; flat +26.1 ps | sign-off and `make flat-timing`, R16 | met |
+| Hold at FF, 8 ps uncertainty | slack at least 0 | lane +2.1 ps, descriptor +3.0 ps, top +9.5 ps; flat +9.4 ps | sign-off and `make flat-timing`, R16 | met |
+| Insertion delay to any flop or SRAM clock pin | at most 595 ps | 427.4 ps at SS (an SRAM pin, an estimate), 281.5 ps at FF | `make flat-timing`, R16 | met |
+| Flat skew | at most 100 ps | 30.8 ps at SS, 30.5 ps at FF | `make flat-timing`, R16 | met |
+| Partition clock pins against their regenerated budgets | early and late within 25 ps at SS and FF | lanes 207.5 to 241.1 ps against 225.8 ps at SS and 129.2 to 150.6 ps against 143.0 ps at FF; `u_desc` 173.0 to 198.2 ps against 185.0 ps and 107.9 to 122.3 ps against 109.3 ps; the farthest 18.3 ps from its budget | `make flat-timing`, `make clock-budgets-check`, R16 | met |
+| Hold buffers | under 10% of cell area | 4.9% lane, 4.6% descriptor, 6.5% top | `make check-targets`, R16 | met |
+| SLVT share | at most 32% of cells | 13.6% lane, 18.3% descriptor, 28.3% top | `make check-targets`, R16 | met |
+| Static IR drop, worse of VDD and VSS | 2% per partition, 1% top | lane 0.44%, descriptor 0.44%, top 0.51% | sign-off, R16 | met |
+| Utilization at placement | 54% lanes, 52% descriptor, within 2% | 53.3% lane, 52.7% descriptor | `scripts/check_floorplan.py`, R12 and R16 | met |
+| Outline | lane 12,462, descriptor 11,600, top 96,000 um2; top 1.6:1 | 12,461, 11,487 and 95,689 um2; descriptor 61.128 x 187.920 um; top 392.040 x 244.080 um (1.6062:1) | sign-off's goals; `scripts/check_floorplan.py`, R16 | met |
+| Every shape inside its outline | no GDS shape past the outline | every level's GDS inside its outline on all four edges | `make gds-extent`, R16 | met |
+| Channels between partitions | at most 12 um | 11.016 um | `scripts/check_floorplan.py`, R16 | met |
+| Top's share of M6 over the partitions | at least a third | 33.6% of the tracks in the lane and in the descriptor partition | `make check-targets`, R16 | met |
+| Pin sides | router north, scratchpad south, ring west | every pin on its map's side, at every level and in the hand-off's top LEF | `scripts/check_floorplan.py`, `make handoff`, R16 | met |
+| Scan chains | at most 400 flops, one clock each, every register on a chain but the synchronizers' | longest 338 lane, 312 descriptor, 318 top; every register on a chain (5,408 lane, 6,221 descriptor, 7,544 top, with the top's 16 synchronizer flops off them); the shift simulation passes through every chain | `make scan-cover`, `make scan-shift`, R16 | met |
+| Cells against the planned size | at most 1.1 times 20,700 lane, 26,400 descriptor, 17,900 top (plan, Sizes) | 20,724, 27,116 and 17,876: 1.001, 1.027 and 0.999 times | synthesis; `make check-targets`, R16 | met |
+| Coverage | 90% of lines and branches | passes | sign-off at every level, R16 | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | top 93.3% (28 of 30) and 85% (17 of 20); the descriptor partition's own draw 96.7% (29 of 30) and 95% (19 of 20); the lane's own draw 93.3% (28 of 30) and 70% (14 of 20) | sign-off, R16; `runs/mutants.rst` | met |
+| Sign-off verdict | SIGNOFF PASS at every level, in a whole run and at the release bars | whole runs: SIGNOFF PASS at the lane and the descriptor partition, and at the top every check but `levels`, which ran before the lane's new run and passed on its own after it (R16); release runs: SIGNOFF PASS at every level from a fresh clone (R16) | `signoff run signoff/NAME.toml` (`--release`) | met |
+
+## Release 1.3
+
+Release 1.3 is commit `6dbd663`. It lays the block out anew from release 1.2's function, with every register on a scan chain, and adds no function. Release 1.2 was built as a late ECO, which left its RTL and testbench as patches, its 133 new registers off the scan chains, its utilization at placement estimated only, and a top not laid out on the new partition. A block that takes such a change gets a full implementation before it is the next baseline, and release 1.3 is that pass (run R16, `runs/R16_release_1_3.rst`).
+
+What changed from release 1.2:
+
+- `rtl/`, `tb/` and `tests/` hold release 1.2's patched sources, applied in one commit and compared equal to release 1.2's patched copy. Sign-off's `equiv` and `rtl` checks prove each new netlist against them. Release 1.2's own inputs (patches, change module, map, base hashes and the `rxu_*_eco` configurations) left the tree, and the ECO stage stays for the next late change (plan, ECO stage), with its test on bad maps in CI against a small committed change.
+- The descriptor partition was synthesized, floorplanned, scanned, placed, clocked, routed and ECO'd by the usual stages. The floorplan rules widened it to 61.128 x 187.920 um (11,487 um2, under its new goal of 11,600 um2), and it placed at 52.7%. The top moved its east lanes 1.296 um east and became 392.040 x 244.080 um (95,689 um2, 1.6062:1). The lanes' layouts are run R12's byte for byte.
+- Every register of every level is on a scan chain but the top's 16 synchronizer flops, which the specification keeps off them. A new check in `make signoff` (`make scan-cover`) fails on a register off the chains. It fails on release 1.2's ECO netlist with its 133 registers, and on ten bad inputs in CI.
+- The clock-pin budgets were regenerated from the routed partitions (`u_desc` 185.0 / 109.3 ps at SS / FF, since its tree is now one level deeper), and the trunk retuned itself to them. Flat timing shows every partition clock pin within 18.3 ps of its budget.
+- The setup ECO now walks through the gate ahead of a port register with a synchronous reset, and through inverter pairs, and aims the descriptor partition at 10 ps. The partition's first sign-off missed setup by 3.7 ps on such a path (`length_error_pin[1]`, the class of release 1.1's `done_valid[1]`), and after the fix it met it by 4.3 ps.
+- The descriptor partition's timing views keep release 1.2's 20 fF output limit (`constraints/rxu_desc_views.sdc`).
+
+One call of `make signoff SIGNOFF_ARGS=--release` and one of `make handoff` on a fresh clone of `6dbd663`, with an empty home folder (run R16), rebuilt every layout with the SHA-256 of the working build (the lanes' also equal to run R12's), gave SIGNOFF PASS at the release bars at every level (`rxu_lane` 29 checks, `rxu_desc` 29, `rxu_top` 30), passed the clock-budget check, flat timing, the scan shift and scan coverage checks, the reset simulations, the target checks and the GDS extent check, and packed the hand-off (83 files). It took 41 minutes on 8 threads and 12 sign-off cores. The commits after `6dbd663` change documents and records only.
+
+| Figure | Release 1.2 (R14, R15) | Release 1.3 (R16) |
+|---|---|---|
+| Setup at SS: lane, descriptor, top; flat | +4.7, +3.4, +29.9 ps; +12.1 ps | +4.7, +4.3, +34.6 ps; +26.1 ps |
+| Hold at FF: lane, descriptor, top; flat | +2.1, +2.6, +3.5 ps; +4.7 ps | +2.1, +3.0, +9.5 ps; +9.4 ps |
+| Flat insertion and skew at SS | 440.3, 52.4 ps | 427.4 ps (an SRAM pin), 30.8 ps |
+| `u_desc` clock-pin budget at SS and FF, farthest pin | 211.1, 131.8 ps (release 1.1's); 20.6 ps | 185.0, 109.3 ps (regenerated); 18.3 ps |
+| Descriptor partition's outline, utilization at placement | 59.832 x 187.920 um; about 54.1%, estimated | 61.128 x 187.920 um; 52.7% |
+| Top's outline | 390.744 x 244.080 um, 95,373 um2 | 392.040 x 244.080 um, 95,689 um2 |
+| Registers on no scan chain | 133 | 0 |
+| Power: partition, top | 47.71, 190.41 mW | 48.04, 190.90 mW |
+
+Closed: every open item of release 1.2 (the registers off the chains, the estimated utilization, the top not laid out on the new partition, the budgets of release 1.1), and the worst path through a gate that the setup ECO did not walk. Open: nothing in `signoff/pending`. The weaknesses listed under State stand.
+
 
 ## Release 1.2
 
@@ -40,20 +69,13 @@ Release 1.2 is commit `aa94b98`. It counts, under the new error kind 7 `LAPPED`,
 
 The rule is worked out in the plan (Lapped completions). Take a completion of the current generation whose offset `(seq - head) mod 2^16` is 64 or more, and let `d = (head - seq) mod 2^16`. It counts under `LAPPED` when `d + 63 >= 2^slots_log2` and under `WINDOW` otherwise, so with `slots_log2` = 6 every completion behind the head is `LAPPED`. `STALE` is judged first, then `LAPPED` or `WINDOW`, then `DUPLICATE`, and the descriptor never changes. The rule is exact while the head has moved at most `2^16 - 64` past the sequence number. The completion pipeline reads `slots_log2` from a copy in bits 51:48 of the high static word. Every static write now takes two cycles and writes the copy in the second, and a `DESC_HIGH` read returns the copy's bits as 0.
 
-It is built as a functional ECO of the release 1.1 layout (plan, Functional ECO). `rtl/`, `tb/`, the flow and the sign-off configurations of release 1.1 stay as they are, so the usual build repeats release 1.1's layouts byte for byte (`make eco-base-check` against `eco/base.sha256`). The RTL change and the testbench change are patches in `eco/`, which `make eco` applies to a copy in `build/eco/src`. The change logic is synthesized on its own and joined to the routed partition by a scripted ECO stage, with every cell of the base in place. `signoff/rxu_desc_eco.toml`, with a `[frozen]` table against release 1.1, and `signoff/rxu_top_eco.toml` sign it off, and `make eco-checks` runs the project's own checks on it. The lanes and the top keep their layouts, and the top's GDS takes the new partition at a merge of its own.
+It was built as a functional ECO of the release 1.1 layout (plan, ECO stage). In its commit, `rtl/`, `tb/`, the flow and the sign-off configurations are release 1.1's, the RTL and testbench changes are patches in `eco/` that `make eco` applies to a copy in `build/eco/src`, and the change logic is joined to the routed partition by the ECO stage with every cell of the base in place. `signoff/rxu_desc_eco.toml`, with a `[frozen]` table against release 1.1, and `signoff/rxu_top_eco.toml` sign it off. Those files left the tree in release 1.3, which holds the same function in `rtl/` and `tb/`. Release 1.2 is rebuilt from its commit: `git checkout aa94b98`, then `make signoff SIGNOFF_ARGS=--release` (which builds release 1.1 and the ECO and signs off both) and `make handoff`. Releases 1.1 and 1.0 are rebuilt the same way from their commits.
 
-One call of `make signoff SIGNOFF_ARGS=--release` and one of `make handoff` on a fresh clone of `aa94b98` (run R15, `runs/R15_release_1_2.rst`) rebuilt release 1.1's layouts byte for byte and the ECO, and gave SIGNOFF PASS at the release bars at every level of both releases (`rxu_lane` 29 checks, `rxu_desc_eco` 30 with `[frozen]` against release 1.1, `rxu_top_eco` 30, and release 1.1's `rxu_desc` 29 and `rxu_top` 30). It passed flat timing at SS and FF with every clock pin within 25 ps of its budget, the scan shift, the reset simulation, the target checks, the extent check and the check against release 1.1's hashes, and packed release 1.2's hand-off. It took 85 minutes on 8 threads and 12 sign-off cores. The commits after `aa94b98` change documents and records only.
-
-![ECO of the descriptor partition](doc/layout_rxu_desc_eco.png)
-
-The picture shows the descriptor partition of release 1.2 with the ECO's cells in red (`make eco-picture`, run R14). The same call draws the partition and the top as in the other pictures (`doc/layout_rxu_desc_release_1_2.png`, `doc/layout_rxu_top_release_1_2.png`).
+One call of `make signoff SIGNOFF_ARGS=--release` and one of `make handoff` on a fresh clone of `aa94b98` (run R15, `runs/R15_release_1_2.rst`) rebuilt release 1.1's layouts byte for byte and the ECO, and gave SIGNOFF PASS at the release bars at every level of both releases (`rxu_lane` 29 checks, `rxu_desc_eco` 30 with `[frozen]` against release 1.1, `rxu_top_eco` 30, and release 1.1's `rxu_desc` 29 and `rxu_top` 30). The commits after `aa94b98` up to `8a06f56` change documents and records only.
 
 | Figure | Release 1.1 (R12, R13) | Release 1.2 (R14, R15) |
 |---|---|---|
-| `rxu_desc` sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks at the release bars (`rxu_desc_eco`, R15), `[frozen]` against release 1.1 |
-| `rxu_top` sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks at the release bars (`rxu_top_eco`, R15), on the new partition |
-| `rxu_lane` sign-off | SIGNOFF PASS, 29 checks | unchanged layout, SIGNOFF PASS, 29 checks (R15) |
-| Cells added, removed, resized, moved | | 1,066, 5, 4, 0 |
+| Cells added, removed, resized, moved by the ECO | | 1,066, 5, 4, 0 |
 | Nets rerouted | | 1,416 |
 | Partition's synthesized cells, cell area | 26,410, 4,859.7 um2 | 27,116, 4,983.2 um2 |
 | Setup at SS, hold at FF: lane, partition, top | +4.7, +4.7, +29.9 ps; +2.1, +2.7, +3.5 ps | +4.7, +3.4, +29.9 ps; +2.1, +2.6, +3.5 ps |
@@ -62,22 +84,8 @@ The picture shows the descriptor partition of release 1.2 with the ECO's cells i
 | `u_desc` clock pin at SS and FF, budget 211.1 and 131.8 ps | 190.5 to 217.7 ps, 118.5 to 134.1 ps | the same, trunk as released; farthest 20.6 ps from the budget |
 | `u_desc/clk` minimum period at SS | 888.896 ps (0.004 ps of slack) | 877.042 ps (11.9 ps of slack) |
 | Power: partition, top | 47.67, 190.41 mW | 47.71, 190.41 mW |
-| Mutants of the partition's draw, all and control | 28 of 30, 16 of 20 | 29 of 30, 19 of 20 |
 
-Closed:
-
-- the `LAPPED` count, with the rule in the specification, the protocol model that counts both kinds and fails with a bound one lag late, the reference model and its unit tests, and the testbench: `LAPPED` on every lane at 64 slots, where every completion behind the head is `LAPPED`, both outcomes on every lane at 128 slots and at 256 and 4,096 slots on both sides of the bound (the `errors` run), the protocol models' case 8 now counted under `LAPPED` (also `errors`), static writes in mid-traffic (`ring`) and a main reset with the counter non-zero (`reset_main`);
-- one review of the plan of the change and of the ECO, from the requirements and the plan alone, whose cases G1 to G4 are in the design review with the test or run that covers each;
-- the ECO's `[frozen]` check against release 1.1, with the five removed cells under `except` and their reasons, and the usual build's layouts equal to release 1.1's at every level;
-- every level's sign-off at the release bars, flat timing at SS and FF with every clock pin within 25 ps of its budget on the trunk as released, the scan shift, the reset simulation on release 1.2's RTL and netlists, the target checks and the extent check;
-- the minimum-period figure of the partition's view, whose cause was the view's load limit (see State);
-- four survivors of the partition's mutant draw, answered by new checks in the `review`, `posts`, `ooo` and `retries` runs, each failing on its planted bad expectation (`runs/mutants.rst`). The two survivors left cannot be caught at the ports.
-
-Open:
-
-- the 133 new registers are not on a scan chain, so stuck-at faults in the `LAPPED` counters and the static copy are not covered by scan;
-- the floorplan check's utilization is defined at placement, where the ECO has no stage, and release 1.2's figure there is only estimated at about 54.1% against 52% within 2% (run R14);
-- the partition's abstract keeps its pins, but 13 of its M6 blockages are gone and 26 are new, all outside the corridors (R15). The top's sign-off on the merged GDS judges them, and the top was not laid out again on the new abstract.
+Release 1.2 left open the 133 ECO registers on no scan chain, a utilization at placement that was only estimated (about 54.1%), and a top not laid out on the new partition's abstract. Release 1.3 closes all three.
 
 ## Release 1.1
 
@@ -103,7 +111,7 @@ What changed from release 1.0 (run R12, `runs/R12_compact_outline.rst`):
 - A setup ECO stage on the routed database (`flow/eco.tcl`) swaps the buffers of port paths whose window is a few ps wide. It took the descriptor partition from -2.9 to +0.9 ps at SS in the flow's own timing.
 - The clock-pin budgets were regenerated from the new partitions (lane 225.8 / 143.0 ps, descriptor 211.1 / 131.8 ps at SS / FF), and the trunk retuned itself to them.
 
-Closed: every target in the table above, with the top under 96,000 um2, every sign-off check at the release bars, and the shapes past the outline. Open: nothing in `signoff/pending`. The smaller outline of about 88,800 um2 that the plan works out from the band's busiest cut was not laid out. The weaknesses listed under State stand, and no check of the hand-off views in a tile's own flow and no abutment check against the tile were run.
+Closed: every target of release 1.1, with the top under 96,000 um2, every sign-off check at the release bars, and the shapes past the outline. Open: nothing in `signoff/pending`. The smaller outline of about 88,800 um2 that the plan works out from the band's busiest cut was not laid out. The weaknesses listed under State stand, and no check of the hand-off views in a tile's own flow and no abutment check against the tile were run.
 
 ## Release 1.0
 
@@ -113,44 +121,40 @@ Closed: every target in the table, every sign-off check at the release bars, and
 
 ## State
 
-`make signoff` rebuilds every level to GDS, the release 1.1 layouts and then the ECO of release 1.2, and runs sign-off at every level of both (`SIGNOFF_ARGS=--release` applies the release bars). It also runs the check of the clock-pin budgets against the routed partitions, flat timing, the scan shift and reset simulations, the target checks and the GDS extent check on both builds, and checks the usual build against release 1.1's hashes. `make handoff` then packs release 1.2's views for integration.
+`make signoff` rebuilds every level to GDS, partitions first, and runs sign-off at every level (`SIGNOFF_ARGS=--release` applies the release bars). It also runs the check of the clock-pin budgets against the routed partitions, flat timing, the scan shift simulation and the scan coverage check, the reset simulations, the target checks and the GDS extent check. `make handoff` then packs the views for integration.
 
 | Level | Whole run | Release run | Setup SS / FF | Hold SS / FF | Outline |
 |---|---|---|---|---|---|
-| `rxu_lane` | SIGNOFF PASS, 29 checks (R12) | SIGNOFF PASS, 29 checks (R15) | +4.7 / +85.2 ps | +30.7 / +2.1 ps | 66.312 x 187.920 um |
-| `rxu_desc_eco` (release 1.2) | SIGNOFF PASS, 29 checks (R14) | SIGNOFF PASS, 30 checks (R15) | +3.4 / +82.4 ps | +26.5 / +2.6 ps | 59.832 x 187.920 um |
-| `rxu_top_eco` (release 1.2) | SIGNOFF PASS, 29 checks (R14, R15) | SIGNOFF PASS, 30 checks (R15) | +29.9 / +195.8 ps | +30.5 / +3.5 ps | 390.744 x 244.080 um |
-| `rxu_desc` (release 1.1) | SIGNOFF PASS, 29 checks (R12) | SIGNOFF PASS, 29 checks (R15) | +4.7 / +83.3 ps | +26.5 / +2.7 ps | 59.832 x 187.920 um |
-| `rxu_top` (release 1.1) | SIGNOFF PASS, 30 checks (R12) | SIGNOFF PASS, 30 checks (R15) | +29.9 / +195.8 ps | +30.5 / +3.5 ps | 390.744 x 244.080 um |
+| `rxu_lane` | SIGNOFF PASS, 28 checks (R16) | SIGNOFF PASS, 29 checks (R16) | +4.7 / +85.2 ps | +30.7 / +2.1 ps | 66.312 x 187.920 um |
+| `rxu_desc` | SIGNOFF PASS, 28 checks (R16) | SIGNOFF PASS, 29 checks (R16) | +4.3 / +78.9 ps | +25.1 / +3.0 ps | 61.128 x 187.920 um |
+| `rxu_top` | 28 checks passed, `levels` failed on run order and then passed alone (R16) | SIGNOFF PASS, 30 checks (R16) | +34.6 / +199.8 ps | +33.3 / +9.5 ps | 392.040 x 244.080 um |
 
-The release 1.1 levels read the testbench of `tb/`, with the protocol-model cases 5 and 8, and the release 1.2 levels read it with release 1.2's patch. The whole runs of release 1.2 (R14, R15) read that patch before its last four checks (`runs/mutants.rst`), and the release runs of R15 read it as committed.
+The whole runs were made with `--record` and count 28 checks because `record` is then not judged. The release runs judge it against `runs/signoff.csv`.
 
-The top's clock is a designed trunk (plan, Clock distribution and budgets; runs R10 and R12). Each partition clock pin has a budget planned from one flat target for the mean register arrival (375 ps at SS, 242 ps at FF) less the partition's own mean arrival on its routed tree, kept in `constraints/clock_budgets.txt` with its generator, and a branch of delay stages and repeaters from the root buffer at the clock pin, tuned to that budget. A south branch feeds the tap from which the tree builder builds the top's own leaves, set so that the top's registers meet the same target.
+The top's clock is a designed trunk (plan, Clock distribution and budgets; runs R10, R12 and R16). Each partition clock pin has a budget planned from one flat target for the mean register arrival (375 ps at SS, 242 ps at FF) less the partition's own mean arrival on its routed tree, kept in `constraints/clock_budgets.txt` with its generator, and a branch of delay stages and repeaters from the root buffer at the clock pin, tuned to that budget. A south branch feeds the tap from which the tree builder builds the top's own leaves, set so that the top's registers meet the same target.
 
 Closed, with the check that shows it:
 
-- the twelve testbench runs pass in Verilator and in the four-state simulator (`make bench`, `make sim-bench`), and sign-off's `bench`, `coverage`, `gatesim` and `mutants` checks pass at every level of both releases;
-- the protocol models' counterexamples 5 (an allocation at the early enable) and 8 (a resent copy in flight over the next lap) are cases of the `ring` and `errors` runs, and the bench's own checks fail on planted bad expectations (`make test-bench-checks`);
+- the testbench runs pass in Verilator and in the four-state simulator (`make bench`, `make sim-bench`), and sign-off's `bench`, `coverage`, `gatesim` and `mutants` checks pass at every level;
+- the protocol models' counterexamples 5 (an allocation at the early enable) and 8 (a resent copy in flight over the next lap, now counted under `LAPPED`) are cases of the `ring` and `errors` runs, and the bench's own checks fail on planted bad expectations (`make test-bench-checks`);
 - the reference model's expectations match at the end of every case that uses a traffic file, and both protocol models pass, with each broken rule failing with its counterexample (`make model`);
 - early sign-off passes at every level in CI, the placed lane netlist is proved equal to the RTL in CI and each routed level by sign-off;
-- the scan shift simulation passes through every chain of every routed level, and the four-state reset simulation leaves no control output unknown in the RTL and in the three routed netlists together (36 of 36), on the layouts of both releases;
-- flat timing passes at SS and FF with every partition clock pin within 25 ps of its planned budget, in both releases;
-- the floorplan check and the target checks pass at every level, with each level's cells within 1.1 times its planned size;
+- every register of every level is on a scan chain but the synchronizer flops that the specification keeps off them (`make scan-cover`, which fails on release 1.2's ECO netlist and on ten bad inputs in CI), the scan shift simulation passes through every chain, and the four-state reset simulation leaves no control output unknown in the RTL and in the three routed netlists together;
+- flat timing passes at SS and FF with every partition clock pin within 25 ps of its regenerated budget;
+- the floorplan check and the target checks pass at every level, with each level's cells within 1.1 times its planned size and the descriptor partition at 52.7% at placement;
 - every level's GDS lies inside its outline (`make gds-extent`), and the check fails on a rail 0.009 um past the edge (`make test-gds-extent`).
 
 Open or weak, with what stands in for a check:
 
-- in release 1.1, a resent copy that overwrites the next lap (protocol models, case 8) is visible at the ports only as a `WINDOW` count on its lane; release 1.2 counts it under `LAPPED`;
-- in release 1.2, the 133 new registers are not on a scan chain, and the partition's utilization at placement, where the floorplan check holds it to 52% within 2%, is only estimated (about 54.1%);
 - no abutment check of the GDS against the tile was run; the extent check shows only that no shape of RXU crosses its outline;
-- the descriptor partition's worst setup path at SS (`done_valid[1]`, +4.7 ps in release 1.1's sign-off and +3.4 ps in release 1.2's) has a logic gate in its input path, which the setup ECO does not walk through;
-- release 1.1's timing views of the descriptor partition state a minimum period of 888.896 ps at SS, which the top's sign-off read 0.004 ps inside the period. Without a limit on the design, the view writer works out that figure with every output loaded to its driver's own limit (92 fF on `scan_out[0]`, whose net also feeds the tag unit's idle logic), where that path does not fit in the period. Release 1.2's views carry a limit of 20 fF on the partition's outputs (`constraints/rxu_desc_eco_views.sdc`) and state 877.042 ps, 11.9 ps inside the period, and the top's capacitance check holds every load on those pins under the limit (13.5 fF at the most, run R15). Release 1.1's views keep the old figure, since its top was signed off on them;
+- the worst setup paths of the partitions are input ports into their pin registers, a few ps wide between setup and hold, and sign-off reads them up to 6 ps slower at SS than the flow's one set of extraction rules (R16);
+- the scan coverage check finds the synchronizers by their kept module names; a synchronizer that synthesis flattened would be counted as an ordinary register;
+- the lanes' timing views carry no output load limit, unlike the descriptor partition's (plan, Partition timing views), since the lanes keep release 1.1's views;
 - static timing has only the SRAMs' typical views, which the kit provides, so every path and clock figure at an SRAM is an estimate.
-
 
 ## Hand-off
 
-`make handoff` builds release 1.2's hand-off in `build/handoff/` from the routed levels of the ECO's build folder, after `make signoff`: the lanes and the top of release 1.1 and the descriptor partition of the ECO, with the top's GDS merged with it. `make handoff-1.1` packs release 1.1's from the usual build into `build/handoff-1.1/`. Neither starts the layout flow, and each fails if an input is missing.
+`make handoff` builds the hand-off of release 1.3 in `build/handoff/` from the routed levels, after `make signoff`. It starts no layout step, and fails if an input is missing. The hand-offs of earlier releases are packed from their own commits.
 
 | Path | Contents |
 |---|---|
@@ -177,16 +181,16 @@ The flow has one set of extraction rules, so one SPEF per level serves every cor
 | `make early-rxu_lane` (and the others) | sign-off's early constraint check of a level |
 | `make signoff-bench`, `make signoff-mutants` | sign-off's bench and mutant checks at the top |
 | `make gds-rxu_lane`, `make views-rxu_lane` (and `rxu_desc`) | clock tree, routing, the setup ECO (`make eco-rxu_lane`), fill, GDS and the views of a partition for the top |
-| `make signoff` | every level to GDS, partitions first, then sign-off at each level, the clock-budget check, flat timing, the scan shift and reset simulations, the target checks and the GDS extent check (`SIGNOFF_ARGS=--release` for the release bars) |
+| `make signoff` | every level to GDS, partitions first, then sign-off at each level, the clock-budget check, flat timing, the scan shift simulation and scan coverage check, the reset simulations, the target checks and the GDS extent check (`SIGNOFF_ARGS=--release` for the release bars) |
 | `make clock-budgets`, `make clock-budgets-check` | measure the routed partitions' mean clock arrival and write, or check, `constraints/clock_budgets.txt` |
 | `make flat-timing`, `make test-flat-timing` | flat timing of both levels at SS and FF, and the checker's failure on bad reports |
-| `make handoff`, `make handoff-1.1`, `make test-handoff` | the hand-off views of every level of release 1.2 (or 1.1), and its checks' failure on bad inputs |
-| `make pictures` | the pictures of the three routed levels of the usual build (release 1.1) in `doc/` |
-| `make scan-shift`, `make reset-sim`, `make reset-sim-netlist` | the scan shift simulation of every level, and the four-state reset simulation of the RTL and of the three layout netlists together |
+| `make handoff`, `make test-handoff` | the hand-off views of every level, and its checks' failure on bad inputs |
+| `make pictures` | the pictures of the three routed levels in `doc/` |
+| `make scan-shift`, `make scan-cover`, `make test-scan-cover` | the scan shift simulation of every level; every register of each level's final netlist against its chains, and that check's failure on bad inputs |
+| `make reset-sim`, `make reset-sim-netlist` | the four-state reset simulation of the RTL and of the three layout netlists together |
 | `make gds-extent`, `make test-gds-extent` | every level's GDS against its outline, and the check's failure on bad inputs |
 | `make check-targets`, `make test-check-targets` | the hold-buffer, SLVT, cell-count and M6-share checks, and their failure on bad inputs |
-| `make eco`, `make eco-signoff`, `make eco-checks`, `make eco-picture`, `make eco-handoff` | release 1.2: the patched sources, the ECO of the descriptor partition on its release 1.1 layout, the top's GDS with it, their sign-off, the project's own checks on them, the pictures of the ECO's cells and of the release 1.2 partition and top, and the ECO followed by the hand-off |
-| `make eco-base-check`, `make test-check-base`, `make test-eco-edit` | the usual build against release 1.1's hashes and the ECO's abstract against the base's; the check's and the ECO edit generator's failure on bad inputs |
+| `make test-eco-edit`, `make test-check-base` | the ECO stage's edit generator on a small committed change and its bad maps, and the base check on bad inputs (plan, ECO stage); `make eco` runs the stage when `ECO_CHANGE`, `ECO_MAP` and `ECO_CHANGE_SDC` are given |
 
 CI (`.ci/run`) runs `make ci`.
 
@@ -196,13 +200,13 @@ The project needs the installed sign-off command `signoff` (version 1.6d), whose
 
 ## RTL freeze
 
-The RTL is frozen, and a later RTL change needs a reason from a report, a review or a failing test. Release 1.1 changed the floorplan only. Release 1.2 changes the descriptor partition's RTL for the `LAPPED` count, whose reason is the weakness of case 8 that the README and the design review listed since release 1.0, as a patch in `eco/` built as a functional ECO. `rtl/` stays frozen as release 1.1. Each level's limits hold an area goal: the partitions' measured at the freeze, and the top's of at most 96,000 um2 since release 1.1.
+The RTL is frozen, and a later RTL change needs a reason from a report, a review or a failing test. Release 1.1 changed the floorplan only. Release 1.2 changed the descriptor partition's RTL for the `LAPPED` count, whose reason is the weakness of case 8 that the README and the design review listed since release 1.0, as a patch built as a functional ECO, and release 1.3 holds that RTL in `rtl/`. Each level's limits hold an area goal: the lanes' measured at the freeze, the top's of at most 96,000 um2 since release 1.1, and the descriptor partition's of at most 11,600 um2 since release 1.3.
 
-| Level | Freeze (release 1.0) | Release 1.1 | Release 1.2 |
-|---|---|---|---|
-| `rxu_top` | 414.936 x 259.200 um (1.6008:1), 107,551 um2 | 390.744 x 244.080 um (1.6009:1), 95,373 um2 | unchanged |
-| `rxu_lane` | 66.312 x 187.920 um, 12,461 um2 | unchanged | unchanged |
-| `rxu_desc` | 84.024 x 133.920 um, 11,252 um2 | 59.832 x 187.920 um, 11,244 um2 | unchanged |
+| Level | Freeze (release 1.0) | Release 1.1 | Release 1.2 | Release 1.3 |
+|---|---|---|---|---|
+| `rxu_top` | 414.936 x 259.200 um (1.6008:1), 107,551 um2 | 390.744 x 244.080 um (1.6009:1), 95,373 um2 | unchanged | 392.040 x 244.080 um (1.6062:1), 95,689 um2 |
+| `rxu_lane` | 66.312 x 187.920 um, 12,461 um2 | unchanged | unchanged | unchanged |
+| `rxu_desc` | 84.024 x 133.920 um, 11,252 um2 | 59.832 x 187.920 um, 11,244 um2 | unchanged | 61.128 x 187.920 um, 11,487 um2 |
 
 ## Layout of the repository
 
@@ -215,7 +219,6 @@ The RTL is frozen, and a later RTL change needs a reason from a report, a review
 | `constraints/` | constraints by level and mode, and the partition clock-pin budgets |
 | `flow/` | the layout scripts and their settings, the pin map |
 | `tools/` | tool commands, the synthesis script, the equivalence job |
-| `eco/` | release 1.2's ECO: the RTL and testbench patches, the change logic at the base's boundary, its map of joins, and the SHA-256 of release 1.1's layouts |
 | `signoff/` | sign-off configurations, locked limits and `signoff/pending` |
 | `doc/` | the plan (the specification), the interface, the protocol models, the design review and the integration notes |
 | `runs/` | the table of runs, a record of each run that decided something, the recorded sign-off figures, excerpts of the sign-off runs, of flat timing and of the clock reports |
