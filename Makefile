@@ -63,7 +63,11 @@ $(BUILD)/%/5_1_place.odb: $(BUILD)/%/4_scan.odb flow/place.tcl $(SETTINGS)
 $(BUILD)/%/5_2_stitch.odb: $(BUILD)/%/5_1_place.odb flow/stitch.tcl $(SETTINGS)
 	$(STAGE_ENV) INPUT_DB=$< $(PNR_RUN) -log $(@D)/5_2_stitch.log flow/stitch.tcl
 
-$(BUILD)/%/5_3_place.odb: $(BUILD)/%/5_2_stitch.odb flow/place.tcl $(SETTINGS)
+# Spare islands, tied off, ahead of legalization
+$(BUILD)/%/5_2_spares.odb: $(BUILD)/%/5_2_stitch.odb flow/spares.tcl flow/spare_island.txt $(SETTINGS)
+	$(STAGE_ENV) INPUT_DB=$< $(PNR_RUN) -log $(@D)/5_2_spares.log flow/spares.tcl
+
+$(BUILD)/%/5_3_place.odb: $(BUILD)/%/5_2_spares.odb flow/place.tcl $(SETTINGS)
 	$(STAGE_ENV) INPUT_DB=$< PLACE_STEP=final $(PNR_RUN) -log $(@D)/5_3_place.log flow/place.tcl
 
 # Checks of the placed level
