@@ -2,9 +2,59 @@
 set ::clock_tree_built 1
 source [file dirname [info script]]/load_corners.tcl
 
-filler_placement $::env(FILL_CELLS)
+# Fill: decap cells, largest first, then plain filler in the gaps that no decap fits
+filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
 global_connect
 check_placement
+
+# Decap cells came after routing, so the router's checker looks again. A decap cell beside a marker gives its gap
+# to plain filler.
+proc decaps_at_markers {report} {
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set boxes {}
+  foreach line [split $text \n] {
+    if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+    } elseif {[regexp {^\s*(violation type|srcs|$)} $line] == 0} {
+      error "finish: unread line in the checker's report: $line"
+    }
+  }
+  set decaps {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(DECAP_CELLS)} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach marker $boxes {
+      lassign $marker x0 y0 x1 y1
+      if {[$box xMin] <= $x1 * $::dbu && [$box xMax] >= $x0 * $::dbu && [$box yMin] <= $y1 * $::dbu && [$box yMax] >= $y0 * $::dbu} {
+        lappend decaps $inst
+        break
+      }
+    }
+  }
+  return [list [llength $boxes] $decaps]
+}
+
+::drt::check_drc -output_file $build_dir/8_finish.drc
+lassign [decaps_at_markers $build_dir/8_finish.drc] markers decaps
+puts "finish: $markers checker markers after fill, [llength $decaps] decap cells beside them"
+if {[llength $decaps] > 0} {
+  foreach inst $decaps {
+    odb::dbInst_destroy $inst
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  ::drt::check_drc -output_file $build_dir/8_finish.drc
+  lassign [decaps_at_markers $build_dir/8_finish.drc] markers decaps
+  puts "finish: $markers checker markers with plain filler there"
+}
+if {$markers > 0} {
+  error "finish: $markers checker markers after fill, see $build_dir/8_finish.drc"
+}
 
 write_db $build_dir/final.odb
 write_def $build_dir/final.def

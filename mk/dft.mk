@@ -24,7 +24,7 @@ scan_shift = $(PYTHON) scripts/scan_shift.py --level $(1) --netlist $(2) --chain
 define scan_netlist_rule
 $(call scan_netlist,$(1)): $(BUILD)/$(1)/$(call scan_stage,$(1)).odb scripts/write_netlist.tcl
 	mkdir -p $$(@D)
-	NETLIST_DB=$$< NETLIST_OUT=$$@ NETLIST_PHYSICAL_CELLS="$$(call dft_setting,$(1),TAP_CELL) $$(call dft_setting,$(1),FILL_CELLS)" \
+	NETLIST_DB=$$< NETLIST_OUT=$$@ NETLIST_PHYSICAL_CELLS="$$(call dft_setting,$(1),TAP_CELL) $$(call dft_setting,$(1),DECAP_CELLS) $$(call dft_setting,$(1),FILL_CELLS)" \
 	  $$(PNR_RUN) -log $$(@D)/netlist.log scripts/write_netlist.tcl > /dev/null
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_netlist_rule,$(level))))
