@@ -851,6 +851,74 @@ The ECO stage (``flow/eco_change.tcl``, ``make eco``) works on the partition's r
 
 The stage stitches no scan. New registers stay off the chains until the block is laid out again, and ``make scan-cover`` fails on them: on release 1.2's netlist it lists the 133 ECO registers (run R16). The top keeps its layout only if the partition keeps its pins, which the base check compares, and its changed blockages must be judged by the top's sign-off on the merged GDS. ``make test-eco-edit`` synthesizes a small change (``tests/cases/eco``) and shows the edit generator reading its map and refusing six bad ones, each for its own reason.
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+Once the base layers are made, a fix can only be wired in metal, so every level carries islands of spare cells that such a change can use. An island is a small group of unused cells with its own tie cells. Every input of every spare is tied through the island's tie cells and every output is left open, so the spares hold a fixed state and load nothing. The stage ``flow/spares.tcl`` places the islands after the chains are stitched and before placement is legalized, and marks the spares and their tie nets ``dont_touch``, so that repair, the tree builder and the setup ECO neither size, buffer nor remove them.
+
+Island
+~~~~~~
+
+The island's table is ``flow/spare_island.txt``. It covers the gates that a small logic fix needs, two flops of the kind that holds every register of the design, and one clock gate of the kind behind ``rxu_clock_gate``. The kit has no multiplexer cell, so AO22 serves as the 2:1 select (the select and its inverse from the island's inverters). The inputs column gives the tie cell that an input goes to, split so that each tie cell drives about half the island's 38 inputs.
+
+============== ======================== ===== ======== =============
+Kind           Cell                     Count Inputs   Width (um)
+============== ======================== ===== ======== =============
+inverter       ``INVx2_ASAP7_75t_R``    2     low      0.216
+buffer         ``BUFx2_ASAP7_75t_R``    1     low      0.270
+NAND           ``NAND2x1_ASAP7_75t_R``  2     high     0.324
+NOR            ``NOR2x1_ASAP7_75t_R``   2     low      0.324
+AND-OR         ``AO21x1_ASAP7_75t_R``   1     low      0.324
+OR-AND         ``OA21x2_ASAP7_75t_R``   1     high     0.378
+XOR            ``XOR2x1_ASAP7_75t_R``   1     high     0.648
+2:1 select     ``AO22x1_ASAP7_75t_R``   2     high     0.486
+flop           ``SDFHx1_ASAP7_75t_R``   2     low      1.350
+clock gate     ``ICGx1_ASAP7_75t_SL``   1     low      0.972
+tie high       ``TIEHIx1_ASAP7_75t_R``  1     (none)   0.162
+tie low        ``TIELOx1_ASAP7_75t_R``  1     (none)   0.162
+============== ======================== ===== ======== =============
+
+An island is 15 spares and 2 tie cells, 8.316 um of row or 2.245 um2, of which the spares take 2.158 um2. The spares are RVT, since they wait for years at their leakage, and a fix that needs speed takes its own path's margin into account. The clock gate is the SLVT kind that the flow puts behind ``rxu_clock_gate``.
+
+Spare flops
+~~~~~~~~~~~
+
+The spare flops' ``CLK``, ``D``, ``SE`` and ``SI`` are tied low, like every other spare input. A flop with its clock tied low is no sink of the tree, so the tree, its skew and the clock figures are those of the design's own registers, and the tree builder never meets a ``dont_touch`` flop. The spare flops are on no chain, because a chain through them would test cells that hold no function and would move again when a spare is used. ``make scan-cover`` lists them as spares, each with its reason, and still fails on any register that is neither on a chain, nor a synchronizer stage, nor a spare with every input tied and its output open.
+
+A change that uses a spare flop connects its ``CLK`` to the nearest leaf net of the clock that the new register needs, and either splices it into the nearest chain of that clock (``SI`` from the chain's previous flop, ``QN`` to the next flop's ``SI``) or lists it in ``make scan-cover`` with its reason. In the clock-gated domain the flop takes the ``GCLK`` net of the gate that clocks its neighbours, or the island's clock gate fed from the nearest leaf net, with ``SE`` on ``scan_en`` like every other gate.
+
+Where the islands go
+~~~~~~~~~~~~~~~~~~~~
+
+No point of a level's standard-cell area may be more than 25 um from an island's centre, so that a fix near any register finds spares within a wire of about 25 um, a few ps at SS on M3 to M5. The area is every row of a partition, which already leaves out the SRAMs with their halos, and at the top the band under the partitions and the four channels between them. A regular grid would need a pitch of at most 35 um (25 um times the square root of 2) and would land many of its points on SRAMs, in pin corridors or in the top's partitions, so the stage places the islands by the farthest point first instead.
+
+#. The area is sampled every 1.08 um along every fourth row.
+#. Legal centres are the sample points with room for the island's row on both sides in the row, and at least 4.32 um clear of every signal pin (the pin corridors).
+#. Each island goes to the legal centre nearest the sample point that is farthest from every island so far. A point whose nearest legal centre already holds an island is as close as it can get and drops out.
+#. The stage stops when every point is within 21 um of a centre and the islands hold at least 1% of the level's cells after 25% growth from repair and the tree. The 4 um below the limit allow for legalization, which moves an island's cells by about a micron, and for the sampling.
+
+The island's cells go into four rows about its centre, and detailed placement legalizes them with the rest. Run R17 placed them as below. At the lanes and the descriptor partition the count comes from the 1% rule, and at the top from the reach.
+
+=============== ======= ====== ===== =========== ================
+Level           Islands Spares Ties  Area (um2)  Farthest (stage)
+=============== ======= ====== ===== =========== ================
+``rxu_lane``    19      285    38    42.7        21.5 um
+``rxu_desc``    24      360    48    53.9        19.2 um
+``rxu_top``     60      900    120   134.7       21.0 um
+=============== ======= ====== ===== =========== ================
+
+``make spare-check`` reads each level's final database and netlist and fails on an island that is missing or short of its table, a spare with an input that is not on its island's tie cells or an output that drives anything, a point of the area beyond 25 um from an island's centre, or spares under 1% of the level's placed cells. ``make handoff`` adds each level's list of spare cells with their places.
+
+Metal-only ECOs
+~~~~~~~~~~~~~~~
+
+A metal-only change keeps the base layers of every level as they are: every cell with its place and orientation, fill, decap and tap cells included, and with them every layer up to M1. It may change V1 and the routing layers, M2 to M6 in a partition and M2 to M7 at the top, apart from the power grid. It keeps the grid, the pins and their shapes, the outline, the partitions' M6 corridors and so their abstracts, and every cell of the clock tree. The change is a script on the routed database, as in the ECO stage: each spare that it uses leaves its tie nets and joins the nets that the fix names, the wires of every touched net are removed, and incremental global and detailed routing wire them again. The new layout then gets a whole sign-off run, with a ``[frozen]`` table that holds it to the released database (``base_layers``, ``pins`` and ``outline``). At the top a partition's change must keep its pins, or the top is laid out again.
+
+Fill and decoupling
+~~~~~~~~~~~~~~~~~~~
+
+After routing, the rows' gaps take the kit's decap cells, the widest that fits first (``DECAPx10`` to ``DECAPx1``, 22 to 4 sites), and plain filler only where no decap cell fits. The decap cells' first metal lies inside their outline, away from the rails, and signals are routed from M2 up, so the router's checker runs again after fill, and a decap cell beside any marker gives its gap to plain filler. The kit's Liberty files have no decap cells, so no power or drop figure counts them. Their leakage at TT comes from a transistor-level simulation of the kit's cell netlists.
+
 Partition timing views
 ----------------------
 
