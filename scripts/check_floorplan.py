@@ -357,6 +357,17 @@ def main():
         return loads, ports
 
     scan_flops = {name for name, component in components.items() if component["master"].startswith("SDF")}
+
+    # Spare flops stay off the chains with every input on a tie cell
+    def tied_off(inst):
+        for pin in ("CLK", "D", "SE", "SI"):
+            source = driver(pin_net.get((inst, pin)))
+            if source is None or source[0] == "PIN" or not re.match(r"TIE(HI|LO)", components[source[0]]["master"]):
+                return False
+        return True
+
+    spare_flops = {name for name in scan_flops if name.startswith("spare_") and tied_off(name)}
+    scan_flops -= spare_flops
     chained = set()
     problems = []
     chain_count = 0
@@ -403,7 +414,8 @@ def main():
         problems.append(f"settings allow {settings['SCAN_MAX_LENGTH']} flops a chain")
     report.check("chains", chain_count == CHAINS[level] and not problems,
                  f"{chain_count} chains, longest {max(lengths) if lengths else 0} of at most {CHAIN_MAX_LENGTH}, "
-                 f"{len(chained)} flops" + (f", faults: {problems[:3]}" if problems else ""))
+                 f"{len(chained)} flops, {len(spare_flops)} tied-off spare flops on none"
+                 + (f", faults: {problems[:3]}" if problems else ""))
 
     print(f"check_floorplan {level}: {'FAIL' if report.failures else 'PASS'} ({report.failures} failed)")
     return 1 if report.failures else 0
