@@ -162,6 +162,16 @@ doc/layout_%.png: $(BUILD)/%/final.odb flow/picture.tcl
 	LEVEL=$* BUILD_DIR=$(BUILD)/$* BUILD_ROOT=$(BUILD) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$*/final.def \
 	  PICTURE_PNG=$@ PICTURE_RESOLUTION=$(or $(PICTURE_RESOLUTION_$*),$(PICTURE_RESOLUTION)) openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1
 
+# Pictures of the spare islands with their reach
+SPARE_PICTURE_WIDTH = 480
+SPARE_PICTURE_WIDTH_rxu_top = 1200
+.PHONY: spare-pictures
+spare-pictures: $(foreach level,$(LEVELS),doc/spares_$(level).png)
+
+doc/spares_%.png: $(BUILD)/%/final.odb flow/spare_picture.py
+	LEVEL=$* BUILD_ROOT=$(BUILD) PICTURE_DEF=$(BUILD)/$*/final.def PICTURE_PNG=$@ \
+	  PICTURE_WIDTH=$(or $(SPARE_PICTURE_WIDTH_$*),$(SPARE_PICTURE_WIDTH)) $(KLAYOUT) -zz -r flow/spare_picture.py
+
 # Clock tree, routing and finishing
 CORNER_SCRIPTS = flow/load_corners.tcl flow/settings.tcl
 KLAYOUT ?= klayout
