@@ -34,5 +34,6 @@ CTS_MAX_SKEW = 10
 ROUTED_HOLD_MARGIN = 5
 
 # Setup ECO
-# The lanes keep the layout of release 1.1, whose ECO walked buffers only; they met setup at sign-off that way.
-ECO_GATES_PER_PATH = 0
+# As in the descriptor partition: alloc_ready reaches its pin register through the hold buffers and the reset gate,
+# and the buffers-only walk left it at -0.1 ps at SS in the flow (run R17).
+SETUP_ECO_MARGIN = 10
