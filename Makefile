@@ -266,4 +266,4 @@ layout: $(addprefix gds-,$(PARTITIONS)) $(addprefix views-,$(PARTITIONS))
 
 # Sign-off at every level, then the project's own checks of what sign-off doesn't measure; -k runs them all
 signoff: layout
-	$(MAKE) -k signoff-rxu_top clock-budgets-check flat-timing scan-shift scan-cover reset-sim reset-sim-netlist check-targets gds-extent spare-check
+	$(MAKE) -k signoff-rxu_top clock-budgets-check flat-timing scan-shift scan-cover reset-sim reset-sim-netlist check-targets gds-extent spare-check decap-report

@@ -181,7 +181,7 @@ The flow has one set of extraction rules, so one SPEF per level serves every cor
 | `make early-rxu_lane` (and the others) | sign-off's early constraint check of a level |
 | `make signoff-bench`, `make signoff-mutants` | sign-off's bench and mutant checks at the top |
 | `make gds-rxu_lane`, `make views-rxu_lane` (and `rxu_desc`) | clock tree, routing, the setup ECO (`make eco-rxu_lane`), fill, GDS and the views of a partition for the top |
-| `make signoff` | every level to GDS, partitions first, then sign-off at each level, the clock-budget check, flat timing, the scan shift simulation and scan coverage check, the reset simulations, the target checks, the GDS extent check and the spare-cell check (`SIGNOFF_ARGS=--release` for the release bars) |
+| `make signoff` | every level to GDS, partitions first, then sign-off at each level, the clock-budget check, flat timing, the scan shift simulation and scan coverage check, the reset simulations, the target checks, the GDS extent check, the spare-cell check and the decap report (`SIGNOFF_ARGS=--release` for the release bars) |
 | `make clock-budgets`, `make clock-budgets-check` | measure the routed partitions' mean clock arrival and write, or check, `constraints/clock_budgets.txt` |
 | `make flat-timing`, `make test-flat-timing` | flat timing of both levels at SS and FF, and the checker's failure on bad reports |
 | `make handoff`, `make test-handoff` | the hand-off views of every level, and its checks' failure on bad inputs |
@@ -191,6 +191,7 @@ The flow has one set of extraction rules, so one SPEF per level serves every cor
 | `make gds-extent`, `make test-gds-extent` | every level's GDS against its outline, and the check's failure on bad inputs |
 | `make spare-check`, `make spare-check-rxu_lane` (and the others), `make test-spare-check` | the spare islands of each level's final database and netlist (table, tie-offs, open outputs, 25 um reach, 1% share, netlist against database), and the check's failure on bad copies of the placed lane |
 | `make spare-list-rxu_lane` (and the others) | the spare cells of a level's final database, with their origins, orientations and islands, in `build/spares/LEVEL_spares.txt` |
+| `make decap-report`, `make test-decap-report` | each level's decap cells, their area, their share of the fill and their static leakage at TT from the kit's transistor netlists (ngspice), from the final DEF, in `build/decap/LEVEL.rpt`, and the report's failure on bad inputs |
 | `make check-targets`, `make test-check-targets` | the hold-buffer, SLVT, cell-count and M6-share checks, and their failure on bad inputs |
 | `make test-eco-edit`, `make test-check-base` | the ECO stage's edit generator on a small committed change and its bad maps, and the base check on bad inputs (plan, ECO stage); `make eco` runs the stage when `ECO_CHANGE`, `ECO_MAP` and `ECO_CHANGE_SDC` are given |
 
@@ -198,7 +199,7 @@ CI (`.ci/run`) runs `make ci`.
 
 ## Tools
 
-The project needs the installed sign-off command `signoff` (version 1.6d), whose verdict is the only sign-off. Synthesis, placement and routing, simulation and equivalence checking use the team's tools; `tools/` holds everything that names them, with their versions and which tool runs each step (`tools/README.rst`). Verilator runs the testbench, rumur (from Debian's packages) the protocol models, OpenROAD draws the layout pictures, KLayout merges the GDS, and Python 3 runs the glue and the reference model.
+The project needs the installed sign-off command `signoff` (version 1.6d), whose verdict is the only sign-off. Synthesis, placement and routing, simulation and equivalence checking use the team's tools; `tools/` holds everything that names them, with their versions and which tool runs each step (`tools/README.rst`). Verilator runs the testbench, rumur (from Debian's packages) the protocol models, OpenROAD draws the layout pictures, KLayout merges the GDS and draws the spare-island pictures, ngspice works out the decap cells' leakage from the kit's transistor netlists, and Python 3 runs the glue and the reference model.
 
 ## RTL freeze
 
