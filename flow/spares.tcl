@@ -43,7 +43,8 @@ if {$tie_high eq "" || $tie_low eq ""} {
   error "spares: the island table has no tie_high or tie_low cell"
 }
 
-# Rows of the standard-cell area. The top counts only the band under its partitions and the channels between them.
+# Rows of the standard-cell area. At the top, the rows around the partitions: the band under them, the band over
+# them, the margins at the west and east edges and the channels between them.
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -69,9 +70,20 @@ if {[llength $partitions] == 0} {
   set low [tcl::mathfunc::min {*}[lmap box $partitions {lindex $box 1}]]
   set high [tcl::mathfunc::max {*}[lmap box $partitions {lindex $box 3}]]
   set core [$block getCoreArea]
-  lappend regions [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] $low]
+  set x0 [microns [$core xMin]]
+  set y0 [microns [$core yMin]]
+  set x1 [microns [$core xMax]]
+  set y1 [microns [$core yMax]]
+  set pieces [list [list $x0 $y0 $x1 $low] [list $x0 $high $x1 $y1] [list $x0 $low [lindex $partitions 0 0] $high] \
+    [list [lindex $partitions end 2] $low $x1 $high]]
   for {set index 1} {$index < [llength $partitions]} {incr index} {
-    lappend regions [list [lindex $partitions [expr {$index - 1}] 2] $low [lindex $partitions $index 0] $high]
+    lappend pieces [list [lindex $partitions [expr {$index - 1}] 2] $low [lindex $partitions $index 0] $high]
+  }
+  foreach piece $pieces {
+    lassign $piece left bottom right top
+    if {$right > $left && $top > $bottom} {
+      lappend regions $piece
+    }
   }
 }
 

@@ -137,7 +137,8 @@ def centre(box):
     return ((box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0)
 
 
-# Standard-cell area: the rows, and at a level with partitions only the band below them and the channels between them
+# Standard-cell area: the rows, and at a level with partitions the rows around them (the bands under and over them,
+# the margins at the west and east edges and the channels between them)
 def area_regions(layout, black_boxes):
     partitions = [block["box"] for block in layout.blocks if block["master"] in black_boxes]
     if black_boxes and not partitions:
@@ -147,10 +148,11 @@ def area_regions(layout, black_boxes):
     partitions.sort()
     low = min(box[1] for box in partitions)
     high = max(box[3] for box in partitions)
-    regions = [(layout.core[0], layout.core[1], layout.core[2], low)]
-    for left, right in zip(partitions, partitions[1:]):
-        regions.append((left[2], low, right[0], high))
-    return regions, f"the rows of the band below {len(partitions)} partitions and of the {len(partitions) - 1} channels between them"
+    x0, y0, x1, y1 = layout.core
+    pieces = [(x0, y0, x1, low), (x0, high, x1, y1), (x0, low, partitions[0][0], high), (partitions[-1][2], low, x1, high)]
+    pieces += [(left[2], low, right[0], high) for left, right in zip(partitions, partitions[1:])]
+    regions = [piece for piece in pieces if piece[2] > piece[0] and piece[3] > piece[1]]
+    return regions, f"the rows around {len(partitions)} partitions, in {len(regions)} pieces"
 
 
 def sample_points(rows, regions, step):
