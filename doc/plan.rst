@@ -890,7 +890,7 @@ A change that uses a spare flop connects its ``CLK`` to the nearest leaf net of 
 Where the islands go
 ~~~~~~~~~~~~~~~~~~~~
 
-No point of a level's standard-cell area may be more than 25 um from an island's centre, so that a fix near any register finds spares within a wire of about 25 um, a few ps at SS on M3 to M5. The area is every row of a partition, which already leaves out the SRAMs with their halos, and at the top the band under the partitions and the four channels between them. A regular grid would need a pitch of at most 35 um (25 um times the square root of 2) and would land many of its points on SRAMs, in pin corridors or in the top's partitions, so the stage places the islands by the farthest point first instead.
+No point of a level's standard-cell area may be more than 25 um from an island's centre, so that a fix near any register finds spares within a wire of about 25 um, a few ps at SS on M3 to M5. The area is every row of a partition, which already leaves out the SRAMs with their halos, and at the top every row around the partitions: the bands under and over them, the west and east margins and the four channels between them. About a fifth of the top's cells sit in the band over the partitions (the credit-message unit, the main side of the ring node and the trunk) and in the west margin (the ring side of the node and the reset synchronizers). A regular grid would need a pitch of at most 35 um (25 um times the square root of 2) and would land many of its points on SRAMs, in pin corridors or in the top's partitions, so the stage places the islands by the farthest point first instead.
 
 #. The area is sampled every 1.08 um along every fourth row.
 #. Legal centres are the sample points with room for the island's row on both sides in the row, and at least 4.32 um clear of every signal pin (the pin corridors).
@@ -904,7 +904,7 @@ Level           Islands Spares Ties  Area (um2)  Farthest (stage)
 =============== ======= ====== ===== =========== ================
 ``rxu_lane``    19      285    38    42.7        21.5 um
 ``rxu_desc``    24      360    48    53.9        19.2 um
-``rxu_top``     60      900    120   134.7       21.0 um
+``rxu_top``     85      1,275  170   190.9       20.8 um
 =============== ======= ====== ===== =========== ================
 
 ``make spare-check`` reads each level's final database and netlist and fails on an island that is missing or short of its table, a spare with an input that is not on its island's tie cells or an output that drives anything, a point of the area beyond 25 um from an island's centre, or spares under 1% of the level's placed cells. ``make handoff`` adds each level's list of spare cells with their places.
