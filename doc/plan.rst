@@ -922,7 +922,9 @@ After routing, the rows' gaps take the kit's decap cells, the widest that fits f
 Partition timing views
 ----------------------
 
-The descriptor partition's timing views add a limit of 20 fF on its outputs (``constraints/rxu_desc_views.sdc``), which only the views read. Without a limit on the design, the view writer works out the clock pin's minimum period with every output at its driver's own limit, 92 fF on ``scan_out[0]``, whose net also feeds the tag unit's idle logic. That path does not fit in the period at such a load, and release 1.1's slow view stated 888.896 ps, which the top's sign-off read 0.004 ps inside the period. The limit becomes a capacitance check on the partition's pins at the top, where the largest load was 13.5 fF in release 1.2 (run R15). The lanes' views carry no such limit, since they are those of release 1.1.
+Each partition's timing views add a limit of 20 fF on its outputs (``constraints/rxu_desc_views.sdc`` and ``constraints/rxu_lane_views.sdc``), which only the views read. The limit is twice the ``set_load`` of the partitions' constraints. Without a limit on the design, the view writer works out the clock pin's minimum period with every output at its driver's own limit, 92 fF on the descriptor partition's ``scan_out[0]``, whose net also feeds the tag unit's idle logic. That path does not fit in the period at such a load, and release 1.1's slow view stated 888.896 ps, which the top's sign-off read 0.004 ps inside the period. The limit becomes a capacitance check on the partitions' pins at the top, where the largest load was 13.5 fF in release 1.2 (run R15).
+
+The lanes took the limit in release 1.4. With it, the slow views give a minimum period of 864.8 ps for the lane and 855.0 ps for the descriptor partition (run R17), 24.1 and 33.9 ps inside the period of 888.9 ps. The lane's view written from the same layout without the limit gave the same 864.8 ps, so the lane's minimum period is set by an internal path and not by an output load.
 
 Power grid and IR drop
 ----------------------
