@@ -36,7 +36,7 @@ Each level's folder
                        database for the tile: M1 to M7 closed but for the pins' edge (M5 north and south, M6 west)
                        and its M7 supply straps; read back in the layout tool and checked against flow/pins.map
                        (run/lef_check.rpt).
-  NAME.v               the routed netlist, fill and tap cells included.
+  NAME.v               the routed netlist, fill, decap and tap cells included.
   NAME_slow.lib        timing view at SS (slow), NAME_typical.lib at TT, NAME_fast.lib at FF: each written in a
                        run of its own from the level's constraints without the driving-cell lines, in the
                        flow's mode (scan enable and test mode free, so that their arcs are in the view), on the
@@ -50,6 +50,10 @@ Each level's folder
                        (/opt/signoff/sdc.tcl) when it is read, at each corner anew. Each copy was read back in the
                        layout tool and resolved to the same constraints as the committed SDC read in its mode
                        (run/sdc_<level>_<mode>.cmp, at SS).
+  NAME_spares.txt      the spare cells of the islands, tie cells included: instance, cell, lower-left corner in um,
+                       orientation and island, listed from the final database (scripts/check_spares.py). Their
+                       inputs are on the island's tie nets and their outputs open; the integration notes say how a
+                       metal-only change uses them.
   NAME.sdc             (partitions) the committed constraints that hold the port budgets; the mode comes from
                        SIGNOFF_MODE (func, shift or the flow's own).
 
