@@ -292,6 +292,11 @@ foreach net [$block getNets] {
 set_dont_touch [get_cells $kept_cells]
 set_dont_touch [get_nets $kept_nets]
 
+# The spare cells and their tie nets keep the mark that the spare stage gave them when the others are released,
+# because a later metal-only change and the spare check count on it.
+set released_cells [lsearch -all -inline -not -glob $kept_cells spare_*]
+set released_nets [lsearch -all -inline -not -regexp $kept_nets {^spare_\d+_(high|low)$}]
+
 # Cells of the base away from their places, which the stage must not leave
 proc base_moved {step} {
   set count 0
@@ -382,7 +387,7 @@ proc hold_through {pin} {
   return [expr {min([worst_slack min fast -through $pin], [worst_slack min slow -through $pin])}]
 }
 
-unset_dont_touch [get_cells $kept_cells]
+unset_dont_touch [get_cells $released_cells]
 set swaps {}
 set endpoint_names {}
 foreach path [find_timing_paths -path_delay max -corner slow -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
@@ -454,8 +459,9 @@ if {[llength $swaps]} {
   puts "eco: after the swaps, setup [corner_slack slow max] ps at SS, hold [corner_slack slow min] ps at SS and [corner_slack fast min] ps at FF"
 }
 
-# The marks of the repair stay out of the database, so that the fill joins the supplies
-unset_dont_touch [get_nets $kept_nets]
+# The marks of the repair stay out of the database, so that the fill joins the supplies. The tie nets keep theirs,
+# as in the usual flow.
+unset_dont_touch [get_nets $released_nets]
 
 # What the ECO did to the base
 set added {}

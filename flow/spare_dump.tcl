@@ -24,7 +24,7 @@ foreach row [$block getRows] {
   record row [$row getName] {*}[box [$row getBBox]] [$row getOrient]
 }
 
-# Masters by use, and the instances of blocks and spare islands
+# Masters by use, the instances of blocks with their places, and the spare islands
 set placed [dict create]
 set unplaced [dict create]
 set spares {}
@@ -37,7 +37,8 @@ foreach inst [$block getInsts] {
     dict incr unplaced $name
   }
   if {[$master isBlock]} {
-    record block [$inst getName] $name [$inst getPlacementStatus] {*}[box [$inst getBBox]]
+    lassign [$inst getLocation] x y
+    record block [$inst getName] $name [$inst getPlacementStatus] {*}[box [$inst getBBox]] $x $y [$inst getOrient]
   }
   if {[string match spare_* [$inst getName]]} {
     lappend spares $inst

@@ -1,7 +1,7 @@
 # Hand-off of every level to chip integration: build/handoff/, one folder a level, with a README and a manifest
 #
 # GDS, abstract, netlist, timing views at SS, TT and FF, parasitics, each mode's constraints and the spare cells of
-# every level, the partitions' budgets and the flat timing reports. The layout's outputs and the flat timing run's reports are looked
+# every level (and all of them in the top's frame), the partitions' budgets and the flat timing reports. The layout's outputs and the flat timing run's reports are looked
 # for, not made, so that the hand-off never starts the layout flow: it runs after make signoff, which runs the flat
 # timing as well. Each call builds the hand-off anew in HANDOFF_DIR/.new and moves it up in place of the last one only
 # once every step has passed, so a failed call leaves the last good hand-off as it was, beside the failed attempt.
@@ -47,11 +47,10 @@ define handoff_top_lib
 
 endef
 
-# The spare cells of a level, listed from its final database
+# The spare cells of a level, listed from its final database with the used ones marked
 define handoff_spares
 	@$(call spare_dump,$(BUILD)/$(1)/final.odb,$(HANDOFF_RUN)/spares_$(1).dump)
-	$(PYTHON) scripts/check_spares.py list --level $(1) --database $(BUILD)/$(1)/final.odb \
-	  --dump $(HANDOFF_RUN)/spares_$(1).dump --out $(HANDOFF_NEW)/$(1)/$(1)_spares.txt
+	$(call spare_list,$(1),$(BUILD)/$(1)/final.odb,$(HANDOFF_RUN)/spares_$(1).dump,$(SPARES_USED),$(HANDOFF_NEW)/$(1)/$(1)_spares.txt)
 
 endef
 
@@ -89,6 +88,10 @@ handoff: handoff-inputs
 	  > /dev/null || { tail -20 $(HANDOFF_RUN)/top_abstract.log; exit 1; }
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_top_lib,$(corner)))
 	$(foreach level,$(LEVELS),$(call handoff_spares,$(level)))
+	$(call spare_top_list,$(BUILD)/rxu_top/final.odb,$(HANDOFF_RUN)/spares_rxu_top.dump,$(HANDOFF_NEW)/%/%_spares.txt,\
+	  $(HANDOFF_NEW)/rxu_top/rxu_top_spares_all.txt)
+	@$(call spare_frame_check,$(HANDOFF_NEW)/rxu_top/rxu_top_spares_all.txt,$(HANDOFF_NEW)/rxu_top/rxu_top.gds,\
+	  $(HANDOFF_RUN)/spare_frame.rpt)
 	@failed=0; for level in $(LEVELS); do \
 	  $(KLAYOUT_PYTHON) scripts/check_gds_extent.py --gds $(HANDOFF_NEW)/$$level/$$level.gds --cell $$level \
 	    --lef $(HANDOFF_NEW)/$$level/$$level.lef > $(HANDOFF_RUN)/gds_extent_$$level.rpt 2>&1 || failed=1; \

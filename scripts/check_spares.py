@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare-cell islands of a level's layout database and netlist, and the list of spare cells for the hand-off."""
+"""Spare-cell islands of a level's layout database and netlist, and the lists of spare cells for the hand-off."""
 import argparse
 import math
 import re
@@ -19,7 +19,13 @@ SETTINGS = ("SPARE_ISLAND", "SPARE_REACH", "SPARE_MIN_PERCENT", "SPARE_SAMPLE_ST
 GRID_MAX = 1.08
 PHYSICAL_TYPES = ("CORE_SPACER", "CORE_WELLTAP")
 FINDINGS_SHOWN = 50
-RECORD_FIELDS = {"spare-dump": 2, "top": 2, "dbu": 2, "die": 5, "core": 5, "row": 7, "block": 8, "master": 8,
+TIE_NET = re.compile(r"spare_\d+_(high|low)")
+USED_NAME = re.compile(r"spare_\d{2,}_[a-z_]+_\d+")
+# Orientations as the database names them, each as the matrix (xx, xy, yx, yy) that it applies to a cell's own frame
+ORIENTATIONS = {"R0": (1, 0, 0, 1), "R90": (0, -1, 1, 0), "R180": (-1, 0, 0, -1), "R270": (0, 1, -1, 0),
+                "MY": (-1, 0, 0, 1), "MX": (1, 0, 0, -1), "MXR90": (0, 1, 1, 0), "MYR90": (0, -1, -1, 0)}
+LIST_FIELDS = 9
+RECORD_FIELDS = {"spare-dump": 2, "top": 2, "dbu": 2, "die": 5, "core": 5, "row": 7, "block": 11, "master": 8,
                  "cell": 12, "pin": 6, "net": 5, "term": 6, "port": 4}
 
 
@@ -84,6 +90,27 @@ def read_dump(path, database):
     return dump
 
 
+def read_used(path, level):
+    """Used spares of one level from the used-spares file: instance and reason."""
+    if not path.is_file():
+        raise CannotRun(f"no used-spares file {path}")
+    used = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if re.match(r"^\s*(#|$)", line):
+            continue
+        words = line.split(None, 2)
+        if len(words) != 3 or not USED_NAME.fullmatch(words[1]) or words[2].startswith("#"):
+            raise CannotRun(f"unparsed line {number} of {path}: {line.strip()}")
+        if not (ROOT / "flow" / "settings" / f"{words[0]}.mk").is_file():
+            raise CannotRun(f"line {number} of {path}: no level {words[0]}")
+        if words[0] != level:
+            continue
+        if words[1] in used:
+            raise CannotRun(f"line {number} of {path}: {words[1]} of {level} listed twice")
+        used[words[1]] = words[2].strip()
+    return used
+
+
 class Layout:
     """The database as dumped, in microns."""
 
@@ -93,7 +120,8 @@ class Layout:
         self.dbu = int(dump["dbu"][0][0])
         self.core = self.box(dump["core"][0])
         self.rows = [self.box(row[1:5]) for row in dump["row"]]
-        self.blocks = [{"name": name, "master": master, "box": self.box(box)} for name, master, _, *box in dump["block"]]
+        self.blocks = [{"name": name, "master": master, "box": self.box(rest[:4]), "x": int(rest[4]), "y": int(rest[5]),
+                        "orient": rest[6]} for name, master, _, *rest in dump["block"]]
         self.masters = {name: {"type": kind, "filler": filler == "1", "width": int(width) / self.dbu,
                                "height": int(height) / self.dbu, "placed": int(placed), "unplaced": int(unplaced)}
                         for name, kind, filler, width, height, placed, unplaced in dump["master"]}
@@ -226,6 +254,28 @@ def netlist_view(path, level):
     return cells, terms
 
 
+def check_used(layout, name, findings):
+    """A used spare: every input on a net with a driver, and no other driver on its outputs' nets."""
+    for pin, connection in sorted(layout.cells[name]["pins"].items()):
+        net = connection["net"]
+        if connection["io"] in ("INPUT", "INOUT"):
+            if net is None:
+                findings.append(f"{name}/{pin} floats (no net), and a used spare has every input on a net")
+                continue
+            drivers = [(inst, other) for inst, other, io in layout.nets[net]["terms"]
+                       if io in ("OUTPUT", "INOUT") and (inst, other) != (name, pin)]
+            drivers += [(port, None) for port, io in layout.nets[net]["ports"] if io in ("INPUT", "INOUT")]
+            if not drivers:
+                findings.append(f"{name}/{pin} floats on net {net}, which nothing drives")
+        elif connection["io"] == "OUTPUT" and net is not None:
+            others = [f"{inst}/{other}" for inst, other, io in layout.nets[net]["terms"]
+                      if io in ("OUTPUT", "INOUT") and (inst, other) != (name, pin)]
+            others += [f"port {port}" for port, io in layout.nets[net]["ports"] if io in ("INPUT", "INOUT")]
+            if others:
+                findings.append(f"{name}/{pin} drives net {net} with {len(others)} other "
+                                f"{'driver' if len(others) == 1 else 'drivers'} ({', '.join(sorted(others)[:3])})")
+
+
 def check(arguments, report):
     level = arguments.level
     settings = flow_settings.load(level)
@@ -246,6 +296,7 @@ def check(arguments, report):
     if layout.top != level:
         raise CannotRun(f"the database {layout.database} holds {layout.top}, not {level}")
     netlist_cells, netlist_terms = netlist_view(Path(arguments.netlist), level)
+    used = read_used(Path(arguments.used), level)
     black_boxes = settings["BLACK_BOXES"].split()
     physical = set(settings["TAP_CELL"].split() + settings["DECAP_CELLS"].split() + settings["FILL_CELLS"].split())
 
@@ -278,6 +329,14 @@ def check(arguments, report):
     if extra:
         notes.append(f"{extra} island cells numbered past the table's count, counted as spares")
 
+    # Used spares: a spare of this level each, not a tie cell
+    for name in sorted(used):
+        kind = next((members[name][0] for members in islands.values() if name in members), None)
+        if kind is None:
+            findings["used"].append(f"{name} is listed as used in {arguments.used} but is no spare of {level}")
+        elif kinds[kind]["tie"]:
+            findings["used"].append(f"{name} is listed as used in {arguments.used} but is a tie cell")
+
     # Tie-offs and open outputs
     for number, members in sorted(islands.items()):
         for side in ("high", "low"):
@@ -296,6 +355,9 @@ def check(arguments, report):
                 notes.append(f"net {net} also reaches {len(others)} pins outside its island ({', '.join(others[:3])})")
         for name, (kind, _) in sorted(members.items()):
             entry = kinds[kind]
+            if name in used and not entry["tie"]:
+                check_used(layout, name, findings["used"])
+                continue
             for pin, connection in sorted(layout.cells[name]["pins"].items()):
                 net = connection["net"]
                 if entry["tie"]:
@@ -314,12 +376,14 @@ def check(arguments, report):
                         findings["outputs"].append(f"{name}/{pin} drives net {net} with {len(others)} other "
                                                    f"{'pin' if len(others) == 1 else 'pins'} "
                                                    f"({', '.join(sorted(others)[:3])})")
-    untouchable = sorted(name for members in islands.values() for name in members
-                         if not layout.cells[name]["dont_touch"])
-    untouchable += sorted(f"net {net}" for net, value in layout.nets.items()
-                          if re.fullmatch(r"spare_\d+_(high|low)", net) and not value["dont_touch"])
-    if untouchable:
-        notes.append(f"{len(untouchable)} island cells or tie nets are not dont_touch ({', '.join(untouchable[:3])})")
+
+    # Marks: a used spare keeps its mark too
+    for name in sorted(name for members in islands.values() for name in members):
+        if not layout.cells[name]["dont_touch"]:
+            findings["marks"].append(f"{name} is not dont_touch")
+    for net, value in sorted(layout.nets.items()):
+        if TIE_NET.fullmatch(net) and not value["dont_touch"]:
+            findings["marks"].append(f"net {net} is not dont_touch")
 
     # Reach over the standard-cell area
     regions, area_name = area_regions(layout, black_boxes)
@@ -358,6 +422,7 @@ def check(arguments, report):
                 and name not in physical):
             standard += master["placed"]
     spares = [name for members in islands.values() for name, (kind, _) in members.items() if not kinds[kind]["tie"]]
+    free = [name for name in spares if name not in used]
     ties = [name for members in islands.values() for name, (kind, _) in members.items() if kinds[kind]["tie"]]
 
     def area(names):
@@ -366,9 +431,9 @@ def check(arguments, report):
 
     if standard == 0:
         raise CannotRun("no placed standard cell in the database")
-    share = 100.0 * len(spares) / standard
+    share = 100.0 * len(free) / standard
     if share < minimum:
-        findings["share"].append(f"{len(spares)} spare cells are {share:.2f} % of {standard} placed standard cells, "
+        findings["share"].append(f"{len(free)} free spare cells are {share:.2f} % of {standard} placed standard cells, "
                                  f"under {minimum:g} %")
 
     # Netlist against the database
@@ -406,18 +471,25 @@ def check(arguments, report):
     report(f"reach {reach:g} um, minimum share {minimum:g} %, area {area_name}")
     report("")
     report(f"islands: {len(islands)}" + (f" (spare_{numbers[0]} to spare_{numbers[-1]})" if numbers else ""))
-    report(f"spare cells: {len(spares)}")
+    report(f"spare cells: {len(spares)} ({len(free)} free, {len(spares) - len(free)} used, used list {arguments.used})")
     report(f"tie cells: {len(ties)}")
     report(f"spare area: {area(spares):.1f} um2 ({area(spares + ties):.1f} um2 with the tie cells)")
     report(f"placed standard cells: {standard} (fill, decap and tap cells, macros and partitions excluded)")
-    report(f"spare share: {share:.2f} % (minimum {minimum:g} %)")
+    report(f"free spare share: {share:.2f} % (minimum {minimum:g} %)")
+    for number in numbers:
+        taken = sorted(name for name in islands[number] if name in used)
+        if taken:
+            total = sum(not kinds[kind]["tie"] for kind, _ in islands[number].values())
+            report(f"island {number}: {total - len(taken)} of {total} spares free, used {', '.join(taken)}")
+    for name, reason in sorted(used.items()):
+        report(f"used {name}: {reason}")
     report(f"area sampled: {len(points)} points along the row edges, at most {step:g} um apart")
     report(f"farthest point: {farthest_text} (reach {reach:g} um)")
     for note in notes:
         report(f"note: {note}")
     report("")
     count = 0
-    for category in ("islands", "ties", "outputs", "reach", "share", "netlist"):
+    for category in ("islands", "used", "ties", "outputs", "marks", "reach", "share", "netlist"):
         lines = findings[category]
         count += len(lines)
         for line in lines[:FINDINGS_SHOWN]:
@@ -440,14 +512,144 @@ def spare_list(arguments, report):
     members = [(number, name) for number, names in layout.islands.items() if number is not None for name in names]
     if not members:
         raise CannotRun(f"no spare island in {layout.database}")
-    lines = [f"# Spare cells of {arguments.level}, the islands' tie cells included, in {layout.database}, listed by scripts/check_spares.py from the "
-             f"database dump {arguments.dump}",
-             "# instance cell x_um y_um orientation island"]
+    used = read_used(Path(arguments.used), arguments.level)
+    kinds = {entry["kind"]: entry for entry in table}
+    spares = {name: kinds[kind]["tie"] for number, names in layout.islands.items() if number is not None
+              for name, (kind, _) in names.items()}
+    wrong = sorted(name for name in used if spares.get(name, True))
+    if wrong:
+        raise CannotRun(f"{', '.join(wrong)} listed as used in {arguments.used} but no spare of {arguments.level}")
+    lines = [f"# Spare cells of {arguments.level}, the islands' tie cells included, in {layout.database}, listed by "
+             f"scripts/check_spares.py from the database dump {arguments.dump}",
+             "# Places are the cells' lower-left corners in the level's own frame, in um. A spare that a metal-only change",
+             f"# has taken is used (yes), as {arguments.used} lists it with its reason. The others and the tie cells are no.",
+             "# instance cell x_um y_um width_um height_um orientation island used"]
     for number, name in sorted(members, key=lambda member: (member[0], member[1])):
         cell = layout.cells[name]
-        lines.append(f"{name} {cell['master']} {cell['x']:.3f} {cell['y']:.3f} {cell['orient']} {number}")
+        x0, y0, x1, y1 = cell["box"]
+        lines.append(f"{name} {cell['master']} {x0:.3f} {y0:.3f} {x1 - x0:.3f} {y1 - y0:.3f} {cell['orient']} {number} "
+                     f"{'yes' if name in used else 'no'}")
     Path(arguments.out).write_text("\n".join(lines) + "\n")
-    report(f"spare-list {arguments.level}: {len(members)} cells in {arguments.out}")
+    report(f"spare-list {arguments.level}: {len(members)} cells, {len(used)} used, in {arguments.out}")
+    return 0
+
+
+def read_list(path, level):
+    """Cells of a level's spare list, places in um."""
+    if not path.is_file():
+        raise CannotRun(f"no spare list {path}")
+    lines = path.read_text().splitlines()
+    if not lines or not lines[0].startswith(f"# Spare cells of {level}, "):
+        raise CannotRun(f"{path} is no spare list of {level}")
+    cells = []
+    for number, line in enumerate(lines, 1):
+        if line.startswith("#"):
+            continue
+        words = line.split()
+        try:
+            if len(words) != LIST_FIELDS or words[6] not in ORIENTATIONS or words[8] not in ("yes", "no"):
+                raise ValueError
+            x, y, width, height = (float(word) for word in words[2:6])
+        except ValueError:
+            raise CannotRun(f"unparsed line {number} of {path}: {line}")
+        cells.append({"name": words[0], "master": words[1], "x": x, "y": y, "width": width, "height": height,
+                      "orient": words[6], "island": words[7], "used": words[8]})
+    if not cells:
+        raise CannotRun(f"{path} lists no cell")
+    return cells
+
+
+def orientation(matrix):
+    for name, value in ORIENTATIONS.items():
+        if value == matrix:
+            return name
+    raise CannotRun(f"no orientation for the matrix {matrix}")
+
+
+def compose(outer, inner):
+    a, b, c, d = ORIENTATIONS[outer]
+    e, f, g, h = ORIENTATIONS[inner]
+    return orientation((a * e + b * g, a * f + b * h, c * e + d * g, c * f + d * h))
+
+
+def place(cell, instance, size):
+    """A partition's cell in the top's frame: the instance's orientation turns the partition about its own origin,
+    and its location is where the lower-left corner of the turned outline lands, as in DEF."""
+    xx, xy, yx, yy = ORIENTATIONS[instance["orient"]]
+    width, height = size
+
+    def turn(x, y):
+        return (xx * x + xy * y, yx * x + yy * y)
+
+    outline = [turn(x, y) for x in (0, width) for y in (0, height)]
+    dx = instance["x"] - min(x for x, _ in outline)
+    dy = instance["y"] - min(y for _, y in outline)
+    corners = [turn(x, y) for x in (cell["x"], cell["x"] + cell["width"]) for y in (cell["y"], cell["y"] + cell["height"])]
+    x0 = min(x for x, _ in corners) + dx
+    y0 = min(y for _, y in corners) + dy
+    x1 = max(x for x, _ in corners) + dx
+    y1 = max(y for _, y in corners) + dy
+    return (x0, y0, x1, y1), compose(instance["orient"], cell["orient"])
+
+
+def top_list(arguments, report):
+    settings = flow_settings.load(arguments.level)
+    partitions = settings.get("BLACK_BOXES", "").split()
+    if not partitions:
+        raise CannotRun(f"settings of {arguments.level} name no partitions")
+    dump = read_dump(Path(arguments.dump), arguments.database)
+    top = dump["top"][0][0]
+    if top != arguments.level:
+        raise CannotRun(f"the database {arguments.database} holds {top}, not {arguments.level}")
+    dbu = int(dump["dbu"][0][0])
+    lists = {}
+    for value in arguments.list:
+        level, _, path = value.partition("=")
+        if not path or level in lists:
+            raise CannotRun(f"--list {value}: give each level once, as LEVEL=PATH")
+        lists[level] = read_list(Path(path), level)
+    for level in [arguments.level] + partitions:
+        if level not in lists:
+            raise CannotRun(f"no spare list of {level}")
+    sizes = {name: (int(width) / dbu, int(height) / dbu) for name, _, _, width, height, *_ in dump["master"]}
+    instances = sorted((fields for fields in dump["block"] if fields[1] in partitions), key=lambda fields: fields[0])
+    if not instances:
+        raise CannotRun(f"no instance of the partitions {' '.join(partitions)} in {arguments.database}")
+    unplaced = [level for level in lists if level != arguments.level and level not in {fields[1] for fields in instances}]
+    if unplaced:
+        raise CannotRun(f"spare lists of {' '.join(unplaced)}, which {arguments.level} does not place")
+
+    rows = [(cell["name"], cell, (cell["x"], cell["y"], cell["x"] + cell["width"], cell["y"] + cell["height"]),
+             cell["orient"]) for cell in lists[arguments.level]]
+    counts = [f"{len(rows)} of {arguments.level}"]
+    for name, master, status, *rest in instances:
+        if rest[6] not in ORIENTATIONS:
+            raise CannotRun(f"instance {name} has the orientation {rest[6]}")
+        if status not in ("PLACED", "FIRM", "FIXED", "LOCKED", "COVER"):
+            raise CannotRun(f"instance {name} is {status}")
+        instance = {"x": int(rest[4]) / dbu, "y": int(rest[5]) / dbu, "orient": rest[6]}
+        outline = tuple(int(value) / dbu for value in rest[:4])
+        for cell in lists[master]:
+            box, orient = place(cell, instance, sizes[master])
+            if box[0] < outline[0] - 1e-6 or box[1] < outline[1] - 1e-6 or box[2] > outline[2] + 1e-6 \
+                    or box[3] > outline[3] + 1e-6:
+                raise CannotRun(f"{name}/{cell['name']} lands outside its instance's outline")
+            rows.append((f"{name}/{cell['name']}", cell, box, orient))
+        counts.append(f"{len(lists[master])} of {name} ({master}, {instance['orient']})")
+
+    lines = [f"# Spare cells of {arguments.level} and of every partition instance in it, in the top's frame, from "
+             f"{arguments.database} and the levels' spare lists, written by scripts/check_spares.py",
+             "# Places are the cells' lower-left corners in um, after the instance's origin and orientation. Orientations",
+             "# are the database's names (R0 = N, R180 = S, MX = FS, MY = FN). used is yes for a spare that a metal-only",
+             "# change has taken, as its level's spare list marks it.",
+             "# path cell x_um y_um width_um height_um orientation island used"]
+    for path, cell, box, orient in rows:
+        lines.append(f"{path} {cell['master']} {box[0]:.3f} {box[1]:.3f} {box[2] - box[0]:.3f} {box[3] - box[1]:.3f} "
+                     f"{orient} {cell['island']} {cell['used']}")
+    Path(arguments.out).write_text("\n".join(lines) + "\n")
+    used = sum(cell["used"] == "yes" for _, cell, _, _ in rows)
+    report(f"spare-list {arguments.level} in the top's frame: {len(rows)} cells ({', '.join(counts)}), {used} used, "
+           f"in {arguments.out}")
     return 0
 
 
@@ -459,12 +661,21 @@ def main():
     checking.add_argument("--database", required=True, help="the layout database that was dumped")
     checking.add_argument("--dump", required=True, help="the database dump of flow/spare_dump.tcl")
     checking.add_argument("--netlist", required=True, help="Verilog written from the same database")
+    checking.add_argument("--used", required=True, help="the used-spares file (flow/spares_used.txt)")
     checking.add_argument("--out", required=True, help="report file")
     listing = commands.add_parser("list", help="write the spare cells of a database dump")
     listing.add_argument("--level", required=True)
     listing.add_argument("--database", required=True, help="the layout database that was dumped")
     listing.add_argument("--dump", required=True)
+    listing.add_argument("--used", required=True, help="the used-spares file (flow/spares_used.txt)")
     listing.add_argument("--out", required=True, help="list file")
+    placing = commands.add_parser("top-list", help="write the spare cells of a top and its partitions in its frame")
+    placing.add_argument("--level", required=True, help="the top")
+    placing.add_argument("--database", required=True, help="the top's layout database that was dumped")
+    placing.add_argument("--dump", required=True, help="the dump of the top's database, with its partition instances")
+    placing.add_argument("--list", action="append", default=[], metavar="LEVEL=PATH",
+                         help="the spare list of the top and of each partition, from the list command")
+    placing.add_argument("--out", required=True, help="list file")
     arguments = parser.parse_args()
 
     lines = []
@@ -474,8 +685,9 @@ def main():
         lines.append(line)
 
     name = "spare-check" if arguments.command == "check" else "spare-list"
+    command = {"check": check, "list": spare_list, "top-list": top_list}[arguments.command]
     try:
-        status = (check if arguments.command == "check" else spare_list)(arguments, report)
+        status = command(arguments, report)
     except CannotRun as reason:
         report(f"{name} {arguments.level}: FAIL, cannot run: {reason}")
         status = 2

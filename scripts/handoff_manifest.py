@@ -50,10 +50,12 @@ Each level's folder
                        (/opt/signoff/sdc.tcl) when it is read, at each corner anew. Each copy was read back in the
                        layout tool and resolved to the same constraints as the committed SDC read in its mode
                        (run/sdc_<level>_<mode>.cmp, at SS).
-  NAME_spares.txt      the spare cells of the islands, tie cells included: instance, cell, lower-left corner in um,
-                       orientation and island, listed from the final database (scripts/check_spares.py). Their
-                       inputs are on the island's tie nets and their outputs open; the integration notes say how a
-                       metal-only change uses them.
+  NAME_spares.txt      the spare cells of the islands, tie cells included: instance, cell, lower-left corner, width
+                       and height in um in the level's own frame, orientation, island and whether a metal-only
+                       change has used it, listed from the final database (scripts/check_spares.py). The used ones
+                       are those of flow/spares_used.txt. The free ones have their inputs on the island's tie nets
+                       and their outputs open; the RXU plan (Spare cells and metal-only ECOs) says how a change
+                       uses them.
   NAME.sdc             (partitions) the committed constraints that hold the port budgets; the mode comes from
                        SIGNOFF_MODE (func, shift or the flow's own).
 
@@ -61,6 +63,12 @@ rxu_top also holds
   budgets.txt          each partition's port budgets by group, and each partition clock pin's latency budget at
                        SS and FF (scripts/handoff_budgets.py).
   clock_budgets.txt    the clock-pin budget file of the constraints, copied as it is.
+  rxu_top_spares_all.txt
+                       every spare cell of the top and of each partition instance in the top's frame: instance
+                       path (u_lane2/spare_05_flop_1), cell, lower-left corner, width and height in um, orientation,
+                       island and the used mark. A partition's cells are placed through its instance's origin and
+                       orientation in the top's database, and every cell was found at its box and orientation in
+                       rxu_top.gds (run/spare_frame.rpt).
   flat/                the flat timing of both levels with every level's parasitics, one corner a run:
                        flat_slow.rpt, flat_fast.rpt and the check of both (flat_check.rpt); flat_paths_*.rpt, the
                        worst paths of each boundary group; flat_clock_*.rpt, every partition clock pin against its

@@ -189,8 +189,8 @@ The flow has one set of extraction rules, so one SPEF per level serves every cor
 | `make scan-shift`, `make scan-cover`, `make test-scan-cover` | the scan shift simulation of every level; every register of each level's final netlist against its chains, and that check's failure on bad inputs |
 | `make reset-sim`, `make reset-sim-netlist` | the four-state reset simulation of the RTL and of the three layout netlists together |
 | `make gds-extent`, `make test-gds-extent` | every level's GDS against its outline, and the check's failure on bad inputs |
-| `make spare-check`, `make spare-check-rxu_lane` (and the others), `make test-spare-check` | the spare islands of each level's final database and netlist (table, tie-offs, open outputs, 25 um reach, 1% share, netlist against database), and the check's failure on bad copies of the placed lane |
-| `make spare-list-rxu_lane` (and the others) | the spare cells of a level's final database, with their origins, orientations and islands, in `build/spares/LEVEL_spares.txt` |
+| `make spare-check`, `make spare-check-rxu_lane` (and the others), `make test-spare-check` | the spare islands of each level's final database and netlist (table, tie-offs and open outputs of the free spares, the used spares of `flow/spares_used.txt`, `dont_touch` marks, 25 um reach, 1% share of free spares, netlist against database), and the check's failure on bad copies of the placed lane and bad used-spares files, with the top-frame list's cases on hand-written placements |
+| `make spare-list-rxu_lane` (and the others), `make spare-list-all` | the spare cells of a level's final database, with their lower-left corners, sizes, orientations, islands and used marks, in `build/spares/LEVEL_spares.txt`; `spare-list-all` adds every spare of the top and its partition instances in the top's frame (`build/spares/rxu_top_spares_all.txt`), checked against the merged GDS of the top |
 | `make decap-report`, `make test-decap-report` | each level's decap cells, their area, their share of the fill and their static leakage at TT from the kit's transistor netlists (ngspice), from the final DEF, in `build/decap/LEVEL.rpt`, and the report's failure on bad inputs |
 | `make check-targets`, `make test-check-targets` | the hold-buffer, SLVT, cell-count and M6-share checks, and their failure on bad inputs |
 | `make test-eco-edit`, `make test-check-base` | the ECO stage's edit generator on a small committed change and its bad maps, and the base check on bad inputs (plan, ECO stage); `make eco` runs the stage when `ECO_CHANGE`, `ECO_MAP` and `ECO_CHANGE_SDC` are given |
