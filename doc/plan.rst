@@ -936,7 +936,7 @@ Scan
 
 Flops are swapped for scan flops after the floorplan and stitched by location after the first global placement, in chains of at most 400 flops that never mix clocks and never end on a synchronizer's first stage. Each partition declares its chains in its RTL, so that its LEF and RTL agree: 16 in a lane and 20 in the descriptor partition. The top adds 24 chains of its own, since it has about 7,300 flops on ``clk`` and 250 on ``clk_ring`` (first placement), and a chain never mixes clocks. The clock with the most flops takes the first ports, so chain 107 holds the ring node's flops on ``clk_ring`` and every other chain is on ``clk``. The top's constraints time each scan port on its own chain's clock, with 200 ps outside in shift mode and 20 ps in functional mode, where the ports carry nothing. The top brings every chain to its own ``scan_in[107:0]`` and ``scan_out[107:0]``: bits ``16l+15`` to ``16l`` belong to lane ``l``, bits 83 to 64 to ``u_desc`` and bits 107 to 84 to the top. The kit's scan flop has only an inverted output, so the chains invert at every stage. Clock gates are the kit's ICG cells behind ``rxu_clock_gate``, with their test enable on ``scan_en``.
 
-``make scan-cover`` counts the registers in each level's final netlist, traces every chain from ``scan_in[k]`` to ``scan_out[k]``, and fails on a register that is on no chain, or on a synchronizer flop that is on one. In run R16 every register is on a chain: 5,408 in a lane, 6,221 in the descriptor partition and 7,544 of the top's 7,560, whose other 16 are the flops of its three reset and five crossing synchronizers.
+``make scan-cover`` counts the registers in each level's final netlist, traces every chain from ``scan_in[k]`` to ``scan_out[k]``, and fails on a register that is on no chain, or on a synchronizer flop that is on one. It finds the synchronizers by their connections, not by module names, so a synchronizer that synthesis flattens into its parent is found all the same. A synchronizer is a pair of the kit's asynchronous set/reset flops on one clock from an input port. The first flop takes a tie cell or a register of another clock on ``D`` and drives nothing but the second flop's ``D``, through buffers and inverters only. A pair of the same shape that has a flop on a chain fails the check, whatever its cells, and so does an asynchronous set/reset flop in no such pair. A pair fed from an input port is not taken as a synchronizer, because the netlist does not tell on which clock the port changes. The spare flops are listed apart, each with the tie cell that holds its inputs (Spare flops, above). In run R16 every register is on a chain: 5,408 in a lane, 6,221 in the descriptor partition and 7,544 of the top's 7,560, whose other 16 are the flops of its three reset and five crossing synchronizers.
 
 Sizes
 -----

@@ -1,38 +1,22 @@
-# Scan flops in place of plain flops, synchronizers left out
+# Scan flops in place of plain flops
+# A register without a scan twin stays as it is and off the chains. The synchronizers rely on this, because their
+# asynchronous set/reset flop has no scan twin in the kit.
 source [file dirname [info script]]/load.tcl
 
 set db [ord::get_db]
 set pairs [dict create {*}$::env(SCAN_PAIRS)]
 set scan_enable [[$block findBTerm $::env(SCAN_ENABLE)] getNet]
 
-proc excluded {inst} {
-  set module [$inst getModule]
-  while {$module ne "NULL" && $module ne ""} {
-    foreach pattern $::env(SCAN_EXCLUDE_MODULES) {
-      if {[string match "${pattern}*" [$module getName]]} {
-        return 1
-      }
-    }
-    set parent [$module getModInst]
-    if {$parent eq "NULL" || $parent eq ""} {
-      break
-    }
-    set module [$parent getParent]
-  }
-  return 0
-}
-
 set swapped 0
-set kept 0
+set kept {}
 foreach inst [$block getInsts] {
   if {![regexp {^([A-Za-z0-9]+)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> base flavour]} {
     continue
   }
-  if {[excluded $inst]} {
-    incr kept
-    continue
-  }
   if {![dict exists $pairs $base]} {
+    if {[regexp {^(DFF|DHL|DLL|ASYNC_DFF)} $base]} {
+      dict incr kept $base
+    }
     continue
   }
   set scan_master [$db findMaster [dict get $pairs $base]_$flavour]
@@ -56,7 +40,11 @@ foreach inst [$block getInsts] {
   [$scan_flop findITerm SE] connect $scan_enable
   incr swapped
 }
-puts "scan swap: $swapped flops swapped, $kept synchronizer cells left alone"
+set kept_count [tcl::mathop::+ 0 {*}[dict values $kept]]
+puts "scan swap: $swapped flops swapped, $kept_count registers without a scan twin left alone"
+foreach {base count} $kept {
+  puts "scan swap: $count $base left alone"
+}
 
 write_db $build_dir/4_scan.odb
 write_def $build_dir/4_scan.def

@@ -69,11 +69,12 @@ test-scan-shift-rxu_lane test-scan-shift-rxu_top: test-scan-shift-%:
 	    echo "test-scan-shift: FAIL, a missing netlist did not fail the run"; exit 1; \
 	  fi
 
-# Scan coverage: every register of a level's netlist on one of its own chains, except the flops of the kept
-# synchronizer modules, which must be on none. Memory patterns are quoted to keep the shell from expanding them.
-# level, netlist, chains, report
-scan_cover = $(PYTHON) scripts/check_scan_cover.py --level $(1) --netlist $(2) --chains $(3) --out $(4) \
-  --exclude-modules $(call dft_setting,$(1),SCAN_EXCLUDE_MODULES) --black-boxes $(call dft_setting,$(1),BLACK_BOXES) \
+# Scan coverage: every register of a level's netlist on one of its own chains, except the synchronizer flops and
+# the tied-off spare flops, which must be on none. Both are found by their connections in the netlist. Memory
+# patterns are quoted to keep the shell from expanding them.
+# level, netlist, chains, report, used-spares file
+scan_cover = $(PYTHON) scripts/check_scan_cover.py --level $(1) --netlist $(2) --chains $(3) --out $(4) --used $(5) \
+  --black-boxes $(call dft_setting,$(1),BLACK_BOXES) \
   --macros $(foreach pattern,$(call dft_setting,$(1),SRAM_MASTERS),'$(pattern)') \
   --max-length $(call dft_setting,$(1),SCAN_MAX_LENGTH) --chain-count $(call dft_setting,$(1),SCAN_CHAINS)
 
@@ -82,21 +83,36 @@ scan-cover: $(addprefix scan-cover-,$(LEVELS))
 
 $(foreach level,$(LEVELS),$(eval scan-cover-$(level): $(call scan_netlist,$(level))))
 $(addprefix scan-cover-,$(LEVELS)): scan-cover-%:
-	$(call scan_cover,$*,$(call scan_netlist,$*),$(BUILD)/$*/5_2_stitch.chains,$(DFT_BUILD)/$*/scan_cover.rpt)
+	$(call scan_cover,$*,$(call scan_netlist,$*),$(BUILD)/$*/5_2_stitch.chains,$(DFT_BUILD)/$*/scan_cover.rpt,$(SPARES_USED))
 
 # Test inputs made from the lane's netlist, and for each the exit status and a report line it must give. The case
-# script writes the names it expects in the report beside each netlist.
+# script writes the lines it expects in the report beside each netlist, and a chain list one flop longer where a
+# case stitches a flop into a chain.
 SCAN_COVER_TEST = $(DFT_BUILD)/rxu_lane/test_cover
 SCAN_COVER_CHAINS = $(BUILD)/rxu_lane/5_2_stitch.chains
-SCAN_COVER_CASES = good cut_si bypass added_flop sync_on_chain sync_off_chain second_clock over_length unparsed truncated missing
+SCAN_COVER_CASES = good cut_si bypass added_flop sync_on_chain sync_off_chain sync_flat sync_crossing \
+  sync_flat_on_chain sync_scan_flops sync_plain_flop sync_fanout sync_port_d sync_same_clock sync_logic_d sync_open_d sync_two_clocks \
+  sync_logic_clock sync_lone spare_listed spare_untied spare_other_tie spare_loaded spare_plain_flop spare_spliced \
+  spare_used_listed spare_used_bad_line \
+  second_clock over_length unparsed truncated missing
 SCAN_COVER_NETLIST = $(or $(SCAN_COVER_NETLIST_$(1)),$(SCAN_COVER_TEST)/$(1).v)
 SCAN_COVER_NETLIST_good = $(call scan_netlist,rxu_lane)
+SCAN_COVER_NETLIST_spare_listed = $(call scan_netlist,rxu_lane)
 SCAN_COVER_NETLIST_over_length = $(call scan_netlist,rxu_lane)
 SCAN_COVER_NETLIST_unparsed = $(call scan_netlist,rxu_lane)
+SCAN_COVER_CHAINS_sync_on_chain = $(SCAN_COVER_TEST)/sync_on_chain.chains
+SCAN_COVER_CHAINS_sync_flat_on_chain = $(SCAN_COVER_TEST)/sync_flat_on_chain.chains
+SCAN_COVER_CHAINS_sync_scan_flops = $(SCAN_COVER_TEST)/sync_scan_flops.chains
+SCAN_COVER_CHAINS_spare_spliced = $(SCAN_COVER_TEST)/spare_spliced.chains
 SCAN_COVER_CHAINS_over_length = $(SCAN_COVER_TEST)/over_length.chains
 SCAN_COVER_CHAINS_unparsed = $(SCAN_COVER_TEST)/unparsed.chains
 SCAN_COVER_STATUS_good = 0
 SCAN_COVER_STATUS_sync_off_chain = 0
+SCAN_COVER_STATUS_sync_flat = 0
+SCAN_COVER_STATUS_spare_listed = 0
+SCAN_COVER_STATUS_spare_spliced = 0
+SCAN_COVER_STATUS_spare_used_listed = 0
+SCAN_COVER_STATUS_spare_used_bad_line = 2
 SCAN_COVER_STATUS_unparsed = 2
 SCAN_COVER_STATUS_truncated = 2
 SCAN_COVER_STATUS_missing = 2
@@ -104,8 +120,29 @@ SCAN_COVER_REASON_good = ^scan-cover rxu_lane: PASS$$
 SCAN_COVER_REASON_cut_si = ^problem: chain 3: cannot be traced
 SCAN_COVER_REASON_bypass = ^missing: 1$$
 SCAN_COVER_REASON_added_flop = ^missing: 1$$
-SCAN_COVER_REASON_sync_on_chain = ^problem: 1 excluded registers on chains$$
-SCAN_COVER_REASON_sync_off_chain = ^excluded: 2$$
+SCAN_COVER_REASON_sync_on_chain = ^problem: 1 synchronizer flops on chains$$
+SCAN_COVER_REASON_sync_off_chain = ^scan-cover rxu_lane: PASS$$
+SCAN_COVER_REASON_sync_flat = ^scan-cover rxu_lane: PASS$$
+SCAN_COVER_REASON_sync_crossing = ^problem: 1 registers on no chain$$
+SCAN_COVER_REASON_sync_flat_on_chain = ^problem: 1 synchronizer flops on chains$$
+SCAN_COVER_REASON_sync_scan_flops = ^problem: 2 synchronizer flops on chains$$
+SCAN_COVER_REASON_sync_plain_flop = ^problem: 2 registers on no chain$$
+SCAN_COVER_REASON_sync_fanout = ^problem: 2 asynchronous flops in no synchronizer$$
+SCAN_COVER_REASON_sync_port_d = ^problem: 2 asynchronous flops in no synchronizer$$
+SCAN_COVER_REASON_sync_same_clock = ^problem: 2 asynchronous flops in no synchronizer$$
+SCAN_COVER_REASON_sync_logic_d = ^problem: 2 asynchronous flops in no synchronizer$$
+SCAN_COVER_REASON_sync_open_d = ^problem: 2 asynchronous flops in no synchronizer$$
+SCAN_COVER_REASON_sync_two_clocks = ^problem: 2 asynchronous flops in no synchronizer$$
+SCAN_COVER_REASON_sync_logic_clock = ^problem: 2 asynchronous flops in no synchronizer$$
+SCAN_COVER_REASON_sync_lone = ^problem: 1 asynchronous flops in no synchronizer$$
+SCAN_COVER_REASON_spare_listed = ^scan-cover rxu_lane: PASS$$
+SCAN_COVER_REASON_spare_untied = ^problem: 1 flops named as spares are not tied off$$
+SCAN_COVER_REASON_spare_other_tie = ^problem: 1 flops named as spares are not tied off$$
+SCAN_COVER_REASON_spare_loaded = ^problem: 1 flops named as spares are not tied off$$
+SCAN_COVER_REASON_spare_plain_flop = ^problem: 1 flops named as spares are not tied off$$
+SCAN_COVER_REASON_spare_spliced = ^scan-cover rxu_lane: PASS$$
+SCAN_COVER_REASON_spare_used_listed = ^scan-cover rxu_lane: PASS$$
+SCAN_COVER_REASON_spare_used_bad_line = cannot run: unparsed line 1
 SCAN_COVER_REASON_second_clock = ^problem: chain 13: 2 clocks (clk
 SCAN_COVER_REASON_over_length = ^problem: chain 0: .*401 flops, over 400$$
 SCAN_COVER_REASON_unparsed = cannot run: .*unparsed line
@@ -114,8 +151,9 @@ SCAN_COVER_REASON_missing = cannot run: missing
 
 # case
 define scan_cover_test
-report=$(SCAN_COVER_TEST)/$(1).rpt; \
-  $(call scan_cover,rxu_lane,$(call SCAN_COVER_NETLIST,$(1)),$(or $(SCAN_COVER_CHAINS_$(1)),$(SCAN_COVER_CHAINS)),$$report) \
+report=$(SCAN_COVER_TEST)/$(1).rpt; used=$(SCAN_COVER_TEST)/$(1).used; \
+  [ -f $$used ] || used=tests/cases/spares_used_none.txt; \
+  $(call scan_cover,rxu_lane,$(call SCAN_COVER_NETLIST,$(1)),$(or $(SCAN_COVER_CHAINS_$(1)),$(SCAN_COVER_CHAINS)),$$report,$$used) \
     > /dev/null && status=0 || status=$$?; \
   result="as expected"; \
   [ $$status -eq $(or $(SCAN_COVER_STATUS_$(1)),1) ] || result="MISS, exit $$status"; \
@@ -128,7 +166,8 @@ report=$(SCAN_COVER_TEST)/$(1).rpt; \
   [ "$$result" = "as expected" ] && passed=$$((passed + 1)) || failed=$$((failed + 1));
 endef
 
-# Every bad case must fail for its own reason, and the good netlist and the off-chain synchronizer must pass.
+# Every bad case must fail for its own reason. The good netlist, the off-chain synchronizers, the listed spares and
+# the spare spliced into a chain must pass.
 .PHONY: test-scan-cover
 test-scan-cover: $(call scan_netlist,rxu_lane)
 	@rm -rf $(SCAN_COVER_TEST)

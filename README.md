@@ -186,7 +186,7 @@ The flow has one set of extraction rules, so one SPEF per level serves every cor
 | `make flat-timing`, `make test-flat-timing` | flat timing of both levels at SS and FF, and the checker's failure on bad reports |
 | `make handoff`, `make test-handoff` | the hand-off views of every level, and its checks' failure on bad inputs |
 | `make pictures` | the pictures of the three routed levels in `doc/` |
-| `make scan-shift`, `make scan-cover`, `make test-scan-cover` | the scan shift simulation of every level; every register of each level's final netlist against its chains, and that check's failure on bad inputs |
+| `make scan-shift`, `make scan-cover`, `make test-scan-cover` | the scan shift simulation of every level; every register of each level's final netlist against its chains, with the synchronizers found by their connections and the spare flops listed, and that check's failure on bad inputs |
 | `make reset-sim`, `make reset-sim-netlist` | the four-state reset simulation of the RTL and of the three layout netlists together |
 | `make gds-extent`, `make test-gds-extent` | every level's GDS against its outline, and the check's failure on bad inputs |
 | `make spare-check`, `make spare-check-rxu_lane` (and the others), `make test-spare-check` | the spare islands of each level's final database and netlist (table, tie-offs and open outputs of the free spares, the used spares of `flow/spares_used.txt`, `dont_touch` marks, 25 um reach, 1% share of free spares, netlist against database), and the check's failure on bad copies of the placed lane and bad used-spares files, with the top-frame list's cases on hand-written placements |
