@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work. Each finding below came with a failing case, and the plan was changed before the RTL was written. A second round, by reading the plan and the requirements alone, added the cases S1 to S6, which were settled in the specification and the RTL as the table says. The clock plan changed after the first routed top, from the tree builder's tree to a designed trunk with planned clock-pin budgets, and a review of that section in the same way added the cases C1 to C6. The compact outline of release 1.1 (plan, Floorplan, Compact outline) was reviewed the same way, from the requirements and the plan alone, and added the cases F1 to F4. The plan of release 1.2, the ``LAPPED`` rule and its functional ECO (plan, Lapped completions and Functional ECO), had one review of the same kind, which found no fault in the rule and added the cases G1 to G4 on the ECO. Release 1.3 took that change into ``rtl/`` and laid the block out anew, so the ECO's files that G1 to G4 name (``eco/``, ``signoff/rxu_desc_eco.toml``, ``signoff/rxu_top_eco.toml``) now exist only in release 1.2's commit, and the ECO stage of the plan (plan, ECO stage) keeps their rules for the next change. The last column names the testbench run (``+test=NAME``), the model or the layout run that covers each one. Where a run has not been made yet, the column says so.
+The plan was reviewed against the requirements before design work. Each finding below came with a failing case, and the plan was changed before the RTL was written. A second round, by reading the plan and the requirements alone, added the cases S1 to S6, which were settled in the specification and the RTL as the table says. The clock plan changed after the first routed top, from the tree builder's tree to a designed trunk with planned clock-pin budgets, and a review of that section in the same way added the cases C1 to C6. The compact outline of release 1.1 (plan, Floorplan, Compact outline) was reviewed the same way, from the requirements and the plan alone, and added the cases F1 to F4. The plan of release 1.2, the ``LAPPED`` rule and its functional ECO (plan, Lapped completions and Functional ECO), had one review of the same kind, which found no fault in the rule and added the cases G1 to G4 on the ECO. Release 1.3 took that change into ``rtl/`` and laid the block out anew, so the ECO's files that G1 to G4 name (``eco/``, ``signoff/rxu_desc_eco.toml``, ``signoff/rxu_top_eco.toml``) now exist only in release 1.2's commit, and the ECO stage of the plan (plan, ECO stage) keeps their rules for the next change. Release 1.4's section on spare cells (plan, Spare cells and metal-only ECOs) was reviewed the same way, from the requirements, the plan, the stage's and the checks' scripts and the layouts of run R17, with concrete changes tried against it, and added the cases H1 to H14. Case H0 was found before that review, from the cell positions of the first top of run R17. The last column names the testbench run (``+test=NAME``), the model or the layout run that covers each one. Where a run has not been made yet, the column says so.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +167,78 @@ The plan was reviewed against the requirements before design work. Each finding 
      - medium
      - The plan gives the encodings (``STATIC`` is 1, so a write's first cycle needs only bit 0; the kinds are 4 to 7, so ``LAPPED`` is ``WINDOW`` with bit 1 set) and the nets read: the D pin of ``r3_error_kind[0]``, and the registers ``r2_head``, ``r3_head`` and ``r2_match1``, from which the ECO builds its own copy of the forwarding multiplexer outside the one-cycle loop.
      - ``equiv`` as for G3
+   * - H0
+     - The top's spare area held only the band under the partitions and the four channels. In the first top of run R17, 9,188 of its 44,598 placed cells lay outside it, 6,704 in the band over the partitions (the credit-message unit, the main side of the ring node, the trunk) and 2,484 in the west margin (the ring side of the node, the reset synchronizers), up to 85 um from an island.
+     - high
+     - The stage and the check take at the top every row around the partitions: the bands under and over them, the west and east margins and the channels. The top now has 85 islands where it had 60.
+     - run R17: ``make spare-check``, farthest point of the top 21.4 um
+   * - H1
+     - ``make scan-cover`` had no class for spare flops. On the final netlists it failed every level, with 38 spare flops of the lane, 48 of the descriptor partition and 170 of the top on no chain, and ``make signoff`` with it.
+     - high
+     - The check lists a flop named as a spare as such, with its reason, only if its ``CLK``, ``D``, ``SE`` and ``SI`` are on its own island's tie-low net and its ``QN`` is open. Any other register on no chain still fails.
+     - ``make scan-cover`` passes at every level and lists 38, 48 and 170 spare flops (run R17); ``make test-scan-cover``: ``spare_listed`` and ``spare_used_listed`` pass, ``spare_untied``, ``spare_other_tie``, ``spare_loaded`` and ``spare_plain_flop`` fail
+   * - H2
+     - A change that uses a spare fails the spare check by construction (an input off its tie net, an output that drives a net), the share still counts the spare as free, and a used flop left off the chains has no way to be listed.
+     - high
+     - Used spares are listed with their reason in ``flow/spares_used.txt``, which both checks read. A listed spare leaves the tie and open-output rules but must have every input connected and keep its ``dont_touch`` mark. The share counts free spares only.
+     - ``make test-spare-check``: ``used_listed`` passes, and ``used_unlisted``, ``used_floating``, ``used_undriven``, ``used_contention``, ``used_not_spare`` and ``used_tie_cell`` fail; ``make test-scan-cover``: ``spare_used_listed``. No metal-only change has been made
+   * - H3
+     - The plan's splice of a spare flop into a chain left ``SE`` tied low, so the flop would load ``D`` in shift mode and break the chain, and it ignored the inversion that the splice adds.
+     - medium
+     - ``SE`` goes to ``scan_en`` like the neighbours' pins, the chain list is written again from the new netlist, and ``make scan-shift`` must pass on it.
+     - plan text only; no splice has been made
+   * - H4
+     - A new gated clock from the island's clock gate fed from a leaf net clocks its flops 37 to 62 ps late at SS and 20 to 32 ps late at FF (kit tables, 6 to 12 fF), where the partitions hold a few ps of hold margin at FF.
+     - medium
+     - The gate takes the input net of the leaf buffer that clocks the neighbours, and drives at most four flops.
+     - plan text only; estimate from the kit's tables, not timed
+   * - H5
+     - Joining a spare flop to a leaf net (``clknet_leaf_5_clk``, 52 pins) reroutes the whole leaf, and every sink's arrival moves.
+     - medium
+     - The change reports every sink's arrival on each touched clock net before and after, and its sign-off includes ``make clock-budgets-check`` and ``make flat-timing``.
+     - plan text only
+   * - H6
+     - The plan gave run R16's clock budgets and means and said the lanes keep release 1.1's layouts byte for byte, while the budgets had been written again from the partitions with spares.
+     - medium
+     - The plan gives run R17's means and budgets (lane 202.5 and 127.6 ps, ``u_desc`` 202.9 and 126.4 ps) and says the lanes are laid out anew.
+     - run R17: ``make clock-budgets-check`` and ``make flat-timing``
+   * - H7
+     - A spare without its ``dont_touch`` mark was only a note of the spare check, and the ECO stage (``flow/eco_change.tcl``) cleared the mark from every base cell and net, the spares and tie nets included.
+     - medium
+     - A missing mark fails the check, and the ECO stage leaves the spares' and tie nets' marks as they are.
+     - ``make test-spare-check``: ``mark_missing`` and ``net_mark_missing`` fail. A trial of the ECO stage on the descriptor partition with the small test change (``tests/cases/eco``) left every mark in place, where the old script lost all 456, and its layout was otherwise the same byte for byte. That trial is not a recorded run
+   * - H8
+     - A partition's metal-only change on M6 changes its abstract, whose routed M6 wires in the corridors the top was routed against, and any change inside a partition changes its timing views, while the plan named only the partition's own sign-off.
+     - medium
+     - A partition's change routes on M2 to M5 inside the abstract's M5 blockage, and the top's sign-off and flat timing run again on the new views.
+     - plan text only
+   * - H9
+     - The plan did not say how large a fix the spares can take. A gate on each of a crossbar slice's 256 bits needs 256 cells, where two islands (4 AO22) lie within 25 um, and a new synchronizer needs a flop with an asynchronous reset, which no island has.
+     - low
+     - The plan states the capacity (one island within 25 um, two within about 40 um) and sends bus-wide changes and new synchronizers to the ECO stage.
+     - plan text only
+   * - H10
+     - At the top, 50 of the 85 islands have no register on ``clk`` within 25 um, up to 160 um in the east margin, so their flops need a long clock wire.
+     - low
+     - The plan says so, and that such a flop needs a clock budget of its own.
+     - plan text only
+   * - H11
+     - The hand-off list gives corners in the level's own frame without the cells' sizes, so a reader at the top would place the spares of the mirrored ``u_lane2`` and ``u_lane3`` wrongly (22.95 um off for a 1.35 um cell), and the integration notes did not say how to use the list.
+     - low
+     - The list gives each cell's size, ``make handoff`` adds a list of every spare of RXU in the top's frame, and the integration notes have a section on spare cells and metal-only changes.
+     - ``make test-spare-check``: ``frame_list`` and ``frame_gds`` pass and ``frame_gds_wrong`` fails; ``make handoff`` finds all 3,145 spare and tie cells of the top-frame list in the merged GDS (run R17)
+   * - H12
+     - The kit has no antenna rules and the islands no diode, so the antenna effect of the wires of a metal-only change is neither checked nor repaired.
+     - low
+     - The plan says so. It stays unchecked.
+     - not covered
+   * - H13
+     - The section cited run R17 before its record existed, and said the stage stops at 21 um while the lane's stage ended at 21.5 um.
+     - low
+     - Run R17 is recorded, and the plan states the stage's aim of 21 um, its stop and its failure beyond 24 um.
+     - run R17
+   * - H14
+     - The plan's metal-only change worked "as in the ECO stage", which removes and refills the fill, and the fill step trades a decap cell for filler at a checker marker, both changes to the base layers.
+     - low
+     - The metal-only change keeps fill, decap and taps in place and fails on a checker marker.
+     - plan text only

@@ -678,7 +678,7 @@ The partitions' mean arrivals are measured on their routed trees (run R08), one 
      - 94.1 ps
      - 147.9 ps
 
-The table gives the first budgets, and they are written again whenever a partition is laid out anew. In run R16 a lane's mean was 149.2 ps at SS and 99.0 ps at FF, as in release 1.1, and the descriptor partition's 190.0 ps and 132.7 ps, 26.1 ps and 22.5 ps later than release 1.1's. Its tree has grown from six levels and 411 buffers for 6,088 sinks to seven levels and 448 buffers for 6,221. The budgets are 225.8 ps and 143.0 ps for a lane and 185.0 ps and 109.3 ps for ``u_desc``.
+The table gives the first budgets, and they are written again whenever a partition is laid out anew. In run R16 a lane's mean was 149.2 ps at SS and 99.0 ps at FF, as in release 1.1, and the descriptor partition's 190.0 ps and 132.7 ps. In run R17, with spare cells and decap in every partition, a lane's mean is 172.5 ps at SS and 114.4 ps at FF and the descriptor partition's 172.1 ps and 115.6 ps. The budgets are 202.5 ps and 127.6 ps for a lane and 202.9 ps and 126.4 ps for ``u_desc``. The spare flops are no sinks of these trees. The means moved by 23 ps in the lanes and by -18 ps in the descriptor partition when both were placed and their trees built anew, and this run did not separate the causes.
 
 A pin passes when its early and its late arrival, in flat timing with every level's extracted parasitics, both lie within 25 ps of its budget at that corner. The derates spread a pin's arrivals by 27 to 31 ps at SS and 16 to 18 ps at FF (run R10), more than the 10% of its latency that the cell derates alone give, so the trunk aims each pin's middle at its budget and about 10 ps of aim is left at SS. The trunk is tuned at both corners at once, and a branch's delay scales from SS to FF by about 0.62 where the budgets need 0.61 (lanes) and 0.63 (``u_desc``), so ``u_desc`` lands about 6 ps early at FF. The budgets are kept in one file (``constraints/clock_budgets.txt``), written by ``scripts/clock_budgets.py`` from the measured means and the targets in the top's settings. The top's clock script, the flat check and the hand-off all read it, and ``make clock-budgets-check`` measures the routed partitions again and fails if the file no longer matches them.
 
@@ -824,7 +824,7 @@ The ``LAPPED`` counters (Lapped completions) add 133 flops and 4 clock gates to 
 - Descriptor partition: core area = 4,056.0 um2 of cells x 1.14 / 0.52 + 2,528.1 um2 of macros = 11,420.0 um2. At 187.92 um that is 60.770 um, or 1,126 sites, raised to 1,132 sites = 61.128 um. The outline is 61.128 x 187.920 um = 11,487.1 um2, six site columns and two of the 0.432 um steps wider than release 1.1's.
 - Row: the same margins, lanes and channels with the wider centre column give 392.040 um, 1.296 um more.
 - Height: 392.040 / 1.6 = 245.025 um, and the nearest multiple of 2.16 um is still 244.080 um (1.6062:1, within the 1% that the floorplan check allows). The area is 95,688.7 um2, under the 96,000 um2 goal. A row 0.216 um wider would have rounded the height up to 246.240 um and 96,537 um2, past the goal; the channels or the lanes would then have had to give the width back.
-- Partitions: ``u_desc`` stands at x = 165.456 um as before, and ``u_lane2`` and ``u_lane3`` move 1.296 um east. The lanes keep their layouts of release 1.1 byte for byte.
+- Partitions: ``u_desc`` stands at x = 165.456 um as before, and ``u_lane2`` and ``u_lane3`` move 1.296 um east. The lanes keep their layouts of release 1.1 byte for byte. Release 1.4 lays them out anew with spare cells and decap (run R17), so from then on they differ.
 
 The descriptor partition keeps its utilization at 52% within the floorplan check's 2%, counted over the outline less the SRAMs. It placed at 52.8% in run R12 and at 52.7% in run R16. Partition pins sit on M5 (north and south) and M6 (east and west) only, and the partition pitch of 0.432 x 0.064 um is a whole number of M5 and M6 pitches, so y = 47.488 um keeps every pin on the top's tracks. The SRAMs inside a partition are placed on their pitch from the outline's origin.
 
@@ -843,7 +843,7 @@ The ECO stage (``flow/eco_change.tcl``, ``make eco``) works on the partition's r
 
 #. The fill is removed, and the edits that ``flow/eco_edit.py`` writes from the synthesized module and the map create the cells and nets and move the pins.
 #. Each new cell starts at the centre of the placed cells it connects to. Incremental global placement spreads the new cells with every cell of the base locked. Each new clock gate and its buffer are then moved among the registers that they clock, and detailed placement legalizes the new cells.
-#. Repair buffers and sizes the new cells only. The base's cells and every net that the change does not read are ``dont_touch``, and the repair moves no cell.
+#. Repair buffers and sizes the new cells only. The base's cells and every net that the change does not read are ``dont_touch``, and the repair moves no cell. These marks come off again later (the cells' before the threshold swaps, the nets' before fill), but the spare cells and their tie nets keep theirs.
 #. Incremental global and detailed routing wire the new and changed nets. Global routing keeps them below M6, which the top shares over the partition, and the detailed router still used M6 in a few places outside the corridors in release 1.2 (13 M6 blockages of the abstract gone and 26 new, run R15).
 #. Repair rounds on extracted wires aim the change's paths at 25 ps of setup slack at SS, because sign-off times SS with the wires' highest resistance and capacitance, which the flow's one set of extraction rules does not.
 #. Cells on paths still short of setup at SS take the SLVT version of the same cell in place, if hold keeps its margin through the cell at both corners: the change's own cells up to its margin, and the base's cells where a join lengthened a path of the base below 5 ps. Each swap of a base cell is listed in the run record.
@@ -883,9 +883,13 @@ An island is 15 spares and 2 tie cells, 8.316 um of row or 2.245 um2, of which t
 Spare flops
 ~~~~~~~~~~~
 
-The spare flops' ``CLK``, ``D``, ``SE`` and ``SI`` are tied low, like every other spare input. A flop with its clock tied low is no sink of the tree, so the tree, its skew and the clock figures are those of the design's own registers, and the tree builder never meets a ``dont_touch`` flop. The spare flops are on no chain, because a chain through them would test cells that hold no function and would move again when a spare is used. ``make scan-cover`` lists them as spares, each with its reason, and still fails on any register that is neither on a chain, nor a synchronizer stage, nor a spare with every input tied and its output open.
+The spare flops' ``CLK``, ``D``, ``SE`` and ``SI`` are tied low, like every other spare input. A flop with its clock tied low is no sink of the tree, so the tree, its skew and the clock figures are those of the design's own registers, and the tree builder never meets a ``dont_touch`` flop. The spare flops are on no chain, because a chain through them would test cells that hold no function and would move again when a spare is used. ``make scan-cover`` lists them as spares, each with its reason, and still fails on any register that is neither on a chain, nor a synchronizer stage, nor a spare with every input tied and its output open, nor a used spare that ``flow/spares_used.txt`` lists with its reason.
 
-A change that uses a spare flop connects its ``CLK`` to the nearest leaf net of the clock that the new register needs, and either splices it into the nearest chain of that clock (``SI`` from the chain's previous flop, ``QN`` to the next flop's ``SI``) or lists it in ``make scan-cover`` with its reason. In the clock-gated domain the flop takes the ``GCLK`` net of the gate that clocks its neighbours, or the island's clock gate fed from the nearest leaf net, with ``SE`` on ``scan_en`` like every other gate.
+A change that uses a spare flop connects its ``CLK`` to the nearest leaf net of the clock that the new register needs, and either splices it into the nearest chain of that clock or lists it as a used spare with its reason. A splice takes ``SI`` from the chain's previous flop, gives ``QN`` to the next flop's ``SI`` and puts ``SE`` on ``scan_en`` like its neighbours. It adds a stage and an inversion to the chain, so the change writes the chain list again from its netlist and ``make scan-shift`` must pass on it. In the partitions every spare flop lies within 1.1 um of a sink of a leaf net (run R17), so the tap adds well under a picosecond. At the top, 50 of the 85 islands have no register on ``clk`` within 25 um, most of them in the east margin and at the ends of the band under the partitions, up to 160 um from one. Their flops serve a fix on ``clk`` only with a clock wire of that length and a budget of its own.
+
+In the clock-gated domain the flop takes the ``GCLK`` net of the gate that clocks its neighbours. A new gated clock uses the island's clock gate, with ``SE`` on ``scan_en`` like every other gate. The gate takes its ``CLK`` from the input net of the leaf buffer that clocks the neighbours, not from the leaf net itself, and drives at most four flops, so that it stands in the leaf buffer's place in the tree. Fed from the leaf net, it would clock its flops 37 to 62 ps late at SS and 20 to 32 ps late at FF (the kit's tables at 6 to 12 fF), against a hold margin of a few ps in the partitions at FF.
+
+Joining a leaf net reroutes the whole leaf, 27 to 57 sinks, so the arrival of every sink on a touched clock net is reported before and after the change, and its sign-off run includes ``make clock-budgets-check`` and ``make flat-timing``.
 
 Where the islands go
 ~~~~~~~~~~~~~~~~~~~~
@@ -895,7 +899,7 @@ No point of a level's standard-cell area may be more than 25 um from an island's
 #. The area is sampled every 1.08 um along every fourth row.
 #. Legal centres are the sample points with room for the island's row on both sides in the row, and at least 4.32 um clear of every signal pin (the pin corridors).
 #. Each island goes to the legal centre nearest the sample point that is farthest from every island so far. A point whose nearest legal centre already holds an island is as close as it can get and drops out.
-#. The stage stops when every point is within 21 um of a centre and the islands hold at least 1% of the level's cells after 25% growth from repair and the tree. The 4 um below the limit allow for legalization, which moves an island's cells by about a micron, and for the sampling.
+#. The stage aims at 21 um and at islands that hold at least 1% of the level's cells after 25% growth from repair and the tree. It stops once both are met or every point left beyond 21 um is as close as it can get, and fails if a point is left beyond 24 um. The margin below the limit allows for legalization, which moves an island's cells by about a micron, and for the sampling.
 
 The island's cells go into four rows about its centre, and detailed placement legalizes them with the rest. Run R17 placed them as below. At the lanes and the descriptor partition the count comes from the 1% rule, and at the top from the reach.
 
@@ -907,12 +911,20 @@ Level           Islands Spares Ties  Area (um2)  Farthest (stage)
 ``rxu_top``     85      1,275  170   190.9       20.8 um
 =============== ======= ====== ===== =========== ================
 
-``make spare-check`` reads each level's final database and netlist and fails on an island that is missing or short of its table, a spare with an input that is not on its island's tie cells or an output that drives anything, a point of the area beyond 25 um from an island's centre, or spares under 1% of the level's placed cells. ``make handoff`` adds each level's list of spare cells with their places.
+``make spare-check`` reads each level's final database and netlist and fails on an island that is missing or short of its table, a free spare with an input that is not on its island's tie cells or an output that drives anything, a spare cell or tie net without its ``dont_touch`` mark, a point of the area beyond 25 um from an island's centre, free spares under 1% of the level's placed cells, or a spare that the netlist connects otherwise than the database. A spare that a change has used is held to its own rules (see Metal-only ECOs).
+
+``make handoff`` adds each level's list of spare cells (``LEVEL_spares.txt``) with each cell's lower-left corner, width and height in the level's own frame, its orientation, its island and whether it is used. A place in the lane's own frame is misleading at the top for the mirrored lanes. For example, a flop 1.35 um wide at x = 43.956 um in the lane sits in ``u_lane2``, which is placed MY at (237.6, 47.488), at x = 237.6 + 66.312 - 43.956 - 1.35 = 258.606 um, and its orientation R0 becomes MY. The hand-off therefore also lists every spare of the top and of its five partition instances in the top's frame (``rxu_top/rxu_top_spares_all.txt``), with the instance path (``u_lane2/spare_05_flop_1``), from each instance's origin and orientation in the top's database. Every cell of that list must be found at its box and orientation in the merged GDS of the top, or the hand-off fails.
 
 Metal-only ECOs
 ~~~~~~~~~~~~~~~
 
-A metal-only change keeps the base layers of every level as they are: every cell with its place and orientation, fill, decap and tap cells included, and with them every layer up to M1. It may change V1 and the routing layers, M2 to M6 in a partition and M2 to M7 at the top, apart from the power grid. It keeps the grid, the pins and their shapes, the outline, the partitions' M6 corridors and so their abstracts, and every cell of the clock tree. The change is a script on the routed database, as in the ECO stage: each spare that it uses leaves its tie nets and joins the nets that the fix names, the wires of every touched net are removed, and incremental global and detailed routing wire them again. The new layout then gets a whole sign-off run, with a ``[frozen]`` table that holds it to the released database (``base_layers``, ``pins`` and ``outline``). At the top a partition's change must keep its pins, or the top is laid out again.
+A metal-only change keeps the base layers of every level as they are: every cell with its place and orientation, fill, decap and tap cells included, and with them every layer up to M1. It may change V1 and the routing layers apart from the power grid, M2 to M7 at the top and M2 to M5 in a partition, inside the abstract's M5 blockage. A partition's abstract keeps its routed M6 wires in the top's corridors and its M5 at the pin edges, which the top was routed and checked against, so a partition's change stays off both. It keeps the grid, the pins and their shapes, the outline and every cell of the clock tree. In the routed lane of run R17, 92,203 of the 92,210 signal vias from M2 land inside one rectangle of their cell's M1 pin (the other 7 were not checked) and no signal net has an M1 wire, so a new connection needs no M1.
+
+The change is a script on the routed database. Unlike the ECO stage, it keeps fill, decap and taps in place. Each spare that it uses leaves its tie nets and joins the nets that the fix names, the wires of every touched net are removed, and incremental global and detailed routing wire them again around the fill. A checker marker fails the change, since trading a decap cell for filler would change the base layers. The kit has no antenna rules and the islands no diode, so the antenna effect of the new wires is not checked. The used spares go into ``flow/spares_used.txt`` with the reason for each (below). The new layout then gets a whole sign-off run, with a ``[frozen]`` table that holds it to the released database (``base_layers``, ``pins`` and ``outline``). Any change inside a partition changes its timing views, so the top's sign-off and ``make flat-timing`` run again on the new views. At the top a partition's change must keep its pins, or the top is laid out again. No metal-only change has been made yet, so the script and the used-spares file have been tried only on the test cases of the checks.
+
+A metal-only fix is small. Within 25 um of any point it finds one island (two flops, one clock gate, two AO22, two NAND2, two NOR2 and six other gates), and within about 40 um two. A fix of a few gates and a register or two fits. A change across a bus, such as a gate on each of a crossbar slice's 256 bits or a pipeline register on a lane's datapath, and a new synchronizer (the islands hold no flop with an asynchronous reset) go through the ECO stage with new base layers.
+
+Every spare that a change uses is listed in ``flow/spares_used.txt`` in the same commit, one line each with the level, the instance and the reason (free text to the end of the line). Such a spare may leave its tie nets and drive a net, but every input must be on a net that something drives, no output may share its net with another driver, and the cell keeps its ``dont_touch`` mark. It no longer counts towards the 1% share, and the check's report gives the free and used counts and the free spares left in each island with a used one. Its island still counts as complete. The check fails on a listed instance that is not a spare of its level, and it cannot run without the file or with a line that it cannot read. The lists of the hand-off mark the used spares. The file holds no entry yet.
 
 Fill and decoupling
 ~~~~~~~~~~~~~~~~~~~
