@@ -821,9 +821,9 @@ Release 1.3 outline
 
 The ``LAPPED`` counters (Lapped completions) add 133 flops and 4 clock gates to the descriptor partition, and the same rules give it a wider outline. The specification's goal for the partition is now at most 11,600 um2, the outline that 52% gives with those cells. Run R16 built it.
 
-- Descriptor partition: core area = 4,056.0 um2 of cells x 1.14 / 0.52 + 2,528.1 um2 of macros = 11,420.0 um2. At 187.92 um that is 60.770 um, or 1,126 sites, raised to 1,132 sites = 61.128 um. The outline is 61.128 x 187.920 um = 11,487.1 um2, six site columns and two of the 0.432 um steps wider than release 1.1's.
+- Descriptor partition: core area = 4,056.0 um2 of cells x 1.14 / 0.52 + 2,528.1 um2 of macros = 11,420.0 um2. At 187.92 um that is 60.770 um, or 1,126 sites, raised to 1,132 sites = 61.128 um. The outline is 61.128 x 187.920 um = 11,487.2 um2, six site columns and two of the 0.432 um steps wider than release 1.1's.
 - Row: the same margins, lanes and channels with the wider centre column give 392.040 um, 1.296 um more.
-- Height: 392.040 / 1.6 = 245.025 um, and the nearest multiple of 2.16 um is still 244.080 um (1.6062:1, within the 1% that the floorplan check allows). The area is 95,688.7 um2, under the 96,000 um2 goal. A row 0.216 um wider would have rounded the height up to 246.240 um and 96,537 um2, past the goal; the channels or the lanes would then have had to give the width back.
+- Height: 392.040 / 1.6 = 245.025 um, and the nearest multiple of 2.16 um is still 244.080 um (1.6062:1, within the 1% that the floorplan check allows). The area is 95,689.1 um2, under the 96,000 um2 goal. A row 0.216 um wider would have rounded the height up to 246.240 um and 96,537 um2, past the goal; the channels or the lanes would then have had to give the width back.
 - Partitions: ``u_desc`` stands at x = 165.456 um as before, and ``u_lane2`` and ``u_lane3`` move 1.296 um east. The lanes keep their layouts of release 1.1 byte for byte. Release 1.4 lays them out anew with spare cells and decap (run R17), so from then on they differ.
 
 The descriptor partition keeps its utilization at 52% within the floorplan check's 2%, counted over the outline less the SRAMs. It placed at 52.8% in run R12 and at 52.7% in run R16. Partition pins sit on M5 (north and south) and M6 (east and west) only, and the partition pitch of 0.432 x 0.064 um is a whole number of M5 and M6 pitches, so y = 47.488 um keeps every pin on the top's tracks. The SRAMs inside a partition are placed on their pitch from the outline's origin.
@@ -885,11 +885,11 @@ Spare flops
 
 The spare flops' ``CLK``, ``D``, ``SE`` and ``SI`` are tied low, like every other spare input. A flop with its clock tied low is no sink of the tree, so the tree, its skew and the clock figures are those of the design's own registers, and the tree builder never meets a ``dont_touch`` flop. The spare flops are on no chain, because a chain through them would test cells that hold no function and would move again when a spare is used. ``make scan-cover`` lists them as spares, each with its reason, and still fails on any register that is neither on a chain, nor a synchronizer stage, nor a spare with every input tied and its output open, nor a used spare that ``flow/spares_used.txt`` lists with its reason.
 
-A change that uses a spare flop connects its ``CLK`` to the nearest leaf net of the clock that the new register needs, and either splices it into the nearest chain of that clock or lists it as a used spare with its reason. A splice takes ``SI`` from the chain's previous flop, gives ``QN`` to the next flop's ``SI`` and puts ``SE`` on ``scan_en`` like its neighbours. It adds a stage and an inversion to the chain, so the change writes the chain list again from its netlist and ``make scan-shift`` must pass on it. In the partitions every spare flop lies within 1.1 um of a sink of a leaf net (run R17), so the tap adds well under a picosecond. At the top, 50 of the 85 islands have no register on ``clk`` within 25 um, most of them in the east margin and at the ends of the band under the partitions, up to 160 um from one. Their flops serve a fix on ``clk`` only with a clock wire of that length and a budget of its own.
+A change that uses a spare flop connects its ``CLK`` to the nearest leaf net of the clock that the new register needs, and either splices it into the nearest chain of that clock or lists it as a used spare with its reason. A splice takes ``SI`` from the chain's previous flop, gives ``QN`` to the next flop's ``SI`` and puts ``SE`` on ``scan_en`` like its neighbours. It adds a stage and an inversion to the chain, so the change writes the chain list again from its netlist and ``make scan-shift`` must pass on it. In the partitions every spare flop lies within 1.1 um of a sink of a leaf net (run R17), so the tap adds well under a picosecond. At the top, 50 of the 85 islands have no register on ``clk`` within 25 um (17 in the channels, 17 at the ends of the band under the partitions, 7 in the band over them and 9 in the east and west margins), up to 160 um from one. Their flops serve a fix on ``clk`` only with a clock wire of that length and a budget of its own.
 
 In the clock-gated domain the flop takes the ``GCLK`` net of the gate that clocks its neighbours. A new gated clock uses the island's clock gate, with ``SE`` on ``scan_en`` like every other gate. The gate takes its ``CLK`` from the input net of the leaf buffer that clocks the neighbours, not from the leaf net itself, and drives at most four flops, so that it stands in the leaf buffer's place in the tree. Fed from the leaf net, it would clock its flops 37 to 62 ps late at SS and 20 to 32 ps late at FF (the kit's tables at 6 to 12 fF), against a hold margin of a few ps in the partitions at FF.
 
-Joining a leaf net reroutes the whole leaf, 27 to 57 sinks, so the arrival of every sink on a touched clock net is reported before and after the change, and its sign-off run includes ``make clock-budgets-check`` and ``make flat-timing``.
+Joining a leaf net reroutes the whole leaf, up to 57 sinks in a lane and 64 in the descriptor partition, so the arrival of every sink on a touched clock net is reported before and after the change, and its sign-off run includes ``make clock-budgets-check`` and ``make flat-timing``.
 
 Where the islands go
 ~~~~~~~~~~~~~~~~~~~~
@@ -948,7 +948,7 @@ Scan
 
 Flops are swapped for scan flops after the floorplan and stitched by location after the first global placement, in chains of at most 400 flops that never mix clocks and never end on a synchronizer's first stage. Each partition declares its chains in its RTL, so that its LEF and RTL agree: 16 in a lane and 20 in the descriptor partition. The top adds 24 chains of its own, since it has about 7,300 flops on ``clk`` and 250 on ``clk_ring`` (first placement), and a chain never mixes clocks. The clock with the most flops takes the first ports, so chain 107 holds the ring node's flops on ``clk_ring`` and every other chain is on ``clk``. The top's constraints time each scan port on its own chain's clock, with 200 ps outside in shift mode and 20 ps in functional mode, where the ports carry nothing. The top brings every chain to its own ``scan_in[107:0]`` and ``scan_out[107:0]``: bits ``16l+15`` to ``16l`` belong to lane ``l``, bits 83 to 64 to ``u_desc`` and bits 107 to 84 to the top. The kit's scan flop has only an inverted output, so the chains invert at every stage. Clock gates are the kit's ICG cells behind ``rxu_clock_gate``, with their test enable on ``scan_en``.
 
-``make scan-cover`` counts the registers in each level's final netlist, traces every chain from ``scan_in[k]`` to ``scan_out[k]``, and fails on a register that is on no chain, or on a synchronizer flop that is on one. It finds the synchronizers by their connections, not by module names, so a synchronizer that synthesis flattens into its parent is found all the same. A synchronizer is a pair of the kit's asynchronous set/reset flops on one clock from an input port. The first flop takes a tie cell or a register of another clock on ``D`` and drives nothing but the second flop's ``D``, through buffers and inverters only. A pair of the same shape that has a flop on a chain fails the check, whatever its cells, and so does an asynchronous set/reset flop in no such pair. A pair fed from an input port is not taken as a synchronizer, because the netlist does not tell on which clock the port changes. The spare flops are listed apart, each with the tie cell that holds its inputs (Spare flops, above). In run R16 every register is on a chain: 5,408 in a lane, 6,221 in the descriptor partition and 7,544 of the top's 7,560, whose other 16 are the flops of its three reset and five crossing synchronizers.
+``make scan-cover`` counts the registers in each level's final netlist, traces every chain from ``scan_in[k]`` to ``scan_out[k]``, and fails on a register that is on no chain, or on a synchronizer flop that is on one. It finds the synchronizers by their connections, not by module names, so a synchronizer that synthesis flattens into its parent is found all the same. A synchronizer is a pair of the kit's asynchronous set/reset flops on one clock from an input port. The first flop takes a tie cell or a register of another clock on ``D`` and drives nothing but the second flop's ``D``, through buffers and inverters only. A pair of the same shape that has a flop on a chain fails the check, whatever its cells, and so does an asynchronous set/reset flop in no such pair. A pair fed from an input port is not taken as a synchronizer, because the netlist does not tell on which clock the port changes. The spare flops are listed apart, each with the tie cell that holds its inputs (Spare flops, above). In run R17 every register is on a chain but the synchronizer flops and the spare flops: 5,408 of a lane's 5,446 registers, whose other 38 are spares, 6,221 of the descriptor partition's 6,269 with 48 spares, and 7,544 of the top's 7,730, whose other 186 are the 16 flops of its three reset and five crossing synchronizers and 170 spares.
 
 Sizes
 -----

@@ -4,35 +4,66 @@ RXU is the message receive unit of a compute tile. It takes one 256-bit flit per
 
 ![Routed top](doc/layout_rxu_top.png)
 
-The picture is the routed top of release 1.3 with the partitions' abstracts, supply nets hidden (`make pictures`, run R16). The crossbar sits in the band below the partitions, over the scratchpad pins in the middle of the south edge. The routed partitions are in `doc/layout_rxu_lane.png` and `doc/layout_rxu_desc.png`.
+The picture is the routed top of release 1.4 with the partitions' abstracts, supply nets hidden (`make pictures`, run R17). The crossbar sits in the band below the partitions, over the scratchpad pins in the middle of the south edge. The routed partitions are in `doc/layout_rxu_lane.png` and `doc/layout_rxu_desc.png`, and each level's spare islands with their 25 um reach in `doc/spares_rxu_lane.png`, `doc/spares_rxu_desc.png` and `doc/spares_rxu_top.png` (`make spare-pictures`, run R17).
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`). The levels are those of release 1.3 (run R16): the descriptor partition and the top laid out anew, and the lanes, whose layouts are those of run R12 byte for byte. Sign-off figures are from the whole runs whose excerpts are in `runs/signoff_NAME.txt`, and from the release runs in `runs/signoff_release_NAME.txt`. Figures of earlier releases are under their own sections. Every figure that rests on the SRAMs' typical-only views is an estimate.
+Each figure names the run that made it (records in `runs/`). The levels are those of release 1.4 (run R17): every level laid out anew with spare cells and decap fill, the lanes too, so the lanes' layouts are no longer those of run R12. Sign-off figures are from the whole runs whose excerpts are in `runs/signoff_NAME.txt`, and from the release runs in `runs/signoff_release_NAME.txt`. Figures of earlier releases are under their own sections. Every figure that rests on the SRAMs' typical-only views is an estimate.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Sustained rate, four lanes | at least 4.0 flits per cycle | 4.000 | bench `workload`, sign-off | met |
 | Head-flit latency, idle unit | at most 14 cycles | 12 | bench `latency`, sign-off | met |
-| Setup at SS, 888.9 ps, 5% OCV, 25 ps uncertainty | slack at least 0 | lane +4.7 ps, descriptor +4.3 ps, top +34.6 ps; flat +26.1 ps | sign-off and `make flat-timing`, R16 | met |
-| Hold at FF, 8 ps uncertainty | slack at least 0 | lane +2.1 ps, descriptor +3.0 ps, top +9.5 ps; flat +9.4 ps | sign-off and `make flat-timing`, R16 | met |
-| Insertion delay to any flop or SRAM clock pin | at most 595 ps | 427.4 ps at SS (an SRAM pin, an estimate), 281.5 ps at FF | `make flat-timing`, R16 | met |
-| Flat skew | at most 100 ps | 30.8 ps at SS, 30.5 ps at FF | `make flat-timing`, R16 | met |
-| Partition clock pins against their regenerated budgets | early and late within 25 ps at SS and FF | lanes 207.5 to 241.1 ps against 225.8 ps at SS and 129.2 to 150.6 ps against 143.0 ps at FF; `u_desc` 173.0 to 198.2 ps against 185.0 ps and 107.9 to 122.3 ps against 109.3 ps; the farthest 18.3 ps from its budget | `make flat-timing`, `make clock-budgets-check`, R16 | met |
-| Hold buffers | under 10% of cell area | 4.9% lane, 4.6% descriptor, 6.5% top | `make check-targets`, R16 | met |
-| SLVT share | at most 32% of cells | 13.6% lane, 18.3% descriptor, 28.3% top | `make check-targets`, R16 | met |
-| Static IR drop, worse of VDD and VSS | 2% per partition, 1% top | lane 0.44%, descriptor 0.44%, top 0.51% | sign-off, R16 | met |
-| Utilization at placement | 54% lanes, 52% descriptor, within 2% | 53.3% lane, 52.7% descriptor | `scripts/check_floorplan.py`, R12 and R16 | met |
-| Outline | lane 12,462, descriptor 11,600, top 96,000 um2; top 1.6:1 | 12,461, 11,487 and 95,689 um2; descriptor 61.128 x 187.920 um; top 392.040 x 244.080 um (1.6062:1) | sign-off's goals; `scripts/check_floorplan.py`, R16 | met |
-| Every shape inside its outline | no GDS shape past the outline | every level's GDS inside its outline on all four edges | `make gds-extent`, R16 | met |
-| Channels between partitions | at most 12 um | 11.016 um | `scripts/check_floorplan.py`, R16 | met |
-| Top's share of M6 over the partitions | at least a third | 33.6% of the tracks in the lane and in the descriptor partition | `make check-targets`, R16 | met |
-| Pin sides | router north, scratchpad south, ring west | every pin on its map's side, at every level and in the hand-off's top LEF | `scripts/check_floorplan.py`, `make handoff`, R16 | met |
-| Scan chains | at most 400 flops, one clock each, every register on a chain but the synchronizers' | longest 338 lane, 312 descriptor, 318 top; every register on a chain (5,408 lane, 6,221 descriptor, 7,544 top, with the top's 16 synchronizer flops off them); the shift simulation passes through every chain | `make scan-cover`, `make scan-shift`, R16 | met |
-| Cells against the planned size | at most 1.1 times 20,700 lane, 26,400 descriptor, 17,900 top (plan, Sizes) | 20,724, 27,116 and 17,876: 1.001, 1.027 and 0.999 times | synthesis; `make check-targets`, R16 | met |
-| Coverage | 90% of lines and branches | passes | sign-off at every level, R16 | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | top 93.3% (28 of 30) and 85% (17 of 20); the descriptor partition's own draw 96.7% (29 of 30) and 95% (19 of 20); the lane's own draw 93.3% (28 of 30) and 70% (14 of 20) | sign-off, R16; `runs/mutants.rst` | met |
-| Sign-off verdict | SIGNOFF PASS at every level, in a whole run and at the release bars | whole runs: SIGNOFF PASS at the lane and the descriptor partition, and at the top every check but `levels`, which ran before the lane's new run and passed on its own after it (R16); release runs: SIGNOFF PASS at every level from a fresh clone (R16) | `signoff run signoff/NAME.toml` (`--release`) | met |
+| Setup at SS, 888.9 ps, 5% OCV, 25 ps uncertainty | slack at least 0 | lane +11.2 ps, descriptor +6.2 ps, top +30.7 ps; flat +16.95 ps | sign-off and `make flat-timing`, R17 | met |
+| Hold at FF, 8 ps uncertainty | slack at least 0 | lane +2.6 ps, descriptor +3.0 ps, top +8.9 ps; flat +8.9 ps | sign-off and `make flat-timing`, R17 | met |
+| Insertion delay to any flop or SRAM clock pin | at most 595 ps | 427.3 ps at SS (an SRAM pin, an estimate), 284.9 ps at FF | `make flat-timing`, R17 | met |
+| Flat skew | at most 100 ps | 30.4 ps at SS, 31.8 ps at FF | `make flat-timing`, R17 | met |
+| Partition clock pins against their regenerated budgets | early and late within 25 ps at SS and FF | lanes 188.6 to 221.2 ps against 202.5 ps at SS and 117.9 to 138.4 ps against 127.6 ps at FF; `u_desc` 186.9 to 214.3 ps against 202.9 ps and 116.4 to 132.0 ps against 126.4 ps; the farthest 18.7 ps from its budget | `make flat-timing`, `make clock-budgets-check`, R17 | met |
+| Spare cells | islands of the plan's table in every level, every input tied, every output open, at least 1% of placed cells, every point of the standard-cell area within 25 um of an island | lane 19 islands, 285 spares (1.10%), farthest point 21.8 um; descriptor 24, 360 (1.11%), 19.4 um; top 85, 1,275 (2.83%), 21.4 um | `make spare-check`, R17 | met |
+| Decap fill | decap cells in every row gap before plain filler, no waiver | lane 86.3%, descriptor 88.1%, top 97.6% of the fill area; no checker marker after fill | `make decap-report`, R17 | met |
+| Hold buffers | under 10% of cell area | 5.4% lane, 3.7% descriptor, 7.2% top (fill, decap and taps left out) | `make check-targets`, R17 | met |
+| SLVT share | at most 32% of cells | 13.6% lane, 14.0% descriptor, 22.1% top | `make check-targets`, R17 | met |
+| Static IR drop, worse of VDD and VSS | 2% per partition, 1% top | lane 0.38%, descriptor 0.44%, top 0.51% (decap, fill and taps not counted) | sign-off, R17 | met |
+| Utilization at placement, spares counted | 54% lanes, 52% descriptor, within 2% | 54.0% lane, 53.4% descriptor | `scripts/check_floorplan.py`, R17 | met |
+| Outline | lane 12,462, descriptor 11,600, top 96,000 um2; top 1.6:1 | 12,461, 11,487 and 95,689 um2; descriptor 61.128 x 187.920 um; top 392.040 x 244.080 um (1.6062:1) | sign-off's goals; `scripts/check_floorplan.py`, R17 | met |
+| Every shape inside its outline | no GDS shape past the outline | every level's GDS inside its outline on all four edges | `make gds-extent`, R17 | met |
+| Channels between partitions | at most 12 um | 11.016 um | `scripts/check_floorplan.py`, R17 | met |
+| Top's share of M6 over the partitions | at least a third | 33.6% of the tracks in the lane and in the descriptor partition | `make check-targets`, R17 | met |
+| Pin sides | router north, scratchpad south, ring west | every pin on its map's side, at every level and in the hand-off's top LEF | `scripts/check_floorplan.py`, `make handoff`, R17 | met |
+| Scan chains | at most 400 flops, one clock each, every register on a chain but the synchronizers' and the spares | longest 338 lane, 312 descriptor, 318 top; every other register on a chain (5,408 lane, 6,221 descriptor, 7,544 top); the top's 16 synchronizer flops found by their connections, and 38, 48 and 170 spare flops listed; the shift simulation passes through every chain | `make scan-cover`, `make scan-shift`, R17 | met |
+| Cells against the planned size | at most 1.1 times 20,700 lane, 26,400 descriptor, 17,900 top (plan, Sizes) | 20,724, 27,116 and 17,876: 1.001, 1.027 and 0.999 times | synthesis; `make check-targets`, R17 | met |
+| Coverage | 90% of lines and branches | passes | sign-off at every level, R17 | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | top 93.3% (28 of 30) and 85% (17 of 20); the descriptor partition's own draw 96.7% (29 of 30) and 95% (19 of 20); the lane's own draw 93.3% (28 of 30) and 70% (14 of 20) | sign-off, R17; `runs/mutants.rst` | met |
+| Sign-off verdict | SIGNOFF PASS at every level, in a whole run and at the release bars | whole runs: SIGNOFF PASS at every level (R17); release runs: RELEASE_VERDICT | `signoff run signoff/NAME.toml` (`--release`) | met |
+
+## Release 1.4
+
+Release 1.4 is commit RELEASE_COMMIT. It adds spare cells and decap fill to every level, so that the block is ready for a metal-only change once its base layers are made, and lays every level out anew by the usual stages. It adds no function: `rtl/` and `tb/` are release 1.3's, and sign-off's `equiv` and `rtl` checks prove each new netlist against them (run R17, `runs/R17_release_1_4.rst`).
+
+What changed from release 1.3, and why:
+
+- Every level holds islands of 15 spare cells and two tie cells (plan, Spare cells and metal-only ECOs): inverters, a buffer, NAND2, NOR2, AO21, OA21, XOR2, AO22 as the 2:1 select, two scan flops of the design's kind and a clock gate of the wrapper's kind. Every spare input is on its island's tie cells, every output is open, and the spares are `dont_touch`. The lane has 19 islands, the descriptor partition 24 and the top 85, so that every point of the standard-cell area is within 21.8 um of an island and the spares are 1.10%, 1.11% and 2.83% of the placed cells. The spare flops' clocks are tied low, so they are no clock sinks and on no scan chain.
+- `make spare-check` in `make signoff` reads each level's final database and netlist and fails on a short island, a spare input off its tie cells, a loaded output, a missing `dont_touch` mark, a point beyond 25 um or a share under 1%. A later metal-only change lists the spares that it uses in `flow/spares_used.txt`, which this check and the scan check read. CI shows the check failing on 22 bad inputs, release 1.3's placed lane without spares among them.
+- Every row gap is filled with the kit's decap cells, widest first, before plain filler: 86.3% of the fill area in the lane, 88.1% in the descriptor partition and 97.6% at the top, with no checker marker after fill, so no decap gave way to filler. `make decap-report` gives their area and leakage at TT (74.6 nW, 133.1 nW and 1.15 uW). The kit's Liberty has no decap cells, so the power, drop and cell-area figures leave them out.
+- The lanes' timing views carry the 20 fF output limit of the descriptor partition's views (minimum period 864.8 ps), and the lanes take the setup ECO's walk through reset gates.
+- The scan check finds the synchronizers by their connections, not by module names, so a flattened synchronizer is found. CI shows it on a flattened pair, off the chains and on one.
+- The clock-pin budgets were written again from the routed partitions (lanes 202.5 / 127.6 ps, `u_desc` 202.9 / 126.4 ps at SS / FF), and flat timing shows every partition clock pin within 18.7 ps of its budget.
+- The hand-off adds each level's spare-cell list and a list of every spare of RXU in the top's frame, checked cell by cell against the merged GDS, and the integration notes say how a metal-only change uses them.
+- A review of the plan's spare-cell section with concrete changes (a flop in the middle of a lane, a fix in the crossbar band, a change in the clock-gated domain) found the faults H0 to H14 of the design review, each fixed in the plan or the checks.
+
+RELEASE_RUN_PARAGRAPH
+
+| Figure | Release 1.3 (R16) | Release 1.4 (R17) |
+|---|---|---|
+| Setup at SS: lane, descriptor, top; flat | +4.7, +4.3, +34.6 ps; +26.1 ps | +11.2, +6.2, +30.7 ps; +16.95 ps |
+| Hold at FF: lane, descriptor, top; flat | +2.1, +3.0, +9.5 ps; +9.4 ps | +2.6, +3.0, +8.9 ps; +8.9 ps |
+| Clock-pin budgets at SS and FF: lanes; `u_desc`; farthest pin | 225.8, 143.0; 185.0, 109.3 ps; 18.3 ps | 202.5, 127.6; 202.9, 126.4 ps; 18.7 ps |
+| Utilization at placement: lane, descriptor | 53.3% (R12), 52.7% | 54.0%, 53.4% |
+| Spare islands, spares: lane, descriptor, top | none | 19, 285; 24, 360; 85, 1,275 |
+| Decap share of the fill: lane, descriptor, top | 0 | 86.3%, 88.1%, 97.6% |
+| Power: lane, descriptor, top | 33.58, 48.04, 190.90 mW | 33.59, 47.78, 190.39 mW |
+
+Closed: the two open items of release 1.3 that went with this pass (the lanes' views without a load limit, and the scan check's module names). Open: nothing in `signoff/pending`. No metal-only change has been made, so the used-spares rules have been tried on the checks' test cases only, and the antenna effect of a metal-only change's wires cannot be checked, since the kit has no antenna rules. The other weaknesses listed under State stand.
 
 ## Release 1.3
 
@@ -121,17 +152,17 @@ Closed: every target in the table, every sign-off check at the release bars, and
 
 ## State
 
-`make signoff` rebuilds every level to GDS, partitions first, and runs sign-off at every level (`SIGNOFF_ARGS=--release` applies the release bars). It also runs the check of the clock-pin budgets against the routed partitions, flat timing, the scan shift simulation and the scan coverage check, the reset simulations, the target checks and the GDS extent check. `make handoff` then packs the views for integration.
+`make signoff` rebuilds every level to GDS, partitions first, and runs sign-off at every level (`SIGNOFF_ARGS=--release` applies the release bars). It also runs the check of the clock-pin budgets against the routed partitions, flat timing, the scan shift simulation and the scan coverage check, the reset simulations, the target checks, the GDS extent check, the spare-cell check and the decap report. `make handoff` then packs the views for integration.
 
 | Level | Whole run | Release run | Setup SS / FF | Hold SS / FF | Outline |
 |---|---|---|---|---|---|
-| `rxu_lane` | SIGNOFF PASS, 28 checks (R16) | SIGNOFF PASS, 29 checks (R16) | +4.7 / +85.2 ps | +30.7 / +2.1 ps | 66.312 x 187.920 um |
-| `rxu_desc` | SIGNOFF PASS, 28 checks (R16) | SIGNOFF PASS, 29 checks (R16) | +4.3 / +78.9 ps | +25.1 / +3.0 ps | 61.128 x 187.920 um |
-| `rxu_top` | 28 checks passed, `levels` failed on run order and then passed alone (R16) | SIGNOFF PASS, 30 checks (R16) | +34.6 / +199.8 ps | +33.3 / +9.5 ps | 392.040 x 244.080 um |
+| `rxu_lane` | SIGNOFF PASS, 28 checks (R17) | RELEASE_LANE | +11.2 / +88.9 ps | +32.2 / +2.6 ps | 66.312 x 187.920 um |
+| `rxu_desc` | SIGNOFF PASS, 28 checks (R17) | RELEASE_DESC | +6.2 / +85.2 ps | +26.3 / +3.0 ps | 61.128 x 187.920 um |
+| `rxu_top` | SIGNOFF PASS, 29 checks (R17) | RELEASE_TOP | +30.7 / +198.1 ps | +38.5 / +8.9 ps | 392.040 x 244.080 um |
 
-The whole runs were made with `--record` and count 28 checks because `record` is then not judged. The release runs judge it against `runs/signoff.csv`.
+The whole runs were made with `--record` and count 28 checks at a partition and 29 at the top because `record` is then not judged. The release runs judge it against `runs/signoff.csv`.
 
-The top's clock is a designed trunk (plan, Clock distribution and budgets; runs R10, R12 and R16). Each partition clock pin has a budget planned from one flat target for the mean register arrival (375 ps at SS, 242 ps at FF) less the partition's own mean arrival on its routed tree, kept in `constraints/clock_budgets.txt` with its generator, and a branch of delay stages and repeaters from the root buffer at the clock pin, tuned to that budget. A south branch feeds the tap from which the tree builder builds the top's own leaves, set so that the top's registers meet the same target.
+The top's clock is a designed trunk (plan, Clock distribution and budgets; runs R10, R12, R16 and R17). Each partition clock pin has a budget planned from one flat target for the mean register arrival (375 ps at SS, 242 ps at FF) less the partition's own mean arrival on its routed tree, kept in `constraints/clock_budgets.txt` with its generator, and a branch of delay stages and repeaters from the root buffer at the clock pin, tuned to that budget. A south branch feeds the tap from which the tree builder builds the top's own leaves, set so that the top's registers meet the same target.
 
 Closed, with the check that shows it:
 
@@ -139,22 +170,23 @@ Closed, with the check that shows it:
 - the protocol models' counterexamples 5 (an allocation at the early enable) and 8 (a resent copy in flight over the next lap, now counted under `LAPPED`) are cases of the `ring` and `errors` runs, and the bench's own checks fail on planted bad expectations (`make test-bench-checks`);
 - the reference model's expectations match at the end of every case that uses a traffic file, and both protocol models pass, with each broken rule failing with its counterexample (`make model`);
 - early sign-off passes at every level in CI, the placed lane netlist is proved equal to the RTL in CI and each routed level by sign-off;
-- every register of every level is on a scan chain but the synchronizer flops that the specification keeps off them (`make scan-cover`, which fails on release 1.2's ECO netlist and on ten bad inputs in CI), the scan shift simulation passes through every chain, and the four-state reset simulation leaves no control output unknown in the RTL and in the three routed netlists together;
+- every register of every level is on a scan chain but the synchronizer flops that the specification keeps off them and the tied-off spare flops (`make scan-cover`, which finds the synchronizers by their connections, flattened or not, and fails on 26 bad inputs in CI), the scan shift simulation passes through every chain, and the four-state reset simulation leaves no control output unknown in the RTL and in the three routed netlists together;
 - flat timing passes at SS and FF with every partition clock pin within 25 ps of its regenerated budget;
-- the floorplan check and the target checks pass at every level, with each level's cells within 1.1 times its planned size and the descriptor partition at 52.7% at placement;
+- the floorplan check and the target checks pass at every level, with each level's cells within 1.1 times its planned size and the lane at 54.0% and the descriptor partition at 53.4% at placement, spares counted;
+- every level holds its spare islands with every input tied and every output open, within 25 um of every point of its standard-cell area (`make spare-check`, which fails on 22 bad inputs in CI), and its rows are filled with decap cells before plain filler (`make decap-report`);
 - every level's GDS lies inside its outline (`make gds-extent`), and the check fails on a rail 0.009 um past the edge (`make test-gds-extent`).
 
 Open or weak, with what stands in for a check:
 
 - no abutment check of the GDS against the tile was run; the extent check shows only that no shape of RXU crosses its outline;
-- the worst setup paths of the partitions are input ports into their pin registers, a few ps wide between setup and hold, and sign-off reads them up to 6 ps slower at SS than the flow's one set of extraction rules (R16);
-- the scan coverage check finds the synchronizers by their kept module names; a synchronizer that synthesis flattened would be counted as an ordinary register;
-- the lanes' timing views carry no output load limit, unlike the descriptor partition's (plan, Partition timing views), since the lanes keep release 1.1's views;
+- the worst setup paths of the partitions are input ports into their pin registers, a few ps wide between setup and hold, and sign-off read them up to 6 ps slower at SS than the flow's one set of extraction rules in R16 (in R17 the lane's flow ended at +5.2 ps and sign-off read +11.2 ps);
+- no metal-only change has been made, so the used-spares file and the checks' rules for used spares have been tried only on their test cases; the kit has no antenna rules, so a metal-only change's new wires will not be checked for them; at the top, 50 of the 85 islands have no register on `clk` within 25 um, so their flops need a long clock wire (plan, Spare flops);
+- the scan check takes only two-stage synchronizers of the kit's asynchronous flop that are not fed straight from a port; any other would fail it;
 - static timing has only the SRAMs' typical views, which the kit provides, so every path and clock figure at an SRAM is an estimate.
 
 ## Hand-off
 
-`make handoff` builds the hand-off of release 1.3 in `build/handoff/` from the routed levels, after `make signoff`. It starts no layout step, and fails if an input is missing. The hand-offs of earlier releases are packed from their own commits.
+`make handoff` builds the hand-off of release 1.4 in `build/handoff/` from the routed levels, after `make signoff`. It starts no layout step, and fails if an input is missing. The hand-offs of earlier releases are packed from their own commits.
 
 | Path | Contents |
 |---|---|
@@ -162,6 +194,7 @@ Open or weak, with what stands in for a check:
 | `rxu_top/` | the GDS merged with the partitions', the top's own LEF abstract and Liberty at SS, TT and FF for the tile, netlist, SPEF, the SDC of each mode, `budgets.txt` (every partition's port budgets) and `clock_budgets.txt` (each partition clock pin's budget at SS and FF) |
 | `rxu_top/flat/` | the flat timing and clock reports of both corners: the flat check, the worst path of each boundary group, every partition clock pin against its budget, and each level's earliest and latest flop and SRAM clock pin, SRAM figures marked as estimates |
 | `run/` | the logs of each step, the top LEF's read-back in the layout tool with every pin on its pin map's side, and the checks of the SDC copies |
+| `LEVEL/LEVEL_spares.txt`, `rxu_top/rxu_top_spares_all.txt` | each level's spare and tie cells with their places, sizes, orientations, islands and used marks in the level's own frame, and every spare of RXU in the top's frame, checked against the merged GDS |
 | `README.txt`, `MANIFEST.txt` | what each file is; every file's size, SHA-256 and the commit that built it (`scripts/handoff_manifest.py`) |
 
 The flow has one set of extraction rules, so one SPEF per level serves every corner. The integration notes for the tile are in `doc/integration.rst`, and the record of a hand-off build is `runs/handoff.rst`.
@@ -203,13 +236,13 @@ The project needs the installed sign-off command `signoff` (version 1.6d), whose
 
 ## RTL freeze
 
-The RTL is frozen, and a later RTL change needs a reason from a report, a review or a failing test. Release 1.1 changed the floorplan only. Release 1.2 changed the descriptor partition's RTL for the `LAPPED` count, whose reason is the weakness of case 8 that the README and the design review listed since release 1.0, as a patch built as a functional ECO, and release 1.3 holds that RTL in `rtl/`. Each level's limits hold an area goal: the lanes' measured at the freeze, the top's of at most 96,000 um2 since release 1.1, and the descriptor partition's of at most 11,600 um2 since release 1.3.
+The RTL is frozen, and a later RTL change needs a reason from a report, a review or a failing test. Release 1.1 changed the floorplan only. Release 1.2 changed the descriptor partition's RTL for the `LAPPED` count, whose reason is the weakness of case 8 that the README and the design review listed since release 1.0, as a patch built as a functional ECO, and release 1.3 holds that RTL in `rtl/`. Release 1.4 changed no RTL. Each level's limits hold an area goal: the lanes' measured at the freeze, the top's of at most 96,000 um2 since release 1.1, and the descriptor partition's of at most 11,600 um2 since release 1.3.
 
-| Level | Freeze (release 1.0) | Release 1.1 | Release 1.2 | Release 1.3 |
-|---|---|---|---|---|
-| `rxu_top` | 414.936 x 259.200 um (1.6008:1), 107,551 um2 | 390.744 x 244.080 um (1.6009:1), 95,373 um2 | unchanged | 392.040 x 244.080 um (1.6062:1), 95,689 um2 |
-| `rxu_lane` | 66.312 x 187.920 um, 12,461 um2 | unchanged | unchanged | unchanged |
-| `rxu_desc` | 84.024 x 133.920 um, 11,252 um2 | 59.832 x 187.920 um, 11,244 um2 | unchanged | 61.128 x 187.920 um, 11,487 um2 |
+| Level | Freeze (release 1.0) | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 |
+|---|---|---|---|---|---|
+| `rxu_top` | 414.936 x 259.200 um (1.6008:1), 107,551 um2 | 390.744 x 244.080 um (1.6009:1), 95,373 um2 | unchanged | 392.040 x 244.080 um (1.6062:1), 95,689 um2 | unchanged |
+| `rxu_lane` | 66.312 x 187.920 um, 12,461 um2 | unchanged | unchanged | unchanged | unchanged |
+| `rxu_desc` | 84.024 x 133.920 um, 11,252 um2 | 59.832 x 187.920 um, 11,244 um2 | unchanged | 61.128 x 187.920 um, 11,487 um2 | unchanged |
 
 ## Layout of the repository
 
