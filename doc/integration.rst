@@ -11,7 +11,7 @@ The partitions' Liberty views limit every output to 20 fF, twice the load that t
 
 The hand-off starts no layout step. It takes the routed databases and the flat run's reports as they are, and writes only the top's abstract, its three Liberty views and the spare lists. Its own checks are these. The top's LEF, read back in the layout tool after the kit's LEFs, must give no error or warning, every pin must be read, every signal pin must lie on the edge, and within the span, that the pin map gives it, and the pins must match the netlist's ports one for one. Each level's GDS must lie inside the outline of its own LEF. Each SDC copy, read in the other mode, must resolve at SS to the same constraints as the committed SDC read in its own mode. The budgets file must place every partition port in a group and give each clock pin a budget at SS and FF. Every cell of the top-frame spare list must be found at its box and with its orientation in the top's merged GDS. The manifest gives the size, SHA-256 and commit of every file and the layout databases that the views were written from. ``make test-handoff`` shows the checks failing on bad inputs: a LEF with ``spm0_valid`` moved to the north edge, a LEF that can't be read, two SDCs whose mode can't be fixed, budget files with an unread row or without a corner, and a build without the layout. ``make test-spare-check`` does the same for the spare lists, with a top-frame list that places ``u_lane2``'s cells without the mirror and a top-frame list asked for without the descriptor partition's list. The hand-off checks only that its inputs are there and not empty, not that they are current, and it packs the flat reports without judging them.
 
-The record of the hand-off (Hand-off: the views of all three levels, with a manifest, section Checks of the call) is of release 1.0's call. Release 1.1's hand-off is recorded with run R13 (R13: release 1.1, section Hand-off) and release 1.2's with run R15 (R15: release 1.2, section Hand-off). Release 1.3's is recorded with run R16 (R16: release 1.3, section Release run from a fresh clone): a call from a fresh clone of commit ``6dbd663``, which wrote 83 files. Every check passed, each level's GDS lies inside the outline of its own LEF, and the flat check that it packed has no failure. Release 1.4's is recorded with run R17 (R17: release 1.4, section Release run from a fresh clone): a call from a fresh clone of commit FRESH_CLONE_TBD, which wrote FRESH_CLONE_TBD files. Its checks gave FRESH_CLONE_TBD, FRESH_CLONE_TBD of the 3,145 cells of the top-frame spare list were found in the merged GDS, and the flat check that it packed has FRESH_CLONE_TBD failures. The count of 3,145 is the spare and tie cells of the top and its five partition instances in the spare reports of run R17 (4 x 323 + 408 + 1,445). The abstract was checked against the pin map only. It was not tried in a tile's placement or routing, and no view of the hand-off went through sign-off's checks.
+The record of the hand-off (Hand-off: the views of all three levels, with a manifest, section Checks of the call) is of release 1.0's call. Release 1.1's hand-off is recorded with run R13 (R13: release 1.1, section Hand-off) and release 1.2's with run R15 (R15: release 1.2, section Hand-off). Release 1.3's is recorded with run R16 (R16: release 1.3, section Release run from a fresh clone): a call from a fresh clone of commit ``6dbd663``, which wrote 83 files. Every check passed, each level's GDS lies inside the outline of its own LEF, and the flat check that it packed has no failure. Release 1.4's is recorded with run R17 (R17: release 1.4, section Release run from a fresh clone): a call from a fresh clone of commit ``1074e3f``, which wrote 94 files. Every check of it passed, all 3,145 cells of the top-frame spare list were found at their places in the merged GDS, and the flat check that it packed has no failure. The count of 3,145 is the spare and tie cells of the top and its five partition instances in the spare reports of run R17 (4 x 323 + 408 + 1,445). The abstract was checked against the pin map only. It was not tried in a tile's placement or routing, and no view of the hand-off went through sign-off's checks.
 
 Outline and pins
 ----------------
@@ -240,7 +240,7 @@ RXU is one node of the tile's configuration ring, on ``clk_ring`` at 250 MHz. ``
 Scan and test mode
 ------------------
 
-RXU has 108 scan chains, each on one clock, with its own ``scan_in[k]`` and ``scan_out[k]`` on the west edge. The lengths are those stitched in run R17, the same as in release 1.3. Every register is on a chain but for the 16 flops of the top's reset and crossing synchronizers, which the specification keeps off the chains, and the spare flops. ``make scan-cover`` checks this on each level's final netlist, and we read its result for run R16 only. For run R17 the floorplan check counts the same registers on the chains of the placed levels (5,408 in a lane, 6,221 in the descriptor partition and 7,544 in the top) and the spare flops on none (38, 48 and 170). A spare flop has every input tied low, so it is neither shifted nor tested until a change uses it (see Spare cells and metal-only changes).
+RXU has 108 scan chains, each on one clock, with its own ``scan_in[k]`` and ``scan_out[k]`` on the west edge. The lengths are those stitched in run R17, the same as in release 1.3. Every register is on a chain but for the 16 flops of the top's reset and crossing synchronizers, which the specification keeps off the chains, and the spare flops. ``make scan-cover`` checks this on each level's final netlist and passes in run R17: 5,408 registers on the chains of a lane, 6,221 in the descriptor partition and 7,544 in the top, the 16 synchronizer flops found by their connections, and 38, 48 and 170 spare flops on none. A spare flop has every input tied low, so it is neither shifted nor tested until a change uses it (see Spare cells and metal-only changes).
 
 =========== ================ ============== ================================
 Bits        Chains of        Clock          Flops per chain
@@ -362,11 +362,11 @@ Item                                                        State
 partition clock pins against their budgets in flat timing   Closed in runs R10, R12, R16 and R17. Every pin lies within 25 ps of its budget at SS and FF, early and late arrival alike. The farthest in run R17 is ``u_lane0`` at SS, 18.7 ps late (see Clocks).
 the top's own cells                                         Closed. The target is now the planned size (the RXU plan, section Planned cell counts), 17,900 cells, within 1.1 times. The top's synthesis gives 17,876 cells (0.999 times) in runs R10, R12, R16 and R17.
 two protocol-model counterexamples                          Closed. The early enable and the resend cases (the RXU protocol models document, section Testbench cases, cases 5 and 8) stand in the second parts of the testbench's ``ring`` and ``errors`` runs, and their rows have left ``signoff/pending``. Every sign-off run of run R12 read the testbench with them.
-shapes past the outline                                     Closed in run R12, and again in run R16. In release 1.0 the top's GDS reached 0.023 um past the north and south edges, with the M5 strap ends and their via pads, the edge rows' gate cuts and the M1 and M2 rails. Every level's rows now stop 0.54 um short of those edges, and ``make gds-extent`` reads every level's GDS inside its outline on all four edges (run R16). The DEFs of run R17 keep the inset, and the release call checks each level's GDS against its LEF (FRESH_CLONE_TBD). No abutment check against the tile was run.
+shapes past the outline                                     Closed in run R12, and again in runs R16 and R17. In release 1.0 the top's GDS reached 0.023 um past the north and south edges, with the M5 strap ends and their via pads, the edge rows' gate cuts and the M1 and M2 rails. Every level's rows now stop 0.54 um short of those edges, and ``make gds-extent`` reads every level's GDS inside its outline on all four edges (runs R16 and R17). In run R17 the release call also checked each level's GDS against its own LEF in the hand-off, and both passed. No abutment check against the tile was run.
 the lane's sign-off on release 1.3's sources                Closed in run R16. The top's whole run failed its ``levels`` check alone, because it ran before the lane's run on release 1.3's sources. The lane's run then gave SIGNOFF PASS, ``levels`` passed on its own, and the release run from a fresh clone gave SIGNOFF PASS at every level.
 metal-only changes                                          Open. No metal-only change has been made, and the flow holds no script for one yet, so the steps under Spare cells and metal-only changes have not been tried on a layout. The used-spares file and the spare check's rules for used spares have been tried only on the test cases of ``make test-spare-check``.
 spare flops at the top far from ``clk``                     Open. At the top, 50 of the 85 islands have no register on ``clk`` within 25 um, up to 160.7 um from one (run R17). A fix there that needs a register on ``clk`` must bring a clock wire of that length with a budget of its own, or go through the ECO stage.
 the sender rule at the ports                                Open, a known weakness of the interface. A sender that sends a packet again while an earlier copy may still be in flight breaks the sender rule, and the late copy can overwrite the next lap's packet in the scratchpad (the RXU protocol models document, section Testbench cases, case 8). Outside RXU the breach shows only as a count on the copy's lane, read over the ring. Since release 1.2 every copy that overwrites a packet is counted under ``LAPPED``, but ``LAPPED`` also counts a copy that could have overwritten one and did not, so the count cannot tell the two apart (the RXU interface document, section Enable and disable). The testbench sees the overwrite only because its scoreboard watches the scratchpad. The item is not in ``signoff/pending``.
 =========================================================== ===============================================================================================
 
-``signoff/pending`` is empty. The sign-off figures above come from the whole sign-off runs of run R17 (``runs/signoff_NAME.txt``), which give SIGNOFF PASS at every level, with 28 checks at the lane and at the descriptor partition and 29 at the top, ``levels`` included. The release runs of every level, from a fresh clone of release 1.4, give FRESH_CLONE_TBD at the release bars (``runs/signoff_release_NAME.txt``). Release 1.3's runs are recorded with run R16 and in the README, and release 1.4's with run R17.
+``signoff/pending`` is empty. The sign-off figures above come from the whole sign-off runs of run R17 (``runs/signoff_NAME.txt``), which give SIGNOFF PASS at every level, with 28 checks at the lane and at the descriptor partition and 29 at the top, ``levels`` included. The release runs of every level, from a fresh clone of release 1.4, give SIGNOFF PASS at the release bars (``runs/signoff_release_NAME.txt``). Release 1.3's runs are recorded with run R16 and in the README, and release 1.4's with run R17.

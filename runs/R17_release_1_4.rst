@@ -193,7 +193,43 @@ The hold-buffer and SLVT shares are over the placed cells and their area, fill, 
 Release run from a fresh clone
 ------------------------------
 
-RELEASE_TBD
+Commit ``1074e3f`` was cloned afresh and built and signed off with the release bars, then packed for integration, with an empty home folder and nothing from an earlier build::
+
+    make signoff THREADS=8 SIGNOFF_CORES=12 SIGNOFF_ARGS=--release
+    make handoff THREADS=4
+
+Both calls ended with exit 0. ``make signoff`` took 50 minutes (21:35 to 22:25 UTC) and ``make handoff`` about a minute. Every ``final.def`` and ``final.gds`` has the SHA-256 of the working build (lane ``77795d79...`` and ``c3dde569...``, descriptor ``a41eaa2b...`` and ``60724558...``, top ``23c55b21...`` and ``f010aa39...``).
+
+============== =============================================================== ===================================
+Level          Verdict                                                         Excerpt
+============== =============================================================== ===================================
+``rxu_lane``   SIGNOFF PASS rxu_lane: 29 passed; N/A frozen, antenna,          ``runs/signoff_release_rxu_lane.txt``
+               rebuilt, levels, faults
+``rxu_desc``   SIGNOFF PASS rxu_desc: 29 passed; N/A frozen, antenna,          ``runs/signoff_release_rxu_desc.txt``
+               rebuilt, levels, faults
+``rxu_top``    SIGNOFF PASS rxu_top: 30 passed; N/A frozen, antenna,           ``runs/signoff_release_rxu_top.txt``
+               rebuilt, faults
+============== =============================================================== ===================================
+
+Every release bar passed, the testbench lock was equal at every level, nothing was open, each level's ``record`` check matched its figures with ``runs/signoff.csv``, and the top's ``levels`` check passed. The same call passed the project's checks::
+
+    clock_budgets: PASS, constraints/clock_budgets.txt matches the measured arrivals
+    flat-timing: 0 failed
+    scan_shift rxu_lane: PASS (16 of 16 chains pass)
+    scan_shift rxu_desc: PASS (20 of 20 chains pass)
+    scan_shift rxu_top: PASS (24 of 24 chains pass)
+    scan-cover rxu_lane: PASS
+    scan-cover rxu_desc: PASS
+    scan-cover rxu_top: PASS
+    reset_xcheck rxu_top: PASS (36 of 36 outputs known)
+    check-targets: 0 failed or could not run
+    spare-check rxu_lane: PASS
+    spare-check rxu_desc: PASS
+    spare-check rxu_top: PASS
+
+and the GDS extent check passed on all four edges of every level, and the decap report gave the figures above. The hand-off wrote 94 files, 424 MB, and every check of it passed::
+
+    spare-frame: 3145 of 3145 cells at their box and orientation in the GDS
 
 Not checked, or open
 --------------------

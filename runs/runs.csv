@@ -35,6 +35,6 @@ R16,2026-12-23,rxu_top,GDS,34.6,0,9.5,0,0,,392.040 x 244.080 um on the new parti
 R16,2026-12-23,rxu_lane,GDS,4.7,0,2.1,0,0,9524,release 1.3 from a fresh clone of 6dbd663; layout identical to R12; sign-off --release PASS (29 checks)
 R16,2026-12-23,rxu_desc,GDS,4.3,0,3.0,0,0,7575,release 1.3 from a fresh clone of 6dbd663; layout identical to the working build; sign-off --release PASS (29 checks)
 R16,2026-12-23,rxu_top,GDS,34.6,0,9.5,0,0,,release 1.3 from a fresh clone of 6dbd663; sign-off --release PASS (30 checks); flat timing, scan shift and cover, hand-off pass
-R17,2026-12-23,rxu_lane,GDS,11.2,0,2.6,0,0,9586,19 spare islands (285 spares); decap 86.3% of the fill; 20 fF view limit; 54.0% placed; sign-off PASS (28 checks)
-R17,2026-12-23,rxu_desc,GDS,6.2,0,3.0,0,0,7618,24 spare islands (360 spares); decap 88.1% of the fill; 53.4% placed; sign-off PASS (28 checks)
-R17,2026-12-23,rxu_top,GDS,30.7,0,8.9,0,0,67854,85 spare islands (1275 spares) around the partitions; decap 97.6% of the fill; budgets regenerated; flat timing passes with every pin within 18.7 ps; sign-off PASS (29 checks)
+R17,2026-12-23,rxu_lane,GDS,11.2,0,2.6,0,0,9586,19 spare islands (285 spares); decap 86.3% of the fill; 20 fF view limit; 54.0% placed; sign-off PASS (28 checks); --release PASS (29) from a fresh clone of 1074e3f
+R17,2026-12-23,rxu_desc,GDS,6.2,0,3.0,0,0,7618,24 spare islands (360 spares); decap 88.1% of the fill; 53.4% placed; sign-off PASS (28 checks); --release PASS (29) from a fresh clone of 1074e3f
+R17,2026-12-23,rxu_top,GDS,30.7,0,8.9,0,0,67854,85 spare islands (1275 spares) around the partitions; decap 97.6% of the fill; budgets regenerated; flat timing passes with every pin within 18.7 ps; sign-off PASS (29 checks); --release PASS (30) from a fresh clone of 1074e3f; hand-off passes

@@ -34,11 +34,11 @@ Each figure names the run that made it (records in `runs/`). The levels are thos
 | Cells against the planned size | at most 1.1 times 20,700 lane, 26,400 descriptor, 17,900 top (plan, Sizes) | 20,724, 27,116 and 17,876: 1.001, 1.027 and 0.999 times | synthesis; `make check-targets`, R17 | met |
 | Coverage | 90% of lines and branches | passes | sign-off at every level, R17 | met |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 93.3% (28 of 30) and 85% (17 of 20); the descriptor partition's own draw 96.7% (29 of 30) and 95% (19 of 20); the lane's own draw 93.3% (28 of 30) and 70% (14 of 20) | sign-off, R17; `runs/mutants.rst` | met |
-| Sign-off verdict | SIGNOFF PASS at every level, in a whole run and at the release bars | whole runs: SIGNOFF PASS at every level (R17); release runs: RELEASE_VERDICT | `signoff run signoff/NAME.toml` (`--release`) | met |
+| Sign-off verdict | SIGNOFF PASS at every level, in a whole run and at the release bars | whole runs: SIGNOFF PASS at every level (R17); release runs: SIGNOFF PASS at every level from a fresh clone (R17) | `signoff run signoff/NAME.toml` (`--release`) | met |
 
 ## Release 1.4
 
-Release 1.4 is commit RELEASE_COMMIT. It adds spare cells and decap fill to every level, so that the block is ready for a metal-only change once its base layers are made, and lays every level out anew by the usual stages. It adds no function: `rtl/` and `tb/` are release 1.3's, and sign-off's `equiv` and `rtl` checks prove each new netlist against them (run R17, `runs/R17_release_1_4.rst`).
+Release 1.4 is commit `1074e3f`. It adds spare cells and decap fill to every level, so that the block is ready for a metal-only change once its base layers are made, and lays every level out anew by the usual stages. It adds no function: `rtl/` and `tb/` are release 1.3's, and sign-off's `equiv` and `rtl` checks prove each new netlist against them (run R17, `runs/R17_release_1_4.rst`).
 
 What changed from release 1.3, and why:
 
@@ -51,7 +51,7 @@ What changed from release 1.3, and why:
 - The hand-off adds each level's spare-cell list and a list of every spare of RXU in the top's frame, checked cell by cell against the merged GDS, and the integration notes say how a metal-only change uses them.
 - A review of the plan's spare-cell section with concrete changes (a flop in the middle of a lane, a fix in the crossbar band, a change in the clock-gated domain) found the faults H0 to H14 of the design review, each fixed in the plan or the checks.
 
-RELEASE_RUN_PARAGRAPH
+One call of `make signoff SIGNOFF_ARGS=--release` and one of `make handoff` on a fresh clone of `1074e3f`, with an empty home folder (run R17), rebuilt every layout with the SHA-256 of the working build, gave SIGNOFF PASS at the release bars at every level (`rxu_lane` 29 checks, `rxu_desc` 29, `rxu_top` 30) with the testbench lock equal, passed the clock-budget check, flat timing, the scan shift and scan coverage checks, the reset simulations, the target checks, the GDS extent check, the spare-cell check at every level and the decap report, and packed the hand-off (94 files, with all 3,145 spare and tie cells of the top-frame list found in the merged GDS). It took 50 minutes on 8 threads and 12 sign-off cores. The commits after `1074e3f` change documents and records only.
 
 | Figure | Release 1.3 (R16) | Release 1.4 (R17) |
 |---|---|---|
@@ -156,9 +156,9 @@ Closed: every target in the table, every sign-off check at the release bars, and
 
 | Level | Whole run | Release run | Setup SS / FF | Hold SS / FF | Outline |
 |---|---|---|---|---|---|
-| `rxu_lane` | SIGNOFF PASS, 28 checks (R17) | RELEASE_LANE | +11.2 / +88.9 ps | +32.2 / +2.6 ps | 66.312 x 187.920 um |
-| `rxu_desc` | SIGNOFF PASS, 28 checks (R17) | RELEASE_DESC | +6.2 / +85.2 ps | +26.3 / +3.0 ps | 61.128 x 187.920 um |
-| `rxu_top` | SIGNOFF PASS, 29 checks (R17) | RELEASE_TOP | +30.7 / +198.1 ps | +38.5 / +8.9 ps | 392.040 x 244.080 um |
+| `rxu_lane` | SIGNOFF PASS, 28 checks (R17) | SIGNOFF PASS, 29 checks (R17) | +11.2 / +88.9 ps | +32.2 / +2.6 ps | 66.312 x 187.920 um |
+| `rxu_desc` | SIGNOFF PASS, 28 checks (R17) | SIGNOFF PASS, 29 checks (R17) | +6.2 / +85.2 ps | +26.3 / +3.0 ps | 61.128 x 187.920 um |
+| `rxu_top` | SIGNOFF PASS, 29 checks (R17) | SIGNOFF PASS, 30 checks (R17) | +30.7 / +198.1 ps | +38.5 / +8.9 ps | 392.040 x 244.080 um |
 
 The whole runs were made with `--record` and count 28 checks at a partition and 29 at the top because `record` is then not judged. The release runs judge it against `runs/signoff.csv`.
 
