@@ -78,7 +78,7 @@ What changed from release 1.2:
 - The setup ECO now walks through the gate ahead of a port register with a synchronous reset, and through inverter pairs, and aims the descriptor partition at 10 ps. The partition's first sign-off missed setup by 3.7 ps on such a path (`length_error_pin[1]`, the class of release 1.1's `done_valid[1]`), and after the fix it met it by 4.3 ps.
 - The descriptor partition's timing views keep release 1.2's 20 fF output limit (`constraints/rxu_desc_views.sdc`).
 
-One call of `make signoff SIGNOFF_ARGS=--release` and one of `make handoff` on a fresh clone of `6dbd663`, with an empty home folder (run R16), rebuilt every layout with the SHA-256 of the working build (the lanes' also equal to run R12's), gave SIGNOFF PASS at the release bars at every level (`rxu_lane` 29 checks, `rxu_desc` 29, `rxu_top` 30), passed the clock-budget check, flat timing, the scan shift and scan coverage checks, the reset simulations, the target checks and the GDS extent check, and packed the hand-off (83 files). It took 41 minutes on 8 threads and 12 sign-off cores. The commits after `6dbd663` change documents and records only.
+One call of `make signoff SIGNOFF_ARGS=--release` and one of `make handoff` on a fresh clone of `6dbd663`, with an empty home folder (run R16), rebuilt every layout with the SHA-256 of the working build (the lanes' also equal to run R12's), gave SIGNOFF PASS at the release bars at every level (`rxu_lane` 29 checks, `rxu_desc` 29, `rxu_top` 30), passed the clock-budget check, flat timing, the scan shift and scan coverage checks, the reset simulations, the target checks and the GDS extent check, and packed the hand-off (83 files). It took 41 minutes on 8 threads and 12 sign-off cores. The two commits after `6dbd663`, up to `01215b4`, change documents and records only.
 
 | Figure | Release 1.2 (R14, R15) | Release 1.3 (R16) |
 |---|---|---|
