@@ -1,10 +1,12 @@
 include = "signoff/rxu_lane.limits.toml"
 design = "designs/rxu_lane.json"
 
+# The lane of release 1.5: release 1.4's routed lane with the fix wired in metal (mk/metal.mk), proved against the
+# fixed RTL synthesized whole
 [files]
-synth = "build/rxu_lane/1_synth.v"
-def = "build/rxu_lane/final.def"
-gds = "build/rxu_lane/final.gds"
+synth = "build/metal/rxu_lane/1_synth.v"
+def = "build/metal/rxu_lane/final.def"
+gds = "build/metal/rxu_lane/final.gds"
 
 [[mode]]
 name = "func"
@@ -57,3 +59,13 @@ reason = "the flow swaps flops for scan flops after the floorplan and stitches t
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has synchronous resets only and no test-mode logic; the port keeps its pins alike with the top's test controls"
+
+# A metal-only change: every cell of release 1.4's lane in its place, fill, decap and taps too, the clock tree, the
+# pins and the outline. The change may use V1 and M2 to M5, so M6 is held. The check counts a via's enclosures on both
+# of its metals, so M1 can't be held here, since each new V1 via lands on a cell's M1 pin; make metal-layers compares
+# the GDS layer by layer and shows the M1 mask unchanged.
+[frozen]
+start = "build/rxu_lane/final.def"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M6"]
+reason = "release 1.5 rewires three spare cells of release 1.4's lane in metal, so the base layers stay as made"

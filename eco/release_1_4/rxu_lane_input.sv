@@ -1,0 +1,168 @@
+// The link input registers each flit at the pin and decodes it in the next
+// cycle. A flit is a head flit when no flits are due for the packet in
+// progress, so the first flit after reset is one. Legal flits go to staging
+// at the write pointer, and one link credit is returned per cycle while both
+// credit bounds have room.
+module rxu_lane_input
+  import rxu_pkg::*;
+#(
+  parameter int IN_FLIGHT = LANE_IN_FLIGHT
+) (
+  input  logic              clk,
+  input  logic              reset_n,
+  input  logic              scan_en,
+
+  input  logic [FLIT_W-1:0] link_flit,
+  input  logic              link_valid,
+  output logic              link_credit,
+  input  logic              alloc_ready,
+  output logic              alloc_err_len,
+
+  input  logic [CTX_W-1:0]  used_contexts,
+  input  logic [9:0]        read_ptr,
+
+  output logic              head_take,
+  output logic [TAG_W-1:0]  head_tag,
+  output logic [SEQ_W-1:0]  head_seq,
+  output logic [LEN_W-1:0]  head_len,
+
+  output logic              stage_claim,
+  output logic              stage_write,
+  output logic [9:0]        write_ptr,
+  output logic [FLIT_W-1:0] stage_data,
+  output logic [FLIT_W-1:0] held_flit
+);
+
+  localparam int STAGE_SLOTS = 512;
+  localparam logic [10:0] STAGING_LIMIT = 11'(STAGE_SLOTS);
+  localparam logic signed [10:0] CONTEXT_LIMIT = 11'(MIN_LEN * IN_FLIGHT);
+
+  logic [FLIT_W-1:0] flit_q;
+  logic              valid_q;
+  logic              ready_q;
+  logic              active;
+  logic              flit_seen;
+  logic              at_head;
+  logic [LEN_W-1:0]  length;
+  logic              length_ok;
+  logic [LEN_W-1:0]  due;
+  logic              dropping;
+  logic              expect_head;
+  logic [9:0]        outstanding;
+  logic [10:0]       staging_demand;
+  logic signed [10:0] context_demand;
+  logic [10:0]       staging_last;
+  logic signed [10:0] context_last;
+  logic              staging_room;
+  logic              context_room;
+  logic              credit_next;
+  logic              held_clock;
+
+  // pin registers
+  always_ff @(posedge clk) begin
+    flit_q <= link_flit;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      valid_q <= 1'b0;
+      ready_q <= 1'b0;
+    end else begin
+      valid_q <= link_valid;
+      ready_q <= alloc_ready;
+    end
+  end
+
+  // Flits are taken only once the descriptor partition is past its sweep.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      active <= 1'b0;
+    end else if (ready_q) begin
+      active <= 1'b1;
+    end
+  end
+
+  // header decode
+  assign flit_seen = valid_q & active;
+  assign at_head = flit_seen & expect_head;
+  assign length = flit_q[29:24];
+  assign length_ok = (length >= LEN_W'(MIN_LEN)) & (length <= LEN_W'(MAX_LEN));
+  assign head_take = at_head & length_ok;
+  assign head_tag = flit_q[7:0];
+  assign head_seq = flit_q[23:8];
+  assign head_len = length;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      due <= '0;
+      expect_head <= 1'b1;
+      dropping <= 1'b0;
+    end else if (at_head) begin
+      due <= (length == '0) ? '0 : length - 1'b1;
+      expect_head <= length <= LEN_W'(1);
+      dropping <= !length_ok;
+    end else if (flit_seen) begin
+      due <= due - 1'b1;
+      expect_head <= due == LEN_W'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      alloc_err_len <= 1'b0;
+    end else begin
+      alloc_err_len <= at_head & !length_ok;
+    end
+  end
+
+  // staging write
+  // Any flit claims its bank for the address, so the length decode stays off the SRAM address pins.
+  assign stage_claim = flit_seen;
+  assign stage_write = at_head ? length_ok : (flit_seen & !dropping);
+  assign stage_data = flit_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_ptr <= '0;
+    end else if (stage_write) begin
+      write_ptr <= write_ptr + 1'b1;
+    end
+  end
+
+  // held head flit
+  rxu_clock_gate u_held_gate (
+    .clk       (clk),
+    .enable    (head_take),
+    .scan_en   (scan_en),
+    .gated_clk (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held_flit <= flit_q;
+  end
+
+  // link credit rule
+  // Both demands below rise only with returned credits, so comparing last
+  // cycle's demand plus the credit returned since is safe, and it keeps the
+  // adders off the credit path.
+  assign staging_demand = {1'b0, write_ptr - read_ptr} + {1'b0, outstanding};
+  assign context_demand = signed'({3'b000, used_contexts, 2'b00} + {1'b0, outstanding} - {5'b00000, due});
+  assign staging_room = link_credit ? (staging_last < STAGING_LIMIT - 11'd1) : (staging_last < STAGING_LIMIT);
+  assign context_room = link_credit ? (context_last < CONTEXT_LIMIT - 11'sd1) : (context_last < CONTEXT_LIMIT);
+  assign credit_next = active & staging_room & context_room;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      staging_last <= '0;
+      context_last <= '0;
+      outstanding <= '0;
+      link_credit <= 1'b0;
+    end else begin
+      staging_last <= staging_demand;
+      context_last <= context_demand;
+      outstanding <= outstanding + {9'b0, credit_next} - {9'b0, flit_seen};
+      link_credit <= credit_next;
+    end
+  end
+
+endmodule
