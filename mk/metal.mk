@@ -79,6 +79,19 @@ $(METAL_LAYERS): $(METAL_LANE)/final.gds $(METAL_TOP)/final.gds $(BUILD)/rxu_des
 	done; grep -E '^#|CHANGED|FAIL|PASS' $@.tmp; \
 	if test $$failed -eq 0; then mv $@.tmp $@; else echo "metal-layers: FAIL, see $@.tmp"; exit 1; fi
 
+# Pictures of the changed lane: the used spares in red and the changed nets' wires by layer (M2 green, M3 orange, M4
+# purple, M5 blue), the whole lane and the change's surroundings
+.PHONY: metal-pictures
+metal-pictures: doc/metal_eco_rxu_lane.png
+doc/metal_eco_rxu_lane.png: $(METAL_LANE)/final.odb flow/metal_picture.py
+	LEVEL=rxu_lane METAL_CHANGE=$(METAL_LANE)/change PICTURE_DEF=$(METAL_LANE)/final.def PICTURE_PNG=$@ \
+	  PICTURE_ZOOM_PNG=doc/metal_eco_rxu_lane_zoom.png QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/metal_picture.py
+
+# The hand-off of release 1.5, packed from its build folder, with the list of changed layers
+.PHONY: handoff
+handoff: $(METAL_LAYERS)
+	$(METAL_SUB) HANDOFF_DIR=$(BUILD)/handoff HANDOFF_LAYERS=$(METAL_LAYERS) handoff-pack
+
 else
 
 # Inside release 1.5's own make the layouts are made already: the base's by the usual build and the lane's by the stage
