@@ -60,6 +60,8 @@ proc touch {net} {
 
 set new_nets {}
 set changed_nets {}
+set drivers_named {}
+set nets_read {}
 set used_spares {}
 set handle [open $::env(METAL_ECO_TABLE)]
 set lines [split [read $handle] \n]
@@ -113,6 +115,9 @@ foreach line $lines {
           table_error $line "$spare/$pin already drives [$old getName]"
         }
         set net [find_net [dict get $wanted $pin] $line]
+        if {[$iterm isInputSignal] && ![string match eco_* [$net getName]]} {
+          dict set nets_read [$net getName] $line
+        }
         $iterm disconnect
         $iterm connect $net
         touch $net
@@ -141,6 +146,22 @@ foreach line $lines {
       touch $old
       touch $net
     }
+    driver {
+      # driver NET INSTANCE PIN: the net that a gate reads, known by what drives it
+      if {[llength $fields] != 4} {
+        table_error $line "a driver takes a net, an instance and a pin"
+      }
+      lassign $fields kind net_name instance pin
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} {
+        table_error $line "no net $net_name"
+      }
+      set iterm [find_iterm $instance $pin $line]
+      if {[$iterm getNet] ne $net || ![$iterm isOutputSignal]} {
+        table_error $line "$instance/$pin does not drive $net_name"
+      }
+      dict set drivers_named $net_name 1
+    }
     default {
       table_error $line "unknown entry [lindex $fields 0]"
     }
@@ -148,6 +169,14 @@ foreach line $lines {
 }
 if {[dict size $used_spares] == 0} {
   error "metal eco: the change table uses no spare"
+}
+
+# Net names come from synthesis, so every net of the base that a gate reads is named with its driver, and a rebuilt
+# base whose names moved fails here rather than joining the wrong net.
+dict for {name line} $nets_read {
+  if {![dict exists $drivers_named $name]} {
+    table_error $line "net $name has no driver entry"
+  }
 }
 
 # Every changed net has one driver and a load
