@@ -197,7 +197,8 @@ dict for {name net} $changed_nets {
       incr loads
     }
   }
-  if {$drivers != 1 || $loads == 0} {
+  # A tie net may lose its last spare to a change.
+  if {$drivers != 1 || ($loads == 0 && ![regexp {^spare_\d+_(high|low)$} $name])} {
     error "metal eco: net $name has $drivers drivers and $loads loads after the change"
   }
 }

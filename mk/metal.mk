@@ -25,10 +25,13 @@ endef
 ifndef RXU_ECO_BUILD
 
 # The change on the routed lane, with the base's earlier stages linked for the checks
-$(METAL_LANE)/final.odb: $(BUILD)/rxu_lane/final.odb $(METAL_TABLE) flow/eco_metal.tcl $(CORNER_SCRIPTS) \
+$(METAL_LANE)/final.odb: $(BUILD)/rxu_lane/final.odb $(BUILD)/rxu_lane/final.gds $(METAL_TABLE) $(METAL_BASE_HASHES) flow/eco_metal.tcl $(CORNER_SCRIPTS) \
   flow/settings/common.mk flow/settings/rxu_lane.mk
 	rm -rf $(METAL_LANE)
 	mkdir -p $(METAL_LANE)
+	grep ' rxu_lane/' $(METAL_BASE_HASHES) > $(METAL_LANE)/base.sha256
+	$(PYTHON) scripts/check_base.py --hashes $(METAL_LANE)/base.sha256 --build $(METAL_BUILD) --base $(BUILD) \
+	  > $(METAL_LANE)/base_check.txt || { cat $(METAL_LANE)/base_check.txt; rm -rf $(METAL_LANE); exit 1; }
 	PYTHON=$(PYTHON) LEVEL=rxu_lane BUILD_DIR=$(METAL_LANE) BUILD_ROOT=$(BUILD) SDC=$(SDC_DIR)/rxu_lane.sdc INPUT_DB=$< \
 	  METAL_ECO_TABLE=$(METAL_TABLE) $(PNR_RUN) -log $(METAL_LANE)/8_metal.log flow/eco_metal.tcl > /dev/null \
 	  || { grep -E '^(metal eco|Error)' $(METAL_LANE)/8_metal.log | tail -5; rm -f $@; exit 1; }
