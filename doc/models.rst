@@ -203,6 +203,10 @@ The checked models contain the decisions below. Each came from a counterexample,
 
 **Scale.** In both models a packet left unallocated, or a late grant left open, while the head moved on came back into the window, because sequence numbers wrap at 8 and 4. At the real size this needs more than 32,000 head advances, so both models discard such states with an ``assume`` and say so in the source. The message model's window was cut from four to two when the copy in flight and the lag of head copy 1 were added (see Results).
 
+**A drop before the rest of its packet.** Neither Murphi model holds the lane's staging slots or link credits. The message model's lanes hold whole packets and the pipeline model has no lanes, while a drop that overtakes its own packet needs flits, pointers and credits cycle by cycle. The reference model covers it instead with ``LinkLane``, one link and its lane cycle by cycle under the credit rule of the RXU plan (section Link credits), with 10-bit staging pointers and a router that sends a flit whenever it holds a credit. A 32-flit packet dropped six cycles after its head flit has seven flits in staging when the drop moves the read pointer by 32, so the staging count wraps to 999. Compared with 512 as it stands, that count keeps the credits off for good and the link stops with 23 flits of the packet unsent, which is release 1.4's fault. The fixed rule takes a count with bit 10 set, or bits 9 and 8 both set, as room, since no true staging demand (at most 512) has either form and every wrapped one has. The unit tests check that form over every true demand and every wrap of up to 31 slots with up to 318 credits outstanding. With the fixed rule, at ``IN_FLIGHT`` 16 and 48 and drops of 4, 5, 31 and 32 flits, every flit must arrive, staging and contexts must end empty and the outstanding credits must stay at or below both bounds in every cycle, and with the rule before the fix the link must stop.
+
+The testbench checks the same case at the ports in the second part of the ``retries`` run (``+test=drops`` runs that part alone, and ``make bench-16`` runs it at ``IN_FLIGHT`` = 16). Each link's router sends a flit as soon as it holds a credit. The part cuts a dropped packet with a main reset and enables a tag in the first cycle after the sweep. It then sends drops under ``DISABLED``, ``BEHIND`` and ``RETRY`` of 32, 31, 5 and 4 flits on every link, and a 63-flit illegal packet, with legal packets behind them, first after the reset and then in mid-traffic once held banks have made the links spend their stock of credits. The bench requires every legal packet to be written and completed and the error counts to be exact, and it checks the outstanding credits against both bounds of the interface document in every cycle on every link, counted at the ports as the comment above ``check_credit_bounds`` in the bench states. It also requires that on every link at least one long drop of each of ``DISABLED`` and ``BEHIND`` met a router with few credits and a lane with few unwritten flits, so that the case is exercised. On release 1.4's RTL the run stops at its first drain, with every link's credits stopped in the first long drop after the reset.
+
 Testbench cases
 ---------------
 
@@ -224,4 +228,4 @@ The ports do not show the enable's post-stage cycle, so the second part of ``rin
 
 The second part of ``errors`` holds a copy of sequence number 300 on link 3 behind a word for a held bank, while the first copy completes on link 0, its credit comes back and the next lap's sequence number 364 is written to the same slot. Released, the copy's four words overwrite the next lap. The scoreboard flags a write of an older sequence number over a newer one of the same tag, enable and slot as a breach of the sender rule. Anywhere else that fails the run, and this part requires exactly this breach. It also requires the copy's completion under ``WINDOW`` on lane 3 (``LAPPED`` under the new rule, since the tag has 64 slots), the tag's head and bitmap as they were before the copy's words, every other counter unchanged, and every other slot, of this tag and of two others, holding its own packet.
 
-``make test-bench-checks`` runs both parts against bad expectations, and each run must fail: ``errors`` with the copy taken for a conforming packet (``+resend_unexpected``), and ``ring`` with the boundary moved by one cycle either way (``+enable_boundary_shift``).
+``make test-bench-checks`` runs both parts against bad expectations, and each run must fail: ``errors`` with the copy taken for a conforming packet (``+resend_unexpected``), and ``ring`` with the boundary moved by one cycle either way (``+enable_boundary_shift``). The drop part must fail as well with dropped packets taken to keep their contexts and slots (``drop_held``), with the banks left ready so that the links keep their stock (``drop_stock``), and with the idle bound taken for the most credits after a 63-flit head flit (``peak_idle``).

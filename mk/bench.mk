@@ -47,8 +47,8 @@ bench:
 	$(call bench_build,$(BENCH_BUILD)/verilator,)
 	$(call bench_runs,$(BENCH_BUILD)/verilator,tb/runs.txt)
 
-# context exhaustion at the smallest IN_FLIGHT
+# context exhaustion and allocation drops at the smallest IN_FLIGHT
 bench-16:
 	$(call bench_build,$(BENCH_BUILD)/verilator-16,+define+RXU_IN_FLIGHT=16)
-	@echo "+test=conflict" > $(BENCH_BUILD)/verilator-16/runs.txt
+	@printf "+test=conflict\n+test=drops\n" > $(BENCH_BUILD)/verilator-16/runs.txt
 	$(call bench_runs,$(BENCH_BUILD)/verilator-16,$(BENCH_BUILD)/verilator-16/runs.txt)

@@ -658,6 +658,129 @@ class Model:
                 state.due_high = min(state.due_high, state.threshold - 1)
 
 
+# Link credits of one lane (the RXU plan, section Link credits)
+
+STAGE_SLOTS = 512
+POINTER_MOD = 1 << 10
+GRANT_DELAY = 6
+CREDIT_DELAY = 2
+
+
+def staging_wrapped(demand):
+    """True for a staging demand whose occupancy has wrapped below zero: bit 10, or bits 9 and 8 together."""
+    return bool(demand & 0x400) or (demand & 0x300) == 0x300
+
+
+@dataclass
+class LinkStep:
+    cycle: int
+    outstanding: int
+    occupancy: int
+    free_slots: int
+    free_contexts: int
+    due: int
+    credit: bool
+
+
+class LinkLane:
+    """One link and its lane, a cycle at a time, with a router that sends a flit whenever it holds a credit.
+
+    The lane keeps its staging occupancy as the 10-bit difference of its write and read pointers. The output drops
+    a packet GRANT_DELAY cycles after its head flit, or when it reaches the packet, and moves the read pointer by the
+    whole length. If the router held too few credits to send the rest of the packet by then, the read pointer
+    passes the write pointer and the occupancy wraps to 993 or more until the last flits arrive. With wrap_is_room
+    such a count is taken as room, as the fixed rule does. Without it (release 1.4) the credits stop for good.
+    """
+
+    def __init__(self, in_flight, packets, wrap_is_room=True):
+        self.in_flight = in_flight
+        self.wrap_is_room = wrap_is_room
+        self.packets = list(packets)
+        self.to_send = [flit for length, _ in self.packets for flit in range(length)]
+        self.sent = 0
+        self.router_credits = 0
+        self.credits_on_the_way = [0] * CREDIT_DELAY
+        self.arriving = None
+        self.write_ptr = 0
+        self.read_ptr = 0
+        self.outstanding = 0
+        self.used = 0
+        self.due = 0
+        self.contexts = []
+        self.cycle = 0
+        self.steps = []
+
+    def occupancy(self):
+        return (self.write_ptr - self.read_ptr) % POINTER_MOD
+
+    def credit_rule(self):
+        staging = self.occupancy() + self.outstanding
+        context = 4 * self.used + self.outstanding - self.due
+        staging_room = staging < STAGE_SLOTS or (self.wrap_is_room and staging_wrapped(staging))
+        return staging_room and context < 4 * self.in_flight
+
+    def step(self):
+        # flit into the lane
+        if self.arriving is not None:
+            index, length, dropped = self.arriving
+            self.outstanding -= 1
+            self.write_ptr += 1
+            if index == 0:
+                self.due = length - 1
+                self.used += 1
+                self.contexts.append({"length": length, "dropped": dropped, "ready": self.cycle + GRANT_DELAY,
+                                      "read": 0, "start": self.write_ptr - 1})
+            else:
+                self.due -= 1
+
+        # output: the oldest context, dropped whole or read a flit a cycle
+        if self.contexts and self.cycle >= self.contexts[0]["ready"]:
+            context = self.contexts[0]
+            if context["dropped"]:
+                self.read_ptr = context["start"] + context["length"]
+                self.contexts.pop(0)
+                self.used -= 1
+            elif self.read_ptr < self.write_ptr:
+                self.read_ptr += 1
+                context["read"] += 1
+                if context["read"] == context["length"]:
+                    self.contexts.pop(0)
+                    self.used -= 1
+
+        # credit decision, then the router
+        credit = self.credit_rule()
+        if credit:
+            self.outstanding += 1
+        self.router_credits += self.credits_on_the_way.pop(0)
+        self.credits_on_the_way.append(1 if credit else 0)
+        self.arriving = None
+        if self.router_credits > 0 and self.sent < len(self.to_send):
+            self.router_credits -= 1
+            self.arriving = self.flit(self.sent)
+            self.sent += 1
+
+        live = max(self.write_ptr - self.read_ptr, 0)
+        self.steps.append(LinkStep(cycle=self.cycle, outstanding=self.outstanding, occupancy=self.occupancy(),
+                                   free_slots=STAGE_SLOTS - live, free_contexts=self.in_flight - self.used,
+                                   due=self.due, credit=credit))
+        self.cycle += 1
+
+    def flit(self, number):
+        for length, dropped in self.packets:
+            if number < length:
+                return number, length, dropped
+            number -= length
+        raise IndexError(number)
+
+    def run(self, cycles):
+        for _ in range(cycles):
+            self.step()
+        return self
+
+    def unsent(self):
+        return len(self.to_send) - self.sent
+
+
 def run_case(records):
     return Model().run(records)
 

@@ -497,6 +497,47 @@ class Credits(unittest.TestCase):
         self.assertTrue(any("need credits" in text for text in result.hazards))
 
 
+class LinkCreditsAfterADrop(unittest.TestCase):
+    """A drop that reaches the lane's output before its packet has all arrived, with a router that has no stock."""
+
+    def check_bound(self, lane):
+        for step in lane.steps:
+            self.assertLessEqual(step.outstanding, step.free_slots, step)
+            self.assertLessEqual(step.outstanding, 4 * step.free_contexts + step.due, step)
+
+    def test_wrapped_form(self):
+        for demand in range(m.STAGE_SLOTS + 1):
+            self.assertFalse(m.staging_wrapped(demand), demand)
+        for short in range(1, m.MAX_LEN):
+            for outstanding in range(4 * 64 + 63):
+                self.assertTrue(m.staging_wrapped(m.POINTER_MOD - short + outstanding), (short, outstanding))
+
+    def test_wrapped_count_takes_room(self):
+        lane = m.LinkLane(48, [(32, True), (8, False), (31, True), (4, False)]).run(400)
+        self.assertEqual(lane.unsent(), 0)
+        self.assertEqual(lane.steps[9].occupancy, 999)
+        self.assertTrue(all(step.credit for step in lane.steps[:20]))
+        self.check_bound(lane)
+        self.assertEqual((lane.occupancy(), lane.used, lane.outstanding), (0, 0, 192))
+
+    def test_release_1_4_rule_stops_the_link(self):
+        lane = m.LinkLane(48, [(32, True), (8, False)], wrap_is_room=False).run(400)
+        self.assertEqual(lane.unsent(), 8 + 23)
+        self.assertFalse(any(step.credit for step in lane.steps[9:]))
+        self.assertEqual((lane.occupancy(), lane.outstanding), (1001, 0))
+
+    def test_every_length_and_size(self):
+        for in_flight in (16, 48):
+            for length in (4, 5, 31, 32):
+                packets = [(length, True), (4, False), (length, True), (32, False)] * 3
+                lane = m.LinkLane(in_flight, packets).run(1000)
+                self.assertEqual(lane.unsent(), 0, (in_flight, length))
+                self.check_bound(lane)
+                self.assertEqual((lane.occupancy(), lane.used), (0, 0))
+                wrapped = max(step.occupancy for step in lane.steps) >= m.POINTER_MOD - m.MAX_LEN
+                self.assertEqual(wrapped, length > 8, (in_flight, length))
+
+
 class Comparison(unittest.TestCase):
     def setUp(self):
         records = [desc(4, head=10), Packet(0, 4, 10, 4), Packet(1, 4, 11, 7),

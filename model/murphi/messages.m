@@ -66,6 +66,8 @@ type
     words : 0..WORDS;
   end;
 
+  -- A lane holds whole packets. Its staging slots and the link credits are left out, so a drop that comes
+  -- before the rest of its packet cannot arise here (the reference model's LinkLane covers it).
   lane_t_state : record
     count : 0..LANE_DEPTH;
     packet : array [entry_t] of packet_t;

@@ -24,6 +24,9 @@ const
   ENABLE_LIMIT : 1;
   OTHER_LIMIT : 2;
 
+  -- The lanes, with their staging slots and link credits, are left out (the reference model's LinkLane covers a
+  -- drop that comes before the rest of its packet).
+
   -- cycle choices: idle, the tracked grant, a completion at the head of either tag, the enable, a poll
   -- Allocation, the tracked grant and the enable are for tag 0 only, tag 1 stands for the other traffic.
   OFFSETS : 2;

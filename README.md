@@ -205,7 +205,7 @@ The flow has one set of extraction rules, so one SPEF per level serves every cor
 |---|---|
 | `make ci` | the test command: every CI step below, ending with a pass/fail count |
 | `make bench`, `make sim-bench` | every testbench run in Verilator, and in the four-state simulator |
-| `make bench-16` | the context-exhaustion run at `IN_FLIGHT` = 16 |
+| `make bench-16` | the context-exhaustion and allocation-drop runs at `IN_FLIGHT` = 16 |
 | `make model-test`, `make cases` | the reference model's unit tests; regenerate the traffic cases and expectations |
 | `make model` | the two protocol models (outside CI, a few minutes) |
 | `make place-rxu_lane` (and `rxu_desc`, `rxu_top`) | synthesis, floorplan, power grid, scan swap, placement, stitching and the placement checks of a level |
