@@ -49,7 +49,7 @@ sim-bench:
 
 sim-bench-16:
 	$(call sim_files,$(SIM_BUILD)-16)
-	@echo "+test=conflict" > $(SIM_BUILD)-16/runs.txt
+	@printf "+test=conflict\n+test=drops\n" > $(SIM_BUILD)-16/runs.txt
 	$(call sim_runs,$(SIM_BUILD)-16,+define+RXU_IN_FLIGHT=16,$(SIM_BUILD)-16/runs.txt)
 
 # The bench's own checks on bad expectations. Each line of SIM_CHECKS is a run's plusargs, a '|' and a text that
