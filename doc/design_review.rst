@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work. Each finding below came with a failing case, and the plan was changed before the RTL was written. A second round, by reading the plan and the requirements alone, added the cases S1 to S6, which were settled in the specification and the RTL as the table says. The clock plan changed after the first routed top, from the tree builder's tree to a designed trunk with planned clock-pin budgets, and a review of that section in the same way added the cases C1 to C6. The compact outline of release 1.1 (plan, Floorplan, Compact outline) was reviewed the same way, from the requirements and the plan alone, and added the cases F1 to F4. The plan of release 1.2, the ``LAPPED`` rule and its functional ECO (plan, Lapped completions and Functional ECO), had one review of the same kind, which found no fault in the rule and added the cases G1 to G4 on the ECO. Release 1.3 took that change into ``rtl/`` and laid the block out anew, so the ECO's files that G1 to G4 name (``eco/``, ``signoff/rxu_desc_eco.toml``, ``signoff/rxu_top_eco.toml``) now exist only in release 1.2's commit, and the ECO stage of the plan (plan, ECO stage) keeps their rules for the next change. Release 1.4's section on spare cells (plan, Spare cells and metal-only ECOs) was reviewed the same way, from the requirements, the plan, the stage's and the checks' scripts and the layouts of run R17, with concrete changes tried against it, and added the cases H1 to H14. Case H0 was found before that review, from the cell positions of the first top of run R17. The last column names the testbench run (``+test=NAME``), the model or the layout run that covers each one. Where a run has not been made yet, the column says so.
+The plan was reviewed against the requirements before design work. Each finding below came with a failing case, and the plan was changed before the RTL was written. A second round, by reading the plan and the requirements alone, added the cases S1 to S6, which were settled in the specification and the RTL as the table says. The clock plan changed after the first routed top, from the tree builder's tree to a designed trunk with planned clock-pin budgets, and a review of that section in the same way added the cases C1 to C6. The compact outline of release 1.1 (plan, Floorplan, Compact outline) was reviewed the same way, from the requirements and the plan alone, and added the cases F1 to F4. The plan of release 1.2, the ``LAPPED`` rule and its functional ECO (plan, Lapped completions and Functional ECO), had one review of the same kind, which found no fault in the rule and added the cases G1 to G4 on the ECO. Release 1.3 took that change into ``rtl/`` and laid the block out anew, so the ECO's files that G1 to G4 name (``eco/``, ``signoff/rxu_desc_eco.toml``, ``signoff/rxu_top_eco.toml``) now exist only in release 1.2's commit, and the ECO stage of the plan (plan, ECO stage) keeps their rules for the next change. Release 1.4's section on spare cells (plan, Spare cells and metal-only ECOs) was reviewed the same way, from the requirements, the plan, the stage's and the checks' scripts and the layouts of run R17, with concrete changes tried against it, and added the cases H1 to H14. Case H0 was found before that review, from the cell positions of the first top of run R17. Case J0 came from a review of the lane's RTL against the interface specification, by reading alone, after release 1.4 had signed off. Release 1.5 fixes it in metal (plan, Metal-only ECO of release 1.5), and a review of that section by a reviewer with no part in it, with concrete cases worked through, a timing run on both routed lanes and a probe of the input stage in Verilator at ``IN_FLIGHT`` 16 and 48, added the cases J1 to J10. Case J11 was found while the bench's drop run was written. The same review found these to hold: the wrapped demand at both extremes (the read pointer 1 and 31 ahead, from ``O`` of 0 to 254, every wrapped value taken as room and no true demand from 0 to 512), two drops in a row, a drop with other packets in staging, a drop of a packet with its head alone written, a main reset in the middle of a drop, and the new path's timing. The last column names the testbench run (``+test=NAME``), the model or the layout run that covers each one. Where a run has not been made yet, the column says so.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ The plan was reviewed against the requirements before design work. Each finding 
      - Four lanes of four-flit packets, all on bank 0. Each lane drains a quarter flit per cycle and fills its 32 contexts after about 170 cycles while it still holds 384 link credits, so the 33rd head flit finds no context.
      - high
      - The outstanding link credits stay at or below the free staging slots and four times the free contexts, plus the flits still due for the packet in progress.
-     - ``conflict`` at the chosen ``IN_FLIGHT`` and at 16 (``make bench-16``)
+     - ``conflict`` at the chosen ``IN_FLIGHT`` and at 16 (``make bench-16``); both bounds checked at the ports in every cycle of every run, and ``retries`` with drops of up to 32 flits against a router with no credits in stock
    * - 4
      - Completions X, Y, X of two tags in consecutive cycles, with the write a cycle after the read data. The third operation reads the word that the first is still writing, the bit of X is lost, the head stops and the sender deadlocks once its credits are spent.
      - medium
@@ -242,3 +242,63 @@ The plan was reviewed against the requirements before design work. Each finding 
      - low
      - The metal-only change keeps fill, decap and taps in place and fails on a checker marker.
      - plan text only
+   * - J0
+     - After a main reset every tag is disabled, and a router that sends each flit as soon as it holds a credit holds about three. The head of a 32-flit packet for tag 60 arrives on link 0 and is granted ``DISABLED`` in cycles 3 to 6. In cycle 8 the cursor adds 32 to the read pointer while about 7 flits are written, so the 10-bit staging difference reads 999, the staging demand stays above 512 and no credit is returned again. ``rtr0_credit`` stays low, the rest of the packet and every later packet on link 0 never arrive, and only a main reset clears it. Any ``DISABLED`` or ``BEHIND`` drop of a packet longer than the router's credits in hand does the same. The bench missed it because it drops only four-flit packets at allocation with the router streaming, and the longer drops of ``errors`` after a drain.
+     - high
+     - A wrapped staging demand (bit 10, or bits 9 and 8 together) counts as room, so that only the context bound decides the credit while a drop runs ahead of its flits (plan, Link credits and Metal-only ECO of release 1.5). Release 1.5 wires it into release 1.4's lanes with three spares of island 06.
+     - ``retries`` (its second part, ``+test=drops`` alone): fails on release 1.4's RTL with every link's credits stopped and passes on release 1.5's RTL in both simulators and at ``IN_FLIGHT`` = 16, and on the changed lane's netlist in sign-off's ``gatesim`` (run R18)
+   * - J1
+     - The plan cited the bench's drop run, run R18 and case J0 before any of them existed, and the only sign-off of the new lane was a partial run without the bench, coverage, mutants or gate simulation.
+     - high
+     - The drop part of ``retries`` was written from the interface specification and shown failing on release 1.4's RTL before the fix went into ``rtl/``. Case J0 is recorded here, run R18 holds the failing run, and the lane, the descriptor partition and the top have whole and release runs.
+     - run R18
+   * - J2
+     - The plan and the interface specification gave ``4 * IN_FLIGHT + 27`` as the most credits that the router can hold with legal packets. A 32-flit packet dropped at allocation after its head alone has arrived frees its context in cycle 10 with 31 flits still due, so with the fix the router can hold ``4 * IN_FLIGHT + 31`` (223 at ``IN_FLIGHT`` = 48, 95 at 16, in the review's probe). Both interface bounds still hold.
+     - medium
+     - Both documents give ``4 * IN_FLIGHT + 31`` and say where it comes from. The old figure held only because the fault stopped the credits in that case.
+     - the review's probe at ``IN_FLIGHT`` 16 and 48 (0 bound violations); plan and specification text
+   * - J3
+     - The bench held the router's credits to ``min(512, 4 * IN_FLIGHT)``, below what the interface allows while a packet is in progress (release 1.4 reached 197 against 192 at ``IN_FLIGHT`` = 48), and it did not check the interface's two bounds themselves. A drop run with a paused sender would fail that check on a correct lane.
+     - medium
+     - The bench checks both bounds at the ports on every link in every cycle of every run: outstanding credits at or below the free staging slots, and at or below four times the free contexts plus the flits still due. Its own counts are described beside the check. The router-side ceiling is ``min(512, 4 * IN_FLIGHT + 62)``, and the drop part checks the peaks after a 63-flit and a 32-flit head (254 and 219 at 48, 126 and 91 at 16).
+     - every bench run; ``make test-bench-checks``: ``drop_held``, ``drop_stock`` and ``peak_idle`` fail
+   * - J4
+     - The stage named the nets that new gates read by their synthesis names (``_04393_``) and checked only the nets that a moved pin leaves. A base rebuilt with other names would be wired to the wrong nets without a message, and the stage did not check that its base was release 1.4's.
+     - medium
+     - Every net of the base that a new gate reads is named in the change table with its driver's pin, and the stage refuses a net whose driver differs. The stage's make rule checks the base lane's DEF and GDS against release 1.4's SHA-256 before it starts.
+     - ``make test-metal-eco``: ``bad_no_driver`` and ``bad_wrong_driver`` fail; the base check in ``make metal`` (run R18)
+   * - J5
+     - The stage fails on a changed net without wires but does not trace the wires to every pin of the net, so a net that the router left partly routed passes it.
+     - low
+     - The stage leaves that to sign-off, whose ``lvs`` check traces the GDS's metal to every pin. The plan says so.
+     - ``lvs`` in the whole and release runs of ``rxu_lane_eco`` (run R18)
+   * - J6
+     - The stage required at least one load on every changed net, which would refuse a later, correct change that uses the last spares on one of an island's tie nets.
+     - low
+     - A tie net may end without loads. Every other changed net still needs one driver and a load.
+     - stage text; no table uses an island's last spares, so it has not been tried
+   * - J7
+     - The plan's island figures did not say what they measured: island 15's nearest spare is 14.3 um from a cell of the credit logic and its centre 15.3 um, island 06's cells reach x = 33.75 um and y = 144.72 um, and the ``active`` flop lies south-east of the island.
+     - low
+     - The plan gives the island's extent with its cells, the distances with what they are measured to, and the place of the ``active`` flop.
+     - plan text
+   * - J8
+     - The plan rejected the other fix (stop writing the dropped packet and move the read pointer to the write pointer) for a count of flits to skip, which the input stage already keeps (``due`` and ``dropping``). Its real cost is loading the 10-bit write pointer into the read pointer and its copy in the cursor. The plan also gave a bound on ``IN_FLIGHT`` beyond the sizes that the package allows.
+     - low
+     - The plan gives the real cost, and the bound for the sizes that the package allows (16 to 48).
+     - plan text
+   * - J9
+     - The plan opened the fault with a router that holds only a few credits, where the condition is fewer credits than the dropped packet still owes when the drop reaches the cursor. A lane with 46 of its 48 contexts in use shows it with any router: release 1.4 took 14 of the 32 flits and its staging demand stayed at 1,006.
+     - low
+     - The plan states the condition, with the router that streams as the usual case and a nearly full context table as another.
+     - the review's probe; plan text
+   * - J10
+     - After the change the lane has 282 free spares, 1.09% of its placed cells against the floor of 1%, so about 23 more used spares would fail ``make spare-check`` and block the next metal-only fix of the lane.
+     - low
+     - The plan states the margin. The floor stays as it is.
+     - ``make spare-check``, run R18
+   * - J11
+     - Found while the drop run was written. Every flit of an illegal packet claims its staging bank for the address and the write pointer does not move, so a read on the same bank waits for the whole illegal packet. Ten 63-flit illegal packets on every link held the scratchpad writes at 332 from cycle 3068 to about 3668, so packets staged ahead of them waited, against the interface's rule that an illegal packet delays no other packet.
+     - medium
+     - Not fixed in release 1.5, whose change is the credit fault alone. A fix would take the claim of a flit of an illegal packet's body off the bank (``dropping`` is a register, so the length decode stays off the address pins). The bench's drop part empties the lanes with drops instead of illegal packets, and a check of the delay would fail on release 1.5 as well.
+     - not covered; open

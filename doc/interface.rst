@@ -69,7 +69,7 @@ Link flow control
 
 Each link is credit based. The router sends a flit (``rtr<i>_valid`` high) only while it holds a credit, and each flit spends one. Each cycle in which ``rtr<i>_credit`` is high gives the router one credit. Both sides start from zero credits after a main reset. After the reset and the sweep (see Resets) the lane returns its initial credits, one per cycle.
 
-The lane keeps the router's outstanding credits (credits returned less flits received) at or below both the free staging flit slots and four times the free packet contexts plus the flits still due for the packet in progress. Four flits is the shortest legal packet, so every head flit that the router can send finds a free context. After a reset, with every context and slot free, the lane returns ``min(512, 4 * IN_FLIGHT)`` credits. While a packet is in progress its flits still due come on top, so the router can hold up to ``4 * IN_FLIGHT + 62`` credits (never more than 512) right after the head flit of a 63-flit illegal packet, and up to ``4 * IN_FLIGHT + 27`` with legal packets.
+The lane keeps the router's outstanding credits (credits returned less flits received) at or below both the free staging flit slots and four times the free packet contexts plus the flits still due for the packet in progress. Four flits is the shortest legal packet, so every head flit that the router can send finds a free context. After a reset, with every context and slot free, the lane returns ``min(512, 4 * IN_FLIGHT)`` credits. While a packet is in progress its flits still due come on top, so the router can hold up to ``4 * IN_FLIGHT + 62`` credits (never more than 512) right after the head flit of a 63-flit illegal packet, and up to ``4 * IN_FLIGHT + 31`` with legal packets, when a 32-flit packet is dropped at allocation after its head flit alone has arrived and its context is freed with 31 flits still due.
 
 Packets on one link arrive whole and in order. After a main reset the router discards the rest of any packet that the reset cut, flits still on their way through the mesh included, and the first flit that it sends on each link is a head flit. The lane treats the first flit that it receives after a reset as a head flit.
 

@@ -53,6 +53,7 @@ module rxu_lane_input
   logic signed [10:0] context_demand;
   logic [10:0]       staging_last;
   logic signed [10:0] context_last;
+  logic              staging_wrapped;
   logic              staging_room;
   logic              context_room;
   logic              credit_next;
@@ -147,7 +148,13 @@ module rxu_lane_input
   // adders off the credit path.
   assign staging_demand = {1'b0, write_ptr - read_ptr} + {1'b0, outstanding};
   assign context_demand = signed'({3'b000, used_contexts, 2'b00} + {1'b0, outstanding} - {5'b00000, due});
-  assign staging_room = link_credit ? (staging_last < STAGING_LIMIT - 11'd1) : (staging_last < STAGING_LIMIT);
+  // A drop at allocation moves the read pointer up to 31 slots past the
+  // write pointer, so the staging demand wraps below zero until the rest of
+  // the dropped packet arrives. No true demand (at most 512) has bit 10 set,
+  // or bits 9 and 8 together, and a wrapped one always does. A wrapped demand
+  // means staging holds nothing live, so only the context bound applies.
+  assign staging_wrapped = staging_last[10] | (staging_last[9] & staging_last[8]);
+  assign staging_room = staging_wrapped | (link_credit ? (staging_last < STAGING_LIMIT - 11'd1) : (staging_last < STAGING_LIMIT));
   assign context_room = link_credit ? (context_last < CONTEXT_LIMIT - 11'sd1) : (context_last < CONTEXT_LIMIT);
   assign credit_next = active & staging_room & context_room;
 
