@@ -3,9 +3,11 @@ RXU integration notes
 
 RXU is the message receive unit of the compute tile, a hard block of 392.040 x 244.080 um in ASAP7 that the tile places between its mesh router and its scratchpad. It takes one 256-bit flit per cycle from each of the router's four links at 1.125 GHz, writes every packet into a slot of a receive buffer in the scratchpad's four banks and returns credits to the sender as credit messages. Software sets it up over the configuration ring. Inside, four lane partitions and the descriptor partition stand in one row between the router pins on the north edge and the scratchpad pins on the south edge, and the top holds the crossbar, the credit-message output and the ring node. The design is specified in the RXU plan, and its ports and registers in the RXU interface document.
 
-These notes are for release 1.4. It adds islands of spare cells to every level, so that a late fix can be made in metal alone, fills the rows with decap cells, and lays every level out anew, the lanes included. It also gives the lanes' timing views the 20 fF output limit that the descriptor partition's views already had, and it adds no function. The figures below come from the routed databases of run R17, from their sign-off runs and from flat timing of both levels (``make flat-timing``) on them. Since the lanes were laid out again, their layouts are no longer those of run R12, and their figures name run R17 too. Release 1.3 (run R16) laid the block out anew from release 1.2's RTL (the ``LAPPED`` error counters, error kind 7) with every register on a scan chain, in the outline that release 1.4 keeps (the RXU plan, section Floorplan, Release 1.3 outline). Release 1.0 had a top of 414.936 x 259.200 um, and releases 1.1 and 1.2 one of 390.744 x 244.080 um. Each figure names its run. A figure that rests on the abstract SRAMs is an estimate (see SRAM abstracts).
+These notes are for release 1.5. It fixes a fault in the lanes' link credits, which could stop a router link for good after one packet dropped at allocation, and it does so in metal alone: release 1.4's lanes keep their base layers, three spare cells of each lane are rewired, and the masks V1 to V4 and M2 to M5 are new (see Release 1.5's metal-only change). The descriptor partition and the top keep release 1.4's layouts byte for byte, and the top's GDS takes the changed lanes. The lane's abstract is the same file as in release 1.4, so the tile sees the same pins and blockages. Figures that the change could move (the lane's timing, flat timing, the spares) name run R18, and the others keep release 1.4's run R17.
 
-The hand-off is built by ``make handoff`` (``mk/handoff.mk``) into ``build/handoff/``, a folder per level with a README and a manifest. It packs release 1.4 from the usual build. The hand-offs of releases 1.0, 1.1, 1.2 and 1.3 are rebuilt from their commits (``8a58224``, ``02afaa4``, ``aa94b98`` and ``6dbd663``). For each level it holds the GDS (the top's merged with the partitions'), the LEF abstract, the routed netlist with its fill, decap and tap cells, Liberty views at SS, TT and FF, the SPEF, the constraints of each mode (func and shift) as sign-off reads them, and the level's spare cells (``LEVEL_spares.txt``). The top's folder adds the partitions' port budgets and clock-pin budgets (``budgets.txt``, ``clock_budgets.txt``), every spare of the top and of its five partition instances in the top's frame (``rxu_top_spares_all.txt``), and the flat timing and clock reports. The two kinds of spare list are described under Spare cells and metal-only changes.
+Release 1.4 adds islands of spare cells to every level, so that a late fix can be made in metal alone, fills the rows with decap cells, and lays every level out anew, the lanes included. It also gives the lanes' timing views the 20 fF output limit that the descriptor partition's views already had, and it adds no function. The figures below come from the routed databases of run R17, from their sign-off runs and from flat timing of both levels (``make flat-timing``) on them. Since the lanes were laid out again, their layouts are no longer those of run R12, and their figures name run R17 too. Release 1.3 (run R16) laid the block out anew from release 1.2's RTL (the ``LAPPED`` error counters, error kind 7) with every register on a scan chain, in the outline that release 1.4 keeps (the RXU plan, section Floorplan, Release 1.3 outline). Release 1.0 had a top of 414.936 x 259.200 um, and releases 1.1 and 1.2 one of 390.744 x 244.080 um. Each figure names its run. A figure that rests on the abstract SRAMs is an estimate (see SRAM abstracts).
+
+The hand-off is built by ``make handoff`` (``mk/handoff.mk``) into ``build/handoff/``, a folder per level with a README and a manifest. It packs release 1.5 from its own build folder (``build/metal``), and adds ``layers_changed.txt``, the GDS layers of each level that differ from release 1.4's. The hand-offs of releases 1.0, 1.1, 1.2, 1.3 and 1.4 are rebuilt from their commits (``8a58224``, ``02afaa4``, ``aa94b98``, ``6dbd663`` and ``1074e3f``). For each level it holds the GDS (the top's merged with the partitions'), the LEF abstract, the routed netlist with its fill, decap and tap cells, Liberty views at SS, TT and FF, the SPEF, the constraints of each mode (func and shift) as sign-off reads them, and the level's spare cells (``LEVEL_spares.txt``). The top's folder adds the partitions' port budgets and clock-pin budgets (``budgets.txt``, ``clock_budgets.txt``), every spare of the top and of its five partition instances in the top's frame (``rxu_top_spares_all.txt``), and the flat timing and clock reports. The two kinds of spare list are described under Spare cells and metal-only changes.
 
 The partitions' Liberty views limit every output to 20 fF, twice the load that the partitions' own constraints put on it (the RXU plan, section Partition timing views). The descriptor partition's views have had the limit since release 1.2, and the lanes' take it in release 1.4. At the top the limit is checked as the capacitance on each partition pin, and the largest load in run R17 is 14.0 fF, on ``u_desc/scan_out[19]`` at FF. With the limit, the slow views give a minimum period of 864.8 ps for a lane and 855.0 ps for the descriptor partition (run R17), against the period of 888.9 ps.
 
@@ -313,7 +315,7 @@ Making a metal-only change
 
 A metal-only change keeps the base layers of every level. Every cell keeps its place and orientation, fill, decap and tap cells included, and every layer up to M1 stays as it is. The change may rewire V1 and the routing layers except the power grid, that is M2 to M7 at the top and M2 to M5 in a partition, where it must stay inside the area that the partition's abstract blocks on M5. The top was routed and checked against each partition's abstract, which shows the partition's own M6 wires and leaves the top's corridors and the M5 pin edges open, so a partition's change stays off M6 and off the pin edges. The grid, the pins and their shapes, the outline and every cell of the clock trees stay as they are. No signal net of any level has a wire on M1 (sign-off of run R17), so a new connection needs no M1.
 
-The change is made by a script of its own on the routed database. Unlike the ECO stage, it leaves fill, decap and taps in place. Each spare that it uses leaves its tie nets and joins the nets that the fix names, the wires of every touched net are removed, and incremental global and detailed routing wire them again around the fill. Any marker of the router's checker fails the change, because giving a decap cell's gap to filler would change the base layers.
+The change is made by a script of its own on the routed database. Unlike the ECO stage, it leaves fill, decap and taps in place. Each spare that it uses leaves its tie nets and joins the nets that the fix names, the wires of every touched net are removed, and global and detailed routing wire them again around the fill, with every other routed net held as fixed shapes so that the router moves none of them. Any marker of the router's checker fails the change, because giving a decap cell's gap to filler would change the base layers.
 
 A spare flop has its ``CLK``, ``D``, ``SE`` and ``SI`` tied low, so it is a sink of no tree and on no scan chain, and ``make scan-cover`` lists it as a spare. A change that uses one connects its ``CLK`` to the nearest leaf net of the clock that the new register needs. It then either splices the flop into the nearest chain of that clock or lists it as a used spare with its reason. A splice takes ``SI`` from the chain's previous flop, gives ``QN`` to the next flop's ``SI`` and puts ``SE`` on ``scan_en``. It adds a stage and an inversion to the chain, so the chain list is written again from the netlist and ``make scan-shift`` must pass on it. Joining a leaf net reroutes the whole leaf, which drives up to 57 clock pins in a lane and 64 in the descriptor partition (the routed DEFs of run R17), so the clock arrival at every sink of a touched clock net is reported before and after the change.
 
@@ -321,11 +323,26 @@ In a clock-gated group the new flop takes the ``GCLK`` net of the gate that cloc
 
 At the top, 50 of the 85 islands have no register on ``clk`` within 25 um of their centre, and the farthest is 160.7 um from one (the routed DEF of run R17). They lie in the channels, at the west and east ends of the band under the partitions, in the north band and in the margins. Their flops can serve a fix on ``clk`` only with a clock wire of that length and a latency budget of its own.
 
-Every spare that a change uses is listed in ``flow/spares_used.txt`` in the same commit, one line each with the level, the instance and the reason. ``make spare-check`` then holds a used spare to its own rules. Every input must be on a net that something drives, no output may share its net with another driver, and the cell keeps its ``dont_touch`` mark. A used spare no longer counts towards the 1% share, and its island still counts as complete. The check fails on a listed instance that is not a spare of its level, and it cannot run without the file or with a line that it cannot read. The hand-off's lists mark the used spares in their last column. In release 1.4 the file lists no spare.
+Every spare that a change uses is listed in ``flow/spares_used.txt`` in the same commit, one line each with the level, the instance and the reason. ``make spare-check`` then holds a used spare to its own rules. Every input must be on a net that something drives, no output may share its net with another driver, and the cell keeps its ``dont_touch`` mark. A used spare no longer counts towards the 1% share, and its island still counts as complete. The check fails on a listed instance that is not a spare of its level, and it cannot run without the file or with a line that it cannot read. The hand-off's lists mark the used spares in their last column. Release 1.5 lists three spares of the lane.
 
 The changed level then gets a whole sign-off run with a ``[frozen]`` table that holds it to the released database (``base_layers``, ``pins`` and ``outline``). A change inside a partition changes its timing views, so the top's sign-off, ``make clock-budgets-check`` and ``make flat-timing`` run again on the new views. A partition's change must keep its pins, or the top must be laid out again.
 
 A metal-only fix is small. Within 25 um of any point it finds one island, with two flops, one clock gate, two AO22, two NAND2, two NOR2 and six other gates, and within about 40 um it finds two. A fix of a few gates and a register or two fits. A change across a bus (a gate on every bit of a crossbar slice's word, or a pipeline register on a lane's datapath) needs more cells than the islands hold, and a new synchronizer needs a flop with an asynchronous reset, which the islands do not have. Such changes go through the ECO stage with new base layers (the RXU plan, section ECO stage).
+
+Release 1.5's metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 uses three spares of the lane's island 06 (``spare_06_or_and_1``, ``spare_06_nor_2`` and ``spare_06_and_or_1``), so each of the four lane instances has them used, 12 cells in the top's frame, which ``rxu_top_spares_all.txt`` marks. The change rewired 11 nets of the lane and moved, added, removed or resized no cell. ``layers_changed.txt`` in the hand-off gives each level's comparison with release 1.4 (``make metal-layers``, run R18).
+
+=============== =========================================================== ==================================
+Level           Changed GDS layers (masks)                                  Unchanged
+=============== =========================================================== ==================================
+``rxu_lane``    V1, M2, V2, M3, V3, M4, V4, M5                              every other layer, M1 and below too
+``rxu_desc``    none                                                        every layer
+``rxu_top``     V1, M2, V2, M3, V3, M4, V4, M5, all inside the four lanes   every other layer
+=============== =========================================================== ==================================
+
+The lane's abstract is unchanged. Its timing views differ from release 1.4's by at most 0.2 ps (the ``link_credit`` arcs at SS) and elsewhere by a few hundredths of a ps, and its mean register clock arrival by 0.01 ps, so the clock-pin budgets of release 1.4 still hold (``make clock-budgets-check``, run R18). The new path runs from the ``staging_last`` and ``active`` flops through the three spares to the link credit register and the outstanding-credit count, inside the lane, and no port's timing depends on it.
 
 SRAM abstracts
 --------------
@@ -364,9 +381,10 @@ the top's own cells                                         Closed. The target i
 two protocol-model counterexamples                          Closed. The early enable and the resend cases (the RXU protocol models document, section Testbench cases, cases 5 and 8) stand in the second parts of the testbench's ``ring`` and ``errors`` runs, and their rows have left ``signoff/pending``. Every sign-off run of run R12 read the testbench with them.
 shapes past the outline                                     Closed in run R12, and again in runs R16 and R17. In release 1.0 the top's GDS reached 0.023 um past the north and south edges, with the M5 strap ends and their via pads, the edge rows' gate cuts and the M1 and M2 rails. Every level's rows now stop 0.54 um short of those edges, and ``make gds-extent`` reads every level's GDS inside its outline on all four edges (runs R16 and R17). In run R17 the release call also checked each level's GDS against its own LEF in the hand-off, and both passed. No abutment check against the tile was run.
 the lane's sign-off on release 1.3's sources                Closed in run R16. The top's whole run failed its ``levels`` check alone, because it ran before the lane's run on release 1.3's sources. The lane's run then gave SIGNOFF PASS, ``levels`` passed on its own, and the release run from a fresh clone gave SIGNOFF PASS at every level.
-metal-only changes                                          Open. No metal-only change has been made, and the flow holds no script for one yet, so the steps under Spare cells and metal-only changes have not been tried on a layout. The used-spares file and the spare check's rules for used spares have been tried only on the test cases of ``make test-spare-check``.
+metal-only changes                                          Closed in run R18 for the gates that release 1.5 used. Its stage (``flow/eco_metal.tcl``) rewired three spares of the lane and routed only the changed nets, and sign-off, the GDS layer comparison and every project check passed. A spare flop has not been used, so the clock and splice steps under Spare cells and metal-only changes are untried on a layout.
+illegal packets hold the lane's staging reads               Open, found in release 1.5's testbench work (the RXU design review, case J11). Each flit of an illegal packet claims its staging bank without a write, so a read on that bank waits for the whole packet, and packets staged ahead of it on the same link are delayed by up to 63 cycles, against the interface's rule that an illegal packet delays no other packet. The item is not in ``signoff/pending``.
 spare flops at the top far from ``clk``                     Open. At the top, 50 of the 85 islands have no register on ``clk`` within 25 um, up to 160.7 um from one (run R17). A fix there that needs a register on ``clk`` must bring a clock wire of that length with a budget of its own, or go through the ECO stage.
 the sender rule at the ports                                Open, a known weakness of the interface. A sender that sends a packet again while an earlier copy may still be in flight breaks the sender rule, and the late copy can overwrite the next lap's packet in the scratchpad (the RXU protocol models document, section Testbench cases, case 8). Outside RXU the breach shows only as a count on the copy's lane, read over the ring. Since release 1.2 every copy that overwrites a packet is counted under ``LAPPED``, but ``LAPPED`` also counts a copy that could have overwritten one and did not, so the count cannot tell the two apart (the RXU interface document, section Enable and disable). The testbench sees the overwrite only because its scoreboard watches the scratchpad. The item is not in ``signoff/pending``.
 =========================================================== ===============================================================================================
 
-``signoff/pending`` is empty. The sign-off figures above come from the whole sign-off runs of run R17 (``runs/signoff_NAME.txt``), which give SIGNOFF PASS at every level, with 28 checks at the lane and at the descriptor partition and 29 at the top, ``levels`` included. The release runs of every level, from a fresh clone of release 1.4, give SIGNOFF PASS at the release bars (``runs/signoff_release_NAME.txt``). Release 1.3's runs are recorded with run R16 and in the README, and release 1.4's with run R17.
+``signoff/pending`` is empty. Release 1.5's whole sign-off runs (run R18, ``runs/signoff_NAME.txt``) give SIGNOFF PASS at ``rxu_lane_eco`` (29 checks, ``frozen`` included), ``rxu_desc`` (28) and ``rxu_top`` (30, ``levels`` and ``frozen`` included), with the same setup and hold slacks at every level as release 1.4's runs of run R17, whose figures above stand where the change could not move them. The release runs from a fresh clone are recorded with run R18 (``runs/signoff_release_NAME.txt``). Release 1.3's runs are recorded with run R16 and in the README, and release 1.4's with run R17.

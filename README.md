@@ -4,22 +4,24 @@ RXU is the message receive unit of a compute tile. It takes one 256-bit flit per
 
 ![Routed top](doc/layout_rxu_top.png)
 
-The picture is the routed top of release 1.4 with the partitions' abstracts, supply nets hidden (`make pictures`, run R17). The crossbar sits in the band below the partitions, over the scratchpad pins in the middle of the south edge. The routed partitions are in `doc/layout_rxu_lane.png` and `doc/layout_rxu_desc.png`, and each level's spare islands with their 25 um reach in `doc/spares_rxu_lane.png`, `doc/spares_rxu_desc.png` and `doc/spares_rxu_top.png` (`make spare-pictures`, run R17).
+The picture is the routed top of release 1.4, which release 1.5 keeps, with the partitions' abstracts, supply nets hidden (`make pictures`, run R17). The crossbar sits in the band below the partitions, over the scratchpad pins in the middle of the south edge. The routed partitions are in `doc/layout_rxu_lane.png` and `doc/layout_rxu_desc.png`, and each level's spare islands with their 25 um reach in `doc/spares_rxu_lane.png`, `doc/spares_rxu_desc.png` and `doc/spares_rxu_top.png` (`make spare-pictures`, run R17). Release 1.5's metal-only change of the lane is in `doc/metal_eco_rxu_lane.png` and, nearer, `doc/metal_eco_rxu_lane_zoom.png`: the three used spares in red and the changed nets' wires by layer (`make metal-pictures`, run R18).
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`). The levels are those of release 1.4 (run R17): every level laid out anew with spare cells and decap fill, the lanes too, so the lanes' layouts are no longer those of run R12. Sign-off figures are from the whole runs whose excerpts are in `runs/signoff_NAME.txt`, and from the release runs in `runs/signoff_release_NAME.txt`. Figures of earlier releases are under their own sections. Every figure that rests on the SRAMs' typical-only views is an estimate.
+Each figure names the run that made it (records in `runs/`). The levels are those of release 1.5 (run R18): release 1.4's layouts (run R17), with the lanes' link credit fix wired in metal into three spare cells of each lane. Figures that the change could move name run R18, and the rest, measured on the same layouts, name run R17. Sign-off figures are from the whole runs whose excerpts are in `runs/signoff_NAME.txt`, and from the release runs in `runs/signoff_release_NAME.txt`. Figures of earlier releases are under their own sections. Every figure that rests on the SRAMs' typical-only views is an estimate.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Sustained rate, four lanes | at least 4.0 flits per cycle | 4.000 | bench `workload`, sign-off | met |
 | Head-flit latency, idle unit | at most 14 cycles | 12 | bench `latency`, sign-off | met |
-| Setup at SS, 888.9 ps, 5% OCV, 25 ps uncertainty | slack at least 0 | lane +11.2 ps, descriptor +6.2 ps, top +30.7 ps; flat +16.95 ps | sign-off and `make flat-timing`, R17 | met |
-| Hold at FF, 8 ps uncertainty | slack at least 0 | lane +2.6 ps, descriptor +3.0 ps, top +8.9 ps; flat +8.9 ps | sign-off and `make flat-timing`, R17 | met |
-| Insertion delay to any flop or SRAM clock pin | at most 595 ps | 427.3 ps at SS (an SRAM pin, an estimate), 284.9 ps at FF | `make flat-timing`, R17 | met |
-| Flat skew | at most 100 ps | 30.4 ps at SS, 31.8 ps at FF | `make flat-timing`, R17 | met |
-| Partition clock pins against their regenerated budgets | early and late within 25 ps at SS and FF | lanes 188.6 to 221.2 ps against 202.5 ps at SS and 117.9 to 138.4 ps against 127.6 ps at FF; `u_desc` 186.9 to 214.3 ps against 202.9 ps and 116.4 to 132.0 ps against 126.4 ps; the farthest 18.7 ps from its budget | `make flat-timing`, `make clock-budgets-check`, R17 | met |
-| Spare cells | islands of the plan's table in every level, every input tied, every output open, at least 1% of placed cells, every point of the standard-cell area within 25 um of an island | lane 19 islands, 285 spares (1.10%), farthest point 21.8 um; descriptor 24, 360 (1.11%), 19.4 um; top 85, 1,275 (2.83%), 21.4 um | `make spare-check`, R17 | met |
+| Setup at SS, 888.9 ps, 5% OCV, 25 ps uncertainty | slack at least 0 | lane +11.2 ps, descriptor +6.2 ps, top +30.7 ps; flat +16.12 ps | sign-off and `make flat-timing`, R18 | met |
+| Hold at FF, 8 ps uncertainty | slack at least 0 | lane +2.6 ps, descriptor +3.0 ps, top +8.9 ps; flat +8.9 ps | sign-off and `make flat-timing`, R18 | met |
+| Insertion delay to any flop or SRAM clock pin | at most 595 ps | 427.3 ps at SS (an SRAM pin, an estimate), 284.9 ps at FF | `make flat-timing`, R18 | met |
+| Flat skew | at most 100 ps | 30.4 ps at SS, 31.8 ps at FF | `make flat-timing`, R18 | met |
+| Partition clock pins against their regenerated budgets | early and late within 25 ps at SS and FF | lanes 188.6 to 221.2 ps against 202.5 ps at SS and 117.9 to 138.4 ps against 127.6 ps at FF; `u_desc` 186.9 to 214.3 ps against 202.9 ps and 116.4 to 132.0 ps against 126.4 ps; the farthest 18.7 ps from its budget | `make flat-timing`, `make clock-budgets-check`, R18 | met |
+| Spare cells | islands of the plan's table in every level, every free input tied, every free output open, free spares at least 1% of placed cells, every point of the standard-cell area within 25 um of an island | lane 19 islands, 285 spares of which 3 used (1.09% free), farthest point 21.8 um; descriptor 24, 360 (1.11%), 19.4 um; top 85, 1,275 (2.83%), 21.4 um | `make spare-check`, R18 | met |
+| Release 1.5's fix in metal alone | no cell added, removed, resized or moved; no base layer changed; the lane's pins, outline and clock tree kept | 0, 0, 0 and 0 cells, 11 nets rerouted; V1 to V4 and M2 to M5 changed, M1 and below and M6 up unchanged; `[frozen]` passes | sign-off of `rxu_lane_eco`, `make metal-layers`, R18 | met |
+| Link credits after an allocation drop | the rest of a dropped packet and every later packet arrive; both credit bounds every cycle | the drop part of `retries` passes (fails on release 1.4's RTL) | bench, sign-off `gatesim` on the changed lane, R18 | met |
 | Decap fill | decap cells in every row gap before plain filler, no waiver | lane 86.3%, descriptor 88.1%, top 97.6% of the fill area; no checker marker after fill | `make decap-report`, R17 | met |
 | Hold buffers | under 10% of cell area | 5.4% lane, 3.7% descriptor, 7.2% top (fill, decap and taps left out) | `make check-targets`, R17 | met |
 | SLVT share | at most 32% of cells | 13.6% lane, 14.0% descriptor, 22.1% top | `make check-targets`, R17 | met |
@@ -34,7 +36,36 @@ Each figure names the run that made it (records in `runs/`). The levels are thos
 | Cells against the planned size | at most 1.1 times 20,700 lane, 26,400 descriptor, 17,900 top (plan, Sizes) | 20,724, 27,116 and 17,876: 1.001, 1.027 and 0.999 times | synthesis; `make check-targets`, R17 | met |
 | Coverage | 90% of lines and branches | passes | sign-off at every level, R17 | met |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 93.3% (28 of 30) and 85% (17 of 20); the descriptor partition's own draw 96.7% (29 of 30) and 95% (19 of 20); the lane's own draw 93.3% (28 of 30) and 70% (14 of 20) | sign-off, R17; `runs/mutants.rst` | met |
-| Sign-off verdict | SIGNOFF PASS at every level, in a whole run and at the release bars | whole runs: SIGNOFF PASS at every level (R17); release runs: SIGNOFF PASS at every level from a fresh clone (R17) | `signoff run signoff/NAME.toml` (`--release`) | met |
+| Sign-off verdict | SIGNOFF PASS at every level, in a whole run and at the release bars | whole runs: SIGNOFF PASS at `rxu_lane_eco`, `rxu_desc` and `rxu_top` (R18); release runs: from a fresh clone, recorded in run R18 | `signoff run signoff/NAME.toml` (`--release`) | met |
+
+## Release 1.5
+
+Release 1.5 is the commit that adds run R18's record, named below once its fresh-clone release run is made. It fixes a fault in the lanes' link credits in metal alone, on release 1.4's base layers (plan, Metal-only ECO of release 1.5; run R18, `runs/R18_release_1_5.rst`).
+
+The fault (design review, case J0): when a drop at allocation reaches a lane's output cursor while the router holds fewer credits than the dropped packet still owes, the cursor moves the read pointer past flits that have not arrived. The 10-bit staging count then wraps to 993 or more, release 1.4 took that as a full staging memory and returned no credit again, and the link stopped until the next main reset. A router that sends each flit as soon as it holds a credit meets it with any `DISABLED` or `BEHIND` drop of a long packet.
+
+The fix: a wrapped staging count (bit 10, or bits 9 and 8 together, which no true count of at most 512 has) counts as room, so only the context bound decides the credit while a drop runs ahead of its flits. The plan shows that the context bound then keeps the outstanding credits at or below `4 * IN_FLIGHT + 62`, inside staging's 512.
+
+- The testbench's `retries` run has a second part (`+test=drops`) with allocation drops of every kind and length against a router with no stock of credits, after a main reset and in mid-traffic, and every run now checks the interface's two credit bounds in every cycle. On release 1.4's RTL every link's credits stop (link 0 at cycle 1304, with 18 flits unsent) and the drain times out. With the fix every run passes in both simulators, at `IN_FLIGHT` 48 and 16, and on the changed lane's netlist in sign-off's `gatesim`. The reference model covers the case, and the protocol models say why they leave it out.
+- The usual build lays every level out as release 1.4, the lanes from release 1.4's copy of `rxu_lane_input.sv` (`eco/release_1_4/`), and `make metal-base-check` finds all six layouts with run R17's SHA-256. `rtl/` holds the fixed design.
+- `flow/eco_metal.tcl` reads the change table `eco/rxu_lane_1_5.change`, moves three spares of island 06 (OA21, NOR2, AO21) from their tie nets onto the named nets, holds every other routed net as fixed shapes and routes the 11 changed nets on M2 to M5. It fails on a moved, added, removed or resized cell, a shape outside V1 and M2 to M5, and a bad table; `make test-metal-eco` shows 15 such failures. The new path has +78.4 ps of setup at SS and +69.9 ps of hold at FF in the stage's timing.
+- `signoff/rxu_lane_eco.toml` signs the lane off with a `[frozen]` table against release 1.4's routed lane (`base_layers`, `clock_tree`, `pins`, `pin_order`, `outline`, M6): 0 cells added, removed, resized or moved and 11 nets rerouted. The top is signed off on the changed lanes' views and merged GDS, with `[frozen]` against its release 1.4 netlist.
+- `make metal-layers` compares each level's GDS with release 1.4's layer by layer: V1 to V4 and M2 to M5 changed in the lane and, through it, at the top; no base layer changed, M1 included; the descriptor partition is unchanged. `make test-metal-layers` shows it failing on a moved gate, a moved cell, M1 past a pin, an M6 wire and an unnamed layer. The hand-off carries the list as `layers_changed.txt`.
+- The used spares are in `flow/spares_used.txt`, and the lane keeps 282 free spares (1.09%). The clock trees are untouched, so release 1.4's clock-pin budgets hold (`make clock-budgets-check`), and flat timing passes with every partition clock pin within 18.7 ps of its budget.
+- A review of the new plan section by concrete cases (the wrapped count at its extremes, `IN_FLIGHT` 16 and 48, a reset in the middle of a drop, the new path's timing, an unreachable spare) found the faults J1 to J10, each fixed in the plan, the stage or the bench. Among them, the most credits that a router can hold with legal packets is now `4 * IN_FLIGHT + 31`, and every net that a new gate reads is named in the change table with its driver.
+
+The fresh-clone release run (`make signoff SIGNOFF_ARGS=--release` and `make handoff`) is recorded in run R18.
+
+| Figure | Release 1.4 (R17) | Release 1.5 (R18) |
+|---|---|---|
+| Setup at SS: lane, descriptor, top; flat | +11.2, +6.2, +30.7 ps; +16.95 ps | +11.2, +6.2, +30.7 ps; +16.12 ps |
+| Hold at FF: lane, descriptor, top; flat | +2.6, +3.0, +8.9 ps; +8.9 ps | +2.6, +3.0, +8.9 ps; +8.9 ps |
+| Cells added, removed, resized, moved; nets rerouted | (new layout) | 0, 0, 0, 0; 11 |
+| Masks changed | all | V1 to V4 and M2 to M5 of the lanes |
+| Free spares in a lane | 285 (1.10%) | 282 (1.09%) |
+| Clock-pin budgets, farthest pin | 202.5 / 127.6 and 202.9 / 126.4 ps; 18.7 ps | unchanged; 18.7 ps |
+
+Closed: the open item of release 1.4 that no metal-only change had been made. Open: nothing in `signoff/pending`. An illegal packet holds its lane's staging reads for its whole length, which delays packets staged ahead of it on the same link (design review, case J11); it is not fixed in this release and no check fails on it. The flat port paths moved by 0.8 ps at SS against the same run on release 1.4's layouts, and the cause was not separated. The antenna effect of the new wires cannot be checked, since the kit has no antenna rules. Release 1.4 stays buildable from its commit `1074e3f`, like the earlier releases.
 
 ## Release 1.4
 
@@ -152,15 +183,15 @@ Closed: every target in the table, every sign-off check at the release bars, and
 
 ## State
 
-`make signoff` rebuilds every level to GDS, partitions first, and runs sign-off at every level (`SIGNOFF_ARGS=--release` applies the release bars). It also runs the check of the clock-pin budgets against the routed partitions, flat timing, the scan shift simulation and the scan coverage check, the reset simulations, the target checks, the GDS extent check, the spare-cell check and the decap report. `make handoff` then packs the views for integration.
+`make signoff` rebuilds every level to GDS as release 1.4, partitions first, makes release 1.5's metal-only change of the lane in `build/metal` (`make metal`), and runs sign-off of `rxu_lane_eco`, `rxu_desc` and `rxu_top` there (`SIGNOFF_ARGS=--release` applies the release bars). On `build/metal` it also runs the base check against release 1.4's hashes, the GDS layer comparison, the check of the clock-pin budgets against the routed partitions, flat timing, the scan shift simulation and the scan coverage check, the reset simulations, the target checks, the GDS extent check, the spare-cell check and the decap report. `make handoff` then packs the views for integration.
 
 | Level | Whole run | Release run | Setup SS / FF | Hold SS / FF | Outline |
 |---|---|---|---|---|---|
-| `rxu_lane` | SIGNOFF PASS, 28 checks (R17) | SIGNOFF PASS, 29 checks (R17) | +11.2 / +88.9 ps | +32.2 / +2.6 ps | 66.312 x 187.920 um |
-| `rxu_desc` | SIGNOFF PASS, 28 checks (R17) | SIGNOFF PASS, 29 checks (R17) | +6.2 / +85.2 ps | +26.3 / +3.0 ps | 61.128 x 187.920 um |
-| `rxu_top` | SIGNOFF PASS, 29 checks (R17) | SIGNOFF PASS, 30 checks (R17) | +30.7 / +198.1 ps | +38.5 / +8.9 ps | 392.040 x 244.080 um |
+| `rxu_lane_eco` | SIGNOFF PASS, 29 checks (R18) | see Release 1.5 | +11.2 / +88.9 ps | +32.2 / +2.6 ps | 66.312 x 187.920 um |
+| `rxu_desc` | SIGNOFF PASS, 28 checks (R18) | see Release 1.5 | +6.2 / +85.2 ps | +26.3 / +3.0 ps | 61.128 x 187.920 um |
+| `rxu_top` | SIGNOFF PASS, 30 checks (R18) | see Release 1.5 | +30.7 / +198.1 ps | +38.5 / +8.9 ps | 392.040 x 244.080 um |
 
-The whole runs were made with `--record` and count 28 checks at a partition and 29 at the top because `record` is then not judged. The release runs judge it against `runs/signoff.csv`.
+The whole runs of `make signoff` were made with `--record`, so `record` was not judged; the lane's run counts `frozen` too. The release runs judge it against `runs/signoff.csv`.
 
 The top's clock is a designed trunk (plan, Clock distribution and budgets; runs R10, R12, R16 and R17). Each partition clock pin has a budget planned from one flat target for the mean register arrival (375 ps at SS, 242 ps at FF) less the partition's own mean arrival on its routed tree, kept in `constraints/clock_budgets.txt` with its generator, and a branch of delay stages and repeaters from the root buffer at the clock pin, tuned to that budget. A south branch feeds the tap from which the tree builder builds the top's own leaves, set so that the top's registers meet the same target.
 
@@ -180,13 +211,14 @@ Open or weak, with what stands in for a check:
 
 - no abutment check of the GDS against the tile was run; the extent check shows only that no shape of RXU crosses its outline;
 - the worst setup paths of the partitions are input ports into their pin registers, a few ps wide between setup and hold, and sign-off read them up to 6 ps slower at SS than the flow's one set of extraction rules in R16 (in R17 the lane's flow ended at +5.2 ps and sign-off read +11.2 ps);
-- no metal-only change has been made, so the used-spares file and the checks' rules for used spares have been tried only on their test cases; the kit has no antenna rules, so a metal-only change's new wires will not be checked for them; at the top, 50 of the 85 islands have no register on `clk` within 25 um, so their flops need a long clock wire (plan, Spare flops);
+- release 1.5's metal-only change used gates only, so the plan's steps for a spare flop or clock gate (clock tap, chain splice) are untried on a layout; the kit has no antenna rules, so the change's new wires were not checked for them; the stage does not trace a changed net to every pin, which sign-off's `lvs` does;
+- an illegal packet holds its lane's staging reads for its whole length, against the interface's rule that it delays no other packet (design review, case J11), and no check fails on it; at the top, 50 of the 85 islands have no register on `clk` within 25 um, so their flops need a long clock wire (plan, Spare flops);
 - the scan check takes only two-stage synchronizers of the kit's asynchronous flop that are not fed straight from a port; any other would fail it;
 - static timing has only the SRAMs' typical views, which the kit provides, so every path and clock figure at an SRAM is an estimate.
 
 ## Hand-off
 
-`make handoff` builds the hand-off of release 1.4 in `build/handoff/` from the routed levels, after `make signoff`. It starts no layout step, and fails if an input is missing. The hand-offs of earlier releases are packed from their own commits.
+`make handoff` builds the hand-off of release 1.5 in `build/handoff/` from its build folder `build/metal`, after `make signoff`, with `layers_changed.txt`, each level's GDS layers that differ from release 1.4's. It starts no layout step, and fails if an input is missing. The hand-offs of earlier releases are packed from their own commits.
 
 | Path | Contents |
 |---|---|
@@ -214,7 +246,9 @@ The flow has one set of extraction rules, so one SPEF per level serves every cor
 | `make early-rxu_lane` (and the others) | sign-off's early constraint check of a level |
 | `make signoff-bench`, `make signoff-mutants` | sign-off's bench and mutant checks at the top |
 | `make gds-rxu_lane`, `make views-rxu_lane` (and `rxu_desc`) | clock tree, routing, the setup ECO (`make eco-rxu_lane`), fill, GDS and the views of a partition for the top |
-| `make signoff` | every level to GDS, partitions first, then sign-off at each level, the clock-budget check, flat timing, the scan shift simulation and scan coverage check, the reset simulations, the target checks, the GDS extent check, the spare-cell check and the decap report (`SIGNOFF_ARGS=--release` for the release bars) |
+| `make metal`, `make metal-base-check`, `make metal-layers`, `make metal-pictures` | release 1.5's metal-only change of the routed lane in `build/metal`, with its views, the top's merged GDS and the changed RTL synthesized whole; the base against release 1.4's SHA-256; each level's GDS against release 1.4's, layer by layer; the pictures of the change |
+| `make test-metal-eco`, `make test-metal-layers` | the metal-only stage on bad change tables and planted faults, and the layer comparison on bad inputs |
+| `make signoff` | every level to GDS, partitions first, release 1.5's change, then sign-off of `rxu_lane_eco`, `rxu_desc` and `rxu_top`, the clock-budget check, flat timing, the scan shift simulation and scan coverage check, the reset simulations, the target checks, the GDS extent check, the spare-cell check and the decap report (`SIGNOFF_ARGS=--release` for the release bars) |
 | `make clock-budgets`, `make clock-budgets-check` | measure the routed partitions' mean clock arrival and write, or check, `constraints/clock_budgets.txt` |
 | `make flat-timing`, `make test-flat-timing` | flat timing of both levels at SS and FF, and the checker's failure on bad reports |
 | `make handoff`, `make test-handoff` | the hand-off views of every level, and its checks' failure on bad inputs |
@@ -236,13 +270,13 @@ The project needs the installed sign-off command `signoff` (version 1.6d), whose
 
 ## RTL freeze
 
-The RTL is frozen, and a later RTL change needs a reason from a report, a review or a failing test. Release 1.1 changed the floorplan only. Release 1.2 changed the descriptor partition's RTL for the `LAPPED` count, whose reason is the weakness of case 8 that the README and the design review listed since release 1.0, as a patch built as a functional ECO, and release 1.3 holds that RTL in `rtl/`. Release 1.4 changed no RTL. Each level's limits hold an area goal: the lanes' measured at the freeze, the top's of at most 96,000 um2 since release 1.1, and the descriptor partition's of at most 11,600 um2 since release 1.3.
+The RTL is frozen, and a later RTL change needs a reason from a report, a review or a failing test. Release 1.1 changed the floorplan only. Release 1.2 changed the descriptor partition's RTL for the `LAPPED` count, whose reason is the weakness of case 8 that the README and the design review listed since release 1.0, as a patch built as a functional ECO, and release 1.3 holds that RTL in `rtl/`. Release 1.4 changed no RTL. Release 1.5 changed the lane's link credit rule (`rxu_lane_input.sv`), whose reason is the failing drop run of design review case J0, and wired it into release 1.4's layout in metal, so no outline changed. Each level's limits hold an area goal: the lanes' measured at the freeze, the top's of at most 96,000 um2 since release 1.1, and the descriptor partition's of at most 11,600 um2 since release 1.3.
 
-| Level | Freeze (release 1.0) | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 |
-|---|---|---|---|---|---|
-| `rxu_top` | 414.936 x 259.200 um (1.6008:1), 107,551 um2 | 390.744 x 244.080 um (1.6009:1), 95,373 um2 | unchanged | 392.040 x 244.080 um (1.6062:1), 95,689 um2 | unchanged |
-| `rxu_lane` | 66.312 x 187.920 um, 12,461 um2 | unchanged | unchanged | unchanged | unchanged |
-| `rxu_desc` | 84.024 x 133.920 um, 11,252 um2 | 59.832 x 187.920 um, 11,244 um2 | unchanged | 61.128 x 187.920 um, 11,487 um2 | unchanged |
+| Level | Freeze (release 1.0) | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Release 1.5 |
+|---|---|---|---|---|---|---|
+| `rxu_top` | 414.936 x 259.200 um (1.6008:1), 107,551 um2 | 390.744 x 244.080 um (1.6009:1), 95,373 um2 | unchanged | 392.040 x 244.080 um (1.6062:1), 95,689 um2 | unchanged | unchanged |
+| `rxu_lane` | 66.312 x 187.920 um, 12,461 um2 | unchanged | unchanged | unchanged | unchanged | unchanged |
+| `rxu_desc` | 84.024 x 133.920 um, 11,252 um2 | 59.832 x 187.920 um, 11,244 um2 | unchanged | 61.128 x 187.920 um, 11,487 um2 | unchanged | unchanged |
 
 ## Layout of the repository
 
@@ -255,6 +289,7 @@ The RTL is frozen, and a later RTL change needs a reason from a report, a review
 | `constraints/` | constraints by level and mode, and the partition clock-pin budgets |
 | `flow/` | the layout scripts and their settings, the pin map |
 | `tools/` | tool commands, the synthesis script, the equivalence job |
+| `eco/` | release 1.5's change table for the lane, and release 1.4's copy of the one RTL file that it changed, with release 1.4's layout hashes |
 | `signoff/` | sign-off configurations, locked limits and `signoff/pending` |
 | `doc/` | the plan (the specification), the interface, the protocol models, the design review and the integration notes |
 | `runs/` | the table of runs, a record of each run that decided something, the recorded sign-off figures, excerpts of the sign-off runs, of flat timing and of the clock reports |
