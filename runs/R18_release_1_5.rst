@@ -91,7 +91,7 @@ All ran on ``build/metal`` (``make signoff``):
 Sign-off
 --------
 
-Whole runs with ``--record`` from ``make signoff`` (48 minutes, the two partitions side by side), the partitions before the top. The project's checks in the same call all passed. The partitions' excerpts in ``runs/signoff_NAME.txt`` are from a second whole run each, without ``--record``, since the two side by side shared one console:
+Whole runs with ``--record`` from ``make signoff`` (48 minutes, the two partitions side by side), the partitions before the top. The project's checks in the same call all passed. The partitions' excerpts in ``runs/signoff_NAME.txt`` are from a second whole run each, without ``--record``, since the two side by side had shared one console. Those judged ``record`` against the new figures and passed too (``rxu_lane_eco`` 30 checks, ``rxu_desc`` 29):
 
 ================= ============================================================================ ==================
 Level             Verdict                                                                      Setup SS, hold FF
