@@ -135,6 +135,18 @@ Power at TT: lane, top                   33.59, 190.39 mW              33.59, 19
 Changed masks                            all (new layout)              V1 to V4 and M2 to M5 of the lanes
 ======================================== ============================= ==================================
 
+Release run from a fresh clone
+------------------------------
+
+Release 1.5 is commit ``cd2662c``. A fresh clone of it, with an empty home folder, ran ``make signoff THREADS=8 SIGNOFF_CORES=8 SIGNOFF_ARGS=--release`` (03:16 to 04:30 UTC, alongside a CI run on another clone) and then ``make handoff`` (under a minute). Both ended with exit 0.
+
+* Every ``final.def`` and ``final.gds`` of the usual build has release 1.4's SHA-256, and the changed lane's DEF and GDS and the top's merged GDS have those of the working build.
+* SIGNOFF PASS at the release bars: ``rxu_lane_eco`` 30 checks, ``rxu_desc`` 29 and ``rxu_top`` 31, with the testbench lock equal and ``record`` judged against ``runs/signoff.csv`` (``runs/signoff_release_NAME.txt``). The slacks are those of the whole runs.
+* ``make metal-base-check``, ``make metal-layers``, the clock-budget check, flat timing, scan shift and scan coverage, both reset simulations, the target checks, the GDS extent check, the spare check and the decap report passed on ``build/metal``.
+* The hand-off holds 95 files (424 MB), one more than release 1.4's, the list of changed layers. All 3,145 spare and tie cells of the top-frame list were found in the merged GDS, and 12 of them, three in each lane instance, are marked used.
+
+CI (``.ci/run``) passed on a fresh clone of ``b40798f`` with 32 steps passed and none failed, in 24.5 minutes.
+
 Not checked
 -----------
 

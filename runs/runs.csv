@@ -38,6 +38,6 @@ R16,2026-12-23,rxu_top,GDS,34.6,0,9.5,0,0,,release 1.3 from a fresh clone of 6db
 R17,2026-12-23,rxu_lane,GDS,11.2,0,2.6,0,0,9586,19 spare islands (285 spares); decap 86.3% of the fill; 20 fF view limit; 54.0% placed; sign-off PASS (28 checks); --release PASS (29) from a fresh clone of 1074e3f
 R17,2026-12-23,rxu_desc,GDS,6.2,0,3.0,0,0,7618,24 spare islands (360 spares); decap 88.1% of the fill; 53.4% placed; sign-off PASS (28 checks); --release PASS (29) from a fresh clone of 1074e3f
 R17,2026-12-23,rxu_top,GDS,30.7,0,8.9,0,0,67854,85 spare islands (1275 spares) around the partitions; decap 97.6% of the fill; budgets regenerated; flat timing passes with every pin within 18.7 ps; sign-off PASS (29 checks); --release PASS (30) from a fresh clone of 1074e3f; hand-off passes
-R18,2026-12-24,rxu_lane,GDS,11.2,0,2.6,0,0,9586,release 1.5 metal-only change of R17's lane: 3 spares of island 06 rewired, 11 nets rerouted on M2 to M5, 0 cells added/removed/resized/moved; rxu_lane_eco sign-off PASS (29 checks) with [frozen] against R17
-R18,2026-12-24,rxu_desc,GDS,6.2,0,3.0,0,0,7618,R17's layout unchanged (same SHA-256); sign-off PASS (28 checks)
-R18,2026-12-24,rxu_top,GDS,30.7,0,8.9,0,0,67854,R17's layout with the changed lanes merged; sign-off PASS (30 checks) with [frozen] against R17's netlist; flat timing passes with every pin within 18.7 ps; GDS layers V1-V4 and M2-M5 changed only
+R18,2026-12-24,rxu_lane,GDS,11.2,0,2.6,0,0,9586,release 1.5 metal-only change of R17's lane: 3 spares of island 06 rewired, 11 nets rerouted on M2 to M5, 0 cells added/removed/resized/moved; rxu_lane_eco sign-off PASS (29 checks) with [frozen] against R17; --release PASS (30) from a fresh clone of cd2662c
+R18,2026-12-24,rxu_desc,GDS,6.2,0,3.0,0,0,7618,R17's layout unchanged (same SHA-256); sign-off PASS (28 checks); --release PASS (29) from a fresh clone of cd2662c
+R18,2026-12-24,rxu_top,GDS,30.7,0,8.9,0,0,67854,R17's layout with the changed lanes merged; sign-off PASS (30 checks) with [frozen] against R17's netlist; flat timing passes with every pin within 18.7 ps; GDS layers V1-V4 and M2-M5 changed only; --release PASS (31) from a fresh clone of cd2662c; hand-off passes (95 files)

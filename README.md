@@ -36,11 +36,11 @@ Each figure names the run that made it (records in `runs/`). The levels are thos
 | Cells against the planned size | at most 1.1 times 20,700 lane, 26,400 descriptor, 17,900 top (plan, Sizes) | 20,724, 27,116 and 17,876: 1.001, 1.027 and 0.999 times | synthesis; `make check-targets`, R17 | met |
 | Coverage | 90% of lines and branches | passes | sign-off at every level, R17 | met |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 93.3% (28 of 30) and 85% (17 of 20); the descriptor partition's own draw 96.7% (29 of 30) and 95% (19 of 20); the lane's own draw 93.3% (28 of 30) and 70% (14 of 20) | sign-off, R17; `runs/mutants.rst` | met |
-| Sign-off verdict | SIGNOFF PASS at every level, in a whole run and at the release bars | whole runs: SIGNOFF PASS at `rxu_lane_eco`, `rxu_desc` and `rxu_top` (R18); release runs: from a fresh clone, recorded in run R18 | `signoff run signoff/NAME.toml` (`--release`) | met |
+| Sign-off verdict | SIGNOFF PASS at every level, in a whole run and at the release bars | whole runs: SIGNOFF PASS at `rxu_lane_eco`, `rxu_desc` and `rxu_top` (R18); release runs: SIGNOFF PASS at every level from a fresh clone (R18) | `signoff run signoff/NAME.toml` (`--release`) | met |
 
 ## Release 1.5
 
-Release 1.5 is the commit that adds run R18's record, named below once its fresh-clone release run is made. It fixes a fault in the lanes' link credits in metal alone, on release 1.4's base layers (plan, Metal-only ECO of release 1.5; run R18, `runs/R18_release_1_5.rst`).
+Release 1.5 is commit `cd2662c`. It fixes a fault in the lanes' link credits in metal alone, on release 1.4's base layers (plan, Metal-only ECO of release 1.5; run R18, `runs/R18_release_1_5.rst`).
 
 The fault (design review, case J0): when a drop at allocation reaches a lane's output cursor while the router holds fewer credits than the dropped packet still owes, the cursor moves the read pointer past flits that have not arrived. The 10-bit staging count then wraps to 993 or more, release 1.4 took that as a full staging memory and returned no credit again, and the link stopped until the next main reset. A router that sends each flit as soon as it holds a credit meets it with any `DISABLED` or `BEHIND` drop of a long packet.
 
@@ -54,7 +54,7 @@ The fix: a wrapped staging count (bit 10, or bits 9 and 8 together, which no tru
 - The used spares are in `flow/spares_used.txt`, and the lane keeps 282 free spares (1.09%). The clock trees are untouched, so release 1.4's clock-pin budgets hold (`make clock-budgets-check`), and flat timing passes with every partition clock pin within 18.7 ps of its budget.
 - A review of the new plan section by concrete cases (the wrapped count at its extremes, `IN_FLIGHT` 16 and 48, a reset in the middle of a drop, the new path's timing, an unreachable spare) found the faults J1 to J10, each fixed in the plan, the stage or the bench. Among them, the most credits that a router can hold with legal packets is now `4 * IN_FLIGHT + 31`, and every net that a new gate reads is named in the change table with its driver.
 
-The fresh-clone release run (`make signoff SIGNOFF_ARGS=--release` and `make handoff`) is recorded in run R18.
+One call of `make signoff SIGNOFF_ARGS=--release` and one of `make handoff` on a fresh clone of `cd2662c`, with an empty home folder (run R18), rebuilt release 1.4's layouts with run R17's SHA-256 and the changed lane with the working build's, gave SIGNOFF PASS at the release bars at every level (`rxu_lane_eco` 30 checks with `frozen`, `rxu_desc` 29, `rxu_top` 31 with `frozen` and `levels`), passed the base check, the layer comparison, the clock-budget check, flat timing, scan, the reset simulations, the target checks, the GDS extent check, the spare check and the decap report, and packed the hand-off (95 files, all 3,145 spare and tie cells of the top-frame list found in the merged GDS, 12 of them used). The commits after `cd2662c` change records and documents only.
 
 | Figure | Release 1.4 (R17) | Release 1.5 (R18) |
 |---|---|---|
@@ -187,9 +187,9 @@ Closed: every target in the table, every sign-off check at the release bars, and
 
 | Level | Whole run | Release run | Setup SS / FF | Hold SS / FF | Outline |
 |---|---|---|---|---|---|
-| `rxu_lane_eco` | SIGNOFF PASS, 29 checks (R18) | see Release 1.5 | +11.2 / +88.9 ps | +32.2 / +2.6 ps | 66.312 x 187.920 um |
-| `rxu_desc` | SIGNOFF PASS, 28 checks (R18) | see Release 1.5 | +6.2 / +85.2 ps | +26.3 / +3.0 ps | 61.128 x 187.920 um |
-| `rxu_top` | SIGNOFF PASS, 30 checks (R18) | see Release 1.5 | +30.7 / +198.1 ps | +38.5 / +8.9 ps | 392.040 x 244.080 um |
+| `rxu_lane_eco` | SIGNOFF PASS, 29 checks (R18) | SIGNOFF PASS, 30 checks (R18) | +11.2 / +88.9 ps | +32.2 / +2.6 ps | 66.312 x 187.920 um |
+| `rxu_desc` | SIGNOFF PASS, 28 checks (R18) | SIGNOFF PASS, 29 checks (R18) | +6.2 / +85.2 ps | +26.3 / +3.0 ps | 61.128 x 187.920 um |
+| `rxu_top` | SIGNOFF PASS, 30 checks (R18) | SIGNOFF PASS, 31 checks (R18) | +30.7 / +198.1 ps | +38.5 / +8.9 ps | 392.040 x 244.080 um |
 
 The whole runs of `make signoff` were made with `--record`, so `record` was not judged; the lane's run counts `frozen` too. The release runs judge it against `runs/signoff.csv`.
 
