@@ -18,7 +18,7 @@ design-json-check:
 # Every run empties its own output folder, so each group of checks has one of its own.
 .PHONY: signoff-bench signoff-mutants
 signoff-bench: design-json-check
-	$(SIGNOFF) run signoff/rxu_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_RUNS)/bench
+	$(SIGNOFF) run signoff/rxu_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out $(SIGNOFF_RUNS)/bench
 
 signoff-mutants: design-json-check
 	$(SIGNOFF) run signoff/rxu_top.toml -j $(SIGNOFF_CORES) --only mutants --out $(SIGNOFF_RUNS)/mutants

@@ -244,7 +244,7 @@ The flow has one set of extraction rules, so one SPEF per level serves every cor
 | `make test-flow` | the flow's checks and the floorplan check, each on a planted fault |
 | `make equiv-rxu_lane` | equivalence of the placed lane netlist with the RTL |
 | `make early-rxu_lane` (and the others) | sign-off's early constraint check of a level |
-| `make signoff-bench`, `make signoff-mutants` | sign-off's bench and mutant checks at the top |
+| `make signoff-bench`, `make signoff-mutants` | sign-off's bench and coverage checks, and its mutants, at the top (both in CI) |
 | `make gds-rxu_lane`, `make views-rxu_lane` (and `rxu_desc`) | clock tree, routing, the setup ECO (`make eco-rxu_lane`), fill, GDS and the views of a partition for the top |
 | `make metal`, `make metal-base-check`, `make metal-layers`, `make metal-pictures` | release 1.5's metal-only change of the routed lane in `build/metal`, with its views, the top's merged GDS and the changed RTL synthesized whole; the base against release 1.4's SHA-256; each level's GDS against release 1.4's, layer by layer; the pictures of the change |
 | `make test-metal-eco`, `make test-metal-layers` | the metal-only stage on bad change tables and planted faults, and the layer comparison on bad inputs |
