@@ -225,14 +225,14 @@ RXU needs no order between the two resets. Each works alone, and both together a
 ==================== ==================================================================================================
 Reset                What it does at RXU's ports
 ==================== ==================================================================================================
-``rst_n`` alone      Takes effect at the second rising ``clk`` edge after ``rst_n`` falls, so the outputs can still carry the transfers of the first cycle. From that edge on, no lane returns a link credit, ``rtr_cmsg_valid`` and every ``spm<j>_valid`` stay low, and every flit from the router is discarded. Every packet in flight is dropped and every descriptor is disabled. After the release the descriptor partition clears all heads and bitmaps in a sweep of 128 cycles. In the first cycle after the sweep ``UNIT_STATUS`` reads 1 and each lane starts to return its initial credits, one per cycle. Static descriptor fields are kept and error counters are cleared. A ring access in progress ends with a ``RESET`` response, and one that reaches the node during the reset or the sweep is held and served once the main side is ready.
+``rst_n`` alone      Takes effect at the second rising ``clk`` edge after ``rst_n`` falls, or at the third when ``rst_n`` falls late in a cycle, and the outputs can still carry transfers up to that edge. From that edge on, no lane returns a link credit, ``rtr_cmsg_valid`` and every ``spm<j>_valid`` stay low, and every flit from the router is discarded. Every packet in flight is dropped and every descriptor is disabled. After the release the descriptor partition clears all heads and bitmaps in a sweep of 128 cycles. Once the sweep is over ``UNIT_STATUS`` reads 1, and each lane then returns its initial credits, one per cycle, from the cycle that the RXU interface document gives (section Resets). Static descriptor fields are kept, error counters are cleared and ``LAST_ACCESS`` reads 0. A ring access in progress ends with a ``RESET`` response, and so does a request that reaches the node at the first rising ``clk_ring`` edge after ``rst_n`` falls. A later one during the reset or the sweep is held and served once the main side is ready.
 ``rst_ring_n`` alone  The ring node returns to idle and the main side keeps running. A ring access in progress loses its response, and the main side finishes it and records it in ``LAST_ACCESS``. Until the main side is idle, the node answers requests for it with ``BUSY``.
 both                 As ``rst_n`` alone, with the ring node idle.
 ==================== ==================================================================================================
 
 Packets written before a main reset stay in the scratchpad, and a packet cut by the reset may leave part of its words there. Software enables the descriptors again after the sweep. The details are in the RXU interface document, sections Resets and Access outcomes.
 
-The router must keep two rules across a main reset, because RXU cannot tell where a cut packet ends. It discards the rest of any packet that the reset cut, flits still on their way through the mesh included, so that the first flit it sends on each link after the reset is a head flit. Both sides also start from zero link credits, so the router sends nothing until RXU returns credits after the sweep. With ``IN_FLIGHT`` of 48, each lane returns 192 credits after a reset, and the router can hold up to 219 credits with legal packets and 254 after the head flit of a 63-flit illegal packet (the RXU interface document, section Link flow control).
+The router must keep two rules across a main reset, because RXU cannot tell where a cut packet ends. It discards the rest of any packet that the reset cut, flits still on their way through the mesh included, so that the first flit it sends on each link after the reset is a head flit. Both sides also start from zero link credits, so the router sends nothing until RXU returns credits after the sweep. A lane can still return a credit in the cycle after the second rising ``clk`` edge after ``rst_n`` falls, so the router sets its link credits to zero at the third edge. With ``IN_FLIGHT`` of 48, each lane returns 192 credits after a reset, and the router can hold up to 219 credits with legal packets and 254 after the head flit of a 63-flit illegal packet (the RXU interface document, section Link flow control).
 
 Configuration ring
 ------------------

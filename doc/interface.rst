@@ -69,7 +69,7 @@ Link flow control
 
 Each link is credit based. The router sends a flit (``rtr<i>_valid`` high) only while it holds a credit, and each flit spends one. Each cycle in which ``rtr<i>_credit`` is high gives the router one credit. Both sides start from zero credits after a main reset. After the reset and the sweep (see Resets) the lane returns its initial credits, one per cycle.
 
-The lane keeps the router's outstanding credits (credits returned less flits received) at or below both the free staging flit slots and four times the free packet contexts plus the flits still due for the packet in progress. Four flits is the shortest legal packet, so every head flit that the router can send finds a free context. After a reset, with every context and slot free, the lane returns ``min(512, 4 * IN_FLIGHT)`` credits. While a packet is in progress its flits still due come on top, so the router can hold up to ``4 * IN_FLIGHT + 62`` credits (never more than 512) right after the head flit of a 63-flit illegal packet, and up to ``4 * IN_FLIGHT + 31`` with legal packets, when a 32-flit packet is dropped at allocation after its head flit alone has arrived and its context is freed with 31 flits still due.
+The lane keeps the router's outstanding credits (credits returned less flits received) at or below both the free staging flit slots and four times the free packet contexts plus the flits still due for the packet in progress. Four flits is the shortest legal packet, so every head flit that the router can send finds a free context. After a reset, with every context and slot free, the lane returns ``min(512, 4 * IN_FLIGHT)`` credits. A lane returns credits while both bounds allow, so at rest the router holds ``min(512, 4 * IN_FLIGHT)`` credits. While a packet is in progress its flits still due come on top, so the router can hold up to ``4 * IN_FLIGHT + 62`` credits (never more than 512) right after the head flit of a 63-flit illegal packet, and up to ``4 * IN_FLIGHT + 31`` with legal packets, when a 32-flit packet is dropped at allocation after its head flit alone has arrived and its context is freed with 31 flits still due.
 
 Packets on one link arrive whole and in order. After a main reset the router discards the rest of any packet that the reset cut, flits still on their way through the mesh included, and the first flit that it sends on each link is a head flit. The lane treats the first flit that it receives after a reset as a head flit.
 
@@ -127,7 +127,7 @@ Bits     Field     Meaning
 ======== ========= ===================================================
 7:0      node      the sender's node number from the descriptor (bit 7 is 0)
 15:8     tag       descriptor
-23:16    count     credits returned, 1 to 64
+23:16    count     credits returned, 1 to 64, up to 127 for a sender that sends more than its credits
 39:24    head      the descriptor's head after this update
 63:40    (zero)
 ======== ========= ===================================================
@@ -137,7 +137,7 @@ Bits     Field     Meaning
 Enable and disable
 ------------------
 
-An enable sets the descriptor's head from the ring write, clears its bitmap, flips its generation, sets the credits due to 64 and posts them. It is rejected, with no change, if the descriptor is already enabled. The enable disables the descriptor at once, so that it grants nothing new, then waits until every packet granted under the old generation has completed, and then runs as one operation of the completion pipeline. Its ring response is returned after that operation. So no old packet can write a slot of the new buffer or complete in it, however often the descriptor is re-enabled.
+An enable sets the descriptor's head from the ring write, clears its bitmap, flips its generation, sets the credits due to 64 and posts them. If the tag is enabled again while its previous enable's credits are still due, one message of 64 serves both enables. It is rejected, with no change, if the descriptor is already enabled. The enable disables the descriptor at once, so that it grants nothing new, then waits until every packet granted under the old generation has completed, and then runs as one operation of the completion pipeline. Its ring response is returned after that operation. So no old packet can write a slot of the new buffer or complete in it, however often the descriptor is re-enabled.
 
 An allocation request for the tag is checked either before the enable has run, and the packet is then dropped and counted under ``DISABLED``, or after it, against the new head and generation and for the new buffer. It is never checked against the head or the generation of the previous enable: the enable writes the new head before the tag counts as enabled again, so a request that still reads the previous head finds the tag disabled. At the ports, with no other allocation request in the descriptor partition, no ring access to the static fields and no other credit message queued or at the output, a packet whose head flit is received (``rtr<i>_valid`` high) six cycles or less before the enable's credit message is first valid (``rtr_cmsg_valid``), or later, is checked under the new enable, and one received seven cycles or more before it is dropped. Other traffic can only delay the check or the credit message, so a packet received six cycles or less before the enable's credit message, or later, is always checked under the new enable. The packets of one link are checked in their arrival order, so once one of them has been checked under the new enable no later packet of the tag on that link is dropped as ``DISABLED`` until the next disable.
 
@@ -158,10 +158,10 @@ Bits     Field     Meaning
 95       response  0 request, 1 response
 94       write     1 write, 0 read
 93:92    status    response only: 0 ``OK``, 1 ``RESET``, 2 ``REJECT``, 3 ``BUSY``
-91:85    hops      request only: nodes still to pass before the addressed node
+91:85    hops      nodes still to pass before the addressed node in a request, 0 in a response
 84:80    (zero)
 79:64    address   register address
-63:0     data      write data, or read data in a response
+63:0     data      write data in a request, read data in a response, 0 in every response but that of a read answered ``OK``
 ======== ========= ==================================================================
 
 A node forwards every response unchanged, and every request with ``hops`` above 0 with ``hops`` less one. A request with ``hops`` of 0 is for this node, which takes it off the ring (``ring_out_valid`` is low in that cycle). If the node already has an access in progress, it answers at once with ``BUSY`` in the same cycle. Otherwise it carries the access over to ``clk``. Once it has the result, it sends the response, with the request's write bit and address, in the first cycle in which no frame comes from the predecessor. A node has at most one access in progress.
@@ -175,12 +175,12 @@ An access caught by a reset of either domain ends with ``RESET`` or with no resp
 
 * A main reset during an access ends it with a ``RESET`` response. A write of static fields may or may not have taken effect, and that includes the copy of ``slots_log2``, so software writes both static words of the tag again. Enables are cleared by the main reset in any case.
 * A ring reset during an access clears the ring side of the node at once, and the response is lost. The main side keeps the access until the descriptor partition has answered, and records its outcome in ``LAST_ACCESS``. Until the main side is idle again the node answers every request for it with ``BUSY``. Software that reset the ring reads ``LAST_ACCESS`` to learn whether its last write took effect.
-* During a main reset and its sweep the node holds any request that reaches it, without answering ``BUSY``, and starts the access once the main side is ready.
+* A request that reaches the node at the first rising edge of ``clk_ring`` after ``rst_n`` falls is answered ``RESET``. A request that reaches it later during the main reset or its sweep is held, without a ``BUSY`` answer, and the access starts once the main side is ready.
 
 Register map
 ------------
 
-Registers are 64 bits wide. ``t`` is a tag and ``l`` a lane. Bits that the table does not name read as 0 and are ignored on a write. An access to an address outside the map, a write to a read-only register, or a field value outside its range is answered with ``REJECT`` and changes nothing.
+Registers are 64 bits wide. ``t`` is a tag and ``l`` a lane. Bits that the table does not name read as 0 and are ignored on a write. DESC_LOW and DESC_HIGH hold no defined value, unnamed bits included, until the tag's static words are first written. An access to an address outside the map, a write to a read-only register, or a field value outside its range is answered with ``REJECT`` and changes nothing.
 
 =================== ============ ====== =============================================================
 Address             Name         Access Fields
@@ -191,7 +191,7 @@ Address             Name         Access Fields
 ``0x0300 + t``      DESC_BITMAP  RO     63:0 completion bitmap
 ``0x0400 + 8l + k`` ERR_COUNT    RW     31:0 count of error ``k`` on lane ``l``; a write of any value clears it
 ``0x0800``          UNIT_STATUS  RO     0 main side ready
-``0x0801``          LAST_ACCESS  RO     15:0 address, 16 write, 18:17 status, 31:24 count of accesses executed, modulo 256
+``0x0801``          LAST_ACCESS  RO     15:0 address, 16 write, 18:17 status, 31:24 count of the accesses that the descriptor partition answered, ``REJECT`` included, modulo 256
 =================== ============ ====== =============================================================
 
 A threshold of 0 or 1 posts at every head advance. The static fields can be written while the descriptor is enabled, but the effect on packets already in flight is undefined, and that includes the split of their completions between ``LAPPED`` and ``WINDOW``.
@@ -223,12 +223,12 @@ Resets
 ================================ ===========================================================================
 Case                             Outcome
 ================================ ===========================================================================
-main reset alone                 every packet in flight is dropped, contexts and queues are cleared, every descriptor is disabled and its bitmap and head cleared in a sweep of 128 cycles after the release. Static fields are kept and error counters are cleared. Ring accesses wait.
+main reset alone                 every packet in flight is dropped, contexts and queues are cleared, every descriptor is disabled and its bitmap and head cleared in a sweep of 128 cycles after the release. Static fields are kept, error counters are cleared and ``LAST_ACCESS`` reads 0. Ring accesses are answered or held as under Access outcomes.
 ring reset alone                 the ring node returns to idle, an access in progress is handled as under Access outcomes, and the main side keeps running.
 both                             as a main reset, and the ring node idle.
 ================================ ===========================================================================
 
-A main reset takes effect at the second rising edge of ``clk`` after ``rst_n`` falls, so the outputs can still carry the transfers of the first cycle. From that edge, during the reset and the sweep, no lane returns a link credit, ``rtr_cmsg_valid`` and every ``spm<j>_valid`` stay low, and any flit that the router sends is discarded. In the first cycle after the sweep ``UNIT_STATUS`` reads 1 and the lanes start to return credits. The ring node's main side is ready in that cycle too, so an access that arrives then is served.
+A main reset takes effect at the second rising edge of ``clk`` after ``rst_n`` falls, or at the third when ``rst_n`` falls late in a cycle. The outputs can still carry transfers up to that edge, and the router sets its link credits to zero at the third edge. From that edge, during the reset and the sweep, no lane returns a link credit, ``rtr_cmsg_valid`` and every ``spm<j>_valid`` stay low, and any flit that the router sends is discarded. Once the sweep is over ``UNIT_STATUS`` reads 1 and the ring node's main side is ready, so an access that arrives then is served. The lanes return their first link credit in the cycle that starts at the 133rd rising edge of ``clk`` after the first one that samples ``rst_n`` high, and then their initial credits one per cycle.
 
 Scratchpad port
 ---------------

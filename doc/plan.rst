@@ -209,7 +209,7 @@ The completion carries the tag, the sequence number and the grant's generation. 
 Reset
 ~~~~~
 
-The registered reset clears the pointers, counters, credits, entry states and output valids. The lane returns no credit and takes no flit until ``alloc_ready`` has been high. Because ``rst_n`` is registered at the pin, the lane runs for one more cycle after ``rst_n`` falls, and its outputs can carry one last transfer in the first cycle of the reset.
+The registered reset clears the pointers, counters, credits, entry states and output valids. The lane returns no credit and takes no flit until ``alloc_ready`` has been high. Because ``rst_n`` is registered at the pin, the lane runs for one more cycle after ``rst_n`` falls, and its outputs can carry one last transfer in that cycle. The reset reaches the pin register through the main reset synchronizer's asynchronous clear and the reset net. If ``rst_n`` falls so late in a cycle that the reset reaches the pin register only after the next edge, the register takes it one edge later. ``link_credit`` can then still be high in the cycle after the second edge, and the reset takes effect at the third (the RXU interface document, section Resets).
 
 Descriptor partition
 --------------------
@@ -460,17 +460,19 @@ The output stage has two entries. The output register drives ``spm<j>_addr``, ``
 
 Every word taken (valid and ready high in one cycle) sets bit ``j`` of the sending lane's ``xbar_acc_valid`` in the next cycle, with its context in ``xbar_acc_ctx[6j+5:6j]``. The output stage keeps the lane number with the word for this purpose. One context register per slice serves all four lanes, since only the lane whose valid bit is set reads it.
 
-The head-flit latency is counted as in the RXU plan, where the lane's output register is cycle 9.
+The table below continues the one in the lane's Pipeline section, for a head flit in an idle unit with ``spm<j>_ready`` high. Cycle 1 is the cycle in which the head flit is valid at ``rtr<i>_flit``, and each row gives what a register holds in that cycle, so the lane's output register, loaded at the end of cycle 9, drives ``xbar_valid`` in cycle 10.
 
 ===== ==================================================================== =====================
 Cycle Event                                                                Register
 ===== ==================================================================== =====================
-9     word in the lane's output register, ``xbar_valid`` high               lane
-10    word in the FIFO entry, head offered to the arbiter and multiplexer   FIFO entry
-11    word in the output register, ``spm<j>_valid`` high                    slice output register
-11    pop of cycle 10 reaches the lane as ``xbar_credit``                   FIFO credit register
-12    accept of a word taken in cycle 11 at ``xbar_acc_valid``              slice accept register
+10    word in the lane's output register, ``xbar_valid`` high              lane
+11    word in the FIFO entry, head offered to the arbiter and multiplexer  FIFO entry
+12    word in the output register, ``spm<j>_valid`` high                   slice output register
+12    pop of cycle 11 reaches the lane as ``xbar_credit``                  FIFO credit register
+13    accept of a word taken in cycle 12 at ``xbar_acc_valid``             slice accept register
 ===== ==================================================================== =====================
+
+The head-flit latency, from the head flit at the link pins in cycle 1 to the cycle in which the scratchpad takes flit 0, is therefore 12 cycles.
 
 FIFO depth
 ^^^^^^^^^^
@@ -509,7 +511,7 @@ node idle, main side seen ready                                 taken off the ri
 node idle, main side neither ready nor busy                     taken off the ring and held
 =============================================================== ================================================
 
-The main side is busy with an access of its own only when it finishes an access from before a ring reset. A request is held while the main side is in reset or its sweep, and in the first three ring cycles after a ring reset, while the ring side's synchronizers fill. A held request counts as an access in progress. It starts as soon as the main side is seen ready. If the main side turns out to be busy instead, the held request is answered ``BUSY`` in the first free slot.
+The main side is busy with an access of its own only when it finishes an access from before a ring reset. A request is held while the main side is in reset or its sweep, and in the first three ring cycles after a ring reset, while the ring side's synchronizers fill. A request that reaches the node at the first ``clk_ring`` edge after ``rst_n`` falls is not held. The ring side reads the synchronized main levels through one more register (Crossing), so at that edge it still sees the main side ready and starts the access. It then sees ``main_up`` fall and answers ``RESET``. A held request counts as an access in progress. It starts as soon as the main side is seen ready. If the main side turns out to be busy instead, the held request is answered ``BUSY`` in the first free slot.
 
 Crossing
 ^^^^^^^^
@@ -554,7 +556,7 @@ Each synchronizer asserts its output at once and releases it after two edges of 
 =================== ===========================================================================================================
 Reset               Outcome in the top
 =================== ===========================================================================================================
-main reset alone    ``spm<j>_valid`` and ``rtr_cmsg_valid`` are gated by the synchronized reset and fall with ``rst_n``. FIFOs, slices, credit-message output and main side are cleared at the first ``clk`` edge in reset. An access waiting for the main side sees ``main_up`` fall and ends with ``RESET``. An access already acknowledged is answered normally. A request that arrives during the reset or the sweep is held and started once ``cfg_ready`` is seen high.
+main reset alone    ``spm<j>_valid`` and ``rtr_cmsg_valid`` are gated by the synchronized reset and fall with ``rst_n``. FIFOs, slices, credit-message output and main side are cleared at the first ``clk`` edge in reset. An access waiting for the main side sees ``main_up`` fall and ends with ``RESET``. An access already acknowledged is answered normally. A request that arrives at the first ``clk_ring`` edge after ``rst_n`` falls still sees the main side ready and ends with ``RESET``. A later one during the reset or the sweep is held and started once ``cfg_ready`` is seen high.
 ring reset alone    The ring side is cleared at the first ``clk_ring`` edge in reset and any response is lost. The main side finishes its access with ``u_desc``, records it in LAST_ACCESS, raises its acknowledge, sees the request low and goes idle. While it is seen busy, requests for this node get ``BUSY``. A request in the first cycles after the reset is held until the ring side's synchronizers show the main side, and is then started or answered ``BUSY``.
 both                As a main reset, with the ring side idle. The main side is not busy after its reset, so requests during the sweep are held.
 =================== ===========================================================================================================
