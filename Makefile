@@ -30,15 +30,6 @@ $(BUILD)/%/1_synth.v: $(RTL_FILES) $(SDC_DIR)/%.sdc tools/synth.tcl $(SETTINGS)
 	$(PYTHON) flow/cell_report.py --level $* $(@D)/1_synth.rpt > $(@D)/1_synth.cells || { cat $(@D)/1_synth.cells; rm $@; exit 1; }
 	cat $(@D)/1_synth.cells
 
-# The lanes' base layers are release 1.4's, so their layout is synthesized from release 1.4's copy of the one file that
-# release 1.5 changes, and the change is wired into the routed lane in metal (mk/metal.mk)
-LANE_BASE_RTL = eco/release_1_4/rxu_lane_input.sv
-LANE_BASE_FILES := $(patsubst $(RTL_DIR)/rxu_lane_input.sv,$(LANE_BASE_RTL),$(RTL_FILES))
-ifndef RXU_ECO_BUILD
-$(BUILD)/rxu_lane/1_synth.v equiv-rxu_lane equiv-fault-rxu_lane: RTL_FILES := $(LANE_BASE_FILES)
-$(BUILD)/rxu_lane/1_synth.v: $(LANE_BASE_RTL)
-endif
-
 # Lane size against contexts in flight
 IN_FLIGHT_VALUES := 16 32 48
 .PHONY: cells-in-flight
@@ -273,13 +264,6 @@ $(foreach partition,$(PARTITIONS),$(eval $(call views_rule,$(partition))))
 layout: $(addprefix gds-,$(PARTITIONS)) $(addprefix views-,$(PARTITIONS))
 	$(MAKE) gds-rxu_top
 
-# Sign-off of release 1.5 at every level, then the project's own checks of what sign-off doesn't measure, on release
-# 1.5's build folder (mk/metal.mk); -k runs them all
-RELEASE_CHECKS = clock-budgets-check flat-timing scan-shift scan-cover reset-sim reset-sim-netlist check-targets gds-extent \
-  spare-check decap-report
+# Sign-off at every level, then the project's own checks of what sign-off doesn't measure; -k runs them all
 signoff: layout
-	$(MAKE) metal
-	status=0; \
-	$(MAKE) -k signoff-rxu_top metal-base-check metal-layers || status=1; \
-	$(METAL_SUB) -k $(RELEASE_CHECKS) || status=1; \
-	exit $$status
+	$(MAKE) -k signoff-rxu_top clock-budgets-check flat-timing scan-shift scan-cover reset-sim reset-sim-netlist check-targets gds-extent spare-check decap-report

@@ -55,6 +55,16 @@ if {$level eq "rxu_top"} {
   set sites [expr {int(ceil($width / $::env(SITE_WIDTH) - 1e-9))}]
   set sites [expr {$sites + (12 - $sites % 8) % 8}]
   set width [expr {$sites * $::env(SITE_WIDTH)}]
+
+  # A partition whose outline is fixed keeps its width, and its utilization is measured against it
+  if {[info exists ::env(PARTITION_WIDTH)] && $::env(PARTITION_WIDTH) ne ""} {
+    set fixed_sites [expr {int(round($::env(PARTITION_WIDTH) / $::env(SITE_WIDTH)))}]
+    if {$fixed_sites % 8 != 4 || $fixed_sites * $::env(SITE_WIDTH) < $columns_width + $::env(LOGIC_STRIP_MIN)} {
+      error "floorplan: PARTITION_WIDTH $::env(PARTITION_WIDTH) um is not 8n+4 sites or leaves no logic strip"
+    }
+    puts "floorplan: width fixed at [format %.3f [expr {$fixed_sites * $::env(SITE_WIDTH)}]] um, the area asks for [format %.3f $width] um"
+    set width [expr {$fixed_sites * $::env(SITE_WIDTH)}]
+  }
 }
 puts "floorplan: outline [format %.3f $width] x [format %.3f $height] um"
 

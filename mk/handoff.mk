@@ -22,9 +22,9 @@ HANDOFF_DBS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 HANDOFF_INPUTS = $(HANDOFF_DBS) $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(SDC_DIR)/$(level).sdc) \
   $(foreach partition,$(PARTITIONS),$(addprefix $(BUILD)/$(partition)/$(partition),.lef .v .spef \
     $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))) \
-  $(BUILD)/rxu_top/final.v $(addprefix $(FLAT_DIR)/,$(HANDOFF_FLAT_FILES)) $(CLOCK_BUDGET_FILE) $(HANDOFF_LAYERS)
+  $(BUILD)/rxu_top/final.v $(addprefix $(FLAT_DIR)/,$(HANDOFF_FLAT_FILES)) $(CLOCK_BUDGET_FILE)
 
-.PHONY: handoff-pack handoff-inputs test-handoff
+.PHONY: handoff handoff-inputs test-handoff
 handoff-inputs:
 	@missing=0; for file in $(HANDOFF_INPUTS); do test -s $$file || { echo "handoff: no $$file"; missing=1; }; done; \
 	  test $$missing -eq 0
@@ -73,13 +73,11 @@ define handoff_sdc
 
 endef
 
-# make handoff packs release 1.5 from its own build folder (mk/metal.mk)
-handoff-pack: handoff-inputs
+handoff: handoff-inputs
 	@echo "handoff: building $(HANDOFF_NEW), started $$(date -u '+%Y-%m-%d %H:%M:%S UTC')"
 	rm -rf $(HANDOFF_NEW)
 	mkdir -p $(HANDOFF_RUN) $(HANDOFF_NEW)/rxu_top/flat $(addprefix $(HANDOFF_NEW)/,$(PARTITIONS))
 	$(foreach partition,$(PARTITIONS),$(call handoff_partition,$(partition)))
-	$(if $(HANDOFF_LAYERS),cp $(HANDOFF_LAYERS) $(HANDOFF_NEW)/layers_changed.txt)
 	cp $(BUILD)/rxu_top/final.gds $(HANDOFF_NEW)/rxu_top/rxu_top.gds
 	cp $(BUILD)/rxu_top/final.v $(HANDOFF_NEW)/rxu_top/rxu_top.v
 	cp $(FLAT_DIR)/rxu_top.spef $(HANDOFF_NEW)/rxu_top/rxu_top.spef

@@ -24,23 +24,22 @@ signoff-mutants: design-json-check
 	$(SIGNOFF) run signoff/rxu_top.toml -j $(SIGNOFF_CORES) --only mutants --out $(SIGNOFF_RUNS)/mutants
 
 # early constraint checks
-# CI places the lane, so its check reads the placed DEF of the base. The other levels are judged on their synthesized
-# netlists.
+# CI places the lane, so its check reads the placed DEF. The other levels are judged on their synthesized netlists.
 .PHONY: early early-rxu_lane early-rxu_desc early-rxu_top
 early: early-rxu_lane early-rxu_desc early-rxu_top
 
 early-rxu_lane: $(BUILD)/rxu_lane/5_3_place.odb
-	$(SIGNOFF) run signoff/rxu_lane_eco.toml -j $(SIGNOFF_CORES) --early $(BUILD)/rxu_lane/5_3_place.def --out $(SIGNOFF_RUNS)/early-rxu_lane
+	$(SIGNOFF) run signoff/rxu_lane.toml -j $(SIGNOFF_CORES) --early $(BUILD)/rxu_lane/5_3_place.def --out $(SIGNOFF_RUNS)/early-rxu_lane
 
 early-rxu_desc early-rxu_top: early-%: $(BUILD)/%/1_synth.v
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --early $< --out $(SIGNOFF_RUNS)/early-$*
 
-# whole runs, partitions first; the lane is release 1.5's metal-only change
-.PHONY: signoff-rxu_lane_eco signoff-rxu_desc signoff-rxu_top
-signoff-rxu_lane_eco signoff-rxu_desc: signoff-%:
+# whole runs, partitions first
+.PHONY: signoff-rxu_lane signoff-rxu_desc signoff-rxu_top
+signoff-rxu_lane signoff-rxu_desc: signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
-signoff-rxu_top: signoff-rxu_lane_eco signoff-rxu_desc
+signoff-rxu_top: signoff-rxu_lane signoff-rxu_desc
 	$(SIGNOFF) run signoff/rxu_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # Equivalence checks of the placed netlists live with the tool's own make include under tools/.

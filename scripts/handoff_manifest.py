@@ -28,10 +28,6 @@ its size, SHA-256 and the commit that built it. Times are in ps, capacitances in
 Levels
 {levels}
 
-The lanes are release 1.5's: release 1.4's layout with a metal-only change on V1 and M2 to M5 (RXU plan, Metal-only
-ECO of release 1.5). layers_changed.txt lists, for each level, every GDS layer that differs from release 1.4's
-(make metal-layers), so it names the masks that are new; no base layer is among them.
-
 Each level's folder
   NAME.gds             the layout; the top's is its merged final GDS, with the partitions' layouts at their places.
                        The SRAMs (fakeram_*, fakeregfile_*) have no layout in the kit and stay empty cells.

@@ -1,11 +1,10 @@
 include = "signoff/rxu_top.limits.toml"
 design = "design.json"
 
-# Release 1.5: the top's layout of release 1.4, with the lanes of the metal-only change merged into its GDS
 [files]
 synth = "build/rxu_top/1_synth.v"
-def = "build/metal/rxu_top/final.def"
-gds = "build/metal/rxu_top/final.gds"
+def = "build/rxu_top/final.def"
+gds = "build/rxu_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -18,10 +17,9 @@ sdc = ["constraints/rxu_top.sdc"]
 # hardened partitions
 [[macro]]
 name = "rxu_lane"
-lef = "build/metal/rxu_lane/rxu_lane.lef"
-gds = "build/metal/rxu_lane/final.gds"
-lib = { slow = "build/metal/rxu_lane/rxu_lane_slow.lib", typical = "build/metal/rxu_lane/rxu_lane_typical.lib", fast = "build/metal/rxu_lane/rxu_lane_fast.lib" }
-report = "build/signoff/rxu_lane_eco/report.json"
+lef = "build/rxu_lane/rxu_lane.lef"
+gds = "build/rxu_lane/final.gds"
+lib = { slow = "build/rxu_lane/rxu_lane_slow.lib", typical = "build/rxu_lane/rxu_lane_typical.lib", fast = "build/rxu_lane/rxu_lane_fast.lib" }
 
 [[macro]]
 name = "rxu_desc"
@@ -116,11 +114,3 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.02]
 output_ns = [0.0, 0.02]
-
-# The top's own layout is release 1.4's, laid out on release 1.4's lane views, whose pins the new lane keeps. Its DEF is
-# release 1.4's byte for byte (make metal-base-check), and the check takes no start that equals the final layout, so
-# it holds the top to release 1.4's netlist instead.
-[frozen]
-start = "build/rxu_top/final.v"
-keep = ["ports", "netlist", "clock_tree"]
-reason = "release 1.5 changes only the lanes' metal; the top keeps release 1.4's layout"

@@ -6,6 +6,8 @@ BLACK_BOXES =
 UTILIZATION = 54
 UTILIZATION_TOLERANCE = 2
 AREA_GROWTH = 1.20
+# The outline of RTL freeze, which the specification's die-area goal holds, so the utilization follows the cells
+PARTITION_WIDTH = 66.312
 MACRO_LEFS = $(PLATFORM)/lef/fakeram_256x128.lef
 MACRO_WEST = *u_stage_a_*
 MACRO_EAST = *u_stage_b_*
@@ -37,7 +39,3 @@ ROUTED_HOLD_MARGIN = 5
 # As in the descriptor partition: alloc_ready reaches its pin register through the hold buffers and the reset gate,
 # and the buffers-only walk left it at -0.1 ps at SS in the flow (run R17).
 SETUP_ECO_MARGIN = 10
-
-# Metal-only ECO
-# A partition's change stays off M1 and off the M6 that the top routes over it (plan, Spare cells and metal-only ECOs).
-METAL_ECO_LAYERS = V1 M2 V2 M3 V3 M4 V4 M5

@@ -1,3 +1,4 @@
+# Kept outside the build and CI since the lanes were laid out anew; it ran at commit 61d499e as signoff/rxu_lane_eco.toml
 include = "signoff/rxu_lane.limits.toml"
 design = "designs/rxu_lane.json"
 

@@ -1,3 +1,4 @@
+# Kept outside the build and CI since the lanes were laid out anew; it runs at commit 61d499e as mk/eco.mk
 # Functional ECO of a routed partition, a late change joined to its layout
 
 # The change is one module at the boundary of the base's netlist, named as its file, with constraints of its own, and

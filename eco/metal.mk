@@ -1,3 +1,4 @@
+# Kept outside the build and CI since the lanes were laid out anew; it runs at commit 61d499e as mk/metal.mk
 # Release 1.5: the lane's fix wired in metal into release 1.4's routed lane
 #
 # The usual build lays every level out as release 1.4 did, the lanes from release 1.4's RTL. The metal-only stage
