@@ -47,8 +47,9 @@ bench:
 	$(call bench_build,$(BENCH_BUILD)/verilator,)
 	$(call bench_runs,$(BENCH_BUILD)/verilator,tb/runs.txt)
 
-# context exhaustion and allocation drops at the smallest IN_FLIGHT
+# context exhaustion, allocation drops and sustained rates at the smallest IN_FLIGHT
 bench-16:
 	$(call bench_build,$(BENCH_BUILD)/verilator-16,+define+RXU_IN_FLIGHT=16)
-	@printf "+test=conflict\n+test=drops\n" > $(BENCH_BUILD)/verilator-16/runs.txt
+	@printf "+test=conflict\n+test=drops\n+test=rates +part=illegal\n+test=rates +part=backlog\n+test=rates +part=stride1\n+test=rates +part=cmsg\n" \
+	  > $(BENCH_BUILD)/verilator-16/runs.txt
 	$(call bench_runs,$(BENCH_BUILD)/verilator-16,$(BENCH_BUILD)/verilator-16/runs.txt)
