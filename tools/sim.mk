@@ -49,7 +49,8 @@ sim-bench:
 
 sim-bench-16:
 	$(call sim_files,$(SIM_BUILD)-16)
-	@printf "+test=conflict\n+test=drops\n" > $(SIM_BUILD)-16/runs.txt
+	@printf "+test=conflict\n+test=drops\n+test=rates +part=illegal\n+test=rates +part=backlog\n+test=rates +part=stride1\n+test=rates +part=cmsg\n" \
+	  > $(SIM_BUILD)-16/runs.txt
 	$(call sim_runs,$(SIM_BUILD)-16,+define+RXU_IN_FLIGHT=16,$(SIM_BUILD)-16/runs.txt)
 
 # The bench's own checks on bad expectations. Each line of SIM_CHECKS is a run's plusargs, a '|' and a text that
