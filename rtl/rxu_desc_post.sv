@@ -35,7 +35,8 @@ module rxu_desc_post
     .full      (queue_full)
   );
 
-  assign send = !queue_empty && credits != 3'd0;
+  // A credit that returns in this cycle can be spent at once, so four credits cover the four-cycle loop.
+  assign send = !queue_empty && (credits != 3'd0 || credit_return);
 
   // credits for the top's buffer
   always_ff @(posedge clk) begin

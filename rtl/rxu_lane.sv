@@ -1,8 +1,8 @@
 // The lane partition takes packets from one router link, holds them in two
 // single-port staging banks (even slots in bank A, odd slots in bank B) and
-// sends them to the crossbar in arrival order once they are granted. A staging
-// write always takes its bank, and the output cursor holds back a read that
-// meets it.
+// sends them to the crossbar in arrival order once they are granted. The input
+// stage plans its staging writes around the output cursor's reads, and the
+// cursor holds back a read that still meets a write.
 module rxu_lane
   import rxu_pkg::*;
 #(
@@ -76,7 +76,11 @@ module rxu_lane
   logic [FLIT_W-1:0]      held_flit;
   logic                   stage_claim;
   logic                   stage_write;
+  logic [9:0]             stage_slot;
   logic [9:0]             write_ptr;
+  logic                   hold_valid;
+  logic [9:0]             hold_slot;
+  logic                   read_room;
   logic [FLIT_W-1:0]      stage_data;
   logic                   read_enable;
   logic [8:0]             read_slot;
@@ -103,13 +107,17 @@ module rxu_lane
     .alloc_err_len (alloc_err_len),
     .used_contexts (used_contexts),
     .read_ptr      (read_ptr),
+    .read_room     (read_room),
     .head_take     (head_take),
     .head_tag      (head_tag),
     .head_seq      (head_seq),
     .head_len      (head_len),
     .stage_claim   (stage_claim),
     .stage_write   (stage_write),
+    .stage_slot    (stage_slot),
     .write_ptr     (write_ptr),
+    .hold_valid    (hold_valid),
+    .hold_slot     (hold_slot),
     .stage_data    (stage_data),
     .held_flit     (held_flit)
   );
@@ -167,7 +175,11 @@ module rxu_lane
     .held_index     (held_index),
     .held_flit      (held_flit),
     .stage_claim    (stage_claim),
+    .stage_slot     (stage_slot),
     .write_ptr      (write_ptr),
+    .hold_valid     (hold_valid),
+    .hold_slot      (hold_slot),
+    .read_room      (read_room),
     .read_enable    (read_enable),
     .read_slot      (read_slot),
     .read_data_even (read_data_even),
@@ -188,12 +200,12 @@ module rxu_lane
   logic [7:0] even_addr;
   logic [7:0] odd_addr;
 
-  assign even_write = stage_write & !write_ptr[0];
-  assign odd_write = stage_write & write_ptr[0];
+  assign even_write = stage_write & !stage_slot[0];
+  assign odd_write = stage_write & stage_slot[0];
   assign even_enable = even_write | (read_enable & !read_slot[0]);
   assign odd_enable = odd_write | (read_enable & read_slot[0]);
-  assign even_addr = (stage_claim & !write_ptr[0]) ? write_ptr[8:1] : read_slot[8:1];
-  assign odd_addr = (stage_claim & write_ptr[0]) ? write_ptr[8:1] : read_slot[8:1];
+  assign even_addr = (stage_claim & !stage_slot[0]) ? stage_slot[8:1] : read_slot[8:1];
+  assign odd_addr = (stage_claim & stage_slot[0]) ? stage_slot[8:1] : read_slot[8:1];
 
   rxu_sram_256x128 u_stage_a_lo (
     .clk   (clk),

@@ -1,8 +1,10 @@
 // The link input registers each flit at the pin and decodes it in the next
 // cycle. A flit is a head flit when no flits are due for the packet in
-// progress, so the first flit after reset is one. Legal flits go to staging
-// at the write pointer, and one link credit is returned per cycle while both
-// credit bounds have room.
+// progress, so the first flit after reset is one. Legal flits take staging
+// slots in arrival order. A flit whose bank the output stage is about to read
+// waits one cycle in the hold register, so a read is never held up by a
+// stream of writes. One link credit is returned per cycle while both credit
+// bounds have room.
 module rxu_lane_input
   import rxu_pkg::*;
 #(
@@ -20,6 +22,7 @@ module rxu_lane_input
 
   input  logic [CTX_W-1:0]  used_contexts,
   input  logic [9:0]        read_ptr,
+  input  logic              read_room,
 
   output logic              head_take,
   output logic [TAG_W-1:0]  head_tag,
@@ -28,7 +31,10 @@ module rxu_lane_input
 
   output logic              stage_claim,
   output logic              stage_write,
+  output logic [9:0]        stage_slot,
   output logic [9:0]        write_ptr,
+  output logic              hold_valid,
+  output logic [9:0]        hold_slot,
   output logic [FLIT_W-1:0] stage_data,
   output logic [FLIT_W-1:0] held_flit
 );
@@ -58,6 +64,15 @@ module rxu_lane_input
   logic              context_room;
   logic              credit_next;
   logic              held_clock;
+  logic              accept;
+  logic              claim;
+  logic              read_waiting;
+  logic              hold_yield;
+  logic              hold_write;
+  logic              direct;
+  logic              to_hold;
+  logic              hold_clock;
+  logic [FLIT_W-1:0] hold_flit;
 
   // pin registers
   always_ff @(posedge clk) begin
@@ -117,17 +132,56 @@ module rxu_lane_input
   end
 
   // staging write
-  // Any flit claims its bank for the address, so the length decode stays off the SRAM address pins.
-  assign stage_claim = flit_seen;
-  assign stage_write = at_head ? length_ok : (flit_seen & !dropping);
-  assign stage_data = flit_q;
+  // A flit is accepted into staging at the write pointer, either written at
+  // once or through the hold register. Only head flits and the flits of a
+  // legal packet claim a bank, and the claim leaves the length decode off the
+  // SRAM address pins.
+  assign accept = at_head ? length_ok : (flit_seen & !dropping);
+  assign claim = at_head | (flit_seen & !dropping);
+
+  // Bank scheduling. The read at the read pointer goes first whenever its
+  // word is written and the word queue has room. The held flit gives way to
+  // it unless the new flit needs the same bank, and a new flit on the read's
+  // bank goes to the hold register. So at most one write takes place per
+  // cycle, and the write data select comes from registers and the claim.
+  assign read_waiting = read_room & (read_ptr != write_ptr) & !(hold_valid & (hold_slot == read_ptr));
+  assign hold_yield = hold_valid & read_waiting & (hold_slot[0] == read_ptr[0]) & !(claim & (write_ptr[0] == hold_slot[0]));
+  assign hold_write = hold_valid & !hold_yield;
+  assign direct = claim & (hold_valid ? hold_yield : !(read_waiting & (write_ptr[0] == read_ptr[0])));
+  assign to_hold = accept & !direct;
+
+  assign stage_claim = hold_write | direct;
+  assign stage_write = hold_write | (direct & accept);
+  assign stage_slot = hold_write ? hold_slot : write_ptr;
+  assign stage_data = hold_write ? hold_flit : flit_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_ptr <= '0;
-    end else if (stage_write) begin
-      write_ptr <= write_ptr + 1'b1;
+      hold_valid <= 1'b0;
+    end else begin
+      if (accept) begin
+        write_ptr <= write_ptr + 1'b1;
+      end
+      hold_valid <= to_hold | (hold_valid & !hold_write);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (to_hold) begin
+      hold_slot <= write_ptr;
+    end
+  end
+
+  rxu_clock_gate u_hold_gate (
+    .clk       (clk),
+    .enable    (to_hold),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    hold_flit <= flit_q;
   end
 
   // held head flit

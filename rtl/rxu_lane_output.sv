@@ -23,7 +23,11 @@ module rxu_lane_output
   input  logic [FLIT_W-1:0]      held_flit,
 
   input  logic                   stage_claim,
+  input  logic [9:0]             stage_slot,
   input  logic [9:0]             write_ptr,
+  input  logic                   hold_valid,
+  input  logic [9:0]             hold_slot,
+  output logic                   read_room,
   output logic                   read_enable,
   output logic [8:0]             read_slot,
   input  logic [FLIT_W-1:0]      read_data_even,
@@ -105,10 +109,14 @@ module rxu_lane_output
   assign fast = cursor_granted & first & held_valid & (held_index == cursor_index) & !land_valid & (queue_kept != 2'd2);
   assign fill = queue_kept + {1'b0, land_valid} + {1'b0, fast};
 
-  assign written_now = read_ptr != write_ptr;
-  assign written_next = read_next != write_ptr;
-  assign clash_now = stage_claim & (write_ptr[0] == read_ptr[0]);
-  assign clash_next = stage_claim & (write_ptr[0] == read_next[0]);
+  // A slot is written once the write pointer is past it and it is not in the hold register.
+  assign written_now = (read_ptr != write_ptr) & !(hold_valid & (hold_slot == read_ptr));
+  assign written_next = (read_next != write_ptr) & !(hold_valid & (hold_slot == read_next));
+  assign clash_now = stage_claim & (stage_slot[0] == read_ptr[0]);
+  assign clash_next = stage_claim & (stage_slot[0] == read_next[0]);
+
+  // Room for a read, from registers only, so that the input stage can plan its writes around the read.
+  assign read_room = (queue_kept + {1'b0, land_valid}) < 2'd2;
   assign read_go = cursor_granted & (fast ? (written_next & !clash_next) : (written_now & !clash_now)) & (fill < 2'd2);
 
   // The stride is added in the cycle in which the read lands, from registers,
