@@ -24,6 +24,55 @@ proc hold_through {pin} {
   return [expr {min([worst_slack min fast -through $pin], [worst_slack min slow -through $pin])}]
 }
 
+# The chain of buffers that drives an endpoint, by the input with the worst slack of the given kind
+proc buffer_chain {endpoint_name kind corner} {
+  set endpoint [get_pins $endpoint_name]
+
+  # A port register with a synchronous reset has a gate ahead of its D pin, and its hold buffers sit behind that
+  # gate, so the walk goes on through up to ECO_GATES_PER_PATH gates, and any inverters.
+  set pin_names {}
+  set gates 0
+  set iterm [$::block findITerm $endpoint_name]
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set driver "NULL"
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend pin_names [$driver getName]
+      set iterm [[$driver getInst] findITerm A]
+      continue
+    }
+    if {$gates >= $::env(ECO_GATES_PER_PATH)} {
+      break
+    }
+    # Inverter pairs from repair stand among the hold buffers and count as no gate
+    if {![string match INV* [[[$driver getInst] getMaster] getName]]} {
+      incr gates
+    }
+    set iterm "NULL"
+    set input_slack 1e6
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+        set pin [get_pins -quiet [$input getName]]
+        if {$pin ne ""} {
+          set through [worst_slack $kind $corner -through $pin -to $endpoint]
+          if {$through < $input_slack} {
+            set iterm $input
+            set input_slack $through
+          }
+        }
+      }
+    }
+  }
+  return $pin_names
+}
+
 # The port paths' windows are a few ps wide, so hold repair's buffers leave setup short by a few ps and the
 # repair rounds undo each other. A buffer on such a path swapped for another drive or threshold voltage moves the
 # SS delay three to five times as far as the FF delay. Each swap must improve the endpoint at SS, keep hold at both
@@ -44,50 +93,7 @@ foreach endpoint_name $endpoint_names {
       break
     }
 
-    # The chain of buffers that drives the endpoint, walked back through the netlist. A port register with a
-    # synchronous reset has a gate ahead of its D pin, and its hold buffers sit behind that gate, so the walk goes on
-    # through up to ECO_GATES_PER_PATH gates, and any inverters, by the input with the worst setup slack to the
-    # endpoint.
-    set pin_names {}
-    set gates 0
-    set iterm [$block findITerm $endpoint_name]
-    while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      set driver "NULL"
-      foreach other [[$iterm getNet] getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver $other
-        }
-      }
-      if {$driver eq "NULL"} {
-        break
-      }
-      if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        lappend pin_names [$driver getName]
-        set iterm [[$driver getInst] findITerm A]
-        continue
-      }
-      if {$gates >= $::env(ECO_GATES_PER_PATH)} {
-        break
-      }
-      # Inverter pairs from repair stand among the hold buffers and count as no gate
-      if {![string match INV* [[[$driver getInst] getMaster] getName]]} {
-        incr gates
-      }
-      set iterm "NULL"
-      set input_slack 1e6
-      foreach input [[$driver getInst] getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
-          set pin [get_pins -quiet [$input getName]]
-          if {$pin ne ""} {
-            set through [worst_slack max slow -through $pin -to $endpoint]
-            if {$through < $input_slack} {
-              set iterm $input
-              set input_slack $through
-            }
-          }
-        }
-      }
-    }
+    set pin_names [buffer_chain $endpoint_name max slow]
     set best ""
     set best_slack $slack
     foreach pin_name $pin_names {
@@ -133,6 +139,66 @@ foreach swap $swapped {
 }
 foreach endpoint $unmet {
   puts "eco: short $endpoint ps"
+}
+
+# Hold walk: the same swaps on paths under the hold margin at FF, where hold repair found no room for a buffer
+# because setup at SS has too little slack for one. A swap must raise the endpoint's hold at both corners and keep
+# setup at SS through the cell at the setup margin, or where it was if it was below.
+set hold_names {}
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+  lappend hold_names [get_full_name [get_property $path endpoint]]
+}
+set hold_unmet {}
+foreach endpoint_name $hold_names {
+  set endpoint [get_pins $endpoint_name]
+  for {set step 0} {$step < $::env(ECO_SWAPS_PER_ENDPOINT)} {incr step} {
+    set slack [hold_through $endpoint]
+    if {$slack >= $hold_margin} {
+      break
+    }
+    set best ""
+    set best_slack $slack
+    foreach pin_name [buffer_chain $endpoint_name min fast] {
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq "" || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set master [get_property $inst ref_name]
+      if {![string match BUF* $master]} {
+        continue
+      }
+      set setup_floor [expr {min($setup_margin, [worst_slack max slow -through $pin])}]
+      set hold_floor [expr {min($hold_margin, [hold_through $pin])}]
+      foreach candidate $::env(ECO_BUFFERS) {
+        if {$candidate eq $master} {
+          continue
+        }
+        replace_cell $inst $candidate
+        set new_slack [hold_through $endpoint]
+        if {$new_slack > $best_slack + 0.05 && [worst_slack max slow -through $pin] >= $setup_floor
+          && [hold_through $pin] >= min($new_slack, $hold_floor)} {
+          set best [list $inst $candidate $master]
+          set best_slack $new_slack
+        }
+        replace_cell $inst $master
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best inst candidate master
+    replace_cell $inst $candidate
+    lappend swapped "[get_full_name $inst] $master $candidate"
+  }
+  set slack [hold_through $endpoint]
+  if {$slack < $hold_margin} {
+    lappend hold_unmet "[get_full_name $endpoint] [format %.1f $slack]"
+  }
+}
+puts "eco: [llength $hold_names] endpoints under the $hold_margin ps hold margin, [llength $hold_unmet] still under it"
+foreach endpoint $hold_unmet {
+  puts "eco: hold short $endpoint ps"
 }
 
 # Legal places and routes for the swapped cells

@@ -33,6 +33,10 @@ SCAN_CHAINS = 20
 # behind it at FF, which shut the window between setup and hold on those ports (run R08).
 CTS_MAX_SKEW = 10
 
+# Routing repair and the routed ECO
+# At 3 ps the flow's own hold at FF read 1.5 ps on cfg_req_write where sign-off read -0.8 ps (run R19).
+ROUTED_HOLD_MARGIN = 5
+
 # Setup ECO
 # Sign-off's extraction at SS read the port paths up to 6 ps slower than the flow's own: alloc_tag_pin[23] was above
 # the 5 ps margin in the flow and -0.7 ps at sign-off (run R16).
