@@ -73,7 +73,11 @@
       "+test=reset_ring",
       "+test=review",
       "+test=posts",
-      "+test=retries"
+      "+test=retries",
+      "+test=rates +part=illegal",
+      "+test=rates +part=backlog",
+      "+test=rates +part=stride1",
+      "+test=rates +part=cmsg"
     ]
   },
   "spec": "doc/plan.rst",
