@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work. Each finding below came with a failing case, and the plan was changed before the RTL was written. A second round, by reading the plan and the requirements alone, added the cases S1 to S6, which were settled in the specification and the RTL as the table says. The clock plan changed after the first routed top, from the tree builder's tree to a designed trunk with planned clock-pin budgets, and a review of that section in the same way added the cases C1 to C6. The compact outline of release 1.1 (plan, Floorplan, Compact outline) was reviewed the same way, from the requirements and the plan alone, and added the cases F1 to F4. The plan of release 1.2, the ``LAPPED`` rule and its functional ECO (plan, Lapped completions and Functional ECO), had one review of the same kind, which found no fault in the rule and added the cases G1 to G4 on the ECO. Release 1.3 took that change into ``rtl/`` and laid the block out anew, so the ECO's files that G1 to G4 name (``eco/``, ``signoff/rxu_desc_eco.toml``, ``signoff/rxu_top_eco.toml``) now exist only in release 1.2's commit, and the ECO stage of the plan (plan, ECO stage) keeps their rules for the next change. Release 1.4's section on spare cells (plan, Spare cells and metal-only ECOs) was reviewed the same way, from the requirements, the plan, the stage's and the checks' scripts and the layouts of run R17, with concrete changes tried against it, and added the cases H1 to H14. Case H0 was found before that review, from the cell positions of the first top of run R17. Case J0 came from a review of the lane's RTL against the interface specification, by reading alone, after release 1.4 had signed off. Release 1.5 fixes it in metal (plan, Metal-only ECO of release 1.5), and a review of that section by a reviewer with no part in it, with concrete cases worked through, a timing run on both routed lanes and a probe of the input stage in Verilator at ``IN_FLIGHT`` 16 and 48, added the cases J1 to J10. Case J11 was found while the bench's drop run was written. The same review found these to hold: the wrapped demand at both extremes (the read pointer 1 and 31 ahead, from ``O`` of 0 to 254, every wrapped value taken as room and no true demand from 0 to 512), two drops in a row, a drop with other packets in staging, a drop of a packet with its head alone written, a main reset in the middle of a drop, and the new path's timing. The last column names the testbench run (``+test=NAME``), the model or the layout run that covers each one. Where a run has not been made yet, the column says so.
+The plan was reviewed against the requirements before design work. Each finding below came with a failing case, and the plan was changed before the RTL was written. A second round, by reading the plan and the requirements alone, added the cases S1 to S6, which were settled in the specification and the RTL as the table says. The clock plan changed after the first routed top, from the tree builder's tree to a designed trunk with planned clock-pin budgets, and a review of that section in the same way added the cases C1 to C6. The compact outline of release 1.1 (plan, Floorplan, Compact outline) was reviewed the same way, from the requirements and the plan alone, and added the cases F1 to F4. The plan of release 1.2, the ``LAPPED`` rule and its functional ECO (plan, Lapped completions and Functional ECO), had one review of the same kind, which found no fault in the rule and added the cases G1 to G4 on the ECO. Release 1.3 took that change into ``rtl/`` and laid the block out anew, so the ECO's files that G1 to G4 name (``eco/``, ``signoff/rxu_desc_eco.toml``, ``signoff/rxu_top_eco.toml``) now exist only in release 1.2's commit, and the ECO stage of the plan (plan, ECO stage) keeps their rules for the next change. Release 1.4's section on spare cells (plan, Spare cells and metal-only ECOs) was reviewed the same way, from the requirements, the plan, the stage's and the checks' scripts and the layouts of run R17, with concrete changes tried against it, and added the cases H1 to H14. Case H0 was found before that review, from the cell positions of the first top of run R17. Case J0 came from a review of the lane's RTL against the interface specification, by reading alone, after release 1.4 had signed off. Release 1.5 fixed it in metal (run R18), and a review of that section by a reviewer with no part in it, with concrete cases worked through, a timing run on both routed lanes and a probe of the input stage in Verilator at ``IN_FLIGHT`` 16 and 48, added the cases J1 to J10. Case J11 was found while the bench's drop run was written. Cases K0 and K1 were seen in runs at the ports of ``rxu_top`` against the requirements' sustained rate after release 1.5, and release 1.6 fixes them and J11 in ``rtl/`` with a new layout of every level. The same review found these to hold: the wrapped demand at both extremes (the read pointer 1 and 31 ahead, from ``O`` of 0 to 254, every wrapped value taken as room and no true demand from 0 to 512), two drops in a row, a drop with other packets in staging, a drop of a packet with its head alone written, a main reset in the middle of a drop, and the new path's timing. The last column names the testbench run (``+test=NAME``), the model or the layout run that covers each one. Where a run has not been made yet, the column says so.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +245,7 @@ The plan was reviewed against the requirements before design work. Each finding 
    * - J0
      - After a main reset every tag is disabled, and a router that sends each flit as soon as it holds a credit holds about three. The head of a 32-flit packet for tag 60 arrives on link 0 and is granted ``DISABLED`` in cycles 3 to 6. In cycle 8 the cursor adds 32 to the read pointer while about 7 flits are written, so the 10-bit staging difference reads 999, the staging demand stays above 512 and no credit is returned again. ``rtr0_credit`` stays low, the rest of the packet and every later packet on link 0 never arrive, and only a main reset clears it. Any ``DISABLED`` or ``BEHIND`` drop of a packet longer than the router's credits in hand does the same. The bench missed it because it drops only four-flit packets at allocation with the router streaming, and the longer drops of ``errors`` after a drain.
      - high
-     - A wrapped staging demand (bit 10, or bits 9 and 8 together) counts as room, so that only the context bound decides the credit while a drop runs ahead of its flits (plan, Link credits and Metal-only ECO of release 1.5). Release 1.5 wires it into release 1.4's lanes with three spares of island 06.
+     - A wrapped staging demand (bit 10, or bits 9 and 8 together) counts as room, so that only the context bound decides the credit while a drop runs ahead of its flits (plan, Link credits). Release 1.5 wired it into release 1.4's lanes with three spares of island 06, and release 1.6 lays the lanes out with it.
      - ``retries`` (its second part, ``+test=drops`` alone): fails on release 1.4's RTL with every link's credits stopped and passes on release 1.5's RTL in both simulators and at ``IN_FLIGHT`` = 16, and on the changed lane's netlist in sign-off's ``gatesim`` (run R18)
    * - J1
      - The plan cited the bench's drop run, run R18 and case J0 before any of them existed, and the only sign-off of the new lane was a partial run without the bench, coverage, mutants or gate simulation.
@@ -298,7 +298,17 @@ The plan was reviewed against the requirements before design work. Each finding 
      - The plan states the margin. The floor stays as it is.
      - ``make spare-check``, run R18
    * - J11
-     - Found while the drop run was written. Every flit of an illegal packet claims its staging bank for the address and the write pointer does not move, so a read on the same bank waits for the whole illegal packet. Ten 63-flit illegal packets on every link held the scratchpad writes at 332 from cycle 3068 to about 3668, so packets staged ahead of them waited, against the interface's rule that an illegal packet delays no other packet.
+     - Found while the drop run was written. Every flit of an illegal packet claims its staging bank for the address and the write pointer does not move, so a read on the same bank waits for the whole illegal packet. Ten 63-flit illegal packets on every link held the scratchpad writes at 332 from cycle 3068 to about 3668, so packets staged ahead of them waited, against the interface's rule that an illegal packet delays no other packet. A 32-flit packet followed by a 63-flit illegal packet had its last word written 104 cycles after its head flit, against 42 alone.
      - medium
-     - Not fixed in release 1.5, whose change is the credit fault alone. A fix would take the claim of a flit of an illegal packet's body off the bank (``dropping`` is a register, so the length decode stays off the address pins). The bench's drop part empties the lanes with drops instead of illegal packets, and a check of the delay would fail on release 1.5 as well.
-     - not covered; open
+     - Only head flits and the flits of a legal packet claim a bank (``dropping`` is a register, so the length decode stays off the address pins), in release 1.6 (plan, Staging).
+     - ``rates`` (``+part=illegal``): 104 and 76 to 83 cycles behind illegal packets of 63 and 35 to 42 flits on release 1.5's RTL, 42 in every case on release 1.6's (run R19)
+   * - K0
+     - Seen at the ports of ``rxu_top``. A lane whose staging holds a backlog never drains it. Every flit took its bank in its own cycle and a read that met a write waited, so at one flit per cycle a read could never win back a cycle that it had lost, and each gap in the link, once the credit bounds withheld credits, came back as a gap in the lane's output. With a bank per lane and the scratchpad ready in 85% to 95% of cycles for 3000 cycles, the unit stayed at 3.56 to 3.78 flits per cycle after the scratchpad was always ready again. At stride 1 with four-flit packets the crossbar's first conflicts were enough (3.556, and 2.417 with one tag on all four links).
+     - high
+     - The input stage plans its writes around the read that it expects from registers, with a 256-bit hold register for a flit on the read's bank, so a backlog drains while the link keeps sending (plan, Staging). The interface specification gives the layouts at which four flits per cycle hold.
+     - ``rates`` (``+part=backlog`` and ``+part=stride1``): 4.000 flits per cycle in every case on release 1.6's RTL, at ``IN_FLIGHT`` 48 and 16 in both simulators (run R19)
+   * - K1
+     - Seen at the ports of ``rxu_top``. With a threshold of 0 or 1, so that every head advance posts, the credit-message output passed 0.800 messages per cycle and the unit took 3.66 flits per cycle. The posting queue sent only while its count of the top's buffer credits was above 0, so a credit that came back when the count was 0 was spent a cycle later and four credits served a five-cycle loop.
+     - medium
+     - The posting queue also sends when a credit is at its pin register in that cycle (plan, Credit posting).
+     - ``rates`` (``+part=cmsg``): 1.000 messages and 4.000 flits per cycle at thresholds 0 and 1 on release 1.6's RTL (run R19)

@@ -235,6 +235,13 @@ Scratchpad port
 
 Each bank ``j`` takes one write per cycle. ``spm<j>_valid`` stays high, with address and data unchanged, until the cycle in which ``spm<j>_ready`` is high. The scratchpad may hold ``spm<j>_ready`` low for any time. On each bank, the words of one packet are written in flit order and the packets from one link in their arrival order. Words on different banks, and packets from different links, are written in any order, so a packet's words can reach the scratchpad out of order when a bank is busy. When several links have words for one bank, the bank serves them in round-robin order.
 
+RXU takes one flit per cycle on every link, four in all, for packets of four flits or more, when the scratchpad is ready in every cycle and the words of the four links fall evenly on the banks. Two layouts of the receive buffers give that, with the senders keeping to their credits:
+
+* a bank per link: every descriptor used by link ``i`` has stride 4 and a base on bank ``i``, so that each link writes a bank of its own, with packets of any legal length;
+* stride 1 across the banks: base and slot pitch (``2^pitch_log2`` words) are multiples of 4 and every packet's length is a multiple of 4, so that each packet writes banks 0, 1, 2, 3 in turn, from any mix of links and tags.
+
+Other layouts can give one bank more than a quarter of the words, and then the rate is that bank's share. After the scratchpad has been slow, a lane drains the flits that it has staged while its link keeps sending, and the rate comes back to four flits per cycle.
+
 Orders at shared resources
 --------------------------
 

@@ -96,9 +96,18 @@ We count a credit as outstanding from the cycle in which the lane decides to ret
 
 The lane keeps two demands. The staging demand is ``O`` plus the staging occupancy. The context demand is ``O + 4 * used - D``, where ``used`` is the number of contexts in use. A credit may be returned when the staging demand is below 512 and the context demand below ``4 * IN_FLIGHT``. Arriving flits never raise either demand. A legal flit moves one count from ``O`` to the occupancy, and a head flit of length ``L`` changes the context demand by ``4 - L``, which is never positive. Freed slots and contexts lower the demands. Only returned credits raise them, by one each. So the lane registers both demands every cycle and compares last cycle's value, plus the credit returned in that cycle, against the limit. That keeps the adders off the credit decision. The result is at most one cycle more conservative than an exact count.
 
-A drop at allocation can run ahead of its own flits. The cursor adds the dropped packet's length to the read pointer as soon as it sees the drop, and with a router that sends each flit as soon as it holds a credit only a few of the packet's flits may have arrived by then. The write pointer is then up to 31 slots behind the read pointer, and the 10-bit difference, with ``O`` added, reads 993 or more. No true staging demand has bit 10 set, or bits 9 and 8 together, since it is at most 512, so the lane takes such a value as a wrapped demand. A wrapped demand means that staging holds nothing live, and only the context bound then decides the credit (Metal-only ECO of release 1.5). Release 1.4 and earlier took the wrapped value as a full staging memory and returned no credit, so the rest of the packet never came (Design review, case J0).
+A drop at allocation can run ahead of its own flits. The cursor adds the dropped packet's length to the read pointer as soon as it sees the drop, and with a router that sends each flit as soon as it holds a credit only a few of the packet's flits may have arrived by then. The write pointer is then up to 31 slots behind the read pointer, and the 10-bit difference, with ``O`` added, reads 993 or more. A wrapped staging demand counts as room:
 
-After reset and the sweep the lane returns ``min(512, 4 * IN_FLIGHT)`` credits, one per cycle (128 at ``IN_FLIGHT`` = 32). While a packet is in progress its flits still due raise the context bound, so the router can hold more than that. The most is ``4 * IN_FLIGHT + 62``, right after the head flit of an illegal packet of 63 flits, or ``4 * IN_FLIGHT + 31`` with legal packets only, and never more than the staging bound allows. The legal maximum comes from a 32-flit packet dropped at allocation after its head flit alone has arrived: its context is freed in cycle 10 while 31 flits are still due. Release 1.4 and earlier stated ``4 * IN_FLIGHT + 27``, which held only because the fault below stopped the credits in that case (Design review, case J2). With long packets the staging bound is the one that binds.
+.. code-block:: systemverilog
+
+   assign staging_wrapped = staging_last[10] | (staging_last[9] & staging_last[8]);
+   assign staging_room = staging_wrapped | (link_credit ? (staging_last < 511) : (staging_last < 512));
+
+The rule is exact because the two ranges never meet. A true staging demand is at most 512, which has bit 9 alone of bits 10 to 8. While a drop runs ahead of its flits, the difference is 993 to 1,023 (the read pointer is at most 31 slots ahead, since a dropped packet has at most 32 flits and its head is written in cycle 2), and ``O`` adds 0 to ``4 * IN_FLIGHT + 62``, so the demand lies between 993 and 1,277 at ``IN_FLIGHT`` = 48 (an illegal packet writes nothing, so with drops the most is ``4 * IN_FLIGHT + 31`` and the demand at most 1,246). Every value from 768 to 2,047 has bit 10 set or bits 9 and 8 both set.
+
+A wrapped demand means that the read pointer has passed every written flit, so staging holds nothing live, and the flits still to come from the dropped packet go to slots that nothing reads. Only the context bound then limits the credits, and that is enough: the interface specification's staging bound asks for ``O`` of at most 512, and the context bound keeps ``O`` at or below ``4 * IN_FLIGHT + 62``, which is 126, 190 and 254 at ``IN_FLIGHT`` = 16, 32 and 48, the sizes that the package allows. The demand stops being wrapped in the cycle after the dropped packet's last flit is written, with the occupancy at 0, and the usual rule takes over from there. Without the rule the lane would take the wrapped value as a full staging memory and return no credit, so the rest of the packet would never come (Design review, case J0).
+
+After reset and the sweep the lane returns ``min(512, 4 * IN_FLIGHT)`` credits, one per cycle (128 at ``IN_FLIGHT`` = 32). While a packet is in progress its flits still due raise the context bound, so the router can hold more than that. The most is ``4 * IN_FLIGHT + 62``, right after the head flit of an illegal packet of 63 flits, or ``4 * IN_FLIGHT + 31`` with legal packets only, and never more than the staging bound allows. The legal maximum comes from a 32-flit packet dropped at allocation after its head flit alone has arrived: its context is freed in cycle 10 while 31 flits are still due (Design review, case J2). With long packets the staging bound is the one that binds.
 
 Staging
 ~~~~~~~
@@ -118,16 +127,23 @@ Flits are written to slots in arrival order, so consecutive flits go to alternat
 
 The occupancy is the write pointer less the read pointer, in 10 bits. It is at most 512, except while a drop at allocation has moved the read pointer past flits of the dropped packet that have not arrived yet. The difference is then -1 to -31 (1,023 to 993 in 10 bits), and it comes back to 0 with the packet's last flit, which is written to a slot that nothing reads. The link credit rule takes such a count as empty staging (Link credits).
 
-Each bank is single-port. A staging write always takes its bank in cycle 2 of its flit, and any valid input flit claims its bank for the address even if the flit turns out not to be written, which keeps the length decode off the SRAM address pins. A read that meets a claim on its bank waits a cycle. Reads and writes both run through the slots in order, so after one such wait they stay on opposite banks for as long as both run every cycle. A read also waits until its slot has been written.
+Each bank is single-port, so in each cycle a bank takes the read or one write. The link brings at most one flit per cycle and the read can issue at most one, so a read that lost a cycle to a write could never win it back. A lane that had built a backlog in staging, behind a slow scratchpad or a crossbar conflict, would then keep it, and each gap in its link would come back as a gap in its output. The input stage therefore plans its writes around the read, and keeps one flit aside for that in a 256-bit hold register.
 
-=========== ================== ================== ============================
+The input stage expects a read at the read pointer whenever that slot is written and the word queue has room (``read_room``, from the queue's registers and the credit pin register). A flit that arrives on the bank of the expected read goes into the hold register and is written in a later cycle. The held flit is written in the next cycle in which the expected read is on the other bank, and a new flit then takes its place in the hold register. In a cycle in which the expected read is on the held flit's bank, the held flit waits and the new flit, which is then on the other bank, is written at once. Only when the held flit and the new flit are both on the expected read's bank does the held flit write and the read wait a cycle. That happens only after the prediction has missed, when an expected read did not go (its packet not granted yet) or when the read is of flit 1 of a packet whose head flit comes from the held head register. So at most one write takes place per cycle, and the select of the write data depends on registers and the head decode only.
+
+Only head flits and the flits of a legal packet claim a bank. A head flit claims its bank before its length is decoded, which keeps the decode off the SRAM address pins, and the rest of an illegal packet claims nothing (``dropping`` is a register), so its flits never hold up a read. A read also waits until its slot is written, which means that the write pointer is past it and the slot is not in the hold register.
+
+The table shows a lane with a backlog whose link leaves one gap. The read gains a cycle in the gap and keeps it, because the flits after the gap go through the hold register.
+
+=========== ================== ================== ========================================
 Cycle       Bank A             Bank B             Note
-=========== ================== ================== ============================
+=========== ================== ================== ========================================
 t           write slot 20      read slot 7
-t+1         read slot 8        write slot 21
-t+2         write slot 22      read slot 9
-t+3         read slot 10       write slot 23
-=========== ================== ================== ============================
+t+1         read slot 8                           no flit arrives
+t+2                            read slot 9        flit 21 goes to the hold register
+t+3         read slot 10       write slot 21      flit 22 goes to the hold register
+t+4         write slot 22      read slot 11       flit 23 goes to the hold register
+=========== ================== ================== ========================================
 
 Read data is X in the cycle after a cycle with the enable low, so the lane captures it into the word queue at the end of the cycle after the read, whatever the bank does then.
 
@@ -356,7 +372,7 @@ A credit message is posted by the post stage in three cases:
 
 A post pushes the node, tag, count (all credits due) and new head into the posting queue and sets the credits due to 0. When the queue is full the operation still takes effect and the credits due are kept. Any operation that leaves credits due without posting them sets the tag's pending flag, also below the threshold, so that the last credits of a stream are never stranded. A post clears the flag. A threshold of 0 or 1 posts at every advance. Credits due are 7 bits wide and saturate at 127, which only a sender that ignores its credits can reach.
 
-The posting queue has four entries. A message leaves the queue for the ``cmsg_valid`` and ``cmsg_data`` output register when the partition holds one of its four credits for the top's buffer. Each ``cmsg_credit`` pulse returns one credit.
+The posting queue has four entries. A message leaves the queue for the ``cmsg_valid`` and ``cmsg_data`` output register when the partition holds one of its four credits for the top's buffer, or when a credit is at its ``cmsg_credit`` pin register in that cycle. Each ``cmsg_credit`` pulse returns one credit. Spending a returning credit at once keeps the loop at the four cycles of the top's Credit-message output, so one message per cycle can pass.
 
 The poller picks the next pending tag after the last one it served, round-robin over the 256 tags, and registers its pick. It offers a poll to the completion pipeline only while no other poll is in the pipeline. Credits left below the threshold never hold a sender back, so normally a poll is offered only while the posting queue is empty and no completion or ring access waits, and it never takes a completion's slot. Once a post has found the queue full, a flag (``urgent``) lets polls compete round-robin with the completions, whenever the queue is not full, until no pending flag is left. An earlier version offered polls whenever the queue was empty, and the bench's review run then measured 3.69 flits per cycle with four-flit packets and a threshold of 8. Because the pick is registered, it can be one cycle stale. A stale poll finds no credits due, clears the flag and changes nothing else.
 
@@ -790,6 +806,8 @@ Utilization is standard-cell area (taps and buffers in, fill out) over the core 
      - 15.6% of the core less the partitions
      - none
 
+The lane's outline is held at the freeze's 66.312 um by ``PARTITION_WIDTH``, because the limits hold its area, and the flow no longer widens it from the cells. Release 1.6's hold register and write planning raised the lane to 3,828 um2 of cells at placement, 55.9% of the same core less the macros (run R19), inside the floorplan check's 2% of the target.
+
 At release 1.0 the top's outline followed from the row of partitions as below. Release 1.1 keeps the rules and changes the descriptor partition's shape (Compact outline). The lanes and the descriptor partition with four channels of 11.016 um and margins of 10.8 um at the west edge (the ring and test pins) and at the east edge give a width of 414.936 um, so that the row is centred on the clock pin at 207.468 um, and the 1.6:1 outline then gives a height of 259.2 um, the nearest multiple of the 2.16 um macro pitch (1.6008:1). The lanes are 187.92 um tall and stand 8.64 um below the north edge, because a band of 4.32 um overflowed global route with the east-west nets that run above the lanes (run R06). The band below them, 62.6 um, holds the crossbar and the buses that run east and west to it. The plan's first estimate was 345 x 216 um, but the measured partitions are larger: the lane at ``IN_FLIGHT`` = 48 and the descriptor partition at 26,400 cells. ``scripts/check_floorplan.py`` holds the top to the 1.6:1 outline within 1% and every channel between neighbouring partitions to 12 um.
 
 RTL freeze outline
@@ -841,9 +859,9 @@ Every level's rows, rails and straps stop 0.54 um (a pair of rows) short of its 
 ECO stage
 ---------
 
-A late change to a block whose layout is signed off goes in as a functional ECO on the routed database, so that every placed cell and wire that the change does not need stays. Release 1.2 added the ``LAPPED`` counters to release 1.1's descriptor partition that way (runs R14 and R15). Release 1.3 took the change into ``rtl/`` and laid the block out anew, and release 1.2 is rebuilt from its own commit (see the README). The stage is kept for the next late change.
+A late change to a block whose layout is signed off goes in as a functional ECO on the routed database, so that every placed cell and wire that the change does not need stays. Release 1.2 added the ``LAPPED`` counters to release 1.1's descriptor partition that way (runs R14 and R15). Release 1.3 took the change into ``rtl/`` and laid the block out anew, and release 1.2 is rebuilt from its own commit (see the README). The stage is kept for the next late change. Its make file is ``eco/functional.mk``, outside the build and CI, and it runs at commit ``61d499e``, where it is ``mk/eco.mk``.
 
-For an ECO, the frozen design's RTL, testbench, flow and sign-off configurations stay as they are, so that ``make`` rebuilds the released layouts, and the change to the RTL and the testbench is a set of patches in ``eco/`` that make applies to a copy of the sources. The change logic is written as a module at the boundary of the routed netlist. Each input of that module is a net of the base (a register's ``QN``, an SRAM output, or the net on a pin that the change reads or moves), and each output drives a register's D pin or an SRAM input in place of its old net. A map names those pins, and new registers take the RTL's own names. ``mk/eco.mk`` takes the module, its constraints and the map as ``ECO_CHANGE``, ``ECO_CHANGE_SDC`` and ``ECO_MAP``, and ``scripts/check_base.py`` compares the usual build with the release's hashes and the ECO's abstract with the base's (``ECO_BASE_HASHES``). The map's joins are an argument, not a proof. The ECO's own sign-off configuration proves its final netlist equal to the new RTL synthesized whole (``equiv`` and ``rtl``), with a ``[frozen]`` table against the base layout.
+For an ECO, the frozen design's RTL, testbench, flow and sign-off configurations stay as they are, so that ``make`` rebuilds the released layouts, and the change to the RTL and the testbench is a set of patches in ``eco/`` that make applies to a copy of the sources. The change logic is written as a module at the boundary of the routed netlist. Each input of that module is a net of the base (a register's ``QN``, an SRAM output, or the net on a pin that the change reads or moves), and each output drives a register's D pin or an SRAM input in place of its old net. A map names those pins, and new registers take the RTL's own names. The make file takes the module, its constraints and the map as ``ECO_CHANGE``, ``ECO_CHANGE_SDC`` and ``ECO_MAP``, and ``scripts/check_base.py`` compares the usual build with the release's hashes and the ECO's abstract with the base's (``ECO_BASE_HASHES``). The map's joins are an argument, not a proof. The ECO's own sign-off configuration proves its final netlist equal to the new RTL synthesized whole (``equiv`` and ``rtl``), with a ``[frozen]`` table against the base layout.
 
 The ECO stage (``flow/eco_change.tcl``, ``make eco``) works on the partition's routed database:
 
@@ -926,70 +944,16 @@ Metal-only ECOs
 
 A metal-only change keeps the base layers of every level as they are: every cell with its place and orientation, fill, decap and tap cells included, and with them every layer up to M1. It may change V1 and the routing layers apart from the power grid, M2 to M7 at the top and M2 to M5 in a partition, inside the abstract's M5 blockage. A partition's abstract keeps its routed M6 wires in the top's corridors and its M5 at the pin edges, which the top was routed and checked against, so a partition's change stays off both. It keeps the grid, the pins and their shapes, the outline and every cell of the clock tree. In the routed lane of run R17, 92,203 of the 92,210 signal vias from M2 land inside one rectangle of their cell's M1 pin (the other 7 were not checked) and no signal net has an M1 wire, so a new connection needs no M1.
 
-The change is a script on the routed database. Unlike the ECO stage, it keeps fill, decap and taps in place. Each spare that it uses leaves its tie nets and joins the nets that the fix names, the wires of every touched net are removed, and global and detailed routing wire them again around the fill while every other routed net is held as fixed shapes. A checker marker fails the change, since trading a decap cell for filler would change the base layers. The kit has no antenna rules and the islands no diode, so the antenna effect of the new wires is not checked. The used spares go into ``flow/spares_used.txt`` with the reason for each (below). The new layout then gets a whole sign-off run, with a ``[frozen]`` table that holds it to the released database (``base_layers``, ``pins`` and ``outline``). Any change inside a partition changes its timing views, so the top's sign-off and ``make flat-timing`` run again on the new views. At the top a partition's change must keep its pins, or the top is laid out again. Release 1.5 made the first such change (Metal-only ECO of release 1.5), and its stage routes only the changed nets, since the router otherwise moves neighbouring nets as well.
+The change is a script on the routed database. Unlike the ECO stage, it keeps fill, decap and taps in place. Each spare that it uses leaves its tie nets and joins the nets that the fix names, the wires of every touched net are removed, and global and detailed routing wire them again around the fill while every other routed net is held as fixed shapes. A checker marker fails the change, since trading a decap cell for filler would change the base layers. The kit has no antenna rules and the islands no diode, so the antenna effect of the new wires is not checked. The used spares go into ``flow/spares_used.txt`` with the reason for each (below). The new layout then gets a whole sign-off run, with a ``[frozen]`` table that holds it to the released database (``base_layers``, ``pins`` and ``outline``). Any change inside a partition changes its timing views, so the top's sign-off and ``make flat-timing`` run again on the new views. At the top a partition's change must keep its pins, or the top is laid out again. Release 1.5 fixed the lanes' link credit rule (Link credits) that way with three spare gates of one island, and its stage routed only the changed nets, since the router otherwise moves neighbouring nets as well (run R18). Release 1.6 laid the lanes out anew with that rule in ``rtl/``, so no spare is used now, and the stage, its change table and release 1.5's sign-off configuration stay in ``eco/`` and run at commit ``61d499e``.
 
 A metal-only fix is small. Within 25 um of any point it finds one island (two flops, one clock gate, two AO22, two NAND2, two NOR2 and six other gates), and within about 40 um two. A fix of a few gates and a register or two fits. A change across a bus, such as a gate on each of a crossbar slice's 256 bits or a pipeline register on a lane's datapath, and a new synchronizer (the islands hold no flop with an asynchronous reset) go through the ECO stage with new base layers.
 
-Every spare that a change uses is listed in ``flow/spares_used.txt`` in the same commit, one line each with the level, the instance and the reason (free text to the end of the line). Such a spare may leave its tie nets and drive a net, but every input must be on a net that something drives, no output may share its net with another driver, and the cell keeps its ``dont_touch`` mark. It no longer counts towards the 1% share, and the check's report gives the free and used counts and the free spares left in each island with a used one. Its island still counts as complete. The check fails on a listed instance that is not a spare of its level, and it cannot run without the file or with a line that it cannot read. The lists of the hand-off mark the used spares. Release 1.5's change is the first entry (Metal-only ECO of release 1.5).
+Every spare that a change uses is listed in ``flow/spares_used.txt`` in the same commit, one line each with the level, the instance and the reason (free text to the end of the line). Such a spare may leave its tie nets and drive a net, but every input must be on a net that something drives, no output may share its net with another driver, and the cell keeps its ``dont_touch`` mark. It no longer counts towards the 1% share, and the check's report gives the free and used counts and the free spares left in each island with a used one. Its island still counts as complete. The check fails on a listed instance that is not a spare of its level, and it cannot run without the file or with a line that it cannot read. The lists of the hand-off mark the used spares.
 
 Fill and decoupling
 ~~~~~~~~~~~~~~~~~~~
 
 After routing, the rows' gaps take the kit's decap cells, the widest that fits first (``DECAPx10`` to ``DECAPx1``, 22 to 4 sites), and plain filler only where no decap cell fits. The decap cells' first metal lies inside their outline, away from the rails, and signals are routed from M2 up, so the router's checker runs again after fill, and a decap cell beside any marker gives its gap to plain filler. The kit's Liberty files have no decap cells, so no power or drop figure counts them. Their leakage at TT comes from a transistor-level simulation of the kit's cell netlists.
-
-Metal-only ECO of release 1.5
------------------------------
-
-Release 1.5 fixes a fault in the lane's link credit rule (Design review, case J0) in the metal of release 1.4's lanes. Release 1.4's base layers are taken as made, so the fix uses three spare cells of one island and new wires on V1 and M2 to M5, and every cell of release 1.4's lane stays where it is, fill, decap and taps included.
-
-The fault
-~~~~~~~~~
-
-The fault needs a drop that reaches the cursor while the router holds fewer credits than the dropped packet still owes. A router that sends each flit as soon as it holds a credit is the usual case, since it holds only a few credits at a time, but a lane with most of its contexts in use does the same to any router. When the head of a 32-flit packet for a disabled tag arrives, the lane stages it and asks for an allocation, and the descriptor partition answers ``DISABLED`` in cycles 3 to 6. In cycle 8 the cursor sees the drop and adds 32 to the read pointer, while only about 7 flits have been written. The staging difference is then -25, or 999 in 10 bits, so the staging demand reads above 512 and the lane returns no credit. The router spends the credits that it holds and stops with about 21 flits unsent, and the write pointer waits for flits that never come. ``rtr0_credit`` stays low until the next main reset, and every later packet on that link is lost. Any allocation drop (``DISABLED``, ``BEHIND``) of a packet longer than the router's credits in hand when the drop reaches the cursor does the same. The second part of the bench's ``retries`` run (``+test=drops`` runs it alone) shows it on release 1.4's RTL: every link's credits stop within 20 cycles of the sweep's end, link 0 at cycle 1304 with 18 flits of a 32-flit packet unsent, and the drain times out (run R18).
-
-The fix
-~~~~~~~
-
-A wrapped staging demand counts as room:
-
-.. code-block:: systemverilog
-
-   assign staging_wrapped = staging_last[10] | (staging_last[9] & staging_last[8]);
-   assign staging_room = staging_wrapped | (link_credit ? (staging_last < 511) : (staging_last < 512));
-
-The rule is exact because the two ranges never meet. A true staging demand is at most 512, which has bit 9 alone of bits 10 to 8. While a drop runs ahead of its flits, the difference is 993 to 1,023 (the read pointer is at most 31 slots ahead, since a dropped packet has at most 32 flits and its head is written in cycle 2), and ``O`` adds 0 to ``4 * IN_FLIGHT + 62``, so the demand lies between 993 and 1,277 at ``IN_FLIGHT`` = 48 (an illegal packet writes nothing, so with drops the most is ``4 * IN_FLIGHT + 31`` and the demand at most 1,246). Every value from 768 to 2,047 has bit 10 set or bits 9 and 8 both set.
-
-With the staging bound set aside, only the context bound limits the credits while the demand is wrapped, and that is enough. A wrapped demand means that the read pointer has passed every written flit, so staging holds nothing live, and the flits still to come from the dropped packet go to slots that nothing reads. The interface specification's staging bound then asks for ``O`` of at most 512. The context bound keeps ``O`` at or below ``4 * IN_FLIGHT + 62`` (Link credits), which is 126, 190 and 254 at ``IN_FLIGHT`` = 16, 32 and 48, the sizes that the package allows. The demand stops being wrapped in the cycle after the dropped packet's last flit is written, with the occupancy at 0 and ``O`` at most 254, and the usual rule takes over from there. The bench checks both bounds on every link in every cycle of every run, and the drop part of ``retries`` passes on the fixed RTL at ``IN_FLIGHT`` = 48, the design's size, and at 16.
-
-We looked at two other fixes. The input stage could stop writing the rest of a dropped packet, as it does for an illegal one, and the cursor could then move the read pointer only to the write pointer. The input stage already counts the flits due, but the cursor would need to load the 10-bit write pointer into the read pointer, a multiplexer on every bit of the pointer and of its copy ``read_next``, which is far more than an island holds. Advancing the write pointer with the read pointer instead would make the later flits of the dropped packet land on slots that a newer packet may own. The chosen fix adds no register and changes no path into the SRAMs.
-
-Gates and island
-~~~~~~~~~~~~~~~~
-
-The scan flops hold their register's complement on ``QN``, so the netlist has ``n10``, ``n9`` and ``n8``, the complements of ``staging_last[10:8]``, and the complement of ``active``. One net (``_17424_``) carries ``active``, the context room and the old staging room together, and it feeds both the link credit register and the ``O`` counter. The change table ``eco/rxu_lane_1_5.change`` puts three spares on it:
-
-===================== ====== ============================================== ===================
-Spare                 Cell   Function                                       Output
-===================== ====== ============================================== ===================
-``spare_06_or_and_1`` OA21x2 ``(n9 | n8) & n10``, the complement of wrapped ``eco_wrap_n``
-``spare_06_nor_2``    NOR2x1 ``active & wrapped``                           ``eco_wrap_active``
-``spare_06_and_or_1`` AO21x1 ``context_room & active & wrapped | _17424_``  ``eco_credit_room``
-===================== ====== ============================================== ===================
-
-The two loads of ``_17424_`` move to ``eco_credit_room``, so that ``credit_next = active & context_room & (wrapped | old room)``, as in the RTL. Island 06 covers x = 29.5 to 33.8 um and y = 143.4 to 144.7 um, 3.0 to 8.7 um west of the credit logic and the ``staging_last`` flops, and the ``active`` flop lies 6 um south-east of it. The next island (15) has its nearest spare 14.3 um and its centre 15.3 um from the credit logic. The spares of island 06 met timing on the first try, so no buffer was needed. After the change the lane has 282 free spares, 1.09% of its placed cells against the floor of 1%, so about 23 more used spares would bring it to the floor.
-
-Base and stage
-~~~~~~~~~~~~~~
-
-The base is release 1.4's lane. The usual build synthesizes the lane from ``rtl/`` with ``rxu_lane_input.sv`` taken from ``eco/release_1_4/``, the file of release 1.4's commit ``1074e3f``, so its layouts come out with run R17's SHA-256 (``final.def`` and ``final.gds`` of every level), which ``eco/release_1_4.sha256`` holds. The stage checks the lane's two files against that list before it starts, and ``make metal-base-check`` checks all six. The netlist of the lane also came out byte for byte as the one built from release 1.4's own tree, which was compared once and is not recorded. ``rtl/`` holds the fixed design, which sign-off's ``equiv`` and ``rtl`` checks prove the changed netlist against.
-
-``flow/eco_metal.tcl`` runs on the routed lane. It reads the change table, moves each named spare pin from its island's tie net to the named net, and refuses an entry that names no spare, a pin left out, an unknown net, a tie net, a spare used twice or a net with other than one driver. The nets of the base have the names that synthesis gave them, so every net that a new gate reads is named in the table with its driver's pin (``u_input.staging_last[9]$_SDFF_PP0_/QN``), and a rebuilt base whose names moved fails there. The router moves neighbouring nets when it routes a change on a routed database, so the stage turns every other routed net into a special net with its wires as fixed shapes, routes the changed nets globally and in detail on M2 to M5, and gives the held nets their own wires back. It then fails on a cell that moved, was resized, added or removed, on a changed net with a shape outside V1 and M2 to M5 or without wires, and on any router or checker marker. It does not trace a changed net's wires to each of its pins, so a net that the router left partly routed would pass the stage and fail sign-off's ``lvs`` (opens). ``make test-metal-eco`` shows each of these failing on a bad table or a planted fault. The stage writes ``build/metal/rxu_lane``, and ``make metal`` makes the lane's views and GDS there by the usual rules and merges the top's GDS anew with the new lanes in ``build/metal/rxu_top``. One lane master serves all four lane instances.
-
-Sign-off and masks
-~~~~~~~~~~~~~~~~~~
-
-``signoff/rxu_lane_eco.toml`` signs the new lane off with the lane's limits and a ``[frozen]`` table against release 1.4's routed lane: ``base_layers``, ``clock_tree``, ``pins``, ``pin_order`` and ``outline``, with M6 held. The check counts a via on both of its metals, so it cannot hold M1, since every new V1 via lands on a cell's M1 pin. ``make metal-layers`` compares each level's GDS with release 1.4's layer by layer instead, and fails on any change to a base layer (every layer up to M1) or to a layer outside V1 and M2 to M5. The top is signed off on the new lanes' views and GDS, with a ``[frozen]`` table against its own release 1.4 layout, since the top is not laid out again. The lanes' pins and clock trees are unchanged, so the top's trunk, its clock-pin budgets and the lane's abstract stay as in release 1.4.
-
 
 Partition timing views
 ----------------------
