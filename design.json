@@ -73,11 +73,7 @@
       "+test=reset_ring",
       "+test=review",
       "+test=posts",
-      "+test=retries",
-      "+test=rates +part=illegal",
-      "+test=rates +part=backlog",
-      "+test=rates +part=stride1",
-      "+test=rates +part=cmsg"
+      "+test=retries"
     ]
   },
   "spec": "doc/plan.rst",
