@@ -1,6 +1,6 @@
-# Fault: the island farthest from its nearest neighbour removed, cells and tie nets
-# Its own centre is then as far from every other centre as that neighbour, so the removal must leave a point of
-# the area beyond the reach. A layout with no such island stops the planting instead of passing the case.
+# Fault: the island farthest from its nearest neighbour removed, cells and tie nets, with every island whose centre
+# lies within the reach plus 5 um of its centre. That centre is then more than the reach from every island left, so
+# the removal leaves a point of the area beyond the reach, however densely the islands stand.
 set block [ord::get_db_block]
 set members [dict create]
 foreach inst [$block getInsts] {
@@ -35,19 +35,30 @@ dict for {number centre} $centres {
     set chosen_distance $nearest
   }
 }
-if {$chosen_distance <= $::env(SPARE_REACH) + 1.0} {
-  error "spare_island_removed: no island is over [expr {$::env(SPARE_REACH) + 1.0}] um from its nearest neighbour"
+set radius [expr {$::env(SPARE_REACH) + 5.0}]
+set centre [dict get $centres $chosen]
+set removed {}
+dict for {number other_centre} $centres {
+  if {hypot([lindex $centre 0] - [lindex $other_centre 0], [lindex $centre 1] - [lindex $other_centre 1]) / $dbu <= $radius} {
+    lappend removed $number
+  }
 }
+if {[llength $removed] == [dict size $centres]} {
+  error "spare_island_removed: every island lies within $radius um of island $chosen"
+}
+
 # Cells and nets are dont_touch, which keeps them from deletion
-set nets [lmap side {high low} {$block findNet spare_${chosen}_$side}]
-foreach net $nets {
-  $net setDoNotTouch 0
+foreach number $removed {
+  set nets [lmap side {high low} {$block findNet spare_${number}_$side}]
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+  foreach inst [dict get $members $number] {
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
 }
-foreach inst [dict get $members $chosen] {
-  $inst setDoNotTouch 0
-  odb::dbInst_destroy $inst
-}
-foreach net $nets {
-  odb::dbNet_destroy $net
-}
-puts "spare_island_removed: island $chosen removed, [format %.1f $chosen_distance] um from its nearest neighbour"
+puts "spare_island_removed: islands $removed removed, all within $radius um of island $chosen's centre"
