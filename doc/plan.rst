@@ -572,7 +572,7 @@ Each synchronizer asserts its output at once and releases it after two edges of 
 =================== ===========================================================================================================
 Reset               Outcome in the top
 =================== ===========================================================================================================
-main reset alone    ``spm<j>_valid`` and ``rtr_cmsg_valid`` are gated by the synchronized reset and fall with ``rst_n``. FIFOs, slices, credit-message output and main side are cleared at the first ``clk`` edge in reset. An access waiting for the main side sees ``main_up`` fall and ends with ``RESET``. An access already acknowledged is answered normally. A request that arrives at the first ``clk_ring`` edge after ``rst_n`` falls still sees the main side ready and ends with ``RESET``. A later one during the reset or the sweep is held and started once ``cfg_ready`` is seen high.
+main reset alone    ``spm<j>_valid`` and ``rtr_cmsg_valid`` are output registers, cleared like the others by the synchronized reset. FIFOs, slices, credit-message output and main side are cleared at the first ``clk`` edge in reset. An access waiting for the main side sees ``main_up`` fall and ends with ``RESET``. An access already acknowledged is answered normally. A request that arrives at the first ``clk_ring`` edge after ``rst_n`` falls still sees the main side ready and ends with ``RESET``. A later one during the reset or the sweep is held and started once ``cfg_ready`` is seen high.
 ring reset alone    The ring side is cleared at the first ``clk_ring`` edge in reset and any response is lost. The main side finishes its access with ``u_desc``, records it in LAST_ACCESS, raises its acknowledge, sees the request low and goes idle. While it is seen busy, requests for this node get ``BUSY``. A request in the first cycles after the reset is held until the ring side's synchronizers show the main side, and is then started or answered ``BUSY``.
 both                As a main reset, with the ring side idle. The main side is not busy after its reset, so requests during the sweep are held.
 =================== ===========================================================================================================
@@ -960,7 +960,7 @@ Partition timing views
 
 Each partition's timing views add a limit of 20 fF on its outputs (``constraints/rxu_desc_views.sdc`` and ``constraints/rxu_lane_views.sdc``), which only the views read. The limit is twice the ``set_load`` of the partitions' constraints. Without a limit on the design, the view writer works out the clock pin's minimum period with every output at its driver's own limit, 92 fF on the descriptor partition's ``scan_out[0]``, whose net also feeds the tag unit's idle logic. That path does not fit in the period at such a load, and release 1.1's slow view stated 888.896 ps, which the top's sign-off read 0.004 ps inside the period. The limit becomes a capacitance check on the partitions' pins at the top, where the largest load was 13.5 fF in release 1.2 (run R15).
 
-The lanes took the limit in release 1.4. With it, the slow views give a minimum period of 864.8 ps for the lane and 855.0 ps for the descriptor partition (run R17), 24.1 and 33.9 ps inside the period of 888.9 ps. The lane's view written from the same layout without the limit gave the same 864.8 ps, so the lane's minimum period is set by an internal path and not by an output load.
+The lanes took the limit in release 1.4. With it, the slow views give a minimum period of 846.2 ps for the lane and 871.2 ps for the descriptor partition (run R19), 42.7 and 17.7 ps inside the period of 888.9 ps. In run R17 the lane's view written from the same layout without the limit gave the same period as with it, so the lane's minimum period was set by an internal path and not by an output load; that was not tried again on run R19's layout.
 
 Power grid and IR drop
 ----------------------
