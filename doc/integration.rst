@@ -13,7 +13,7 @@ The partitions' Liberty views limit every output to 20 fF, twice the load that t
 
 The hand-off starts no layout step. It takes the routed databases and the flat run's reports as they are, and writes only the top's abstract, its three Liberty views and the spare lists. Its own checks are these. The top's LEF, read back in the layout tool after the kit's LEFs, must give no error or warning, every pin must be read, every signal pin must lie on the edge, and within the span, that the pin map gives it, and the pins must match the netlist's ports one for one. Each level's GDS must lie inside the outline of its own LEF. Each SDC copy, read in the other mode, must resolve at SS to the same constraints as the committed SDC read in its own mode. The budgets file must place every partition port in a group and give each clock pin a budget at SS and FF. Every cell of the top-frame spare list must be found at its box and with its orientation in the top's merged GDS. The manifest gives the size, SHA-256 and commit of every file and the layout databases that the views were written from. ``make test-handoff`` shows the checks failing on bad inputs: a LEF with ``spm0_valid`` moved to the north edge, a LEF that can't be read, two SDCs whose mode can't be fixed, budget files with an unread row or without a corner, and a build without the layout. ``make test-spare-check`` does the same for the spare lists, with a top-frame list that places ``u_lane2``'s cells without the mirror and a top-frame list asked for without the descriptor partition's list. The hand-off checks only that its inputs are there and not empty, not that they are current, and it packs the flat reports without judging them.
 
-The record of the hand-off (Hand-off: the views of all three levels, with a manifest, section Checks of the call) is of release 1.0's call. Release 1.1's hand-off is recorded with run R13 (R13: release 1.1, section Hand-off) and release 1.2's with run R15 (R15: release 1.2, section Hand-off). Release 1.3's is recorded with run R16 (R16: release 1.3, section Release run from a fresh clone): a call from a fresh clone of commit ``6dbd663``, which wrote 83 files. Every check passed, each level's GDS lies inside the outline of its own LEF, and the flat check that it packed has no failure. Release 1.4's is recorded with run R17 (R17: release 1.4, section Release run from a fresh clone): a call from a fresh clone of commit ``1074e3f``, which wrote 94 files. Every check of it passed, all 3,145 cells of the top-frame spare list were found at their places in the merged GDS, and the flat check that it packed has no failure. The count of 3,145 is the spare and tie cells of the top and its five partition instances in the spare reports of run R17 (4 x 323 + 408 + 1,445). Release 1.5's is recorded with run R18 (R18: release 1.5, section Release run from a fresh clone): a call from a fresh clone of commit ``cd2662c``, which wrote 95 files, release 1.4's and the list of changed layers. Every check passed, all 3,145 cells of the top-frame list were found in the merged GDS, and the 12 used spares of the four lane instances are marked. No hand-off of release 1.6 was built from the layouts of run R19. Its top-frame list will hold 3,213 spare and tie cells, the count of the spare reports of run R19 (4 x 340 + 408 + 1,445). The abstract was checked against the pin map only. It was not tried in a tile's placement or routing, and no view of the hand-off went through sign-off's checks.
+The record of the hand-off (Hand-off: the views of all three levels, with a manifest, section Checks of the call) is of release 1.0's call. Release 1.1's hand-off is recorded with run R13 (R13: release 1.1, section Hand-off) and release 1.2's with run R15 (R15: release 1.2, section Hand-off). Release 1.3's is recorded with run R16 (R16: release 1.3, section Release run from a fresh clone): a call from a fresh clone of commit ``6dbd663``, which wrote 83 files. Every check passed, each level's GDS lies inside the outline of its own LEF, and the flat check that it packed has no failure. Release 1.4's is recorded with run R17 (R17: release 1.4, section Release run from a fresh clone): a call from a fresh clone of commit ``1074e3f``, which wrote 94 files. Every check of it passed, all 3,145 cells of the top-frame spare list were found at their places in the merged GDS, and the flat check that it packed has no failure. The count of 3,145 is the spare and tie cells of the top and its five partition instances in the spare reports of run R17 (4 x 323 + 408 + 1,445). Release 1.5's is recorded with run R18 (R18: release 1.5, section Release run from a fresh clone): a call from a fresh clone of commit ``cd2662c``, which wrote 95 files, release 1.4's and the list of changed layers. Every check passed, all 3,145 cells of the top-frame list were found in the merged GDS, and the 12 used spares of the four lane instances are marked. Release 1.6's is recorded with run R19 (R19: release 1.6, section Release run from a fresh clone): a call from a fresh clone of commit ``b93a01c``, which wrote 94 files. Every check passed, and all 3,213 spare and tie cells of the top-frame list (4 x 340 + 408 + 1,445) were found at their places in the merged GDS. The abstract was checked against the pin map only. It was not tried in a tile's placement or routing, and no view of the hand-off went through sign-off's checks.
 
 Outline and pins
 ----------------
@@ -379,4 +379,4 @@ spare flops at the top far from ``clk``                     Open. At the top, 51
 the sender rule at the ports                                Open, a known weakness of the interface. A sender that sends a packet again while an earlier copy may still be in flight breaks the sender rule, and the late copy can overwrite the next lap's packet in the scratchpad (the RXU protocol models document, section Testbench cases, case 8). Outside RXU the breach shows only as a count on the copy's lane, read over the ring. Since release 1.2 every copy that overwrites a packet is counted under ``LAPPED``, but ``LAPPED`` also counts a copy that could have overwritten one and did not, so the count cannot tell the two apart (the RXU interface document, section Enable and disable). The testbench sees the overwrite only because its scoreboard watches the scratchpad. The item is not in ``signoff/pending``.
 =========================================================== ===============================================================================================
 
-``signoff/pending`` is empty. Release 1.6's whole sign-off runs (run R19) give SIGNOFF PASS at ``rxu_lane`` (28 checks), ``rxu_desc`` (28) and ``rxu_top`` (29, ``levels`` included), with setup at SS of +10.0, +5.7 and +34.0 ps and hold at FF of +4.3, +1.7 and +7.5 ps. They were made with ``--record``, so ``record`` was not judged. No release run at the release bars or from a fresh clone was made for release 1.6 in run R19. Release 1.5's runs are recorded with run R18, release 1.4's with run R17, and release 1.3's with run R16 and in the README.
+``signoff/pending`` is empty. Release 1.6's whole sign-off runs (run R19) give SIGNOFF PASS at ``rxu_lane`` (28 checks), ``rxu_desc`` (28) and ``rxu_top`` (29, ``levels`` included), with setup at SS of +10.0, +5.7 and +34.0 ps and hold at FF of +4.3, +1.7 and +7.5 ps. They were made with ``--record``, so ``record`` was not judged. The release runs from a fresh clone of ``b93a01c`` (run R19) give SIGNOFF PASS at the release bars at every level, with ``record`` judged against the whole runs' figures. Release 1.5's runs are recorded with run R18, release 1.4's with run R17, and release 1.3's with run R16 and in the README.

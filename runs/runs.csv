@@ -41,3 +41,6 @@ R17,2026-12-23,rxu_top,GDS,30.7,0,8.9,0,0,67854,85 spare islands (1275 spares) a
 R18,2026-12-24,rxu_lane,GDS,11.2,0,2.6,0,0,9586,release 1.5 metal-only change of R17's lane: 3 spares of island 06 rewired, 11 nets rerouted on M2 to M5, 0 cells added/removed/resized/moved; rxu_lane_eco sign-off PASS (29 checks) with [frozen] against R17; --release PASS (30) from a fresh clone of cd2662c
 R18,2026-12-24,rxu_desc,GDS,6.2,0,3.0,0,0,7618,R17's layout unchanged (same SHA-256); sign-off PASS (28 checks); --release PASS (29) from a fresh clone of cd2662c
 R18,2026-12-24,rxu_top,GDS,30.7,0,8.9,0,0,67854,R17's layout with the changed lanes merged; sign-off PASS (30 checks) with [frozen] against R17's netlist; flat timing passes with every pin within 18.7 ps; GDS layers V1-V4 and M2-M5 changed only; --release PASS (31) from a fresh clone of cd2662c; hand-off passes (95 files)
+R19,2026-12-24,rxu_lane,GDS,10.0,0,4.3,0,0,9761,release 1.6: staging writes planned around the read with a 256-bit hold register and illegal packets claiming no bank; 21755 cells; outline of RTL freeze kept (PARTITION_WIDTH); 55.9% placed; 20 spare islands (300 spares); sign-off PASS (28 checks)
+R19,2026-12-24,rxu_desc,GDS,5.7,0,1.7,0,0,7618,release 1.6: posting queue spends a returning credit at once; first sign-off missed hold at FF by 0.8 ps on cfg_req_write; routed ECO hold walk and 5 ps routed hold margin; sign-off PASS (28 checks)
+R19,2026-12-24,rxu_top,GDS,34.0,0,7.5,0,0,67761,release 1.6 on the new partitions; clock-pin budgets regenerated (lanes 196.9/124.4 ps, u_desc 189.1/112.9 ps); flat timing passes with every pin within 15.8 ps; sign-off PASS (29 checks)

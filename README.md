@@ -4,52 +4,81 @@ RXU is the message receive unit of a compute tile. It takes one 256-bit flit per
 
 ![Routed top](doc/layout_rxu_top.png)
 
-The picture is the routed top of release 1.4, which release 1.5 keeps, with the partitions' abstracts, supply nets hidden (`make pictures`, run R17). The crossbar sits in the band below the partitions, over the scratchpad pins in the middle of the south edge. The routed partitions are in `doc/layout_rxu_lane.png` and `doc/layout_rxu_desc.png`, and each level's spare islands with their 25 um reach in `doc/spares_rxu_lane.png`, `doc/spares_rxu_desc.png` and `doc/spares_rxu_top.png` (`make spare-pictures`, run R17). Release 1.5's metal-only change of the lane is in `doc/metal_eco_rxu_lane.png` and, nearer, `doc/metal_eco_rxu_lane_zoom.png`: the three used spares in red and the changed nets' wires by layer (`make metal-pictures`, run R18).
+The picture is the routed top of release 1.6 with the partitions' abstracts, supply nets hidden (`make pictures`, run R19). The crossbar sits in the band below the partitions, over the scratchpad pins in the middle of the south edge. The routed partitions are in `doc/layout_rxu_lane.png` and `doc/layout_rxu_desc.png`, and each level's spare islands with their 25 um reach in `doc/spares_rxu_lane.png`, `doc/spares_rxu_desc.png` and `doc/spares_rxu_top.png` (`make spare-pictures`, run R19). Release 1.5's metal-only change of the lane is in `doc/metal_eco_rxu_lane.png` and `doc/metal_eco_rxu_lane_zoom.png` (run R18).
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`). The levels are those of release 1.5 (run R18): release 1.4's layouts (run R17), with the lanes' link credit fix wired in metal into three spare cells of each lane. Figures that the change could move name run R18, and the rest, measured on the same layouts, name run R17. Sign-off figures are from the whole runs whose excerpts are in `runs/signoff_NAME.txt`, and from the release runs in `runs/signoff_release_NAME.txt`. Figures of earlier releases are under their own sections. Every figure that rests on the SRAMs' typical-only views is an estimate.
+Each figure names the run that made it (records in `runs/`). The levels are those of release 1.6, every level laid out anew (run R19). Sign-off figures are from the whole runs whose excerpts are in `runs/signoff_NAME.txt`, and from the release runs in `runs/signoff_release_NAME.txt`. Figures of earlier releases are under their own sections. Every figure that rests on the SRAMs' typical-only views is an estimate.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Sustained rate, four lanes | at least 4.0 flits per cycle | 4.000 | bench `workload`, sign-off | met |
+| Sustained rate, four lanes | at least 4.0 flits per cycle, for packets of four flits or more, at `IN_FLIGHT` 16 to 48 | 4.000 on the `workload` case (a bank per link, stride 4, random lengths of 4 to 32 flits, thresholds 0 and 1); 4.000 in every part of `rates`: a bank per link with four-flit packets after 3,000 cycles of a scratchpad ready in 85% to 95% of cycles, stride 1 across the banks with 4-, 8- and 32-flit packets, a tag per link and one tag on all links, and a credit message at every head advance; at `IN_FLIGHT` 48 and 16 | bench `workload` and `rates`, `make bench-16`, sign-off, R19 | met |
 | Head-flit latency, idle unit | at most 14 cycles | 12 | bench `latency`, sign-off | met |
-| Setup at SS, 888.9 ps, 5% OCV, 25 ps uncertainty | slack at least 0 | lane +11.2 ps, descriptor +6.2 ps, top +30.7 ps; flat +16.12 ps | sign-off and `make flat-timing`, R18 | met |
-| Hold at FF, 8 ps uncertainty | slack at least 0 | lane +2.6 ps, descriptor +3.0 ps, top +8.9 ps; flat +8.9 ps | sign-off and `make flat-timing`, R18 | met |
-| Insertion delay to any flop or SRAM clock pin | at most 595 ps | 427.3 ps at SS (an SRAM pin, an estimate), 284.9 ps at FF | `make flat-timing`, R18 | met |
-| Flat skew | at most 100 ps | 30.4 ps at SS, 31.8 ps at FF | `make flat-timing`, R18 | met |
-| Partition clock pins against their regenerated budgets | early and late within 25 ps at SS and FF | lanes 188.6 to 221.2 ps against 202.5 ps at SS and 117.9 to 138.4 ps against 127.6 ps at FF; `u_desc` 186.9 to 214.3 ps against 202.9 ps and 116.4 to 132.0 ps against 126.4 ps; the farthest 18.7 ps from its budget | `make flat-timing`, `make clock-budgets-check`, R18 | met |
-| Spare cells | islands of the plan's table in every level, every free input tied, every free output open, free spares at least 1% of placed cells, every point of the standard-cell area within 25 um of an island | lane 19 islands, 285 spares of which 3 used (1.09% free), farthest point 21.8 um; descriptor 24, 360 (1.11%), 19.4 um; top 85, 1,275 (2.83%), 21.4 um | `make spare-check`, R18 | met |
-| Release 1.5's fix in metal alone | no cell added, removed, resized or moved; no base layer changed; the lane's pins, outline and clock tree kept | 0, 0, 0 and 0 cells, 11 nets rerouted; V1 to V4 and M2 to M5 changed, M1 and below and M6 up unchanged; `[frozen]` passes | sign-off of `rxu_lane_eco`, `make metal-layers`, R18 | met |
-| Link credits after an allocation drop | the rest of a dropped packet and every later packet arrive; both credit bounds every cycle | the drop part of `retries` passes (fails on release 1.4's RTL) | bench, sign-off `gatesim` on the changed lane, R18 | met |
-| Decap fill | decap cells in every row gap before plain filler, no waiver | lane 86.3%, descriptor 88.1%, top 97.6% of the fill area; no checker marker after fill | `make decap-report`, R17 | met |
-| Hold buffers | under 10% of cell area | 5.4% lane, 3.7% descriptor, 7.2% top (fill, decap and taps left out) | `make check-targets`, R17 | met |
-| SLVT share | at most 32% of cells | 13.6% lane, 14.0% descriptor, 22.1% top | `make check-targets`, R17 | met |
-| Static IR drop, worse of VDD and VSS | 2% per partition, 1% top | lane 0.38%, descriptor 0.44%, top 0.51% (decap, fill and taps not counted) | sign-off, R17 | met |
-| Utilization at placement, spares counted | 54% lanes, 52% descriptor, within 2% | 54.0% lane, 53.4% descriptor | `scripts/check_floorplan.py`, R17 | met |
-| Outline | lane 12,462, descriptor 11,600, top 96,000 um2; top 1.6:1 | 12,461, 11,487 and 95,689 um2; descriptor 61.128 x 187.920 um; top 392.040 x 244.080 um (1.6062:1) | sign-off's goals; `scripts/check_floorplan.py`, R17 | met |
-| Every shape inside its outline | no GDS shape past the outline | every level's GDS inside its outline on all four edges | `make gds-extent`, R17 | met |
-| Channels between partitions | at most 12 um | 11.016 um | `scripts/check_floorplan.py`, R17 | met |
-| Top's share of M6 over the partitions | at least a third | 33.6% of the tracks in the lane and in the descriptor partition | `make check-targets`, R17 | met |
-| Pin sides | router north, scratchpad south, ring west | every pin on its map's side, at every level and in the hand-off's top LEF | `scripts/check_floorplan.py`, `make handoff`, R17 | met |
-| Scan chains | at most 400 flops, one clock each, every register on a chain but the synchronizers' and the spares | longest 338 lane, 312 descriptor, 318 top; every other register on a chain (5,408 lane, 6,221 descriptor, 7,544 top); the top's 16 synchronizer flops found by their connections, and 38, 48 and 170 spare flops listed; the shift simulation passes through every chain | `make scan-cover`, `make scan-shift`, R17 | met |
-| Cells against the planned size | at most 1.1 times 20,700 lane, 26,400 descriptor, 17,900 top (plan, Sizes) | 20,724, 27,116 and 17,876: 1.001, 1.027 and 0.999 times | synthesis; `make check-targets`, R17 | met |
-| Coverage | 90% of lines and branches | passes | sign-off at every level, R17 | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | top 93.3% (28 of 30) and 85% (17 of 20); the descriptor partition's own draw 96.7% (29 of 30) and 95% (19 of 20); the lane's own draw 93.3% (28 of 30) and 70% (14 of 20) | sign-off, R17; `runs/mutants.rst` | met |
-| Sign-off verdict | SIGNOFF PASS at every level, in a whole run and at the release bars | whole runs: SIGNOFF PASS at `rxu_lane_eco`, `rxu_desc` and `rxu_top` (R18); release runs: SIGNOFF PASS at every level from a fresh clone (R18) | `signoff run signoff/NAME.toml` (`--release`) | met |
+| Setup at SS, 888.9 ps, 5% OCV, 25 ps uncertainty | slack at least 0 | lane +10.0 ps, descriptor +5.7 ps, top +34.0 ps; flat +15.00 ps | sign-off and `make flat-timing`, R19 | met |
+| Hold at FF, 8 ps uncertainty | slack at least 0 | lane +4.3 ps, descriptor +1.7 ps, top +7.5 ps; flat +8.33 ps | sign-off and `make flat-timing`, R19 | met |
+| Insertion delay to any flop or SRAM clock pin | at most 595 ps | 421.5 ps at SS (an SRAM pin, an estimate), 273.1 ps at FF | `make flat-timing`, R19 | met |
+| Flat skew | at most 100 ps | 37.2 ps at SS, 20.9 ps at FF | `make flat-timing`, R19 | met |
+| Partition clock pins against their regenerated budgets | early and late within 25 ps at SS and FF | lanes 181.6 to 212.2 ps against 196.9 ps at SS and 113.9 to 133.3 ps against 124.4 ps at FF; `u_desc` 173.3 to 198.6 ps against 189.1 ps and 108.0 to 122.4 ps against 112.9 ps; the farthest 15.8 ps from its budget | `make flat-timing`, `make clock-budgets-check`, R19 | met |
+| Spare cells | islands of the plan's table in every level, every free input tied, every free output open, free spares at least 1% of placed cells, every point of the standard-cell area within 25 um of an island | lane 20 islands, 300 spares (1.10%), farthest point 21.8 um; descriptor 24, 360 (1.12%), 19.3 um; top 85, 1,275 (2.93%), 21.4 um; none used | `make spare-check`, R19 | met |
+| Link credits after an allocation drop | the rest of a dropped packet and every later packet arrive; both credit bounds every cycle | the drop part of `retries` passes | bench, sign-off `gatesim`, R19 | met |
+| Illegal packets | discarded as they arrive, delaying no other packet | a 32-flit packet's last word 42 cycles after its head, alone and behind illegal packets of 35 to 42 and 63 flits | bench `rates` (`+part=illegal`), R19 | met |
+| Decap fill | decap cells in every row gap before plain filler, no waiver | lane 84.6%, descriptor 88.9%, top 97.6% of the fill area; no checker marker after fill | `make decap-report`, R19 | met |
+| Hold buffers | under 10% of cell area | 6.1% lane, 3.7% descriptor, 5.0% top (fill, decap and taps left out) | `make check-targets`, R19 | met |
+| SLVT share | at most 32% of cells | 14.2% lane, 13.4% descriptor, 17.9% top | `make check-targets`, R19 | met |
+| Static IR drop, worse of VDD and VSS | 2% per partition, 1% top | lane 0.29%, descriptor 0.64%, top 0.51% (decap, fill and taps not counted) | sign-off, R19 | met |
+| Utilization at placement, spares counted | 54% lanes, 52% descriptor, within 2% | 55.9% lane, 53.2% descriptor | `scripts/check_floorplan.py`, R19 | met |
+| Outline | lane 12,462, descriptor 11,600, top 96,000 um2; top 1.6:1 | 12,461, 11,487 and 95,689 um2; lane 66.312 x 187.920 um, descriptor 61.128 x 187.920 um; top 392.040 x 244.080 um (1.6062:1) | sign-off's goals; `scripts/check_floorplan.py`, R19 | met |
+| Every shape inside its outline | no GDS shape past the outline | every level's GDS inside its outline on all four edges | `make gds-extent`, R19 | met |
+| Channels between partitions | at most 12 um | 11.016 um | `scripts/check_floorplan.py`, R19 | met |
+| Top's share of M6 over the partitions | at least a third | 33.6% of the tracks in the lane and in the descriptor partition | `make check-targets`, R19 | met |
+| Pin sides | router north, scratchpad south, ring west | every pin on its map's side, at every level and in the hand-off's top LEF | `scripts/check_floorplan.py`, `make handoff`, R19 | met |
+| Scan chains | at most 400 flops, one clock each, every register on a chain but the synchronizers' and the spares | longest 355 lane, 312 descriptor, 318 top; every other register on a chain (5,675 lane, 6,221 descriptor, 7,544 top); the top's 16 synchronizer flops found by their connections, and 40, 48 and 170 spare flops listed; the shift simulation passes through every chain | `make scan-cover`, `make scan-shift`, R19 | met |
+| Cells against the planned size | at most 1.1 times 20,700 lane, 26,400 descriptor, 17,900 top (plan, Sizes) | 21,755, 27,008 and 17,876: 1.051, 1.023 and 0.999 times | synthesis; `make check-targets`, R19 | met |
+| Coverage | 90% of lines and branches | lines 99.8% and branches 98.8% at the top (1,092 of 1,094 and 485 of 491); lane 100% and 100%; descriptor 99.6% and 97.7% | sign-off at every level and in CI (top), R19 | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | top 93.3% (28 of 30) and 80% (16 of 20); the descriptor partition's own draw 96.7% (29 of 30) and 95% (19 of 20); the lane's own draw 93.3% (28 of 30) and 70% (14 of 20) | sign-off, R19; `runs/mutants.rst` | met |
+| Sign-off verdict | SIGNOFF PASS at every level, in a whole run and at the release bars | whole runs: SIGNOFF PASS at `rxu_lane`, `rxu_desc` and `rxu_top` (R19); release runs: SIGNOFF PASS at every level from a fresh clone (R19) | `signoff run signoff/NAME.toml` (`--release`) | met |
+
+## Release 1.6
+
+Release 1.6 is commit `b93a01c`. It mends three faults of the RTL that runs at the ports of `rxu_top` showed against the requirements' sustained rate and the interface's rule for illegal packets (design review, cases K0, K1 and J11), and lays every level out anew by the usual stages (run R19, `runs/R19_release_1_6.rst`).
+
+- A lane whose staging held a backlog could never drain it (K0). Every flit took its staging bank in its own cycle and a read that met it waited, so at one flit per cycle the read could not win back a cycle that it had lost, and each gap in the link came back as a gap in the lane's output. With a bank per lane the unit stayed at 3.56 to 3.78 flits per cycle after 3,000 cycles of a slow scratchpad, and at stride 1 the crossbar's first conflicts were enough (3.556, and 2.417 with one tag on all links). The lane's input stage now plans its writes around the read that it expects from registers and puts a flit that meets it into a 256-bit hold register, so that at most one write takes place per cycle and the read keeps every cycle that it gains (plan, Staging).
+- The credit-message output passed four messages in five cycles (K1), because the posting queue spent a returned credit a cycle after its pin register had it. It now spends it at once (plan, Credit posting), and one message per cycle passes.
+- An illegal packet held its lane's staging reads for its whole length (J11): a 32-flit packet's last word came 104 cycles after its head behind a 63-flit illegal packet, against 42 alone. Only head flits and the flits of a legal packet claim a bank now.
+- The testbench's `rates` run, written from the interface specification, checks each case and fails on release 1.5's RTL. Its four parts run in the `backpressure` run (sign-off allows twelve runs), alone with `+test=rates`, and at `IN_FLIGHT` 16 with `make bench-16`. On release 1.6 every part passes in both simulators at `IN_FLIGHT` 48 and 16.
+- The interface specification states the layouts at which four flits per cycle hold (Scratchpad port): a bank per link, or stride 1 across the banks with slots and lengths in multiples of four.
+- The lane's hold register and its scheduling add 957 cells to release 1.5's RTL (21,755, 1.051 times the planned size). The lane keeps the outline of RTL freeze, which its area goal holds, so it places at 55.9%. The routed ECO gained a hold walk, which swaps buffers on paths under the routed hold margin where hold repair found no room, and the descriptor partition takes the lane's routed hold margin of 5 ps, since sign-off read its `cfg_req_write` path 2.3 ps below the flow at FF. The clock-pin budgets were written again from the new partitions and the trunk retuned itself to them. No spare cell is used.
+- Release 1.5's metal-only stage and the functional ECO stage left the build and CI, with their inputs kept in `eco/` (see Release 1.5).
+- CI runs sign-off's `coverage` check at the top in its bench step.
+
+A fresh clone of `b93a01c` with an empty home folder (run R19, 19:08 to 20:00 UTC, alongside a CI run on another clone) ran `make layout THREADS=8 -j2`, then sign-off with `--release` of `rxu_lane` and `rxu_desc` side by side and of `rxu_top` after them, the project's checks (`make -k clock-budgets-check flat-timing scan-shift scan-cover reset-sim reset-sim-netlist check-targets gds-extent spare-check decap-report`) and `make handoff`; these are the steps of `make signoff SIGNOFF_ARGS=--release`, run one by one so that each sign-off run had a console of its own. Every step ended with exit 0. The six `final.def` and `final.gds` files came out with the working build's SHA-256. SIGNOFF PASS at the release bars at every level (`rxu_lane` 28 checks, `rxu_desc` 28, `rxu_top` 29 with `levels`, `record` judged against `runs/signoff.csv`; `runs/signoff_release_NAME.txt`), with the slacks of the whole runs. The clone lies outside the folder that holds the project's lock, so `lock` had nothing to compare there (N/A); the whole runs in the working tree passed it. The hand-off holds 94 files (430 MB), and all 3,213 spare and tie cells of the top-frame list were found at their places in the merged GDS. CI passed on a fresh clone of `36be8c5` (28 steps passed, 0 failed, 32 minutes).
+
+| Figure | Release 1.5 (R18) | Release 1.6 (R19) |
+|---|---|---|
+| Sustained rate after a slow scratchpad, bank per link; at stride 1, tag per link / one tag | 3.556; 3.556 / 2.417 | 4.000; 4.000 / 4.000 |
+| Credit messages per cycle at threshold 0 | 0.800 | 1.000 |
+| 32-flit packet behind a 63-flit illegal packet | 104 cycles (42 alone) | 42 cycles |
+| Setup at SS: lane, descriptor, top; flat | +11.2, +6.2, +30.7 ps; +16.12 ps | +10.0, +5.7, +34.0 ps; +15.00 ps |
+| Hold at FF: lane, descriptor, top; flat | +2.6, +3.0, +8.9 ps; +8.92 ps | +4.3, +1.7, +7.5 ps; +8.33 ps |
+| Lane cells, synthesized; utilization at placement | 20,798; 54.0% (R17's layout) | 21,755; 55.9% |
+| Clock-pin budgets at SS / FF: lanes; `u_desc`; farthest pin | 202.5 / 127.6; 202.9 / 126.4 ps; 18.7 ps | 196.9 / 124.4; 189.1 / 112.9 ps; 15.8 ps |
+| Power at TT: lane, descriptor, top | 33.59, 47.78, 190.39 mW | 33.74, 47.81, 191.02 mW |
+| Spares used | 3 per lane | none |
+
+Closed: case J11, the last open case of release 1.5, and K0 and K1. Open: nothing in `signoff/pending`. The lane's utilization lies 0.1% inside the floorplan check's band. Release 1.5 stays buildable from its commit `cd2662c`, like the earlier releases.
 
 ## Release 1.5
 
-Release 1.5 is commit `cd2662c`. It fixes a fault in the lanes' link credits in metal alone, on release 1.4's base layers (plan, Metal-only ECO of release 1.5; run R18, `runs/R18_release_1_5.rst`).
+Release 1.5 is commit `cd2662c`. It fixed a fault in the lanes' link credits in metal alone, on release 1.4's base layers (run R18, `runs/R18_release_1_5.rst`). Release 1.6 keeps the fix in `rtl/` and lays the lanes out anew. Release 1.5 is rebuilt from its commit: `git checkout cd2662c`, then `make signoff SIGNOFF_ARGS=--release` and `make handoff`. Its metal-only stage, change table, base and sign-off configuration are kept in `eco/`, outside the build and CI, and run at commit `61d499e`, where `mk/metal.mk` drives them; the functional ECO stage of releases 1.2 and 1.3 (`eco/functional.mk`) runs there too, as `mk/eco.mk`.
 
 The fault (design review, case J0): when a drop at allocation reaches a lane's output cursor while the router holds fewer credits than the dropped packet still owes, the cursor moves the read pointer past flits that have not arrived. The 10-bit staging count then wraps to 993 or more, release 1.4 took that as a full staging memory and returned no credit again, and the link stopped until the next main reset. A router that sends each flit as soon as it holds a credit meets it with any `DISABLED` or `BEHIND` drop of a long packet.
 
-The fix: a wrapped staging count (bit 10, or bits 9 and 8 together, which no true count of at most 512 has) counts as room, so only the context bound decides the credit while a drop runs ahead of its flits. The plan shows that the context bound then keeps the outstanding credits at or below `4 * IN_FLIGHT + 62`, inside staging's 512.
+The fix: a wrapped staging count (bit 10, or bits 9 and 8 together, which no true count of at most 512 has) counts as room, so only the context bound decides the credit while a drop runs ahead of its flits. The plan (Link credits) shows that the context bound then keeps the outstanding credits at or below `4 * IN_FLIGHT + 62`, inside staging's 512.
 
 - The testbench's `retries` run has a second part (`+test=drops`) with allocation drops of every kind and length against a router with no stock of credits, after a main reset and in mid-traffic, and every run now checks the interface's two credit bounds in every cycle. On release 1.4's RTL every link's credits stop (link 0 at cycle 1304, with 18 flits unsent) and the drain times out. With the fix every run passes in both simulators, at `IN_FLIGHT` 48 and 16, and on the changed lane's netlist in sign-off's `gatesim`. The reference model covers the case, and the protocol models say why they leave it out.
-- The usual build lays every level out as release 1.4, the lanes from release 1.4's copy of `rxu_lane_input.sv` (`eco/release_1_4/`), and `make metal-base-check` finds all six layouts with run R17's SHA-256. `rtl/` holds the fixed design.
+- At its commit the usual build lays every level out as release 1.4, the lanes from release 1.4's copy of `rxu_lane_input.sv` (`eco/release_1_4/`), and `make metal-base-check` finds all six layouts with run R17's SHA-256. `rtl/` holds the fixed design.
 - `flow/eco_metal.tcl` reads the change table `eco/rxu_lane_1_5.change`, moves three spares of island 06 (OA21, NOR2, AO21) from their tie nets onto the named nets, holds every other routed net as fixed shapes and routes the 11 changed nets on M2 to M5. It fails on a moved, added, removed or resized cell, a shape outside V1 and M2 to M5, and a bad table; `make test-metal-eco` shows 15 such failures. The new path has +78.4 ps of setup at SS and +69.9 ps of hold at FF in the stage's timing.
-- `signoff/rxu_lane_eco.toml` signs the lane off with a `[frozen]` table against release 1.4's routed lane (`base_layers`, `clock_tree`, `pins`, `pin_order`, `outline`, M6): 0 cells added, removed, resized or moved and 11 nets rerouted. The top is signed off on the changed lanes' views and merged GDS, with `[frozen]` against its release 1.4 netlist.
+- `signoff/rxu_lane_eco.toml` (now `eco/rxu_lane_eco.toml`) signs the lane off with a `[frozen]` table against release 1.4's routed lane (`base_layers`, `clock_tree`, `pins`, `pin_order`, `outline`, M6): 0 cells added, removed, resized or moved and 11 nets rerouted. The top is signed off on the changed lanes' views and merged GDS, with `[frozen]` against its release 1.4 netlist.
 - `make metal-layers` compares each level's GDS with release 1.4's layer by layer: V1 to V4 and M2 to M5 changed in the lane and, through it, at the top; no base layer changed, M1 included; the descriptor partition is unchanged. `make test-metal-layers` shows it failing on a moved gate, a moved cell, M1 past a pin, an M6 wire and an unnamed layer. The hand-off carries the list as `layers_changed.txt`.
 - The used spares are in `flow/spares_used.txt`, and the lane keeps 282 free spares (1.09%). The clock trees are untouched, so release 1.4's clock-pin budgets hold (`make clock-budgets-check`), and flat timing passes with every partition clock pin within 18.7 ps of its budget.
 - A review of the new plan section by concrete cases (the wrapped count at its extremes, `IN_FLIGHT` 16 and 48, a reset in the middle of a drop, the new path's timing, an unreachable spare) found the faults J1 to J10, each fixed in the plan, the stage or the bench. Among them, the most credits that a router can hold with legal packets is now `4 * IN_FLIGHT + 31`, and every net that a new gate reads is named in the change table with its driver.
@@ -65,7 +94,7 @@ One call of `make signoff SIGNOFF_ARGS=--release` and one of `make handoff` on a
 | Free spares in a lane | 285 (1.10%) | 282 (1.09%) |
 | Clock-pin budgets, farthest pin | 202.5 / 127.6 and 202.9 / 126.4 ps; 18.7 ps | unchanged; 18.7 ps |
 
-Closed: the open item of release 1.4 that no metal-only change had been made. Open: nothing in `signoff/pending`. An illegal packet holds its lane's staging reads for its whole length, which delays packets staged ahead of it on the same link (design review, case J11); it is not fixed in this release and no check fails on it. The flat port paths moved by 0.8 ps at SS against the same run on release 1.4's layouts, and the cause was not separated. The antenna effect of the new wires cannot be checked, since the kit has no antenna rules. Release 1.4 stays buildable from its commit `1074e3f`, like the earlier releases.
+Closed: the open item of release 1.4 that no metal-only change had been made. Open: nothing in `signoff/pending`. An illegal packet held its lane's staging reads for its whole length, which delayed packets staged ahead of it on the same link (design review, case J11), and release 1.6 fixes it. The flat port paths moved by 0.8 ps at SS against the same run on release 1.4's layouts, and the cause was not separated. The antenna effect of the new wires cannot be checked, since the kit has no antenna rules. Release 1.4 stays buildable from its commit `1074e3f`, like the earlier releases.
 
 ## Release 1.4
 
@@ -183,42 +212,45 @@ Closed: every target in the table, every sign-off check at the release bars, and
 
 ## State
 
-`make signoff` rebuilds every level to GDS as release 1.4, partitions first, makes release 1.5's metal-only change of the lane in `build/metal` (`make metal`), and runs sign-off of `rxu_lane_eco`, `rxu_desc` and `rxu_top` there (`SIGNOFF_ARGS=--release` applies the release bars). On `build/metal` it also runs the base check against release 1.4's hashes, the GDS layer comparison, the check of the clock-pin budgets against the routed partitions, flat timing, the scan shift simulation and the scan coverage check, the reset simulations, the target checks, the GDS extent check, the spare-cell check and the decap report. `make handoff` then packs the views for integration.
+`make signoff` rebuilds every level to GDS, partitions first, and runs sign-off of `rxu_lane`, `rxu_desc` and `rxu_top` (`SIGNOFF_ARGS=--release` applies the release bars). It then runs the check of the clock-pin budgets against the routed partitions, flat timing, the scan shift simulation and the scan coverage check, the reset simulations, the target checks, the GDS extent check, the spare-cell check and the decap report. `make handoff` then packs the views for integration.
 
 | Level | Whole run | Release run | Setup SS / FF | Hold SS / FF | Outline |
 |---|---|---|---|---|---|
-| `rxu_lane_eco` | SIGNOFF PASS, 29 checks (R18) | SIGNOFF PASS, 30 checks (R18) | +11.2 / +88.9 ps | +32.2 / +2.6 ps | 66.312 x 187.920 um |
-| `rxu_desc` | SIGNOFF PASS, 28 checks (R18) | SIGNOFF PASS, 29 checks (R18) | +6.2 / +85.2 ps | +26.3 / +3.0 ps | 61.128 x 187.920 um |
-| `rxu_top` | SIGNOFF PASS, 30 checks (R18) | SIGNOFF PASS, 31 checks (R18) | +30.7 / +198.1 ps | +38.5 / +8.9 ps | 392.040 x 244.080 um |
+| `rxu_lane` | SIGNOFF PASS, 28 checks (R19) | SIGNOFF PASS, 28 checks (R19) | +10.0 / +88.9 ps | +32.5 / +4.3 ps | 66.312 x 187.920 um |
+| `rxu_desc` | SIGNOFF PASS, 28 checks (R19) | SIGNOFF PASS, 28 checks (R19) | +5.7 / +84.0 ps | +26.8 / +1.7 ps | 61.128 x 187.920 um |
+| `rxu_top` | SIGNOFF PASS, 29 checks (R19) | SIGNOFF PASS, 29 checks (R19) | +34.0 / +202.9 ps | +37.1 / +7.5 ps | 392.040 x 244.080 um |
 
-The whole runs of `make signoff` were made with `--record`, so `record` was not judged; the lane's run counts `frozen` too. The release runs judge it against `runs/signoff.csv`.
+The whole runs were made with `--record`, so `record` was not judged. The release runs judge it against `runs/signoff.csv`.
 
 The top's clock is a designed trunk (plan, Clock distribution and budgets; runs R10, R12, R16 and R17). Each partition clock pin has a budget planned from one flat target for the mean register arrival (375 ps at SS, 242 ps at FF) less the partition's own mean arrival on its routed tree, kept in `constraints/clock_budgets.txt` with its generator, and a branch of delay stages and repeaters from the root buffer at the clock pin, tuned to that budget. A south branch feeds the tap from which the tree builder builds the top's own leaves, set so that the top's registers meet the same target.
 
 Closed, with the check that shows it:
 
-- the testbench runs pass in Verilator and in the four-state simulator (`make bench`, `make sim-bench`), and sign-off's `bench`, `coverage`, `gatesim` and `mutants` checks pass at every level;
+- the testbench runs pass in Verilator and in the four-state simulator (`make bench`, `make sim-bench`, and the context-exhaustion, drop and rate runs at `IN_FLIGHT` 16), and sign-off's `bench`, `coverage`, `gatesim` and `mutants` checks pass at every level, with `bench` and `coverage` at the top in CI too;
+- the sustained rate of four flits per cycle holds after a backlog, at stride 1 across the banks and with a credit message at every head advance, and an illegal packet delays no other packet (`rates`, which fails on release 1.5's RTL);
 - the protocol models' counterexamples 5 (an allocation at the early enable) and 8 (a resent copy in flight over the next lap, now counted under `LAPPED`) are cases of the `ring` and `errors` runs, and the bench's own checks fail on planted bad expectations (`make test-bench-checks`);
 - the reference model's expectations match at the end of every case that uses a traffic file, and both protocol models pass, with each broken rule failing with its counterexample (`make model`);
 - early sign-off passes at every level in CI, the placed lane netlist is proved equal to the RTL in CI and each routed level by sign-off;
 - every register of every level is on a scan chain but the synchronizer flops that the specification keeps off them and the tied-off spare flops (`make scan-cover`, which finds the synchronizers by their connections, flattened or not, and fails on 26 bad inputs in CI), the scan shift simulation passes through every chain, and the four-state reset simulation leaves no control output unknown in the RTL and in the three routed netlists together;
 - flat timing passes at SS and FF with every partition clock pin within 25 ps of its regenerated budget;
-- the floorplan check and the target checks pass at every level, with each level's cells within 1.1 times its planned size and the lane at 54.0% and the descriptor partition at 53.4% at placement, spares counted;
+- the floorplan check and the target checks pass at every level, with each level's cells within 1.1 times its planned size and the lane at 55.9% and the descriptor partition at 53.2% at placement, spares counted;
 - every level holds its spare islands with every input tied and every output open, within 25 um of every point of its standard-cell area (`make spare-check`, which fails on 22 bad inputs in CI), and its rows are filled with decap cells before plain filler (`make decap-report`);
 - every level's GDS lies inside its outline (`make gds-extent`), and the check fails on a rail 0.009 um past the edge (`make test-gds-extent`).
 
 Open or weak, with what stands in for a check:
 
 - no abutment check of the GDS against the tile was run; the extent check shows only that no shape of RXU crosses its outline;
-- the worst setup paths of the partitions are input ports into their pin registers, a few ps wide between setup and hold, and sign-off read them up to 6 ps slower at SS than the flow's one set of extraction rules in R16 (in R17 the lane's flow ended at +5.2 ps and sign-off read +11.2 ps);
-- release 1.5's metal-only change used gates only, so the plan's steps for a spare flop or clock gate (clock tap, chain splice) are untried on a layout; the kit has no antenna rules, so the change's new wires were not checked for them; the stage does not trace a changed net to every pin, which sign-off's `lvs` does;
-- an illegal packet holds its lane's staging reads for its whole length, against the interface's rule that it delays no other packet (design review, case J11), and no check fails on it; at the top, 50 of the 85 islands have no register on `clk` within 25 um, so their flops need a long clock wire (plan, Spare flops);
+- the worst setup and hold paths of the partitions are input ports into their pin registers, a few ps wide between setup and hold, and sign-off reads them differently from the flow's one set of extraction rules: up to 6 ps slower at SS in R16, and 2.3 ps less hold at FF on the descriptor partition's `cfg_req_write` in R19, which the routed ECO's hold walk now covers with a 5 ps margin;
+- the lane sits at 55.9% at placement, 0.1% inside the floorplan check's band, because its outline is held at the freeze's and the hold register added 3.6% of cells; a further increase of the lane's cells fails the check;
+- release 1.5's metal-only change used gates only, so the plan's steps for a spare flop or clock gate (clock tap, chain splice) are untried on a layout, and its stage and the functional ECO stage are outside the build and CI since release 1.6 (they run at `61d499e`); the kit has no antenna rules;
+- at the top, 50 of the 85 islands have no register on `clk` within 25 um, so their flops need a long clock wire (plan, Spare flops);
+- the `rates` run's stride-1 part starts every link in the same cycle; with random start phases release 1.5's RTL reached 4.000 on some seeds, so those phases are not part of the check, and the illegal-packet part sweeps lengths 35 to 42 and 63 on one link and one layout only;
 - the scan check takes only two-stage synchronizers of the kit's asynchronous flop that are not fed straight from a port; any other would fail it;
 - static timing has only the SRAMs' typical views, which the kit provides, so every path and clock figure at an SRAM is an estimate.
 
 ## Hand-off
 
-`make handoff` builds the hand-off of release 1.5 in `build/handoff/` from its build folder `build/metal`, after `make signoff`, with `layers_changed.txt`, each level's GDS layers that differ from release 1.4's. It starts no layout step, and fails if an input is missing. The hand-offs of earlier releases are packed from their own commits.
+`make handoff` builds the hand-off in `build/handoff/` after `make signoff`. It starts no layout step, and fails if an input is missing. The hand-offs of earlier releases are packed from their own commits.
 
 | Path | Contents |
 |---|---|
@@ -246,9 +278,7 @@ The flow has one set of extraction rules, so one SPEF per level serves every cor
 | `make early-rxu_lane` (and the others) | sign-off's early constraint check of a level |
 | `make signoff-bench`, `make signoff-mutants` | sign-off's bench and coverage checks, and its mutants, at the top (both in CI) |
 | `make gds-rxu_lane`, `make views-rxu_lane` (and `rxu_desc`) | clock tree, routing, the setup ECO (`make eco-rxu_lane`), fill, GDS and the views of a partition for the top |
-| `make metal`, `make metal-base-check`, `make metal-layers`, `make metal-pictures` | release 1.5's metal-only change of the routed lane in `build/metal`, with its views, the top's merged GDS and the changed RTL synthesized whole; the base against release 1.4's SHA-256; each level's GDS against release 1.4's, layer by layer; the pictures of the change |
-| `make test-metal-eco`, `make test-metal-layers` | the metal-only stage on bad change tables and planted faults, and the layer comparison on bad inputs |
-| `make signoff` | every level to GDS, partitions first, release 1.5's change, then sign-off of `rxu_lane_eco`, `rxu_desc` and `rxu_top`, the clock-budget check, flat timing, the scan shift simulation and scan coverage check, the reset simulations, the target checks, the GDS extent check, the spare-cell check and the decap report (`SIGNOFF_ARGS=--release` for the release bars) |
+| `make signoff` | every level to GDS, partitions first, then sign-off of `rxu_lane`, `rxu_desc` and `rxu_top`, the clock-budget check, flat timing, the scan shift simulation and scan coverage check, the reset simulations, the target checks, the GDS extent check, the spare-cell check and the decap report (`SIGNOFF_ARGS=--release` for the release bars) |
 | `make clock-budgets`, `make clock-budgets-check` | measure the routed partitions' mean clock arrival and write, or check, `constraints/clock_budgets.txt` |
 | `make flat-timing`, `make test-flat-timing` | flat timing of both levels at SS and FF, and the checker's failure on bad reports |
 | `make handoff`, `make test-handoff` | the hand-off views of every level, and its checks' failure on bad inputs |
@@ -260,7 +290,6 @@ The flow has one set of extraction rules, so one SPEF per level serves every cor
 | `make spare-list-rxu_lane` (and the others), `make spare-list-all` | the spare cells of a level's final database, with their lower-left corners, sizes, orientations, islands and used marks, in `build/spares/LEVEL_spares.txt`; `spare-list-all` adds every spare of the top and its partition instances in the top's frame (`build/spares/rxu_top_spares_all.txt`), checked against the merged GDS of the top |
 | `make decap-report`, `make test-decap-report` | each level's decap cells, their area, their share of the fill and their static leakage at TT from the kit's transistor netlists (ngspice), from the final DEF, in `build/decap/LEVEL.rpt`, and the report's failure on bad inputs |
 | `make check-targets`, `make test-check-targets` | the hold-buffer, SLVT, cell-count and M6-share checks, and their failure on bad inputs |
-| `make test-eco-edit`, `make test-check-base` | the ECO stage's edit generator on a small committed change and its bad maps, and the base check on bad inputs (plan, ECO stage); `make eco` runs the stage when `ECO_CHANGE`, `ECO_MAP` and `ECO_CHANGE_SDC` are given |
 
 CI (`.ci/run`) runs `make ci`.
 
@@ -270,13 +299,13 @@ The project needs the installed sign-off command `signoff` (version 1.6d), whose
 
 ## RTL freeze
 
-The RTL is frozen, and a later RTL change needs a reason from a report, a review or a failing test. Release 1.1 changed the floorplan only. Release 1.2 changed the descriptor partition's RTL for the `LAPPED` count, whose reason is the weakness of case 8 that the README and the design review listed since release 1.0, as a patch built as a functional ECO, and release 1.3 holds that RTL in `rtl/`. Release 1.4 changed no RTL. Release 1.5 changed the lane's link credit rule (`rxu_lane_input.sv`), whose reason is the failing drop run of design review case J0, and wired it into release 1.4's layout in metal, so no outline changed. Each level's limits hold an area goal: the lanes' measured at the freeze, the top's of at most 96,000 um2 since release 1.1, and the descriptor partition's of at most 11,600 um2 since release 1.3.
+The RTL is frozen, and a later RTL change needs a reason from a report, a review or a failing test. Release 1.1 changed the floorplan only. Release 1.2 changed the descriptor partition's RTL for the `LAPPED` count, whose reason is the weakness of case 8 that the README and the design review listed since release 1.0, as a patch built as a functional ECO, and release 1.3 holds that RTL in `rtl/`. Release 1.4 changed no RTL. Release 1.5 changed the lane's link credit rule (`rxu_lane_input.sv`), whose reason is the failing drop run of design review case J0, and wired it into release 1.4's layout in metal, so no outline changed. Release 1.6 changed the lane's staging write scheduling and bank claim (`rxu_lane.sv`, `rxu_lane_input.sv`, `rxu_lane_output.sv`) and the descriptor partition's posting queue (`rxu_desc_post.sv`), whose reasons are the failing parts of the `rates` run (design review, cases K0, K1 and J11), and laid every level out anew in the same outlines, the lane's held at the freeze's width. Each level's limits hold an area goal: the lanes' measured at the freeze, the top's of at most 96,000 um2 since release 1.1, and the descriptor partition's of at most 11,600 um2 since release 1.3.
 
-| Level | Freeze (release 1.0) | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Release 1.5 |
-|---|---|---|---|---|---|---|
-| `rxu_top` | 414.936 x 259.200 um (1.6008:1), 107,551 um2 | 390.744 x 244.080 um (1.6009:1), 95,373 um2 | unchanged | 392.040 x 244.080 um (1.6062:1), 95,689 um2 | unchanged | unchanged |
-| `rxu_lane` | 66.312 x 187.920 um, 12,461 um2 | unchanged | unchanged | unchanged | unchanged | unchanged |
-| `rxu_desc` | 84.024 x 133.920 um, 11,252 um2 | 59.832 x 187.920 um, 11,244 um2 | unchanged | 61.128 x 187.920 um, 11,487 um2 | unchanged | unchanged |
+| Level | Freeze (release 1.0) | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Release 1.5 | Release 1.6 |
+|---|---|---|---|---|---|---|---|
+| `rxu_top` | 414.936 x 259.200 um (1.6008:1), 107,551 um2 | 390.744 x 244.080 um (1.6009:1), 95,373 um2 | unchanged | 392.040 x 244.080 um (1.6062:1), 95,689 um2 | unchanged | unchanged | unchanged |
+| `rxu_lane` | 66.312 x 187.920 um, 12,461 um2 | unchanged | unchanged | unchanged | unchanged | unchanged | unchanged |
+| `rxu_desc` | 84.024 x 133.920 um, 11,252 um2 | 59.832 x 187.920 um, 11,244 um2 | unchanged | 61.128 x 187.920 um, 11,487 um2 | unchanged | unchanged | unchanged |
 
 ## Layout of the repository
 
@@ -289,7 +318,7 @@ The RTL is frozen, and a later RTL change needs a reason from a report, a review
 | `constraints/` | constraints by level and mode, and the partition clock-pin budgets |
 | `flow/` | the layout scripts and their settings, the pin map |
 | `tools/` | tool commands, the synthesis script, the equivalence job |
-| `eco/` | release 1.5's change table for the lane, and release 1.4's copy of the one RTL file that it changed, with release 1.4's layout hashes |
+| `eco/` | the make files of the functional ECO stage and of release 1.5's metal-only change, with that change's table, release 1.4's copy of the RTL file that it changed, release 1.4's layout hashes and release 1.5's lane sign-off configuration; outside the build and CI, they run at commit `61d499e` |
 | `signoff/` | sign-off configurations, locked limits and `signoff/pending` |
 | `doc/` | the plan (the specification), the interface, the protocol models, the design review and the integration notes |
 | `runs/` | the table of runs, a record of each run that decided something, the recorded sign-off figures, excerpts of the sign-off runs, of flat timing and of the clock reports |
