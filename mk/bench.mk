@@ -50,6 +50,6 @@ bench:
 # context exhaustion, allocation drops and sustained rates at the smallest IN_FLIGHT
 bench-16:
 	$(call bench_build,$(BENCH_BUILD)/verilator-16,+define+RXU_IN_FLIGHT=16)
-	@printf "+test=conflict\n+test=drops\n+test=rates +part=illegal\n+test=rates +part=backlog\n+test=rates +part=stride1\n+test=rates +part=cmsg\n" \
+	@printf "+test=conflict\n+test=drops\n+test=rates +part=illegal\n+test=rates +part=backlog\n+test=rates +part=stride1\n+test=rates +part=cmsg\n+test=rates +part=spacing\n" \
 	  > $(BENCH_BUILD)/verilator-16/runs.txt
 	$(call bench_runs,$(BENCH_BUILD)/verilator-16,$(BENCH_BUILD)/verilator-16/runs.txt)

@@ -80,7 +80,8 @@ module rxu_lane
   logic [9:0]             write_ptr;
   logic                   hold_valid;
   logic [9:0]             hold_slot;
-  logic                   read_room;
+  logic                   read_due;
+  logic                   read_bank;
   logic [FLIT_W-1:0]      stage_data;
   logic                   read_enable;
   logic [8:0]             read_slot;
@@ -107,7 +108,8 @@ module rxu_lane
     .alloc_err_len (alloc_err_len),
     .used_contexts (used_contexts),
     .read_ptr      (read_ptr),
-    .read_room     (read_room),
+    .read_due      (read_due),
+    .read_bank     (read_bank),
     .head_take     (head_take),
     .head_tag      (head_tag),
     .head_seq      (head_seq),
@@ -179,7 +181,8 @@ module rxu_lane
     .write_ptr      (write_ptr),
     .hold_valid     (hold_valid),
     .hold_slot      (hold_slot),
-    .read_room      (read_room),
+    .read_due       (read_due),
+    .read_bank      (read_bank),
     .read_enable    (read_enable),
     .read_slot      (read_slot),
     .read_data_even (read_data_even),

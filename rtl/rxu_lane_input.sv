@@ -22,7 +22,8 @@ module rxu_lane_input
 
   input  logic [CTX_W-1:0]  used_contexts,
   input  logic [9:0]        read_ptr,
-  input  logic              read_room,
+  input  logic              read_due,
+  input  logic              read_bank,
 
   output logic              head_take,
   output logic [TAG_W-1:0]  head_tag,
@@ -66,7 +67,6 @@ module rxu_lane_input
   logic              held_clock;
   logic              accept;
   logic              claim;
-  logic              read_waiting;
   logic              hold_yield;
   logic              hold_write;
   logic              direct;
@@ -139,15 +139,13 @@ module rxu_lane_input
   assign accept = at_head ? length_ok : (flit_seen & !dropping);
   assign claim = at_head | (flit_seen & !dropping);
 
-  // Bank scheduling. The read at the read pointer goes first whenever its
-  // word is written and the word queue has room. The held flit gives way to
-  // it unless the new flit needs the same bank, and a new flit on the read's
-  // bank goes to the hold register. So at most one write takes place per
-  // cycle, and the write data select comes from registers and the claim.
-  assign read_waiting = read_room & (read_ptr != write_ptr) & !(hold_valid & (hold_slot == read_ptr));
-  assign hold_yield = hold_valid & read_waiting & (hold_slot[0] == read_ptr[0]) & !(claim & (write_ptr[0] == hold_slot[0]));
+  // Bank scheduling. The read that the output cursor has due in this cycle
+  // (read_due, on bank read_bank) goes first. The held flit gives way to it
+  // unless the new flit needs the same bank, and a new flit on the read's bank
+  // goes to the hold register. So at most one write takes place per cycle.
+  assign hold_yield = hold_valid & read_due & (hold_slot[0] == read_bank) & !(claim & (write_ptr[0] == hold_slot[0]));
   assign hold_write = hold_valid & !hold_yield;
-  assign direct = claim & (hold_valid ? hold_yield : !(read_waiting & (write_ptr[0] == read_ptr[0])));
+  assign direct = claim & (hold_valid ? hold_yield : !(read_due & (write_ptr[0] == read_bank)));
   assign to_hold = accept & !direct;
 
   assign stage_claim = hold_write | direct;

@@ -27,7 +27,8 @@ module rxu_lane_output
   input  logic [9:0]             write_ptr,
   input  logic                   hold_valid,
   input  logic [9:0]             hold_slot,
-  output logic                   read_room,
+  output logic                   read_due,
+  output logic                   read_bank,
   output logic                   read_enable,
   output logic [8:0]             read_slot,
   input  logic [FLIT_W-1:0]      read_data_even,
@@ -88,12 +89,12 @@ module rxu_lane_output
 
   // issue
   logic                   first;
+  logic                   head_ready;
   logic                   fast;
   logic [1:0]             fill;
-  logic                   written_now;
-  logic                   written_next;
-  logic                   clash_now;
-  logic                   clash_next;
+  logic [9:0]             read_at;
+  logic                   written;
+  logic                   clash;
   logic                   read_go;
   logic [WORD_ADDR_W-1:0] stride;
   logic [WORD_ADDR_W-1:0] read_anchor;
@@ -105,19 +106,21 @@ module rxu_lane_output
   assign cursor_index = cursor_ptr[CTX_W-1:0];
   assign first = flit_index == '0;
 
-  // The held flit is taken only when no read lands this cycle, so the queue sees one write at most.
-  assign fast = cursor_granted & first & held_valid & (held_index == cursor_index) & !land_valid & (queue_kept != 2'd2);
-  assign fill = queue_kept + {1'b0, land_valid} + {1'b0, fast};
+  // The held flit is taken only when no read lands this cycle, so the queue sees one write at most. The read
+  // then goes to flit 1 at read_next, since the head flit's own slot is never read.
+  assign head_ready = first & held_valid & (held_index == cursor_index) & !land_valid & (queue_kept != 2'd2);
+  assign fast = cursor_granted & head_ready;
+  assign fill = queue_kept + {1'b0, land_valid} + {1'b0, head_ready};
+  assign read_at = head_ready ? read_next : read_ptr;
 
-  // A slot is written once the write pointer is past it and it is not in the hold register.
-  assign written_now = (read_ptr != write_ptr) & !(hold_valid & (hold_slot == read_ptr));
-  assign written_next = (read_next != write_ptr) & !(hold_valid & (hold_slot == read_next));
-  assign clash_now = stage_claim & (stage_slot[0] == read_ptr[0]);
-  assign clash_next = stage_claim & (stage_slot[0] == read_next[0]);
-
-  // Room for a read, from registers only, so that the input stage can plan its writes around the read.
-  assign read_room = (queue_kept + {1'b0, land_valid}) < 2'd2;
-  assign read_go = cursor_granted & (fast ? (written_next & !clash_next) : (written_now & !clash_now)) & (fill < 2'd2);
+  // A slot is written once the write pointer is past it and it is not in the hold register. The input stage plans
+  // its writes around the read that is due, which is the read that issues. A write on the read's bank would still
+  // hold the read back, but the planning never places one there (plan, Staging).
+  assign written = (read_at != write_ptr) & !(hold_valid & (hold_slot == read_at));
+  assign read_due = cursor_granted & written & (fill < 2'd2);
+  assign read_bank = read_at[0];
+  assign clash = stage_claim & (stage_slot[0] == read_bank);
+  assign read_go = read_due & !clash;
 
   // The stride is added in the cycle in which the read lands, from registers,
   // to keep the adder off the cursor's table lookup. A read carries the
@@ -130,7 +133,7 @@ module rxu_lane_output
   assign issued = {1'b0, fast} + {1'b0, read_go};
 
   assign read_enable = read_go;
-  assign read_slot = fast ? read_next[8:0] : read_ptr[8:0];
+  assign read_slot = read_at[8:0];
 
   // cursor
   always_ff @(posedge clk) begin
