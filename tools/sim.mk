@@ -49,7 +49,7 @@ sim-bench:
 
 sim-bench-16:
 	$(call sim_files,$(SIM_BUILD)-16)
-	@printf "+test=conflict\n+test=drops\n+test=rates +part=illegal\n+test=rates +part=backlog\n+test=rates +part=stride1\n+test=rates +part=cmsg\n" \
+	@printf "+test=conflict\n+test=drops\n+test=rates +part=illegal\n+test=rates +part=backlog\n+test=rates +part=stride1\n+test=rates +part=cmsg\n+test=rates +part=spacing\n" \
 	  > $(SIM_BUILD)-16/runs.txt
 	$(call sim_runs,$(SIM_BUILD)-16,+define+RXU_IN_FLIGHT=16,$(SIM_BUILD)-16/runs.txt)
 
