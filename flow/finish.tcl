@@ -56,6 +56,33 @@ if {$markers > 0} {
   error "finish: $markers checker markers after fill, see $build_dir/8_finish.drc"
 }
 
+# Placement repair can take away a tie cell whose only loads left were module ports that nothing inside reads, and
+# the module nets then name a neighbouring tie net for those ports, at times a spare island's. Such a port is taken
+# off the spare net, so that in the netlist as in the database a spare tie serves its island alone. A spare net with
+# any other cell pin on it is left for the spare check to fail.
+set released 0
+foreach net [get_nets -quiet {spare_*_high spare_*_low}] {
+  set ports {}
+  set others 0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_hierarchical]} {
+      lappend ports [get_full_name $pin]
+    } elseif {![string match spare_* [get_full_name $cell]]} {
+      incr others
+    }
+  }
+  if {$others > 0} {
+    continue
+  }
+  foreach port $ports {
+    puts "finish: module port $port taken off [get_full_name $net]; nothing inside reads it"
+    disconnect_pin [get_full_name $net] $port
+    incr released
+  }
+}
+puts "finish: $released module ports taken off spare tie nets"
+
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
