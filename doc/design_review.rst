@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work. Each finding below came with a failing case, and the plan was changed before the RTL was written. A second round, by reading the plan and the requirements alone, added the cases S1 to S6, which were settled in the specification and the RTL as the table says. The clock plan changed after the first routed top, from the tree builder's tree to a designed trunk with planned clock-pin budgets, and a review of that section in the same way added the cases C1 to C6. The compact outline of release 1.1 (plan, Floorplan, Compact outline) was reviewed the same way, from the requirements and the plan alone, and added the cases F1 to F4. The plan of release 1.2, the ``LAPPED`` rule and its functional ECO (plan, Lapped completions and Functional ECO), had one review of the same kind, which found no fault in the rule and added the cases G1 to G4 on the ECO. Release 1.3 took that change into ``rtl/`` and laid the block out anew, so the ECO's files that G1 to G4 name (``eco/``, ``signoff/rxu_desc_eco.toml``, ``signoff/rxu_top_eco.toml``) now exist only in release 1.2's commit, and the ECO stage of the plan (plan, ECO stage) keeps their rules for the next change. Release 1.4's section on spare cells (plan, Spare cells and metal-only ECOs) was reviewed the same way, from the requirements, the plan, the stage's and the checks' scripts and the layouts of run R17, with concrete changes tried against it, and added the cases H1 to H14. Case H0 was found before that review, from the cell positions of the first top of run R17. Case J0 came from a review of the lane's RTL against the interface specification, by reading alone, after release 1.4 had signed off. Release 1.5 fixed it in metal (run R18), and a review of that section by a reviewer with no part in it, with concrete cases worked through, a timing run on both routed lanes and a probe of the input stage in Verilator at ``IN_FLIGHT`` 16 and 48, added the cases J1 to J10. Case J11 was found while the bench's drop run was written. Cases K0 and K1 were seen in runs at the ports of ``rxu_top`` against the requirements' sustained rate after release 1.5, and release 1.6 fixes them and J11 in ``rtl/`` with a new layout of every level. The same review found these to hold: the wrapped demand at both extremes (the read pointer 1 and 31 ahead, from ``O`` of 0 to 254, every wrapped value taken as room and no true demand from 0 to 512), two drops in a row, a drop with other packets in staging, a drop of a packet with its head alone written, a main reset in the middle of a drop, and the new path's timing. The last column names the testbench run (``+test=NAME``), the model or the layout run that covers each one. Where a run has not been made yet, the column says so.
+The plan was reviewed against the requirements before design work. Each finding below came with a failing case, and the plan was changed before the RTL was written. A second round, by reading the plan and the requirements alone, added the cases S1 to S6, which were settled in the specification and the RTL as the table says. The clock plan changed after the first routed top, from the tree builder's tree to a designed trunk with planned clock-pin budgets, and a review of that section in the same way added the cases C1 to C6. The compact outline of release 1.1 (plan, Floorplan, Compact outline) was reviewed the same way, from the requirements and the plan alone, and added the cases F1 to F4. The plan of release 1.2, the ``LAPPED`` rule and its functional ECO (plan, Lapped completions and Functional ECO), had one review of the same kind, which found no fault in the rule and added the cases G1 to G4 on the ECO. Release 1.3 took that change into ``rtl/`` and laid the block out anew, so the ECO's files that G1 to G4 name (``eco/``, ``signoff/rxu_desc_eco.toml``, ``signoff/rxu_top_eco.toml``) now exist only in release 1.2's commit, and the ECO stage of the plan (plan, ECO stage) keeps their rules for the next change. Release 1.4's section on spare cells (plan, Spare cells and metal-only ECOs) was reviewed the same way, from the requirements, the plan, the stage's and the checks' scripts and the layouts of run R17, with concrete changes tried against it, and added the cases H1 to H14. Case H0 was found before that review, from the cell positions of the first top of run R17. Case J0 came from a review of the lane's RTL against the interface specification, by reading alone, after release 1.4 had signed off. Release 1.5 fixed it in metal (run R18), and a review of that section by a reviewer with no part in it, with concrete cases worked through, a timing run on both routed lanes and a probe of the input stage in Verilator at ``IN_FLIGHT`` 16 and 48, added the cases J1 to J10. Case J11 was found while the bench's drop run was written. Cases K0 and K1 were seen in runs at the ports of ``rxu_top`` against the requirements' sustained rate after release 1.5, and release 1.6 fixes them and J11 in ``rtl/`` with a new layout of every level. Case K2 was seen in runs at the ports of ``rxu_top`` against the plan's Pipeline section after release 1.6, and release 1.7 fixes it in ``rtl/`` with a new layout of the lanes and the top. The same review found these to hold: the wrapped demand at both extremes (the read pointer 1 and 31 ahead, from ``O`` of 0 to 254, every wrapped value taken as room and no true demand from 0 to 512), two drops in a row, a drop with other packets in staging, a drop of a packet with its head alone written, a main reset in the middle of a drop, and the new path's timing. The last column names the testbench run (``+test=NAME``), the model or the layout run that covers each one. Where a run has not been made yet, the column says so.
 
 .. list-table::
    :header-rows: 1
@@ -312,3 +312,8 @@ The plan was reviewed against the requirements before design work. Each finding 
      - medium
      - The posting queue also sends when a credit is at its pin register in that cycle (plan, Credit posting).
      - ``rates`` (``+part=cmsg``): 1.000 messages and 4.000 flits per cycle at thresholds 0 and 1 on release 1.6's RTL (run R19)
+   * - K2
+     - Seen at the ports of ``rxu_top`` with the scratchpad always ready and one tag enabled. A lone four-flit packet was written in cycles 12, 13, 15 and 16 after its head flit, and the second packet of a back-to-back pair behind a 7-flit packet had a gap after its flit 0, against the plan's Pipeline section. The input stage expected the read at the read pointer, but when the head flit comes from the held head register the first read is of flit 1 at ``read_next``, so a held flit gave way to a read that never issued, or was written on the bank of the read that did. With four links at once, a packet not yet granted made the same miss: the input stage planned around a read that did not go, and a packet was split when its grant came.
+     - medium
+     - The output cursor gives the input stage the read that is due in the cycle, with its bank: the grant, the word queue's room, the written slot and ``read_next`` when the fast path takes the held head flit (plan, Staging). No read waits for a write any more.
+     - ``rates`` (``+part=spacing``): on release 1.6's RTL 24 of 508 single and paired packets and 143 to 150 of 1,200 random packets were not written in consecutive cycles; with the read planned from registers alone, without the grant, 0 and 66; on release 1.7's RTL none, at ``IN_FLIGHT`` 48 and 16 in both simulators (run R20)

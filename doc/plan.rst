@@ -129,7 +129,7 @@ The occupancy is the write pointer less the read pointer, in 10 bits. It is at m
 
 Each bank is single-port, so in each cycle a bank takes the read or one write. The link brings at most one flit per cycle and the read can issue at most one, so a read that lost a cycle to a write could never win it back. A lane that had built a backlog in staging, behind a slow scratchpad or a crossbar conflict, would then keep it, and each gap in its link would come back as a gap in its output. The input stage therefore plans its writes around the read, and keeps one flit aside for that in a 256-bit hold register.
 
-The input stage expects a read at the read pointer whenever that slot is written and the word queue has room (``read_room``, from the queue's registers and the credit pin register). A flit that arrives on the bank of the expected read goes into the hold register and is written in a later cycle. The held flit is written in the next cycle in which the expected read is on the other bank, and a new flit then takes its place in the hold register. In a cycle in which the expected read is on the held flit's bank, the held flit waits and the new flit, which is then on the other bank, is written at once. Only when the held flit and the new flit are both on the expected read's bank does the held flit write and the read wait a cycle. That happens only after the prediction has missed, when an expected read did not go (its packet not granted yet) or when the read is of flit 1 of a packet whose head flit comes from the held head register. So at most one write takes place per cycle, and the select of the write data depends on registers and the head decode only.
+The output cursor tells the input stage which read is due in the cycle (``read_due``) and on which bank (``read_bank``). A read is due when the cursor's packet is granted, the word queue will have room for it and its slot is written. Its slot is the read pointer, or ``read_next`` when the packet's head flit goes from the held head register to the word queue in that cycle, since the head flit's own slot is then never read (Pipeline, cycle 8). The due read issues unless a write takes its bank, so the input stage plans around the read that actually issues, whether the cursor reads at the read pointer or the fast path reads flit 1. A flit that arrives on the bank of the due read goes into the hold register and is written in a later cycle. The held flit is written in the next cycle in which no read is due on its bank, and a new flit then takes its place in the hold register. In a cycle in which a read is due on the held flit's bank, the held flit waits and the new flit, which is then on the other bank, is written at once. So at most one write takes place per cycle, and no read waits for a write. A read would wait only if the held flit and the new flit were both on the due read's bank, and that cannot happen. If the held flit waited in the cycle before, a read was due on its bank then and issued. If it came into the hold register in the cycle before, either a read was due on its bank then and issued, or no read was due and the next flit to claim a bank, which follows the held flit in the write order, is on the other bank. An issued read is followed by one at the next slot, on the other bank, because the fast path needs a cycle in which no read lands and a dropped packet has no read. The cursor still holds back a read whose bank a write takes, as a guard that the planning never calls on. The grant that the cursor reads from the context table decides the due read, so it reaches the write data select and the SRAM address pins as well as the read enable.
 
 Only head flits and the flits of a legal packet claim a bank. A head flit claims its bank before its length is decoded, which keeps the decode off the SRAM address pins, and the rest of an illegal packet claims nothing (``dropping`` is a register), so its flits never hold up a read. A read also waits until its slot is written, which means that the write pointer is past it and the slot is not in the hold register.
 
@@ -806,7 +806,7 @@ Utilization is standard-cell area (taps and buffers in, fill out) over the core 
      - 15.6% of the core less the partitions
      - none
 
-The lane's outline is held at the freeze's 66.312 um by ``PARTITION_WIDTH``, because the limits hold its area, and the flow no longer widens it from the cells. Release 1.6's hold register and write planning raised the lane to 3,828 um2 of cells at placement, 55.9% of the same core less the macros (run R19), inside the floorplan check's 2% of the target.
+The lane's outline is held at the freeze's 66.312 um by ``PARTITION_WIDTH``, because the limits hold its area, and the flow no longer widens it from the cells. The hold register and the write planning of releases 1.6 and 1.7 raise the lane to 3,827 um2 of cells at placement, 55.9% of the same core less the macros (run R20), inside the floorplan check's 2% of the target.
 
 At release 1.0 the top's outline followed from the row of partitions as below. Release 1.1 keeps the rules and changes the descriptor partition's shape (Compact outline). The lanes and the descriptor partition with four channels of 11.016 um and margins of 10.8 um at the west edge (the ring and test pins) and at the east edge give a width of 414.936 um, so that the row is centred on the clock pin at 207.468 um, and the 1.6:1 outline then gives a height of 259.2 um, the nearest multiple of the 2.16 um macro pitch (1.6008:1). The lanes are 187.92 um tall and stand 8.64 um below the north edge, because a band of 4.32 um overflowed global route with the east-west nets that run above the lanes (run R06). The band below them, 62.6 um, holds the crossbar and the buses that run east and west to it. The plan's first estimate was 345 x 216 um, but the measured partitions are larger: the lane at ``IN_FLIGHT`` = 48 and the descriptor partition at 26,400 cells. ``scripts/check_floorplan.py`` holds the top to the 1.6:1 outline within 1% and every channel between neighbouring partitions to 12 um.
 
@@ -960,7 +960,7 @@ Partition timing views
 
 Each partition's timing views add a limit of 20 fF on its outputs (``constraints/rxu_desc_views.sdc`` and ``constraints/rxu_lane_views.sdc``), which only the views read. The limit is twice the ``set_load`` of the partitions' constraints. Without a limit on the design, the view writer works out the clock pin's minimum period with every output at its driver's own limit, 92 fF on the descriptor partition's ``scan_out[0]``, whose net also feeds the tag unit's idle logic. That path does not fit in the period at such a load, and release 1.1's slow view stated 888.896 ps, which the top's sign-off read 0.004 ps inside the period. The limit becomes a capacitance check on the partitions' pins at the top, where the largest load was 13.5 fF in release 1.2 (run R15).
 
-The lanes took the limit in release 1.4. With it, the slow views give a minimum period of 846.2 ps for the lane and 871.2 ps for the descriptor partition (run R19), 42.7 and 17.7 ps inside the period of 888.9 ps. In run R17 the lane's view written from the same layout without the limit gave the same period as with it, so the lane's minimum period was set by an internal path and not by an output load; that was not tried again on run R19's layout.
+The lanes took the limit in release 1.4. With it, the slow views give a minimum period of 845.3 ps for the lane and 871.2 ps for the descriptor partition (run R20), 43.6 and 17.7 ps inside the period of 888.9 ps. In run R17 the lane's view written from the same layout without the limit gave the same period as with it, so the lane's minimum period was set by an internal path and not by an output load; that was not tried again on the later layouts.
 
 Power grid and IR drop
 ----------------------
