@@ -58,3 +58,5 @@ Release 1.3
 Release 1.3 (run R16) holds release 1.2's RTL and testbench in the tree and lays every level out anew. The whole runs drew the same mutants as before. The top's draw caught 28 of 30 and 17 of 20, with the five survivors listed above, and the descriptor partition's draw caught 29 of 30 and 19 of 20, with the two survivors of release 1.2 (the ``LENGTH`` counter's saturation at bit 19 and ``r3_head`` loaded in empty cycles). No test was changed for release 1.3.
 
 Release 1.6 (run R19), with the ``rates`` parts in the ``backpressure`` run: the top's draw caught 28 of 30 and 16 of 20 in control logic, the descriptor partition's 29 of 30 and 19 of 20, and the lane's 28 of 30 and 14 of 20, whose survivors are all in ``rxu_lane_context.sv``, as in run R18. No drawn mutant fell in the lane's new write planning apart from ``stage_slot[0]`` at the read's clash test, which was caught. Two faults planted there by hand, the held flit never giving way and a read always expected, each fail the ``rates`` part of ``backpressure`` (run R19).
+
+Release 1.7 (run R20), with the ``spacing`` part added to the ``rates`` parts in the ``backpressure`` run: the top's draw caught 28 of 30 and 17 of 20 in control logic, with the five survivors listed above, the descriptor partition's 29 of 30 and 19 of 20, and the lane's 28 of 30 and 14 of 20, whose survivors are all in ``rxu_lane_context.sv``, as in runs R18 and R19. Of the lane's new planning the draws hit only the guard's bank test (``stage_slot[0] == read_bank`` inverted), which ``reset_ring`` caught. Two faults planted there by hand in copies of the RTL, the grant left out of ``read_due`` and ``read_bank`` taken from the read pointer, fail ``backpressure`` (its ``spacing`` part) and nine of the twelve runs respectively (run R20).

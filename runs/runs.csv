@@ -44,3 +44,6 @@ R18,2026-12-24,rxu_top,GDS,30.7,0,8.9,0,0,67854,R17's layout with the changed la
 R19,2026-12-24,rxu_lane,GDS,10.0,0,4.3,0,0,9761,release 1.6: staging writes planned around the read with a 256-bit hold register and illegal packets claiming no bank; 21755 cells; outline of RTL freeze kept (PARTITION_WIDTH); 55.9% placed; 20 spare islands (300 spares); sign-off PASS (28 checks)
 R19,2026-12-24,rxu_desc,GDS,5.7,0,1.7,0,0,7618,release 1.6: posting queue spends a returning credit at once; first sign-off missed hold at FF by 0.8 ps on cfg_req_write; routed ECO hold walk and 5 ps routed hold margin; sign-off PASS (28 checks)
 R19,2026-12-24,rxu_top,GDS,34.0,0,7.5,0,0,67761,release 1.6 on the new partitions; clock-pin budgets regenerated (lanes 196.9/124.4 ps, u_desc 189.1/112.9 ps); flat timing passes with every pin within 15.8 ps; sign-off PASS (29 checks)
+R20,2026-12-24,rxu_lane,GDS,2.3,0,4.5,0,0,9777,release 1.7: the staging write planning follows the read that issues (read_due and read_bank from the output cursor); 21835 cells; outline of RTL freeze kept; 55.9% placed; 20 spare islands (300 spares); sign-off PASS (28 checks)
+R20,2026-12-24,rxu_desc,GDS,5.7,0,1.7,0,0,7618,release 1.7: RTL unchanged; layout with release 1.6's SHA-256 (DEF and GDS compared with a build of b93a01c); sign-off PASS (28 checks)
+R20,2026-12-24,rxu_top,GDS,30.4,0,8.8,0,0,67777,release 1.7 on the new lanes; clock-pin budgets regenerated (lanes 196.7/120.8 ps); first top failed spare-check on four synchronizer ports left on a spare tie net in the netlist, mended in the finish stage; flat timing passes with every pin within 17.4 ps; sign-off PASS (29 checks)

@@ -4,39 +4,64 @@ RXU is the message receive unit of a compute tile. It takes one 256-bit flit per
 
 ![Routed top](doc/layout_rxu_top.png)
 
-The picture is the routed top of release 1.6 with the partitions' abstracts, supply nets hidden (`make pictures`, run R19). The crossbar sits in the band below the partitions, over the scratchpad pins in the middle of the south edge. The routed partitions are in `doc/layout_rxu_lane.png` and `doc/layout_rxu_desc.png`, and each level's spare islands with their 25 um reach in `doc/spares_rxu_lane.png`, `doc/spares_rxu_desc.png` and `doc/spares_rxu_top.png` (`make spare-pictures`, run R19). Release 1.5's metal-only change of the lane is in `doc/metal_eco_rxu_lane.png` and `doc/metal_eco_rxu_lane_zoom.png` (run R18).
+The picture is the routed top of release 1.7 with the partitions' abstracts, supply nets hidden (`make pictures`, run R20). The crossbar sits in the band below the partitions, over the scratchpad pins in the middle of the south edge. The routed partitions are in `doc/layout_rxu_lane.png` and `doc/layout_rxu_desc.png`, and each level's spare islands with their 25 um reach in `doc/spares_rxu_lane.png`, `doc/spares_rxu_desc.png` and `doc/spares_rxu_top.png` (`make spare-pictures`, run R20). Release 1.5's metal-only change of the lane is in `doc/metal_eco_rxu_lane.png` and `doc/metal_eco_rxu_lane_zoom.png` (run R18).
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`). The levels are those of release 1.6, every level laid out anew (run R19). Sign-off figures are from the whole runs whose excerpts are in `runs/signoff_NAME.txt`, and from the release runs in `runs/signoff_release_NAME.txt`. Figures of earlier releases are under their own sections. Every figure that rests on the SRAMs' typical-only views is an estimate.
+Each figure names the run that made it (records in `runs/`). The levels are those of release 1.7: the lanes and the top laid out anew, the descriptor partition with release 1.6's layout (run R20). Sign-off figures are from the whole runs whose excerpts are in `runs/signoff_NAME.txt`, and from the release runs in `runs/signoff_release_NAME.txt`. Figures of earlier releases are under their own sections. Every figure that rests on the SRAMs' typical-only views is an estimate.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Sustained rate, four lanes | at least 4.0 flits per cycle, for packets of four flits or more, at `IN_FLIGHT` 16 to 48 | 4.000 on the `workload` case (a bank per link, stride 4, random lengths of 4 to 32 flits, thresholds 0 and 1); 4.000 in every part of `rates`: a bank per link with four-flit packets after 3,000 cycles of a scratchpad ready in 85% to 95% of cycles, stride 1 across the banks with 4-, 8- and 32-flit packets, a tag per link and one tag on all links, and a credit message at every head advance; at `IN_FLIGHT` 48 and 16 | bench `workload` and `rates`, `make bench-16`, sign-off, R19 | met |
+| Sustained rate, four lanes | at least 4.0 flits per cycle, for packets of four flits or more, at `IN_FLIGHT` 16 to 48 | 4.000 on the `workload` case (a bank per link, stride 4, random lengths of 4 to 32 flits, thresholds 0 and 1); 4.000 in every part of `rates`: a bank per link with four-flit packets after 3,000 cycles of a scratchpad ready in 85% to 95% of cycles, stride 1 across the banks with 4-, 8- and 32-flit packets, a tag per link and one tag on all links, and a credit message at every head advance; at `IN_FLIGHT` 48 and 16 | bench `workload` and `rates`, `make bench-16`, sign-off, R20 | met |
 | Head-flit latency, idle unit | at most 14 cycles | 12 | bench `latency`, sign-off | met |
-| Setup at SS, 888.9 ps, 5% OCV, 25 ps uncertainty | slack at least 0 | lane +10.0 ps, descriptor +5.7 ps, top +34.0 ps; flat +15.00 ps | sign-off and `make flat-timing`, R19 | met |
-| Hold at FF, 8 ps uncertainty | slack at least 0 | lane +4.3 ps, descriptor +1.7 ps, top +7.5 ps; flat +8.33 ps | sign-off and `make flat-timing`, R19 | met |
-| Insertion delay to any flop or SRAM clock pin | at most 595 ps | 421.5 ps at SS (an SRAM pin, an estimate), 273.1 ps at FF | `make flat-timing`, R19 | met |
-| Flat skew | at most 100 ps | 37.2 ps at SS, 20.9 ps at FF | `make flat-timing`, R19 | met |
-| Partition clock pins against their regenerated budgets | early and late within 25 ps at SS and FF | lanes 181.6 to 212.2 ps against 196.9 ps at SS and 113.9 to 133.3 ps against 124.4 ps at FF; `u_desc` 173.3 to 198.6 ps against 189.1 ps and 108.0 to 122.4 ps against 112.9 ps; the farthest 15.8 ps from its budget | `make flat-timing`, `make clock-budgets-check`, R19 | met |
-| Spare cells | islands of the plan's table in every level, every free input tied, every free output open, free spares at least 1% of placed cells, every point of the standard-cell area within 25 um of an island | lane 20 islands, 300 spares (1.10%), farthest point 21.8 um; descriptor 24, 360 (1.12%), 19.3 um; top 85, 1,275 (2.93%), 21.4 um; none used | `make spare-check`, R19 | met |
-| Link credits after an allocation drop | the rest of a dropped packet and every later packet arrive; both credit bounds every cycle | the drop part of `retries` passes | bench, sign-off `gatesim`, R19 | met |
-| Illegal packets | discarded as they arrive, delaying no other packet | a 32-flit packet's last word 42 cycles after its head, alone and behind illegal packets of 35 to 42 and 63 flits | bench `rates` (`+part=illegal`), R19 | met |
-| Decap fill | decap cells in every row gap before plain filler, no waiver | lane 84.6%, descriptor 88.9%, top 97.6% of the fill area; no checker marker after fill | `make decap-report`, R19 | met |
-| Hold buffers | under 10% of cell area | 6.1% lane, 3.7% descriptor, 5.0% top (fill, decap and taps left out) | `make check-targets`, R19 | met |
-| SLVT share | at most 32% of cells | 14.2% lane, 13.4% descriptor, 17.9% top | `make check-targets`, R19 | met |
-| Static IR drop, worse of VDD and VSS | 2% per partition, 1% top | lane 0.29%, descriptor 0.64%, top 0.51% (decap, fill and taps not counted) | sign-off, R19 | met |
-| Utilization at placement, spares counted | 54% lanes, 52% descriptor, within 2% | 55.9% lane, 53.2% descriptor | `scripts/check_floorplan.py`, R19 | met |
-| Outline | lane 12,462, descriptor 11,600, top 96,000 um2; top 1.6:1 | 12,461, 11,487 and 95,689 um2; lane 66.312 x 187.920 um, descriptor 61.128 x 187.920 um; top 392.040 x 244.080 um (1.6062:1) | sign-off's goals; `scripts/check_floorplan.py`, R19 | met |
-| Every shape inside its outline | no GDS shape past the outline | every level's GDS inside its outline on all four edges | `make gds-extent`, R19 | met |
-| Channels between partitions | at most 12 um | 11.016 um | `scripts/check_floorplan.py`, R19 | met |
-| Top's share of M6 over the partitions | at least a third | 33.6% of the tracks in the lane and in the descriptor partition | `make check-targets`, R19 | met |
-| Pin sides | router north, scratchpad south, ring west | every pin on its map's side, at every level and in the hand-off's top LEF | `scripts/check_floorplan.py`, `make handoff`, R19 | met |
-| Scan chains | at most 400 flops, one clock each, every register on a chain but the synchronizers' and the spares | longest 355 lane, 312 descriptor, 318 top; every other register on a chain (5,675 lane, 6,221 descriptor, 7,544 top); the top's 16 synchronizer flops found by their connections, and 40, 48 and 170 spare flops listed; the shift simulation passes through every chain | `make scan-cover`, `make scan-shift`, R19 | met |
-| Cells against the planned size | at most 1.1 times 20,700 lane, 26,400 descriptor, 17,900 top (plan, Sizes) | 21,755, 27,008 and 17,876: 1.051, 1.023 and 0.999 times | synthesis; `make check-targets`, R19 | met |
-| Coverage | 90% of lines and branches | lines 99.8% and branches 98.8% at the top (1,092 of 1,094 and 485 of 491); lane 100% and 100%; descriptor 99.6% and 97.7% | sign-off at every level and in CI (top), R19 | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | top 93.3% (28 of 30) and 80% (16 of 20); the descriptor partition's own draw 96.7% (29 of 30) and 95% (19 of 20); the lane's own draw 93.3% (28 of 30) and 70% (14 of 20) | sign-off, R19; `runs/mutants.rst` | met |
-| Sign-off verdict | SIGNOFF PASS at every level, in a whole run and at the release bars | whole runs: SIGNOFF PASS at `rxu_lane`, `rxu_desc` and `rxu_top` (R19); release runs: SIGNOFF PASS at every level from a fresh clone (R19) | `signoff run signoff/NAME.toml` (`--release`) | met |
+| Packet spacing, scratchpad always ready (plan, Pipeline) | flit `k` of a packet written `k` cycles after its flit 0 when the flits came on time | every packet's words in consecutive cycles: single packets of 4 to 32 flits and pairs of 4 to 8, 12 and 32 flits back to back on every link (508 packets), and 1,200 random packets on four links at once; at `IN_FLIGHT` 48 and 16 | bench `rates` (`+part=spacing`), `make bench-16`, R20 | met |
+| Setup at SS, 888.9 ps, 5% OCV, 25 ps uncertainty | slack at least 0 | lane +2.3 ps, descriptor +5.7 ps, top +30.4 ps; flat +17.73 ps | sign-off and `make flat-timing`, R20 | met |
+| Hold at FF, 8 ps uncertainty | slack at least 0 | lane +4.5 ps, descriptor +1.7 ps, top +8.8 ps; flat +9.41 ps | sign-off and `make flat-timing`, R20 | met |
+| Insertion delay to any flop or SRAM clock pin | at most 595 ps | 421.6 ps at SS (an SRAM pin, an estimate), 276.8 ps at FF | `make flat-timing`, R20 | met |
+| Flat skew | at most 100 ps | 28.1 ps at SS, 22.7 ps at FF | `make flat-timing`, R20 | met |
+| Partition clock pins against their regenerated budgets | early and late within 25 ps at SS and FF | lanes 179.3 to 213.1 ps against 196.7 ps at SS and 112.3 to 133.6 ps against 120.8 ps at FF; `u_desc` 173.5 to 198.8 ps against 189.1 ps and 108.1 to 122.5 ps against 112.9 ps; the farthest 17.4 ps from its budget | `make flat-timing`, `make clock-budgets-check`, R20 | met |
+| Spare cells | islands of the plan's table in every level, every free input tied, every free output open, free spares at least 1% of placed cells, every point of the standard-cell area within 25 um of an island | lane 20 islands, 300 spares (1.09%), farthest point 22.0 um; descriptor 24, 360 (1.12%), 19.3 um; top 85, 1,275 (2.99%), 21.4 um; none used | `make spare-check`, R20 | met |
+| Link credits after an allocation drop | the rest of a dropped packet and every later packet arrive; both credit bounds every cycle | the drop part of `retries` passes | bench, sign-off `gatesim`, R20 | met |
+| Illegal packets | discarded as they arrive, delaying no other packet | a 32-flit packet's last word 42 cycles after its head, alone and behind illegal packets of 35 to 42 and 63 flits | bench `rates` (`+part=illegal`), R20 | met |
+| Decap fill | decap cells in every row gap before plain filler, no waiver | lane 84.6%, descriptor 88.9%, top 97.8% of the fill area; no checker marker after fill | `make decap-report`, R20 | met |
+| Hold buffers | under 10% of cell area | 6.6% lane, 3.7% descriptor, 6.6% top (fill, decap and taps left out) | `make check-targets`, R20 | met |
+| SLVT share | at most 32% of cells | 15.4% lane, 13.4% descriptor, 23.3% top | `make check-targets`, R20 | met |
+| Static IR drop, worse of VDD and VSS | 2% per partition, 1% top | lane 0.57%, descriptor 0.64%, top 0.51% (decap, fill and taps not counted) | sign-off, R20 | met |
+| Utilization at placement, spares counted | 54% lanes, 52% descriptor, within 2% | 55.9% lane, 53.2% descriptor | `scripts/check_floorplan.py`, R20 | met |
+| Outline | lane 12,462, descriptor 11,600, top 96,000 um2; top 1.6:1 | 12,461, 11,487 and 95,689 um2; lane 66.312 x 187.920 um, descriptor 61.128 x 187.920 um; top 392.040 x 244.080 um (1.6062:1) | sign-off's goals; `scripts/check_floorplan.py`, R20 | met |
+| Every shape inside its outline | no GDS shape past the outline | every level's GDS inside its outline on all four edges | `make gds-extent`, R20 | met |
+| Channels between partitions | at most 12 um | 11.016 um | `scripts/check_floorplan.py`, R20 | met |
+| Top's share of M6 over the partitions | at least a third | 33.6% of the tracks in the lane and in the descriptor partition | `make check-targets`, R20 | met |
+| Pin sides | router north, scratchpad south, ring west | every pin on its map's side, at every level and in the hand-off's top LEF | `scripts/check_floorplan.py`, `make handoff`, R20 | met |
+| Scan chains | at most 400 flops, one clock each, every register on a chain but the synchronizers' and the spares | longest 355 lane, 312 descriptor, 318 top; every other register on a chain (5,675 lane, 6,221 descriptor, 7,544 top); the top's 16 synchronizer flops found by their connections, and 40, 48 and 170 spare flops listed; the shift simulation passes through every chain | `make scan-cover`, `make scan-shift`, R20 | met |
+| Cells against the planned size | at most 1.1 times 20,700 lane, 26,400 descriptor, 17,900 top (plan, Sizes) | 21,835, 27,008 and 17,876: 1.055, 1.023 and 0.999 times | synthesis; `make check-targets`, R20 | met |
+| Coverage | 90% of lines and branches | lines 99.8% and branches 98.8% at the top (1,092 of 1,094 and 485 of 491); lane 100% and 100%; descriptor 99.6% and 97.7% | sign-off at every level and in CI (top), R20 | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | top 93.3% (28 of 30) and 85% (17 of 20); the descriptor partition's own draw 96.7% (29 of 30) and 95% (19 of 20); the lane's own draw 93.3% (28 of 30) and 70% (14 of 20) | sign-off, R20; `runs/mutants.rst` | met |
+| Sign-off verdict | SIGNOFF PASS at every level, in a whole run and at the release bars | whole runs: SIGNOFF PASS at `rxu_lane`, `rxu_desc` and `rxu_top` (R20); release runs: SIGNOFF PASS at every level from a fresh clone (R20) | `signoff run signoff/NAME.toml` (`--release`) | met |
+
+## Release 1.7
+
+Release 1.7 is commit `17a0cf2`. It mends the lanes' staging write planning, which left a one-cycle gap inside some packets against the plan's Pipeline section (design review, case K2), lays the lanes out anew and the top on them, and signs off every level again (run R20, `runs/R20_release_1_7.rst`). The descriptor partition's RTL is unchanged, and its layout came out with release 1.6's SHA-256.
+
+- Release 1.6's input stage expected a read at the read pointer. When the output cursor takes a packet's head flit from the held head register, the first read is of flit 1 at `read_next`, and while a packet waits for its grant no read goes at all, so a held flit could give way to a read that never issued, or be written on the bank of the read that did. A lone four-flit packet was written in cycles 12, 13, 15 and 16 after its head flit, the second packet of some back-to-back pairs had a gap after its flit 0, and with four links at once 150 of 1,200 random packets were split. No data was lost.
+- The output cursor now tells the input stage which read is due in the cycle and on which bank: the grant, the word queue's room, the written slot, and `read_next` when the fast path takes the held head flit (plan, Staging). No read waits for a write any more. The grant from the context table now reaches the write data select and the SRAM address pins.
+- The testbench's `rates` run has a fifth part, `spacing`, written from the plan's Pipeline section: single packets of 4 to 32 flits and pairs of 4 to 8, 12 and 32 flits back to back on every link into an idle unit, and random packets on every link at once, each packet's words in consecutive cycles. It fails on release 1.6's RTL (24 of 508 single and paired packets, 143 to 150 of 1,200 random ones) and on a trial that plans the read without the grant (0 and 58 to 66), and passes on release 1.7 in both simulators at `IN_FLIGHT` 48 and 16, in the `backpressure` run and with `make bench-16`.
+- The lane synthesizes to 21,835 cells (1.055 of the plan) and places at 55.9% in the outline of RTL freeze. The clock-pin budgets were written again from the new lanes (196.7 / 120.8 ps at SS / FF).
+- The first top on the new lanes failed `make spare-check`: placement repair had left four synchronizer module ports, which nothing inside reads, on spare island 01's tie net in the netlist. The finish stage now takes such ports off spare tie nets before it writes the netlist; every DEF, GDS, view and SPEF kept its SHA-256.
+
+A fresh clone of `17a0cf2` with an empty home folder (run R20, 23:28 to 00:27 UTC, alongside a CI run on another clone) ran the steps of `make signoff SIGNOFF_ARGS=--release` one by one (`make layout THREADS=8 -j2`, sign-off with `--release` of the partitions side by side and of the top after them, the project's checks) and `make handoff`. Every step ended with exit 0. The DEF, GDS and netlist of every level, the partitions' views and the SPEFs came out with the working build's SHA-256. SIGNOFF PASS at the release bars at every level (`rxu_lane` 28 checks, `rxu_desc` 28, `rxu_top` 29 with `levels`, `record` judged against `runs/signoff.csv`; `runs/signoff_release_NAME.txt`), with the slacks of the whole runs. The clone lies outside the folder that holds the project's lock, so `lock` had nothing to compare there (N/A); the whole runs in the working tree passed it. The hand-off holds 94 files (425 MB), and all 3,213 spare and tie cells of the top-frame list were found at their places in the merged GDS. CI passed on a fresh clone of `17a0cf2` (28 steps passed, 0 failed, 35 minutes). The commits after `17a0cf2` change documents and records only.
+
+| Figure | Release 1.6 (R19) | Release 1.7 (R20) |
+|---|---|---|
+| Packets split, scratchpad always ready: single and paired; random on four links | 24 of 508; 150 of 1,200 | 0; 0 |
+| Head-flit latency, idle unit | 12 cycles | 12 cycles |
+| Setup at SS: lane, descriptor, top; flat | +10.0, +5.7, +34.0 ps; +15.00 ps | +2.3, +5.7, +30.4 ps; +17.73 ps |
+| Hold at FF: lane, descriptor, top; flat | +4.3, +1.7, +7.5 ps; +8.33 ps | +4.5, +1.7, +8.8 ps; +9.41 ps |
+| Lane cells, synthesized; utilization at placement | 21,755; 55.9% | 21,835; 55.9% |
+| Clock-pin budgets at SS / FF: lanes; `u_desc`; farthest pin | 196.9 / 124.4; 189.1 / 112.9 ps; 15.8 ps | 196.7 / 120.8; 189.1 / 112.9 ps; 17.4 ps |
+| Power at TT: lane, descriptor, top | 33.74, 47.81, 191.02 mW | 33.86, 47.81, 191.45 mW |
+
+Closed: case K2. Open: nothing in `signoff/pending`. The lane's utilization lies 0.1% inside the floorplan check's band. Release 1.6 stays buildable from its commit `b93a01c`, like the earlier releases.
 
 ## Release 1.6
 
@@ -216,9 +241,9 @@ Closed: every target in the table, every sign-off check at the release bars, and
 
 | Level | Whole run | Release run | Setup SS / FF | Hold SS / FF | Outline |
 |---|---|---|---|---|---|
-| `rxu_lane` | SIGNOFF PASS, 28 checks (R19) | SIGNOFF PASS, 28 checks (R19) | +10.0 / +88.9 ps | +32.5 / +4.3 ps | 66.312 x 187.920 um |
-| `rxu_desc` | SIGNOFF PASS, 28 checks (R19) | SIGNOFF PASS, 28 checks (R19) | +5.7 / +84.0 ps | +26.8 / +1.7 ps | 61.128 x 187.920 um |
-| `rxu_top` | SIGNOFF PASS, 29 checks (R19) | SIGNOFF PASS, 29 checks (R19) | +34.0 / +202.9 ps | +37.1 / +7.5 ps | 392.040 x 244.080 um |
+| `rxu_lane` | SIGNOFF PASS, 28 checks (R20) | SIGNOFF PASS, 28 checks (R20) | +2.3 / +86.5 ps | +26.9 / +4.5 ps | 66.312 x 187.920 um |
+| `rxu_desc` | SIGNOFF PASS, 28 checks (R20) | SIGNOFF PASS, 28 checks (R20) | +5.7 / +84.0 ps | +26.8 / +1.7 ps | 61.128 x 187.920 um |
+| `rxu_top` | SIGNOFF PASS, 29 checks (R20) | SIGNOFF PASS, 29 checks (R20) | +30.4 / +200.4 ps | +29.3 / +8.8 ps | 392.040 x 244.080 um |
 
 The whole runs were made with `--record`, so `record` was not judged. The release runs judge it against `runs/signoff.csv`.
 
@@ -228,6 +253,7 @@ Closed, with the check that shows it:
 
 - the testbench runs pass in Verilator and in the four-state simulator (`make bench`, `make sim-bench`, and the context-exhaustion, drop and rate runs at `IN_FLIGHT` 16), and sign-off's `bench`, `coverage`, `gatesim` and `mutants` checks pass at every level, with `bench` and `coverage` at the top in CI too;
 - the sustained rate of four flits per cycle holds after a backlog, at stride 1 across the banks and with a credit message at every head advance, and an illegal packet delays no other packet (`rates`, which fails on release 1.5's RTL);
+- with the scratchpad ready, every packet's words are written in consecutive cycles, alone, back to back and on four links at once (`rates` part `spacing`, which fails on release 1.6's RTL);
 - the protocol models' counterexamples 5 (an allocation at the early enable) and 8 (a resent copy in flight over the next lap, now counted under `LAPPED`) are cases of the `ring` and `errors` runs, and the bench's own checks fail on planted bad expectations (`make test-bench-checks`);
 - the reference model's expectations match at the end of every case that uses a traffic file, and both protocol models pass, with each broken rule failing with its counterexample (`make model`);
 - early sign-off passes at every level in CI, the placed lane netlist is proved equal to the RTL in CI and each routed level by sign-off;
@@ -240,11 +266,12 @@ Closed, with the check that shows it:
 Open or weak, with what stands in for a check:
 
 - no abutment check of the GDS against the tile was run; the extent check shows only that no shape of RXU crosses its outline;
-- the worst setup and hold paths of the partitions are input ports into their pin registers, a few ps wide between setup and hold, and sign-off reads them differently from the flow's one set of extraction rules: up to 6 ps slower at SS in R16, and 2.3 ps less hold at FF on the descriptor partition's `cfg_req_write` in R19, which the routed ECO's hold walk now covers with a 5 ps margin;
-- the lane sits at 55.9% at placement, 0.1% inside the floorplan check's band, because its outline is held at the freeze's and the hold register added 3.6% of cells; a further increase of the lane's cells fails the check;
+- the worst setup and hold paths of the partitions are input ports into their pin registers, a few ps wide between setup and hold, and sign-off reads them differently from the flow's one set of extraction rules: up to 6 ps slower at SS in R16, and 2.3 ps less hold at FF on the descriptor partition's `cfg_req_write` in R19, which the routed ECO's hold walk now covers with a 5 ps margin; the lane's setup slack is +2.3 ps in R20, on `xbar_acc_valid[3]` into its pin register;
+- the lane sits at 55.9% at placement, 0.1% inside the floorplan check's band, because its outline is held at the freeze's and the hold register and the write planning added 4.0% of cells since release 1.5; a further increase of the lane's cells fails the check;
 - release 1.5's metal-only change used gates only, so the plan's steps for a spare flop or clock gate (clock tap, chain splice) are untried on a layout, and its stage and the functional ECO stage are outside the build and CI since release 1.6 (they run at `61d499e`); the kit has no antenna rules;
-- at the top, 50 of the 85 islands have no register on `clk` within 25 um, so their flops need a long clock wire (plan, Spare flops);
+- at the top, 50 of the 85 islands have no register on `clk` within 25 um (R20), so their flops need a long clock wire (plan, Spare flops);
 - the `rates` run's stride-1 part starts every link in the same cycle; with random start phases release 1.5's RTL reached 4.000 on some seeds, so those phases are not part of the check, and the illegal-packet part sweeps lengths 35 to 42 and 63 on one link and one layout only;
+- the `spacing` part's single and paired packets use one descriptor layout and one link at a time, and its random packets a bank per lane, so packets split by crossbar conflicts are not in it; the plan's argument that no read waits for a write is read, not proved by a tool, and sign-off's mutant draws put only the guard's bank test in the new planning (two faults planted by hand stand in);
 - the scan check takes only two-stage synchronizers of the kit's asynchronous flop that are not fed straight from a port; any other would fail it;
 - static timing has only the SRAMs' typical views, which the kit provides, so every path and clock figure at an SRAM is an estimate.
 
@@ -269,7 +296,7 @@ The flow has one set of extraction rules, so one SPEF per level serves every cor
 |---|---|
 | `make ci` | the test command: every CI step below, ending with a pass/fail count |
 | `make bench`, `make sim-bench` | every testbench run in Verilator, and in the four-state simulator |
-| `make bench-16` | the context-exhaustion and allocation-drop runs at `IN_FLIGHT` = 16 |
+| `make bench-16` | the context-exhaustion and allocation-drop runs and each part of `rates` at `IN_FLIGHT` = 16 |
 | `make model-test`, `make cases` | the reference model's unit tests; regenerate the traffic cases and expectations |
 | `make model` | the two protocol models (outside CI, a few minutes) |
 | `make place-rxu_lane` (and `rxu_desc`, `rxu_top`) | synthesis, floorplan, power grid, scan swap, placement, stitching and the placement checks of a level |
@@ -299,13 +326,13 @@ The project needs the installed sign-off command `signoff` (version 1.6d), whose
 
 ## RTL freeze
 
-The RTL is frozen, and a later RTL change needs a reason from a report, a review or a failing test. Release 1.1 changed the floorplan only. Release 1.2 changed the descriptor partition's RTL for the `LAPPED` count, whose reason is the weakness of case 8 that the README and the design review listed since release 1.0, as a patch built as a functional ECO, and release 1.3 holds that RTL in `rtl/`. Release 1.4 changed no RTL. Release 1.5 changed the lane's link credit rule (`rxu_lane_input.sv`), whose reason is the failing drop run of design review case J0, and wired it into release 1.4's layout in metal, so no outline changed. Release 1.6 changed the lane's staging write scheduling and bank claim (`rxu_lane.sv`, `rxu_lane_input.sv`, `rxu_lane_output.sv`) and the descriptor partition's posting queue (`rxu_desc_post.sv`), whose reasons are the failing parts of the `rates` run (design review, cases K0, K1 and J11), and laid every level out anew in the same outlines, the lane's held at the freeze's width. Each level's limits hold an area goal: the lanes' measured at the freeze, the top's of at most 96,000 um2 since release 1.1, and the descriptor partition's of at most 11,600 um2 since release 1.3.
+The RTL is frozen, and a later RTL change needs a reason from a report, a review or a failing test. Release 1.1 changed the floorplan only. Release 1.2 changed the descriptor partition's RTL for the `LAPPED` count, whose reason is the weakness of case 8 that the README and the design review listed since release 1.0, as a patch built as a functional ECO, and release 1.3 holds that RTL in `rtl/`. Release 1.4 changed no RTL. Release 1.5 changed the lane's link credit rule (`rxu_lane_input.sv`), whose reason is the failing drop run of design review case J0, and wired it into release 1.4's layout in metal, so no outline changed. Release 1.6 changed the lane's staging write scheduling and bank claim (`rxu_lane.sv`, `rxu_lane_input.sv`, `rxu_lane_output.sv`) and the descriptor partition's posting queue (`rxu_desc_post.sv`), whose reasons are the failing parts of the `rates` run (design review, cases K0, K1 and J11), and laid every level out anew in the same outlines, the lane's held at the freeze's width. Release 1.7 changed the lane's staging write planning (`rxu_lane.sv`, `rxu_lane_input.sv`, `rxu_lane_output.sv`), whose reason is the failing `spacing` part of the `rates` run (design review, case K2), and laid the lanes and the top out anew in the same outlines. Each level's limits hold an area goal: the lanes' measured at the freeze, the top's of at most 96,000 um2 since release 1.1, and the descriptor partition's of at most 11,600 um2 since release 1.3.
 
-| Level | Freeze (release 1.0) | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Release 1.5 | Release 1.6 |
-|---|---|---|---|---|---|---|---|
-| `rxu_top` | 414.936 x 259.200 um (1.6008:1), 107,551 um2 | 390.744 x 244.080 um (1.6009:1), 95,373 um2 | unchanged | 392.040 x 244.080 um (1.6062:1), 95,689 um2 | unchanged | unchanged | unchanged |
-| `rxu_lane` | 66.312 x 187.920 um, 12,461 um2 | unchanged | unchanged | unchanged | unchanged | unchanged | unchanged |
-| `rxu_desc` | 84.024 x 133.920 um, 11,252 um2 | 59.832 x 187.920 um, 11,244 um2 | unchanged | 61.128 x 187.920 um, 11,487 um2 | unchanged | unchanged | unchanged |
+| Level | Freeze (release 1.0) | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Release 1.5 | Release 1.6 | Release 1.7 |
+|---|---|---|---|---|---|---|---|---|
+| `rxu_top` | 414.936 x 259.200 um (1.6008:1), 107,551 um2 | 390.744 x 244.080 um (1.6009:1), 95,373 um2 | unchanged | 392.040 x 244.080 um (1.6062:1), 95,689 um2 | unchanged | unchanged | unchanged | unchanged |
+| `rxu_lane` | 66.312 x 187.920 um, 12,461 um2 | unchanged | unchanged | unchanged | unchanged | unchanged | unchanged | unchanged |
+| `rxu_desc` | 84.024 x 133.920 um, 11,252 um2 | 59.832 x 187.920 um, 11,244 um2 | unchanged | 61.128 x 187.920 um, 11,487 um2 | unchanged | unchanged | unchanged | unchanged |
 
 ## Layout of the repository
 
